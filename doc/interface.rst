@@ -1,0 +1,269 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Katun-AOE ports, beats, registers and ordering
+.. ----------------------------------------------------------------------------
+
+=========================================
+Katun-AOE Interface and Programming Model
+=========================================
+
+1 Overview
+==========
+
+Katun-AOE receives atomic events on a 128-bit AXI4-Stream on core_clk and
+returns one 128-bit response per accepted beat on a second AXI4-Stream on
+host_clk. Each event names a context, a counter and an opcode, and carries a
+64-bit operand. The block holds 2,048 counters of 64 bits. An event's response
+carries the value of its counter just before that event's own update.
+Configuration packets travel on the same stream as events.
+
+Sustained throughput is one accepted beat and one response per core_clk cycle
+while the host accepts every response.
+
+2 Ports
+=======
+
+The ports are listed in the following table. Every input is sampled on the
+rising edge of the clock named in the table.
+
+============== ===== ===== ========= ================================================
+Port           Dir   Width Clock     Function
+============== ===== ===== ========= ================================================
+core_clk       in    1     --        Core clock, 850 MHz
+host_clk       in    1     --        Host clock, 1 GHz, asynchronous to core_clk
+core_rst_n     in    1     async     Core domain reset, active low
+host_rst_n     in    1     async     Host domain reset, active low
+s_axis_tdata   in    128   core_clk  Ingress beat (event or configuration packet)
+s_axis_tvalid  in    1     core_clk  Ingress beat valid
+s_axis_tready  out   1     core_clk  Ingress ready, driven from a register
+m_axis_tdata   out   128   host_clk  Egress response, driven from a register
+m_axis_tvalid  out   1     host_clk  Egress response valid, driven from a register
+m_axis_tready  in    1     host_clk  Egress ready
+test_mode      in    1     static    Scan test mode; bypasses the reset synchronizers
+scan_en        in    1     static    Scan shift enable
+scan_in        in    16    --        Scan chain inputs
+scan_out       out   16    --        Scan chain outputs (low until the chains are stitched)
+mbist_en       in    1     async     Memory BIST run request, synchronized on core_clk
+mbist_done     out   1     core_clk  Memory BIST finished
+mbist_fail     out   1     core_clk  Memory BIST found a mismatch
+============== ===== ===== ========= ================================================
+
+In functional use test_mode, scan_en and mbist_en are held low, and scan_in
+is don't-care.
+
+Both streams follow the AXI4-Stream handshake. A transfer takes place on a
+rising clock edge at which tvalid and tready are both high. Once m_axis_tvalid
+is asserted, m_axis_tdata is held and m_axis_tvalid stays high until the
+transfer. The ingress side never depends on s_axis_tvalid to raise
+s_axis_tready. TKEEP, TLAST, TID, TDEST and TUSER are not used.
+
+3 Ingress beat format
+=====================
+
+Every ingress beat has the layout below. Bit 126 selects an event or a
+configuration packet.
+
+========== ============ ==================================================
+Bits       Field        Event / configuration packet
+========== ============ ==================================================
+63:0       operand      Event operand / new register value
+95:64      tag          Return tag, copied into the response
+111:96     context      Context number, copied into the response
+122:112    counter      Counter index 0 to 2047, copied into the response
+125:123    opcode       Event opcode / register select, copied
+126        kind         0 event, 1 configuration packet
+127        reserved     Ignored
+========== ============ ==================================================
+
+The opcodes are given in the following table. Arithmetic is modulo 2^64.
+
+====== ======== =============================================
+Code   Name     New counter value
+====== ======== =============================================
+0      ADD      counter + operand (fetch-add)
+1      SMAX     larger of counter and operand, as signed
+2      UMAX     larger of counter and operand, as unsigned
+3      AND      counter AND operand
+4      OR       counter OR operand
+5      XOR      counter XOR operand
+6, 7   --       reserved, always refused
+====== ======== =============================================
+
+An event whose opcode is reserved or disabled is refused. A refused event
+does not change any counter.
+
+4 Egress beat format
+====================
+
+Every response has the layout below. Fields 95:64 to 125:123 are copies of
+the ingress beat that produced the response.
+
+========== ============ ==================================================
+Bits       Field        Contents
+========== ============ ==================================================
+63:0       value        See the status table
+95:64      tag          Copied from the beat
+111:96     context      Copied from the beat
+122:112    counter      Copied from the beat
+125:123    opcode       Copied from the beat (register select for packets)
+127:126    status       Outcome code
+========== ============ ==================================================
+
+The status codes and the value that goes with each are listed below.
+
+====== ================ ===============================================
+Code   Status           Value field
+====== ================ ===============================================
+0      DONE             Counter value just before this event's update
+1      REFUSED          0
+2      CONFIG_APPLIED   0
+3      CONFIG_REJECTED  0
+====== ================ ===============================================
+
+5 Configuration registers
+=========================
+
+A configuration packet writes one register, chosen by its register select
+field. The registers and their reset values are listed in this table.
+
+====== ============= ======== ============ ===========================================
+Select Register      Bits     Reset value  Function
+====== ============= ======== ============ ===========================================
+0      HASH_SEED     15:0     0x0000       Seed of the table's set hash
+1      OPCODE_ENABLE 5:0      0x3F         Bit n enables opcode n
+2      BANK_MAP      23:0     0xFAC688     Field i (bits 3i+2:3i) is the bank of
+                                           counters whose index ends in i
+3 to 7 --            --       --           Rejected
+====== ============= ======== ============ ===========================================
+
+Operand bits above a register's width are ignored. A BANK_MAP value in which
+two fields are equal is not a permutation. It is rejected and the map keeps
+its old value. A rejected packet changes no register. The reset value of
+BANK_MAP is the identity map.
+
+Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. When the map
+changes, values stay in their physical rows, so after a remap a counter reads
+whatever the new bank holds at its row.
+
+The table set of an event is computed from its context, counter and the
+seed. With x = context XOR HASH_SEED and the 27-bit word y = {x, counter},
+the set is the XOR of the nine 3-bit slices y[2:0], y[5:3], and so on up to
+y[26:24]. The seed changes only which events share a set, never a result.
+
+6 Ordering and contention
+=========================
+
+Responses are not returned in arrival order in general. The rules below
+give the outcome, or state that the order is free, wherever requests meet on
+one counter, table entry, bank or queue.
+
+============================================== ==============================================
+Case                                           Outcome
+============================================== ==============================================
+One context, one counter, any opcodes          Updates take effect in arrival order, and
+                                               responses leave in arrival order
+Several contexts, one counter                  Updates take effect in some order, and the
+                                               responses of that counter leave in exactly
+                                               that order
+Different counters, same bank or not           Order between them is free
+Same context and counter merged in one entry   As if applied one by one in arrival order
+Refused event                                  Value 0, leaves in any order relative to the
+                                               other responses
+Configuration packet                           Waits until every earlier event has updated
+                                               its counter, then takes effect. Its response
+                                               leaves after the response of every earlier
+                                               beat and before the response of every later
+                                               beat. Later beats see the new configuration
+============================================== ==============================================
+
+A checker can therefore keep one value per counter and walk the responses in
+egress order. For each DONE response of counter c, the value field must equal
+the checker's value for c, after which the checker applies the event's
+opcode and operand.
+
+While the host accepts every response and no reset is asserted, each event's
+response is offered within 512 core_clk cycles of its acceptance, whatever
+traffic other counters carry, including a counter in the same bank that is
+updated every cycle.
+
+7 Flow control
+==============
+
+s_axis_tready is low while the core domain is in reset, for the whole counter
+sweep that follows a core reset (1,024 cycles), while mbist_en is high, and
+whenever the block cannot take another beat. It falls one cycle before the
+core logic enters reset, so no beat is accepted at the edge where reset takes
+effect.
+
+When the host holds m_axis_tready low, responses collect in the egress FIFO
+and the queues in front of it, and s_axis_tready falls once they are full.
+Every accepted beat still gets exactly one response, and traffic resumes when
+the host accepts again. No response is dropped for backpressure.
+
+8 Resets
+========
+
+Each reset input is asynchronous and active low. It is synchronized to its
+own clock, and its domain enters and leaves reset on that clock, so each
+reset takes effect only while its clock runs. Both resets are asserted
+together at power-up, with both clocks running for at least 16 cycles of
+each clock.
+
+8.1 Core reset alone
+--------------------
+
+A core reset clears the in-flight table, the retire and emit queues, the
+response log and the configuration registers (to their reset values), and
+drops the responses of every event that is still inside the block. It then
+writes zero to all 2,048 counters, two banks at a time, in 1,024 core_clk
+cycles. s_axis_tready stays low until that sweep has ended.
+
+A response already offered on m_axis_tdata stays offered until it is
+accepted. Responses already in the egress FIFO may still be delivered, but
+each is delivered at most once, and the delivered responses are a prefix of
+the egress order that the block would have had without the reset. A response
+of an event accepted before the reset is never offered after a response of an
+event accepted after it.
+
+Every event accepted after a core reset gets exactly one response. If
+host_clk is stopped, the response waits, and s_axis_tready falls once the
+queues are full. It is delivered when host_clk runs again.
+
+8.2 Host reset alone
+--------------------
+
+A host reset holds m_axis_tvalid low and empties the egress FIFO. While the
+core sees the host domain in reset, the core keeps accepting and executing
+events and discards their responses, so the ingress never waits on a host
+reset. Counters keep every update, including those whose responses were
+discarded.
+
+After host_rst_n rises, responses are delivered again once the FIFO's reset
+handshake has completed, which takes a few cycles of each clock. No response
+is delivered twice, and every delivered response is correct. Every event
+accepted after the host domain has left reset gets its response.
+
+9 Memory BIST
+=============
+
+A rising mbist_en starts a March C- test of all ten memories, two counter
+banks at a time, with both log memories tested alongside the first pair. The
+run takes about 10,300 core_clk cycles. mbist_en must only be raised while no
+beat is in flight and the egress stream is idle, and it must stay high until
+mbist_done rises. While mbist_en is high, s_axis_tready is low.
+
+mbist_done rises when the run ends, and mbist_fail is high with it if any
+read returned an unexpected value. Both stay unchanged until the next rising
+edge of mbist_en, and both are low after a core reset. March C- ends by
+reading zeros, so a passing run leaves every counter at zero. After mbist_en
+falls, the block takes traffic again without a reset, with its configuration
+registers as they were.
+
+10 Scan
+=======
+
+The block contains sixteen scan chains, fifteen on core_clk and one on
+host_clk. With test_mode and scan_en high, scan_in[n] shifts into chain n and
+scan_out[n] shows its last flip-flop. Scan flip-flops in ASAP7 have an
+inverting output, so a chain may invert the shifted data, and the
+chain's polarity is given with the netlist. The reset synchronizers are
+bypassed while test_mode is high, so the reset inputs act directly.

@@ -1,0 +1,628 @@
+-- ----------------------------------------------------------------------------
+-- ordering_messages.m  Message model of counter ordering and coalescing
+-- ----------------------------------------------------------------------------
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+const
+  CONTEXTS:     2;
+  WAYS:         2;
+  BEATS:        4;
+  RETIRE_DEPTH: 2;
+  BANK_DEPTH:   2;
+  EMIT_DEPTH:   2;
+  VALUES:       4;
+
+type
+  context_t:     0..CONTEXTS-1;
+  way_t:         0..WAYS-1;
+  beat_t:        0..BEATS-1;
+  beat_count_t:  0..BEATS;
+  value_t:       0..VALUES-1;
+  retire_count_t: 0..RETIRE_DEPTH;
+  bank_count_t:  0..BANK_DEPTH;
+  emit_count_t:  0..EMIT_DEPTH;
+
+  opcode_t: enum { op_add, op_xor };
+  kind_t:   enum { kind_event, kind_config };
+  status_t: enum { st_arrived, st_merged, st_retired, st_responded };
+  state_t:  enum { way_free, way_open, way_closed };
+  item_t:   enum { item_base, item_ack };
+
+  log_record_t: record
+    beat:   beat_t;
+    prefix: value_t;
+  end;
+
+  log_t: record
+    count:  beat_count_t;
+    entry:  array [beat_t] of log_record_t;
+  end;
+
+  way_entry_t: record
+    state:   state_t;
+    context: context_t;
+    opcode:  opcode_t;
+    slot:    value_t;
+    pending: 0..1;
+    log:     log_t;
+  end;
+
+  retire_entry_t: record
+    opcode: opcode_t;
+    slot:   value_t;
+    log:    log_t;
+  end;
+
+  inflight_t: record
+    opcode: opcode_t;
+    base:   value_t;
+    result: value_t;
+    log:    log_t;
+  end;
+
+  emit_entry_t: record
+    item:   item_t;
+    opcode: opcode_t;
+    base:   value_t;
+    log:    log_t;
+    beat:   beat_t;
+  end;
+
+  write_t: record
+    valid: boolean;
+    way:   way_t;
+    beat:  beat_t;
+    alloc: boolean;
+  end;
+
+-- ============================================================================
+-- State
+-- ============================================================================
+
+var
+  -- ingress head and beat history
+  arrived:        beat_count_t;
+  head_valid:     boolean;
+  head:           beat_t;
+  beat_kind:      array [beat_t] of kind_t;
+  beat_context:   array [beat_t] of context_t;
+  beat_opcode:    array [beat_t] of opcode_t;
+  beat_operand:   array [beat_t] of value_t;
+  beat_status:    array [beat_t] of status_t;
+  beat_expected:  array [beat_t] of value_t;
+  beat_sequence:  array [beat_t] of beat_t;
+
+  -- in-flight table and combiner
+  way:            array [way_t] of way_entry_t;
+  close_order:    array [way_t] of 0..WAYS;
+  barrier:        boolean;
+  write:          write_t;
+
+  -- counter store
+  retire_count:   retire_count_t;
+  retire_queue:   array [0..RETIRE_DEPTH-1] of retire_entry_t;
+  bank_count:     bank_count_t;
+  bank_pipe:      array [0..BANK_DEPTH-1] of inflight_t;
+  counter:        value_t;
+
+  -- response builder
+  emit_count:     emit_count_t;
+  emit_queue:     array [0..EMIT_DEPTH-1] of emit_entry_t;
+  builder_busy:   boolean;
+  builder:        emit_entry_t;
+  builder_index:  beat_count_t;
+
+  -- reference
+  reference:      value_t;
+  retired:        beat_count_t;
+  responded:      beat_count_t;
+
+-- ============================================================================
+-- Operations
+-- ============================================================================
+
+function apply(opcode: opcode_t; a: value_t; b: value_t): value_t;
+begin
+  if opcode = op_add then
+    return (a + b) % VALUES;
+  else
+    return a ^ b;
+  endif;
+end;
+
+function closed_ways(): 0..WAYS;
+var n: 0..WAYS;
+begin
+  n := 0;
+  for w: way_t do
+    if way[w].state = way_closed then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- A close needs a retire-queue slot held for it, because the closed entry
+-- cannot go back to taking hits while it waits.
+function can_close(): boolean;
+begin
+  return closed_ways() + retire_count < RETIRE_DEPTH;
+end;
+
+procedure close_way(w: way_t);
+begin
+  assert way[w].state = way_open "close of an entry that is not open";
+  way[w].state := way_closed;
+  close_order[w] := closed_ways();
+end;
+
+procedure clear_log(var log: log_t);
+begin
+  log.count := 0;
+  for i: beat_t do
+    undefine log.entry[i];
+  endfor;
+end;
+
+-- ============================================================================
+-- Start
+-- ============================================================================
+
+procedure reset_all();
+begin
+  arrived := 0;
+  head_valid := false;
+  undefine head;
+  undefine beat_kind;
+  undefine beat_context;
+  undefine beat_opcode;
+  undefine beat_operand;
+  undefine beat_status;
+  undefine beat_expected;
+  undefine beat_sequence;
+
+  for w: way_t do
+    undefine way[w];
+    way[w].state := way_free;
+    close_order[w] := 0;
+  endfor;
+  barrier := false;
+  undefine write;
+  write.valid := false;
+
+  retire_count := 0;
+  undefine retire_queue;
+  bank_count := 0;
+  undefine bank_pipe;
+  counter := 0;
+
+  emit_count := 0;
+  undefine emit_queue;
+  builder_busy := false;
+  undefine builder;
+  builder_index := 0;
+
+  reference := 0;
+  retired := 0;
+  responded := 0;
+end;
+
+startstate "reset"
+begin
+  reset_all();
+end;
+
+-- ============================================================================
+-- Ingress
+-- ============================================================================
+
+ruleset c: context_t; o: opcode_t; v: value_t do
+  rule "event arrives"
+    arrived < BEATS & !head_valid
+  ==>
+  begin
+    beat_kind[arrived] := kind_event;
+    beat_context[arrived] := c;
+    beat_opcode[arrived] := o;
+    beat_operand[arrived] := v;
+    beat_status[arrived] := st_arrived;
+    head := arrived;
+    head_valid := true;
+    arrived := arrived + 1;
+  end;
+end;
+
+rule "configuration arrives"
+  arrived < BEATS & !head_valid
+==>
+begin
+  beat_kind[arrived] := kind_config;
+  beat_status[arrived] := st_arrived;
+  head := arrived;
+  head_valid := true;
+  arrived := arrived + 1;
+end;
+
+-- ============================================================================
+-- In-flight table
+-- ============================================================================
+
+-- Hit, opcode change and plain miss for the event at the head
+rule "table takes event"
+  head_valid & !write.valid & !barrier & beat_kind[head] = kind_event
+==>
+var
+  c: context_t;
+  o: opcode_t;
+  found: boolean;
+  hit: way_t;
+  allocated: boolean;
+begin
+  c := beat_context[head];
+  o := beat_opcode[head];
+  found := false;
+  for w: way_t do
+    if way[w].state = way_open & way[w].context = c then
+      assert !found "two open entries of one context and counter";
+      found := true;
+      hit := w;
+    endif;
+  endfor;
+
+  if found & way[hit].opcode = o then
+    way[hit].pending := 1;
+    write.valid := true;
+    write.way := hit;
+    write.beat := head;
+    write.alloc := false;
+    head_valid := false;
+    undefine head;
+  elsif found then
+    if can_close() then
+      close_way(hit);
+    endif;
+  else
+    allocated := false;
+    for w: way_t do
+      if !allocated & way[w].state = way_free then
+        allocated := true;
+        way[w].state := way_open;
+        way[w].context := c;
+        way[w].opcode := o;
+        way[w].pending := 1;
+        clear_log(way[w].log);
+        write.valid := true;
+        write.way := w;
+        write.beat := head;
+        write.alloc := true;
+        head_valid := false;
+        undefine head;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- Victim close when a miss finds no free way
+ruleset w: way_t do
+  rule "table closes victim"
+    head_valid & !write.valid & !barrier & beat_kind[head] = kind_event
+    & way[w].state = way_open & way[w].context != beat_context[head]
+    & !exists x: way_t do way[x].state = way_free endexists
+    & !exists x: way_t do
+        way[x].state = way_open & way[x].context = beat_context[head]
+      endexists
+    & can_close()
+  ==>
+  begin
+    close_way(w);
+  end;
+end;
+
+-- Age limit, taken at any time
+ruleset w: way_t do
+  rule "table closes aged entry"
+    way[w].state = way_open & can_close()
+  ==>
+  begin
+    close_way(w);
+  end;
+end;
+
+-- Configuration barrier
+rule "table enters barrier"
+  head_valid & beat_kind[head] = kind_config & !barrier
+==>
+begin
+  barrier := true;
+end;
+
+ruleset w: way_t do
+  rule "barrier closes entry"
+    barrier & way[w].state = way_open & can_close()
+  ==>
+  begin
+    close_way(w);
+  end;
+end;
+
+rule "barrier applies"
+  barrier
+  & forall w: way_t do way[w].state = way_free endforall
+  & !write.valid & retire_count = 0 & bank_count = 0
+  & emit_count < EMIT_DEPTH
+==>
+begin
+  undefine emit_queue[emit_count];
+  emit_queue[emit_count].item := item_ack;
+  emit_queue[emit_count].beat := head;
+  emit_count := emit_count + 1;
+  beat_status[head] := st_retired;
+  barrier := false;
+  head_valid := false;
+  undefine head;
+end;
+
+-- ============================================================================
+-- Combiner
+-- ============================================================================
+
+rule "combiner writes slot"
+  write.valid
+==>
+var
+  w: way_t;
+  b: beat_t;
+  n: beat_count_t;
+begin
+  w := write.way;
+  b := write.beat;
+  switch way[w].state
+  case way_free:
+    error "slot write to a free way";
+  else
+    assert way[w].pending = 1 "slot write without a pending hit";
+  endswitch;
+  assert beat_status[b] = st_arrived "event merged twice";
+
+  n := way[w].log.count;
+  way[w].log.entry[n].beat := b;
+  if write.alloc then
+    assert n = 0 "allocation into an entry with records";
+    way[w].log.entry[n].prefix := 0;
+    way[w].slot := beat_operand[b];
+  else
+    way[w].log.entry[n].prefix := way[w].slot;
+    way[w].slot := apply(way[w].opcode, way[w].slot, beat_operand[b]);
+  endif;
+  way[w].log.count := n + 1;
+  way[w].pending := 0;
+  beat_status[b] := st_merged;
+
+  undefine write;
+  write.valid := false;
+end;
+
+-- Closed entries leave in closing order, one at a time
+ruleset w: way_t do
+  rule "closed entry enters retire queue"
+    way[w].state = way_closed & way[w].pending = 0 & close_order[w] = 1
+  ==>
+  begin
+    assert retire_count < RETIRE_DEPTH "retire queue overrun";
+    undefine retire_queue[retire_count];
+    retire_queue[retire_count].opcode := way[w].opcode;
+    retire_queue[retire_count].slot := way[w].slot;
+    retire_queue[retire_count].log := way[w].log;
+    retire_count := retire_count + 1;
+    undefine way[w];
+    way[w].state := way_free;
+    close_order[w] := 0;
+    for x: way_t do
+      if close_order[x] > 0 then
+        close_order[x] := close_order[x] - 1;
+      endif;
+    endfor;
+  end;
+end;
+
+-- ============================================================================
+-- Counter store
+-- ============================================================================
+
+-- Issue: forward the newest in-flight result or read the bank
+rule "retire queue issues"
+  retire_count > 0 & bank_count < BANK_DEPTH
+  & emit_count + bank_count < EMIT_DEPTH
+==>
+var
+  base: value_t;
+  e: retire_entry_t;
+  b: beat_t;
+begin
+  e := retire_queue[0];
+  if bank_count > 0 then
+    base := bank_pipe[bank_count-1].result;
+  else
+    base := counter;
+  endif;
+
+  assert base = reference "base is not the counter before this update";
+  for i: beat_t do
+    if i < e.log.count then
+      b := e.log.entry[i].beat;
+      assert beat_status[b] = st_merged "retire of an event not merged";
+      assert beat_opcode[b] = e.opcode "record opcode differs from entry";
+      beat_expected[b] := reference;
+      beat_sequence[b] := retired;
+      beat_status[b] := st_retired;
+      reference := apply(e.opcode, reference, beat_operand[b]);
+      retired := retired + 1;
+    endif;
+  endfor;
+
+  undefine bank_pipe[bank_count];
+  bank_pipe[bank_count].opcode := e.opcode;
+  bank_pipe[bank_count].base := base;
+  bank_pipe[bank_count].result := apply(e.opcode, base, e.slot);
+  bank_pipe[bank_count].log := e.log;
+  assert bank_pipe[bank_count].result = reference "slot total differs from its records";
+  bank_count := bank_count + 1;
+
+  for i: 0..RETIRE_DEPTH-2 do
+    retire_queue[i] := retire_queue[i+1];
+  endfor;
+  undefine retire_queue[RETIRE_DEPTH-1];
+  retire_count := retire_count - 1;
+end;
+
+rule "bank writes back"
+  bank_count > 0
+==>
+begin
+  assert emit_count < EMIT_DEPTH "base without an emit slot";
+  counter := bank_pipe[0].result;
+
+  undefine emit_queue[emit_count];
+  emit_queue[emit_count].item := item_base;
+  emit_queue[emit_count].opcode := bank_pipe[0].opcode;
+  emit_queue[emit_count].base := bank_pipe[0].base;
+  emit_queue[emit_count].log := bank_pipe[0].log;
+  emit_count := emit_count + 1;
+
+  for i: 0..BANK_DEPTH-2 do
+    bank_pipe[i] := bank_pipe[i+1];
+  endfor;
+  undefine bank_pipe[BANK_DEPTH-1];
+  bank_count := bank_count - 1;
+end;
+
+-- ============================================================================
+-- Response builder and egress checks
+-- ============================================================================
+
+procedure respond(b: beat_t; value: value_t);
+begin
+  switch beat_status[b]
+  case st_retired:
+  case st_responded:
+    error "second response for one beat";
+  else
+    error "response for a beat that has not retired";
+  endswitch;
+
+  if beat_kind[b] = kind_event then
+    assert value = beat_expected[b] "response value is not the counter before the event";
+    assert beat_sequence[b] = responded "responses leave out of retirement order";
+    for x: beat_t do
+      if x < b & beat_kind[x] = kind_event
+         & beat_context[x] = beat_context[b] then
+        assert beat_status[x] = st_responded "responses of one context leave out of arrival order";
+      endif;
+    endfor;
+    responded := responded + 1;
+  endif;
+
+  for x: beat_t do
+    if x < b & beat_kind[x] = kind_config then
+      assert beat_status[x] = st_responded "response overtakes an earlier acknowledgement";
+    endif;
+    if beat_kind[b] = kind_config & x < arrived & x != b then
+      if x < b then
+        assert beat_status[x] = st_responded "acknowledgement overtakes an earlier response";
+      else
+        assert beat_status[x] != st_responded "acknowledgement behind a later response";
+      endif;
+    endif;
+  endfor;
+
+  beat_status[b] := st_responded;
+end;
+
+rule "builder takes emit entry"
+  !builder_busy & emit_count > 0
+==>
+begin
+  builder := emit_queue[0];
+  for i: 0..EMIT_DEPTH-2 do
+    emit_queue[i] := emit_queue[i+1];
+  endfor;
+  undefine emit_queue[EMIT_DEPTH-1];
+  emit_count := emit_count - 1;
+
+  if builder.item = item_ack then
+    respond(builder.beat, 0);
+    undefine builder;
+  else
+    builder_busy := true;
+    builder_index := 0;
+  endif;
+end;
+
+rule "builder emits response"
+  builder_busy
+==>
+var
+  r: log_record_t;
+begin
+  r := builder.log.entry[builder_index];
+  respond(r.beat, apply(builder.opcode, builder.base, r.prefix));
+  builder_index := builder_index + 1;
+  if builder_index = builder.log.count then
+    builder_busy := false;
+    undefine builder;
+    builder_index := 0;
+  endif;
+end;
+
+-- ============================================================================
+-- End of run
+-- ============================================================================
+
+-- The counter is checked against a fold of every update in retirement
+-- order, rebuilt from the beat history and not from the running reference.
+rule "all beats answered"
+  arrived = BEATS & !head_valid
+  & forall b: beat_t do beat_status[b] = st_responded endforall
+==>
+var
+  fold: value_t;
+begin
+  assert forall w: way_t do way[w].state = way_free endforall "table not empty at end";
+  assert !write.valid & retire_count = 0 & bank_count = 0 & emit_count = 0
+         & !builder_busy "pipeline not empty at end";
+
+  fold := 0;
+  for s: beat_t do
+    for b: beat_t do
+      if beat_kind[b] = kind_event & beat_sequence[b] = s & s < retired then
+        fold := apply(beat_opcode[b], fold, beat_operand[b]);
+      endif;
+    endfor;
+  endfor;
+  assert counter = fold "final counter is not the fold of all updates";
+  assert responded = retired "events retired and answered differ";
+
+  reset_all();
+end;
+
+-- ============================================================================
+-- Invariants
+-- ============================================================================
+
+invariant "one open entry per context and counter"
+  forall x: way_t do forall y: way_t do
+    (x != y & way[x].state = way_open & way[y].state = way_open)
+    -> way[x].context != way[y].context
+  endforall endforall;
+
+invariant "closed entries fit in the retire queue"
+  closed_ways() + retire_count <= RETIRE_DEPTH;
+
+invariant "emit credit covers bases in flight"
+  emit_count + bank_count <= EMIT_DEPTH;
+
+invariant "bank holds the reference when idle"
+  bank_count = 0 -> counter = reference;

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# katun_aoe.toml  Sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = ["signoff/katun_aoe.limits.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/katun_aoe/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/katun_aoe/base/6_final.odb"
+gds   = "build/flow/results/asap7/katun_aoe/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's fakeram model ORs writes and its fakeregfile model has other
+# ports than the LEF, so both memories are simulated from the project's own.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/katun_aoe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/katun_aoe_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/katun_aoe_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
