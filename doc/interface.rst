@@ -167,7 +167,8 @@ Several contexts, one counter                  Updates take effect in some order
 Different counters, same bank or not           Order between them is free
 Same context and counter merged in one entry   As if applied one by one in arrival order
 Refused event                                  Value 0, leaves in any order relative to the
-                                               other responses
+                                               responses of other events (the configuration
+                                               rule below still holds)
 Configuration packet                           Waits until every earlier event has updated
                                                its counter, then takes effect. Its response
                                                leaves after the response of every earlier
@@ -192,7 +193,10 @@ s_axis_tready is low while the core domain is in reset, for the whole counter
 sweep that follows a core reset (1,024 cycles), while mbist_en is high, and
 whenever the block cannot take another beat. It falls one cycle before the
 core logic enters reset, so no beat is accepted at the edge where reset takes
-effect.
+effect. Because mbist_en is synchronized, s_axis_tready falls a few core_clk
+cycles after mbist_en rises, so the host must not offer a beat from the
+rising edge of mbist_en until s_axis_tready is high again after mbist_en has
+fallen.
 
 When the host holds m_axis_tready low, responses collect in the egress FIFO
 and the queues in front of it, and s_axis_tready falls once they are full.
@@ -249,14 +253,15 @@ A rising mbist_en starts a March C- test of all ten memories, two counter
 banks at a time, with both log memories tested alongside the first pair. The
 run takes about 10,300 core_clk cycles. mbist_en must only be raised while no
 beat is in flight and the egress stream is idle, and it must stay high until
-mbist_done rises. While mbist_en is high, s_axis_tready is low.
+mbist_done rises. s_axis_tready is low while the test runs (section 7).
 
 mbist_done rises when the run ends, and mbist_fail is high with it if any
 read returned an unexpected value. Both stay unchanged until the next rising
 edge of mbist_en, and both are low after a core reset. March C- ends by
 reading zeros, so a passing run leaves every counter at zero. After mbist_en
 falls, the block takes traffic again without a reset, with its configuration
-registers as they were.
+registers as they were. After a failing run the counter values are undefined,
+and a core reset must be applied before traffic.
 
 10 Scan
 =======

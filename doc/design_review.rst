@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan, with fixes and tests
+.. ----------------------------------------------------------------------------
+
+=======================
+Katun-AOE Design Review
+=======================
+
+1 Faults and fixes
+==================
+
+Before design work started, the block's plan was checked by working concrete
+cases through it. Each fault below was shown with a failing case, and the
+specification was changed for each. Rows DR-1 to DR-8 come from the first
+review, and rows DR-9 to DR-13 from a second review of the corrected plan.
+The table gives the failing case, its severity, the fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 32 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One context adds to one counter every cycle. When the entry reaches
+       its 32-cycle age while S2 hits it or S3 writes it, retiring it loses
+       the S2 event, and waiting for an idle cycle never ends, so the log
+       fills and ingress drops to about 0.92 events per cycle.
+     - serious
+     - Closing is decided in S2. A closed entry takes no hit, the next event
+       of its tag allocates a new way, and the entry retires after its
+       pending S3 write. Victims and the barrier close the same way.
+     - hot run, Murphi pipeline model
+   * - DR-2
+     - Many contexts add to one counter, or one context alternates add and
+       XOR on it. Each event retires alone and waits for the previous
+       write-back at E + 4, so one update issues every five cycles and
+       ingress runs at 0.2 events per cycle.
+     - serious
+     - The newest in-flight result of the counter is forwarded as the base
+       and the bank read is skipped. A hit with another opcode closes the
+       entry and allocates a new way in the same cycle.
+     - contexts and alternate runs, Murphi pipeline model
+   * - DR-3
+     - The host holds m_axis_tready low under virus traffic. Aging entries,
+       the retire queue and the bank pipeline keep producing bases after
+       the emit queue is full, so responses are lost and their log records
+       leak until ingress stops for good.
+     - serious
+     - The retire queue issues only against a free emit-queue slot,
+       counting retires in flight. S2 stalls before closing into a full
+       retire queue. The free-record and s_axis_tready thresholds count
+       every beat past S0.
+     - backpressure run
+   * - DR-4
+     - An event to counter 3 is followed by a packet that swaps banks 3 and
+       4. The event is still in the bank pipeline when the packet applies,
+       so the acknowledgement leaves first and the update lands in the
+       remapped bank. A refused event can also overtake an earlier event of
+       its context and counter.
+     - serious
+     - The barrier waits until the table, the retire queue and the bank
+       pipeline are empty, and the acknowledgement follows every earlier
+       base. The order of refused responses is specified as free, with
+       value 0.
+     - config and refuse runs, Murphi message model
+   * - DR-5
+     - A host reset while core_clk is stopped zeroes the read pointer but
+       leaves the write pointer at 9, so nine old responses are sent again.
+       A core reset while host_clk is stopped lets the core write 25 words
+       into 16 slots.
+     - serious
+     - A reset handshake holds both pointers at zero until each side has
+       seen the other side's reset through a synchronizer. A reset is
+       specified to complete only while both clocks run.
+     - core_reset and host_reset runs, each with the other clock stopped
+   * - DR-6
+     - core_rst_n falls between two edges. The registered s_axis_tready is
+       still high at the next edge, which completes a transfer and clears
+       the skid register together. On the host side, a reset arriving at
+       any time can zero the read pointer before the synchronized write
+       pointer, and a stale word is loaded.
+     - serious
+     - Each domain's reset asserts and releases on its own clock.
+       s_axis_tready is forced low from an early tap one cycle ahead. The
+       host output register loads only while a synchronized flag shows the
+       FIFO live.
+     - core_reset and host_reset runs (reset at every handshake phase, an
+       access in the first cycle after), four-state netlist simulation
+   * - DR-7
+     - At about 330 x 73 um only the bump row at y = 25 um lies inside the
+       outline, and the pad at x = 325 um overhangs the east edge, leaving
+       six bumps. The ends are fed from one side, and a sheet solve of
+       M8 and M9 gives up to 18 mV, against 16.8 mV for the whole grid
+       and 10 mV for those two layers.
+     - serious
+     - The outline stays at the 50% utilization rule. The bump map keeps
+       only pads wholly inside it, the IR budget is derived for those bumps
+       with their one-sided spans, and the ends hold low-power logic under
+       reinforced straps.
+     - IR run on the first routed design with its bump map, and the run
+       after hot-spot repair
+   * - DR-8
+     - Zeroing all eight banks at once after a core reset clocks every bank
+       for 256 cycles, about 35 mW in the bank row against about 22 mW under
+       the virus, above even 1.25 times the virus.
+     - minor
+     - The sweep clears two banks at a time in 1,024 cycles, and MBIST
+       tests two banks at a time.
+     - core_reset run (s_axis_tready low for the whole sweep, every counter
+       zero after), mbist run
+   * - DR-9
+     - A core reset alone can resend a delivered response. The write
+       pointer and the live flag cross through separate synchronizers, so
+       for one cycle the host can see pointer 0, its own pointer at 5 and a
+       live FIFO.
+     - serious
+     - The live flag drops first and the write pointer and words freeze.
+       The pointers are zeroed only after the host acknowledges that it has
+       stopped loading, and the host loads again only after it has seen the
+       zeroed pointer.
+     - core_reset run, assertion in the FIFO
+   * - DR-10
+     - An update to counter 8 can wait without limit while counter 0, in
+       the same bank, is updated every cycle, because that bank is written
+       back in every cycle.
+     - serious
+     - A write-back superseded by a newer in-flight update of the same
+       counter is cancelled. Once the oldest retire-queue entry has been
+       passed over a fixed number of times, nothing else issues to its bank
+       until it has read.
+     - contexts run starvation probe (512-cycle bound), Murphi pipeline
+       model
+   * - DR-11
+     - Responses are discarded while the host is not in reset: with
+       host_clk stopped and a core reset pulsed, or for a refused event
+       right after a host reset ends.
+     - serious
+     - The core discards only while its synchronized copy of host_rst_n
+       shows the host in reset. Otherwise it holds the response and
+       backpressures.
+     - core_reset run with host_clk stopped, host_reset run
+   * - DR-12
+     - Both rails are fed from both sides only between x = 75 and 225 um at
+       a width of 330 um, while the bank row needs 244 um, so the row cannot
+       stay between the outer bumps of each rail.
+     - serious
+     - The row is centred near x = 150 um, the bumps' centroid, so each rail
+       feeds 47 um of it from one side, and M8 and M9 are sized for the
+       banks there. An IR run on the placed floorplan confirms it before
+       the outline is frozen.
+     - IR run on the first routed design
+   * - DR-13
+     - mbist_en entered running core logic without a synchronizer, and the
+       case analysis of the timing modes hid the path.
+     - serious
+     - mbist_en passes a two-flop synchronizer on core_clk, and only the
+       synchronized copy drives the controller, the macro multiplexers and
+       the clock-gate enables. It is listed among the crossings with a
+       1.0 ns bound.
+     - mbist run, crossing check at sign-off

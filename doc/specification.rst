@@ -1,0 +1,864 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Katun-AOE block specification and physical plan
+.. ----------------------------------------------------------------------------
+
+=======================
+Katun-AOE Specification
+=======================
+
+1 Design
+========
+
+Katun-AOE is the atomic read-modify-write coalescing engine of the DPU's
+hot-counter path. It takes one atomic event per core cycle from the
+match-action pipeline, merges events that hit a pending update of the same
+context and counter, applies each pending update to its counter with a single
+bank read-modify-write, and returns one response per event to the host DMA
+engine. The DPU hashes its counter space into four slices and places one copy
+of the block per slice. This specification covers one copy.
+
+The block is one level, ``katun_aoe``, hardened flat in ASAP7 at 850 MHz with
+no partitions. Its ports, beat formats, registers, ordering rules, resets,
+memory BIST and scan are specified in Katun-AOE Interface and Programming
+Model, and are not repeated here. This specification gives the
+implementation behind them.
+
+The main figures are listed below. Values marked as planning estimates were
+set before synthesis, and each is replaced by the measured value at RTL
+freeze.
+
+=============================== ============================== ===================
+Figure                          Value                          Source
+=============================== ============================== ===================
+Core clock                      850 MHz (1.176 ns)             requirement
+Host clock                      1 GHz, asynchronous to core    requirement
+Throughput                      1 event and 1 response a cycle requirement
+Counters                        2,048 of 64 bits               requirement
+Counter banks                   8 of 256 x 64, single port     requirement
+Response log                    128 records of 128 bits        requirement
+In-flight table                 8 sets x TABLE_WAYS ways       section 3.4
+TABLE_WAYS                      4 (32 entries), 3 to 6 allowed planning estimate
+Standard cells                  about 48,000                   planning estimate
+Cell area after scan            about 7,500 um2                planning estimate
+Outline                         about 330 x 73 um              planning estimate
+=============================== ============================== ===================
+
+TABLE_WAYS is set after the first synthesis to the value whose cell count
+comes nearest to 48,000, within 24 to 48 entries.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two functional clocks are asynchronous to each other, and every signal
+between them passes one of the crossings of section 8.3. The clocks and the
+time left after setup uncertainty are given in the following table.
+
+=========== ======== ============= ============== ======================================
+Clock       Period   Setup / hold  After setup    Registers
+                     uncertainty   uncertainty
+=========== ======== ============= ============== ======================================
+core_clk    1,176 ps 35 / 8 ps     1,141 ps       everything but the egress read side
+host_clk    1,000 ps 30 / 8 ps     970 ps         FIFO read pointer, its synchronizers,
+                                                  handshake flags, host output register
+shift       10 ns    35 / 8 ps     9,965 ps       both clocks, scan shift at 100 MHz
+=========== ======== ============= ============== ======================================
+
+core_clk enters at the centre of the north edge and host_clk at the centre of
+the south edge. Each macro's clock is gated by its own access enable through
+the ``clock_gate`` wrapper (section 4.3).
+
+2.2 Resets
+----------
+
+Both reset inputs are asynchronous and active low. Each enters a
+``reset_sync`` wrapper on its own clock. Two synchronizing stages give the
+early tap, and one more stage gives the domain reset, so the domain reset
+asserts and releases on the domain's clock one cycle after the early tap.
+Every flop uses the domain reset as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. A reset therefore takes effect only while its
+clock runs.
+
+The early tap of the core reset forces the registered s_axis_tready low. The
+register is already low at the edge at which the core logic first sees its
+reset, so no beat is accepted into a block that is being cleared.
+
+The core also keeps its own copy of host_rst_n, taken through a ``sync_2ff``
+on core_clk. This copy is the only thing that tells the core that the host
+domain is in reset, and the write side of the egress FIFO discards responses
+only while it shows reset (section 2.3).
+
+With test_mode high, each ``reset_sync`` passes its reset input straight to
+its domain, so that scan capture can reset the logic from the pin.
+
+What a reset of one domain alone does at the ports is given in Katun-AOE
+Interface and Programming Model, section 8. Inside the block, a core reset
+clears the table, the queues, the log state and the configuration, and then
+starts the counter sweep. The sweep writes zero to two banks at a time, one
+row of each per cycle, so the 2,048 counters take 8 x 256 / 2 = 1,024 cycles.
+Section 6.5 gives the reason for two banks rather than eight.
+
+2.3 Egress FIFO reset handshake
+-------------------------------
+
+The egress FIFO holds 16 words of 128 bits in flops written on core_clk, with
+Gray-coded write and read pointers. A reset of either domain is carried to
+the other side by flags that each pass a ``sync_2ff``, and the FIFO keeps the
+following rules.
+
+1. The host output register loads a word only while the host sees the FIFO
+   as live and its synchronized copy of the write pointer differs from its
+   read pointer.
+2. A reset of either domain ends the live state before any pointer is
+   zeroed. On a core reset the live flag is cleared first, and from then on
+   the write pointer and the stored words do not change.
+3. The write pointer is zeroed only after the host has acknowledged, through
+   its own flag, that it has stopped loading.
+4. The host loads again only after it has seen, through its synchronizers,
+   the zeroed write pointer and a live flag raised after that zeroing. A
+   pointer or flag value launched before the reset is never taken as
+   current.
+5. The write side discards a response only while the core's synchronized copy
+   of host_rst_n shows the host in reset. At any other time, a response that
+   cannot be written is held, and the credits of section 3.7 stop the
+   pipeline behind it.
+6. A word already in the host output register stays offered until it is
+   accepted, whatever the core domain does.
+7. Every step waits for a flag that has crossed a synchronizer, so a reset
+   completes only while both clocks run. With host_clk stopped, the core side
+   waits at rule 3 and backpressures.
+
+Rules 2 to 4 prevent the stale word that separate synchronizers would
+otherwise allow. If the write pointer and the live flag crossed
+independently, the host could see a zeroed write pointer, its own read
+pointer still at 5 and a live FIFO in the same cycle, and deliver an old word
+again. An assertion in the FIFO checks that the host never loads a word
+between the fall of the live flag and its sight of the zeroed write
+pointer.
+
+2.4 Modes
+---------
+
+There are three timing modes, each with its own SDC. The values that each
+mode holds by case analysis are listed below.
+
+====== ============================ ==================================================
+Mode   Clocks                       Held by case analysis
+====== ============================ ==================================================
+func   core_clk 1.176 ns,           test_mode 0, scan_en 0, mbist_en 0
+       host_clk 1.0 ns
+mbist  core_clk 1.176 ns,           test_mode 0, scan_en 0
+       host_clk 1.0 ns
+shift  core_clk and host_clk 10 ns  test_mode 1, scan_en 1, mbist_en 0
+====== ============================ ==================================================
+
+The core logic sees mbist_en only through a ``sync_2ff`` on core_clk, whose
+synchronized copy alone drives the MBIST controller, the macro input
+multiplexers and the clock-gate enables. Case analysis does not pass through
+the synchronizer, so every path from the synchronized copy is timed in func
+as well as in mbist. In mbist the pin is left free, so its path into the
+synchronizer carries the crossing bound of section 8.3. The synchronized copy
+changes only while every macro is idle, because mbist_en may be raised only
+with no beat in flight (Katun-AOE Interface and Programming Model,
+section 9).
+
+3 Pipeline and units
+====================
+
+3.1 Stages
+----------
+
+The main pipeline runs on core_clk at one stage a cycle. Its stages are
+listed in order.
+
+========= ================= ===================================================
+Stage     Unit              Work
+========= ================= ===================================================
+S0        ingress           two-entry skid register, registered s_axis_tready
+S1        front end         decode, opcode enable check, set hash, barrier
+S2        in-flight table   read the set, compare tag and opcode in every way
+                            and against the event in S3, hit or allocate,
+                            choose a victim, close entries, update tags and
+                            ages, read the hit way's slot
+S3        combiner          A = bypass ? last result : slot,
+                            slot = op(A, operand), log record with prefix A
+R0 to R4  counter store     retire queue, bank read, base op slot total,
+                            write back, base to the emit queue
+E0 to E2  response builder  walk the records of one retired entry,
+                            value = op(base, prefix), write the FIFO
+H         egress            FIFO of 16 words, host output register
+========= ================= ===================================================
+
+On allocation the prefix A is the identity of the opcode (zero for ADD, UMAX,
+OR and XOR, all ones for AND, 0x8000_0000_0000_0000 for SMAX), so
+op(base, prefix) gives the counter value just before each event.
+
+3.2 Units
+---------
+
+The RTL holds one module per file, with the file named after its module. The
+modules are listed below.
+
+=================== =========================================================
+Module              Contents
+=================== =========================================================
+katun_aoe           top level, wiring only
+ingress_skid        S0 skid register and s_axis_tready register
+front_end           decode, configuration registers, set hash, barrier
+inflight_table      tags, ages, slots, victim choice and closing
+combiner            S3 bypass, merge and log record
+atomic_alu          the one ALU for all six opcodes, used in S3, in the
+                    counter store and in the response builder
+response_log        two log macros, record links and free list
+counter_store       retire queue, scheduler, eight bank wrappers, sweep
+response_builder    emit queue and record walk
+egress_fifo         asynchronous FIFO, reset handshake, host output register
+mbist_ctrl          March C- controller
+sram_bank           wrapper of one counter bank macro
+sram_log            wrapper of one log macro
+clock_gate          integrated clock gate with test enable
+sync_2ff            two-flop synchronizer
+reset_sync          reset synchronizer with early tap and test bypass
+=================== =========================================================
+
+3.3 Merge loop
+--------------
+
+The merge loop is the one-cycle path in S3. The flop holding the last result
+feeds the bypass multiplexer, the 64-bit ALU and the slot write, and returns
+to itself. The compare that decides the bypass is made in S2 against the
+event then in S3, one cycle ahead, so S3 holds no compare. The wires from
+the table across the strip come on top of the loop's estimate in section 8.1.
+For this reason the combiner is placed in the centre section directly under
+the ingress pins, with the table spread east and west along the south
+band.
+
+3.4 In-flight table and closing
+-------------------------------
+
+The table has eight sets of TABLE_WAYS ways. An entry holds a tag (context,
+counter and opcode), an age and one pending 64-bit slot, and it links to its
+log records. The set index is the hash given in Katun-AOE Interface and
+Programming Model, section 5.
+
+An entry is closed, with its slot total and its list of records, in any of
+these cases:
+
+- it is chosen as the victim of an allocation,
+- an event of the same context and counter but another opcode arrives,
+- its oldest record is 32 cycles old,
+- a configuration barrier starts.
+
+The decision is always taken in S2. A closed entry takes no further hits, so
+an event of its tag that reaches S2 misses and allocates a new way without a
+bypass. The closed entry enters the retire queue after the S3 write that it
+already has in flight, and its way is then free. A hit with another opcode
+thus closes the old entry and allocates the new one in the same cycle, with
+no bubble.
+
+3.5 Counter store
+-----------------
+
+Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
+holds eight closed entries and issues at most one a cycle. It issues the
+oldest entry whose bank is not written back in the issue cycle, and only
+against a free emit-queue slot, counting the retires already in the bank
+pipeline. A bank read at edge E is written back at edge E + 4. The bank
+pipeline crosses the strip in registered steps, so read data and write data
+each get a full cycle for the wire.
+
+Forwarding
+  When an update of the same counter is in the bank pipeline, the newest
+  in-flight result is forwarded as the base and the bank read is skipped.
+  Updates of one counter can therefore issue on consecutive cycles, and the
+  combine stage closes a one-cycle loop like the merge loop.
+
+Write-back cancellation
+  A write-back is cancelled when a newer in-flight update of the same counter
+  has taken its result as base. Only the last update of a run of one counter
+  writes its bank, so a hot counter does not occupy its bank's port every
+  cycle.
+
+Anti-starvation
+  Each time another entry issues ahead of the oldest entry, a pass count of
+  the oldest entry is incremented. Once the count reaches a fixed limit set
+  in the counter store, nothing else issues to that entry's bank until the
+  oldest entry has read. Its bank is then free after at most four cycles,
+  when the write-backs already in flight have landed.
+
+Without the last two rules an update can wait without limit behind a hot
+counter of the same bank (counters 0 and 8 under the reset map). With them,
+the response bound of Katun-AOE Interface and Programming Model, section 6
+holds, and the testbench measures it (section 9.2).
+
+3.6 Response log and builder
+----------------------------
+
+A log record is allocated in S3 for every event, refused or not, and for
+every configuration packet. Records are appended in arrival order and linked
+by pointers held in flops beside the log, so an append is one macro write. A
+refused event or the acknowledgement of a configuration packet writes one
+record and goes to the emit queue without a bank access. The response
+builder reads one record a cycle, back to back across entries, and rebuilds
+each value as op(base, prefix).
+
+3.7 Credits
+-----------
+
+Every producer stops on a credit from its consumer, so nothing is dropped
+under backpressure:
+
+- the retire queue issues only while the emit queue has a free slot for
+  every retire in the bank pipeline and the new one,
+- S2 stalls when it must close an entry into a full retire queue,
+- the response builder stops while the FIFO is full or held (section 2.3),
+- s_axis_tready falls while the free log records do not cover every beat
+  already past S0, the two skid entries included.
+
+3.8 Configuration barrier
+-------------------------
+
+A configuration packet stops in S1 and closes every table entry. It waits
+until the table, the retire queue and the bank pipeline are empty, then
+writes its register, or rejects a bank map that is not a permutation. Its
+acknowledgement record enters the emit queue behind every earlier base, and
+the beats behind it see the new configuration. Values stay in their physical
+rows when the bank map changes.
+
+3.9 Hazards
+-----------
+
+Each hazard below is designed in and has a test (section 9). The table gives
+its resolution.
+
+=========================================== ==================================================
+Hazard                                      Resolution
+=========================================== ==================================================
+Same entry in S2 and S3                     bypass of the last result
+Closing an entry that S2 hits or S3 writes  closed in S2, no later hit, retired after the
+                                            S3 write
+Hit with another opcode                     close the entry and allocate a new way in the
+                                            same cycle
+Second update of a counter in flight        newest in-flight result forwarded as base,
+                                            bank read skipped
+Older write-back of a forwarded counter     cancelled, the newest update writes
+Bank read in the cycle of a write-back      the scheduler issues another entry
+Hot counter in the bank of a waiting entry  cancellation and the pass limit of section 3.5
+Full retire queue, emit queue, FIFO or log  credits back to S2, s_axis_tready low
+Configuration packet                        barrier until empty, then apply
+Reset of one domain                         synchronous assertion, early tap on
+                                            s_axis_tready, FIFO reset handshake
+mbist_en raised in operation                synchronized on core_clk, used only from
+                                            the synchronized copy
+=========================================== ==================================================
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The ten macros come from the ASAP7 platform of OpenROAD-flow-scripts. Their
+use and sizes are given in the following table.
+
+============== ================== ===== ========= ================= ============== ========
+Role           Macro              Count Words x   Ports             Size (um)      Area
+                                        bits                                       (um2)
+============== ================== ===== ========= ================= ============== ========
+Counter bank   fakeram_256x64     8     256 x 64  one read-write    16.72 x 42.00  702.24
+Response log   fakeregfile_128x64 2     128 x 64  one read, one     8.36 x 33.60   280.90
+                                                  write
+============== ================== ===== ========= ================= ============== ========
+
+The ten macros cover 8 x 702.24 + 2 x 280.90 = 6,179.7 um2. Every signal pin
+lies on the macro's west edge on M4, or on its east edge when the macro is
+mirrored. Their obstructions reach M4 only, so M5 to M7 can route over them.
+
+4.2 Log record
+--------------
+
+The two log macros hold one 128-bit record at the same address. The prefix
+macro holds the prefix A of section 3.1, and the info macro holds the other
+fields, laid out as bits 127:64 of the egress beat. The record is given
+below.
+
+========== ========= ===========================
+Macro      Bits      Field
+========== ========= ===========================
+prefix     63:0      prefix A
+info       31:0      return tag
+info       47:32     context
+info       58:48     counter index
+info       61:59     opcode or register select
+info       63:62     status
+========== ========= ===========================
+
+A response carries the info macro's word in bits 127:64 and op(base, prefix)
+in bits 63:0, or zero there for any status other than DONE. Record links and
+the free list are flops in ``response_log``, not macro bits.
+
+4.3 Clock gating and models
+---------------------------
+
+The Liberty view of each macro charges 1.345 pJ on every clock edge,
+whether the macro is accessed or not. An ungated macro would draw
+2 x 1.345 pJ x 850 MHz = 2.29 mW, so each macro clock (both clocks of a log
+macro) is gated by its own access enable.
+
+The kit's Verilog model of fakeregfile_128x64 has the ports of a single-port
+memory, which do not match the two-port Liberty and LEF views. The project
+therefore writes its own behavioural model of each macro, with the ports of
+the Liberty view, for simulation of the RTL and the netlists.
+
+The macros have a typical view only (0.7 V, 25 C). Their timing is derated by
+10% at the other corners, which makes every figure below that involves a
+macro an estimate. The read access is 218 ps in the typical view and 240 ps
+derated. Each input needs 50 ps of hold in that view, about 55 ps derated,
+so every pin channel keeps room for hold buffers next to the bank-side
+registers.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a strip of 4.5:1 with its long axis east-west, pressed between
+the match-action pipeline to the north and the host DMA engine to the south.
+Its size follows from a starting utilization of 50% of the area that macros
+and their keep-outs leave free.
+
+Each macro is counted with 5 um added to its width and 5 um to its height.
+The width share is the keep-out on its pin edge, which for a bank is its half
+of the 10 um channel shared with its mirrored neighbour. The height share is
+the keep-out on the edge that faces the standard cells. The edge flush with
+the outline and the back edge that abuts another macro take none. The channel
+is counted as macro area although hold buffers are placed in it, so the free
+area is not overstated. The arithmetic is laid out below.
+
+================== =============== =============== ===== ============
+Macro              Macro (um)      With keep-out   Count Area (um2)
+================== =============== =============== ===== ============
+fakeram_256x64     16.72 x 42.00   21.72 x 47.00   8     8,166.7
+fakeregfile_128x64 8.36 x 33.60    13.36 x 38.60   2     1,031.4
+Total                                              10    9,198.1
+================== =============== =============== ===== ============
+
+This is about 9,200 um2, against the planning estimate of about 9,100 um2.
+The difference changes the outline by under 0.2 um in height.
+
+The cells take about 7,500 um2 after scan, the planning estimate for 48,000
+cells. At 50% utilization they need 15,000 um2 of free area, so the outline
+holds about 24,200 um2. At 4.5:1 the width is the square root of
+4.5 x 24,200, or 330.0 um, and the height 73.3 um, which is rounded to 330 x 73 um (24,090 um2). The
+free area is then 24,090 - 9,198 = 14,892 um2, and 7,500 um2 of cells fill
+50.4% of it.
+
+These figures are the planning estimate. At RTL freeze the floorplan script
+derives the outline again from the cell area measured after synthesis and
+the scan swap, with the keep-outs that it actually places, and its result
+replaces the figures above. The outline then joins the locked limits as a
+goal on die_area_um2, and the bump plan of section 6 is redone for it.
+
+5.2 Placement
+-------------
+
+The banks stand in one row along the north edge, flush with it, four west and
+four east of a centre section. They are placed in mirrored pairs with their
+pin edges facing across a shared 10 um channel, so the row is
+
+  4 x (2 x 16.72 + 10) + 70 = 4 x 43.44 + 70 = 243.8 um,
+
+about 244 um, with a centre section about 70 um wide. Section 6.2 places the
+row between x = 28 and 272 um, so its sections are as follows.
+
+=================== ============== ==========================================
+Section             x (um)         Contents
+=================== ============== ==========================================
+West end            0 to 28        reset synchronizers, test logic
+Pair 1              28 to 71       two banks, shared pin channel
+Pair 2              71 to 115      two banks, shared pin channel
+Centre section      115 to 185     ingress skid, front end, combiner, log
+                                   macros at the south edge
+Pair 3              185 to 228     two banks, shared pin channel
+Pair 4              228 to 272     two banks, shared pin channel
+East end            272 to 330     low-power logic only
+=================== ============== ==========================================
+
+A channel carries the 2 x 139 signal pins of its pair south to the bank-side
+registers. Its 10 um width holds 277 M3, 208 M5 and 156 M7 vertical tracks,
+641 in all, so the pins use under half of them and the rest is left for
+straps and hold buffers.
+
+Below the bank row a south band of 73 - 47 = 26 um (96 rows of 0.27 um) runs
+the full width. It holds the table, spread east and west, the counter store's
+retire queue and ALU at the centre, and the MBIST controller near the centre,
+which uses the same bank-side registers as the counter store. Each bank's
+address and write-data registers sit at the south end of its pin channel.
+The two log macros stand side by side at the south edge of the centre
+section, with the response builder and the egress FIFO beside them under the
+egress pins.
+
+5.3 Pins
+--------
+
+The pins are placed by edge, as given below. North and south pins are on M5,
+whose track pitch is 0.048 um, and west pins on M4. Each clock pin stands in
+the middle of its interface.
+
+====== ================================================ ===== ========= ========
+Edge   Ports                                            Pins  Span      Pitch
+====== ================================================ ===== ========= ========
+North  s_axis_tdata[127:0], s_axis_tvalid,              131   62.4 um   0.48 um
+       s_axis_tready, core_clk
+South  m_axis_tdata[127:0], m_axis_tvalid,              131   62.4 um   0.48 um
+       m_axis_tready, host_clk
+West   core_rst_n, host_rst_n, test_mode, scan_en,      39    54.7 um   1.44 um
+       scan_in[15:0], scan_out[15:0], mbist_en,
+       mbist_done, mbist_fail
+East   none                                             0
+====== ================================================ ===== ========= ========
+
+A span is 130 or 38 pitches. The ingress pins are centred over the 70 um
+centre section, where the bank row leaves the north edge free. The egress
+pins start just east of the log macros and run along the south band, next
+to the response builder and the egress FIFO. The west pins are centred on
+the 73 um height.
+
+6 Bumps and power
+=================
+
+6.1 Bump plan
+-------------
+
+Supply enters only from package bumps. They lie at (25 + 50i, 25 + 50j) um
+from the southwest corner, with VDD where i + j is even and VSS where it is
+odd. Each bump is modelled as a 20 um landing pad on M9, and it feeds the
+block only if the pad lies wholly inside the outline, that is, if its centre
+is at least 10 um from every edge.
+
+At a height of 73 um the row at y = 25 um qualifies (pads up to 35 um), while
+the row at y = 75 um does not (pads up to 85 um). Along the row, a bump at x
+is kept if x + 10 <= 330. The bumps of the 330 um outline are listed below.
+
+==== ======== ====== ============= ========
+i    x (um)   Rail   Pad x (um)    Kept
+==== ======== ====== ============= ========
+0    25       VDD    15 to 35      yes
+1    75       VSS    65 to 85      yes
+2    125      VDD    115 to 135    yes
+3    175      VSS    165 to 185    yes
+4    225      VDD    215 to 235    yes
+5    275      VSS    265 to 285    yes
+6    325      VDD    315 to 335    no
+==== ======== ====== ============= ========
+
+The row therefore holds six bumps, three of each rail, 100 um apart within a
+rail. A seventh would need a width of at least 335 um. The bump map is
+generated from the frozen outline, and the IR sources are the M9 strap points
+under each kept pad.
+
+6.2 Bank row against the bumps
+------------------------------
+
+A rail is fed from both sides only between its outer bumps: VDD from 25 to
+225 um, VSS from 75 to 275 um. Both rails are fed from both sides only
+between 75 and 225 um, a span of 150 um, and the 244 um bank row cannot fit
+in it. The row is therefore centred on the bumps' centroid,
+
+  (25 + 75 + 125 + 175 + 225 + 275) / 6 = 150 um,
+
+and not on the die centre at 165 um. It spans 150 - 122 = 28 um to
+150 + 122 = 272 um. The parts of the row fed from one side are given below.
+
+============= ========== ================= ======================
+Rail          Two-sided  Row fed one side  One-sided length
+============= ========== ================= ======================
+VDD           25 to 225  225 to 272        47 um (about pair 4)
+VSS           75 to 275  28 to 75          47 um (about pair 1)
+============= ========== ================= ======================
+
+Centred on the die centre, the row would span 43 to 287 um and leave 62 um of
+it on one side of VDD. Centring it at 150 um gives each rail the same 47 um.
+The M8 and M9 straps over pairs 1 and 4 are sized for those banks, and the
+rest of each end holds low-power logic. An IR run on the placed floorplan
+confirms this before the outline is frozen.
+
+6.3 IR budget
+-------------
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus
+power. Static drop is linear in the load current, so the limit at the virus
+power itself is 3% / 1.25 = 2.4%. At the typical corner's 0.7 V supply this
+is 0.024 x 700 mV = 16.8 mV per rail. It is divided as follows.
+
+=================== ==========
+Part of the grid    Budget
+=================== ==========
+M8 and M9 mesh      10.0 mV
+M7 down to cells    6.8 mV
+Total per rail      16.8 mV
+=================== ==========
+
+The IR analysis adds 2.0 mW to each bank macro and 1.5 mW to each log macro,
+19 mW in all, on top of what their Liberty views state, so macro power is
+counted high. Hot spots are expected at the centre, where the adders, the log
+macros and the bank traffic meet, and over pairs 1 and 4. After the first IR
+map the straps are reinforced there and a second map is made, and timing is
+closed again after every change of the grid.
+
+6.4 Power grid
+--------------
+
+The grid is made of the layers below. Signals route on M1 to M7, and M8 and
+M9 carry power only.
+
+====== =========== =========================================================
+Layer  Direction   Use
+====== =========== =========================================================
+M1, M2 horizontal  follow-pins on every row
+M5     vertical    straps, also across the macros' M4 supply pins
+M6     horizontal  straps
+M7     vertical    straps
+M8     horizontal  dense power mesh, carries current along the strip
+                   between bumps 100 um apart on each rail
+M9     vertical    dense power mesh and bump pads
+====== =========== =========================================================
+
+6.5 Bank row load by mode
+-------------------------
+
+The power virus is the testbench's workload run. Every event misses to a
+different bank with all operand bits toggling, so each cycle has one bank
+read, one bank write and both log macros active. No other mode may load the
+bank row harder. The load of the bank row is estimated below from the
+Liberty views (2.29 mW for each clocked macro, section 4.3, and 0.13 mW
+leakage each) and the 2.0 mW added to each bank for IR. These figures rest
+on the typical-only macro views and are estimates.
+
+======================== ========= ========= ======== ========= ========
+Case                     Banks     Clock     Added    Leakage   Total
+                         clocked   (mW)      (mW)     (mW)      (mW)
+======================== ========= ========= ======== ========= ========
+Power virus              2         4.6       16.0     1.0       about 22
+Sweep, eight banks       8         18.3      16.0     1.0       about 35
+Sweep, two banks         2         4.6       16.0     1.0       about 22
+MBIST, two banks         2         4.6       16.0     1.0       about 22
+======================== ========= ========= ======== ========= ========
+
+The virus total includes about 0.7 mW for 64 write-data pins toggling every
+cycle (64 x 0.013 pJ x 850 MHz). A sweep of all eight banks at once would
+draw about 35 mW, above even 1.25 x 22 = 27.5 mW. The sweep and MBIST
+therefore work on two banks at a time, which clocks the same number of bank
+macros per cycle as the virus and toggles fewer data pins.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Full scan uses sixteen chains, fifteen on core_clk and one on host_clk, so no
+chain crosses a clock domain. Flops are swapped to SDFH scan flops after
+synthesis, and the chains are stitched by location after placement, with
+the core chains balanced in length. In the shift mode both clocks run at
+100 MHz. The reset synchronizers are bypassed while test_mode is high, and
+every clock gate takes scan_en on its test enable, so shift reaches every
+flop. No chain ends on the first stage of a synchronizer. Because the SDFH
+output is inverting, the polarity of each chain is delivered with the
+netlist.
+
+7.2 Memory BIST
+---------------
+
+``mbist_ctrl`` runs March C- on all ten macros through the bank-side and
+log-side registers. The test applies 10 operations to every word (w0, then
+r0 w1, r1 w0, r0 w1, r1 w0 and r0). The banks are tested two at a time for
+the reason given in section 6.5, so each pair takes 10 x 256 = 2,560 cycles
+and the four pairs 10,240 cycles. The log macros take 10 x 128 = 1,280
+cycles and run alongside the first pair. With the controller's start and end
+this gives the run length stated in Katun-AOE Interface and Programming
+Model, section 9.
+
+8 Timing
+========
+
+8.1 Budget
+----------
+
+The estimates below are for the SS corner (0.63 V, 100 C) against the time
+left after setup uncertainty. Rows marked with an asterisk include a macro
+with the 10% derate of section 4.3 and are estimates on a typical-only view.
+The port rows include the share spent outside the block.
+
+================================================ ======== ========= ========= ========
+Path                                             Clock    Estimate  Available Margin
+                                                          (ps)      (ps)      (ps)
+================================================ ======== ========= ========= ========
+Merge loop in S3                                 core_clk 670       1,141     471
+Forwarding loop in the counter store's combine   core_clk 670       1,141     471
+S2 lookup, allocate and slot read                core_clk 750       1,141     391
+Bank read to the return register, 150 um \*      core_clk 450       1,141     691
+Log read through the ALU to the response \*      core_clk 750       1,141     391
+s_axis input to the skid register, 470 outside   core_clk 570       1,141     571
+Host output register to m_axis, 450 outside      host_clk 560       970       410
+================================================ ======== ========= ========= ========
+
+The bank read crosses up to 150 um because the pin channels of pairs 1 and 4
+lie about 100 um from the centre, and a bank pin can lie up to 50 um north
+of the south band's middle. Hold is closed at the SS and FF corners with
+8 ps of uncertainty.
+
+8.2 Port budgets
+----------------
+
+Outside the block the ingress takes 470 ps of the core period and the egress
+450 ps of the host period, in each direction. Inside, the block therefore has
+1,141 - 470 = 671 ps on the ingress ports and 970 - 450 = 520 ps on the
+egress ports. Every output leaves from a register. An input passes at most
+the skid control (s_axis_tvalid) or the output-register control
+(m_axis_tready) before its first register.
+
+8.3 Crossings
+-------------
+
+The crossings are listed below. Each is bounded by a maximum delay of 1.0 ns,
+the host period, with no hold check. The mbist_en bound is checked in the
+mbist mode, where the pin is not held.
+
+============================== ============ ================================
+Crossing                       Direction    Receiver
+============================== ============ ================================
+FIFO write pointer, Gray       core to host ``sync_2ff`` per bit
+FIFO read pointer, Gray        host to core ``sync_2ff`` per bit
+FIFO words, 16 x 128 bits      core to host read under the synchronized
+                                            write pointer
+Live flag                      core to host ``sync_2ff``
+Stop acknowledgement           host to core ``sync_2ff``
+core_rst_n                     pin to core  ``reset_sync``
+host_rst_n                     pin to host  ``reset_sync``
+host_rst_n, core's copy        pin to core  ``sync_2ff``
+mbist_en                       pin to core  ``sync_2ff``
+============================== ============ ================================
+
+For the Gray pointers the bound keeps the skew between bits within one
+period of the faster clock, so a capture sees at most one bit in change. The
+host output register captures a word no earlier than two host cycles after
+the word was written, because the write pointer passes two synchronizer
+stages first, so the 1.0 ns bound leaves the word settled with time for the
+read multiplexer. Gray coding and word stability are not checked by the
+crossing analysis, so the testbench and the FIFO's assertion cover them.
+
+9 Verification
+==============
+
+9.1 Models
+----------
+
+The specification and a Python reference model come before the RTL. The
+reference model keeps one value per counter and walks the responses in
+egress order, as in Katun-AOE Interface and Programming Model, section 6.
+
+The ordering of counter updates is model-checked in Murphi before the table
+and counter store RTL is written, with two models at the smallest size at
+which requests collide:
+
+- a message model of events, entries, retires, bases and acknowledgements,
+  in which a message that a state does not expect is an error,
+- a pipeline model of S2 to R4, cycle by cycle, with one set of two ways,
+  closing, bypass, forwarding, write-back cancellation, a two-entry retire
+  queue and the four-cycle bank pipeline.
+
+Both check ownership, data, order and deadlock. Each counterexample they give
+becomes a testbench case. What the models found, and what they leave out, is
+given in Katun-AOE Protocol Models.
+
+9.2 Testbench runs
+------------------
+
+The self-checking testbench is written from this specification and the
+interface, independently of the RTL. It checks every response
+against a per-counter model in egress order, checks arrival order for each
+context and counter, and checks that every accepted beat gets exactly one
+response. Its runs are listed below.
+
+============= =====================================================================
+Run           Traffic and what it shows
+============= =====================================================================
+smoke         a few events of each opcode and one packet of each register, basic
+              path and one response per beat
+random        random mix of opcodes, contexts, counters, packets and refusals with
+              random egress ready
+hot           one context adds to one counter every cycle, closing by age against
+              S2 hits and S3 writes
+contexts      64 contexts add to one counter, forwarding between retires, then
+              a probe event to counter 8 while counter 0 in the same bank is
+              updated every cycle, answered within 512 cycles
+alternate     one context alternates add and XOR on one counter, closing on an
+              opcode change without a bubble
+workload      the power virus, every event to a different bank with all operand
+              bits toggling, and the activity for IR analysis
+config        packets for the seed, the enables, a bank map swap and a bad map,
+              right behind events to the affected counters
+refuse        reserved and disabled opcodes between enabled events of the same
+              context and counter
+backpressure  long stretches of m_axis_tready low under virus and hot traffic,
+              no lost response, traffic resumes
+core_reset    core reset at each phase of an ingress handshake in mid-traffic,
+              also with host_clk stopped, an access in the first cycle after the
+              sweep, s_axis_tready low for the whole sweep, every counter zero
+host_reset    host reset in mid-traffic, also with core_clk stopped, and a
+              refused event right after host_rst_n rises
+mbist         March C- on all ten macros under a changed configuration, an event
+              offered while it runs, mbist_done with mbist_fail low, counters
+              zero and the configuration kept afterwards, traffic without a
+              reset
+============= =====================================================================
+
+The sustained runs (hot, contexts, alternate and workload) print
+``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted over
+4,096 core cycles of steady traffic with the host always ready. The limits
+hold the lowest of each to 0.999. The workload run is the power virus, and
+its activity is the stimulus for the IR analysis.
+
+The testbench runs on the RTL and on the final netlist. A short four-state
+simulation of the netlist (Icarus) shows that no control output is unknown
+after reset, and a scan simulation shifts a pattern through every chain.
+
+10 Limits
+=========
+
+The locked sign-off limits hold the values below. The outline joins them as
+a goal on die_area_um2 at RTL freeze.
+
+=============================== ===============================================
+Limit                           Value
+=============================== ===============================================
+Kit                             ASAP7
+Cells                           at most 96,000, twice the planned 48,000
+Clocks, func and mbist          core_clk 1.176 ns, host_clk 1.0 ns
+Clocks, shift                   10 ns
+Uncertainty (hold / setup)      core 8 / 35 ps, host 8 / 30 ps, shift 8 / 35 ps
+Ingress ports (s_axis)          470 ps outside, in and out
+Egress ports (m_axis)           450 ps outside, in and out
+Ports in shift                  3.0 ns outside
+Drivers and loads               BUFx4_ASAP7_75t_L, 5 fF
+Crossings                       maximum delay 1.0 ns
+Macro power for IR              2.0 mW per bank, 1.5 mW per log macro
+Static IR drop                  2.4% per rail at the virus power
+Routing                         signals up to M7, supply up to M9
+Throughput                      at least 0.999 events and responses a cycle
+=============================== ===============================================
+
+Sign-off checks timing, crossings, the grid and the IR drop against these.
+The project's own scripts measure the rest:
+
+- utilization against the 50% start of section 5.1,
+- the share of SLVT cells, at most 35% of instances,
+- clock skew and insertion delay of both clock trees,
+- the bump map, generated from the outline and checked against section 6.1,
+- the IR maps of each rail, before and after hot-spot repair,
+- scan shift through every chain,
+- no unknown control output after reset.
