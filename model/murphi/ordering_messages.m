@@ -219,7 +219,9 @@ end;
 -- Ingress
 -- ============================================================================
 
-ruleset c: context_t; o: opcode_t; v: value_t do
+-- Operands are 1 and 3 only, because 0 is the identity of both opcodes and
+-- 2 gives the same result under add and XOR in two bits.
+ruleset c: context_t; o: opcode_t; v: 0..1 do
   rule "event arrives"
     arrived < BEATS & !head_valid
   ==>
@@ -227,7 +229,7 @@ ruleset c: context_t; o: opcode_t; v: value_t do
     beat_kind[arrived] := kind_event;
     beat_context[arrived] := c;
     beat_opcode[arrived] := o;
-    beat_operand[arrived] := v;
+    beat_operand[arrived] := 2 * v + 1;
     beat_status[arrived] := st_arrived;
     head := arrived;
     head_valid := true;
@@ -626,3 +628,7 @@ invariant "emit credit covers bases in flight"
 
 invariant "bank holds the reference when idle"
   bank_count = 0 -> counter = reference;
+
+-- From every state, some run answers every beat (no deadlock or livelock)
+liveness "every beat can be answered"
+  arrived = BEATS & forall b: beat_t do beat_status[b] = st_responded endforall;
