@@ -21,25 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "host_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "katun_aoe_tb",
-    "files": ["tb/katun_aoe_tb.sv"],
+    "files": [
+      "tb/katun_aoe_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=random",
+      "+test=hot",
+      "+test=contexts",
+      "+test=alternate",
+      "+test=workload",
+      "+test=config",
+      "+test=refuse",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/katun_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/katun_aoe_func.sdc"]},
-  "goal": {"figure": "bench_min_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/katun_aoe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

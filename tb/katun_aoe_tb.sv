@@ -1,0 +1,1567 @@
+// ----------------------------------------------------------------------------
+// katun_aoe_tb.sv  Self-checking top-level testbench of Katun-AOE
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module katun_aoe_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // Block constants
+  localparam int          LATENCY_BOUND   = 512;
+  localparam int          SWEEP_CYCLES    = 1024;
+  localparam int          POWER_UP_CYCLES = 16;
+  localparam int          COUNTERS        = 2048;
+  localparam logic [23:0] MAP_IDENTITY    = 24'hFAC688;
+  localparam logic [5:0]  ENABLE_ALL      = 6'h3F;
+  localparam int          WINDOW_CYCLES   = 4096;
+  localparam real         MIN_RATE        = 0.999;
+  localparam real         HOST_PERIOD     = 1.0;
+
+  // Bench bounds. A reset input must show at a registered output by the
+  // fifth edge of its clock (three synchronizer stages and the register),
+  // and s_axis_tready one edge earlier, since it falls a cycle before the
+  // logic enters reset. With test_mode high the reset inputs act directly,
+  // by the second edge. mbist_en must act by the sixth edge. Responses are
+  // owed for events accepted from the fourth core edge after host_rst_n
+  // rises, when the host domain has left reset. March C- makes ten accesses
+  // per word over four bank pairs (10,240 cycles), so its end is expected
+  // close to 10,300 cycles.
+  localparam int SYNC_EDGES   = 5;
+  localparam int READY_EDGES  = SYNC_EDGES - 1;
+  localparam int DIRECT_EDGES = 2;
+  localparam int MBIST_EDGES  = 6;
+  localparam int HOST_SETTLE  = 4;
+  localparam int MBIST_MIN    = 10000;
+  localparam int MBIST_MAX    = 10700;
+  localparam int IDLE_EDGES   = 64;
+  localparam int READY_SLACK  = 64;
+  localparam int STALL_INTAKE = 1024;
+
+  // Status codes
+  localparam logic [1:0] DONE     = 2'd0;
+  localparam logic [1:0] REFUSED  = 2'd1;
+  localparam logic [1:0] APPLIED  = 2'd2;
+  localparam logic [1:0] REJECTED = 2'd3;
+
+  // Opcodes and register selects
+  localparam int ADD  = 0;
+  localparam int SMAX = 1;
+  localparam int UMAX = 2;
+  localparam int AND  = 3;
+  localparam int OR   = 4;
+  localparam int XOR  = 5;
+  localparam int HASH_SEED     = 0;
+  localparam int OPCODE_ENABLE = 1;
+  localparam int BANK_MAP      = 2;
+
+  // Response owed, or lost to a reset
+  localparam int OWED      = 0;
+  localparam int DROP_HOST = 1;
+  localparam int DROP_CORE = 2;
+
+  // Host ready patterns
+  localparam int HOST_READY  = 0;
+  localparam int HOST_RANDOM = 1;
+  localparam int HOST_STALL  = 2;
+
+  localparam int CASE_FILES = 8;
+  localparam int CASE_WORDS = 1024;
+
+  // ==========================================================================
+  // Design and clocks
+  // ==========================================================================
+
+  real    core_period  = 1.176;
+  logic   core_clk     = 1'b0;
+  logic   host_clk     = 1'b0;
+  bit     core_running = 1'b1;
+  bit     host_running = 1'b1;
+
+  logic         core_rst_n    = 1'b0;
+  logic         host_rst_n    = 1'b0;
+  logic [127:0] s_axis_tdata  = '0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  wire  [127:0] m_axis_tdata;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  wire  [15:0]  scan_out;
+  logic         mbist_en      = 1'b0;
+  wire          mbist_done;
+  wire          mbist_fail;
+
+  katun_aoe dut (
+    .core_clk      (core_clk),
+    .host_clk      (host_clk),
+    .core_rst_n    (core_rst_n),
+    .host_rst_n    (host_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // A stopped clock finishes its high phase and stays low
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    fork
+      forever begin
+        #(core_period / 2.0);
+        if (core_clk) core_clk = 1'b0;
+        else if (core_running) core_clk = 1'b1;
+      end
+      begin
+        #0.23;
+        forever begin
+          #(HOST_PERIOD / 2.0);
+          if (host_clk) host_clk = 1'b0;
+          else if (host_running) host_clk = 1'b1;
+        end
+      end
+    join_none
+  end
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+
+  typedef struct {
+    logic [127:0] data;
+    int unsigned  seq;
+    int           generation;
+    logic [1:0]   status;
+    logic [10:0]  location;
+    int           owed;
+    longint       accepted_at;
+  } record_t;
+
+  // Counters in physical rows (bank * 256 + row) in egress order, and the
+  // unanswered beats of one core reset generation
+  class ledger_c;
+    logic [63:0] value [COUNTERS];
+    int unsigned pending [int unsigned];
+    int unsigned packets [int unsigned];
+    int unsigned order [int unsigned][$];
+    bit          packet_answered;
+    int unsigned last_packet;
+
+    function new();
+      zero();
+      packet_answered = 1'b0;
+      last_packet = 0;
+    endfunction
+
+    function void zero();
+      foreach (value[i]) value[i] = '0;
+    endfunction
+  endclass
+
+  string        test_name  = "";
+  bit           checking   = 1'b0;
+  bit           finished   = 1'b0;
+  longint       core_cycle = 0;
+  longint       host_cycle = 0;
+
+  // Ingress
+  logic [127:0] stimulus [$];
+  int           gap_percent  = 0;
+  bit           ingress_hold = 1'b0;
+  int unsigned  next_tag     = 1;
+  int unsigned  next_seq     = 0;
+
+  // Beats in arrival order
+  ledger_c      ledgers [int];
+  record_t      outstanding [int unsigned];
+  logic [127:0] case_response [int unsigned];
+  int           generation      = 0;
+  int           owed_count      = 0;
+  longint       accepted_total  = 0;
+  longint       answered_total  = 0;
+  longint       dropped_total   = 0;
+  int           newest_answered = 0;
+  logic [15:0]  seed_now        = '0;
+  logic [5:0]   enable_now      = ENABLE_ALL;
+  logic [23:0]  map_now         = MAP_IDENTITY;
+
+  // Core domain watch
+  int           core_low_edges             = 0;
+  bit           sweeping                   = 1'b0;
+  longint       release_cycle              = 0;
+  longint       ready_after_release        = -1;
+  longint       first_accept_after_release = -1;
+  int           mbist_high_edges           = 0;
+  int           mbist_phase                = 0;
+  longint       mbist_start                = 0;
+  longint       mbist_length               = 0;
+  int           quiet_edges                = 0;
+  longint       quiet_since                = 0;
+  bit           host_resetting             = 1'b0;
+  longint       owed_from_cycle            = 0;
+  int           measure_left               = 0;
+  bit           measuring                  = 1'b0;
+  int           measured_accepts           = 0;
+  int           measured_responses         = 0;
+  realtime      measure_start_ns           = 0;
+  realtime      measure_end_ns             = 0;
+  int           stall_intake               = 0;
+
+  // Host domain watch
+  int           host_low_edges = 0;
+  bit           last_host_low  = 1'b1;
+  bit           last_valid     = 1'b0;
+  bit           last_ready     = 1'b0;
+  logic [127:0] last_data      = '0;
+  bit           offer_open     = 1'b0;
+  longint       offer_cycle    = 0;
+  longint       offer_quiet    = 0;
+  int           host_mode      = HOST_READY;
+  int           ready_percent  = 100;
+  int unsigned  probe_tag      = 0;
+  longint       probe_latency  = -1;
+
+  // Random numbers, one stream for stimulus and one for the host
+  logic [63:0]  stimulus_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0]  host_state     = 64'hD1B5_4A32_D192_ED03;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic void fail(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, reason, core_cycle, $realtime);
+    $finish;
+  endfunction
+
+  function automatic logic [63:0] shuffle(inout logic [63:0] state);
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    return state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic logic [63:0] draw();
+    return shuffle(stimulus_state);
+  endfunction
+
+  function automatic int below(int limit);
+    logic [63:0] value = draw();
+    return int'(value[62:32] % limit);
+  endfunction
+
+  // Operands of every width and sign, so that compares are decided at every
+  // bit and not only in the top bits
+  function automatic logic [63:0] operand();
+    logic [63:0] value = draw();
+    int width = 1 + below(64);
+    case (below(6))
+      0, 1: return value;
+      2, 3: return value & (64'hFFFF_FFFF_FFFF_FFFF >> (64 - width));
+      4:    return value | (64'hFFFF_FFFF_FFFF_FFFF << width);
+      default: begin
+        case (below(6))
+          0: return '0;
+          1: return 64'h1;
+          2: return 64'hFFFF_FFFF_FFFF_FFFF;
+          3: return 64'h8000_0000_0000_0000;
+          4: return 64'h7FFF_FFFF_FFFF_FFFF;
+          default: return 64'h1 << below(64);
+        endcase
+      end
+    endcase
+  endfunction
+
+  // Table set of an event under a seed
+  function automatic int table_set(int context_number, int counter, logic [15:0] seed);
+    logic [26:0] word = {16'(context_number) ^ seed, 11'(counter)};
+    logic [2:0] index = '0;
+    for (int i = 0; i < 9; i++) index ^= word[3 * i +: 3];
+    return int'(index);
+  endfunction
+
+  function automatic logic [63:0] alu(logic [2:0] opcode, logic [63:0] counter, logic [63:0] operand);
+    case (opcode)
+      3'd0:    return counter + operand;
+      3'd1:    return ($signed(counter) >= $signed(operand)) ? counter : operand;
+      3'd2:    return (counter >= operand) ? counter : operand;
+      3'd3:    return counter & operand;
+      3'd4:    return counter | operand;
+      3'd5:    return counter ^ operand;
+      default: return counter;
+    endcase
+  endfunction
+
+  function automatic bit is_permutation(logic [23:0] bank_map);
+    logic [7:0] seen = '0;
+    for (int i = 0; i < 8; i++) seen[bank_map[3 * i +: 3]] = 1'b1;
+    return seen == 8'hFF;
+  endfunction
+
+  function automatic logic [23:0] swap_banks(logic [23:0] bank_map, int first, int second);
+    logic [2:0] held = bank_map[3 * first +: 3];
+    bank_map[3 * first +: 3] = bank_map[3 * second +: 3];
+    bank_map[3 * second +: 3] = held;
+    return bank_map;
+  endfunction
+
+  function automatic logic [23:0] random_map();
+    logic [23:0] bank_map = MAP_IDENTITY;
+    for (int i = 7; i > 0; i--) bank_map = swap_banks(bank_map, i, below(i + 1));
+    return bank_map;
+  endfunction
+
+  function automatic string describe(logic [127:0] data);
+    string kind = "event";
+    if (data[126]) kind = "packet";
+    return $sformatf("%s tag %h context %0d counter %0d opcode %0d operand %h", kind, data[95:64],
+                     data[111:96], data[122:112], data[125:123], data[63:0]);
+  endfunction
+
+  // ==========================================================================
+  // Beat builders
+  // ==========================================================================
+
+  function automatic logic [127:0] event_beat(int opcode, int counter, int context_number, logic [63:0] operand);
+    logic [127:0] data = '0;
+    data[63:0]    = operand;
+    data[95:64]   = next_tag;
+    data[111:96]  = 16'(context_number);
+    data[122:112] = 11'(counter);
+    data[125:123] = 3'(opcode);
+    next_tag++;
+    return data;
+  endfunction
+
+  function automatic logic [127:0] packet_beat(int select, logic [63:0] value);
+    logic [127:0] data = event_beat(select, 0, 16'h0C0F, value);
+    data[126] = 1'b1;
+    return data;
+  endfunction
+
+  function automatic void send(logic [127:0] data);
+    stimulus.push_back(data);
+  endfunction
+
+  function automatic void send_event(int opcode, int counter, int context_number, logic [63:0] operand);
+    send(event_beat(opcode, counter, context_number, operand));
+  endfunction
+
+  function automatic void send_packet(int select, logic [63:0] value);
+    send(packet_beat(select, value));
+  endfunction
+
+  // Power virus: every event misses to a new counter in another bank than
+  // the one before, and every operand and context bit toggles. The context
+  // follows the bank, so each counter is used by one context.
+  function automatic void send_virus(int count);
+    for (int i = 0; i < count; i++) begin
+      int bank = i % 8;
+      int row  = ((i / 8) * 97 + bank * 13) % 256;
+      send_event(ADD, row * 8 + bank, bank[0] ? 16'hAAAA : 16'h5555,
+                 bank[0] ? 64'h5A5A_A5A5_C3C3_3C3C : 64'hA5A5_5A5A_3C3C_C3C3);
+    end
+  endfunction
+
+  function automatic void send_read_back(int first, int count, int context_number);
+    for (int i = 0; i < count; i++) send_event(i[0] ? OR : ADD, (first + i) % COUNTERS, context_number, '0);
+  endfunction
+
+  // ==========================================================================
+  // Arrival order: configuration, status and physical row
+  // ==========================================================================
+
+  function automatic logic [1:0] configure(logic [2:0] select, logic [63:0] value);
+    case (select)
+      3'd0: begin
+        seed_now = value[15:0];
+        return APPLIED;
+      end
+      3'd1: begin
+        enable_now = value[5:0];
+        return APPLIED;
+      end
+      3'd2: begin
+        if (!is_permutation(value[23:0])) return REJECTED;
+        map_now = value[23:0];
+        return APPLIED;
+      end
+      default: return REJECTED;
+    endcase
+  endfunction
+
+  function automatic void start_generation();
+    generation++;
+    ledgers[generation] = new();
+    seed_now   = '0;
+    enable_now = ENABLE_ALL;
+    map_now    = MAP_IDENTITY;
+  endfunction
+
+  function automatic void mark_dropped(int level);
+    foreach (outstanding[tag]) begin
+      if (outstanding[tag].owed == OWED) begin
+        outstanding[tag].owed = level;
+        owed_count--;
+      end
+    end
+  endfunction
+
+  function automatic void accept(logic [127:0] data);
+    record_t     beat_record;
+    ledger_c     book = ledgers[generation];
+    int unsigned tag  = data[95:64];
+    logic [2:0]  opcode = data[125:123];
+
+    if (outstanding.exists(tag)) begin
+      fail($sformatf("the bench sent tag %h twice", tag));
+      return;
+    end
+    beat_record.data        = data;
+    beat_record.seq         = next_seq++;
+    beat_record.generation  = generation;
+    beat_record.accepted_at = core_cycle;
+    beat_record.location    = '0;
+    if (!core_rst_n) beat_record.owed = DROP_CORE;
+    else if (host_resetting || core_cycle < owed_from_cycle) beat_record.owed = DROP_HOST;
+    else beat_record.owed = OWED;
+
+    if (data[126]) begin
+      beat_record.status = configure(opcode, data[63:0]);
+      book.packets[beat_record.seq] = tag;
+    end else if (opcode > 3'd5 || !enable_now[opcode]) begin
+      beat_record.status = REFUSED;
+    end else begin
+      beat_record.status   = DONE;
+      beat_record.location = {map_now[3 * data[114:112] +: 3], data[122:115]};
+      book.order[data[122:96]].push_back(tag);
+    end
+    book.pending[beat_record.seq] = tag;
+    outstanding[tag] = beat_record;
+    if (beat_record.owed == OWED) owed_count++;
+    accepted_total++;
+    if (release_cycle > 0 && first_accept_after_release < 0) first_accept_after_release = core_cycle;
+  endfunction
+
+  // ==========================================================================
+  // Egress order: the response checker
+  // ==========================================================================
+
+  function automatic void forget(int unsigned tag);
+    record_t beat_record = outstanding[tag];
+    ledger_c book = ledgers[beat_record.generation];
+    book.pending.delete(beat_record.seq);
+    if (book.packets.exists(beat_record.seq)) book.packets.delete(beat_record.seq);
+    if (beat_record.owed == OWED) owed_count--;
+    outstanding.delete(tag);
+  endfunction
+
+  // A beat passed over by a later response. Only a host reset may lose a
+  // response, and the event's update still counts, in arrival order.
+  function automatic void pass_over(int unsigned tag, string reason);
+    record_t     beat_record = outstanding[tag];
+    ledger_c     book = ledgers[beat_record.generation];
+    int unsigned key  = beat_record.data[122:96];
+
+    if (beat_record.owed != DROP_HOST) begin
+      fail($sformatf("%s: no response yet to %s%s", reason, describe(beat_record.data),
+                     beat_record.owed == DROP_CORE ? ", so the responses after a core reset are no prefix" : ""));
+      return;
+    end
+    if (beat_record.status == DONE) begin
+      while (!finished && book.order[key][0] != tag) pass_over(book.order[key][0], reason);
+      if (finished) return;
+      void'(book.order[key].pop_front());
+      book.value[beat_record.location] = alu(beat_record.data[125:123], book.value[beat_record.location],
+                                             beat_record.data[63:0]);
+    end
+    forget(tag);
+    dropped_total++;
+  endfunction
+
+  function automatic void check_response(logic [127:0] word, longint offered_at, longint quiet);
+    int unsigned tag = word[95:64];
+    record_t     beat_record;
+    ledger_c     book;
+    int unsigned earlier [$];
+    int unsigned seq;
+    int unsigned key;
+    logic [63:0] expected;
+
+    if (!outstanding.exists(tag)) begin
+      fail($sformatf("response %h has a tag owed no response (duplicate, stale or corrupt)", word));
+      return;
+    end
+    beat_record = outstanding[tag];
+    book = ledgers[beat_record.generation];
+    if (beat_record.generation < newest_answered) begin
+      fail($sformatf("response to %s, accepted before a core reset, after a response to a later event",
+                     describe(beat_record.data)));
+      return;
+    end
+    newest_answered = beat_record.generation;
+
+    // Copied fields and status
+    if (word[125:96] != beat_record.data[125:96]) begin
+      fail($sformatf("response %h does not copy the fields of %s", word, describe(beat_record.data)));
+      return;
+    end
+    if (word[127:126] != beat_record.status) begin
+      fail($sformatf("status %0d, expected %0d, for %s", word[127:126], beat_record.status, describe(beat_record.data)));
+      return;
+    end
+
+    // Configuration barrier
+    if (book.packet_answered && beat_record.seq < book.last_packet) begin
+      fail($sformatf("response to %s after the response of a later configuration packet", describe(beat_record.data)));
+      return;
+    end
+    if (beat_record.data[126]) begin
+      if (book.pending.first(seq)) begin
+        do begin
+          if (seq >= beat_record.seq) break;
+          earlier.push_back(book.pending[seq]);
+        end while (book.pending.next(seq));
+      end
+      foreach (earlier[i]) if (!finished && outstanding.exists(earlier[i]))
+        pass_over(earlier[i], $sformatf("configuration response to %s", describe(beat_record.data)));
+      book.packet_answered = 1'b1;
+      book.last_packet = beat_record.seq;
+    end else begin
+      if (book.packets.first(seq)) begin
+        do begin
+          if (seq >= beat_record.seq) break;
+          earlier.push_back(book.packets[seq]);
+        end while (book.packets.next(seq));
+      end
+      foreach (earlier[i]) if (!finished && outstanding.exists(earlier[i]))
+        pass_over(earlier[i], $sformatf("response to %s overtakes a configuration packet", describe(beat_record.data)));
+    end
+    if (finished) return;
+
+    // Value, in egress order for each counter
+    if (beat_record.status == DONE) begin
+      key = beat_record.data[122:96];
+      while (!finished && book.order[key][0] != tag)
+        pass_over(book.order[key][0], $sformatf("response to %s before an earlier event of its context and counter",
+                                                describe(beat_record.data)));
+      if (finished) return;
+      void'(book.order[key].pop_front());
+      expected = book.value[beat_record.location];
+      if (word[63:0] != expected) begin
+        fail($sformatf("value %h, expected %h, for %s (bank %0d row %0d)", word[63:0], expected,
+                       describe(beat_record.data), beat_record.location[10:8], beat_record.location[7:0]));
+        return;
+      end
+      book.value[beat_record.location] = alu(beat_record.data[125:123], expected, beat_record.data[63:0]);
+    end else if (word[63:0] != '0) begin
+      fail($sformatf("value %h with status %0d for %s", word[63:0], word[127:126], describe(beat_record.data)));
+      return;
+    end
+
+    // Latency of events while the host accepts and no reset is asserted
+    if (!beat_record.data[126] && beat_record.accepted_at > quiet && offered_at - beat_record.accepted_at > LATENCY_BOUND) begin
+      fail($sformatf("response to %s offered %0d core cycles after acceptance", describe(beat_record.data),
+                     offered_at - beat_record.accepted_at));
+      return;
+    end
+    if (tag == probe_tag) probe_latency = offered_at - beat_record.accepted_at;
+
+    // Directed case
+    if (case_response.exists(tag)) begin
+      if (word != case_response[tag]) begin
+        fail($sformatf("directed case response %h, expected %h", word, case_response[tag]));
+        return;
+      end
+      case_response.delete(tag);
+    end
+
+    forget(tag);
+    answered_total++;
+  endfunction
+
+  // ==========================================================================
+  // Core domain: ingress driver and output checks
+  // ==========================================================================
+
+  function automatic void check_core_outputs();
+    longint since;
+
+    if (core_low_edges >= (test_mode ? DIRECT_EDGES : READY_EDGES) && s_axis_tready)
+      fail("s_axis_tready high with the core domain in reset");
+    if (mbist_high_edges >= MBIST_EDGES && s_axis_tready) fail("s_axis_tready high while mbist_en is high");
+    if (sweeping) begin
+      since = core_cycle - release_cycle;
+      if (s_axis_tready) begin
+        if (since < SWEEP_CYCLES)
+          fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the counter sweep ended", since));
+        sweeping = 1'b0;
+        ready_after_release = core_cycle;
+      end else if (since > SWEEP_CYCLES + READY_SLACK) begin
+        fail($sformatf("s_axis_tready still low %0d cycles after the core reset", since));
+      end
+    end
+    if (quiet_edges >= IDLE_EDGES && !s_axis_tready) fail("s_axis_tready low with the block idle");
+
+    // Memory BIST outputs, low from reset and static after a run
+    if (core_low_edges > 0 && core_low_edges < SYNC_EDGES) return;
+    case (mbist_phase)
+      0: if (mbist_done || mbist_fail) fail($sformatf("mbist_done %b mbist_fail %b without a test run", mbist_done, mbist_fail));
+      1: begin
+        since = core_cycle - mbist_start;
+        if (mbist_fail) fail("mbist_fail high during the memory test");
+        else if (since >= SYNC_EDGES && mbist_done) begin
+          if (since < MBIST_MIN || since > MBIST_MAX)
+            fail($sformatf("mbist_done rose %0d cycles after mbist_en", since));
+          mbist_phase  = 2;
+          mbist_length = since;
+          ledgers[generation].zero();
+        end else if (since > MBIST_MAX) begin
+          fail($sformatf("mbist_done still low %0d cycles after mbist_en", since));
+        end
+      end
+      default: if (!mbist_done || mbist_fail)
+        fail($sformatf("mbist_done %b mbist_fail %b after a passing test run", mbist_done, mbist_fail));
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit accepted;
+
+    core_cycle++;
+
+    // Reset and memory test inputs as this domain sees them
+    if (!core_rst_n) begin
+      if (core_low_edges == 0) mark_dropped(DROP_CORE);
+      core_low_edges++;
+      sweeping = 1'b0;
+      if (core_low_edges >= SYNC_EDGES) mbist_phase = 0;
+    end else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      start_generation();
+      sweeping = 1'b1;
+      release_cycle = core_cycle;
+      ready_after_release = -1;
+      first_accept_after_release = -1;
+    end
+    if (mbist_en) begin
+      if (mbist_high_edges == 0) begin
+        mbist_phase = 1;
+        mbist_start = core_cycle;
+      end
+      mbist_high_edges++;
+    end else begin
+      mbist_high_edges = 0;
+    end
+    if (host_resetting && host_rst_n) begin
+      host_resetting  = 1'b0;
+      owed_from_cycle = core_cycle + HOST_SETTLE;
+    end
+    if (!core_rst_n || sweeping || mbist_en || mbist_high_edges > 0 || !host_running || host_resetting) quiet_since = core_cycle;
+    if (stimulus.size() == 0 && !s_axis_tvalid && owed_count == 0 && core_rst_n && !sweeping && !mbist_en
+        && host_running && host_rst_n && !host_resetting && host_mode == HOST_READY)
+      quiet_edges++;
+    else
+      quiet_edges = 0;
+
+    if (checking) check_core_outputs();
+
+    // Handshake
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (accepted && checking) begin
+      accept(s_axis_tdata);
+      void'(stimulus.pop_front());
+    end
+    if (measure_left > 0) begin
+      if (!measuring) measure_start_ns = $realtime;
+      measuring = 1'b1;
+      measure_left--;
+      if (accepted) measured_accepts++;
+    end else begin
+      if (measuring) measure_end_ns = $realtime;
+      measuring = 1'b0;
+    end
+    if (accepted && host_mode == HOST_STALL) stall_intake++;
+
+    // Next beat; a beat once offered is held until it is taken
+    if (s_axis_tvalid && !accepted) begin
+      s_axis_tvalid <= 1'b1;
+    end else if (stimulus.size() > 0 && !ingress_hold && !(gap_percent > 0 && below(100) < gap_percent)) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata  <= stimulus[0];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Host domain: egress monitor and ready pattern
+  // ==========================================================================
+
+  function automatic void check_host_outputs();
+    if (host_low_edges >= (test_mode ? DIRECT_EDGES : SYNC_EDGES) && m_axis_tvalid)
+      fail("m_axis_tvalid high with the host domain in reset");
+
+    // An offered response holds until it is taken
+    if (last_valid && !last_ready && host_rst_n && !last_host_low) begin
+      if (!m_axis_tvalid) fail($sformatf("m_axis_tvalid fell before response %h was taken", last_data));
+      else if (m_axis_tdata != last_data) fail($sformatf("m_axis_tdata changed from %h to %h before the transfer",
+                                                         last_data, m_axis_tdata));
+    end
+
+    if (m_axis_tvalid && !offer_open) begin
+      offer_open  = 1'b1;
+      offer_cycle = core_cycle;
+      offer_quiet = quiet_since;
+    end
+    if (!m_axis_tvalid) offer_open = 1'b0;
+    if (m_axis_tvalid && m_axis_tready) begin
+      check_response(m_axis_tdata, offer_cycle, offer_quiet);
+      offer_open = 1'b0;
+      if (measuring) measured_responses++;
+    end
+  endfunction
+
+  always @(posedge host_clk) begin
+    logic [63:0] roll;
+
+    host_cycle++;
+    if (!host_rst_n) host_low_edges++;
+    else host_low_edges = 0;
+
+    if (checking) check_host_outputs();
+    last_valid    = m_axis_tvalid;
+    last_ready    = m_axis_tready;
+    last_data     = m_axis_tdata;
+    last_host_low = !host_rst_n;
+    if (!m_axis_tready || !host_rst_n) quiet_since = core_cycle;
+
+    roll = shuffle(host_state);
+    case (host_mode)
+      HOST_READY:  m_axis_tready <= checking;
+      HOST_RANDOM: m_axis_tready <= checking && (roll[40:33] % 100 < ready_percent);
+      default:     m_axis_tready <= 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic host_cycles(int count);
+    repeat (count) @(posedge host_clk);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    fork
+      core_cycles(POWER_UP_CYCLES + 4);
+      host_cycles(POWER_UP_CYCLES + 4);
+    join
+    @(negedge core_clk);
+    checking = 1'b1;
+    core_cycles(4);
+    #0.31 host_rst_n = 1'b1;
+    core_cycles(3);
+    #0.17 core_rst_n = 1'b1;
+    wait_ready(SWEEP_CYCLES + 2 * READY_SLACK);
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) fail($sformatf("s_axis_tready did not rise within %0d cycles", limit));
+    end while (!s_axis_tready && !finished);
+  endtask
+
+  // Wait for an edge with a beat offered and s_axis_tready at a given level
+  task automatic wait_ingress(bit ready);
+    longint start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      if (core_cycle - start > 4000) fail($sformatf("no beat offered with s_axis_tready %b for 4000 cycles", ready));
+    end while (!finished && !(s_axis_tvalid && s_axis_tready == ready));
+  endtask
+
+  task automatic wait_egress();
+    longint start = host_cycle;
+    do begin
+      @(posedge host_clk);
+      if (host_cycle - start > 4000) fail("no response transfer for 4000 host cycles");
+    end while (!finished && !(m_axis_tvalid && m_axis_tready));
+  endtask
+
+  // Every owed response arrives and the ingress queue empties
+  task automatic drain(int limit = 4000);
+    longint last_progress = core_cycle;
+    longint last_count = accepted_total + answered_total;
+    int unsigned tag;
+    while (!finished && (stimulus.size() > 0 || s_axis_tvalid || owed_count > 0)) begin
+      @(posedge core_clk);
+      if (accepted_total + answered_total != last_count) begin
+        last_count = accepted_total + answered_total;
+        last_progress = core_cycle;
+      end else if (core_cycle - last_progress > limit) begin
+        tag = 0;
+        foreach (outstanding[key]) if (tag == 0 && outstanding[key].owed == OWED) tag = key;
+        fail($sformatf("no progress for %0d cycles with %0d beats waiting and %0d responses owed%s", limit,
+                       stimulus.size(), owed_count, tag != 0 ? {", first ", describe(outstanding[tag].data)} : ""));
+      end
+    end
+  endtask
+
+  task automatic idle(int cycles = IDLE_EDGES + 8);
+    drain();
+    core_cycles(cycles);
+  endtask
+
+  // Clear the queue at a falling edge, keeping a beat already offered
+  task automatic clear_stimulus();
+    @(negedge core_clk);
+    if (s_axis_tvalid) stimulus = '{stimulus[0]};
+    else stimulus.delete();
+  endtask
+
+  task automatic measure_throughput(int warm_up);
+    real events_per_cycle;
+    real responses_per_cycle;
+    core_cycles(warm_up);
+    if (stimulus.size() < WINDOW_CYCLES + 200) fail("the sustained stream is too short for the window");
+    @(negedge core_clk);
+    measured_accepts   = 0;
+    measured_responses = 0;
+    measure_left       = WINDOW_CYCLES;
+    core_cycles(WINDOW_CYCLES + 2);
+    events_per_cycle    = real'(measured_accepts) / WINDOW_CYCLES;
+    responses_per_cycle = real'(measured_responses) / WINDOW_CYCLES;
+    $display("FIGURE events_per_cycle %0.4f", events_per_cycle);
+    $display("FIGURE responses_per_cycle %0.4f", responses_per_cycle);
+    if (events_per_cycle < MIN_RATE || responses_per_cycle < MIN_RATE)
+      fail($sformatf("%0d beats accepted and %0d responses in %0d core cycles", measured_accepts,
+                     measured_responses, WINDOW_CYCLES));
+  endtask
+
+  task automatic stop_core_clock();
+    core_running = 1'b0;
+    wait (!core_clk);
+  endtask
+
+  task automatic stop_host_clock();
+    host_running = 1'b0;
+    wait (!host_clk);
+  endtask
+
+  task automatic finish_run();
+    idle();
+    if (!finished && (outstanding.size() > 0 || owed_count > 0)) begin
+      foreach (outstanding[tag]) if (outstanding[tag].owed == OWED && !finished)
+        fail($sformatf("no response to %s", describe(outstanding[tag].data)));
+    end
+    if (!finished && case_response.size() > 0) fail($sformatf("%0d directed case responses missing", case_response.size()));
+    if (finished) return;
+    $display("accepted %0d beats, checked %0d responses, %0d lost to resets", accepted_total, answered_total,
+             accepted_total - answered_total);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Directed cases from the reference model
+  // ==========================================================================
+
+  task automatic play_cases();
+    logic [127:0] words [CASE_WORDS];
+    int count;
+    for (int number = 0; number < CASE_FILES; number++) begin
+      string path = $sformatf("tests/cases/directed_%02d.hex", number);
+      foreach (words[i]) words[i] = '1;
+      $readmemh(path, words);
+      if (words[0] > 128'((CASE_WORDS - 1) / 2)) begin
+        fail($sformatf("%s is missing or has no beat count", path));
+        return;
+      end
+      count = int'(words[0]);
+      for (int i = 0; i < count; i++) begin
+        case_response[words[2 * i + 1][95:64]] = words[2 * i + 2];
+        send(words[2 * i + 1]);
+      end
+      drain();
+    end
+    $display("directed cases: %0d files played", CASE_FILES);
+  endtask
+
+  // ==========================================================================
+  // Protocol model cases
+  // ==========================================================================
+
+  // Wait until the ingress queue is empty, then stay idle
+  task automatic pause(int cycles);
+    while (!finished && (stimulus.size() > 0 || s_axis_tvalid)) @(posedge core_clk);
+    core_cycles(cycles);
+    @(negedge core_clk);
+  endtask
+
+  // Each case runs on fresh counters: first and first + 8 share a bank,
+  // first + 1 is in another. A probe is a fetch-add of 0 after 20 idle
+  // cycles.
+  task automatic probe(int first);
+    pause(20);
+    send_event(ADD, first, 0, '0);
+    send_event(ADD, first + 8, 0, '0);
+    send_event(ADD, first + 1, 0, '0);
+    drain();
+  endtask
+
+  task automatic play_protocol_cases();
+    int first = 1024;
+
+    // PM-1 closing order
+    host_mode = HOST_STALL;
+    send_event(XOR, first, 0, 64'd1);
+    send_event(XOR, first, 0, 64'd1);
+    pause(40);
+    send_event(ADD, first, 1, 64'd1);
+    send_event(ADD, first, 0, 64'd1);
+    pause(100);
+    host_mode = HOST_READY;
+    probe(first);
+    first += 64;
+
+    // PM-2 slot write
+    for (int i = 0; i < 40; i++) send_event(ADD, first, 0, 64'd1);
+    probe(first);
+    first += 64;
+
+    // PM-3 closed entry
+    send_event(XOR, first, 0, 64'd3);
+    send_event(ADD, first, 0, 64'd1);
+    probe(first);
+    first += 64;
+
+    // PM-4 barrier behind an event
+    send_event(ADD, first, 1, 64'd1);
+    send_packet(HASH_SEED, 64'h5A5A);
+    probe(first);
+    first += 64;
+
+    // PM-5 emit credit
+    host_mode = HOST_STALL;
+    send_event(XOR, first + 8, 0, 64'd1);
+    send_event(ADD, first, 0, 64'd1);
+    send_event(XOR, first, 0, 64'd1);
+    send_event(ADD, first, 0, 64'd1);
+    core_cycles(200);
+    host_mode = HOST_READY;
+    probe(first);
+    first += 64;
+
+    // PM-6 bypass
+    send_event(ADD, first, 0, 64'd1);
+    send_event(ADD, first, 0, 64'd2);
+    send_event(ADD, first, 0, 64'd4);
+    probe(first);
+    first += 64;
+
+    // PM-7 forwarding
+    send_event(ADD, first, 0, 64'd5);
+    send_event(XOR, first, 0, 64'd3);
+    send_event(ADD, first, 0, 64'd5);
+    probe(first);
+    first += 64;
+
+    // PM-8 aged entry
+    for (int i = 0; i < 40; i++) send_event(XOR, first + 8, 0, 64'd1);
+    probe(first);
+    first += 64;
+
+    // PM-9 bank port, one run for each gap
+    for (int gap = 0; gap <= 6; gap++) begin
+      send_event(XOR, first + 8, 0, 64'd1);
+      if (gap > 0) pause(gap);
+      send_event(ADD, first, 0, 64'd1);
+      probe(first);
+      first += 64;
+    end
+
+    // PM-10 write-back that is not superseded
+    send_event(ADD, first, 0, 64'd1);
+    send_event(XOR, first, 0, 64'd2);
+    pause(10);
+    probe(first);
+    first += 64;
+
+    // PM-11 missing cancellation
+    send_event(ADD, first + 8, 0, 64'd1);
+    send_event(ADD, first, 0, 64'd1);
+    send_event(XOR, first, 0, 64'd1);
+    send_event(ADD, first, 0, 64'd1);
+    probe(first);
+    first += 64;
+
+    // PM-12 barrier with the egress held
+    host_mode = HOST_STALL;
+    send_event(ADD, first, 0, 64'd1);
+    send_packet(HASH_SEED, 64'h0);
+    core_cycles(50);
+    host_mode = HOST_READY;
+    probe(first);
+    $display("protocol model cases: PM-1 to PM-12 played");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_smoke();
+    power_up();
+    play_cases();
+    play_protocol_cases();
+    for (int opcode = 0; opcode < 8; opcode++) begin
+      send_event(opcode, 17 + opcode, 1, 64'h1111_0000_0000_0001 * (opcode + 1));
+      send_event(opcode, 17 + opcode, 1, 64'hFFFF_FFFF_FFFF_FFF0);
+      send_event(opcode, 1000 + opcode, opcode, 64'h8000_0000_0000_0000);
+    end
+    send_read_back(17, 8, 2);
+    send_read_back(1000, 8, 3);
+    finish_run();
+  endtask
+
+  task automatic run_random();
+    logic [63:0] value;
+    int counter;
+    int hot [16];
+    power_up();
+    foreach (hot[i]) hot[i] = (i < 8) ? 8 * i + 3 : below(COUNTERS);
+    gap_percent   = 15;
+    host_mode     = HOST_RANDOM;
+    ready_percent = 85;
+    for (int i = 0; i < 4000; i++) begin
+      value = draw();
+      if (below(100) < 3) begin
+        case (below(4))
+          0: send_packet(HASH_SEED, value);
+          1: send_packet(OPCODE_ENABLE, below(3) == 0 ? value : {value[63:6], 6'h3F});
+          2: send_packet(BANK_MAP, below(4) == 0 ? value : {value[63:24], random_map()});
+          default: send_packet(3 + below(5), value);
+        endcase
+      end else begin
+        counter = below(2) == 0 ? hot[below(16)] : below(COUNTERS);
+        send_event(below(100) < 6 ? 6 + below(2) : below(6), counter, below(8), operand());
+      end
+    end
+    drain();
+    host_mode = HOST_READY;
+    send_packet(OPCODE_ENABLE, ENABLE_ALL);
+    foreach (hot[i]) send_event(ADD, hot[i], 9, '0);
+    drain();
+    fill_table();
+    finish_run();
+  endtask
+
+  // Five context and counter pairs in every table set, each taking short
+  // bursts of one opcode, so that every way holds an entry with several
+  // records while other ways allocate
+  task automatic fill_table();
+    int pair_context [40];
+    int pair_counter [40];
+    int pair_opcode [40];
+    int pick;
+    foreach (pair_context[i]) begin
+      pair_counter[i] = 700 + 3 * i;
+      pair_opcode[i]  = below(6);
+      pair_context[i] = 500;
+      while (table_set(pair_context[i], pair_counter[i], '0) != i % 8) pair_context[i]++;
+    end
+    ready_percent = 90;
+    host_mode = HOST_RANDOM;
+    for (int burst = 0; burst < 1200; burst++) begin
+      pick = below(40);
+      if (below(10) == 0) pair_opcode[pick] = below(6);
+      repeat (1 + below(4)) send_event(pair_opcode[pick], pair_counter[pick], pair_context[pick], operand());
+    end
+    drain();
+    host_mode = HOST_READY;
+    foreach (pair_counter[i]) send_event(ADD, pair_counter[i], 9, '0);
+  endtask
+
+  task automatic run_hot();
+    power_up();
+    for (int i = 0; i < 5600; i++) send_event(ADD, 77, 5, operand());
+    measure_throughput(800);
+    send_read_back(77, 1, 5);
+    finish_run();
+  endtask
+
+  // Throughput, then the starvation probe (one event to counter 8 while
+  // counter 0, in the same bank, takes an update every cycle), merging and
+  // contention in one bank
+  task automatic run_contexts();
+    power_up();
+    for (int i = 0; i < 5600; i++) send_event(ADD, 9, i % 64, operand());
+    measure_throughput(800);
+    drain();
+    for (int i = 0; i < 2400; i++) begin
+      if (i == 1200) begin
+        probe_tag = next_tag;
+        send_event(ADD, 8, 99, 64'h0000_0000_0000_0888);
+      end
+      send_event(ADD, 0, i % 64, operand());
+    end
+    drain();
+    if (probe_latency < 0) fail("the starvation probe got no response");
+    else $display("starvation probe: counter 8 answered after %0d core cycles", probe_latency);
+    send_read_back(0, 16, 100);
+    drain();
+    bank_merging();
+    bank_contention();
+    finish_run();
+  endtask
+
+  // Eight contexts, each on its own counter of bank 0 and in its own table
+  // set, merge in the table, so the bank row keeps up at one beat a cycle
+  task automatic bank_merging();
+    int owner [8];
+    longint taken;
+    longint start;
+    real rate;
+    foreach (owner[set]) begin
+      owner[set] = 200;
+      while (table_set(owner[set], 8 * set, '0) != set) owner[set]++;
+    end
+    for (int i = 0; i < 3600; i++) send_event(i % 3 == 2 ? UMAX : ADD, 8 * (i % 8), owner[i % 8], operand());
+    core_cycles(600);
+    taken = accepted_total;
+    start = core_cycle;
+    core_cycles(2048);
+    rate = real'(accepted_total - taken) / (core_cycle - start);
+    $display("eight merging counters in one bank: %0.4f beats a cycle", rate);
+    if (rate < MIN_RATE) fail($sformatf("%0.4f beats a cycle with eight merging counters in one bank", rate));
+    drain();
+  endtask
+
+  // Three to six counters of bank 0 updated in turn, so that the bank is
+  // written back in consecutive cycles, with events to other counters of
+  // that bank; every response is held to the latency bound
+  task automatic bank_contention();
+    int width;
+    for (int shape = 0; shape < 8; shape++) begin
+      width = 3 + shape % 4;
+      for (int i = 0; i < 900; i++) begin
+        if (i % 150 == 75) send_event(ADD, 8 * (40 + shape), 300 + i, operand());
+        if (shape < 4) send_event((i / width) % 2 ? XOR : ADD, 16 * (i % width), 7, operand());
+        else send_event(below(3) == 0 ? SMAX : ADD, 16 * (i % width), i % 64, operand());
+      end
+      drain();
+    end
+    send_read_back(0, 512, 101);
+  endtask
+
+  task automatic run_alternate();
+    power_up();
+    for (int i = 0; i < 5600; i++) send_event(i % 2 == 0 ? ADD : XOR, 21, 3, operand());
+    measure_throughput(800);
+    send_read_back(21, 1, 3);
+    finish_run();
+  endtask
+
+  task automatic run_workload();
+    power_up();
+    send_virus(5600);
+    measure_throughput(800);
+    $display("FIGURE window_start_ns %0.3f", measure_start_ns);
+    $display("FIGURE window_end_ns %0.3f", measure_end_ns);
+    finish_run();
+  endtask
+
+  // Configuration packets right behind events to the counters they affect
+  task automatic run_config();
+    logic [23:0] swapped = swap_banks(MAP_IDENTITY, 3, 4);
+    logic [23:0] duplicate = MAP_IDENTITY;
+    power_up();
+
+    // Hash seed
+    for (int i = 0; i < 40; i++) send_event(i % 3 == 0 ? XOR : ADD, 3, 1 + i % 2, operand());
+    send_packet(HASH_SEED, 64'h1234);
+    for (int i = 0; i < 40; i++) send_event(ADD, 3, 1 + i % 2, operand());
+    send_packet(HASH_SEED, 64'hFFFF_FFFF_FFFF_FFFF);
+    send_event(ADD, 3, 1, 64'd5);
+    send_packet(HASH_SEED, 64'h0);
+
+    // Opcode enables
+    send_event(ADD, 5, 7, 64'd100);
+    send_packet(OPCODE_ENABLE, 64'h3E);
+    send_event(ADD, 5, 7, 64'd1);
+    send_event(XOR, 5, 7, 64'hF);
+    send_event(ADD, 5, 7, 64'd2);
+    send_packet(OPCODE_ENABLE, 64'h1F);
+    send_event(XOR, 5, 7, 64'hF0);
+    send_event(ADD, 5, 7, 64'd3);
+    send_packet(OPCODE_ENABLE, 64'hFFFF_FFFF_FFFF_FFFF);
+    send_event(XOR, 5, 7, 64'hF00);
+
+    // Bank map swap of banks 3 and 4 right behind an event to counter 3
+    for (int i = 0; i < 64; i++) begin
+      send_event(ADD, 3, 1, 64'd1);
+      send_event(ADD, 4 + 8 * (i % 4), 2, 64'h100);
+    end
+    send_event(ADD, 3, 1, 64'h30);
+    send_packet(BANK_MAP, {40'h0, swapped});
+    send_event(ADD, 3, 1, '0);
+    send_event(ADD, 4, 2, '0);
+    send_event(ADD, 11, 3, '0);
+    send_event(ADD, 12, 3, '0);
+    for (int i = 0; i < 32; i++) send_event(ADD, 3 + (i % 2), 1 + (i % 2), 64'h7);
+    send_event(ADD, 4, 2, 64'h40);
+    send_packet(BANK_MAP, {40'hAB_CDEF_0123, MAP_IDENTITY});
+    send_read_back(3, 10, 4);
+
+    // A map with two equal fields is rejected
+    duplicate[3 * 5 +: 3] = 3'd2;
+    send_event(ADD, 3, 1, 64'h3);
+    send_packet(BANK_MAP, {40'h0, duplicate});
+    send_read_back(0, 8, 4);
+
+    // Register selects 3 to 7
+    for (int select = 3; select < 8; select++) begin
+      send_event(ADD, 3, 1, 64'(select));
+      send_packet(select, draw());
+    end
+    send_read_back(3, 1, 1);
+    drain();
+
+    // Random packets right behind bursts to a few counters
+    for (int round = 0; round < 40; round++) begin
+      for (int i = 0; i < 30; i++) send_event(below(6), below(2) == 0 ? 3 + 8 * below(4) : below(32), below(4), operand());
+      case (below(5))
+        0: send_packet(HASH_SEED, draw());
+        1: send_packet(OPCODE_ENABLE, {58'h0, 6'h3F & ~(6'h1 << below(6))});
+        2: send_packet(BANK_MAP, {40'h0, random_map()});
+        3: send_packet(BANK_MAP, {40'h0, swap_banks(MAP_IDENTITY, below(8), below(8)) ^ 24'h000007});
+        default: send_packet(3 + below(5), draw());
+      endcase
+      if (round % 8 == 7) send_packet(OPCODE_ENABLE, ENABLE_ALL);
+    end
+    send_packet(OPCODE_ENABLE, ENABLE_ALL);
+    send_packet(BANK_MAP, {40'h0, MAP_IDENTITY});
+    send_read_back(0, 32, 5);
+    finish_run();
+  endtask
+
+  // Disabled and reserved opcodes between enabled events of one context and counter
+  task automatic run_refuse();
+    logic [5:0] mask;
+    power_up();
+    send_packet(OPCODE_ENABLE, 64'h15);
+    for (int i = 0; i < 1500; i++) send_event(below(8), 50, 4, operand());
+    for (int block = 0; block < 12; block++) begin
+      mask = draw();
+      send_packet(OPCODE_ENABLE, {58'h0, mask});
+      for (int i = 0; i < 100; i++) send_event(below(8), 60 + below(4), below(8), operand());
+    end
+    send_packet(OPCODE_ENABLE, ENABLE_ALL);
+    for (int i = 0; i < 600; i++) send_event(6 + below(2), 70, 4, operand());
+    for (int i = 0; i < 200; i++) send_event(i % 3 == 0 ? 7 : ADD, 71, 4, 64'(i));
+    send_read_back(50, 24, 6);
+    finish_run();
+  endtask
+
+  // Long stretches of m_axis_tready low under virus and hot-counter traffic
+  task automatic stall(int cycles);
+    longint taken;
+    stall_intake = 0;
+    host_mode = HOST_STALL;
+    core_cycles(cycles);
+    if (stall_intake > STALL_INTAKE) fail($sformatf("%0d beats accepted while the host held m_axis_tready low", stall_intake));
+    if (s_axis_tready && stimulus.size() > 0)
+      fail($sformatf("s_axis_tready still high after %0d cycles of egress backpressure", cycles));
+    host_mode = HOST_READY;
+    taken = accepted_total;
+    core_cycles(LATENCY_BOUND * 2);
+    if (accepted_total == taken && stimulus.size() > 0) fail("ingress did not resume after the host accepted again");
+  endtask
+
+  task automatic run_backpressure();
+    power_up();
+    send_virus(9000);
+    core_cycles(300);
+    stall(3000);
+    core_cycles(400);
+    stall(2000);
+    host_mode = HOST_RANDOM;
+    ready_percent = 50;
+    core_cycles(1000);
+    host_mode = HOST_READY;
+    drain();
+    for (int i = 0; i < 6000; i++) send_event(i % 5 == 4 ? XOR : ADD, 555, i % 5 == 3 ? 9 : 2, operand());
+    core_cycles(200);
+    stall(2500);
+    ready_percent = 20;
+    host_mode = HOST_RANDOM;
+    core_cycles(1500);
+    host_mode = HOST_READY;
+    drain();
+    for (int i = 0; i < 9000; i++) begin
+      case (i % 4)
+        0: send_event(ADD, 600, 4, operand());
+        1: send_event(XOR, 600, 4, operand());
+        2: send_event(i % 8 == 2 ? UMAX : SMAX, 600, 5, operand());
+        default: send_event(OR, 600 + 8 * (i % 3), 4, operand());
+      endcase
+    end
+    core_cycles(100);
+    for (int duty = 10; duty <= 70; duty += 20) begin
+      ready_percent = duty;
+      host_mode = HOST_RANDOM;
+      core_cycles(800);
+      stall(600);
+    end
+    host_mode = HOST_READY;
+    drain();
+    send_read_back(555, 1, 2);
+    send_read_back(600, 24, 2);
+    finish_run();
+  endtask
+
+  // Core reset in mid-traffic at each phase of an ingress handshake. Each
+  // reset is followed by a read-back of all counters, whose first beat is
+  // offered before the sweep ends and so is taken in the first ready cycle.
+  task automatic run_core_reset();
+    longint taken;
+    power_up();
+    for (int phase = 0; phase < 7; phase++) begin
+      if (phase == 6) begin
+        idle();
+        test_mode = 1'b1;
+      end
+      send_packet(HASH_SEED, draw());
+      send_packet(OPCODE_ENABLE, 64'h1F);
+      send_packet(BANK_MAP, {40'h0, swap_banks(MAP_IDENTITY, 2, 5)});
+      send_virus(400);
+      for (int i = 0; i < 200; i++) send_event(i % 2 ? XOR : ADD, 1234, 7, draw());
+      core_cycles(150);
+      case (phase)
+        0: begin
+          wait_ingress(1'b1);
+          #0.05 core_rst_n = 1'b0;
+        end
+        1: begin
+          wait_ingress(1'b1);
+          #(core_period - 0.05) core_rst_n = 1'b0;
+        end
+        2: begin
+          ingress_hold = 1'b1;
+          core_cycles(3);
+          #(core_period * 0.4) core_rst_n = 1'b0;
+        end
+        3: begin
+          host_mode = HOST_STALL;
+          wait_ingress(1'b0);
+          #(core_period * 0.7) core_rst_n = 1'b0;
+        end
+        4, 5: begin
+          stop_host_clock();
+          core_cycles(20);
+          #(core_period * 0.3) core_rst_n = 1'b0;
+        end
+        default: begin
+          wait_ingress(1'b1);
+          #(core_period * 0.3) core_rst_n = 1'b0;
+        end
+      endcase
+      core_cycles(POWER_UP_CYCLES + 4);
+      host_mode = HOST_READY;
+      clear_stimulus();
+      ingress_hold = 1'b0;
+      send_read_back(0, COUNTERS, 16'h0BAC);
+
+      // Registers back at their reset values: XOR enabled, identity map
+      send_event(XOR, 2, 9, 64'h22);
+      send_event(ADD, 5, 9, 64'h55);
+      send_packet(BANK_MAP, {40'h0, MAP_IDENTITY});
+      send_read_back(0, 8, 9);
+      #(core_period * 0.55) core_rst_n = 1'b1;
+      if (phase == 5) begin
+        core_cycles(300);
+        host_running = 1'b1;
+      end
+      wait_ready(SWEEP_CYCLES + 2 * READY_SLACK);
+      if (phase == 4) begin
+        taken = accepted_total;
+        core_cycles(600);
+        if (accepted_total == taken) fail("no beat accepted after the core reset while host_clk was stopped");
+        host_running = 1'b1;
+      end
+      drain();
+      if (!finished && first_accept_after_release != ready_after_release)
+        fail($sformatf("after the core reset the first beat was taken at cycle %0d, s_axis_tready rose at %0d",
+                       first_accept_after_release, ready_after_release));
+      $display("core reset phase %0d: ready %0d cycles after release", phase, ready_after_release - release_cycle);
+      if (test_mode) begin
+        idle();
+        test_mode = 1'b0;
+      end
+    end
+    finish_run();
+  endtask
+
+  // Host reset in mid-traffic. Every counter is used by one context here,
+  // so the updates of lost responses are placed in arrival order.
+  task automatic run_host_reset();
+    longint taken;
+    longint window_start;
+    power_up();
+    send_packet(OPCODE_ENABLE, 64'h3D);
+    for (int phase = 0; phase < 6; phase++) begin
+      if (phase == 5) begin
+        idle();
+        test_mode = 1'b1;
+      end
+      if (phase % 2 == 0) send_virus(1500);
+      else for (int i = 0; i < 1500; i++) send_event(i % 2 ? XOR : ADD, 1234, 7, draw());
+      core_cycles(300);
+      if (phase == 1) begin
+        host_mode = HOST_STALL;
+        core_cycles(400);
+      end
+      if (phase == 2) stop_core_clock();
+      case (phase)
+        3: begin
+          wait_egress();
+          #(HOST_PERIOD - 0.03);
+        end
+        4: begin
+          @(posedge host_clk);
+          #0.03;
+        end
+        default: #0.37;
+      endcase
+      host_rst_n = 1'b0;
+      host_resetting = 1'b1;
+      mark_dropped(DROP_HOST);
+      host_mode = HOST_READY;
+      if (phase == 2) begin
+        host_cycles(30);
+        #0.4 host_rst_n = 1'b1;
+        host_cycles(30);
+        core_running = 1'b1;
+      end else begin
+        core_cycles(64);
+        taken = accepted_total;
+        window_start = core_cycle;
+        host_cycles(300);
+        if (accepted_total - taken < (core_cycle - window_start) * 99 / 100)
+          fail($sformatf("%0d beats accepted in %0d core cycles of host reset", accepted_total - taken,
+                         core_cycle - window_start));
+        clear_stimulus();
+        for (int i = 0; i < 12; i++) send_event(6 + i % 2, 1234, 7, 64'(i));
+        if (phase % 2 == 0) send_virus(400);
+        else for (int i = 0; i < 400; i++) send_event(i % 2 ? XOR : ADD, 1234, 7, draw());
+        #0.21 host_rst_n = 1'b1;
+      end
+      drain();
+      send_packet(HASH_SEED, draw());
+      send_read_back(0, COUNTERS, 16'h0BAC);
+      send_event(SMAX, 3, 16'h0BAC, 64'h7);
+      drain();
+      $display("host reset phase %0d: %0d responses lost so far", phase, dropped_total);
+      if (test_mode) begin
+        idle();
+        test_mode = 1'b0;
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic run_mbist();
+    logic [23:0] swapped = swap_banks(MAP_IDENTITY, 1, 6);
+    power_up();
+    send_virus(600);
+    send_packet(OPCODE_ENABLE, 64'h1F);
+    send_packet(BANK_MAP, {40'h0, swapped});
+    send_virus(600);
+    idle();
+    #(core_period * 0.3) mbist_en = 1'b1;
+    while (!finished && mbist_phase != 2) core_cycles(64);
+    core_cycles(20);
+    #(core_period * 0.6) mbist_en = 1'b0;
+    $display("memory test: mbist_done rose %0d cycles after mbist_en", mbist_length);
+    wait_ready(READY_SLACK);
+    send_event(ADD, 6, 1, 64'h6);
+    send_read_back(0, COUNTERS, 16'h0BAC);
+    send_event(XOR, 9, 1, 64'h9);
+    send_event(ADD, 1, 1, 64'h11);
+    send_event(ADD, 14, 1, 64'h66);
+    send_packet(BANK_MAP, {40'h0, MAP_IDENTITY});
+    send_read_back(1, 14, 2);
+    send_packet(OPCODE_ENABLE, ENABLE_ALL);
+    send_event(XOR, 9, 1, 64'h9);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    longint limit_ns;
+    ledgers[0] = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if ($value$plusargs("seed=%d", seed)) stimulus_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    case (test_name)
+      "smoke":                    limit_ns = 20_000;
+      "config", "refuse":         limit_ns = 25_000;
+      "contexts":                 limit_ns = 80_000;
+      "mbist":                    limit_ns = 60_000;
+      "host_reset", "core_reset": limit_ns = 100_000;
+      "backpressure":             limit_ns = 120_000;
+      "random":                   limit_ns = 50_000;
+      default:                    limit_ns = 40_000;
+    endcase
+    fork
+      begin
+        #(limit_ns * 1.0);
+        fail($sformatf("watchdog: run not finished after %0d ns", limit_ns));
+      end
+    join_none
+    case (test_name)
+      "smoke":        run_smoke();
+      "random":       run_random();
+      "hot":          run_hot();
+      "contexts":     run_contexts();
+      "alternate":    run_alternate();
+      "workload":     run_workload();
+      "config":       run_config();
+      "refuse":       run_refuse();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "host_reset":   run_host_reset();
+      "mbist":        run_mbist();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
