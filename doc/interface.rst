@@ -17,7 +17,13 @@ carries the value of its counter just before that event's own update.
 Configuration packets travel on the same stream as events.
 
 Sustained throughput is one accepted beat and one response per core_clk cycle
-while the host accepts every response.
+while the host accepts every response, as long as no counter bank is asked
+for more than one access per cycle. That holds for traffic spread over the
+banks, for events that merge in the table, and for repeated updates of one
+counter, which are forwarded without a bank read. Updates of different
+counters in one bank each need a read and a write of that bank, so traffic
+that keeps hitting one bank with different counters runs at about half a beat
+per cycle.
 
 2 Ports
 =======
