@@ -13,8 +13,9 @@ Before design work started, the block's plan was checked by working concrete
 cases through it. Each fault below was shown with a failing case, and the
 specification was changed for each. Rows DR-1 to DR-8 come from the first
 review, and rows DR-9 to DR-13 from a second review of the corrected plan.
-The table gives the failing case, its severity, the fix and the test or run
-that covers it.
+Rows DR-14 to DR-17 were found later, while the RTL and the flow were
+written. The table gives the failing case, its severity, the fix and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,9 @@ that covers it.
      - Closing is decided in S2. A closed entry takes no hit, the next event
        of its tag allocates a new way, and the entry retires after its
        pending S3 write. Victims and the barrier close the same way.
-     - hot run, Murphi pipeline model
+     - hot run. The pipeline model checks closing against a hit in S2 and
+       a write in S3, with an age close in any cycle, but not the close
+       register or the overdue rule of the RTL.
    * - DR-2
      - Many contexts add to one counter, or one context alternates add and
        XOR on it. Each event retires alone and waits for the previous
@@ -44,7 +47,7 @@ that covers it.
      - The newest in-flight result of the counter is forwarded as the base
        and the bank read is skipped. A hit with another opcode closes the
        entry and allocates a new way in the same cycle.
-     - contexts and alternate runs, Murphi pipeline model
+     - contexts and alternate runs, Murphi pipeline model (forwarding)
    * - DR-3
      - The host holds m_axis_tready low under virus traffic. Aging entries,
        the retire queue and the bank pipeline keep producing bases after
@@ -55,7 +58,9 @@ that covers it.
        counting retires in flight. S2 stalls before closing into a full
        retire queue. The free-record and s_axis_tready thresholds count
        every beat past S0.
-     - backpressure run
+     - backpressure run. Both models check the emit credit as they
+       decided it, which the RTL counts differently, so the credit as built
+       is covered by the run alone.
    * - DR-4
      - An event to counter 3 is followed by a packet that swaps banks 3 and
        4. The event is still in the bank pipeline when the packet applies,
@@ -67,7 +72,8 @@ that covers it.
        pipeline are empty, and the acknowledgement follows every earlier
        base. The order of refused responses is specified as free, with
        value 0.
-     - config and refuse runs, Murphi message model
+     - config run and both Murphi models for the barrier. refuse run alone
+       for refused events, which the message model does not cover.
    * - DR-5
      - A host reset while core_clk is stopped zeroes the read pointer but
        leaves the write pointer at 9, so nine old responses are sent again.
@@ -77,7 +83,8 @@ that covers it.
      - A reset handshake holds both pointers at zero until each side has
        seen the other side's reset through a synchronizer. A reset is
        specified to complete only while both clocks run.
-     - core_reset and host_reset runs, each with the other clock stopped
+     - core_reset run with host_clk stopped, host_reset run with core_clk
+       stopped
    * - DR-6
      - core_rst_n falls between two edges. The registered s_axis_tready is
        still high at the next edge, which completes a transfer and clears
@@ -89,8 +96,9 @@ that covers it.
        s_axis_tready is forced low from an early tap one cycle ahead. The
        host output register loads only while a synchronized flag shows the
        FIFO live.
-     - core_reset and host_reset runs (reset at every handshake phase, an
-       access in the first cycle after), four-state netlist simulation
+     - core_reset run (reset at every phase of an ingress handshake, a
+       beat taken at the first ready edge), host_reset run (reset at two
+       phases of host_clk), four-state netlist simulation
    * - DR-7
      - At about 330 x 73 um only the bump row at y = 25 um lies inside the
        outline, and the pad at x = 325 um overhangs the east edge, leaving
@@ -119,11 +127,11 @@ that covers it.
        for one cycle the host can see pointer 0, its own pointer at 5 and a
        live FIFO.
      - serious
-     - The live flag drops first and the write pointer and words freeze.
-       The pointers are zeroed only after the host acknowledges that it has
-       stopped loading, and the host loads again only after it has seen the
-       zeroed pointer.
-     - core_reset run, assertion in the FIFO
+     - The open flag (write_open) drops first and the write pointer and
+       words freeze. The pointers are zeroed only after the host
+       acknowledges that it has stopped loading, and the host loads again
+       only after it has seen the zeroed pointer.
+     - core_reset run, assertions in the FIFO
    * - DR-10
      - An update to counter 8 can wait without limit while counter 0, in
        the same bank, is updated every cycle, because that bank is written
@@ -131,10 +139,13 @@ that covers it.
      - serious
      - A write-back superseded by a newer in-flight update of the same
        counter is cancelled. Once the oldest retire-queue entry has been
-       passed over a fixed number of times, nothing else issues to its bank
-       until it has read.
-     - contexts run starvation probe (512-cycle bound), Murphi pipeline
-       model
+       passed over four times, nothing else issues to its bank until it
+       has read.
+     - contexts run, with three to six counters of one bank written back
+       on consecutive cycles (512-cycle bound). The pipeline model does not
+       exercise the pass limit. With either defence broken the other
+       still keeps the bound in this run, so a broken pass limit alone is
+       not caught.
    * - DR-11
      - Responses are discarded while the host is not in reset: with
        host_clk stopped and a core reset pulsed, or for a refused event
@@ -143,7 +154,10 @@ that covers it.
      - The core discards only while its synchronized copy of host_rst_n
        shows the host in reset. Otherwise it holds the response and
        backpressures.
-     - core_reset run with host_clk stopped, host_reset run
+     - core_reset run with host_clk stopped. host_reset run, which offers
+       twelve refused events from the release of host_rst_n in five of its
+       six resets and holds those accepted from the fourth core_clk edge
+       after it to a response.
    * - DR-12
      - Both rails are fed from both sides only between x = 75 and 225 um at
        a width of 330 um, while the bank row needs 244 um, so the row cannot
@@ -163,3 +177,47 @@ that covers it.
        the clock-gate enables. It is listed among the crossings with a
        1.0 ns bound.
      - mbist run, crossing check at sign-off
+   * - DR-14
+     - Traffic takes different counters of one bank in turn, so no update
+       merges or forwards. Each needs a read and a write of the single-port
+       bank, and 32 counters of one bank taken in turn ran at about 0.5
+       beats per cycle.
+     - minor
+     - None. It follows from a single-port bank. The interface states the
+       one-beat-per-cycle rate only for traffic that asks no bank for more
+       than one access per cycle.
+     - no run measures the half rate. The contexts run checks that eight
+       merging counters of one bank keep one beat a cycle.
+   * - DR-15
+     - Under the power virus every cycle closes one entry, so the retire
+       queue never drains. An issue cycle lost to a bank conflict stays
+       lost, the queue drifts full, and S2 stalls the ingress below one beat
+       a cycle.
+     - serious
+     - The retire floor. While closes keep arriving, issue waits until four
+       entries are queued, so a free bank is almost always among them.
+     - workload and backpressure runs
+   * - DR-16
+     - Yosys maps a 64-bit adder as a ripple-carry chain by default, and
+       the 64-bit add paths then miss 850 MHz by about 400 ps.
+     - serious
+     - The flow's synthesis script maps every adder with a parallel-prefix
+       (Kogge-Stone) carry network.
+     - placed timing run
+   * - DR-17
+     - The read address goes from the scheduler at the centre to the
+       bank-side address register in one cycle, across the strip to pairs
+       1 and 4, while read data and write data each get a cycle for the
+       wire. After synthesis the path takes 760 ps before any wire.
+     - serious
+     - None yet. This is an open risk.
+     - placed timing run
+
+2 Status of the covering runs
+=============================
+
+The testbench runs named above have all been run on the RTL and pass, and
+the Murphi models have been run as given in Katun-AOE Protocol Models. The
+four-state netlist simulation, the IR runs, the crossing check and the timing
+runs on the routed design have not been run yet. The placed timing run has
+so far been made with ideal clocks only.

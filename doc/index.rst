@@ -15,12 +15,13 @@ Document                                        Contents
 =============================================== ==============================================
 `Katun-AOE Interface and Programming Model`_    ports, beats, registers, ordering, resets,
                                                 memory BIST and scan, as seen from outside
-`Katun-AOE Specification`_                      pipeline, memories, floorplan, bumps and power
-                                                grid, test, timing, verification and limits
+`Katun-AOE Specification`_                      pipeline, latencies, queues and size,
+                                                memories, floorplan, bumps and power grid,
+                                                test, timing, verification and limits
 `Katun-AOE Protocol Models`_                    the Murphi models of counter ordering and
                                                 what they check
-`Katun-AOE Design Review`_                      faults found in the plan, their fixes and the
-                                                runs that cover them
+`Katun-AOE Design Review`_                      faults found in the plan and the design, their
+                                                fixes and the runs that cover them
 `Katun-AOE Integration Notes`_                  what the chip top provides and receives
 =============================================== ==============================================
 

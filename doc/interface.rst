@@ -195,19 +195,22 @@ updated every cycle.
 7 Flow control
 ==============
 
-s_axis_tready is low while the core domain is in reset, for the whole counter
-sweep that follows a core reset (1,024 cycles), while mbist_en is high, and
-whenever the block cannot take another beat. It falls one cycle before the
-core logic enters reset, so no beat is accepted at the edge where reset takes
-effect. Because mbist_en is synchronized, s_axis_tready falls a few core_clk
-cycles after mbist_en rises, so the host must not offer a beat from the
-rising edge of mbist_en until s_axis_tready is high again after mbist_en has
-fallen.
+s_axis_tready is low while the core domain is in reset, for the counter
+sweep that follows a core reset (section 8.1), while a memory test runs
+(section 9), and whenever the block cannot take another beat. It falls one
+cycle before the core logic enters reset, so no beat is accepted at the edge
+where reset takes effect.
+
+An idle block is ready. s_axis_tready is high after 64 consecutive core_clk
+cycles in which both clocks run, no beat is offered, every accepted beat has
+had its response, m_axis_tready is high, and no reset, counter sweep or
+memory test is in progress.
 
 When the host holds m_axis_tready low, responses collect in the egress FIFO
 and the queues in front of it, and s_axis_tready falls once they are full.
-Every accepted beat still gets exactly one response, and traffic resumes when
-the host accepts again. No response is dropped for backpressure.
+At most 1,024 beats are accepted while m_axis_tready stays low. Every
+accepted beat still gets exactly one response, and traffic resumes when the
+host accepts again. No response is dropped for backpressure.
 
 8 Resets
 ========
@@ -218,6 +221,14 @@ reset takes effect only while its clock runs. Both resets are asserted
 together at power-up, with both clocks running for at least 16 cycles of
 each clock.
 
+The registered outputs show a reset within a few edges of its own clock.
+Counting the rising edges at which the reset input is sampled low,
+s_axis_tready is low from the fourth edge of core_clk, and the other
+outputs of the domain (m_axis_tvalid for the host, mbist_done and
+mbist_fail for the core) show reset from the fifth. With test_mode high the
+reset inputs act directly, and s_axis_tready and m_axis_tvalid are low from
+the second edge.
+
 8.1 Core reset alone
 --------------------
 
@@ -225,7 +236,8 @@ A core reset clears the in-flight table, the retire and emit queues, the
 response log and the configuration registers (to their reset values), and
 drops the responses of every event that is still inside the block. It then
 writes zero to all 2,048 counters, two banks at a time, in 1,024 core_clk
-cycles. s_axis_tready stays low until that sweep has ended.
+cycles. s_axis_tready stays low until that sweep has ended, and it rises
+between 1,024 and 1,088 core_clk cycles after core_rst_n rises.
 
 A response already offered on m_axis_tdata stays offered until it is
 accepted. Responses already in the egress FIFO may still be delivered, but
@@ -250,19 +262,26 @@ discarded.
 After host_rst_n rises, responses are delivered again once the FIFO's reset
 handshake has completed, which takes a few cycles of each clock. No response
 is delivered twice, and every delivered response is correct. Every event
-accepted after the host domain has left reset gets its response.
+accepted from the fourth rising edge of core_clk after host_rst_n rises gets
+its response. The response of an event accepted earlier, while the host
+domain is in reset or leaving it, may be lost.
 
 9 Memory BIST
 =============
 
 A rising mbist_en starts a March C- test of all ten memories, two counter
-banks at a time, with both log memories tested alongside the first pair. The
-run takes about 10,300 core_clk cycles. mbist_en must only be raised while no
-beat is in flight and the egress stream is idle, and it must stay high until
-mbist_done rises. s_axis_tready is low while the test runs (section 7).
+banks at a time, with both log memories tested alongside the first pair.
+mbist_en must only be raised while no beat is in flight and the egress
+stream is idle, and it must stay high until mbist_done rises.
 
-mbist_done rises when the run ends, and mbist_fail is high with it if any
-read returned an unexpected value. Both stay unchanged until the next rising
+mbist_en is synchronized on core_clk, so s_axis_tready falls a few cycles
+after it rises, and it is low from the sixth rising edge of core_clk at which
+mbist_en is high. The host must not offer a beat from the rising edge of
+mbist_en until s_axis_tready is high again after mbist_en has fallen.
+
+mbist_done rises when the run ends, between 10,000 and 10,700 core_clk
+cycles after mbist_en rises, and mbist_fail is high with it if any read
+returned an unexpected value. Both stay unchanged until the next rising
 edge of mbist_en, and both are low after a core reset. March C- ends by
 reading zeros, so a passing run leaves every counter at zero. After mbist_en
 falls, the block takes traffic again without a reset, with its configuration

@@ -36,15 +36,12 @@ Throughput                      1 event and 1 response a cycle requirement
 Counters                        2,048 of 64 bits               requirement
 Counter banks                   8 of 256 x 64, single port     requirement
 Response log                    128 records of 128 bits        requirement
-In-flight table                 8 sets x TABLE_WAYS ways       section 3.4
-TABLE_WAYS                      4 (32 entries), 3 to 6 allowed planning estimate
-Standard cells                  about 48,000                   planning estimate
+In-flight table                 8 sets x 4 ways (32 entries)   section 3.11
+Cells before scan               34,327 (RTL mapping)           section 3.11
+Cells, flow synthesis           not measured yet               section 3.11
 Cell area after scan            about 7,500 um2                planning estimate
 Outline                         about 330 x 73 um              planning estimate
 =============================== ============================== ===================
-
-TABLE_WAYS is set after the first synthesis to the value whose cell count
-comes nearest to 48,000, within 24 to 48 entries.
 
 2 Clocks, resets and modes
 ==========================
@@ -104,39 +101,110 @@ Section 6.5 gives the reason for two banks rather than eight.
 -------------------------------
 
 The egress FIFO holds 16 words of 128 bits in flops written on core_clk, with
-Gray-coded write and read pointers. A reset of either domain is carried to
-the other side by flags that each pass a ``sync_2ff``, and the FIFO keeps the
-following rules.
+5-bit Gray-coded write and read pointers. A word that has been loaded into
+the host output register stays offered until it is accepted, whatever the
+core domain does. A reset of either domain is carried to the other side by
+the handshake flags below, each through its own ``sync_2ff``.
 
-1. The host output register loads a word only while the host sees the FIFO
-   as live and its synchronized copy of the write pointer differs from its
-   read pointer.
-2. A reset of either domain ends the live state before any pointer is
-   zeroed. On a core reset the live flag is cleared first, and from then on
-   the write pointer and the stored words do not change.
-3. The write pointer is zeroed only after the host has acknowledged, through
-   its own flag, that it has stopped loading.
-4. The host loads again only after it has seen, through its synchronizers,
-   the zeroed write pointer and a live flag raised after that zeroing. A
-   pointer or flag value launched before the reset is never taken as
-   current.
-5. The write side discards a response only while the core's synchronized copy
-   of host_rst_n shows the host in reset. At any other time, a response that
-   cannot be written is held, and the credits of section 3.7 stop the
-   pipeline behind it.
-6. A word already in the host output register stays offered until it is
-   accepted, whatever the core domain does.
-7. Every step waits for a flag that has crossed a synchronizer, so a reset
-   completes only while both clocks run. With host_clk stopped, the core side
-   waits at rule 3 and backpressures.
+=================== ============ ==============================================
+Signal              Direction    Meaning
+=================== ============ ==============================================
+write_open          core to host high in the write states OPEN and LIVE
+read_ack            host to core the host's answer to write_open, forced by no
+                                 reset
+restart_request     host to core set by a host reset, cleared once the host,
+                                 out of reset, sees write_open low
+write pointer       core to host 5-bit Gray count of written words
+read pointer        host to core 5-bit Gray count of loaded words
+host_rst_n          pin to core  the core's own copy, used only to decide
+                                 discards
+=================== ============ ==============================================
 
-Rules 2 to 4 prevent the stale word that separate synchronizers would
-otherwise allow. If the write pointer and the live flag crossed
-independently, the host could see a zeroed write pointer, its own read
-pointer still at 5 and a live FIFO in the same cycle, and deliver an old word
-again. An assertion in the FIFO checks that the host never loads a word
-between the fall of the live flag and its sight of the zeroed write
-pointer.
+The write side has three states, listed below. Every condition is taken
+from a synchronized copy of the host's flags.
+
+====== ========== ================================= =================================
+State  write_open Write side                        Next state
+====== ========== ================================= =================================
+STOP   low        pointer and words frozen. Once    OPEN once read_ack and
+                  read_ack is seen low, the write   restart_request are both seen
+                  pointer is zeroed                 low
+OPEN   high       responses held                    LIVE when read_ack is seen high,
+                                                    STOP when restart_request is seen
+LIVE   high       responses written while the FIFO  STOP when restart_request is
+                  is not full                       seen, or on a core reset
+====== ========== ================================= =================================
+
+A core reset takes the write side to STOP and leaves the write pointer and
+the words as they are. Only an OPEN state that the host has not answered
+yet, with no restart request standing, stays OPEN, since the host will still
+answer it. While the core domain is in reset, the write side takes no
+response.
+
+The read side follows the flags as given below.
+
+==================== ================================================================
+Host condition       Read side
+==================== ================================================================
+host reset           m_axis_tvalid falls and loading stops at once, and
+                     restart_request is set
+write_open seen low  loading stops, the read pointer is zeroed and read_ack
+                     falls. restart_request is cleared if the host is out of reset
+going live           read_ack is raised only when the host is out of reset, sees
+                     write_open high with read_ack and restart_request low, and
+                     its copy of the write pointer reads zero
+live                 the output register loads while write_open is seen high and
+                     the read pointer differs from the copy of the write pointer
+==================== ================================================================
+
+Each side waits for the other in the order below, shown for a host reset.
+A core reset takes the write side to STOP itself and enters at step 3.
+Each step waits for a flag that the other side changed in an earlier step,
+seen through a synchronizer.
+
+==== ====== ====================================== ======================================
+Step Side   Waits for                              Action
+==== ====== ====================================== ======================================
+1    host   host reset                             m_axis_tvalid falls, loading stops,
+                                                   restart_request is set
+2    core   restart_request seen                   LIVE or OPEN goes to STOP, write_open
+                                                   falls
+3    host   write_open seen low                    read pointer zeroed, read_ack falls,
+                                                   restart_request cleared once the host
+                                                   is out of reset
+4    core   read_ack seen low                      write pointer zeroed
+5    core   restart_request seen low               STOP goes to OPEN, write_open rises
+6    host   write_open seen high, zeroed write     read_ack rises and the host goes live
+            pointer seen, host out of reset
+7    core   read_ack seen high                     OPEN goes to LIVE, and responses are
+                                                   written again
+==== ====== ====================================== ======================================
+
+The longest restart measured after the release of a reset was 14 core_clk
+cycles.
+
+The write side discards a response only while its copy of host_rst_n shows
+the host in reset. In every other state but LIVE, and in LIVE while the FIFO
+is full, a response is held, and the credits of section 3.7 stop the
+pipeline behind it. That copy lags the pin, so a response that reaches the
+FIFO within about 6 core_clk cycles after host_rst_n rises can still be
+discarded. This is safe because every beat takes longer than that from
+acceptance to the FIFO. Its log record alone is written five cycles after
+acceptance, and the retire queue and the response builder follow
+(section 3.1). Such a response therefore belongs to a beat accepted before
+the release, whose response may be lost (Katun-AOE Interface and
+Programming Model, section 8.2).
+
+Every step waits for a flag that has crossed a synchronizer, so a reset
+completes only while both clocks run. With host_clk stopped after a core
+reset, the write side waits in STOP and the pipeline backpressures.
+
+The order of the steps prevents a stale word. If the write pointer and the
+open flag crossed independently, the host could see a zeroed write pointer,
+its own read pointer still at 5 and an open FIFO in the same cycle, and
+deliver an old word again. Assertions in the FIFO check that the host loads
+only while live, that the read pointer is zero until read_ack is raised, and
+that neither pointer passes the other.
 
 2.4 Modes
 ---------
@@ -195,6 +263,28 @@ On allocation the prefix A is the identity of the opcode (zero for ADD, UMAX,
 OR and XOR, all ones for AND, 0x8000_0000_0000_0000 for SMAX), so
 op(base, prefix) gives the counter value just before each event.
 
+The internal latencies of the RTL are given below, counted in core_clk edges
+from the edge at which a beat is accepted (A), at which S2 decides a close
+(C), or at which the scheduler issues a retire (E).
+
+====================================== ===================
+Step                                   Edge
+====================================== ===================
+Beat in S1, S2 and S3                  A + 1, A + 2, A + 3
+Log record written                     A + 5
+Closed entry enters the retire queue   C + 1
+Bank read                              E
+Base enters the emit queue             E + 2
+Bank write-back                        E + 4
+====================================== ===================
+
+With the host always ready, a lone event is answered 48 cycles after
+acceptance, since its entry closes by age after 32 cycles. A refused event
+or a configuration packet on an idle block is answered after 15 to 16
+cycles. The longest latency measured with the host always ready was 137 to
+155 cycles, against the 512-cycle bound of Katun-AOE Interface and Programming
+Model, section 6.
+
 3.2 Units
 ---------
 
@@ -248,7 +338,7 @@ these cases:
 
 - it is chosen as the victim of an allocation,
 - an event of the same context and counter but another opcode arrives,
-- its oldest record is 32 cycles old,
+- it has expired by age,
 - a configuration barrier starts.
 
 The decision is always taken in S2. A closed entry takes no further hits, so
@@ -258,40 +348,68 @@ already has in flight, and its way is then free. A hit with another opcode
 thus closes the old entry and allocates the new one in the same cycle, with
 no bubble.
 
+At most one entry closes in a cycle. It passes through a one-entry close
+register, which reads its slot and record links after the S3 write of the
+closing cycle, and enters the retire queue at the next edge, so entries
+retire in closing order. The age rules are as follows:
+
+- An entry expires 32 cycles after its allocation. It then takes no more
+  hits, and it closes in the first cycle in which S2 needs no close of its
+  own.
+- An entry still open 128 cycles after its allocation is overdue. It closes
+  ahead of everything else, and S2 stalls while any entry is overdue.
+- The configuration barrier expires every entry at once, and they close one
+  a cycle.
+
+The overdue rule bounds the life of an expired entry when every cycle brings
+a victim. At 128 cycles it is late enough that ordinary traffic almost never
+reaches it before a victim or a free close cycle takes the entry.
+
 3.5 Counter store
 -----------------
 
 Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
 holds eight closed entries and issues at most one a cycle. It issues the
-oldest entry whose bank is not written back in the issue cycle, and only
-against a free emit-queue slot, counting the retires already in the bank
-pipeline. A bank read at edge E is written back at edge E + 4. The bank
-pipeline crosses the strip in registered steps, so read data and write data
-each get a full cycle for the wire.
+oldest entry whose bank is not written back in the issue cycle, within the
+credits of section 3.7. A bank read at edge E is written back at edge E + 4.
+Read data and write data each cross the strip in a registered step of their
+own, so each gets a full cycle for the wire. The read address does not. It
+goes from the scheduler in the south band to the bank-side address register
+in the issue cycle, which is an open timing risk (section 8.1).
 
 Forwarding
-  When an update of the same counter is in the bank pipeline, the newest
-  in-flight result is forwarded as the base and the bank read is skipped.
-  Updates of one counter can therefore issue on consecutive cycles, and the
-  combine stage closes a one-cycle loop like the merge loop.
+  An update of the same bank and row issued one to four cycles earlier holds
+  the newest value. The newest such update is forwarded as the base and the
+  bank read is skipped. Updates of one counter can therefore issue on
+  consecutive cycles, and the combine stage closes a one-cycle loop like the
+  merge loop.
 
 Write-back cancellation
-  A write-back is cancelled when a newer in-flight update of the same counter
-  has taken its result as base. Only the last update of a run of one counter
-  writes its bank, so a hot counter does not occupy its bank's port every
-  cycle.
+  A write-back is cancelled when a newer update of the same counter, issued
+  one to three cycles after it, has taken its result as base. An update four
+  cycles back is already being written and lands before the newer one. Only
+  the last update of a run of one counter writes its bank, so a hot counter
+  does not occupy its bank's port every cycle.
 
 Anti-starvation
   Each time another entry issues ahead of the oldest entry, a pass count of
-  the oldest entry is incremented. Once the count reaches a fixed limit set
-  in the counter store, nothing else issues to that entry's bank until the
-  oldest entry has read. Its bank is then free after at most four cycles,
-  when the write-backs already in flight have landed.
+  the oldest entry is incremented. After 4 passes, nothing else issues to
+  that entry's bank until the oldest entry has issued. Its bank is then free
+  after at most four cycles, when the write-backs already in flight have
+  landed.
 
 Without the last two rules an update can wait without limit behind a hot
-counter of the same bank (counters 0 and 8 under the reset map). With them,
-the response bound of Katun-AOE Interface and Programming Model, section 6
-holds, and the testbench measures it (section 9.2).
+counter of the same bank (counters 0 and 8 under the reset map). With
+cancellation, two counters of one bank cannot keep that bank written on
+consecutive cycles, so the pass limit acts only when three or more counters
+of one bank write back on consecutive cycles. The response bound of
+Katun-AOE Interface and Programming Model, section 6 holds with both, and
+the testbench measures it (section 9.2).
+
+Each update of a counter that misses the forwarding window needs one read
+and one write of its single-port bank. Traffic that takes different counters
+of one bank in turn therefore runs at about half a beat per cycle, as the
+interface states.
 
 3.6 Response log and builder
 ----------------------------
@@ -304,18 +422,52 @@ record and goes to the emit queue without a bank access. The response
 builder reads one record a cycle, back to back across entries, and rebuilds
 each value as op(base, prefix).
 
-3.7 Credits
------------
+3.7 Queues and credits
+----------------------
+
+The queues of the RTL and their sizes are listed below.
+
+=================== ============ ==============================================
+Queue               Entries      Holds
+=================== ============ ==============================================
+Skid register       2            ingress beats in S0
+Close register      1            the entry closed in the previous cycle
+Retire queue        8            closed entries waiting for issue
+Emit queue          8            retired entries with their base, until the
+                                 read of their last record has been issued
+Response log        128 records  one record per beat, links and free list in
+                                 flops
+Egress FIFO         16 words     responses crossing to host_clk
+=================== ============ ==============================================
 
 Every producer stops on a credit from its consumer, so nothing is dropped
-under backpressure:
+under backpressure. The thresholds and the reason for each are given below.
 
-- the retire queue issues only while the emit queue has a free slot for
-  every retire in the bank pipeline and the new one,
-- S2 stalls when it must close an entry into a full retire queue,
-- the response builder stops while the FIFO is full or held (section 2.3),
-- s_axis_tready falls while the free log records do not cover every beat
-  already past S0, the two skid entries included.
+================ ==================================== =====================================
+Producer         Runs while                           Reason
+================ ==================================== =====================================
+s_axis_tready    free log records are at least the    the ready register follows the
+                 beats past S0 plus 3, and no sweep   count two edges later, and the margin
+                 or memory test runs                  covers the beats accepted meanwhile
+S2               retire-queue entries plus the close  every close finds a retire slot, and
+                 register are below 8, and no entry   an expired entry closes in bounded
+                 is overdue                           time (section 3.4)
+Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
+                 1 to 3 are below 8                   arrives at E + 2
+Retire floor     while an entry enters the retire     recovers cycles lost to bank
+                 queue, issue waits for 4 waiting     conflicts under the power virus
+                 entries
+Response builder the FIFO write side accepts          a response is held, never dropped,
+                 (section 2.3)                        while the FIFO is full or reset
+================ ==================================== =====================================
+
+The retire floor is needed because under the power virus one entry closes
+every cycle, so the retire queue never drains, and an issue cycle lost to a
+bank conflict would stay lost until the queue fills and stalls S2. While
+closes keep arriving, the scheduler therefore waits until four entries are
+queued. A queue of four rarely has all its entries in the one bank being
+written, so the lost cycles are recovered and the virus runs at one beat a
+cycle.
 
 3.8 Configuration barrier
 -------------------------
@@ -330,8 +482,7 @@ rows when the bank map changes.
 3.9 Hazards
 -----------
 
-Each hazard below is designed in and has a test (section 9). The table gives
-its resolution.
+Each hazard below is designed in. The table gives its resolution.
 
 =========================================== ==================================================
 Hazard                                      Resolution
@@ -339,6 +490,7 @@ Hazard                                      Resolution
 Same entry in S2 and S3                     bypass of the last result
 Closing an entry that S2 hits or S3 writes  closed in S2, no later hit, retired after the
                                             S3 write
+Expired entry while S2 closes every cycle   overdue at 128 cycles, closes first, S2 stalls
 Hit with another opcode                     close the entry and allocate a new way in the
                                             same cycle
 Second update of a counter in flight        newest in-flight result forwarded as base,
@@ -346,6 +498,7 @@ Second update of a counter in flight        newest in-flight result forwarded as
 Older write-back of a forwarded counter     cancelled, the newest update writes
 Bank read in the cycle of a write-back      the scheduler issues another entry
 Hot counter in the bank of a waiting entry  cancellation and the pass limit of section 3.5
+Issue cycles lost to bank conflicts         retire floor of section 3.7
 Full retire queue, emit queue, FIFO or log  credits back to S2, s_axis_tready low
 Configuration packet                        barrier until empty, then apply
 Reset of one domain                         synchronous assertion, early tap on
@@ -353,6 +506,97 @@ Reset of one domain                         synchronous assertion, early tap on
 mbist_en raised in operation                synchronized on core_clk, used only from
                                             the synchronized copy
 =========================================== ==================================================
+
+3.10 Differences from the protocol models
+-----------------------------------------
+
+The Murphi models of Katun-AOE Protocol Models fixed the decisions listed in
+its section 7, and the RTL follows them with the exceptions below. The
+forwarding window (one to four cycles) and the cancellation window (one to
+three cycles) are the models' own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Model decision
+     - RTL
+     - Check
+   * - A closed entry enters the retire queue at the end of its closing
+       cycle.
+     - It passes the close register and enters one cycle later, still in
+       closing order.
+     - testbench only
+   * - S2 stalls only when its event needs a close into a full retire
+       queue, and an age close waits.
+     - S2 stalls on every beat while the retire-queue entries plus the
+       close register reach 8.
+     - testbench only
+   * - The bypass compares the tag and opcode of the events in S2 and S3.
+     - It compares the entry index (set and way).
+     - The model shows that a match always names the way that S2 hits, so
+       the two are equal.
+   * - The base enters the emit queue at E + 4, and the emit credit counts
+       the four bank stages.
+     - The base enters at E + 2, and the emit credit counts stages 1 to 3.
+     - testbench only
+   * - An emit slot is freed when its last record has been returned.
+     - It is freed when the read of the last record is issued.
+     - testbench only
+   * - No overdue rule.
+     - Overdue entries close first and stall S2 (section 3.4).
+     - testbench only
+   * - No retire floor.
+     - Retire floor of 4 (section 3.7).
+     - testbench only
+   * - Pass limit 2, never reached in the model.
+     - Pass limit 4 (section 3.5).
+     - testbench only, argued to act only with three or more counters of
+       one bank
+
+The close register, the wider S2 stall, the emit timing and credit, the
+early release of an emit slot, the overdue rule, the retire floor and the
+pass limit are therefore not model-checked. They are covered only by the
+testbench runs of section 9.2. What the models leave out besides (refused
+events, opcode enables, the bank map, log capacity, s_axis_tready, the egress
+FIFO, resets, more than one set and the 32-cycle age) is listed in
+Katun-AOE Protocol Models, section 6.
+
+3.11 Size and table ways
+------------------------
+
+The RTL was mapped to ASAP7 LVT cells with Yosys at TABLE_WAYS = 4, before
+scan insertion. The cells of each unit are listed below.
+
+============================================ ===========
+Unit                                         Cells
+============================================ ===========
+front_end                                    402
+inflight_table                               10,034
+combiner                                     498
+combiner, ``atomic_alu``                     887
+response_log                                 6,503
+counter_store                                5,159
+counter_store, ``atomic_alu``                887
+response_builder                             1,534
+response_builder, ``atomic_alu``             887
+Other units and top level                    7,536
+Total                                        34,327
+============================================ ===========
+
+The other units are ingress_skid, egress_fifo, mbist_ctrl and the
+wrappers, and their count is the total less the rows above it. The flow's
+own synthesis count replaces these figures once the flow has been run on
+this RTL. It is not measured yet.
+
+TABLE_WAYS stays at 4, the planned 32 entries. The rule first set for it,
+to take the value whose cell count comes nearest to 48,000, would always
+pick the largest table, because even TABLE_WAYS = 6 (48 entries) maps to
+only 38,718 cells in the same mapping. Four ways are kept instead, for
+timing and area margin. Each added way lengthens the S2 lookup, already the
+longest path after synthesis (section 8.1), and the 13,700 cells left below
+48,000 give room for scan, the clock tree and hold buffers. Every value from
+3 to 6 passes the testbench.
 
 4 Memories
 ==========
@@ -678,9 +922,9 @@ log-side registers. The test applies 10 operations to every word (w0, then
 r0 w1, r1 w0, r0 w1, r1 w0 and r0). The banks are tested two at a time for
 the reason given in section 6.5, so each pair takes 10 x 256 = 2,560 cycles
 and the four pairs 10,240 cycles. The log macros take 10 x 128 = 1,280
-cycles and run alongside the first pair. With the controller's start and end
-this gives the run length stated in Katun-AOE Interface and Programming
-Model, section 9.
+cycles and run alongside the first pair. The mbist run measured 10,245 core_clk cycles from
+the rise of mbist_en to the rise of mbist_done, within the bounds of
+Katun-AOE Interface and Programming Model, section 9.
 
 8 Timing
 ========
@@ -689,27 +933,41 @@ Model, section 9.
 ----------
 
 The estimates below are for the SS corner (0.63 V, 100 C) against the time
-left after setup uncertainty. Rows marked with an asterisk include a macro
-with the 10% derate of section 4.3 and are estimates on a typical-only view.
-The port rows include the share spent outside the block.
+left after setup uncertainty. The plan column was estimated before the RTL
+was written. The synthesis column comes from Yosys and OpenSTA on the
+RTL's own mapping, with ideal clocks and no wires. The margin is taken from
+the larger of the two. Rows marked with an asterisk include a macro with the
+10% derate of section 4.3 and are estimates on a typical-only view. The port
+rows include the share spent outside the block.
 
-================================================ ======== ========= ========= ========
-Path                                             Clock    Estimate  Available Margin
-                                                          (ps)      (ps)      (ps)
-================================================ ======== ========= ========= ========
-Merge loop in S3                                 core_clk 670       1,141     471
-Forwarding loop in the counter store's combine   core_clk 670       1,141     471
-S2 lookup, allocate and slot read                core_clk 750       1,141     391
-Bank read to the return register, 150 um \*      core_clk 450       1,141     691
-Log read through the ALU to the response \*      core_clk 750       1,141     391
-s_axis input to the skid register, 470 outside   core_clk 570       1,141     571
-Host output register to m_axis, 450 outside      host_clk 560       970       410
-================================================ ======== ========= ========= ========
+================================================ ======== ====== ========= ========= ========
+Path                                             Clock    Plan   Synthesis Available Margin
+                                                          (ps)   (ps)      (ps)      (ps)
+================================================ ======== ====== ========= ========= ========
+Merge loop in S3                                 core_clk 670    794       1,141     347
+Forwarding loop in the counter store's combine   core_clk 670    791       1,141     350
+S2 lookup, allocate and slot read                core_clk 750    813       1,141     328
+Scheduler to the bank-side address register      core_clk --     760       1,141     381
+Bank read to the return register, 150 um \*      core_clk 450    --        1,141     691
+Log read through the ALU to the response \*      core_clk 750    --        1,141     391
+s_axis input to the skid register, 470 outside   core_clk 570    --        1,141     571
+Host output register to m_axis, 450 outside      host_clk 560    --        970       410
+================================================ ======== ====== ========= ========= ========
 
 The bank read crosses up to 150 um because the pin channels of pairs 1 and 4
 lie about 100 um from the centre, and a bank pin can lie up to 50 um north
 of the south band's middle. Hold is closed at the SS and FF corners with
 8 ps of uncertainty.
+
+The read address is the one bank signal that crosses the strip without a
+cycle of its own. Its 381 ps of margin before wire must cover the route from
+the scheduler at the centre to the address registers of pairs 1 and 4. This
+is an open risk, and the placed timing run decides it.
+
+The 64-bit adders of the loops must not be ripple-carry chains. The adder
+that Yosys maps by default misses the 850 MHz clock by about 400 ps, so the
+flow's synthesis script maps every adder with a parallel-prefix
+(Kogge-Stone) carry network instead.
 
 8.2 Port budgets
 ----------------
@@ -735,8 +993,9 @@ FIFO write pointer, Gray       core to host ``sync_2ff`` per bit
 FIFO read pointer, Gray        host to core ``sync_2ff`` per bit
 FIFO words, 16 x 128 bits      core to host read under the synchronized
                                             write pointer
-Live flag                      core to host ``sync_2ff``
-Stop acknowledgement           host to core ``sync_2ff``
+write_open                     core to host ``sync_2ff``
+read_ack                       host to core ``sync_2ff``
+restart_request                host to core ``sync_2ff``
 core_rst_n                     pin to core  ``reset_sync``
 host_rst_n                     pin to host  ``reset_sync``
 host_rst_n, core's copy        pin to core  ``sync_2ff``
@@ -749,7 +1008,7 @@ host output register captures a word no earlier than two host cycles after
 the word was written, because the write pointer passes two synchronizer
 stages first, so the 1.0 ns bound leaves the word settled with time for the
 read multiplexer. Gray coding and word stability are not checked by the
-crossing analysis, so the testbench and the FIFO's assertion cover them.
+crossing analysis, so the testbench and the FIFO's assertions cover them.
 
 9 Verification
 ==============
@@ -773,48 +1032,66 @@ which requests collide:
 
 Both check ownership, data, order and deadlock. Each counterexample they give
 becomes a testbench case. What the models found, and what they leave out, is
-given in Katun-AOE Protocol Models.
+given in Katun-AOE Protocol Models. Where the RTL departs from the models'
+decisions, and what is therefore not model-checked, is given in section
+3.10.
 
 9.2 Testbench runs
 ------------------
 
 The self-checking testbench is written from this specification and the
-interface, independently of the RTL. It checks every response
-against a per-counter model in egress order, checks arrival order for each
-context and counter, and checks that every accepted beat gets exactly one
-response. Its runs are listed below.
+interface, independently of the RTL. It checks every response against a
+per-counter model in egress order, checks arrival order for each context
+and counter, checks that every accepted beat gets exactly one response, and
+holds every event answered while the host accepts to the 512-cycle bound.
+It also holds the design to the timing bounds of Katun-AOE Interface and
+Programming Model, sections 7 to 9. Each run starts from power-up, and the
+runs as built are listed below.
 
 ============= =====================================================================
 Run           Traffic and what it shows
 ============= =====================================================================
-smoke         a few events of each opcode and one packet of each register, basic
-              path and one response per beat
-random        random mix of opcodes, contexts, counters, packets and refusals with
-              random egress ready
-hot           one context adds to one counter every cycle, closing by age against
-              S2 hits and S3 writes
-contexts      64 contexts add to one counter, forwarding between retires, then
-              a probe event to counter 8 while counter 0 in the same bank is
-              updated every cycle, answered within 512 cycles
+smoke         the eight directed cases of the reference model, the twelve cases
+              PM-1 to PM-12 of Katun-AOE Protocol Models, section 8, then each
+              of the eight opcodes, reserved ones included, with read-back
+random        4,000 beats of random opcodes, contexts and counters, half of them
+              on sixteen hot counters, with packets of every select (bad maps
+              included), reserved opcodes, gaps and random egress ready, then
+              five context and counter pairs per table set in short bursts with
+              opcode changes, so that every way holds an entry while others
+              allocate
+hot           one context adds to one counter every cycle, closing by age
+              against S2 hits and S3 writes
+contexts      64 contexts add to one counter. Then a probe event to counter 8
+              while counter 0 in the same bank is updated every cycle, eight
+              merging counters of one bank at one beat a cycle, and three to six
+              counters of one bank updated in turn with events to other counters
+              of that bank, each response within the 512-cycle bound
 alternate     one context alternates add and XOR on one counter, closing on an
               opcode change without a bubble
 workload      the power virus, every event to a different bank with all operand
               bits toggling, and the activity for IR analysis
-config        packets for the seed, the enables, a bank map swap and a bad map,
-              right behind events to the affected counters
-refuse        reserved and disabled opcodes between enabled events of the same
-              context and counter
-backpressure  long stretches of m_axis_tready low under virus and hot traffic,
-              no lost response, traffic resumes
-core_reset    core reset at each phase of an ingress handshake in mid-traffic,
-              also with host_clk stopped, an access in the first cycle after the
-              sweep, s_axis_tready low for the whole sweep, every counter zero
-host_reset    host reset in mid-traffic, also with core_clk stopped, and a
-              refused event right after host_rst_n rises
-mbist         March C- on all ten macros under a changed configuration, an event
-              offered while it runs, mbist_done with mbist_fail low, counters
-              zero and the configuration kept afterwards, traffic without a
-              reset
+config        packets for the seed, the enables, a swap of banks 3 and 4 and a
+              bad map, right behind events to the affected counters, rejected
+              selects, then 40 rounds of random packets behind bursts
+refuse        reserved and disabled opcodes between enabled events of one
+              context and counter, under changing enables
+backpressure  long stretches of m_axis_tready low under virus, hot and mixed
+              traffic, the bound on beats taken per stall, no lost response,
+              traffic resumes
+core_reset    core reset in mid-traffic at each phase of an ingress handshake,
+              twice with host_clk stopped and once with test_mode high. The
+              first beat is taken at the edge where s_axis_tready rises,
+              s_axis_tready stays low for the sweep, every counter reads zero
+              and the registers are back at their reset values
+host_reset    host reset in mid-traffic, once with the egress stalled, once with
+              core_clk stopped, at two phases of the host clock and once with
+              test_mode high. Ingress keeps running during the reset, and twelve
+              refused events are offered from the release of host_rst_n
+mbist         March C- on all ten macros under a changed configuration, with no
+              beat offered from the rise of mbist_en until s_axis_tready is high
+              again, mbist_done with mbist_fail low, counters zero and the
+              configuration kept afterwards, traffic without a reset
 ============= =====================================================================
 
 The sustained runs (hot, contexts, alternate and workload) print
@@ -823,9 +1100,32 @@ The sustained runs (hot, contexts, alternate and workload) print
 hold the lowest of each to 0.999. The workload run is the power virus, and
 its activity is the stimulus for the IR analysis.
 
-The testbench runs on the RTL and on the final netlist. A short four-state
-simulation of the netlist (Icarus) shows that no control output is unknown
-after reset, and a scan simulation shifts a pattern through every chain.
+In the bench run recorded in runs/ (``signoff run --only lock,design,bench``),
+all twelve runs pass. The figures of the sustained runs are given below.
+
+============= ================== =====================
+Run           Events per cycle   Responses per cycle
+============= ================== =====================
+hot           1.0000             1.0000
+contexts      1.0000             1.0000
+alternate     1.0000             1.0000
+workload      1.0000             1.0000
+============= ================== =====================
+
+The other figures that the runs print are these. The starvation probe to
+counter 8 was answered after 47 cycles (44 to 47 over the bench runs made),
+and eight merging counters of one bank ran at 1.0000 beats a cycle.
+s_axis_tready rose 1,029 cycles after core_rst_n rose, or 1,026 with
+test_mode high, and the memory test took the length given in section 7.2.
+Traffic that
+takes different counters of one bank in turn is not part of any run. It was
+measured once, at about 0.5 beats a cycle with 32 counters of one bank taken
+in turn.
+
+The testbench is also to run on the final netlist, with a short four-state
+simulation of the netlist (Icarus) that shows no control output unknown
+after reset, and a scan simulation that shifts a pattern through every
+chain. None of these netlist runs has been made yet.
 
 10 Limits
 =========
