@@ -5,7 +5,7 @@
 module inflight_table
   import katun_pkg::*;
 #(
-  parameter int TABLE_WAYS = 4,
+  parameter int TABLE_WAYS = 5,
   parameter int WAY_BITS   = 2
 ) (
   input  logic                  clk,

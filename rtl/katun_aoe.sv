@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module katun_aoe #(
-  parameter int TABLE_WAYS = 4
+  parameter int TABLE_WAYS = 5
 ) (
   input  logic         core_clk,
   input  logic         host_clk,
