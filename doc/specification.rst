@@ -36,11 +36,10 @@ Throughput                      1 event and 1 response a cycle requirement
 Counters                        2,048 of 64 bits               requirement
 Counter banks                   8 of 256 x 64, single port     requirement
 Response log                    128 records of 128 bits        requirement
-In-flight table                 8 sets x 4 ways (32 entries)   section 3.11
-Cells before scan               34,327 (RTL mapping)           section 3.11
-Cells, flow synthesis           not measured yet               section 3.11
-Cell area after scan            about 7,500 um2                planning estimate
-Outline                         about 330 x 73 um              planning estimate
+In-flight table                 8 sets x 5 ways (40 entries)   section 3.11
+Cells, flow synthesis           47,365                         section 3.11
+Cell area after placement       7,745 um2                      run 04
+Outline                         329.0 x 72.9 um                run 04
 =============================== ============================== ===================
 
 2 Clocks, resets and modes
@@ -565,8 +564,26 @@ Katun-AOE Protocol Models, section 6.
 3.11 Size and table ways
 ------------------------
 
-The RTL was mapped to ASAP7 LVT cells with Yosys at TABLE_WAYS = 4, before
-scan insertion. The cells of each unit are listed below.
+TABLE_WAYS is set to the value whose synthesized cell count comes nearest
+to 48,000 cells. The flow's own synthesis (Yosys with the Kogge-Stone adder
+map, before the scan swap) gives the counts below.
+
+=========== ========= ============ ==============
+TABLE_WAYS  Entries   Cells        From 48,000
+=========== ========= ============ ==============
+4           32        44,161       -3,839
+5           40        47,365       -635
+6           48        49,720       +1,720
+=========== ========= ============ ==============
+
+TABLE_WAYS is therefore 5, which gives 40 entries, inside the accepted range
+of 24 to 48. Every value from 3 to 6 passes the testbench. The placed design
+at five ways has 46,751 cells and 7,745 um2 of cell area after the scan swap
+and placement repair, and meets setup in func mode at SS with ideal clocks
+with 21.0 ps to spare (run 04).
+
+A Yosys mapping of the RTL at four ways, per unit and before scan, is given
+below for the relative size of the units.
 
 ============================================ ===========
 Unit                                         Cells
@@ -585,18 +602,8 @@ Total                                        34,327
 ============================================ ===========
 
 The other units are ingress_skid, egress_fifo, mbist_ctrl and the
-wrappers, and their count is the total less the rows above it. The flow's
-own synthesis count replaces these figures once the flow has been run on
-this RTL. It is not measured yet.
-
-TABLE_WAYS stays at 4, the planned 32 entries. The rule first set for it,
-to take the value whose cell count comes nearest to 48,000, would always
-pick the largest table, because even TABLE_WAYS = 6 (48 entries) maps to
-only 38,718 cells in the same mapping. Four ways are kept instead, for
-timing and area margin. Each added way lengthens the S2 lookup, already the
-longest path after synthesis (section 8.1), and the 13,700 cells left below
-48,000 give room for scan, the clock tree and hold buffers. Every value from
-3 to 6 passes the testbench.
+wrappers, and their count is the total less the rows above it. This mapping
+used the default ABC script, so its total is lower than the flow's.
 
 4 Memories
 ==========
@@ -700,7 +707,10 @@ holds about 24,200 um2. At 4.5:1 the width is the square root of
 free area is then 24,090 - 9,198 = 14,892 um2, and 7,500 um2 of cells fill
 50.4% of it.
 
-These figures are the planning estimate. At RTL freeze the floorplan script
+The floorplan script derives the outline from the measured cell area. For
+the five-way netlist of run 04 it gave 329.0 x 72.9 um (23,985 um2), with
+7,686 um2 of macros and keep-outs as the script places them and 50.0%
+utilization of the free area. These figures are the planning estimate. At RTL freeze the floorplan script
 derives the outline again from the cell area measured after synthesis and
 the scan swap, with the keep-outs that it actually places, and its result
 replaces the figures above. The outline then joins the locked limits as a

@@ -2,3 +2,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01_bringup_place,f7202bf+,place,80.2,0.0,-14.9,,,8678,stand-in netlist with the block ports and ten macros; func at SS with ideal clocks; hold at FF for information
 02_first_rtl_place,f7202bf+,place,53.7,0.0,-12.5,,,7051,first synthesis of the RTL (44040 cells); func at SS with ideal clocks; hold at FF for information; utilization 50.0%; SLVT 7.7%
 03_first_cts,f7202bf+,cts,-50.2,-527.4,-114.5,,,,stopped at RSZ-0060 after 9873 hold buffers; flow SDC; setup at SS; hold at FF; tree not tuned
+04_clean_place,f7202bf+,place,46.5,0.0,-12.6,,,7134,clean build from an empty build folder in 20 min 8 s; RTL of 44590 cells; chains grouped by clock gate
+04_later_rtl_place,4ec2f68+,place,10.1,0.0,-12.5,,,7103,later RTL of 44161 cells; func at SS with ideal clocks; SLVT 5.7%
+04_second_cts,4ec2f68+,cts,0.6,0.0,-70.4,,,,setup closed after the tree; hold repair stopped at RSZ-0060 after 9913 buffers; flow SDC
+05_five_ways_place,e8f9461,place,21.0,0.0,-12.6,,,7745,TABLE_WAYS 5 (47365 cells at synthesis; 46751 placed); outline 329.0 x 72.9 um; func at SS with ideal clocks; hold at FF ideal for information; SLVT 7.2%
