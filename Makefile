@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/katun_aoe.toml
 JOBS    ?= 8
 
-.PHONY: test bench mutants coverage model-test model early check-floorplan signoff views clean
+.PHONY: test bench mutants coverage model-test model early ci-flow clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -38,7 +38,19 @@ model:
 # CI and sign-off
 # ----------------------------------------------------------------------------
 
-test: model-test mutants
+# The early run reads a copy, so a later stage can't change the database
+# under it.
+early: place
+	mkdir -p build/signoff
+	cp $(FLOW_RESULTS)/3_place.odb build/signoff/placed_for_early.odb
+	signoff run $(CONFIG) -j 4 --early build/signoff/placed_for_early.odb --out build/signoff/early
+
+ci-flow: early
+
+# The function checks and the flow through placement run side by side.
+test:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory -j 2 mutants ci-flow JOBS=6 NUM_CORES=8
 
 clean:
 	rm -rf build/*

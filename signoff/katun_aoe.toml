@@ -41,6 +41,29 @@ name = "mbist"
 sdc  = ["constraints/katun_aoe_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Test ports outside scan shift
+# ----------------------------------------------------------------------------
+
+# The limits budget the test ports in shift mode only. In func and mbist mode
+# the chain ends and the MBIST flags are still timed on core_clk, so they take
+# the tighter of the two stream budgets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "mbist_done"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "mbist_fail"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.45]
+
+# ----------------------------------------------------------------------------
 # Scan, added by the flow after synthesis
 # ----------------------------------------------------------------------------
 

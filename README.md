@@ -1,0 +1,91 @@
+# Katun-AOE
+
+Katun-AOE is the atomic read-modify-write coalescing engine of one slice of a
+DPU's hot-counter path. It takes one atomic event per core cycle on a 128-bit
+AXI4-Stream, merges events that hit a pending update of the same context and
+counter in a 40-entry in-flight table, applies each pending update to 2,048
+64-bit counters in eight single-port SRAM banks with one read-modify-write,
+and returns one response per event on a second 128-bit AXI4-Stream in the
+host clock domain. The block is hardened flat in ASAP7 at 850 MHz with
+OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
+strip between the match-action pipeline (north) and the host DMA engine
+(south).
+
+![Placed layout, run 05](runs/katun_aoe_placed.png)
+
+**Status: not signed off.** The design is placed; the clock tree, routing,
+GDS and the full sign-off run are not done yet. Open items are listed in
+`signoff/pending` and below.
+
+## Targets and results
+
+Each figure names the run that made it (records in `runs/`) and the commit
+the run used.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make bench`, e8f9461 |
+| Bench runs | all pass | 12 of 12 pass | `make bench`, e8f9461 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, 19 of 20 (open) | `make mutants`, e8f9461 |
+| Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 05, e8f9461 |
+| Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 05, e8f9461 |
+| Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
+| Outline | 4.5:1, long axis east-west | 329.0 x 72.9 um (23,985 um2) | run 05, e8f9461 |
+| SLVT share of instances | at most 35% | 7.2% after placement | run 05, e8f9461 |
+| Setup, hold at SS and FF, routed | closed | not measured (not routed) | |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
+| DRC, LVS, antennas, equivalence, crossings | clean | not run | |
+
+The sustained-throughput and placed-timing figures rest on the SRAMs'
+abstract, typical-only models and are estimates to that extent.
+
+## Open items
+
+- Mutants: 22 of 30 caught (26 needed). The survivors change only timing or
+  internal choices that no port shows within the stated bounds (the
+  starvation defences, one hash-seed bit, a reset term of a synchronizer);
+  see `signoff/pending`.
+- Clock tree: hold repair stops at the buffer limit (RSZ-0060) with the stock
+  tree settings (runs 03 and 04); routing, GDS and the full sign-off in every
+  mode have not been run.
+- RTL freeze is not declared.
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off: only its SIGNOFF PASS signs the block off),
+OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default
+`/opt/orfs/flow`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus
+Verilog, Python 3 with pytest, and rumur for the protocol models (`make model`,
+outside CI).
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the reference model's tests, the bench and mutants
+(`signoff run --only lock,design,bench,mutants`), and, side by side, the flow
+through placement with its checks (constraints in every mode, placement,
+power grid, floorplan and scan targets) and `signoff run --early` on the
+placed database.
+
+Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `katun_aoe` |
+| `tb/` | self-checking testbench and the macro simulation models |
+| `model/` | Python reference model, its tests, directed-case generator, Murphi models |
+| `tests/cases/` | generated directed cases read by the bench |
+| `constraints/` | SDC by mode (func, shift, mbist) |
+| `flow/` | ORFS configuration, synthesis, floorplan, power grid, bump map and scan scripts |
+| `scripts/` | the project's own floorplan and scan check |
+| `signoff/` | sign-off configuration, locked limits, bump sources, open items |
+| `doc/` | specification, interface, protocol models, design review, integration notes |
+| `runs/` | run table, run records and the layout picture |
