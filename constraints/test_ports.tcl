@@ -2,13 +2,15 @@
 # test_ports.tcl  Reset, scan and memory test ports
 # ----------------------------------------------------------------------------
 
+# Outside scan shift the tester pins carry nothing, and they take the
+# tighter of the two stream budgets so that their paths stay timed.
 if {$katun_mode eq "shift"} {
     set tester_outside 3000
 } else {
-    set tester_outside 0
+    set tester_outside 450
 }
 
-# Scan ports by chain clock
+# Scan ports by chain clock: chains 0 to 14 on core_clk, 15 on host_clk
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {

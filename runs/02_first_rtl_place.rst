@@ -93,8 +93,7 @@ func and mbist mode::
          no [[timing.port]] gives output_ns (the SDC has [0, 0] ns as written at SS)
 
 The limits give these ports a budget in shift mode only. The constraints
-give them a zero budget on their chain's clock in func and mbist mode, so
-that no endpoint stays unconstrained. A budget for them in those modes has
-to be added to the sign-off configuration.
+gave them a zero budget on their chain's clock in func and mbist mode, so
+that no endpoint stays unconstrained. Run 04 settles the budget.
 
 The clock tree, routing and the final stages were not part of this run.

@@ -2,7 +2,7 @@
 # katun_aoe.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = ["signoff/katun_aoe.limits.toml"]
+include = ["signoff/katun_aoe.limits.toml", "signoff/katun_aoe.bumps.toml"]
 design  = "design.json"
 
 [files]
