@@ -153,7 +153,9 @@ whatever the new bank holds at its row.
 The table set of an event is computed from its context, counter and the
 seed. With x = context XOR HASH_SEED and the 27-bit word y = {x, counter},
 the set is the XOR of the nine 3-bit slices y[2:0], y[5:3], and so on up to
-y[26:24]. The seed changes only which events share a set, never a result.
+y[26:24]. The seed XORs the same 3-bit value into the set of every event, so
+it renumbers the sets but never changes which events share one, nor any
+result.
 
 6 Ordering and contention
 =========================
@@ -272,7 +274,8 @@ domain is in reset or leaving it, may be lost.
 A rising mbist_en starts a March C- test of all ten memories, two counter
 banks at a time, with both log memories tested alongside the first pair.
 mbist_en must only be raised while no beat is in flight and the egress
-stream is idle, and it must stay high until mbist_done rises.
+stream is idle, and it must stay high until mbist_done rises or a core reset
+is applied.
 
 mbist_en is synchronized on core_clk, so s_axis_tready falls a few cycles
 after it rises, and it is low from the sixth rising edge of core_clk at which
@@ -287,6 +290,17 @@ reading zeros, so a passing run leaves every counter at zero. After mbist_en
 falls, the block takes traffic again without a reset, with its configuration
 registers as they were. After a failing run the counter values are undefined,
 and a core reset must be applied before traffic.
+
+A core reset ends a run in progress, even when core_rst_n is sampled low at
+a single rising edge of core_clk. The core sees mbist_en through a
+synchronizer that the core reset clears, so after the reset only the level
+of mbist_en at the first edge with the core domain out of reset counts. With
+test_mode low this is the fourth rising edge at which core_rst_n is sampled
+high. If mbist_en is high at that edge, a new run starts as if mbist_en had
+risen there, and mbist_done rises exactly as many cycles after that edge as
+it does after the first edge at which a rising mbist_en is sampled high. If
+mbist_en is low at that edge, no run starts, whatever its level during the
+reset, and the counter sweep of section 8.1 follows as after any core reset.
 
 10 Scan
 =======

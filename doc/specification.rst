@@ -278,7 +278,12 @@ Bank write-back                        E + 4
 ====================================== ===================
 
 With the host always ready, a lone event is answered 48 cycles after
-acceptance, since its entry closes by age after 32 cycles. A refused event
+acceptance, since its entry closes by age after 32 cycles. The first event
+of a stream of one tag at one event a cycle is answered about as late. The
+stream's hits keep its entry open until it expires, and the next event of
+the tag then closes it. Its response is therefore offered no earlier than 32
+cycles after acceptance, and the testbench allows up to 64 (47 to 51 were
+measured, depending on the way that the entry takes). A refused event
 or a configuration packet on an idle block is answered after 15 to 16
 cycles. The longest latency measured with the host always ready was 137 to
 155 cycles, against the 512-cycle bound of Katun-AOE Interface and Programming
@@ -364,6 +369,13 @@ The overdue rule bounds the life of an expired entry when every cycle brings
 a victim. At 128 cycles it is late enough that ordinary traffic almost never
 reaches it before a victim or a free close cycle takes the entry.
 
+When several expired entries wait to close, or several overdue ones, the
+one in the lowest set closes first, and within a set the one in the lowest
+way. At a barrier the open entries therefore close in order of set. On an
+otherwise idle block, entries in different sets whose counters lie in
+different banks then issue, are built and leave in that order, because no
+write-back holds one of them back.
+
 3.5 Counter store
 -----------------
 
@@ -401,7 +413,12 @@ Without the last two rules an update can wait without limit behind a hot
 counter of the same bank (counters 0 and 8 under the reset map). With
 cancellation, two counters of one bank cannot keep that bank written on
 consecutive cycles, so the pass limit acts only when three or more counters
-of one bank write back on consecutive cycles. The response bound of
+of one bank write back on consecutive cycles. When two counters of one bank
+are updated in turn on consecutive cycles, each update forwards from the
+previous update of its own counter, two issues back, and cancels that
+update's write-back. Until their run ends the bank is not written, and an
+update of a third counter of that bank issues exactly as it would with the
+two counters in another bank. The response bound of
 Katun-AOE Interface and Programming Model, section 6 holds with both, and
 the testbench measures it (section 9.2).
 

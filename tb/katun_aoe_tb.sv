@@ -18,6 +18,8 @@ module katun_aoe_tb;
   localparam logic [23:0] MAP_IDENTITY    = 24'hFAC688;
   localparam logic [5:0]  ENABLE_ALL      = 6'h3F;
   localparam int          WINDOW_CYCLES   = 4096;
+  localparam int          AGE_CYCLES      = 32;
+  localparam int          CROSSING_SLACK  = 2;
   localparam real         MIN_RATE        = 0.999;
   localparam real         HOST_PERIOD     = 1.0;
 
@@ -25,21 +27,23 @@ module katun_aoe_tb;
   // fifth edge of its clock (three synchronizer stages and the register),
   // and s_axis_tready one edge earlier, since it falls a cycle before the
   // logic enters reset. With test_mode high the reset inputs act directly,
-  // by the second edge. mbist_en must act by the sixth edge. Responses are
-  // owed for events accepted from the fourth core edge after host_rst_n
-  // rises, when the host domain has left reset. March C- makes ten accesses
-  // per word over four bank pairs (10,240 cycles), so its end is expected
-  // close to 10,300 cycles.
-  localparam int SYNC_EDGES   = 5;
-  localparam int READY_EDGES  = SYNC_EDGES - 1;
-  localparam int DIRECT_EDGES = 2;
-  localparam int MBIST_EDGES  = 6;
-  localparam int HOST_SETTLE  = 4;
-  localparam int MBIST_MIN    = 10000;
-  localparam int MBIST_MAX    = 10700;
-  localparam int IDLE_EDGES   = 64;
-  localparam int READY_SLACK  = 64;
-  localparam int STALL_INTAKE = 1024;
+  // by the second edge. The core domain is out of reset from the fourth
+  // edge at which core_rst_n is high. mbist_en must act by the sixth edge.
+  // Responses are owed for events accepted from the fourth core edge after
+  // host_rst_n rises, when the host domain has left reset. March C- makes
+  // ten accesses per word over four bank pairs (10,240 cycles), so its end
+  // is expected close to 10,300 cycles.
+  localparam int SYNC_EDGES    = 5;
+  localparam int READY_EDGES   = SYNC_EDGES - 1;
+  localparam int DIRECT_EDGES  = 2;
+  localparam int RELEASE_EDGES = 3;
+  localparam int MBIST_EDGES   = 6;
+  localparam int HOST_SETTLE   = 4;
+  localparam int MBIST_MIN     = 10000;
+  localparam int MBIST_MAX     = 10700;
+  localparam int IDLE_EDGES    = 64;
+  localparam int READY_SLACK   = 64;
+  localparam int STALL_INTAKE  = 1024;
 
   // Status codes
   localparam logic [1:0] DONE     = 2'd0;
@@ -62,6 +66,9 @@ module katun_aoe_tb;
   localparam int OWED      = 0;
   localparam int DROP_HOST = 1;
   localparam int DROP_CORE = 2;
+
+  // Memory test phase waiting for the first edge out of a core reset
+  localparam int MBIST_PENDING = 3;
 
   // Host ready patterns
   localparam int HOST_READY  = 0;
@@ -209,6 +216,9 @@ module katun_aoe_tb;
   int           mbist_phase                = 0;
   longint       mbist_start                = 0;
   longint       mbist_length               = 0;
+  longint       mbist_reference            = 0;
+  longint       mbist_decide               = 0;
+  longint       ready_due                  = 0;
   int           quiet_edges                = 0;
   longint       quiet_since                = 0;
   bit           host_resetting             = 1'b0;
@@ -234,6 +244,12 @@ module katun_aoe_tb;
   int           ready_percent  = 100;
   int unsigned  probe_tag      = 0;
   longint       probe_latency  = -1;
+
+  // Directed timing and order checks on chosen tags
+  longint       latency_floor   [int unsigned];
+  longint       latency_ceiling [int unsigned];
+  longint       latency_seen    [int unsigned];
+  int unsigned  ordered_tags    [$];
 
   // Random numbers, one stream for stimulus and one for the host
   logic [63:0]  stimulus_state = 64'h9E37_79B9_7F4A_7C15;
@@ -495,6 +511,11 @@ module katun_aoe_tb;
     dropped_total++;
   endfunction
 
+  function automatic bit is_ordered(int unsigned tag);
+    foreach (ordered_tags[i]) if (ordered_tags[i] == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_response(logic [127:0] word, longint offered_at, longint quiet);
     int unsigned tag = word[95:64];
     record_t     beat_record;
@@ -582,6 +603,28 @@ module katun_aoe_tb;
       return;
     end
     if (tag == probe_tag) probe_latency = offered_at - beat_record.accepted_at;
+    if (latency_floor.exists(tag)) begin
+      if (offered_at - beat_record.accepted_at < latency_floor[tag]
+          || offered_at - beat_record.accepted_at > latency_ceiling[tag]) begin
+        fail($sformatf("response to %s offered %0d core cycles after acceptance, %0d to %0d expected",
+                       describe(beat_record.data), offered_at - beat_record.accepted_at, latency_floor[tag],
+                       latency_ceiling[tag]));
+        return;
+      end
+      latency_floor.delete(tag);
+      latency_ceiling.delete(tag);
+    end
+    if (latency_seen.exists(tag)) latency_seen[tag] = offered_at - beat_record.accepted_at;
+
+    // Responses of a directed group in their expected order
+    if (ordered_tags.size() > 0 && is_ordered(tag)) begin
+      if (tag != ordered_tags[0]) begin
+        fail($sformatf("response to %s ahead of the response to %s", describe(beat_record.data),
+                       describe(outstanding[ordered_tags[0]].data)));
+        return;
+      end
+      void'(ordered_tags.pop_front());
+    end
 
     // Directed case
     if (case_response.exists(tag)) begin
@@ -613,7 +656,7 @@ module katun_aoe_tb;
           fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the counter sweep ended", since));
         sweeping = 1'b0;
         ready_after_release = core_cycle;
-      end else if (since > SWEEP_CYCLES + READY_SLACK) begin
+      end else if (core_cycle > ready_due) begin
         fail($sformatf("s_axis_tready still low %0d cycles after the core reset", since));
       end
     end
@@ -629,6 +672,10 @@ module katun_aoe_tb;
         else if (since >= SYNC_EDGES && mbist_done) begin
           if (since < MBIST_MIN || since > MBIST_MAX)
             fail($sformatf("mbist_done rose %0d cycles after mbist_en", since));
+          else if (mbist_reference > 0 && since != mbist_reference)
+            fail($sformatf("mbist_done rose %0d cycles after the run's first edge, %0d after a rise of mbist_en",
+                           since, mbist_reference));
+          if (mbist_reference == 0) mbist_reference = since;
           mbist_phase  = 2;
           mbist_length = since;
           ledgers[generation].zero();
@@ -636,6 +683,7 @@ module katun_aoe_tb;
           fail($sformatf("mbist_done still low %0d cycles after mbist_en", since));
         end
       end
+      MBIST_PENDING: ;
       default: if (!mbist_done || mbist_fail)
         fail($sformatf("mbist_done %b mbist_fail %b after a passing test run", mbist_done, mbist_fail));
     endcase
@@ -657,15 +705,26 @@ module katun_aoe_tb;
       start_generation();
       sweeping = 1'b1;
       release_cycle = core_cycle;
+      ready_due = core_cycle + SWEEP_CYCLES + READY_SLACK;
       ready_after_release = -1;
       first_accept_after_release = -1;
+      mbist_phase = MBIST_PENDING;
+      mbist_decide = core_cycle + RELEASE_EDGES;
+    end
+
+    // After a core reset only the level of mbist_en at the first edge out
+    // of reset counts. A high level starts a run as a rise would.
+    if (mbist_phase == MBIST_PENDING && core_cycle == mbist_decide) begin
+      mbist_phase = mbist_en ? 1 : 0;
+      mbist_start = core_cycle;
     end
     if (mbist_en) begin
-      if (mbist_high_edges == 0) begin
+      if (mbist_high_edges == 0 && mbist_phase != MBIST_PENDING) begin
         mbist_phase = 1;
         mbist_start = core_cycle;
       end
       mbist_high_edges++;
+      if (sweeping && ready_due < core_cycle + READY_SLACK) ready_due = core_cycle + READY_SLACK;
     end else begin
       mbist_high_edges = 0;
     end
@@ -880,6 +939,8 @@ module katun_aoe_tb;
         fail($sformatf("no response to %s", describe(outstanding[tag].data)));
     end
     if (!finished && case_response.size() > 0) fail($sformatf("%0d directed case responses missing", case_response.size()));
+    if (!finished && (latency_floor.size() > 0 || ordered_tags.size() > 0))
+      fail($sformatf("%0d timed and %0d ordered responses missing", latency_floor.size(), ordered_tags.size()));
     if (finished) return;
     $display("accepted %0d beats, checked %0d responses, %0d lost to resets", accepted_total, answered_total,
              accepted_total - answered_total);
@@ -1112,7 +1173,43 @@ module katun_aoe_tb;
     for (int i = 0; i < 5600; i++) send_event(ADD, 77, 5, operand());
     measure_throughput(800);
     send_read_back(77, 1, 5);
+    drain();
+    age_phases();
     finish_run();
+  endtask
+
+  // First context at or above start whose event to counter lands in set
+  function automatic int context_in_set(int counter, int set, logic [15:0] seed, int start);
+    int context_number = start;
+    while (table_set(context_number, counter, seed) != set) context_number++;
+    return context_number;
+  endfunction
+
+  // One tag at one event a cycle in each way of each set. Its entry takes
+  // every event until it expires 32 cycles after allocation, since no other
+  // close applies, so the first event cannot be answered sooner. Events to
+  // other counters of the set first take the lower ways.
+  task automatic age_phases();
+    int counter = 1400;
+    int context_number;
+    int unsigned first_tag;
+    for (int set = 0; set < 8; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int i = 0; i < way; i++) begin
+          send_event(ADD, counter, context_in_set(counter, set, '0, 40), operand());
+          counter++;
+        end
+        context_number = context_in_set(counter, set, '0, 40);
+        first_tag = next_tag;
+        latency_floor[first_tag] = AGE_CYCLES;
+        latency_ceiling[first_tag] = 2 * AGE_CYCLES;
+        latency_seen[first_tag] = -1;
+        for (int i = 0; i < 40; i++) send_event(ADD, counter, context_number, operand());
+        counter++;
+        drain();
+        $display("age phase set %0d way %0d: first event answered after %0d cycles", set, way, latency_seen[first_tag]);
+      end
+    end
   endtask
 
   // Throughput, then the starvation probe (one event to counter 8 while
@@ -1137,6 +1234,7 @@ module katun_aoe_tb;
     drain();
     bank_merging();
     bank_contention();
+    bank_rotations();
     finish_run();
   endtask
 
@@ -1177,6 +1275,45 @@ module katun_aoe_tb;
       drain();
     end
     send_read_back(0, 512, 101);
+  endtask
+
+  // Counters of one bank updated in turn, each event closing the entry of
+  // its counter by an opcode change, with a probe to another counter of the
+  // probe bank. The probe's first event is closed at once by its second.
+  task automatic bank_rotation(int width, int rotation_bank, int probe_bank, output longint latency [2]);
+    int unsigned probe_first;
+    for (int i = 0; i < 1600; i++) begin
+      if (i == 100) begin
+        probe_first = next_tag;
+        latency_seen[probe_first] = -1;
+        latency_seen[probe_first + 1] = -1;
+        send_event(ADD, 8 * 90 + probe_bank, 12, operand());
+        send_event(XOR, 8 * 90 + probe_bank, 12, operand());
+      end
+      send_event((i / width) % 2 ? XOR : ADD, 16 * (i % width) + rotation_bank, 7, operand());
+    end
+    drain();
+    latency[0] = latency_seen[probe_first];
+    latency[1] = latency_seen[probe_first + 1];
+    $display("rotation of %0d counters in bank %0d: probe to bank %0d answered after %0d and %0d cycles", width,
+             rotation_bank, probe_bank, latency[0], latency[1]);
+  endtask
+
+  // Four counters of one bank in turn keep it written every cycle, so only
+  // the pass limit lets the probe in. Two counters in turn cancel their own
+  // earlier write-backs and leave the bank free, so the probe is answered as
+  // if they were in another bank, within the jitter of the host crossing.
+  task automatic bank_rotations();
+    longint apart [2];
+    longint shared [2];
+    bank_rotation(4, 0, 0, shared);
+    bank_rotation(2, 1, 0, apart);
+    bank_rotation(2, 0, 0, shared);
+    foreach (shared[i]) begin
+      if (shared[i] > apart[i] + CROSSING_SLACK || shared[i] < apart[i] - CROSSING_SLACK)
+        fail($sformatf("probe answered after %0d cycles with two counters of its bank in turn, %0d with them in another",
+                       shared[i], apart[i]));
+    end
   endtask
 
   task automatic run_alternate();
@@ -1267,7 +1404,33 @@ module katun_aoe_tb;
     send_packet(OPCODE_ENABLE, ENABLE_ALL);
     send_packet(BANK_MAP, {40'h0, MAP_IDENTITY});
     send_read_back(0, 32, 5);
+    drain();
+
+    // Barrier close order under the seed values that move each set bit
+    barrier_order(16'h0000);
+    barrier_order(16'hFFFF);
+    for (int bit_number = 0; bit_number < 16; bit_number++) barrier_order(16'h1 << bit_number);
+    send_packet(HASH_SEED, 64'h0);
     finish_run();
+  endtask
+
+  // One event in each table set, each to a counter of its own bank, offered
+  // out of set order. A barrier closes the entries in set order, and with
+  // no bank shared they issue, build and leave in that order.
+  task automatic barrier_order(logic [15:0] seed);
+    int set_order [8] = '{5, 2, 7, 0, 3, 6, 1, 4};
+    int unsigned set_tag [8];
+    int counter;
+    send_packet(HASH_SEED, {48'h0, seed});
+    foreach (set_order[i]) begin
+      counter = 8 * (180 + i) + set_order[i];
+      set_tag[set_order[i]] = next_tag;
+      send_event(ADD, counter, context_in_set(counter, set_order[i], seed, 600), operand());
+    end
+    pause(6);
+    foreach (set_tag[set]) ordered_tags.push_back(set_tag[set]);
+    send_packet(HASH_SEED, {48'h0, seed});
+    drain();
   endtask
 
   // Disabled and reserved opcodes between enabled events of one context and counter
@@ -1518,6 +1681,41 @@ module katun_aoe_tb;
     send_read_back(1, 14, 2);
     send_packet(OPCODE_ENABLE, ENABLE_ALL);
     send_event(XOR, 9, 1, 64'h9);
+
+    // mbist_en held high across a core reset. The run is cut off, and a new
+    // one starts as if mbist_en rose at the first edge out of reset.
+    send_packet(OPCODE_ENABLE, 64'h1F);
+    idle();
+    #(core_period * 0.3) mbist_en = 1'b1;
+    core_cycles(2000);
+    #(core_period * 0.45) core_rst_n = 1'b0;
+    core_cycles(POWER_UP_CYCLES + 4);
+    #(core_period * 0.55) core_rst_n = 1'b1;
+    while (!finished && mbist_phase != 2) core_cycles(64);
+    core_cycles(20);
+    #(core_period * 0.6) mbist_en = 1'b0;
+    $display("memory test across a core reset: mbist_done rose %0d cycles after the domain left reset", mbist_length);
+    wait_ready(READY_SLACK);
+    send_event(XOR, 9, 1, 64'h9);
+    send_read_back(0, 16, 3);
+
+    // A core reset sampled at one edge ends a run, with mbist_en falling
+    // before the domain leaves reset. No run follows, and the sweep clears
+    // every word that the run had set.
+    send_packet(OPCODE_ENABLE, 64'h1F);
+    idle();
+    #(core_period * 0.3) mbist_en = 1'b1;
+    core_cycles(500);
+    #(core_period * 0.7) core_rst_n = 1'b0;
+    #(core_period * 0.6) core_rst_n = 1'b1;
+    core_cycles(2);
+    #(core_period * 0.5) mbist_en = 1'b0;
+    wait_ready(SWEEP_CYCLES + 2 * READY_SLACK);
+    core_cycles(1);
+    $display("memory test ended by a core reset: s_axis_tready rose %0d cycles after release",
+             ready_after_release - release_cycle);
+    send_event(XOR, 9, 1, 64'h9);
+    send_read_back(0, COUNTERS, 16'h0BAC);
     finish_run();
   endtask
 
@@ -1530,7 +1728,10 @@ module katun_aoe_tb;
     longint limit_ns;
     ledgers[0] = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    if ($value$plusargs("seed=%d", seed)) stimulus_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+
+    // The low bit is forced, so that no seed leaves the xorshift state at zero
+    if ($value$plusargs("seed=%d", seed))
+      stimulus_state = (stimulus_state + 64'(seed) * 64'hBF58_476D_1CE4_E5B9) | 64'd1;
     case (test_name)
       "smoke":                    limit_ns = 20_000;
       "config", "refuse":         limit_ns = 25_000;
