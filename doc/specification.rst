@@ -1088,19 +1088,26 @@ random        4,000 beats of random opcodes, contexts and counters, half of them
               opcode changes, so that every way holds an entry while others
               allocate
 hot           one context adds to one counter every cycle, closing by age
-              against S2 hits and S3 writes
+              against S2 hits and S3 writes, then one tag in every way of
+              every set with its first response 32 to 64 cycles after
+              acceptance
 contexts      64 contexts add to one counter. Then a probe event to counter 8
               while counter 0 in the same bank is updated every cycle, eight
               merging counters of one bank at one beat a cycle, and three to six
               counters of one bank updated in turn with events to other counters
-              of that bank, each response within the 512-cycle bound
+              of that bank, each response within the 512-cycle bound, four
+              counters of bank 0 in turn with a probe to a fifth, and two
+              counters in turn in the probe's bank and in another bank, with
+              the probe's latency equal within 2 cycles
 alternate     one context alternates add and XOR on one counter, closing on an
               opcode change without a bubble
 workload      the power virus, every event to a different bank with all operand
               bits toggling, and the activity for IR analysis
 config        packets for the seed, the enables, a swap of banks 3 and 4 and a
               bad map, right behind events to the affected counters, rejected
-              selects, then 40 rounds of random packets behind bursts
+              selects, then 40 rounds of random packets behind bursts, and
+              eight events in eight sets closed by a barrier, leaving in set
+              order under seed 0, 0xFFFF and each single seed bit
 refuse        reserved and disabled opcodes between enabled events of one
               context and counter, under changing enables
 backpressure  long stretches of m_axis_tready low under virus, hot and mixed
@@ -1118,7 +1125,9 @@ host_reset    host reset in mid-traffic, once with the egress stalled, once with
 mbist         March C- on all ten macros under a changed configuration, with no
               beat offered from the rise of mbist_en until s_axis_tready is high
               again, mbist_done with mbist_fail low, counters zero and the
-              configuration kept afterwards, traffic without a reset
+              configuration kept afterwards, traffic without a reset, then
+              mbist_en held high across a core reset (a new run of the same
+              length) and a one-edge core reset during a run (no run follows)
 ============= =====================================================================
 
 The sustained runs (hot, contexts, alternate and workload) print
