@@ -76,7 +76,22 @@ modes (flow, func, shift, mbist).
 Stage times on four threads were 167 s for synthesis, 125 s for the
 floorplan and 458 s for placement.
 
-5 Not Checked
+5 Floorplan Check on a Bad Input
+================================
+
+The floorplan and scan check was shown to fail on a damaged copy of the
+placed database of run 04. core_clk was moved to the south edge::
+
+    place_pin -pin_name core_clk -layer M5 -location {200 0} -pin_size {0.024 0.5} -force_to_die_boundary
+
+and the check then reported the miss and exited with status 1::
+
+    MISS 1 ports on the wrong side: ["core_clk on ['south']"]
+
+A second copy with bank 2 turned to R0 gave three misses: cells inside a
+keep-out, a channel of -6.72 um and pins that do not face the channel.
+
+6 Not Checked
 =============
 
 The clock tree and routing were not run on this netlist. Hold is open until

@@ -26,7 +26,7 @@ the run used.
 |---|---|---|---|
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make bench`, e8f9461 |
 | Bench runs | all pass | 12 of 12 pass | `make bench`, e8f9461 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, 19 of 20 (open) | `make mutants`, e8f9461 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 8586ddd |
 | Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 05, e8f9461 |
 | Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 05, e8f9461 |
 | Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
@@ -41,10 +41,10 @@ abstract, typical-only models and are estimates to that extent.
 
 ## Open items
 
-- Mutants: 22 of 30 caught (26 needed). The survivors change only timing or
-  internal choices that no port shows within the stated bounds (the
-  starvation defences, one hash-seed bit, a reset term of a synchronizer);
-  see `signoff/pending`.
+- Mutants: the two survivors of 30 change nothing that a port shows against
+  a documented rule (a core-reset term that the same reset covers, and one
+  age bit of the retire queue's oldest-entry choice); the reasons stand in
+  `signoff/pending`.
 - Clock tree: hold repair stops at the buffer limit (RSZ-0060) with the stock
   tree settings (runs 03 and 04); routing, GDS and the full sign-off in every
   mode have not been run.
