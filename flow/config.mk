@@ -65,9 +65,11 @@ export KATUN_SCAN_CHAINS    = 16
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL          = $(FLOW_DIR)/cts_setup.tcl
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 export GDS_ALLOW_EMPTY      = fake.*

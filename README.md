@@ -24,9 +24,9 @@ the run used.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make bench`, e8f9461 |
-| Bench runs | all pass | 12 of 12 pass | `make bench`, e8f9461 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 8586ddd |
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make mutants`, 278b2f2 |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass | `make mutants`, 278b2f2 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 278b2f2 |
 | Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 05, e8f9461 |
 | Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 05, e8f9461 |
 | Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
