@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/katun_aoe.toml
 JOBS    ?= 8
 
-.PHONY: test bench mutants coverage model-test model early ci-flow clean
+.PHONY: test bench mutants function coverage model-test model early ci-flow clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -17,6 +17,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 coverage:
 	signoff run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
@@ -50,7 +53,7 @@ ci-flow: early
 # The function checks and the flow through placement run side by side.
 test:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory -j 2 mutants ci-flow JOBS=6 NUM_CORES=8
+	$(MAKE) --no-print-directory -j 2 function ci-flow JOBS=6 NUM_CORES=8
 
 clean:
 	rm -rf build/*

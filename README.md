@@ -26,6 +26,7 @@ the run used.
 |---|---|---|---|
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make mutants`, 278b2f2 |
 | Bench runs | all pass, under 40 s together | 12 of 12 pass | `make mutants`, 278b2f2 |
+| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | `signoff run --only coverage`, c06a230 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 278b2f2 |
 | Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 05, e8f9461 |
 | Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 05, e8f9461 |
@@ -65,8 +66,8 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's tests, the bench and mutants
-(`signoff run --only lock,design,bench,mutants`), and, side by side, the flow
+It runs the reference model's tests, the bench, coverage and mutants
+(`signoff run --only lock,design,bench,coverage,mutants`), and, side by side, the flow
 through placement with its checks (constraints in every mode, placement,
 power grid, floorplan and scan targets) and `signoff run --early` on the
 placed database.
