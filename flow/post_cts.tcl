@@ -40,7 +40,7 @@ proc hold_census {label margin} {
     }
 }
 
-# Slack, skew and latency at both corners
+# Worst slack at both corners
 proc timing_summary {label} {
     puts [format "KATUN timing %-13s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
         $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
@@ -116,9 +116,9 @@ report_checks -path_delay min -corner fast -to [get_pins -hierarchical */SI] -fo
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The platform's *xp* pattern also bars the HB delay cells. A macro input
-# needs about 50 ps of hold, which one HB cell gives where a BUFx2 gives a
-# fifth of it, so they are freed for hold repair.
+# The platform's *xp* pattern also bars the HB delay cells. The macro inputs
+# need 50 ps of hold, and with BUFx2 alone they took several buffers each, so
+# the HB cells are freed for hold repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
