@@ -37,7 +37,7 @@ SYNTH_INPUTS := $(RTL_PATHS) $(wildcard $(KATUN_ROOT)/design.json) $(KATUN_ROOT)
 FLOORPLAN_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,floorplan.py scan_swap.tcl \
                     pins.tcl macro_place.tcl pdn.tcl bumps.py)
 PLACE_INPUTS := $(KATUN_ROOT)/flow/scan_stitch.tcl
-CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl
+CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
 

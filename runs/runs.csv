@@ -7,3 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04_second_cts,4ec2f68+,cts,0.6,0.0,-70.4,,,,setup closed after the tree; hold repair stopped at RSZ-0060 after 9913 buffers; flow SDC
 05_five_ways_place,e8f9461,place,21.0,0.0,-12.6,,,7745,TABLE_WAYS 5 (47365 cells at synthesis; 46751 placed); outline 329.0 x 72.9 um; func at SS with ideal clocks; hold at FF ideal for information; SLVT 7.2%
 06_tuned_cts,a3df247+,cts,-22.3,-22.6,5.1,,,8412,run 05 database; M5 clock wire estimate and BUFx12 tree; HOLD_SLACK_MARGIN 5 and HB cells freed; 803 hold buffers (799 HB4xp67) in 6 min 41 s; func +1.1 ps setup at SS and +5.1 ps hold at FF; flow and shift miss only the core_rst_n bound (-22.3 and -44.3 ps)
+06_tuned_grt,a3df247+,grt,15.0,0.0,-61.2,0,,8412,global route of 06_tuned_cts in 21 min 49 s (pin access 17 min); no overflow after 9 extra iterations; func at SS and FF from the routed guides; 193 hold misses (229 in flow mode) with incremental repair skipped

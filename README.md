@@ -13,8 +13,9 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Placed layout, run 05](runs/katun_aoe_placed.png)
 
-**Status: not signed off.** The design is placed; the clock tree, routing,
-GDS and the full sign-off run are not done yet. Open items are listed in
+**Status: not signed off.** The design is placed, its clock tree is built
+and it routes globally without overflow; detailed routing, GDS and the full
+sign-off run are not done yet. Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -33,7 +34,9 @@ the run used.
 | Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
 | Outline | 4.5:1, long axis east-west | 329.0 x 72.9 um (23,985 um2) | run 05, e8f9461 |
 | SLVT share of instances | at most 35% | 7.2% after placement | run 05, e8f9461 |
-| Setup, hold at SS and FF, routed | closed | not measured (not routed) | |
+| Clock tree, func: setup at SS, hold at FF | closed | +1.1 ps and +5.1 ps, 803 hold buffers | run 06, RUN06 |
+| Global route: overflow; func hold from the routed guides | 0; closed | 0; -61.2 ps over 193 endpoints (open) | run 06, RUN06 |
+| Setup, hold at SS and FF, detailed-routed | closed | not measured (not detail-routed) | |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
 | DRC, LVS, antennas, equivalence, crossings | clean | not run | |
 
@@ -46,9 +49,13 @@ abstract, typical-only models and are estimates to that extent.
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
   `signoff/pending`.
-- Clock tree: hold repair stops at the buffer limit (RSZ-0060) with the stock
-  tree settings (runs 03 and 04); routing, GDS and the full sign-off in every
-  mode have not been run.
+- Hold after global routing: the tuned tree of run 06 closes func timing,
+  but hold reads -61.2 ps from the routed guides because the flow skips its
+  repair after global routing; the test-mode reset bypass misses its 1.0 ns
+  bound by up to 44.3 ps in shift mode. Detailed routing, GDS, the full
+  sign-off in every mode, the IR maps and the netlist scripts (scan shift,
+  four-state reset, MBIST fault) have not been run. Both misses stand in
+  `signoff/pending`.
 - RTL freeze is not declared.
 
 ## Tools
