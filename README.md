@@ -34,8 +34,8 @@ the run used.
 | Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
 | Outline | 4.5:1, long axis east-west | 329.0 x 72.9 um (23,985 um2) | run 05, e8f9461 |
 | SLVT share of instances | at most 35% | 7.2% after placement | run 05, e8f9461 |
-| Clock tree, func: setup at SS, hold at FF | closed | +1.1 ps and +5.1 ps, 803 hold buffers | run 06, RUN06 |
-| Global route: overflow; func hold from the routed guides | 0; closed | 0; -61.2 ps over 193 endpoints (open) | run 06, RUN06 |
+| Clock tree, func: setup at SS, hold at FF | closed | +1.1 ps and +5.1 ps, 803 hold buffers | run 06, a86b8a3 |
+| Global route: overflow; func hold from the routed guides | 0; closed | 0; -61.2 ps over 193 endpoints (open) | run 06, a86b8a3 |
 | Setup, hold at SS and FF, detailed-routed | closed | not measured (not detail-routed) | |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
 | DRC, LVS, antennas, equivalence, crossings | clean | not run | |
