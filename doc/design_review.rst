@@ -131,7 +131,10 @@ test or run that covers it.
        words freeze. The pointers are zeroed only after the host
        acknowledges that it has stopped loading, and the host loads again
        only after it has seen the zeroed pointer.
-     - core_reset run, assertions in the FIFO
+     - core_reset run, assertions in the FIFO. The bench can't skew the
+       two synchronizers, so the race itself was run only in a unit test
+       of the FIFO with unequal synchronizer latencies, which is not kept
+       in the repository
    * - DR-10
      - An update to counter 8 can wait without limit while counter 0, in
        the same bank, is updated every cycle, because that bank is written
