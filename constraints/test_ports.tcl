@@ -64,9 +64,12 @@ if {$katun_mode in {mbist flow}} {
 }
 
 # Each asynchronous input is given its receiving clock so that its wire has
-# a start, and the bound below replaces the clock relation.
-set_input_delay {*}$core_reference 0 $core_async
-set_input_delay {*}$host_reference 0 $host_async
+# a start, and the bound below replaces the clock relation. The clock is
+# given without a reference pin, because a reference pin's arrival down the
+# tree would be counted into the bound, which covers only the wire from the
+# port.
+set_input_delay -clock core_clk 0 $core_async
+set_input_delay -clock host_clk 0 $host_async
 
 # The resets and the memory test start are asynchronous to both clocks and are
 # resampled by a synchronizer in their domain, so the wire to the first stage

@@ -71,5 +71,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 5
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 export GDS_ALLOW_EMPTY      = fake.*

@@ -38,13 +38,14 @@ FLOORPLAN_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,floorplan.py scan_swap.tcl \
                     pins.tcl macro_place.tcl pdn.tcl bumps.py)
 PLACE_INPUTS := $(KATUN_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
+GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
 
 # Each stage reads the head of config.mk and its own sections, from its
 # ruled title to the next stage's.
 CONFIG_SECTIONS := synth:Libraries:Floorplan floorplan:Floorplan:Placement place:Placement:Clock \
-                   cts:Clock:@ route:Clock:@ final:Clock:@
+                   cts:Clock:@ grt:Clock:@ route:Clock:@ final:Clock:@
 config_part = sed -n '/^\# $(word 2,$(subst :, ,$(filter $(1):%,$(CONFIG_SECTIONS))))/,/^\# $(word 3,$(subst :, ,$(filter $(1):%,$(CONFIG_SECTIONS))))/p' $(KATUN_ROOT)/flow/config.mk
 
 # key STAGE, PREVIOUS STAGE, INPUT FILES
@@ -68,7 +69,7 @@ define stage_done
   echo "$(1): done in $$(cat $(FLOW_STAMPS)/$(1).seconds) s ($$key)"; }
 endef
 
-.PHONY: synth floorplan place cts route final place-checks check-floorplan layout-image flow-clean
+.PHONY: synth floorplan place cts grt route final place-checks check-floorplan layout-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -102,14 +103,19 @@ cts: place
 	$(ORFS) do-cts && \
 	$(call stage_done,cts)
 
-route: cts
-	@$(call stage_guard,route,cts,$(ROUTE_INPUTS),5_route.odb); \
-	$(ORFS) do-route && \
+grt: cts
+	@$(call stage_guard,grt,cts,$(GRT_INPUTS),5_1_grt.odb); \
+	$(ORFS) do-grt && \
+	$(call stage_done,grt)
+
+route: grt
+	@$(call stage_guard,route,grt,$(ROUTE_INPUTS),5_route.odb); \
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	$(call stage_done,route)
 
 final: route
-	@$(call stage_guard,final,route,$(FINAL_INPUTS),6_final.odb); \
-	$(ORFS) do-finish && \
+	@$(call stage_guard,final,route,$(FINAL_INPUTS),6_final.gds); \
+	$(ORFS) do-finish do-gds && \
 	$(call stage_done,final)
 
 # ----------------------------------------------------------------------------
