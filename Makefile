@@ -55,5 +55,37 @@ test:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory -j 2 function ci-flow JOBS=6 NUM_CORES=8
 
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+-include flow/views.mk
+-include scripts/netlist_checks.mk
+
+SIGNOFF_OUT := build/signoff/full
+IR_MAPS     := build/ir_maps
+
+.PHONY: signoff signoff-run final-checks ir-maps
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
+
+final-checks:
+	$(OPENROAD_PY) scripts/check_final.py --odb $(FLOW_RESULTS)/6_final.odb --config flow/config.mk \
+	    --bumps flow/katun_aoe_bumps.csv --sources signoff/katun_aoe.bumps.toml
+
+ir-maps:
+	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps flow/katun_aoe_bumps.csv --out $(IR_MAPS)
+
+# From a clean checkout to GDS and views, then the sign-off and the
+# project's own checks. Every step runs, and the target fails if any did.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*

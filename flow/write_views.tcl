@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# write_views.tcl  One hand-off view of the final database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set view   $::env(KATUN_VIEW)
+set design $::env(DESIGN_NAME)
+set folder $::env(KATUN_VIEW_DIR)
+file mkdir $folder
+
+# Each view is written under a temporary name and renamed once complete, so
+# a failed session leaves no file that make would take as built.
+proc finish {written target} {
+    if {![file exists $written] || [file size $written] == 0} {
+        error "write_views: $target was not written"
+    }
+    file rename -force $written $target
+    puts "KATUN view $target"
+}
+
+# Liberty of the session's corners only, as the make call gives CORNERS
+if {$view in {lib sdc}} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+read_db $::env(KATUN_VIEW_ODB)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# An unrouted database has nothing to extract. KATUN_VIEW_PARASITICS =
+# placement then times it from placement estimates, for early views only.
+proc load_parasitics {folder design} {
+    if {$::env(KATUN_VIEW_PARASITICS) eq "placement"} {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+        puts "KATUN views timed from placement estimates, not from extracted parasitics"
+        return
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $folder/${design}_$corner.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+if {$view eq "lef"} {
+    set target $folder/$design.lef
+    write_abstract_lef -bloat_occupied_layers $target.part
+    finish $target.part $target
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of one corner
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so both corners get the same
+# parasitics. OpenRCX only prints a note when it finds no routing, so the
+# file is read back for a net.
+if {$view eq "spef"} {
+    set corner $::env(CORNERS)
+    set target $folder/${design}_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    file delete $target.part
+    write_spef $target.part
+    if {![file exists $target.part]} {
+        error "write_views: extraction gave no parasitics, is $::env(KATUN_VIEW_ODB) routed?"
+    }
+    set handle [open $target.part]
+    set found 0
+    while {!$found && [gets $handle line] >= 0} {
+        set found [string match {\*D_NET *} $line]
+    }
+    close $handle
+    if {!$found} {
+        error "write_views: $target.part holds no net"
+    }
+    finish $target.part $target
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+# write_timing_model would add the clock port's driving cell to every arc,
+# so the functional constraints are read with set_driving_cell ignored.
+if {$view eq "lib"} {
+    set corner $::env(CORNERS)
+    set target $folder/${design}_$corner.lib
+    load_parasitics $folder $design
+
+    rename set_driving_cell katun_set_driving_cell
+    proc set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_DIR)/constraints/${design}_func.sdc
+    rename set_driving_cell {}
+    rename katun_set_driving_cell set_driving_cell
+
+    set_propagated_clock [all_clocks]
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $target.part
+    finish $target.part $target
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+# Port budgets count from a register near the mean clock arrival, which the
+# constraints pick on the built tree at both corners.
+if {$view eq "sdc"} {
+    set mode $::env(KATUN_VIEW_MODE)
+    set target $folder/${design}_$mode.sdc
+    load_parasitics $folder $design
+
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_DIR)/constraints/${design}_$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $target.part
+    finish $target.part $target
+}
