@@ -60,6 +60,7 @@ test:
 # ----------------------------------------------------------------------------
 -include flow/views.mk
 -include scripts/netlist_checks.mk
+-include tests/faults/faults.mk
 
 SIGNOFF_OUT := build/signoff/full
 IR_MAPS     := build/ir_maps
@@ -85,6 +86,7 @@ signoff: final
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory own-faults || status=1; \
 	exit $$status
 
 clean:

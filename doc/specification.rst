@@ -724,14 +724,32 @@ holds about 24,200 um2. At 4.5:1 the width is the square root of
 free area is then 24,090 - 9,198 = 14,892 um2, and 7,500 um2 of cells fill
 50.4% of it.
 
-The floorplan script derives the outline from the measured cell area. For
-the five-way netlist of run 04 it gave 329.0 x 72.9 um (23,985 um2), with
-7,686 um2 of macros and keep-outs as the script places them and 50.0%
-utilization of the free area. These figures are the planning estimate. At RTL freeze the floorplan script
-derives the outline again from the cell area measured after synthesis and
-the scan swap, with the keep-outs that it actually places, and its result
-replaces the figures above. The outline then joins the locked limits as a
-goal on die_area_um2, and the bump plan of section 6 is redone for it.
+The floorplan script derives the outline from the measured cell area. The
+outline fixed at RTL freeze comes from the frozen netlist (RTL of commit
+e8f9461) as the release run 07 synthesized it, after the scan swap. The
+derivation is given in the following table.
+
+====================================== ====================
+Quantity                               Value (run 07)
+====================================== ====================
+Cells after synthesis                  47,365
+Flops swapped to scan flops            11,811
+Cell area after the scan swap          7,720.9 um2
+Macros with keep-outs, as placed       7,681.5 um2
+Area free of macros and keep-outs      15,440.8 um2
+Utilization of the free area           50.0%
+Outline, width x height                329.022 x 72.900 um
+Die area                               23,985.7 um2
+Aspect ratio                           4.51:1
+Bumps inside the outline               6 (3 VDD, 3 VSS)
+====================================== ====================
+
+The width and height are rounded to the placement grid, which moves the
+aspect ratio from 4.50 to 4.51. The height of 72.9 um holds one bump row
+(y = 25 um). The seventh grid position of that row (x = 325 um) is left out,
+because its 20 um pad would overhang the east edge by 6 um. The outline is
+held in the sign-off configuration as a goal on die_area_um2, and the bump
+plan of section 6 is the one for this outline.
 
 5.2 Placement
 -------------
@@ -1166,8 +1184,9 @@ chain. None of these netlist runs has been made yet.
 10 Limits
 =========
 
-The locked sign-off limits hold the values below. The outline joins them as
-a goal on die_area_um2 at RTL freeze.
+The locked sign-off limits hold the values below. The outline fixed at RTL
+freeze (section 5.1) is held beside them in the block's sign-off
+configuration, as a goal of 23,985 to 23,986 um2 on die_area_um2.
 
 =============================== ===============================================
 Limit                           Value
@@ -1189,12 +1208,21 @@ Throughput                      at least 0.999 events and responses a cycle
 =============================== ===============================================
 
 Sign-off checks timing, crossings, the grid and the IR drop against these.
-The project's own scripts measure the rest:
+The project's own scripts measure the rest, each on the final database or
+netlist, and each is also run on a damaged input that it must fail on:
 
-- utilization against the 50% start of section 5.1,
-- the share of SLVT cells, at most 35% of instances,
-- clock skew and insertion delay of both clock trees,
-- the bump map, generated from the outline and checked against section 6.1,
-- the IR maps of each rail, before and after hot-spot repair,
-- scan shift through every chain,
-- no unknown control output after reset.
+================================ =============================================
+Script                           Measures
+================================ =============================================
+``scripts/check_final.py``       utilization of the area free of macros and
+                                 keep-outs, the SLVT share (at most 35% of
+                                 instances), the bump map against the outline
+                                 and section 6.1
+``scripts/ir_maps.py``           a map of each rail's drop at 1.25 times the
+                                 virus power, from the sign-off's voltage files
+``scripts/scan_shift.py``        scan shift through every chain
+``scripts/reset_xcheck.py``      no unknown control output after reset, in a
+                                 four-state simulation
+``scripts/mbist_fault.py``       memory BIST passing with good macros and
+                                 failing on a planted stuck bit
+================================ =============================================

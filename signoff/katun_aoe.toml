@@ -80,3 +80,13 @@ reason = "flops are swapped to scan flops after floorplan and stitched after pla
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 329.022 x 72.900 um, from the frozen netlist at 50% of the free area
+[[goal]]
+figure = "die_area_um2"
+min    = 23985.0
+max    = 23986.0

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# Extracted parasitics of the routed database, at both corners
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+proc eco_summary {label} {
+    puts [format "KATUN timing %-13s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+        $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+}
+
+eco_summary "routed"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+
+# ----------------------------------------------------------------------------
+# Cells and connections before the repair
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+    dict set place_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Fill is taken out so that new and resized cells find room, and every
+# other cell is locked so that only those move in legalization.
+remove_fillers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed, or whose cells moved or changed master,
+# loses its wires and is routed again.
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "KATUN eco moved_or_new_cells [dict size $moved] rerouted_nets $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Route, fill and write
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc

@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# faults.mk  Own checks run on damaged inputs, each must fail
+# ----------------------------------------------------------------------------
+
+NETLIST         ?= build/flow/results/asap7/katun_aoe/base/6_final.v
+FINAL_ODB       ?= build/flow/results/asap7/katun_aoe/base/6_final.odb
+SIGNOFF_OUT     ?= build/signoff/full
+OWN_FAULTS_WORK ?= build/own_faults
+OPENROAD_PY     ?= openroad -python -exit -no_splash
+
+FAULT_BUMPS   := flow/katun_aoe_bumps.csv
+FAULT_SOURCES := signoff/katun_aoe.bumps.toml
+FAULT_IR_GOOD  = $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
+                 $(SIGNOFF_OUT)/layout/final.def
+
+# ----------------------------------------------------------------------------
+# Expected fail lines
+# ----------------------------------------------------------------------------
+# A case is caught only when the check exits non-zero and prints the line
+# that belongs to its fault, so a check failing for another reason does not
+# count. The physical checks also run on the good input, which must not
+# print that line.
+EXPECT.scan_cut_si       := ^FAIL scan_shift: chain 3: damage_open has no driver
+EXPECT.scan_tie_se       := ^FAIL scan_shift: chain 3: scan_out differs
+EXPECT.reset_float_d     := ^FAIL reset_xcheck: \w+ is [xXzZ]+ at \w+_clk edge
+EXPECT.mbist_float_d     := ^FAIL mbist_fault: .* run: mbist_fail \S+ at mbist_done
+EXPECT.slvt_swap         := ^MISS SLVT share is
+EXPECT.bumps_missing     := ^MISS grid positions inside the die with no bump
+EXPECT.bumps_swapped_net := ^MISS rails do not alternate on the checkerboard
+EXPECT.bumps_off_grid    := ^MISS .* is off the 50 um grid
+EXPECT.bumps_overhang    := ^MISS .* pad does not lie wholly inside
+EXPECT.bumps_unparsed    := ^check_final: cannot check: .* line \d+: 1 fields
+EXPECT.ir_missing        := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv does not exist
+EXPECT.ir_empty          := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv is empty
+EXPECT.ir_header_only    := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv holds no node
+EXPECT.ir_bad_line       := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv line \d+: 5 fields
+EXPECT.ir_above_supply   := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv: a node at \S+ V lies above
+EXPECT.ir_below_ground   := ^ir_maps: cannot map: \S+/VSS\.voltage\.csv: a node at \S+ V lies below ground
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+FAULT_CASE = python3 tests/faults/fault_case.py
+FAULT_RUN  = $(FAULT_CASE) case --name $(1) --work $(OWN_FAULTS_WORK) --expect '$(EXPECT.$(1))'
+
+final_check = $(OPENROAD_PY) scripts/check_final.py --odb $(1) --config flow/config.mk \
+    --bumps $(2) --sources $(FAULT_SOURCES)
+
+netlist_case = $(call FAULT_RUN,$(1)) --good $(NETLIST) \
+    --make "python3 scripts/damage_netlist.py $(2) --in $(NETLIST) --out $(OWN_FAULTS_WORK)/$(1)/netlist.v" \
+    --check "python3 scripts/$(3) --netlist $(OWN_FAULTS_WORK)/$(1)/netlist.v --work $(OWN_FAULTS_WORK)/$(1)/work"
+
+bump_case = $(call FAULT_RUN,bumps_$(1)) --good $(FINAL_ODB) $(FAULT_BUMPS) \
+    --control $(OWN_FAULTS_WORK)/control_final.log \
+    --make "python3 tests/faults/damage_bumps.py --kind $(1) --in $(FAULT_BUMPS) \
+            --out $(OWN_FAULTS_WORK)/bumps_$(1)/bumps.csv" \
+    --check "$(call final_check,$(FINAL_ODB),$(OWN_FAULTS_WORK)/bumps_$(1)/bumps.csv)"
+
+ir_case = $(call FAULT_RUN,ir_$(1)) --good $(FAULT_IR_GOOD) --control $(OWN_FAULTS_WORK)/control_ir.log \
+    --make "python3 tests/faults/damage_voltage.py --kind $(1) --signoff $(SIGNOFF_OUT) \
+            --out $(OWN_FAULTS_WORK)/ir_$(1)/signoff" \
+    --check "python3 scripts/ir_maps.py --signoff $(OWN_FAULTS_WORK)/ir_$(1)/signoff --bumps $(FAULT_BUMPS) \
+             --out $(OWN_FAULTS_WORK)/ir_$(1)/maps"
+
+# ----------------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------------
+# Every case runs, and the target fails if any case was not caught or not
+# run. The netlist cases take most of the time in their simulator builds.
+.PHONY: own-faults
+
+own-faults:
+	@mkdir -p $(OWN_FAULTS_WORK)
+	@failed=0; \
+	$(FAULT_CASE) control --name final --work $(OWN_FAULTS_WORK) --done '^\d+ passed, \d+ failed' \
+	    --good $(FINAL_ODB) $(FAULT_BUMPS) --check "$(call final_check,$(FINAL_ODB),$(FAULT_BUMPS))" \
+	    || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name ir --work $(OWN_FAULTS_WORK) --done ' bumps drawn; ' --good $(FAULT_IR_GOOD) \
+	    --check "python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps $(FAULT_BUMPS) \
+	             --out $(OWN_FAULTS_WORK)/control_ir_maps" \
+	    || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,slvt_swap) --good $(FINAL_ODB) --control $(OWN_FAULTS_WORK)/control_final.log \
+	    --make "$(OPENROAD_PY) tests/faults/slvt_swap.py --odb $(FINAL_ODB) \
+	            --out $(OWN_FAULTS_WORK)/slvt_swap/slvt_swap.odb" \
+	    --check "$(call final_check,$(OWN_FAULTS_WORK)/slvt_swap/slvt_swap.odb,$(FAULT_BUMPS))" \
+	    || failed=$$((failed + 1)); \
+	$(call bump_case,missing) || failed=$$((failed + 1)); \
+	$(call bump_case,swapped_net) || failed=$$((failed + 1)); \
+	$(call bump_case,off_grid) || failed=$$((failed + 1)); \
+	$(call bump_case,overhang) || failed=$$((failed + 1)); \
+	$(call bump_case,unparsed) || failed=$$((failed + 1)); \
+	$(call ir_case,missing) || failed=$$((failed + 1)); \
+	$(call ir_case,empty) || failed=$$((failed + 1)); \
+	$(call ir_case,header_only) || failed=$$((failed + 1)); \
+	$(call ir_case,bad_line) || failed=$$((failed + 1)); \
+	$(call ir_case,above_supply) || failed=$$((failed + 1)); \
+	$(call ir_case,below_ground) || failed=$$((failed + 1)); \
+	$(call netlist_case,scan_cut_si,--kind cut_si,scan_shift.py) || failed=$$((failed + 1)); \
+	$(call netlist_case,scan_tie_se,--kind tie_se,scan_shift.py) || failed=$$((failed + 1)); \
+	$(call netlist_case,reset_float_d,--kind float_d --flop u_core_reset.sync_stage1_reg,reset_xcheck.py) \
+	    || failed=$$((failed + 1)); \
+	$(call netlist_case,mbist_float_d,--kind float_d --port mbist_fail,mbist_fault.py) \
+	    || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "own-faults: $$failed runs not caught or not run"; exit 1; fi; \
+	echo "own-faults: every fault caught"
