@@ -105,25 +105,36 @@ Every output of the block leaves from a register.
 7 Hand-off views
 ================
 
-The repository builds the views below with make from a clean checkout. Views
-that carry macro timing or power rest on the macros' typical-only models and
-are estimates at the other corners.
+The repository builds the views below with ``make views`` after ``make
+final``, into build/views/, and ``make signoff`` builds them from a clean
+checkout. Views that carry macro timing or power rest on the macros'
+typical-only models and are estimates at the other corners.
 
 ======================= =====================================================
 View                    Contents
 ======================= =====================================================
 GDS                     final layout
-LEF                     abstract with pins, obstructions and bump pads
-Liberty                 one file for each corner (SS 0.63 V 100 C,
-                        TT 0.7 V 25 C, FF 0.77 V 0 C)
+LEF                     abstract with pins, obstructions and the M9 straps
+Liberty                 one file for each timing corner (SS 0.63 V 100 C and
+                        FF 0.77 V 0 C), each written in a session that holds
+                        only that corner's libraries, from the func
+                        constraints without the driving cell
 Netlist                 final Verilog netlist with the stitched scan chains
-SPEF                    extracted parasitics of the final layout
-SDC                     one file for each mode (func, shift, mbist)
+SPEF                    extracted parasitics of the final layout, one file
+                        for each corner (the kit has one rule set)
+SDC                     one self-contained file for each mode (func, shift,
+                        mbist), written after the clock tree with propagated
+                        clocks
 Bump map                position and rail of every bump that feeds the block
-Power-virus stimulus    switching activity of the testbench's workload run
-IR maps                 static drop of each rail, before and after hot-spot
-                        repair
+Power-virus stimulus    the bench's workload run (``+test=workload``), which
+                        the sign-off simulates on the final netlist for power
+IR maps                 static drop of each rail at 1.25 times the virus
+                        power, drawn by ``make ir-maps`` from the sign-off's
+                        voltage files
 ======================= =====================================================
+
+No typical-corner Liberty view is written, because the flow times the block
+at the slow and fast corners only.
 
 8 IR drop share
 ===============

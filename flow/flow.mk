@@ -41,11 +41,13 @@ CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
+ECO_INPUTS   := $(KATUN_ROOT)/flow/eco.tcl
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/katun_aoe/eco
 
 # Each stage reads the head of config.mk and its own sections, from its
 # ruled title to the next stage's.
 CONFIG_SECTIONS := synth:Libraries:Floorplan floorplan:Floorplan:Placement place:Placement:Clock \
-                   cts:Clock:@ grt:Clock:@ route:Clock:@ final:Clock:@
+                   cts:Clock:@ grt:Clock:@ route:Clock:@ final:Clock:@ eco:Clock:@
 config_part = sed -n '/^\# $(word 2,$(subst :, ,$(filter $(1):%,$(CONFIG_SECTIONS))))/,/^\# $(word 3,$(subst :, ,$(filter $(1):%,$(CONFIG_SECTIONS))))/p' $(KATUN_ROOT)/flow/config.mk
 
 # key STAGE, PREVIOUS STAGE, INPUT FILES
@@ -69,7 +71,7 @@ define stage_done
   echo "$(1): done in $$(cat $(FLOW_STAMPS)/$(1).seconds) s ($$key)"; }
 endef
 
-.PHONY: synth floorplan place cts grt route final place-checks check-floorplan layout-image flow-clean
+.PHONY: synth floorplan place cts grt route final eco place-checks check-floorplan layout-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -117,6 +119,21 @@ final: route
 	@$(call stage_guard,final,route,$(FINAL_INPUTS),6_final.gds); \
 	$(ORFS) do-finish do-gds && \
 	$(call stage_done,final)
+
+# The routed database is repaired with its extracted parasitics, and the
+# result is finished as the flow variant eco: report, netlist, SPEF and GDS.
+eco: final
+	@$(call stage_guard,eco,final,$(ECO_INPUTS),../eco/6_final.gds); \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	rm -f $(FLOW_RESULTS)/6_eco.odb && \
+	$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
+	test -f $(FLOW_RESULTS)/6_eco.odb && \
+	grep "^KATUN" $(FLOW_LOGS)/7_eco.log && \
+	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+	cp $(FLOW_RESULTS)/6_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(FLOW_RESULTS)/6_eco.sdc $(ECO_RESULTS)/6_final.sdc && \
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	$(call stage_done,eco)
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
