@@ -90,3 +90,50 @@ workload = "test=workload"
 figure = "die_area_um2"
 min    = 23985.0
 max    = 23986.0
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[127]"]
+reason = "bit 127 of an ingress beat is reserved and ignored (Interface and Programming Model, section 3)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.u_write_pointer_sync.async_in[*]_reg", "u_egress.read_gray[*]_reg",
+          "u_egress.read_binary[4]_reg", "u_egress.u_write_open_sync.async_in_reg",
+          "u_egress.read_ack_reg", "u_egress.restart_request_reg"]
+reason = "egress FIFO Gray pointers and handshake flags, each bit through sync_2ff (Specification, section 8.3); read_binary[4] is the read pointer's Gray MSB, merged by synthesis with the equal binary bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.g_word[*].word[*]_reg"]
+to     = ["m_axis_tdata[*]_reg"]
+reason = "egress FIFO words, read by the host only under the synchronized write pointer (Specification, section 8.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.sync_stage1_reg"]
+modes  = ["func", "mbist"]
+reason = "core reset through reset_sync (Specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["host_rst_n"]
+to     = ["u_host_reset.sync_stage1_reg", "u_egress.u_host_reset_sync.sync_stage1_reg"]
+modes  = ["func", "mbist"]
+reason = "host reset through reset_sync in the host domain, and its copy for the core through sync_2ff (Specification, sections 2.2 and 8.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_en"]
+to     = ["u_mbist.u_mbist_en_sync.sync_stage1_reg"]
+modes  = ["mbist"]
+reason = "memory test start, asynchronous, through sync_2ff (Specification, section 7.2)"
