@@ -8,3 +8,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05_five_ways_place,e8f9461,place,21.0,0.0,-12.6,,,7745,TABLE_WAYS 5 (47365 cells at synthesis; 46751 placed); outline 329.0 x 72.9 um; func at SS with ideal clocks; hold at FF ideal for information; SLVT 7.2%
 06_tuned_cts,a3df247+,cts,-22.3,-22.6,5.1,,,8412,run 05 database; M5 clock wire estimate and BUFx12 tree; HOLD_SLACK_MARGIN 5 and HB cells freed; 803 hold buffers (799 HB4xp67) in 6 min 41 s; func +1.1 ps setup at SS and +5.1 ps hold at FF; flow and shift miss only the core_rst_n bound (-22.3 and -44.3 ps)
 06_tuned_grt,a3df247+,grt,15.0,0.0,-61.2,0,,8412,global route of 06_tuned_cts in 21 min 49 s (pin access 17 min); no overflow after 9 extra iterations; func at SS and FF from the routed guides; 193 hold misses (229 in flow mode) with incremental repair skipped
+07_release_place,9902789,place,21.0,0.0,-12.6,,,7745,clean build from an empty build folder at 8 threads; same figures as runs 05 and 06; func at SS with ideal clocks
+07_release_cts,9902789,cts,0.4,0.0,5.1,,,,flow SDC; 803 hold buffers; same figures as run 06
+07_release_grt,9902789,grt,-14.7,-114.3,10.0,0,,8457,post_grt.tcl repair from -148.7 ps setup and -15.7 ps hold (99 buffers and 30 hold buffers); flow SDC at SS and FF from the routed guides; worst a clock-gate enable in the in-flight table
+07b_grt_layers,9902789+,grt,,,,not cleared,,,M2 0.6 M3 0.5 M4 0.3 M5-M7 0.15 layer adjustments on the run 07 tree; overflow left after 38 extra iterations in 11 min; stopped

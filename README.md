@@ -13,10 +13,22 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Placed layout, run 05](runs/katun_aoe_placed.png)
 
-**Status: not signed off.** The design is placed, its clock tree is built
-and it routes globally without overflow; detailed routing, GDS and the full
-sign-off run are not done yet. Open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared (see below). The full
+flow has run once from an empty build folder (run 07). The design is placed,
+its clock tree is built and it routes globally without overflow, and the
+sign-off's netlist checks pass on the globally routed netlist. Detailed
+routing of run 07 is slow to converge, so the routed database, its GDS and
+the full sign-off run in every mode are not there yet. Open items are listed
+in `signoff/pending` and below.
+
+## RTL freeze
+
+The RTL is frozen at commit e8f9461 (`rtl/` and `design.json` unchanged
+since). The outline that 50% utilization of the area free of macros and
+keep-outs gives for the frozen netlist at 4.5:1 is 329.022 x 72.900 um
+(23,985.7 um2), with six bumps (three VDD, three VSS), as section 5.1 of
+the Katun-AOE Specification derives it. Any later RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
@@ -63,9 +75,9 @@ abstract, typical-only models and are estimates to that extent.
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only its SIGNOFF PASS signs the block off),
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default
-`/opt/orfs/flow`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus
-Verilog, Python 3 with pytest, and rumur for the protocol models (`make model`,
-outside CI).
+`/opt/orfs/flow`), OpenROAD, Yosys with read_slang, KLayout, Verilator 5,
+Icarus Verilog 13, Python 3 with pytest and matplotlib (for the IR maps),
+and rumur for the protocol models (`make model`, outside CI).
 
 ## Use
 
@@ -81,8 +93,22 @@ placed database. A run on a clean clone with an empty HOME took 19 min 23 s
 on 4e3be0e.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
-`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`.
+and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route` and `make final` (to GDS), each redone only when
+the content of its inputs changed. `make eco` repairs the routed database.
+`make views` writes the hand-off views into `build/views/`.
+
+The full sign-off, outside CI, is
+
+    make signoff
+
+It builds from a clean checkout to GDS, writes the views, runs
+`signoff run signoff/katun_aoe.toml`, draws the IR maps (`make ir-maps`), and
+runs the project's own checks: `make final-checks` (utilization, SLVT share,
+bump map), `make netlist-checks` (scan shift through every chain, four-state
+reset, MBIST with planted macro faults) and `make own-faults`, which runs
+each own check on damaged inputs that it must fail on. It takes hours on
+eight threads.
 
 ## Contents
 
@@ -92,9 +118,11 @@ Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 | `tb/` | self-checking testbench and the macro simulation models |
 | `model/` | Python reference model, its tests, directed-case generator, Murphi models |
 | `tests/cases/` | generated directed cases read by the bench |
+| `tests/netlist/` | harnesses of the netlist simulations |
+| `tests/faults/` | generators of damaged inputs for the own checks, and `make own-faults` |
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | ORFS configuration, synthesis, floorplan, power grid, bump map and scan scripts |
-| `scripts/` | the project's own floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan targets, final database, netlist simulations, IR maps |
 | `signoff/` | sign-off configuration, locked limits, bump sources, open items |
 | `doc/` | specification, interface, protocol models, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
