@@ -130,8 +130,8 @@ Detailed routing started at 22:00 on eight threads. Its first pass took
 The second pass ran at about 10% of the die each 9 to 11 minutes.
 
 A trial with more of M2 and M3 reserved in global routing (adjustments of
-0.6, 0.5, 0.3 and 0.15 on M2, M3, M4 and M5 to M7, flow/grt_layers.tcl, not
-in the flow) was started beside it on the same clock-tree database. The
+0.6, 0.5, 0.3 and 0.15 on M2, M3, M4 and M5 to M7, set in a global-route
+hook that was not kept) was started beside it on the same clock-tree database. The
 reservation cut M2 to 206,599 tracks against about 203,000 of demand, and
 after 38 extra iterations in 11 minutes global routing had still not
 removed the overflow, so it was stopped. Most M2 demand is the short wire
