@@ -956,8 +956,9 @@ the core chains balanced in length. In the shift mode both clocks run at
 100 MHz. The reset synchronizers are bypassed while test_mode is high, and
 every clock gate takes scan_en on its test enable, so shift reaches every
 flop. No chain ends on the first stage of a synchronizer. Because the SDFH
-output is inverting, the polarity of each chain is delivered with the
-netlist.
+output is inverting, each core chain of 777 flops inverts and the host
+chain of 156 flops does not. The scan simulation writes each chain's length
+and polarity, traced from the netlist, to its work folder.
 
 7.2 Memory BIST
 ---------------
@@ -1176,10 +1177,16 @@ takes different counters of one bank in turn is not part of any run. It was
 measured once, at about 0.5 beats a cycle with 32 counters of one bank taken
 in turn.
 
-The testbench is also to run on the final netlist, with a short four-state
-simulation of the netlist (Icarus) that shows no control output unknown
-after reset, and a scan simulation that shifts a pattern through every
-chain. None of these netlist runs has been made yet.
+The sign-off runs every testbench run on the synthesized and the final
+netlist. The project adds three netlist simulations of its own, listed in
+section 10. On the globally routed netlist of run 07, whose connections
+detailed routing does not change, the scan simulation shifted a pattern
+through all 16 chains (777 flops in each core chain, 156 in the host chain,
+11,811 of 11,811 flops), the four-state Icarus run showed s_axis_tready,
+m_axis_tvalid, mbist_done and mbist_fail known from the fifth reset edge on,
+and the memory test passed with good macros and failed on a stuck bit
+planted in bank 5 and in the prefix log macro. The testbench passed every
+run on that netlist in the sign-off's gate-level check.
 
 10 Limits
 =========
