@@ -127,7 +127,25 @@ Detailed routing started at 22:00 on eight threads. Its first pass took
     elapsed time = 01:10:08, memory = 19594.75 (MB).
     [INFO DRT-0199]   Number of violations = 30644.
 
-The second pass ran at about 10% of the die each 9 to 11 minutes.
+The second pass took 112 minutes and left 6,603 violations. The third had
+reached 40% after 49 minutes, with 5,851 violations, when the run was
+stopped to free its memory for the detailed routing of run 08. The table
+gives each pass.
+
+======== ============ ===================== ===========================
+Pass     Time         Violations at the end Slowest tenth of the pass
+======== ============ ===================== ===========================
+0        70 min       30,644                19 min (80 to 90%)
+1        112 min      6,603                 21 min (80 to 90%)
+2        stopped      5,851 at 40%          --
+======== ============ ===================== ===========================
+
+Other jobs shared the machine for parts of the first two passes (netlist
+simulations on four threads, a sign-off run on six threads for five
+minutes, and a CI rehearsal at low priority), so the times are upper
+bounds.
+At this rate the router would not finish within a working session, so
+run 07 has no routed database.
 
 A trial with more of M2 and M3 reserved in global routing (adjustments of
 0.6, 0.5, 0.3 and 0.15 on M2, M3, M4 and M5 to M7, set in a global-route
@@ -137,3 +155,12 @@ after 38 extra iterations in 11 minutes global routing had still not
 removed the overflow, so it was stopped. Most M2 demand is the short wire
 that reaches cell pins, which cannot move up, so a reservation of that size
 does not fit this density.
+
+The cell density of the globally routed database was counted in 10 um
+tiles of the area free of macros (cell area over free area, and signal pins
+a tile). Against the average of 54.8% (8,457 um2 of cells in 15,441 um2),
+most tiles of the centre section and of both ends held 55 to 72% and 1,200
+to 1,680 signal pins, and the tiles beside the bank channels 27 to 54%. The
+placer's target density of 0.60
+lets it pack cells to that level in clusters, and detailed routing then
+works on 12 to 17 pins per square micrometre there.

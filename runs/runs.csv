@@ -12,3 +12,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07_release_cts,9902789,cts,0.4,0.0,5.1,,,,flow SDC; 803 hold buffers; same figures as run 06
 07_release_grt,9902789,grt,-14.7,-114.3,10.0,0,,8457,post_grt.tcl repair from -148.7 ps setup and -15.7 ps hold (99 buffers and 30 hold buffers); flow SDC at SS and FF from the routed guides; worst a clock-gate enable in the in-flight table
 07b_grt_layers,9902789+,grt,,,,not cleared,,,M2 0.6 M3 0.5 M4 0.3 M5-M7 0.15 layer adjustments on the run 07 tree; overflow left after 38 extra iterations in 11 min; stopped
+07_release_drt,9902789,drt,,,,,6603,,detailed route stopped in its third pass; first pass 70 min 30644 violations; second 112 min 6603; no routed database
+08_density_place,9902789+,place,33.6,0.0,-12.4,,,7767,PLACE_DENSITY 0.52 on the command line (placer raised it to 0.54); func at SS with ideal clocks
+08_density_grt,9902789+,grt,-58.5,-287.7,0.6,0,,,global routes 15% longer than run 07; repair from -316.5 ps setup and -120.5 ps hold added 984 hold buffers; flow SDC

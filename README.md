@@ -41,16 +41,19 @@ the run used.
 | Bench runs | all pass, under 40 s together | 12 of 12 pass | `make mutants`, 278b2f2 |
 | Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | `signoff run --only coverage`, c06a230 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 278b2f2 |
-| Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 05, e8f9461 |
-| Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 05, e8f9461 |
-| Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 05, e8f9461 |
-| Outline | 4.5:1, long axis east-west | 329.0 x 72.9 um (23,985 um2) | run 05, e8f9461 |
-| SLVT share of instances | at most 35% | 7.2% after placement | run 05, e8f9461 |
-| Clock tree, func: setup at SS, hold at FF | closed | +1.1 ps and +5.1 ps, 803 hold buffers | run 06, a86b8a3 |
-| Global route: overflow; func hold from the routed guides | 0; closed | 0; -61.2 ps over 193 endpoints (open) | run 06, a86b8a3 |
-| Setup, hold at SS and FF, detailed-routed | closed | not measured (not detail-routed) | |
+| Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 07, 9902789 |
+| Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 07, 9902789 |
+| Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 07, 9902789 |
+| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps | run 07, 9902789 |
+| SLVT share of instances | at most 35% | 7.2% after placement | run 07, 9902789 |
+| Clock tree, flow constraints: setup at SS, hold at FF | closed | +0.4 ps and +5.1 ps, 803 hold buffers | run 07, 9902789 |
+| Global route: overflow, then setup at SS and hold at FF after repair (flow constraints) | 0, closed | 0, -14.7 ps (TNS -114.3 ps) and +10.0 ps | run 07, 9902789 |
+| Detailed route | no violation | not finished: 30,644 violations after the first pass (70 min), 6,603 after the second (112 min) | run 07, 9902789 |
+| Setup, hold at SS and FF in func, shift and mbist, routed | closed | not measured (not routed) | |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
-| DRC, LVS, antennas, equivalence, crossings | clean | not run | |
+| Equivalence, RTL match, crossings, netlist structure, gate-level bench | pass | pass on the globally routed netlist (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off on run 07 |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the globally routed netlist (16 chains, 11,811 of 11,811 flops) | run 07 |
+| DRC, LVS, antennas | clean | not run (not routed) | |
 
 The sustained-throughput and placed-timing figures rest on the SRAMs'
 abstract, typical-only models and are estimates to that extent.
@@ -61,14 +64,19 @@ abstract, typical-only models and are estimates to that extent.
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
   `signoff/pending`.
-- Hold after global routing: the tuned tree of run 06 closes func timing,
-  but hold reads -61.2 ps from the routed guides because the flow skips its
-  repair after global routing; the test-mode reset bypass misses its 1.0 ns
-  bound by up to 44.3 ps in shift mode. Detailed routing, GDS, the full
-  sign-off in every mode, the IR maps and the netlist scripts (scan shift,
-  four-state reset, MBIST fault) have not been run. Both misses stand in
+- Detailed routing does not converge in reasonable time. In run 07 its
+  first pass took 70 minutes and left 30,644 violations, and the second took
+  112 minutes and left 6,603. The run was stopped in its third pass, so no
+  routed database, GDS or SPEF exists, and the full sign-off in every mode,
+  the IR maps, the hand-off views and the final-database checks have not
+  been run. A placement at a target density of 0.52 was tried to lower the
+  local pin density (run 08, record in `runs/`). Both items stand in
   `signoff/pending`.
-- RTL freeze is not declared.
+- After the repair on the global routes, setup with the flow constraints
+  reads -14.7 ps at SS on the enable of a tag clock gate in the in-flight
+  table (run 07).
+- The `make signoff` target, the views and the own final-database checks
+  have run only on development databases, not on a final one.
 
 ## Tools
 
