@@ -58,3 +58,24 @@ lengthened the global routes by 15% (746,323 against 650,945 um), which
 made timing at global routing much worse than the estimate after the tree,
 so the repair there added 984 hold buffers and still left setup 58.5 ps
 short.
+
+Detailed routing of the trial ran on eight threads with nothing else of
+size beside it. Its first pass was slower than that of run 07 at every mark
+read, as the table shows, and it was stopped in that pass at the end of the
+session.
+
+============ ======================== ========================
+First pass   Run 07 (0.60)            Run 08 (0.54)
+============ ======================== ========================
+20%          4 min 55 s, 0            6 min 2 s, 0
+30%          7 min 37 s, 7,323        9 min 59 s, 7,590
+40%          14 min 59 s, 7,323       19 min 13 s, 7,590
+50%          18 min 29 s, 7,323       24 min 49 s, 7,590
+============ ======================== ========================
+
+Each cell gives the time and the violations counted so far. Spreading the
+cells did not shorten detailed routing, and it cost 44 ps of setup at global
+routing, so the committed density of 0.60 stays. The router's time goes
+elsewhere than into the densest tiles, and where it goes has still to be
+found (the violation report of a pass, by layer and kind, and the slowest
+tenth of each pass).

@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 07_release_drt,9902789,drt,,,,,6603,,detailed route stopped in its third pass; first pass 70 min 30644 violations; second 112 min 6603; no routed database
 08_density_place,9902789+,place,33.6,0.0,-12.4,,,7767,PLACE_DENSITY 0.52 on the command line (placer raised it to 0.54); func at SS with ideal clocks
 08_density_grt,9902789+,grt,-58.5,-287.7,0.6,0,,,global routes 15% longer than run 07; repair from -316.5 ps setup and -120.5 ps hold added 984 hold buffers; flow SDC
+08_density_drt,9902789+,drt,,,,,,,first pass 50% at 24 min 49 s with 7590 violations against 18 min 29 s and 7323 in run 07; stopped in the first pass

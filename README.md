@@ -69,8 +69,9 @@ abstract, typical-only models and are estimates to that extent.
   112 minutes and left 6,603. The run was stopped in its third pass, so no
   routed database, GDS or SPEF exists, and the full sign-off in every mode,
   the IR maps, the hand-off views and the final-database checks have not
-  been run. A placement at a target density of 0.52 was tried to lower the
-  local pin density (run 08, record in `runs/`). Both items stand in
+  been run. A placement at a target density of 0.52 (run 08) spread the cells
+  but routed its first pass more slowly and lost 44 ps of setup at global
+  routing, so the committed density stays. Both items stand in
   `signoff/pending`.
 - After the repair on the global routes, setup with the flow constraints
   reads -14.7 ps at SS on the enable of a tag clock gate in the in-flight
