@@ -24,7 +24,8 @@ The run was started in the build folder with eight threads::
     make final NUM_CORES=8
 
 Placement checks, the floorplan check and the layout picture ran as part of
-the place target. The globally routed database was also given to the
+the place target. The picture of the placed database is committed as
+runs/katun_aoe_placed.png, reduced to 900 pixels wide. The globally routed database was also given to the
 sign-off for the checks that read only its netlist and placement, through a
 copy of the configuration with files.odb pointing at 5_1_grt.odb::
 

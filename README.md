@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Placed layout, run 05](runs/katun_aoe_placed.png)
+![Placed layout, run 07](runs/katun_aoe_placed.png)
 
 **Status: not signed off.** RTL freeze is declared (see below). The full
 flow has run once from an empty build folder (run 07). The design is placed,
@@ -48,11 +48,11 @@ the run used.
 | SLVT share of instances | at most 35% | 7.2% after placement | run 07, 9902789 |
 | Clock tree, flow constraints: setup at SS, hold at FF | closed | +0.4 ps and +5.1 ps, 803 hold buffers | run 07, 9902789 |
 | Global route: overflow, then setup at SS and hold at FF after repair (flow constraints) | 0, closed | 0, -14.7 ps (TNS -114.3 ps) and +10.0 ps | run 07, 9902789 |
-| Detailed route | no violation | not finished: 30,644 violations after the first pass (70 min), 6,603 after the second (112 min) | run 07, 9902789 |
+| Detailed route | no violation | not finished: 30,644 violations after the first pass (70 min), 6,603 after the second (112 min); run 08 at density 0.52 was slower | runs 07 and 08, 9902789 |
 | Setup, hold at SS and FF in func, shift and mbist, routed | closed | not measured (not routed) | |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
-| Equivalence, RTL match, crossings, netlist structure, gate-level bench | pass | pass on the globally routed netlist (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off on run 07 |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the globally routed netlist (16 chains, 11,811 of 11,811 flops) | run 07 |
+| Equivalence, RTL match, crossings, netlist structure, gate-level bench | pass | pass on the globally routed netlist (equiv 6/6, rtl 6/6, gatesim 24/24 with the configuration of 4a5405f; crossings 9/9, structure 7/7 with that of 1e215e2) | sign-off on the run 07 netlist (9902789) |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the globally routed netlist (16 chains, 11,811 of 11,811 flops) | scripts of 1e215e2 on the run 07 netlist (9902789) |
 | DRC, LVS, antennas | clean | not run (not routed) | |
 
 The sustained-throughput and placed-timing figures rest on the SRAMs'
