@@ -98,8 +98,8 @@ It runs the reference model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`), and, side by side, the flow
 through placement with its checks (constraints in every mode, placement,
 power grid, floorplan and scan targets) and `signoff run --early` on the
-placed database. A run on a clean clone with an empty HOME took 19 min 23 s
-on 4e3be0e.
+placed database. A run on a clean clone with an empty HOME and an empty build folder took
+22 min 59 s on a55fd8f.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`,
