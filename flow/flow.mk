@@ -40,6 +40,14 @@ PLACE_INPUTS := $(KATUN_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
+
+# Detailed routing stops after its first pass (an end iteration of 0, since
+# 1 runs two passes) and skips the antenna repair that would route again.
+# The first pass took 70 min at eight threads and the third was still far
+# from clean (run 07), so a complete routed database is made first and its
+# violations are counted by sign-off.
+STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 0 -drc_report_iter_step 1 -verbose 1' \
+                    SKIP_ANTENNA_REPAIR_POST_DRT=1
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
 ECO_INPUTS   := $(KATUN_ROOT)/flow/eco.tcl
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/katun_aoe/eco
@@ -52,7 +60,8 @@ config_part = sed -n '/^\# $(word 2,$(subst :, ,$(filter $(1):%,$(CONFIG_SECTION
 
 # key STAGE, PREVIOUS STAGE, INPUT FILES
 stage_key = { cat $(3) /dev/null; sed -n '1,/^\# Libraries/p' $(KATUN_ROOT)/flow/config.mk; $(call config_part,$(1)); \
-              echo "$(ORFS_ARGS)"; cat $(FLOW_STAMPS)/$(2).key 2>/dev/null; } | sha256sum | cut -c1-16
+              echo "$(ORFS_ARGS)"; $(if $(STAGE_ARGS_$(1)),echo "$(STAGE_ARGS_$(1))";) \
+              cat $(FLOW_STAMPS)/$(2).key 2>/dev/null; } | sha256sum | cut -c1-16
 
 # Leaves the shell when the stored key matches and the result exists.
 define stage_guard
@@ -71,7 +80,7 @@ define stage_done
   echo "$(1): done in $$(cat $(FLOW_STAMPS)/$(1).seconds) s ($$key)"; }
 endef
 
-.PHONY: synth floorplan place cts grt route final eco place-checks check-floorplan layout-image flow-clean
+.PHONY: synth floorplan place cts grt route final eco place-checks check-floorplan layout-image routed-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -112,7 +121,7 @@ grt: cts
 
 route: grt
 	@$(call stage_guard,route,grt,$(ROUTE_INPUTS),5_route.odb); \
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(ORFS) $(STAGE_ARGS_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	$(call stage_done,route)
 
 final: route
@@ -169,6 +178,10 @@ check-floorplan:
 layout-image:
 	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=3_8_image \
 	    KATUN_IMAGE=$(FLOW_WORK)/katun_aoe_placed.png
+
+routed-image:
+	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=6_9_image \
+	    KATUN_IMAGE_STAGE=6_final KATUN_IMAGE=$(FLOW_WORK)/katun_aoe_routed.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \

@@ -1,16 +1,22 @@
 # ----------------------------------------------------------------------------
-# layout_image.tcl  Picture of the placed design
+# layout_image.tcl  Picture of the placed or routed design
 # ----------------------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(KATUN_IMAGE_STAGE)] ? $::env(KATUN_IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
-# Cells and macros, without the supply mesh that would cover them
+# Cells, macros and signal wires, without the supply mesh that would cover them
+set options {}
+foreach layer {M8 M9 Pad} {
+    lappend options -display_option [list Layers/$layer false]
+}
+if {$stage eq "3_place"} {
+    foreach layer {M5 M6 M7} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
 save_image -width 1280 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Layers/M5 false} \
-    -display_option {Layers/M6 false} \
-    -display_option {Layers/M7 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/M9 false} \
+    {*}$options \
     $::env(KATUN_IMAGE)
