@@ -6,6 +6,24 @@
 # only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 source $::env(KATUN_FLOW_SDC)
+
+# Double spacing below the clock gates
+# The tree builder gives the root of every gated subtree a rule of its own
+# (546 nets under 266 rules). On a cut of the globally routed design the
+# detailed router's first pass took 7 min without them against 29 min with
+# them, so only the trunks of the two clock ports keep theirs.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[regexp {(core|host)_clk} [$net getName]]} {
+        continue
+    }
+    $net setNonDefaultRule NULL
+    incr cleared
+}
+puts "KATUN clock rule cleared on $cleared nets"
 estimate_parasitics -placement
 
 # Hold endpoints by kind
