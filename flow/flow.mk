@@ -41,13 +41,13 @@ CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 
-# Detailed routing stops after its first pass (an end iteration of 0, since
-# 1 runs two passes) and skips the antenna repair that would route again.
-# The first pass took 70 min at eight threads and the third was still far
-# from clean (run 07), so a complete routed database is made first and its
-# violations are counted by sign-off.
-STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 0 -drc_report_iter_step 1 -verbose 1' \
+# Detailed routing ends after ten passes (an end iteration of 9, since N
+# runs N + 1 passes) if it is not clean earlier, so that a routed database
+# is written in bounded time. The antenna repair is skipped, since the
+# kit has no antenna rules and the repair would route again.
+STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 9 -drc_report_iter_step 1 -verbose 1' \
                     SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
 ECO_INPUTS   := $(KATUN_ROOT)/flow/eco.tcl
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/katun_aoe/eco
