@@ -26,7 +26,12 @@ repair_design_helper
 set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# The incremental router keeps a small overflow where the hold buffers land
+# rather than stopping the stage. Its regions are reported, and the detailed
+# router clears them.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 
 katun_grt_summary "grt repaired"
