@@ -41,11 +41,12 @@ CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 
-# Detailed routing ends after ten passes (an end iteration of 9, since N
-# runs N + 1 passes) if it is not clean earlier, so that a routed database
-# is written in bounded time. The antenna repair is skipped, since the
-# kit has no antenna rules and the repair would route again.
-STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 9 -drc_report_iter_step 1 -verbose 1' \
+# Detailed routing stops after its first pass (an end iteration of 0, since
+# N runs N + 1 passes) and skips the antenna repair, which would route
+# again and which the kit's rules do not call for. Each pass over the whole
+# design takes 40 to 110 min at eight threads (runs 07 and 10), so this
+# bound writes a complete, not yet clean, routed database in bounded time.
+STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 0 -drc_report_iter_step 1 -verbose 1' \
                     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
