@@ -816,6 +816,18 @@ pins start just east of the log macros and run along the south band, next
 to the response builder and the egress FIFO. The west pins are centred on
 the 73 um height.
 
+5.4 Clock tree and routing
+--------------------------
+
+Each clock gets its own tree of BUFx12 cells, with the clock wire estimated
+on M5. The tree builder gives the root net of every tree a rule of double
+spacing, and each clock gate starts a tree of its own. The rule is kept on
+the trunks of core_clk and host_clk (20 nets) and cleared from the 526 nets
+below the clock gates, whose subtrees are short and local. With the rule on
+them, the detailed router's first pass took four times as long on a cut of
+the design (run 09). Hold is repaired to 5 ps after the tree and to 10 ps on
+the global routes. Signals route on M2 to M7 and clocks on M4 to M7.
+
 6 Bumps and power
 =================
 

@@ -16,3 +16,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 08_density_place,9902789+,place,33.6,0.0,-12.4,,,7767,PLACE_DENSITY 0.52 on the command line (placer raised it to 0.54); func at SS with ideal clocks
 08_density_grt,9902789+,grt,-58.5,-287.7,0.6,0,,,global routes 15% longer than run 07; repair from -316.5 ps setup and -120.5 ps hold added 984 hold buffers; flow SDC
 08_density_drt,9902789+,drt,,,,,,,first pass 50% at 24 min 49 s with 7590 violations against 18 min 29 s and 7323 in run 07; stopped in the first pass
+09_probe_cut,9902789,drt,,,,,2328,,cut x 115-141 um of run 07 global routes (6314 instances); first detailed-routing pass 28 min 56 s on three threads
+09_probe_no_clock_rule,9902789+,drt,,,,,1755,,same cut with the double-spacing rule cleared on its 75 gated clock nets; first pass 7 min 0 s; second pass 8 min 17 s left 482
+09_probe_padding,9902789+,drt,,,,,2100,,same cut with one site of padding each side; first pass 29 min 45 s
+10_routed_cts,9d61932,cts,0.4,0.0,5.1,,,,rule cleared on 526 clock nets below the gates; same figures as run 07; flow SDC
+10_routed_grt,9d61932,grt,-22.9,-116.4,7.5,kept,,8449,repair added 311 hold buffers and the incremental route kept an overflow of unread size; flow SDC at SS and FF
+10_routed_drt,9d61932,drt,,,,,24879,8449,one detailed-routing pass in 34 min 38 s (run 07: 70 min 8 s and 30644)
+10_routed_signoff,9d61932,final,-52.4,-1583,3.6,,17330,8448,sign-off in every mode and corner (SS): FAIL then OPEN with the misses pending; routing drc lvs slack clocks electrical ir open; drc column is the sign-off checker's 17330 markers (3209 shorts); VDD 3.09% and VSS 2.73% at 1.25 x virus power

@@ -11,15 +11,17 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Placed layout, run 07](runs/katun_aoe_placed.png)
+![Routed layout, run 10](runs/katun_aoe_routed.png)
 
-**Status: not signed off.** RTL freeze is declared (see below). The full
-flow has run once from an empty build folder (run 07). The design is placed,
-its clock tree is built and it routes globally without overflow, and the
-sign-off's netlist checks pass on the globally routed netlist. Detailed
-routing of run 07 is slow to converge, so the routed database, its GDS and
-the full sign-off run in every mode are not there yet. Open items are listed
-in `signoff/pending` and below.
+**Status: not signed off.** RTL freeze is declared (see below). Run 10 took
+the design from the clock tree to GDS with one detailed-routing pass, and the
+full sign-off ran on it in every mode and corner. Routing, DRC, LVS, setup
+at SS, clock and data slew, and VDD drop fail; every miss stands in
+`signoff/pending` with its figure, and the repeated run ends SIGNOFF OPEN
+(22 checks pass). The
+routed database is complete but not clean: the router left 24,879
+violations after its first pass, since each pass over the whole design
+takes 35 min or more.
 
 ## RTL freeze
 
@@ -37,47 +39,58 @@ the run used.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 (hot, contexts, alternate, workload) | `make mutants`, 278b2f2 |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass | `make mutants`, 278b2f2 |
-| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | `signoff run --only coverage`, c06a230 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants`, 278b2f2 |
-| Cells (flow synthesis) | near 48,000, at most 96,000 | 47,365 at TABLE_WAYS = 5 | run 07, 9902789 |
-| Placed setup WNS, func, SS, ideal clocks | no worse than -59 ps (5% of the period) | +21.0 ps, TNS 0 | run 07, 9902789 |
-| Utilization of the area free of macros and keep-outs, start of placement | 50% | 50.0% | run 07, 9902789 |
-| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps | run 07, 9902789 |
-| SLVT share of instances | at most 35% | 7.2% after placement | run 07, 9902789 |
-| Clock tree, flow constraints: setup at SS, hold at FF | closed | +0.4 ps and +5.1 ps, 803 hold buffers | run 07, 9902789 |
-| Global route: overflow, then setup at SS and hold at FF after repair (flow constraints) | 0, closed | 0, -14.7 ps (TNS -114.3 ps) and +10.0 ps | run 07, 9902789 |
-| Detailed route | no violation | not finished: 30,644 violations after the first pass (70 min), 6,603 after the second (112 min); run 08 at density 0.52 was slower | runs 07 and 08, 9902789 |
-| Setup, hold at SS and FF in func, shift and mbist, routed | closed | not measured (not routed) | |
-| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | not measured (not routed) | |
-| Equivalence, RTL match, crossings, netlist structure, gate-level bench | pass | pass on the globally routed netlist (equiv 6/6, rtl 6/6, gatesim 24/24 with the configuration of 4a5405f; crossings 9/9, structure 7/7 with that of 1e215e2) | sign-off on the run 07 netlist (9902789) |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the globally routed netlist (16 chains, 11,811 of 11,811 flops) | scripts of 1e215e2 on the run 07 netlist (9902789) |
-| DRC, LVS, antennas | clean | not run (not routed) | |
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 10, 9d61932 |
+| Bench runs | all pass | 8 of 8 runs pass on the RTL, and from three random starts and all ones on the netlists | sign-off of run 10, 9d61932 |
+| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 10, 9d61932 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 10, 9d61932 |
+| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,039 placed in the final database | run 10, 9d61932 |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement, 55.4% with the tree, repair and taps | run 10, 9d61932 |
+| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps | run 10, 9d61932 |
+| SLVT share of instances | at most 35% | 7.61% (3,886 of 51,039) | run 10, 9d61932 (`make final-checks`) |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | -52.4 / +198.0 / +257.0 ps; 127 endpoints miss at SS | sign-off of run 10, 9d61932 |
+| Setup, worst, shift (SS / TT / FF) | not negative | +285.0 / +475.1 / +582.0 ps | sign-off of run 10, 9d61932 |
+| Hold, worst, every mode (SS / TT / FF) | not negative | +18.6 / +12.9 / +3.6 ps | sign-off of run 10, 9d61932 |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 3.09% (21.6 mV), VSS 2.73% (19.1 mV); 2.47% and 2.18% at virus power | sign-off of run 10 and `make ir-maps`, 9d61932 |
+| Power, virus workload at 850 MHz | for IR | 52.9 mW, of which 32.5 mW in the macros | sign-off of run 10, 9d61932 |
+| Detailed route | no violation | 24,879 router violations after one pass (34 min 38 s); 17,330 markers at sign-off, 3,209 of them shorts | run 10, 9d61932 |
+| DRC, LVS | clean | DRC: 15 rule items beyond a stock block's; LVS: 1,215 shorts | sign-off of run 10, 9d61932 |
+| Clock and data slew | 60 ps clock, 0.32 ns data | clock 83.3 ps on 5 pins at TT; data over on 116 pins at SS | sign-off of run 10, 9d61932 |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim passed) | sign-off of run 10, 9d61932 |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the final netlist (16 chains, 11,811 of 11,811 flops) | run 10, 9d61932 (`make netlist-checks`) |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | all written from the final database (`make views`); not yet from a clean one | run 10, 9d61932 |
+| Own checks fail on damaged inputs | every case caught | 16 of 16 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps), controls pass on the good inputs | run 10, 9d61932 (`make own-faults`) |
 
-The sustained-throughput and placed-timing figures rest on the SRAMs'
-abstract, typical-only models and are estimates to that extent.
+The throughput, timing, power and IR figures rest on the SRAMs' abstract,
+typical-only models and are estimates to that extent. The first IR maps,
+before any repair of the straps, are `runs/katun_aoe_ir_VDD_run10.png` and
+`runs/katun_aoe_ir_VSS_run10.png`.
 
 ## Open items
 
+Each stands in `signoff/pending` with its figure, from run 10.
+
+- Detailed routing stops after one pass, so routing (3,209 shorts), DRC
+  (15 rule items) and LVS (1,215 shorts) fail. The double-spacing rule that
+  the tree builder put on every gated clock subtree was the main cause of
+  the slow router (run 09); with it cleared below the clock gates a pass
+  takes half the time, but converging still needs several passes.
+- Setup misses by 52.4 ps at SS in func and mbist (127 endpoints), worst on
+  the enable of a tag clock gate in the in-flight table, whose clock pin is
+  110 ps earlier than the launching register's. No ECO has run yet
+  (`make eco` exists and has not been run on a routed database).
+- Clock slew (83.3 ps on 5 pins at TT) and data slew (116 pins at SS) are
+  over their limits on the unfinished routes.
+- VDD drop is 3.09% at 1.25 times the virus power, against 3%, at the east
+  end beyond the last VDD bump, where section 6.2 of the Katun-AOE
+  Specification expected it. The straps there are not yet reinforced, so
+  no second map exists.
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
   `signoff/pending`.
-- Detailed routing does not converge in reasonable time. In run 07 its
-  first pass took 70 minutes and left 30,644 violations, and the second took
-  112 minutes and left 6,603. The run was stopped in its third pass, so no
-  routed database, GDS or SPEF exists, and the full sign-off in every mode,
-  the IR maps, the hand-off views and the final-database checks have not
-  been run. A placement at a target density of 0.52 (run 08) spread the cells
-  but routed its first pass more slowly and lost 44 ps of setup at global
-  routing, so the committed density stays. Both items stand in
-  `signoff/pending`.
-- After the repair on the global routes, setup with the flow constraints
-  reads -14.7 ps at SS on the enable of a tag clock gate in the in-flight
-  table (run 07).
-- The `make signoff` target, the views and the own final-database checks
-  have run only on development databases, not on a final one.
+- `make signoff` as one target has not run from a clean checkout. Run 10
+  ran its steps one by one in a work tree whose build folder started from
+  run 07's placement.
 
 ## Tools
 
@@ -105,7 +118,8 @@ Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route` and `make final` (to GDS), each redone only when
 the content of its inputs changed. `make eco` repairs the routed database.
-`make views` writes the hand-off views into `build/views/`.
+`make views` writes the hand-off views into `build/views/`, and
+`make routed-image` draws the routed layout.
 
 The full sign-off, outside CI, is
 
@@ -134,4 +148,4 @@ eight threads.
 | `scripts/` | the project's own checks: floorplan and scan targets, final database, netlist simulations, IR maps |
 | `signoff/` | sign-off configuration, locked limits, bump sources, open items |
 | `doc/` | specification, interface, protocol models, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off figures, layout pictures and IR maps |
