@@ -130,6 +130,17 @@ shift  +285.0 +475.1 +582.0 +18.6  +12.9  +3.6
 At SS, 127 of 24,652 endpoints miss setup in func and mbist, by 1.583 ns in
 all. The worst is the path of section 3 (s2_entry[4]_reg to the tag clock
 gate of set 4, way 4), 30 ps worse than the flow read on the global routes.
+A separate OpenSTA session on the final database and SPEF, with the func
+constraints at SS, gave the same worst slack and count, by endpoint group:
+
+============================================ ========= ========
+Endpoints                                    Missing   Worst
+============================================ ========= ========
+Tag clock gate enables, in-flight table      39        -52.4 ps
+u_table.entry_slot[*]_reg/D                  84        -24.5 ps
+u_combiner.tail[*]_reg/D                     3         -24.9 ps
+u_combiner.slot[*]_reg/D                     1         -20.0 ps
+============================================ ========= ========
 
 The other misses are listed below.
 

@@ -18,10 +18,9 @@ the design from the clock tree to GDS with one detailed-routing pass, and the
 full sign-off ran on it in every mode and corner. Routing, DRC, LVS, setup
 at SS, clock and data slew, and VDD drop fail; every miss stands in
 `signoff/pending` with its figure, and the repeated run ends SIGNOFF OPEN
-(22 checks pass). The
-routed database is complete but not clean: the router left 24,879
-violations after its first pass, since each pass over the whole design
-takes 35 min or more.
+(22 checks pass). The routed database is complete but not clean: the
+router left 24,879 violations after its first pass, and each pass over the
+whole design takes 35 min or more.
 
 ## RTL freeze
 
