@@ -96,6 +96,24 @@ Violations after the first pass by layer and kind::
     Short            0  2567  155   969   40  333   8  73  11 130   4   0
     eolKeepOut       0  6555    0  1327    0  816   0  39   0  18   0   0
 
+The same cut as in run 09 (x = 115 to 141 um, 6,303 instances), taken from
+this run's global routes and routed to the end on three threads, came clean
+in its fifth pass, 21 min 58 s in all.
+
+====== ============ ===========
+Pass   Time         Violations
+====== ============ ===========
+1      6 min 45 s   2,526
+2      7 min 24 s   461
+3      5 min 3 s    274
+4      2 min 26 s   15
+5      17 s         0
+====== ============ ===========
+
+The first pass of the whole design took 5.1 times as long as that of the
+cut, so routing the whole design to the end should take about two hours at
+eight threads. That is an estimate from the cut, not a run.
+
 The final stage (fill cells, extraction, GDS) took 6 min 11 s. Its own drop
 analysis, with the flow's default activity and not the sign-off's workload,
 read 6.76 mV on VDD and 5.87 mV on VSS.
@@ -198,7 +216,8 @@ and the east end, as section 6.2 of the Katun-AOE Specification predicted.
 ====================
 
 - More detailed-routing passes, and so a clean routed database. The route
-  stage is bounded to one pass.
+  stage is bounded to one pass; the cut above suggests about two hours to
+  the end.
 - The ECO stage (make eco), for setup, slew and the clock slew.
 - Reinforced straps east of 225 um and a second IR map.
 - make signoff as one target from a clean checkout. The build folder of

@@ -72,7 +72,9 @@ Each stands in `signoff/pending` with its figure, from run 10.
   (15 rule items) and LVS (1,215 shorts) fail. The double-spacing rule that
   the tree builder put on every gated clock subtree was the main cause of
   the slow router (run 09); with it cleared below the clock gates a pass
-  takes half the time, but converging still needs several passes.
+  takes half the time. A cut of the design came clean in five passes, so
+  routing the whole design to the end is estimated at about two hours at
+  eight threads (run 10).
 - Setup misses by 52.4 ps at SS in func and mbist (127 endpoints), worst on
   the enable of a tag clock gate in the in-flight table, whose clock pin is
   110 ps earlier than the launching register's. No ECO has run yet
