@@ -212,7 +212,17 @@ runs/katun_aoe_ir_VSS_run10.png, the maps before hot-spot repair. The VDD
 map shows the drop rising east of the last VDD bump at 225 um, over pair 4
 and the east end, as section 6.2 of the Katun-AOE Specification predicted.
 
-7 Not Run or Not Met
+7 Clean Rebuild
+===============
+
+make signoff NUM_CORES=8 then ran as one target on a clean clone of commit
+cd3f6aa, whose flow inputs are those of 9d61932, with an empty build folder.
+It took 2 h 12 min 14 s and exited 0. Every stage gave this run's figures
+(24,879 violations after the routing pass, -22.9 and +7.5 ps at global
+route), its sign-off ended SIGNOFF OPEN with 22 checks passing and the
+record check at 19 of 19, and the own checks and the 16 fault cases passed.
+
+8 Not Run or Not Met
 ====================
 
 - More detailed-routing passes, and so a clean routed database. The route
@@ -220,7 +230,5 @@ and the east end, as section 6.2 of the Katun-AOE Specification predicted.
   the end.
 - The ECO stage (make eco), for setup, slew and the clock slew.
 - Reinforced straps east of 225 um and a second IR map.
-- make signoff as one target from a clean checkout. The build folder of
-  this run started from run 07's placement, which the same inputs made.
 - The overflow that the incremental global route kept after the repair,
   which the router does not report.

@@ -56,7 +56,7 @@ the run used.
 | Clock and data slew | 60 ps clock, 0.32 ns data | clock 83.3 ps on 5 pins at TT; data over on 116 pins at SS | sign-off of run 10, 9d61932 |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim passed) | sign-off of run 10, 9d61932 |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the final netlist (16 chains, 11,811 of 11,811 flops) | run 10, 9d61932 (`make netlist-checks`) |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | all written from the final database (`make views`); not yet from a clean one | run 10, 9d61932 |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | all written from the final database (`make views`), also in the clean rebuild | run 10, 9d61932 |
 | Own checks fail on damaged inputs | every case caught | 16 of 16 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps), controls pass on the good inputs | run 10, 9d61932 (`make own-faults`) |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
@@ -89,9 +89,6 @@ Each stands in `signoff/pending` with its figure, from run 10.
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
   `signoff/pending`.
-- `make signoff` as one target has not run from a clean checkout. Run 10
-  ran its steps one by one in a work tree whose build folder started from
-  run 07's placement.
 
 ## Tools
 
@@ -118,7 +115,7 @@ placed database. A run on a clean clone with an empty HOME and an empty build fo
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route` and `make final` (to GDS), each redone only when
-the content of its inputs changed. `make eco` repairs the routed database.
+the content of its inputs changed. `make eco` is the repair stage for the routed database; it has not run yet.
 `make views` writes the hand-off views into `build/views/`, and
 `make routed-image` draws the routed layout.
 
@@ -131,8 +128,10 @@ It builds from a clean checkout to GDS, writes the views, runs
 runs the project's own checks: `make final-checks` (utilization, SLVT share,
 bump map), `make netlist-checks` (scan shift through every chain, four-state
 reset, MBIST with planted macro faults) and `make own-faults`, which runs
-each own check on damaged inputs that it must fail on. It takes hours on
-eight threads.
+each own check on damaged inputs that it must fail on. On a clean clone of
+cd3f6aa with an empty build folder it took 2 h 12 min at eight threads and
+exited 0. Its sign-off ended SIGNOFF OPEN with run 10's figures (the record
+check passed 19 of 19), and every own check and fault case passed.
 
 ## Contents
 
