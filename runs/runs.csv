@@ -24,3 +24,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10_routed_drt,9d61932,drt,,,,,24879,8449,one detailed-routing pass in 34 min 38 s (run 07: 70 min 8 s and 30644)
 10_routed_signoff,9d61932,final,-52.4,-1583,3.6,,17330,8448,sign-off in every mode and corner (SS): FAIL then OPEN with the misses pending; routing drc lvs slack clocks electrical ir open; drc column is the sign-off checker's 17330 markers (3209 shorts); VDD 3.09% and VSS 2.73% at 1.25 x virus power
 10_probe_converge,9d61932,drt,,,,,0,,cut x 115-141 um of run 10 global routes (6303 instances) routed to the end on three threads: clean in pass 5 after 21 min 58 s (2526 461 274 15 0)
+10_clean_rebuild,cd3f6aa,final,-52.4,-1583,3.6,,17330,8448,make signoff NUM_CORES=8 on a clean clone with an empty build folder in 2 h 12 min 14 s; exit 0; every stage as run 10; SIGNOFF OPEN with record 19 of 19; own checks and 16 fault cases pass

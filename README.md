@@ -66,7 +66,7 @@ before any repair of the straps, are `runs/katun_aoe_ir_VDD_run10.png` and
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, from run 10.
+Each stands in `signoff/pending` with its figure, from run 10 (commit 9d61932).
 
 - Detailed routing stops after one pass, so routing (3,209 shorts), DRC
   (15 rule items) and LVS (1,215 shorts) fail. The double-spacing rule that
@@ -85,6 +85,11 @@ Each stands in `signoff/pending` with its figure, from run 10.
   end beyond the last VDD bump, where section 6.2 of the Katun-AOE
   Specification expected it. The straps there are not yet reinforced, so
   no second map exists.
+- The incremental global route after the repair on the global routes now
+  keeps an overflow instead of stopping (311 hold buffers were placed there
+  in run 10); the router does not report its size, so it was not read.
+- Crosstalk is not analysed: the sign-off's timing has none, and the
+  gated clock subtrees no longer carry double spacing (run 09).
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
