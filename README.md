@@ -114,8 +114,8 @@ It runs the reference model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`), and, side by side, the flow
 through placement with its checks (constraints in every mode, placement,
 power grid, floorplan and scan targets) and `signoff run --early` on the
-placed database. A run on a clean clone with an empty HOME and an empty build folder took
-22 min 59 s on a55fd8f.
+placed database. A run on a clean clone with an empty HOME, an empty build folder and the
+system Python took 19 min 45 s on f0a33ce.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`, `make cts`,
