@@ -41,13 +41,11 @@ CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 
-# Detailed routing stops after its first pass (an end iteration of 0, since
-# N runs N + 1 passes) and skips the antenna repair, which would route
-# again and which the kit's rules do not call for. Each pass over the whole
-# design takes 40 to 110 min at eight threads (runs 07 and 10), so this
-# bound writes a complete, not yet clean, routed database in bounded time.
-STAGE_ARGS_route := DETAILED_ROUTE_ARGS='-droute_end_iter 0 -drc_report_iter_step 1 -verbose 1' \
-                    SKIP_ANTENNA_REPAIR_POST_DRT=1
+# Detailed routing runs to the end (the router's own bound of 64 passes) and
+# skips the antenna repair, which would route again and which the kit's
+# rules do not call for. Routing, DRC and LVS are judged on a converged
+# route only.
+STAGE_ARGS_route := SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
 ECO_INPUTS   := $(KATUN_ROOT)/flow/eco.tcl
