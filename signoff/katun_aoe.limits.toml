@@ -91,3 +91,14 @@ min    = 0.999
 [[goal]]
 figure = "bench_min_responses_per_cycle"
 min    = 0.999
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 329.022 x 72.900 um: 50% utilization of the area free of macros and halos
+# for the frozen netlist, at 4.5:1 (Katun-AOE Specification, section 5.1)
+[[goal]]
+figure = "die_area_um2"
+min    = 23985.0
+max    = 23986.5
