@@ -1324,9 +1324,24 @@ module katun_aoe_tb;
     finish_run();
   endtask
 
+  // The virus is replayed from its generated beats, so that a chip-level
+  // power flow drives exactly the stream simulated here. A missing file
+  // stops the run rather than falling back to another stream.
   task automatic run_workload();
+    localparam string VIRUS_FILE  = "tests/cases/virus_ingress.hex";
+    localparam int    VIRUS_WORDS = 4096;
+    localparam int    VIRUS_BEATS = 5600;
+    logic [127:0] virus [VIRUS_WORDS];
+    int count = 0;
+
+    // Beats until the first unwritten word
+    foreach (virus[i]) virus[i] = '1;
+    $readmemh(VIRUS_FILE, virus);
+    while (count < VIRUS_WORDS && virus[count] != '1) count++;
+    if (count == 0) $fatal(1, "%s is missing or holds no beat", VIRUS_FILE);
+
     power_up();
-    send_virus(5600);
+    for (int i = 0; i < VIRUS_BEATS; i++) send(virus[i % count]);
     measure_throughput(800);
     $display("FIGURE window_start_ns %0.3f", measure_start_ns);
     $display("FIGURE window_end_ns %0.3f", measure_end_ns);
