@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 10.8 -offset 2.0
 
 # Dense mesh on the two power-only layers. M8 carries current along the
-# strip between bumps of one rail, 100 um apart.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+# strip between bumps of one rail, 100 um apart, and 104 um from the last
+# VDD bump to the east edge. Its straps are at the layer's maximum width and
+# at the spacing that wide M8 needs, two thirds of the layer in all.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
 # M9 straps from the plan, one call each, with the offset to the strap's
 # centre. Under each bump pad every strap is of the pad's net, so a pad
