@@ -825,8 +825,21 @@ spacing, and each clock gate starts a tree of its own. The rule is kept on
 the trunks of core_clk and host_clk (20 nets) and cleared from the 526 nets
 below the clock gates, whose subtrees are short and local. With the rule on
 them, the detailed router's first pass took four times as long on a cut of
-the design (run 09). Hold is repaired to 5 ps after the tree and to 10 ps on
-the global routes. Signals route on M2 to M7 and clocks on M4 to M7.
+the design (run 09). Signals route on M2 to M7 and clocks on M4 to M7.
+
+After the tree, setup is repaired to a margin of 30 ps and hold to 10 ps,
+and on the global routes setup is repaired to 15 ps and hold to 10 ps. The
+margins cover what the global routes and the detailed routes take from the
+estimates of the stage before (140 ps and 30 ps of setup in run 10). The
+repair may size the scan flops, which the swap makes SDFHx1 throughout.
+
+The clock gates of the in-flight table's tags sit at the top of their own
+subtrees, so they are clocked about 110 ps before the registers below them
+(run 10). Their enables are decoded from s2_entry, which itself sits below
+the stage-2 gate. The s2_entry registers are therefore driven by one BUFx4
+from the output of the stage-2 gate, which clocks them about 80 ps earlier
+than the other stage-2 registers. Their inputs have more than 700 ps of
+setup slack, and hold on their outputs is repaired with the rest.
 
 6 Bumps and power
 =================
@@ -923,8 +936,9 @@ M1, M2 horizontal  follow-pins on every row
 M5     vertical    straps, also across the macros' M4 supply pins
 M6     horizontal  straps
 M7     vertical    straps
-M8     horizontal  dense power mesh, carries current along the strip
-                   between bumps 100 um apart on each rail
+M8     horizontal  dense power mesh, 2.0 um straps at a 6.0 um pitch for
+                   each rail, carries current along the strip between
+                   bumps 100 um apart on each rail
 M9     vertical    dense power mesh and bump pads
 ====== =========== =========================================================
 
@@ -1133,7 +1147,11 @@ contexts      64 contexts add to one counter. Then a probe event to counter 8
 alternate     one context alternates add and XOR on one counter, closing on an
               opcode change without a bubble
 workload      the power virus, every event to a different bank with all operand
-              bits toggling, and the activity for IR analysis
+              bits toggling, and the activity for IR analysis. Its 2,048 beats,
+              one for each counter, are read from tests/cases/virus_ingress.hex,
+              which scripts/virus_stimulus.py generates. The run offers 5,600
+              beats, going through the file in order and starting over after
+              its last line
 config        packets for the seed, the enables, a swap of banks 3 and 4 and a
               bad map, right behind events to the affected counters, rejected
               selects, then 40 rounds of random packets behind bursts, and

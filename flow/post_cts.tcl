@@ -132,6 +132,66 @@ report_checks -path_delay min -corner fast -to [get_pins -hierarchical */SI] -fo
     -digits 1
 
 # ----------------------------------------------------------------------------
+# Early clock for the stage-2 entry index
+# ----------------------------------------------------------------------------
+# s2_entry feeds the set and way decode into the enable of every tag clock
+# gate in the in-flight table. The gates sit at the top of their own subtrees
+# and were clocked 110 ps before s2_entry in run 10, which gave the worst
+# setup paths (-52 ps). The s2_entry registers are therefore taken off the
+# leaves of their gated subtree and driven by one buffer from the gate's
+# output. Their own inputs had more than 700 ps to spare.
+proc gate_output_net {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return $net
+        }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
+}
+
+set block [ord::get_db_block]
+set early_regs [get_cells s2_entry*_reg]
+set early_pins {}
+set sum_x 0
+set sum_y 0
+foreach cell $early_regs {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend early_pins [$inst findITerm CLK]
+    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+    set sum_y [expr {$sum_y + [lindex [$inst getLocation] 1]}]
+}
+set gate_net [gate_output_net [lindex $early_pins 0]]
+if {[llength $early_pins] == 0 || $gate_net eq "NULL"} {
+    error "post_cts.tcl: no gated s2_entry registers found"
+}
+
+set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] early_clkbuf_s2_entry]
+set early_net [odb::dbNet_create $block early_clknet_s2_entry]
+$early_net setSigType CLOCK
+[$early_buffer findITerm A] connect $gate_net
+[$early_buffer findITerm Y] connect $early_net
+foreach iterm $early_pins {
+    $iterm disconnect
+    $iterm connect $early_net
+}
+$early_buffer setLocation [expr {$sum_x / [llength $early_pins]}] [expr {$sum_y / [llength $early_pins]}]
+$early_buffer setPlacementStatus PLACED
+puts "KATUN early clock [llength $early_pins] s2_entry registers on [$gate_net getName]"
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells *u_tag_gate*] \
+    -filter "name == ENA"] -format full_clock_expanded -digits 1
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The platform's *xp* pattern also bars the HB delay cells. The macro inputs
@@ -139,6 +199,15 @@ report_checks -path_delay min -corner fast -to [get_pins -hierarchical */SI] -fo
 # the HB cells are freed for hold repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Scan flops are barred only to keep synthesis off them. Every flop is an
+# SDFHx1 after the swap, and a flop that drives a wide decode needs a larger
+# size, so the repair may size them.
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_*]
+
+# Global routing read setup 140 ps worse than the tree's estimate in run 10,
+# so the tree's repair keeps a margin. Hold is repaired to the margin that
+# the repair after global routing uses.
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

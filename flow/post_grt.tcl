@@ -7,6 +7,7 @@
 # the HB delay cells that the tree's hold repair relies on. The same repair
 # runs here with them freed.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_*]
 estimate_parasitics -global_routing
 
 proc katun_grt_summary {label} {
@@ -18,19 +19,15 @@ proc katun_grt_summary {label} {
 katun_grt_summary "grt"
 
 # Repair
-# The clock nets' routed wire moves the registers' arrivals by a few ps
-# against the tree's estimate, and detailed routing moves them again, so
-# hold is repaired here to 10 ps instead of the tree's 5 ps.
+# Detailed routing took about 30 ps of setup from the global routes in run
+# 10, so setup is repaired to a margin here. Hold keeps the tree's margin.
 global_route -start_incremental
 repair_design_helper
-set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 15
 repair_timing_helper
 detailed_placement
 
-# The incremental router keeps a small overflow where the hold buffers land
-# rather than stopping the stage. Its regions are reported, and the detailed
-# router clears them.
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 

@@ -168,8 +168,20 @@ proc chain_order {insts column} {
                                [by_location $entries [expr {$column / 4}]]]
         }
     }
+    # A gate's flops can spread over tens of microns, so each group enters
+    # the chain from whichever of its ends lies nearer the previous flop.
     set ordered {}
     foreach unit [by_location $units $column] {
+        if {[llength $ordered] && [llength $unit] > 1} {
+            lassign [[lindex $ordered end] getLocation] last_x last_y
+            lassign [[lindex $unit 0] getLocation] head_x head_y
+            lassign [[lindex $unit end] getLocation] tail_x tail_y
+            set to_head [expr {abs($head_x - $last_x) + abs($head_y - $last_y)}]
+            set to_tail [expr {abs($tail_x - $last_x) + abs($tail_y - $last_y)}]
+            if {$to_tail < $to_head} {
+                set unit [lreverse $unit]
+            }
+        }
         lappend ordered {*}$unit
     }
     return $ordered
