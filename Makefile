@@ -65,24 +65,43 @@ test:
 SIGNOFF_OUT := build/signoff/full
 IR_MAPS     := build/ir_maps
 
-.PHONY: signoff signoff-run final-checks ir-maps
+.PHONY: signoff signoff-run final-checks ir-maps ir-placed
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
 
 final-checks:
-	$(OPENROAD_PY) scripts/check_final.py --odb $(FLOW_RESULTS)/6_final.odb --config flow/config.mk \
+	$(OPENROAD_PY) scripts/check_final.py --odb $(ECO_RESULTS)/6_final.odb --config flow/config.mk \
 	    --bumps flow/katun_aoe_bumps.csv --sources signoff/katun_aoe.bumps.toml
 
 ir-maps:
-	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps flow/katun_aoe_bumps.csv --out $(IR_MAPS)
+	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps flow/katun_aoe_bumps.csv \
+	    --plan $(FLOW_PLAN)/katun_aoe_plan.json --out $(IR_MAPS)
 
-# From a clean checkout to GDS and views, then the sign-off and the
+# Drop estimate on the tree's database, with the activity of the last
+# sign-off run, for judging a grid before routing
+IR_PLACED := build/ir_placed
+
+ir-placed:
+	@mkdir -p $(IR_PLACED)
+	@for net in VDD VSS; do \
+	    KATUN_IR_ODB=$(FLOW_RESULTS)/4_cts.odb KATUN_IR_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	    KATUN_IR_SOURCES=signoff/katun_aoe.bumps.toml KATUN_IR_SDC=constraints/katun_aoe_func.sdc \
+	    KATUN_IR_NET=$$net KATUN_IR_VOLTAGES=$(IR_PLACED)/$$net.voltage.csv \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_splash -threads 2 -exit scripts/ir_placed.tcl > $(IR_PLACED)/$$net.log 2>&1 || \
+	    { tail -3 $(IR_PLACED)/$$net.log; exit 1; }; \
+	    grep -h "Worstcase IR drop" $(IR_PLACED)/$$net.log | sed "s/^/$$net /"; \
+	done
+
+# From a clean checkout to GDS, the ECO and the views, then the sign-off and the
 # project's own checks. Every step runs, and the target fails if any did.
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory views-activity || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \

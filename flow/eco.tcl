@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 # other cell is locked so that only those move in legalization.
 remove_fillers
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_*]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -59,9 +60,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Slew first, since a long scan or data net beyond the limit also slows
+# its path. The margins leave room for the difference between this
+# extraction and the sign-off's.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+eco_summary "repaired"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -179,7 +179,7 @@ layout-image:
 	    KATUN_IMAGE=$(FLOW_WORK)/katun_aoe_placed.png
 
 routed-image:
-	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=6_9_image \
+	@$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(KATUN_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=6_9_image \
 	    KATUN_IMAGE_STAGE=6_final KATUN_IMAGE=$(FLOW_WORK)/katun_aoe_routed.png
 
 flow-clean:

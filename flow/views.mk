@@ -6,18 +6,26 @@ ifndef ORFS
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-VIEWS_RESULTS    ?= $(FLOW_RESULTS)
+# The views come from the repaired database that the sign-off judges.
+VIEWS_RESULTS    ?= $(ECO_RESULTS)
 VIEWS_STAGE      ?= 6_final
 VIEWS_DIR        ?= $(KATUN_ROOT)/build/views
+VIEWS_WORK       ?= $(KATUN_ROOT)/build/views_work
+VIEWS_PLAN       ?= $(FLOW_PLAN)/katun_aoe_plan.json
+VIEWS_SIGNOFF    ?= $(KATUN_ROOT)/build/signoff/full
 VIEWS_PARASITICS ?= extracted
 VIEWS_CORNERS    := slow fast
 VIEWS_MODES      := func shift mbist
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 VIEWS_ODB    := $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_SCRIPT := $(KATUN_ROOT)/flow/write_views.tcl
 VIEWS_SPEF   := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/katun_aoe_%.spef)
 VIEWS_LIB    := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/katun_aoe_%.lib)
 VIEWS_SDC    := $(VIEWS_MODES:%=$(VIEWS_DIR)/katun_aoe_%.sdc)
+VIEWS_BUMPS  := $(VIEWS_DIR)/katun_aoe_bumps.csv $(VIEWS_DIR)/katun_aoe_bumps.png
+VIEWS_FILES  := $(VIEWS_DIR)/katun_aoe.lef $(VIEWS_LIB) $(VIEWS_DIR)/katun_aoe.v $(VIEWS_SPEF) $(VIEWS_SDC) \
+                $(VIEWS_BUMPS) $(VIEWS_DIR)/katun_aoe.gds
 
 # Timing views read the extracted parasitics, unless an unrouted database
 # is given with VIEWS_PARASITICS=placement.
@@ -39,7 +47,8 @@ cp $(1) $(2).part
 mv $(2).part $(2)
 endef
 
-.PHONY: views views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds
+.PHONY: views views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds \
+        views-activity views-readback
 
 views: views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds
 
@@ -48,8 +57,9 @@ views-liberty: $(VIEWS_LIB)
 views-netlist: $(VIEWS_DIR)/katun_aoe.v
 views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
-views-bumps: $(VIEWS_DIR)/katun_aoe_bumps.csv
+views-bumps: $(VIEWS_BUMPS)
 views-gds: $(VIEWS_DIR)/katun_aoe.gds
+views-activity: $(VIEWS_DIR)/katun_aoe_virus.saif
 
 # ----------------------------------------------------------------------------
 # Views written by OpenROAD, one session each
@@ -81,3 +91,47 @@ $(VIEWS_DIR)/katun_aoe.gds: $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds
 
 $(VIEWS_DIR)/katun_aoe_bumps.csv: $(KATUN_ROOT)/flow/katun_aoe_bumps.csv
 	$(call copy_view,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Bump map picture
+# ----------------------------------------------------------------------------
+# The straps are read from the final database, so the picture shows the grid
+# that was built.
+$(VIEWS_DIR)/katun_aoe_bumps.png: $(VIEWS_ODB) $(VIEWS_DIR)/katun_aoe_bumps.csv $(KATUN_ROOT)/scripts/bump_map.py
+	@mkdir -p $(VIEWS_WORK)
+	$(OPENROAD_PY) $(KATUN_ROOT)/scripts/bump_map.py layout --odb $(VIEWS_ODB) \
+	    --out $(VIEWS_WORK)/katun_aoe_layout.json
+	python3 $(KATUN_ROOT)/scripts/bump_map.py draw --layout $(VIEWS_WORK)/katun_aoe_layout.json \
+	    --bumps $(VIEWS_DIR)/katun_aoe_bumps.csv --out $@
+
+# ----------------------------------------------------------------------------
+# Power-virus activity, after the sign-off run
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/katun_aoe_virus.saif: $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS_SIGNOFF)/activity/run.log \
+                                   $(KATUN_ROOT)/scripts/activity_saif.py
+	python3 $(KATUN_ROOT)/scripts/activity_saif.py --activity $(VIEWS_SIGNOFF)/activity/activity.tcl \
+	    --run-log $(VIEWS_SIGNOFF)/activity/run.log --out $@
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+READBACK_CORNER := slow
+READBACK_PORTS  := s_axis_tvalid s_axis_tdata[0] s_axis_tdata[63] s_axis_tdata[126] m_axis_tready \
+                   s_axis_tready m_axis_tvalid m_axis_tdata[0] m_axis_tdata[127] mbist_done
+READBACK_TABLE  := $(VIEWS_WORK)/katun_aoe_ports_$(READBACK_CORNER).txt
+
+$(READBACK_TABLE): $(VIEWS_ODB) $(VIEWS_DIR)/katun_aoe_$(READBACK_CORNER).spef $(VIEWS_DIR)/katun_aoe_func.sdc \
+                   $(KATUN_ROOT)/scripts/views_readback.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $@
+	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/scripts/views_readback.tcl RUN_LOG_NAME_STEM=7_views_readback \
+	    CORNERS=$(READBACK_CORNER) KATUN_VIEW_ODB=$(VIEWS_ODB) KATUN_VIEW_DIR=$(VIEWS_DIR) \
+	    KATUN_READBACK_TABLE=$@ KATUN_READBACK_PORTS='$(READBACK_PORTS)' > /dev/null; \
+	test -f $@ || { tail -5 $(FLOW_LOGS)/7_views_readback.log; \
+	                echo "views: read-back timing failed, see $(FLOW_LOGS)/7_views_readback.log"; exit 1; }
+	@grep "^KATUN" $(FLOW_LOGS)/7_views_readback.log
+
+views-readback: $(READBACK_TABLE) $(VIEWS_FILES) $(VIEWS_PLAN)
+	$(KLAYOUT_PYTHON) $(KATUN_ROOT)/scripts/views_readback.py --views $(VIEWS_DIR) --plan $(VIEWS_PLAN) \
+	    --timing $(READBACK_TABLE) --corner $(READBACK_CORNER) \
+	    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --expect $(VIEWS_FILES)

@@ -83,18 +83,23 @@ if {$view eq "spef"} {
 # Timing model of one corner
 # ----------------------------------------------------------------------------
 # write_timing_model would add the clock port's driving cell to every arc,
-# so the functional constraints are read with set_driving_cell ignored.
+# and the constraints' 5 fF to every output's load index. The functional
+# constraints are therefore read with set_driving_cell and set_load ignored.
 if {$view eq "lib"} {
     set corner $::env(CORNERS)
     set target $folder/${design}_$corner.lib
     load_parasitics $folder $design
 
     rename set_driving_cell katun_set_driving_cell
+    rename set_load katun_set_load
     proc set_driving_cell {args} {}
+    proc set_load {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(PROJECT_DIR)/constraints/${design}_func.sdc
     rename set_driving_cell {}
+    rename set_load {}
     rename katun_set_driving_cell set_driving_cell
+    rename katun_set_load set_load
 
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]

@@ -2,11 +2,12 @@
 # ir_maps.py  Static drop maps per rail at 1.25 times virus power
 # ----------------------------------------------------------------------------
 # Run as: python3 scripts/ir_maps.py --signoff OUT --bumps flow/katun_aoe_bumps.csv
-#         --out DIR
+#         --out DIR [--plan build/flow/floorplan/katun_aoe_plan.json]
 # OUT is the --out folder of a sign-off run that included power and ir.
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -29,6 +30,10 @@ SUPPLY = 0.7
 POWER_SCALE = 1.25
 LIMIT_PCT = 3.0
 RAILS = {"VDD": "POWER", "VSS": "GROUND"}
+
+# Every map uses the same colour scale, from zero to the limit, so that maps
+# of different runs can be compared side by side.
+SCALE_MV = LIMIT_PCT / 100.0 * SUPPLY * 1e3
 
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BUMP_HEADER = ["name", "net", "x_um", "y_um", "pad_um"]
@@ -111,6 +116,34 @@ def read_bumps(path):
     return bumps
 
 
+# Regions where the grid differs from its base pattern, as the floorplan
+# plan lists them. A plan without the key has none.
+def read_regions(path, die):
+    if path is None:
+        return []
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} does not exist")
+    try:
+        with open(path) as handle:
+            plan = json.load(handle)
+    except ValueError as error:
+        raise Unreadable(f"{path}: {error}") from None
+    regions = []
+    for number, entry in enumerate(plan.get("grid_regions", []), start=1):
+        try:
+            region = {"net": str(entry["net"]), "x0": float(entry["x0"]), "x1": float(entry["x1"]),
+                      "layer": str(entry["layer"])}
+        except (KeyError, TypeError, ValueError):
+            raise Unreadable(f"{path}: grid region {number} is not net, x0, x1 and layer: {entry!r}") from None
+        if region["net"] not in RAILS:
+            raise Unreadable(f"{path}: grid region {number} is on {region['net']}, not a supply rail")
+        if not (die[0] - EDGE_TOLERANCE <= region["x0"] < region["x1"] <= die[2] + EDGE_TOLERANCE):
+            raise Unreadable(f"{path}: grid region {number} spans x = {region['x0']} to {region['x1']}, "
+                             f"not within the die")
+        regions.append(region)
+    return regions
+
+
 def lef_size(path):
     with open(path) as handle:
         match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", handle.read(), re.MULTILINE)
@@ -154,9 +187,8 @@ def read_layout(path, lef_folder):
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------
-def draw(net, nodes, drops, die, macros, bumps, path):
+def draw(net, nodes, drops, die, macros, bumps, regions, path):
     scaled = POWER_SCALE * drops * 1e3
-    limit_mv = LIMIT_PCT / 100.0 * SUPPLY * 1e3
     columns = max(1, math.ceil((die[2] - die[0]) / BIN))
     rows = max(1, math.ceil((die[3] - die[1]) / BIN))
     grid = numpy.full((rows, columns), numpy.nan)
@@ -170,7 +202,7 @@ def draw(net, nodes, drops, die, macros, bumps, path):
     height = die[3] - die[1]
     figure, axes = plt.subplots(figsize=(11.0, 0.9 + 9.0 * height / width + 0.9), dpi=100)
     image = axes.imshow(grid, origin="lower", extent=(die[0], die[2], die[1], die[3]), cmap="inferno_r",
-                        vmin=0.0, vmax=limit_mv, interpolation="nearest", aspect="equal")
+                        vmin=0.0, vmax=SCALE_MV, interpolation="nearest", aspect="equal")
     axes.add_patch(Rectangle((die[0], die[1]), width, height, fill=False, linewidth=0.8, edgecolor="black"))
     for _, x, y, macro_width, macro_height in macros:
         axes.add_patch(Rectangle((x, y), macro_width, macro_height, fill=False, linewidth=0.7,
@@ -183,6 +215,13 @@ def draw(net, nodes, drops, die, macros, bumps, path):
                                  edgecolor="tab:green" if own else "grey"))
         axes.text(bump["x"], bump["y"], bump["net"], ha="center", va="center", fontsize=7,
                   color="tab:green" if own else "grey")
+    for region in regions:
+        own = region["net"] == net
+        axes.add_patch(Rectangle((region["x0"], die[1]), region["x1"] - region["x0"], height, fill=False,
+                                 hatch="///" if own else "..", linewidth=0.9, linestyle="-" if own else ":",
+                                 edgecolor="magenta" if own else "grey"))
+        axes.text((region["x0"] + region["x1"]) / 2, die[3] - 1.0, f"{region['layer']} {region['net']}",
+                  ha="center", va="top", fontsize=6, color="magenta" if own else "grey")
     worst = int(numpy.argmax(scaled))
     axes.plot(nodes[worst][1], nodes[worst][2], marker="x", color="tab:cyan", markersize=8, markeredgewidth=2)
 
@@ -194,7 +233,7 @@ def draw(net, nodes, drops, die, macros, bumps, path):
                    f"(sign-off drop x {POWER_SCALE:g}), worst {scaled[worst]:.1f} mV "
                    f"= {scaled[worst] / (SUPPLY * 10):.2f}% of {SUPPLY} V", fontsize=9)
     bar = figure.colorbar(image, ax=axes, extend="max", fraction=0.03, pad=0.06)
-    bar.set_label("drop (mV)", fontsize=8)
+    bar.set_label(f"drop (mV), fixed scale 0 to {LIMIT_PCT:g}% of {SUPPLY} V", fontsize=8)
     percent = bar.ax.secondary_yaxis("left", functions=(lambda mv: mv / (SUPPLY * 10),
                                                         lambda pct: pct * SUPPLY * 10))
     percent.set_ylabel("% of supply", fontsize=8)
@@ -210,6 +249,7 @@ def main():
     parser.add_argument("--bumps", required=True, help="bump map (katun_aoe_bumps.csv)")
     parser.add_argument("--out", required=True, help="folder for the maps and the summary")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--plan", help="floorplan plan (katun_aoe_plan.json), for its grid regions")
     args = parser.parse_args()
 
     lines = []
@@ -217,13 +257,14 @@ def main():
         die, macros = read_layout(os.path.join(args.signoff, "layout", "final.def"),
                                   os.path.join(args.flow_home, "platforms", "asap7", "lef"))
         bumps = read_bumps(args.bumps)
+        regions = read_regions(args.plan, die)
         solved = {}
         for net in RAILS:
             solved[net] = read_voltages(os.path.join(args.signoff, "ir", f"{net}.voltage.csv"), net, die)
         os.makedirs(args.out, exist_ok=True)
         for net, (nodes, drops) in solved.items():
             path = os.path.join(args.out, f"katun_aoe_ir_{net}.png")
-            draw(net, nodes, drops, die, macros, bumps, path)
+            draw(net, nodes, drops, die, macros, bumps, regions, path)
             worst = int(numpy.argmax(drops))
             name, x, y, _ = nodes[worst]
             solved_mv = drops[worst] * 1e3
@@ -235,7 +276,8 @@ def main():
         print(f"ir_maps: cannot map: {error}", flush=True)
         sys.exit(2)
 
-    lines.append(f"{len(macros)} macros and {len(bumps)} bumps drawn; the specification's limit is "
+    lines.append(f"{len(macros)} macros, {len(regions)} grid regions and {len(bumps)} bumps drawn; "
+                 f"colour scale fixed at 0 to {SCALE_MV:.1f} mV; the specification's limit is "
                  f"{LIMIT_PCT:g}% of {SUPPLY} V at {POWER_SCALE:g} x power, judged by the sign-off's ir check")
     with open(os.path.join(args.out, "katun_aoe_ir.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

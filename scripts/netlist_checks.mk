@@ -2,7 +2,7 @@
 # netlist_checks.mk  Scan, reset and memory test simulations of a netlist
 # ----------------------------------------------------------------------------
 
-NETLIST      ?= build/flow/results/asap7/katun_aoe/base/6_final.v
+NETLIST      ?= build/flow/results/asap7/katun_aoe/eco/6_final.v
 NETLIST_WORK ?= build/netlist_checks
 
 SCAN_CHECK  = python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(NETLIST_WORK)/scan_shift

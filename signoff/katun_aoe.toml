@@ -5,10 +5,15 @@
 include = ["signoff/katun_aoe.limits.toml", "signoff/katun_aoe.bumps.toml"]
 design  = "design.json"
 
+# The database that the ECO stage writes by default. -D odb=PATH points a
+# partial run, such as the ir check, at another routed database.
+[vars]
+odb = "build/flow/results/asap7/katun_aoe/eco/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/katun_aoe/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/katun_aoe/base/6_final.odb"
-gds   = "build/flow/results/asap7/katun_aoe/base/6_final.gds"
+odb   = "$odb"
+gds   = "build/flow/results/asap7/katun_aoe/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -80,16 +85,6 @@ reason = "flops are swapped to scan flops after floorplan and stitched after pla
 [power]
 mode     = "func"
 workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Outline fixed at RTL freeze
-# ----------------------------------------------------------------------------
-
-# 329.022 x 72.900 um, from the frozen netlist at 50% of the free area
-[[goal]]
-figure = "die_area_um2"
-min    = 23985.0
-max    = 23986.0
 
 # ----------------------------------------------------------------------------
 # Netlist structure

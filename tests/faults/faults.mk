@@ -2,8 +2,8 @@
 # faults.mk  Own checks run on damaged inputs, each must fail
 # ----------------------------------------------------------------------------
 
-NETLIST         ?= build/flow/results/asap7/katun_aoe/base/6_final.v
-FINAL_ODB       ?= build/flow/results/asap7/katun_aoe/base/6_final.odb
+NETLIST         ?= build/flow/results/asap7/katun_aoe/eco/6_final.v
+FINAL_ODB       ?= build/flow/results/asap7/katun_aoe/eco/6_final.odb
 SIGNOFF_OUT     ?= build/signoff/full
 OWN_FAULTS_WORK ?= build/own_faults
 OPENROAD_PY     ?= openroad -python -exit -no_splash
@@ -36,6 +36,13 @@ EXPECT.ir_header_only    := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv holds no
 EXPECT.ir_bad_line       := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv line \d+: 5 fields
 EXPECT.ir_above_supply   := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv: a node at \S+ V lies above
 EXPECT.ir_below_ground   := ^ir_maps: cannot map: \S+/VSS\.voltage\.csv: a node at \S+ V lies below ground
+EXPECT.ir_plan_region    := ^ir_maps: cannot map: \S+/plan\.json: grid region 1 spans
+EXPECT.views_liberty_shift := ^MISS Liberty setup rise of s_axis_tvalid:
+EXPECT.views_lef_pin_side  := ^MISS LEF pin core_clk lies on .*south.*, not north
+EXPECT.views_gds_missing   := ^views_readback: cannot check: .*/katun_aoe\.gds does not exist
+EXPECT.bump_map_unparsed   := ^bump_map: cannot draw: \S+/bumps\.csv line \d+: 1 fields
+EXPECT.activity_unparsed   := ^activity_saif: cannot convert: \S+/activity\.tcl line \d+: not an activity entry
+EXPECT.activity_length     := ^activity_saif: cannot convert: core_clk: \S+ toggles in
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -61,6 +68,27 @@ ir_case = $(call FAULT_RUN,ir_$(1)) --good $(FAULT_IR_GOOD) --control $(OWN_FAUL
             --out $(OWN_FAULTS_WORK)/ir_$(1)/signoff" \
     --check "python3 scripts/ir_maps.py --signoff $(OWN_FAULTS_WORK)/ir_$(1)/signoff --bumps $(FAULT_BUMPS) \
              --out $(OWN_FAULTS_WORK)/ir_$(1)/maps"
+
+# The views cases need the views, the read-back's port figures and the bump
+# map's layout, so they run after views-readback.
+readback_check = $(KLAYOUT_PYTHON) scripts/views_readback.py --views $(1) --plan $(VIEWS_PLAN) \
+    --timing $(READBACK_TABLE) --corner $(READBACK_CORNER) \
+    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --expect $(addprefix $(1)/,$(notdir $(VIEWS_FILES)))
+
+views_case = $(call FAULT_RUN,views_$(1)) --good $(VIEWS_FILES) $(READBACK_TABLE) $(VIEWS_PLAN) \
+    --control $(OWN_FAULTS_WORK)/control_views.log \
+    --make "python3 tests/faults/damage_views.py --kind $(1) --source $(VIEWS_DIR) \
+            --out $(OWN_FAULTS_WORK)/views_$(1)/views" \
+    --check "$(call readback_check,$(OWN_FAULTS_WORK)/views_$(1)/views)"
+
+activity_case = $(call FAULT_RUN,activity_$(1)) --good $(SIGNOFF_OUT)/activity/activity.tcl \
+    $(SIGNOFF_OUT)/activity/run.log --control $(OWN_FAULTS_WORK)/control_activity.log \
+    --make "python3 tests/faults/damage_views.py --kind activity_$(1) --source $(SIGNOFF_OUT)/activity \
+            --out $(OWN_FAULTS_WORK)/activity_$(1)/activity" \
+    --check "python3 scripts/activity_saif.py --activity $(OWN_FAULTS_WORK)/activity_$(1)/activity/activity.tcl \
+             --out $(OWN_FAULTS_WORK)/activity_$(1)/virus.saif"
+
+bump_map_draw = python3 scripts/bump_map.py draw --layout $(VIEWS_WORK)/katun_aoe_layout.json --bumps $(1) --out $(2)
 
 # ----------------------------------------------------------------------------
 # Target
@@ -95,6 +123,35 @@ own-faults:
 	$(call ir_case,bad_line) || failed=$$((failed + 1)); \
 	$(call ir_case,above_supply) || failed=$$((failed + 1)); \
 	$(call ir_case,below_ground) || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,ir_plan_region) --good $(FAULT_IR_GOOD) $(VIEWS_PLAN) --control $(OWN_FAULTS_WORK)/control_ir.log \
+	    --make "python3 tests/faults/damage_views.py --kind plan_region --source $(VIEWS_PLAN) \
+	            --out $(OWN_FAULTS_WORK)/ir_plan_region/plan.json" \
+	    --check "python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps $(FAULT_BUMPS) \
+	             --plan $(OWN_FAULTS_WORK)/ir_plan_region/plan.json --out $(OWN_FAULTS_WORK)/ir_plan_region/maps" \
+	    || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name views --work $(OWN_FAULTS_WORK) --done '^\d+ passed, \d+ failed' \
+	    --good $(VIEWS_FILES) $(READBACK_TABLE) $(VIEWS_PLAN) --check "$(call readback_check,$(VIEWS_DIR))" \
+	    || failed=$$((failed + 1)); \
+	$(call views_case,liberty_shift) || failed=$$((failed + 1)); \
+	$(call views_case,lef_pin_side) || failed=$$((failed + 1)); \
+	$(call views_case,gds_missing) || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name bump_map --work $(OWN_FAULTS_WORK) --done '^bump_map: \S+: \d+ bumps' \
+	    --good $(VIEWS_WORK)/katun_aoe_layout.json $(FAULT_BUMPS) \
+	    --check "$(call bump_map_draw,$(FAULT_BUMPS),$(OWN_FAULTS_WORK)/control_bump_map.png)" \
+	    || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,bump_map_unparsed) --good $(VIEWS_WORK)/katun_aoe_layout.json $(FAULT_BUMPS) \
+	    --control $(OWN_FAULTS_WORK)/control_bump_map.log \
+	    --make "python3 tests/faults/damage_bumps.py --kind unparsed --in $(FAULT_BUMPS) \
+	            --out $(OWN_FAULTS_WORK)/bump_map_unparsed/bumps.csv" \
+	    --check "$(call bump_map_draw,$(OWN_FAULTS_WORK)/bump_map_unparsed/bumps.csv,$(OWN_FAULTS_WORK)/bump_map_unparsed/bumps.png)" \
+	    || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name activity --work $(OWN_FAULTS_WORK) --done '^activity_saif: \S+: \d+ ports and' \
+	    --good $(SIGNOFF_OUT)/activity/activity.tcl $(SIGNOFF_OUT)/activity/run.log \
+	    --check "python3 scripts/activity_saif.py --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	             --out $(OWN_FAULTS_WORK)/control_activity.saif" \
+	    || failed=$$((failed + 1)); \
+	$(call activity_case,unparsed) || failed=$$((failed + 1)); \
+	$(call activity_case,length) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_cut_si,--kind cut_si,scan_shift.py) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_tie_se,--kind tie_se,scan_shift.py) || failed=$$((failed + 1)); \
 	$(call netlist_case,reset_float_d,--kind float_d --flop u_core_reset.sync_stage1_reg,reset_xcheck.py) \
