@@ -105,6 +105,7 @@ signoff: eco
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory views-chains || status=1; \
 	$(MAKE) --no-print-directory own-faults || status=1; \
 	exit $$status
 

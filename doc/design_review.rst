@@ -14,7 +14,7 @@ cases through it. Each fault below was shown with a failing case, and the
 specification was changed for each. Rows DR-1 to DR-8 come from the first
 review, and rows DR-9 to DR-13 from a second review of the corrected plan.
 Rows DR-14 to DR-17 were found later, while the RTL and the flow were
-written. The table gives the failing case, its severity, the fix and the
+written, and rows DR-18 to DR-23 by reading the first routed design (run 10). The table gives the failing case, its severity, the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -168,9 +168,10 @@ test or run that covers it.
      - serious
      - The row is centred near x = 150 um, the bumps' centroid, so each rail
        feeds 47 um of it from one side, and M8 and M9 are sized for the
-       banks there. An IR run on the placed floorplan confirms it before
-       the outline is frozen.
-     - IR run on the first routed design
+       banks there. No IR run was made on the placed floorplan before the
+       outline was frozen. The drop estimates on the tree's database of
+       runs 10 and 11 (DR-22) stand in for it.
+     - sign-off IR runs 10 and 11
    * - DR-13
      - mbist_en entered running core logic without a synchronizer, and the
        case analysis of the timing modes hid the path.
@@ -215,6 +216,59 @@ test or run that covers it.
      - serious
      - None yet. This is an open risk.
      - placed timing run
+   * - DR-18
+     - The tag clock gates of the in-flight table sit at the top of their
+       own subtrees and were clocked 110 ps before s2_entry, whose set and
+       way decode drives their enables. 39 enables missed setup at SS, by
+       up to 52 ps.
+     - serious
+     - s2_entry is clocked from the output of the stage-2 gate through one
+       BUFx4, about 80 ps before the other stage-2 registers. Its inputs
+       have over 700 ps of setup slack.
+     - run 11, timing after the tree and at sign-off
+   * - DR-19
+     - The scan swap made every flop an SDFHx1, and the flow bars scan
+       cells from the resizer, so no flop could be sized. A merge-loop flop
+       drove 14 fF with a 144 ps edge, and u_table.entry_slot missed setup
+       by 24.5 ps.
+     - serious
+     - The repairs after the tree, on the global routes and in the ECO may
+       size the scan flops.
+     - run 11, timing at sign-off
+   * - DR-20
+     - Setup read 140 ps worse on the global routes than after the tree,
+       and a further 30 ps worse after detailed routing, while each stage
+       was repaired to 0 ps.
+     - serious
+     - Setup is repaired to 30 ps after the tree and to 15 ps on the global
+       routes, and the ECO stage repairs the extracted routed database.
+     - run 11, each stage's timing
+   * - DR-21
+     - Hold was repaired to 5 ps after the tree and to 10 ps on the global
+       routes, so 311 hold buffers went into a finished global route, which
+       then kept an overflow.
+     - minor
+     - Hold is repaired to 10 ps at both stages, and the incremental global
+       route stops on overflow.
+     - run 11, 120 hold buffers on the global routes and no overflow
+   * - DR-22
+     - VDD dropped 3.09% at 1.25 times the virus power, at the east end,
+       104 um beyond the last VDD bump, where M8 alone carries the current
+       east.
+     - serious
+     - M8 straps at the layer's maximum width of 2.0 um, spaced 1.0 um as
+       wide M8 needs, which gives each rail a third of M8 instead of a
+       fifth.
+     - run 11, sign-off IR
+   * - DR-23
+     - Scan groups behind one clock gate spread over tens of microns, and
+       the chain entered each at a fixed end, so 165 scan hops were longer
+       than 50 um and one SI pin saw a 0.376 ns edge.
+     - minor
+     - Each group enters the chain from its end nearer the previous flop.
+       The ECO stage repairs the slew that remains.
+     - run 11, 50 hops over 50 um after placement, electrical check at
+       sign-off
 
 2 Status of the covering runs
 =============================

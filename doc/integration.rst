@@ -11,104 +11,454 @@ Katun-AOE Integration Notes
 
 Katun-AOE is hardened flat as one macro, and the DPU places four copies of
 it, one for each hashed slice of the counter space. Each copy is a strip of
-about 330 x 73 um, long axis east-west, between the match-action pipeline to
-the north and the host DMA engine to the south. This size is the planning
-estimate and is replaced by the outline fixed at RTL freeze. The ingress
-stream is on the north edge, the egress stream on the south edge, and test
-and reset on the west edge (Katun-AOE Specification, section 5.3). The
-behaviour at the ports is given in Katun-AOE Interface and Programming Model.
+329.022 x 72.900 um, fixed at RTL freeze, with its long axis east-west
+between the match-action pipeline to the north and the host DMA engine to
+the south. The ingress stream is on the north edge, the egress stream on the
+south edge, and test and reset on the west edge. The east edge has no pins.
+The behaviour at the ports is given in Katun-AOE Interface and Programming
+Model.
+
+Signals route inside the block on M1 to M7, and M8 and M9 carry its power
+mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
+must pass around the block. Note that in the views of run 10 these
+obstructions end at x = 327.942 um, 1.08 um short of the east edge, so the
+chip must keep its own routes out of that strip.
+
+The block is not signed off. Its measured figures come from run 10 (commit
+9d61932), the first routed database, whose detailed route stopped after one
+pass. Each figure is given once, in a table or sentence that names the run,
+and a later run will replace it. Figures that involve the SRAM macros rest
+on their typical-only models and are estimates.
 
 2 Clocks
 ========
 
-The block needs two clocks, with no phase or frequency relation between
-them. Every signal between the two domains crosses inside the block, so the
-chip constraints must not time any path between them.
+The block needs the two clocks below, with no phase or frequency relation
+between them. Every signal between the two domains crosses inside the block,
+through synchronizers and the egress FIFO, so the chip constraints must not
+time any path between them.
 
-========= ========= ======== ================================================
-Clock     Pin edge  Period   Note
-========= ========= ======== ================================================
-core_clk  north     1.176 ns must be running for a core reset to take effect
-host_clk  south     1.0 ns   must be running for a host reset to take effect
-========= ========= ======== ================================================
+========= ========== ======== ============= ==================================
+Clock     Func and   Shift    Uncertainty,  Registers
+          mbist               setup / hold
+========= ========== ======== ============= ==================================
+core_clk  1.176 ns   10 ns    35 / 8 ps     all but the egress read side,
+          (850 MHz)                         and the ten macros
+host_clk  1.0 ns     10 ns    30 / 8 ps,    egress FIFO read side, with the
+          (1 GHz)             35 / 8 ps in  host output register
+                              shift
+========= ========== ======== ============= ==================================
 
-One response per core cycle leaves only while host_clk is at least as fast
-as core_clk and the host keeps m_axis_tready high. In scan shift, the tester
-drives both clocks at 100 MHz.
+The uncertainties are the margins that the block keeps for clock jitter, so
+the chip's clocks must not need more. One response per core cycle leaves
+only while host_clk is at least as fast as core_clk and the host keeps
+m_axis_tready high.
+
+2.1 Insertion delay
+-------------------
+
+The delay from each clock pin to the registers was measured with OpenSTA on
+the final database and SPEF of run 10, with one corner loaded in each
+session, the func constraints and propagated clocks. The arrival at each
+register is taken midway between its early and late arrival under the 5%
+derate, as the sign-off takes it. The table gives the mean and the range
+over the registers.
+
+=================== ======= ======== ================ ======== ================
+Sinks               Count   SS mean  SS range (ps)    FF mean  FF range (ps)
+                            (ps)                      (ps)
+=================== ======= ======== ================ ======== ================
+core_clk, flops     11,655  376.2    335.4 to 426.2   224.5    201.6 to 260.8
+core_clk, macros    10      361.3    348.2 to 371.2   200.3    192.8 to 206.7
+host_clk, flops     156     169.8    166.4 to 173.9   108.4    105.6 to 112.1
+=================== ======= ======== ================ ======== ================
+
+Without the derate each mean moves by less than 0.5 ps. The chip's clock
+tree should take each clock pin as a sink with the mean delay above, so that
+the chip registers that exchange data with the block are clocked together
+with the block's own.
+
+2.2 Port skew
+-------------
+
+The registers that capture from an input or launch to an output are clocked
+close to the mean of their clock, so each port sees the timing that its
+budget assumes. Their offsets from the mean, measured in the same sessions,
+are given below. A positive offset is a later clock.
+
+=================================== ========= ================ ================
+Ports                               Registers SS offset (ps)   FF offset (ps)
+=================================== ========= ================ ================
+s_axis (core_clk)                   259       -6.0 to +11.6    -5.6 to +6.5
+scan_in and scan_out 0 to 14        30        -24.3 to +29.9   -14.2 to +18.2
+(core_clk)
+mbist_done, mbist_fail (core_clk)   2         -1.7 to +5.8     -3.6 to +1.7
+m_axis, scan_in and scan_out 15     138       -3.4 to +4.1     -2.8 to +3.7
+(host_clk)
+=================================== ========= ================ ================
+
+The sign-off holds these registers within 5% of the period from the mean
+(58.8 ps on core_clk, 50 ps on host_clk), and run 10 passed in every mode and
+corner. The chain ends carry the widest offsets, because the chains are
+stitched by location and end wherever their last flop stands.
 
 3 Resets
 ========
 
-core_rst_n and host_rst_n are asynchronous and active low, and each is
-synchronized inside the block on its own clock. A reset takes effect only
-while its clock runs, and the egress FIFO completes its reset only while both
-clocks run. At power-up both resets are asserted together, with both clocks
-running for at least 16 cycles of each. Either domain can then be reset
-alone, with the outcome given in Katun-AOE Interface and Programming Model,
-section 8. After a core reset, s_axis_tready stays low for the 1,024-cycle
-counter sweep.
+core_rst_n and host_rst_n are asynchronous and active low. Each is
+synchronized inside the block on its own clock, and every flop uses the
+synchronized reset as a synchronous reset, so a reset takes effect only
+while its clock runs. The egress FIFO completes its reset only while both
+clocks run.
 
-4 Test inputs
-=============
+At power-up both resets must be asserted together, with both clocks running
+for at least 16 cycles of each. They may then be released in either order,
+because either domain can also be reset alone while the other runs. What a
+reset of one domain does is given in Katun-AOE Interface and Programming
+Model, section 8. The ports follow a reset as listed below. Edges are rising
+edges of the domain's clock, counted from the first at which the reset input
+is sampled low, or high for a release.
 
-test_mode and scan_en are static and must be tied or driven low in
-functional use. With test_mode high the reset synchronizers are bypassed and
-the reset pins act directly. scan_en enables shift and the test enable of
-every clock gate. The sixteen chains (fifteen on core_clk and one on
-host_clk) are reached through scan_in and scan_out, and the polarity of each
-chain is delivered with the netlist.
+======================= =====================================================
+Port                    Behaviour
+======================= =====================================================
+s_axis_tready           low from the 4th core_clk edge of a core reset, and
+                        low for the counter sweep after it, until 1,024 to
+                        1,088 cycles after core_rst_n rises
+mbist_done, mbist_fail  low from the 5th core_clk edge of a core reset
+m_axis_tvalid           low from the 5th host_clk edge of a host reset
+s_axis during a host    beats are accepted and executed and their responses
+reset                   discarded. Every beat accepted from the 4th core_clk
+                        edge after host_rst_n rises gets its response
+======================= =====================================================
 
-mbist_en is asynchronous and is synchronized on core_clk. It may be raised
-only while no beat is in flight and the egress stream is idle, and it must
-stay high until mbist_done rises. mbist_done and mbist_fail are driven from
-core_clk registers.
+The reset pins are timed only by a bound on the block's own wire
+(section 7.4), so the chip may drive them from any clock or from none. With
+test_mode high the synchronizers are bypassed and the pins reset the
+flops of their domain directly. s_axis_tready and m_axis_tvalid are then low
+from the 2nd edge.
+
+4 Scan and memory BIST
+======================
+
+4.1 Scan
+--------
+
+test_mode and scan_en are static, and must be driven low in functional use.
+test_mode bypasses the reset synchronizers (section 3), and scan_en selects
+the scan input of every flop and opens every clock gate through its test
+enable. Every mode of the sign-off holds both at a constant, so neither
+is timed. Measured with OpenSTA on run 10's final database and SPEF at SS,
+from a BUFx4_ASAP7_75t_L driver, their last loads settle 0.68 ns after the
+pin, well within one shift cycle.
+
+The block holds sixteen chains of SDFHx1 scan flops. Chain n runs from
+scan_in[n] to scan_out[n], and no chain crosses a clock domain. The chains
+of run 10 are listed below.
+
+========= ========= ======= =================================
+Chains    Clock     Flops   scan_out against scan_in
+========= ========= ======= =================================
+0 to 14   core_clk  777     inverted
+15        host_clk  156     true
+========= ========= ======= =================================
+
+SDFHx1 has only an inverting output (QN), and each QN drives the next flop's
+scan input through buffers only, so every flop inverts the shifted data
+once. The QN of the k-th flop from scan_in shows the shifted bit inverted k
+times, and a chain of odd length inverts from scan_in to scan_out. The order
+of the flops follows from the netlist. The scan simulation (``make
+netlist-checks``) traces each chain in the final netlist and writes its
+clock, length, buffer and inverter counts and polarity to
+build/netlist_checks/scan_shift/chains.txt. That file is not among the views
+of section 8, so it must be handed over with them. On run 10 the simulation
+shifted a pattern through all 16 chains (11,811 flops) and found no
+inverter between flops.
+
+Shift runs at 100 MHz on both clocks, with the port budgets of the shift
+mode (section 7). No mode times capture with test_mode high
+at the functional clock rates, so capture must run at the shift rate, where
+the shift mode times it.
+
+4.2 Memory BIST
+---------------
+
+mbist_en starts a March C- test of all ten macros, two counter banks at a
+time, with both log macros tested alongside the first pair. It is
+asynchronous and is synchronized on core_clk. The chip runs a test in the
+steps below.
+
+==== ============================================ ============================
+Step Chip                                         Block
+==== ============================================ ============================
+1    stops offering beats and waits until every   delivers the responses
+     response has been delivered                  still in flight
+2    raises mbist_en and offers no beat from then s_axis_tready low from the
+     on                                           6th core_clk edge at which
+                                                  mbist_en is high
+3    keeps mbist_en high                          mbist_done rises 10,000 to
+                                                  10,700 core_clk cycles after
+                                                  mbist_en rose, with
+                                                  mbist_fail high on a
+                                                  mismatch
+4    reads mbist_fail and lowers mbist_en         both flags hold until the
+                                                  next rise of mbist_en
+5    waits for s_axis_tready before the next beat takes traffic without a
+                                                  reset, with every counter
+                                                  zero and the configuration
+                                                  kept
+==== ============================================ ============================
+
+After a failing run the counters are undefined, and a core reset must be
+applied before traffic. A core reset ends a run in progress and clears both
+flags. After it, only the level of mbist_en at the 4th core_clk edge at
+which core_rst_n is sampled high counts, and a new run starts if it is high.
 
 5 Supply and bumps
 ==================
 
 Supply enters the block only from package bumps. The block has no supply
 pins on its edges and no ring, so it must not be joined to a chip grid from
-the side. The bumps lie on a 50 um checkerboard at (25 + 50i, 25 + 50j) um
-from the block's southwest corner, with VDD where i + j is even. The block
-must therefore be placed with its southwest corner 25 um west and south of a
-VDD bump. A bump feeds the block only where its 20 um pad on M9 lies wholly
-inside the outline. At 330 x 73 um that leaves the bumps listed below. The
-delivered bump map, generated from the frozen outline, replaces this list.
+the side. VDD and VSS are LEF pins on M9, whose straps run north-south over
+the whole height. The bumps lie on a 50 um checkerboard at (25 + 50i,
+25 + 50j) um from the block's south-west corner, with VDD where i + j is
+even. A bump feeds the block only where its 20 um pad on M9 lies wholly
+inside the outline. The 329.022 x 72.900 um outline fixed at RTL freeze
+therefore holds one row of six bumps at y = 25 um. The seventh position of
+that row (x = 325 um) is left out, because its pad would overhang the east
+edge by 6 um.
 
-====== ===================== =========
-Rail   x at y = 25 um        Bumps
-====== ===================== =========
-VDD    25, 125, 225 um       3
-VSS    75, 175, 275 um       3
-====== ===================== =========
+The delivered bump map lists the bumps below. It is generated by
+flow/bumps.py from the frozen outline and copied to
+build/views/katun_aoe_bumps.csv by ``make views``, with a picture of the
+bumps over the outline, the macros and the M9 straps of the final database
+in build/views/katun_aoe_bumps.png.
 
-6 Port timing
-=============
+========== ====== ======== ======== ==========
+Bump       Rail   x (um)   y (um)   Pad (um)
+========== ====== ======== ======== ==========
+bump_0_0   VDD    25.0     25.0     20.0
+bump_1_0   VSS    75.0     25.0     20.0
+bump_2_0   VDD    125.0    25.0     20.0
+bump_3_0   VSS    175.0    25.0     20.0
+bump_4_0   VDD    225.0    25.0     20.0
+bump_5_0   VSS    275.0    25.0     20.0
+========== ====== ======== ======== ==========
 
-The block's constraints assume the budgets below for the logic outside it,
-in each direction of every interface, with every input driven by a
-BUFx4_ASAP7_75t_L and every output loaded with 5 fF. The chip must keep its
-side within them.
+Under every pad the LEF view has M9 shapes of the pad's own rail and none of
+the other rail, which ``make views-readback`` checks.
 
-=========== ========== =========================== ====================
-Interface   Clock      Ports                       Outside the block
-=========== ========== =========================== ====================
-Ingress     core_clk   s_axis_tdata, _tvalid,      470 ps
-                       _tready
-Egress      host_clk   m_axis_tdata, _tvalid,      450 ps
-                       _tready
-Tester      shift      all, in scan shift          3.0 ns
-=========== ========== =========================== ====================
+6 Placing the copies
+====================
 
-Every output of the block leaves from a register.
+The DPU places four copies of the block. Package bump sites lie on a 50 um
+grid, with VDD where the sum of the column and row index is even. A copy's
+bumps land on sites when bump_0_0 lands on a site. Mirroring changes the
+sign of i or j but not the parity of i + j, so VDD lands on VDD in every
+orientation when bump_0_0 lands on a VDD site.
 
-7 Hand-off views
+The position of bump_0_0 follows from the die size (329.022 x 72.900 um).
+Placers give an instance's location as the lower-left corner of its placed
+outline, whatever its orientation. The table gives, for each orientation,
+where bump_0_0 lies from that corner, and how far west and south of a VDD
+site the corner must lie, reduced to one pitch.
+
+====== ============ ================= ==================== ====================
+Orient Block (0, 0) bump_0_0 from the Lower-left corner,   Block (0, 0) kept on
+       at corner    lower-left corner west and south of a  the R0 grid
+                    (um)              VDD site (um)
+====== ============ ================= ==================== ====================
+R0     south-west   25.000, 25.000    25.000, 25.000       VDD on VDD
+MY     south-east   304.022, 25.000   4.022, 25.000        rails swapped, move
+                                                           one pitch east or
+                                                           west
+MX     north-west   25.000, 47.900    25.000, 47.900       rails swapped, move
+                                                           one pitch north or
+                                                           south
+R180   north-east   304.022, 47.900   4.022, 47.900        VDD on VDD
+====== ============ ================= ==================== ====================
+
+The last column applies where a copy is positioned by the block's own
+origin, the corner that held (0, 0) before mirroring. With that origin 25 um
+west and south of a VDD site, as for R0, bump_0_0 of an MY copy lands one
+pitch west of a VDD site and that of an MX copy one pitch south, so their
+rails are swapped until the copy is moved by 50 um. An R180 copy lands two
+pitches away, on VDD. Note that MX and R180 put the ingress pins on the
+south edge, away from the match-action pipeline.
+
+7 Ports and budgets
+===================
+
+The block's constraints assume the budgets below for the logic outside it.
+For an input, the maximum is the latest arrival at the pin after the
+launching edge and the minimum the earliest. For an output, the maximum is
+the time that the logic outside needs before the capturing edge and the
+minimum its hold. Both count from the mean clock arrival at the block's
+registers (section 2.1). The constraints drive every input with a
+BUFx4_ASAP7_75t_L and load every output with 5 fF, and the chip must keep
+its side within the budgets. In the shift mode every port with a budget in
+the tables has 3.0 ns outside instead.
+
+7.1 Ingress
+-----------
+
+The ingress ports are on M5 along the north edge, from x = 118.8 to
+181.2 um, over the centre section. They are listed below.
+
+=============== ==== ======== ========== ================= ====================
+Port            Dir  Clock    Outside,   Driver or load    Behind the pin
+                              max / min
+=============== ==== ======== ========== ================= ====================
+s_axis_tdata    in   core_clk 470 / 0 ps BUFx4_ASAP7_75t_L skid register, two
+[126:0]                                                    entries
+s_axis_tdata    in   core_clk 470 / 0 ps BUFx4_ASAP7_75t_L nothing, the bit is
+[127]                                                      reserved
+s_axis_tvalid   in   core_clk 470 / 0 ps BUFx4_ASAP7_75t_L skid control, then
+                                                           registers
+s_axis_tready   out  core_clk 470 / 0 ps 5 fF              register, inverter,
+                                                           buffer
+=============== ==== ======== ========== ================= ====================
+
+7.2 Egress
+----------
+
+The egress ports are on M5 along the south edge, from x = 161.3 to 223.7 um,
+beside the log macros. They are listed below.
+
+=============== ==== ======== ========== ================= ====================
+Port            Dir  Clock    Outside,   Driver or load    Behind the pin
+                              max / min
+=============== ==== ======== ========== ================= ====================
+m_axis_tdata    out  host_clk 450 / 0 ps 5 fF              host output
+[127:0]                                                    register, inverter,
+                                                           buffers
+m_axis_tvalid   out  host_clk 450 / 0 ps 5 fF              register, inverter,
+                                                           buffers
+m_axis_tready   in   host_clk 450 / 0 ps BUFx4_ASAP7_75t_L load enable of the
+                                                           output register
+=============== ==== ======== ========== ================= ====================
+
+7.3 Clocks
+----------
+
+Each clock pin stands in the middle of its stream's pins. The clock ports
+are listed below.
+
+=============== ==== ============================ ================= ==========
+Port            Dir  Pin                          Driver            Behind the
+                                                                    pin
+=============== ==== ============================ ================= ==========
+core_clk        in   north edge, x = 150.0 um, M5 BUFx4_ASAP7_75t_L clock tree
+host_clk        in   south edge, x = 192.5 um, M5 BUFx4_ASAP7_75t_L clock tree
+=============== ==== ============================ ================= ==========
+
+7.4 Resets
+----------
+
+The reset pins are on M4 at the south end of the west edge. They are listed
+below, with the bound that replaces a budget for an asynchronous input.
+
+=============== ==== ====== ==================== ================= =============
+Port            Dir  Clock  Bound                Driver            Behind the
+                                                                   pin
+=============== ==== ====== ==================== ================= =============
+core_rst_n      in   async  1.0 ns from the pin, BUFx4_ASAP7_75t_L reset_sync on
+                            no hold check                          core_clk
+host_rst_n      in   async  1.0 ns from the pin, BUFx4_ASAP7_75t_L reset_sync on
+                            no hold check                          host_clk, and
+                                                                   sync_2ff on
+                                                                   core_clk
+=============== ==== ====== ==================== ================= =============
+
+7.5 Test and scan
+-----------------
+
+The test and scan pins are on M4 along the west edge, from y = 9.1 to
+63.8 um. Outside the shift mode the scan ports take 450 ps, the tighter of
+the two stream budgets, so that their paths stay timed. They are listed
+below.
+
+=============== ==== ======== ========== ================= ====================
+Port            Dir  Clock    Outside,   Driver or load    Behind the pin
+                              max / min
+=============== ==== ======== ========== ================= ====================
+test_mode       in   static   untimed    BUFx4_ASAP7_75t_L reset synchronizer
+                                                           bypass
+scan_en         in   static   untimed    BUFx4_ASAP7_75t_L scan enable of every
+                                                           flop, test enable of
+                                                           every clock gate
+scan_in[14:0]   in   core_clk 450 / 0 ps BUFx4_ASAP7_75t_L first flop of the
+                                                           chain
+scan_in[15]     in   host_clk 450 / 0 ps BUFx4_ASAP7_75t_L first flop of the
+                                                           chain
+scan_out[14:0]  out  core_clk 450 / 0 ps 5 fF              last flop of the
+                                                           chain, buffers
+scan_out[15]    out  host_clk 450 / 0 ps 5 fF              last flop of the
+                                                           chain, buffers
+=============== ==== ======== ========== ================= ====================
+
+7.6 Memory BIST
+---------------
+
+The memory BIST pins are on M4 on the west edge, between the resets and the
+scan pins. mbist_en is held low in the func and shift modes, and in the
+mbist mode its path from the pin is bounded like a reset's. The pins are
+listed below.
+
+=============== ==== ======== ========== ================= ====================
+Port            Dir  Clock    Outside,   Driver or load    Behind the pin
+                              max / min
+=============== ==== ======== ========== ================= ====================
+mbist_en        in   async    1.0 ns     BUFx4_ASAP7_75t_L sync_2ff on core_clk
+                              bound
+mbist_done      out  core_clk 450 / 0 ps 5 fF              register, inverter,
+                                                           buffers
+mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
+                                                           buffers
+=============== ==== ======== ========== ================= ====================
+
+7.7 Registers and slack at the ports
+------------------------------------
+
+Every output leaves from a register, and an input passes at most the skid
+control (s_axis_tvalid) or the output-register control (m_axis_tready)
+before its first register. The outputs were checked in an OpenROAD session
+on the final database of run 10. Each of the 148 outputs is driven by the QN
+pin of an SDFHx1 flop, the 132 functional outputs through one inverter and
+one or two buffers, and the 16 scan outputs through one to four buffers. No
+timed path in the func mode runs from an input to an output.
+
+The worst slack at each group of ports in the sign-off of run 10 is given
+below, in the func mode at SS for setup and at FF for hold, with the budgets
+above and the 5% derate. The reset pins and mbist_en are shown against their
+1.0 ns bound.
+
+=============================== ============ ============
+Ports                           Setup, SS    Hold, FF
+                                (ps)         (ps)
+=============================== ============ ============
+s_axis_tdata                    +388.2       +17.2
+s_axis_tvalid                   +257.0       +42.0
+s_axis_tready                   +514.9       +56.2
+m_axis_tdata                    +208.4       +78.0
+m_axis_tvalid                   +276.3       +102.1
+m_axis_tready                   +88.7        +35.4
+scan_in                         +255.0       +17.2
+scan_out                        +261.0       +72.3
+mbist_done, mbist_fail          +314.2       +141.6
+core_rst_n, host_rst_n          +698.9       none
+mbist_en, mbist mode            +886.3       none
+=============================== ============ ============
+
+8 Hand-off views
 ================
 
 The repository builds the views below with ``make views`` after ``make
-final``, into build/views/, and ``make signoff`` builds them from a clean
-checkout. Views that carry macro timing or power rest on the macros'
-typical-only models and are estimates at the other corners.
+eco``, from the repaired database that the sign-off judges, into
+build/views/, and ``make signoff`` builds them from a clean checkout. The
+switching activity needs the sign-off's power-virus run and is written after
+it by ``make views-activity``. Views that carry macro timing or power rest on
+the macros' typical-only models and are estimates at the other corners.
 
 ======================= =====================================================
 View                    Contents
@@ -118,31 +468,251 @@ LEF                     abstract with pins, obstructions and the M9 straps
 Liberty                 one file for each timing corner (SS 0.63 V 100 C and
                         FF 0.77 V 0 C), each written in a session that holds
                         only that corner's libraries, from the func
-                        constraints without the driving cell
+                        constraints without their driving cell and output
+                        load, and with no timing derate
 Netlist                 final Verilog netlist with the stitched scan chains
 SPEF                    extracted parasitics of the final layout, one file
                         for each corner (the kit has one rule set)
 SDC                     one self-contained file for each mode (func, shift,
                         mbist), written after the clock tree with propagated
                         clocks
-Bump map                position and rail of every bump that feeds the block
-Power-virus stimulus    the bench's workload run (``+test=workload``), which
-                        the sign-off simulates on the final netlist for power
+Bump map                katun_aoe_bumps.csv, the name, rail, position and pad
+                        of every bump that feeds the block, and
+                        katun_aoe_bumps.png (section 5)
+Power-virus stimulus    ingress beats of the bench's workload run
+                        (``+test=workload``), one s_axis_tdata word a line
+                        in tests/cases/virus_ingress.hex, offered back to
+                        back and replayed from the first line after the last.
+                        The file is committed with its generator,
+                        scripts/virus_stimulus.py, and the sign-off
+                        simulates the run on the final netlist for power
+Switching activity      katun_aoe_virus.saif, the activity of the power-virus
+                        run on the final netlist as the sign-off counted it,
+                        in SAIF 2.0
 IR maps                 static drop of each rail at 1.25 times the virus
                         power, drawn by ``make ir-maps`` from the sign-off's
-                        voltage files
+                        voltage files on one colour scale, 0 to 3% of 0.7 V,
+                        with the bumps, the macros and any grid regions that
+                        the floorplan plan lists
 ======================= =====================================================
 
 No typical-corner Liberty view is written, because the flow times the block
 at the slow and fast corners only.
 
-8 IR drop share
-===============
+8.1 Switching activity
+----------------------
+
+scripts/activity_saif.py converts the sign-off's activity file and the
+length of its run into SAIF. Every port and every pin of a leaf instance
+carries T0, T1 and TC over the whole run, in units of 1 ps. Each pin is
+written as a net in the scope of its own instance, under the top scope
+katun_aoe, and the instance names are the flat names of the final netlist
+with only the brackets escaped. This layout is needed because OpenROAD's
+read_saif rejects a name that holds the divider, escaped or not. The file is
+read with ``read_saif -scope katun_aoe``, and the script's ``--scope`` option
+writes another instance path for a copy at the chip level.
+
+On the final database of run 10 (commit 9d61932) read_saif annotated all
+195,258 ports and pins. report_power gave the same total from the SAIF as
+from the sign-off's own activity file, 33.73 mW with the typical libraries
+and 30.64 mW with the slow ones. The sign-off's 52.9 mW includes the 19 mW
+that the IR analysis adds to the macros. Without them it is 33.85 mW,
+0.12 mW (0.4%) above the replay, 0.09 mW of it in the macros, for which the
+sign-off reads its own copy of the Liberty. These figures rest on the
+macros' typical-only models and are estimates.
+
+8.2 Read-back
+-------------
+
+``make views-readback`` reads the views back against the block. It checks
+that every view exists, the LEF's size and each pin's edge, layer and span
+against the floorplan plan, the bump pads against the LEF's M9 shapes, and
+the GDS's top cell, extent and layers (M1 to M9, V1 to V8). It compares the
+slow Liberty's setup and hold at five inputs and clock-to-output at five
+outputs with OpenSTA on the final database, the slow SPEF view and the func
+SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
+pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
+The largest differences for views written from run 10's final database
+are given below.
+
+===================== ============================================ ===========
+Check                 Ports                                        Largest
+                                                                   difference
+===================== ============================================ ===========
+Setup and hold        s_axis_tvalid, s_axis_tdata[0], [63], [126], 0.0 ps
+                      m_axis_tready
+Clock-to-output       s_axis_tready, m_axis_tvalid,                -4.3 ps
+                      m_axis_tdata[0], [127], mbist_done
+===================== ============================================ ===========
+
+The block is signed off with a 5% timing derate, which the Liberty views do
+not carry. Against the derated block, the same ports' setup is up to 34 ps
+and their hold up to 27 ps smaller in the Liberty, and clock-to-output up to
+36 ps earlier. A chip timer cannot derate the checks inside the model, so
+the chip must either keep these margins at the block's ports or time the
+block flat from its netlist and SPEF.
+
+9 Power
+=======
+
+The chip must supply the block's power under the power virus, the bench's
+workload run of section 8. The sign-off of run 10 computed it on the final
+netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
+host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
+each log macro for IR analysis. Its parts are given below.
+
+==================================== ============
+Part                                 Power (mW)
+==================================== ============
+Clock tree and clock gates           5.0
+Flops                                6.9
+Combinational cells                  8.5
+Macros, from their Liberty views     13.5
+Macros, added for IR analysis        19.0
+Total at the virus power             52.9
+Total at 1.25 times the virus power  66.1
+==================================== ============
+
+The macros take 32.5 mW of the total. Their Liberty share rests on
+typical-only views, so it and the total are estimates. Leakage is 1.4 mW of
+the total. The DPU's four copies draw four times as much when all run the
+virus at once.
+
+The block has one supply, so VDD delivers and VSS returns the same current.
+The current of each bump was summed from the sign-off's current file of its
+rail, over the grid segments that leave the source points under its pad,
+and is given below for run 10.
+
+========== ====== ======== ============ ==============
+Bump       Rail   x (um)   Virus (mA)   1.25 x virus
+                                        (mA)
+========== ====== ======== ============ ==============
+bump_0_0   VDD    25.0     13.7         17.1
+bump_2_0   VDD    125.0    30.4         37.9
+bump_4_0   VDD    225.0    31.5         39.4
+VDD total                  75.5         94.4
+bump_1_0   VSS    75.0     27.2         34.0
+bump_3_0   VSS    175.0    30.8         38.5
+bump_5_0   VSS    275.0    17.6         22.0
+VSS total                  75.5         94.4
+========== ====== ======== ============ ==============
+
+10 IR drop share
+================
 
 The block is signed off for a static drop of at most 3% per rail at 1.25
 times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
-0.7 V. That drop is measured from ideal sources at the bump pads down to the
-cells. In a hierarchy the drops of the levels add, so the limit is shared out
-between the package, the chip grid and the block. The chip team must state
-the share left to the block. If it is less than 2.4% at the virus power, the
-block's grid must be reworked.
+0.7 V. The drop is measured from ideal sources at the M9 strap points under
+each bump pad down to the cells, so the bumps, the package and any chip grid
+are left out. Their drops add to the block's own, and the 3% is shared out
+between the levels. The block's own drop in run 10, before any repair of its
+straps, is given below, with what it leaves of 3% (21.0 mV).
+
+====== ================ ================ ================================
+Rail   At virus power   At 1.25 x virus  Left of 3% at 1.25 x virus
+====== ================ ================ ================================
+VDD    2.47% (17.3 mV)  3.09% (21.6 mV)  none, the block is 0.09% (0.6 mV)
+                                         over
+VSS    2.18% (15.3 mV)  2.73% (19.1 mV)  0.27% (1.9 mV)
+====== ================ ================ ================================
+
+Run 10 therefore leaves nothing of the 3% to the package and the chip grid
+on VDD, and 1.9 mV on VSS. The VDD drop peaks at the east end beyond the
+last VDD bump (x = 225 um). Run 10 was built with M8 straps of 1.6 um at an
+8.0 um pitch, narrower than those given in the Katun-AOE Specification,
+section 6.4, and a later routed run will replace these figures. The chip
+team must state the share that it leaves to the block. If the block's drop
+after the repair does not fit that share, the block's grid must be reworked.
+
+11 Timing at the chip level
+===========================
+
+In run 10 the block meets hold in every mode at every corner, with +18.6 ps
+at SS, +12.9 ps at TT and the least margin at FF. The worst hold slack at FF
+in each mode is given below.
+
+====== ========== ============================================= =============
+Mode   Hold, FF   Path                                          Left after 4
+                                                                to 6 ps
+====== ========== ============================================= =============
+func   +3.6 ps    u_store.gen_bank[4].address_q[7]_reg to       -0.4 to
+                  addr_in[7] of the bank 4 macro                -2.4 ps
+mbist  +3.6 ps    the same                                      -0.4 to
+                                                                -2.4 ps
+shift  +3.6 ps    the same                                      -0.4 to
+                                                                -2.4 ps
+====== ========== ============================================= =============
+
+On this kit, hold inside a block reads 4 to 6 ps worse when the chip is
+timed flat than in the block's own timing. Run 10 therefore leaves no hold
+margin for flat timing at FF. Its worst path ends on a macro input, whose
+hold requirement comes from a typical-only model, so it is an estimate. The
+chip must therefore time the block flat from its netlist and SPEF, and a
+hold miss found inside the block that way must be repaired in the block by a
+later run. The port paths keep at least 17.2 ps of hold at FF
+(section 7.7).
+
+The Liberty views carry no timing derate, while the sign-off times the block
+with 5% on every cell and net and 10% on the macros. A chip that times the
+block from its Liberty views must therefore keep the margins of section 8.2
+at the block's ports, or time the block flat. The views were also written
+without the constraints' driving cell and output load, so a chip timer
+applies its own.
+
+12 Open items and what was not checked
+======================================
+
+The misses of run 10 that concern the chip are listed below. Each stands in
+the block's list of open sign-off items.
+
+====================== ======================================================
+Item                   Run 10
+====================== ======================================================
+Detailed route         one pass only, with 17,330 markers at sign-off (3,209
+                       shorts), 15 DRC rule items beyond a stock block's and
+                       1,215 LVS shorts, VDD to VSS among them. The views,
+                       the SPEF and every timing figure therefore come from
+                       an unfinished route
+Setup at SS            -52.4 ps in func and mbist on 127 endpoints, worst at
+                       the enable of a tag clock gate in the in-flight table
+Slew                   clock slew up to 83.3 ps against 60 ps at TT on 5
+                       pins, and data slew over 0.32 ns on 116 pins at SS
+IR drop                VDD over its limit (section 10)
+====================== ======================================================
+
+The following were not checked, each for the reason given.
+
+====================== ======================================================
+Item                   Reason
+====================== ======================================================
+Crosstalk              No check of the sign-off analyses coupling, and
+                       flow/post_cts.tcl cleared the double-spacing rule from
+                       the 526 clock nets below the clock gates to shorten
+                       detailed routing.
+Antenna rules          The kit has none, so the sign-off's antenna check had
+                       nothing to judge.
+Electromigration and   The IR analysis reports the largest grid-segment
+current density        current (5.08 mA on VDD, 3.95 mA on VSS at the virus
+                       power in run 10), but no limit was applied to it or
+                       to any signal wire.
+Macro models           The macros have typical-only views, so every timing
+                       and power figure that involves them is an estimate,
+                       with their timing derated by 10% at every corner.
+Power at other corners The sign-off computes power at TT only. The replay of
+                       section 8.1 gives one figure at SS, and none exists at
+                       FF.
+Glitch power           The activity comes from a simulation without cell
+                       delays, so glitches are not counted.
+Dynamic drop           Only static IR drop was analysed.
+At-speed capture       No mode times scan capture at the functional clock
+                       rates (section 4.1).
+test_mode and scan_en  Every mode holds them at a constant, so only their
+                       settling time was measured (section 4.1).
+Global route overflow  The router does not report the overflow that its
+                       incremental route kept after the repair on the global
+                       routes, so its size is unknown.
+Four copies together   Timing, power and IR were analysed for one copy with
+                       ideal sources at its pads, so the package current of
+                       four copies and any coupling between them are the
+                       chip's to check.
+====================== ======================================================

@@ -48,7 +48,7 @@ mv $(2).part $(2)
 endef
 
 .PHONY: views views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds \
-        views-activity views-readback
+        views-activity views-readback views-chains
 
 views: views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds
 
@@ -60,6 +60,7 @@ views-sdc: $(VIEWS_SDC)
 views-bumps: $(VIEWS_BUMPS)
 views-gds: $(VIEWS_DIR)/katun_aoe.gds
 views-activity: $(VIEWS_DIR)/katun_aoe_virus.saif
+views-chains: $(VIEWS_DIR)/katun_aoe_scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Views written by OpenROAD, one session each
@@ -135,3 +136,9 @@ views-readback: $(READBACK_TABLE) $(VIEWS_FILES) $(VIEWS_PLAN)
 	$(KLAYOUT_PYTHON) $(KATUN_ROOT)/scripts/views_readback.py --views $(VIEWS_DIR) --plan $(VIEWS_PLAN) \
 	    --timing $(READBACK_TABLE) --corner $(READBACK_CORNER) \
 	    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --expect $(VIEWS_FILES)
+
+# ----------------------------------------------------------------------------
+# Scan chains with their polarity, after the scan shift check
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/katun_aoe_scan_chains.txt: $(KATUN_ROOT)/build/netlist_checks/scan_shift/chains.txt
+	$(call copy_view,$<,$@)
