@@ -5,15 +5,16 @@
 include = ["signoff/katun_aoe.limits.toml", "signoff/katun_aoe.bumps.toml"]
 design  = "design.json"
 
-# The database that the ECO stage writes by default. -D odb=PATH points a
-# partial run, such as the ir check, at another routed database.
+# The database and layout that the ECO stage writes by default. -D odb=PATH
+# and -D gds=PATH point a run at another routed database.
 [vars]
 odb = "build/flow/results/asap7/katun_aoe/eco/6_final.odb"
+gds = "build/flow/results/asap7/katun_aoe/eco/6_final.gds"
 
 [files]
 synth = "build/flow/results/asap7/katun_aoe/base/1_2_yosys.v"
 odb   = "$odb"
-gds   = "build/flow/results/asap7/katun_aoe/eco/6_final.gds"
+gds   = "$gds"
 
 # ----------------------------------------------------------------------------
 # Macros
