@@ -6,7 +6,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# Extracted parasitics of the routed database, at both corners
+# The global routes stored with the routed database are loaded first: the
+# repair takes the parasitics of the nets it changes from them, and without
+# them it stops on the first changed net (RSZ-0074). Every net it leaves
+# alone keeps the extracted parasitics, read at both corners. A global
+# estimate of all nets before the SPEF is refused by the repair (EST-0104).
+if {![grt::have_routes]} {
+    error "eco: the routed database holds no global routes"
+}
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
