@@ -25,3 +25,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10_routed_signoff,9d61932,final,-52.4,-1583,3.6,,17330,8448,sign-off in every mode and corner (SS): FAIL then OPEN with the misses pending; routing drc lvs slack clocks electrical ir open; drc column is the sign-off checker's 17330 markers (3209 shorts); VDD 3.09% and VSS 2.73% at 1.25 x virus power
 10_probe_converge,9d61932,drt,,,,,0,,cut x 115-141 um of run 10 global routes (6303 instances) routed to the end on three threads: clean in pass 5 after 21 min 58 s (2526 461 274 15 0)
 10_clean_rebuild,cd3f6aa,final,-52.4,-1583,3.6,,17330,8448,make signoff NUM_CORES=8 on a clean clone with an empty build folder in 2 h 12 min 14 s; exit 0; every stage as run 10; SIGNOFF OPEN with record 19 of 19; own checks and 16 fault cases pass
+10_full_route,9d61932+,drt,,,,,4319,,run 10 global routes routed without a pass bound: 24879 after the first pass (34 min 29 s) and 4319 after the second (40 min 43 s); stopped to free the threads for run 11
+11_grid_estimate,6965914,cts,,,,,,,drop estimate of scripts/ir_placed.tcl on the tree's database with run 10's virus activity: run 10 grid 23.3 mV VDD and 21.6 mV VSS; M8 2.0 um at 6.0 um pitch 19.9 and 19.0 on run 10's tree; estimate reads 1.43 times the sign-off on run 10's final database
+11_closure_place,f91337a,place,18.3,0.0,-12.5,,,7729,func at SS with ideal clocks; 46650 cells; 50 scan hops over 50 um (run 10: 165)
+11_closure_cts,f91337a,cts,35.8,0.0,10.0,,,8431,early clock for s2_entry; repair from -136.0 ps; 1158 hold buffers at a 10 ps margin; 50902 cells; drop estimate 18.9 mV VDD and 18.2 mV VSS
+11_closure_grt,f91337a,grt,16.6,0.0,10.0,0,,8446,repair from -65.9 ps setup and +2.0 ps hold; 120 hold buffers; incremental route without overflow and without -allow_congestion; 625475 um
+11_closure_drt,f91337a,drt,,,,,24777,,first pass 24777 in about 33 min; the machine was restarted in the second pass and the run ended
