@@ -48,7 +48,7 @@ mv $(2).part $(2)
 endef
 
 .PHONY: views views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds \
-        views-activity views-readback views-chains
+        views-activity views-readback views-chains views-clocks
 
 views: views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds
 
@@ -61,6 +61,7 @@ views-bumps: $(VIEWS_BUMPS)
 views-gds: $(VIEWS_DIR)/katun_aoe.gds
 views-activity: $(VIEWS_DIR)/katun_aoe_virus.saif
 views-chains: $(VIEWS_DIR)/katun_aoe_scan_chains.txt
+views-clocks: $(VIEWS_DIR)/katun_aoe_clocks.txt
 
 # ----------------------------------------------------------------------------
 # Views written by OpenROAD, one session each
@@ -142,3 +143,26 @@ views-readback: $(READBACK_TABLE) $(VIEWS_FILES) $(VIEWS_PLAN)
 # ----------------------------------------------------------------------------
 $(VIEWS_DIR)/katun_aoe_scan_chains.txt: $(KATUN_ROOT)/build/netlist_checks/scan_shift/chains.txt
 	$(call copy_view,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the registers
+# ----------------------------------------------------------------------------
+# An empty VIEWS_CLOCKS_SPEF times the database from its global routes.
+VIEWS_CLOCKS_SPEF   ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).spef
+VIEWS_CLOCKS_SCRIPT := $(KATUN_ROOT)/scripts/clock_figures.tcl
+
+# One corner a session, slow first
+$(VIEWS_DIR)/katun_aoe_clocks.txt: $(VIEWS_ODB) $(VIEWS_CLOCKS_SPEF) $(VIEWS_CLOCKS_SCRIPT) $(CONSTRAINTS)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)
+	@for corner in $(VIEWS_CORNERS); do \
+	    table=$(VIEWS_WORK)/katun_aoe_clocks_$$corner.txt; \
+	    log=$(FLOW_LOGS)/7_views_clocks_$$corner.log; \
+	    rm -f $$table; \
+	    $(ORFS) run RUN_SCRIPT=$(VIEWS_CLOCKS_SCRIPT) RUN_LOG_NAME_STEM=7_views_clocks_$$corner CORNERS=$$corner \
+	        KATUN_VIEW_ODB=$(VIEWS_ODB) KATUN_CLOCKS_SPEF='$(VIEWS_CLOCKS_SPEF)' KATUN_CLOCKS_TABLE=$$table \
+	        > /dev/null && test -f $$table || \
+	        { tail -5 $$log; echo "views: clock figures at $$corner failed, see $$log"; exit 1; }; \
+	    grep "^KATUN" $$log; \
+	done
+	cat $(VIEWS_CORNERS:%=$(VIEWS_WORK)/katun_aoe_clocks_%.txt) > $@.part
+	mv $@.part $@
