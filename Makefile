@@ -100,6 +100,7 @@ signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
+	$(MAKE) --no-print-directory views-clocks || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-activity || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
