@@ -91,6 +91,38 @@ foreach inst [$block getInsts] {
         dict set moved $name 1
     }
 }
+# Cells within 1 um of a moved or new cell, in its row and the rows beside
+# it, lose their wires too. The router finds no access point on such a pin
+# while its old wire stays (DRT-1231, seen in run 12 on a flop beside the
+# repair).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [$block getDbUnitsPerMicron]
+set spans [dict create]
+foreach name [dict keys $moved] {
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        dict lappend spans $near_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+}
+set near [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    if {![dict exists $spans $row]} {
+        continue
+    }
+    foreach span [dict get $spans $row] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+            dict set near [$inst getName] 1
+            break
+        }
+    }
+}
+
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -101,7 +133,8 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $moved $inst_name] || [dict exists $near $inst_name]} {
                 set changed 1
                 break
             }
@@ -112,8 +145,9 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "KATUN eco moved_or_new_cells [dict size $moved] rerouted_nets $rerouted"
+puts "KATUN eco moved_or_new_cells [dict size $moved] near_cells [dict size $near] rerouted_nets $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
 
 # ----------------------------------------------------------------------------
 # Route, fill and write
