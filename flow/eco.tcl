@@ -152,7 +152,34 @@ write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
 # ----------------------------------------------------------------------------
 # Route, fill and write
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0
+# The router stops on the first pin that it finds no access point for
+# (DRT-1231), even one on a net that the repair left alone, as on
+# u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire
+# and the route is started again. The pins are read from this session's log.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set attempt 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0} message]} {
+    incr attempt
+    set stream [open $log_file]
+    set pins [dict create]
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]] {
+        dict set pins $pin 1
+    }
+    close $stream
+    set freed 0
+    foreach pin [dict keys $pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            continue
+        }
+        puts "KATUN eco pin_without_access $pin net [[$iterm getNet] getName]"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr freed
+    }
+    if {$freed == 0 || $attempt > 4} {
+        error "eco: detailed route failed ($message)"
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
