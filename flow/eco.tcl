@@ -67,10 +67,57 @@ foreach inst [$block getInsts] {
     }
 }
 
+global_route -start_incremental
+
+# Every port whose net meets anything but buffers gets a buffer of its own.
+# The flow buffers the ports before the scan chains are stitched, so a
+# chain's ends can sit on a port net beside logic.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]] &&
+            ![string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set port [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set inner [odb::dbNet_create $block "port_buffer_net_$port_buffers"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "KATUN eco port_buffer $port [$buffer getName]"
+    incr port_buffers
+}
+
 # Slew first, since a long scan or data net beyond the limit also slows
 # its path. The margins leave room for the difference between this
 # extraction and the sign-off's.
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
@@ -156,6 +203,28 @@ write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
 # (DRT-1231), even one on a net that the repair left alone, as on
 # u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire
 # and the route is started again. The pins are read from this session's log.
+# Each stop costs a quarter of an hour, so the pins of earlier stops, kept
+# in the build folder, are freed before the first attempt.
+proc free_pins {block pins} {
+    set freed 0
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            continue
+        }
+        puts "KATUN eco pin_without_access $pin net [[$iterm getNet] getName]"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr freed
+    }
+    return $freed
+}
+
+set pins_file $::env(REPORTS_DIR)/eco_pins_without_access.txt
+if {[file exists $pins_file]} {
+    set stream [open $pins_file]
+    free_pins $block [split [string trim [read $stream]] "\n"]
+    close $stream
+}
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set attempt 0
 while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 0} message]} {
@@ -166,17 +235,10 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt 
         dict set pins $pin 1
     }
     close $stream
-    set freed 0
-    foreach pin [dict keys $pins] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            continue
-        }
-        puts "KATUN eco pin_without_access $pin net [[$iterm getNet] getName]"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr freed
-    }
-    if {$freed == 0 || $attempt > 4} {
+    set stream [open $pins_file a]
+    puts $stream [join [dict keys $pins] "\n"]
+    close $stream
+    if {[free_pins $block [dict keys $pins]] == 0 || $attempt > 4} {
         error "eco: detailed route failed ($message)"
     }
 }
