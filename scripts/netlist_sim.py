@@ -357,8 +357,8 @@ class CellLibrary:
 
     def write(self, path, flavour, used):
         """Write the run-time cell file for 'four_state' or 'two_state' runs."""
-        used_sequential = sorted(flavour_name(cell) for cell in used
-                                 if flavour_name(cell) in self.sequential)
+        used_sequential = sorted({flavour_name(cell) for cell in used
+                                  if flavour_name(cell) in self.sequential})
         lines = ["`timescale 1ns/1ps"]
         for name, text in self.kit_text.items():
             if name == SEQUENTIAL_FILE:
