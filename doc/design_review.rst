@@ -14,7 +14,8 @@ cases through it. Each fault below was shown with a failing case, and the
 specification was changed for each. Rows DR-1 to DR-8 come from the first
 review, and rows DR-9 to DR-13 from a second review of the corrected plan.
 Rows DR-14 to DR-17 were found later, while the RTL and the flow were
-written, and rows DR-18 to DR-23 by reading the first routed design (run 10). The table gives the failing case, its severity, the fix and the
+written, rows DR-18 to DR-23 by reading the first routed design (run 10),
+and row DR-24 by reading the first converged route (run 12). The table gives the failing case, its severity, the fix and the
 test or run that covers it.
 
 .. list-table::
@@ -225,7 +226,8 @@ test or run that covers it.
      - s2_entry is clocked from the output of the stage-2 gate through one
        BUFx4, about 80 ps before the other stage-2 registers. Its inputs
        have over 700 ps of setup slack.
-     - run 11, timing after the tree and at sign-off
+     - runs 11 and 12; at sign-off 1 of the 39 enables still misses, by
+       9.8 ps (run 12)
    * - DR-19
      - The scan swap made every flop an SDFHx1, and the flow bars scan
        cells from the resizer, so no flop could be sized. A merge-loop flop
@@ -234,7 +236,7 @@ test or run that covers it.
      - serious
      - The repairs after the tree, on the global routes and in the ECO may
        size the scan flops.
-     - run 11, timing at sign-off
+     - run 12, timing at sign-off (the merge loop meets setup)
    * - DR-20
      - Setup read 140 ps worse on the global routes than after the tree,
        and a further 30 ps worse after detailed routing, while each stage
@@ -242,7 +244,8 @@ test or run that covers it.
      - serious
      - Setup is repaired to 30 ps after the tree and to 15 ps on the global
        routes, and the ECO stage repairs the extracted routed database.
-     - run 11, each stage's timing
+     - runs 11 and 12, each stage's timing; 26 ps were still lost in
+       detailed routing (run 12)
    * - DR-21
      - Hold was repaired to 5 ps after the tree and to 10 ps on the global
        routes, so 311 hold buffers went into a finished global route, which
@@ -250,7 +253,8 @@ test or run that covers it.
      - minor
      - Hold is repaired to 10 ps at both stages, and the incremental global
        route stops on overflow.
-     - run 11, 120 hold buffers on the global routes and no overflow
+     - runs 11 and 12, 120 hold buffers on the global routes and no
+       overflow
    * - DR-22
      - VDD dropped 3.09% at 1.25 times the virus power, at the east end,
        104 um beyond the last VDD bump, where M8 alone carries the current
@@ -259,7 +263,8 @@ test or run that covers it.
      - M8 straps at the layer's maximum width of 2.0 um, spaced 1.0 um as
        wide M8 needs, which gives each rail a third of M8 instead of a
        fifth.
-     - run 11, sign-off IR
+     - run 12, sign-off IR: VDD 2.34% and VSS 2.47% at 1.25 times the
+       virus power
    * - DR-23
      - Scan groups behind one clock gate spread over tens of microns, and
        the chain entered each at a fixed end, so 165 scan hops were longer
@@ -267,14 +272,26 @@ test or run that covers it.
      - minor
      - Each group enters the chain from its end nearer the previous flop.
        The ECO stage repairs the slew that remains.
-     - run 11, 50 hops over 50 um after placement, electrical check at
+     - runs 11 and 12, 50 hops over 50 um after placement, electrical check at
        sign-off
+
+   * - DR-24
+     - The flow buffers the ports at global placement, before the scan
+       chains are stitched, so a chain's end can share a port net with
+       logic. Six scan ports had no buffer of their own in run 12, and the
+       sign-off's port_buffers item failed.
+     - minor
+     - The ECO stage gives every port whose net meets anything but buffers
+       a BUFx2 of its own.
+     - run 12 (the stage's routed database not yet made)
 
 2 Status of the covering runs
 =============================
 
 The testbench runs named above have all been run on the RTL and pass, and
-the Murphi models have been run as given in Katun-AOE Protocol Models. The
-four-state netlist simulation, the IR runs, the crossing check and the timing
-runs on the routed design have not been run yet. The placed timing run has
-so far been made with ideal clocks only.
+the Murphi models have been run as given in Katun-AOE Protocol Models. On
+run 12's routed database the sign-off ran the gate-level bench, the
+crossing check and timing in every mode and corner, and the project's own
+checks ran the four-state reset simulation, the scan shift and MBIST with
+planted faults. Those pass, except the timing and slew misses listed with
+DR-18 and DR-23, which stand in the open items of the sign-off.

@@ -897,8 +897,9 @@ VSS           75 to 275  28 to 75          47 um (about pair 1)
 Centred on the die centre, the row would span 43 to 287 um and leave 62 um of
 it on one side of VDD. Centring it at 150 um gives each rail the same 47 um.
 The M8 and M9 straps over pairs 1 and 4 are sized for those banks, and the
-rest of each end holds low-power logic. An IR run on the placed floorplan
-confirms this before the outline is frozen.
+rest of each end holds low-power logic. No IR run was made on the placed
+floorplan before the outline was frozen. The drop estimates on the tree's
+database that chose the repaired grid of section 6.3 stand in for it.
 
 6.3 IR budget
 -------------
@@ -922,6 +923,24 @@ counted high. Hot spots are expected at the centre, where the adders, the log
 macros and the bank traffic meet, and over pairs 1 and 4. After the first IR
 map the straps are reinforced there and a second map is made, and timing is
 closed again after every change of the grid.
+
+The first map (run 10) put the worst VDD drop at the east end, beyond the
+last VDD bump, where M8 alone carries the current east. The M8 straps were
+then widened from 1.6 um at an 8.0 um pitch per rail to the layer's maximum
+of 2.0 um at a 6.0 um pitch (section 6.4), judged before routing by drop
+estimates on the tree's database, and the layout was routed again (run 12).
+The worst static drop at 1.25 times the virus power, from the sign-off's
+analysis, is given below. Both figures rest on the macros' typical-only
+views and are estimates.
+
+====== ============================== ============================== =======
+Rail   Before, run 10                 After, run 12                  Limit
+====== ============================== ============================== =======
+VDD    3.09% (21.6 mV), east end at   2.34% (16.4 mV), east end at   3%
+       247.8, 71.6 um                 247.8, 71.6 um
+VSS    2.73% (19.1 mV)                2.47% (17.3 mV), centre at     3%
+                                      148.6, 36.7 um
+====== ============================== ============================== =======
 
 6.4 Power grid
 --------------
