@@ -20,15 +20,23 @@ Model.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power
 mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
-must pass around the block. Note that in the views of run 10 these
+must pass around the block. Note that in the LEF view of run 12 (flow of
+commit d23508e, final database before the ECO), as in that of run 10, these
 obstructions end at x = 327.942 um, 1.08 um short of the east edge, so the
 chip must keep its own routes out of that strip.
 
-The block is not signed off. Its measured figures come from run 10 (commit
-9d61932), the first routed database, whose detailed route stopped after one
-pass. Each figure is given once, in a table or sentence that names the run,
-and a later run will replace it. Figures that involve the SRAM macros rest
-on their typical-only models and are estimates.
+The block is not signed off. Its measured figures come from run 12, the
+first database whose detailed route converged, with no violation after seven
+passes. The ECO stage of run 12 did not finish, so its views and figures
+come from the final database before the ECO. The sign-off of that database
+ended SIGNOFF FAIL, with 25 checks passed and the slack, clocks, electrical
+and record checks failed. The misses that concern the chip are listed in
+section 12. A few figures were measured by hand on run 10 (commit 9d61932),
+whose detailed route stopped after one pass, and were not measured again.
+The text names run 10 wherever it gives one of them. Each figure is given
+once, in a table or sentence that names the run, and a later run will
+replace it. Figures that involve the SRAM macros rest on their typical-only
+models and are estimates.
 
 2 Clocks
 ========
@@ -57,26 +65,26 @@ m_axis_tready high.
 2.1 Insertion delay
 -------------------
 
-The delay from each clock pin to the registers was measured with OpenSTA on
-the final database and SPEF of run 10, with one corner loaded in each
-session, the func constraints and propagated clocks. The arrival at each
-register is taken midway between its early and late arrival under the 5%
-derate, as the sign-off takes it. The table gives the mean and the range
-over the registers.
+The delay from each clock pin to the registers was measured by ``make
+views-clocks`` with OpenSTA on the final database and SPEF of run 12, with
+one corner loaded in each session, the func constraints and propagated
+clocks. The arrival at each register is taken midway between its early and
+late arrival under the 5% derate, as the sign-off takes it. The table gives
+the mean and the range over the registers.
 
 =================== ======= ======== ================ ======== ================
 Sinks               Count   SS mean  SS range (ps)    FF mean  FF range (ps)
                             (ps)                      (ps)
 =================== ======= ======== ================ ======== ================
-core_clk, flops     11,655  376.2    335.4 to 426.2   224.5    201.6 to 260.8
-core_clk, macros    10      361.3    348.2 to 371.2   200.3    192.8 to 206.7
-host_clk, flops     156     169.8    166.4 to 173.9   108.4    105.6 to 112.1
+core_clk, flops     11,655  379.1    320.4 to 434.5   226.4    184.7 to 261.3
+core_clk, macros    10      365.9    348.5 to 375.8   203.2    193.2 to 209.7
+host_clk, flops     156     167.1    164.4 to 170.7   105.8    103.3 to 108.9
 =================== ======= ======== ================ ======== ================
 
-Without the derate each mean moves by less than 0.5 ps. The chip's clock
-tree should take each clock pin as a sink with the mean delay above, so that
-the chip registers that exchange data with the block are clocked together
-with the block's own.
+On run 10, each mean moved by less than 0.5 ps without the derate, and this
+was not measured again on run 12. The chip's clock tree should take each
+clock pin as a sink with the mean delay above, so that the chip registers
+that exchange data with the block are clocked together with the block's own.
 
 2.2 Port skew
 -------------
@@ -89,16 +97,16 @@ are given below. A positive offset is a later clock.
 =================================== ========= ================ ================
 Ports                               Registers SS offset (ps)   FF offset (ps)
 =================================== ========= ================ ================
-s_axis (core_clk)                   259       -6.0 to +11.6    -5.6 to +6.5
-scan_in and scan_out 0 to 14        30        -24.3 to +29.9   -14.2 to +18.2
+s_axis (core_clk)                   262       -14.0 to +15.6   -9.1 to +9.7
+scan_in and scan_out 0 to 14        30        -28.6 to +28.3   -14.9 to +14.9
 (core_clk)
-mbist_done, mbist_fail (core_clk)   2         -1.7 to +5.8     -3.6 to +1.7
-m_axis, scan_in and scan_out 15     138       -3.4 to +4.1     -2.8 to +3.7
+mbist_done, mbist_fail (core_clk)   2         -1.6 to +5.3     -2.3 to +2.5
+m_axis, scan_in and scan_out 15     138       -2.7 to +3.6     -2.5 to +3.1
 (host_clk)
 =================================== ========= ================ ================
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk), and run 10 passed in every mode and
+(58.8 ps on core_clk, 50 ps on host_clk), and run 12 passed in every mode and
 corner. The chain ends carry the widest offsets, because the chains are
 stitched by location and end wherever their last flop stands.
 
@@ -154,7 +162,7 @@ pin, well within one shift cycle.
 
 The block holds sixteen chains of SDFHx1 scan flops. Chain n runs from
 scan_in[n] to scan_out[n], and no chain crosses a clock domain. The chains
-of run 10 are listed below.
+of run 12 are listed below.
 
 ========= ========= ======= =================================
 Chains    Clock     Flops   scan_out against scan_in
@@ -170,10 +178,10 @@ times, and a chain of odd length inverts from scan_in to scan_out. The order
 of the flops follows from the netlist. The scan simulation (``make
 netlist-checks``) traces each chain in the final netlist and writes its
 clock, length, buffer and inverter counts and polarity to
-build/netlist_checks/scan_shift/chains.txt. That file is not among the views
-of section 8, so it must be handed over with them. On run 10 the simulation
-shifted a pattern through all 16 chains (11,811 flops) and found no
-inverter between flops.
+build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
+that file to build/views/katun_aoe_scan_chains.txt, from which the table
+above is taken. On run 12 the simulation shifted a pattern through all 16
+chains (11,811 flops) and found no inverter between flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
 mode (section 7). No mode times capture with test_mode high
@@ -423,12 +431,16 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 Every output leaves from a register, and an input passes at most the skid
 control (s_axis_tvalid) or the output-register control (m_axis_tready)
 before its first register. The outputs were checked in an OpenROAD session
-on the final database of run 10. Each of the 148 outputs is driven by the QN
-pin of an SDFHx1 flop, the 132 functional outputs through one inverter and
-one or two buffers, and the 16 scan outputs through one to four buffers. No
-timed path in the func mode runs from an input to an output.
+on the final database of run 10, and this check was not repeated on run 12.
+Each of the 148 outputs is driven by the QN pin of an SDFHx1 flop, and the
+132 functional outputs through one inverter and one or two buffers. No timed
+path in the func mode runs from an input to an output. The sign-off of
+run 12 found that scan_in[9], scan_out[0] to scan_out[3] and scan_out[8]
+share their net with logic and have no buffer of their own, and run 10's
+flow left the same ports unbuffered. The ECO stage now gives each such port
+a buffer, but no routed database has it yet.
 
-The worst slack at each group of ports in the sign-off of run 10 is given
+The worst slack at each group of ports in the sign-off of run 12 is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
 above and the 5% derate. The reset pins and mbist_en are shown against their
 1.0 ns bound.
@@ -437,18 +449,21 @@ above and the 5% derate. The reset pins and mbist_en are shown against their
 Ports                           Setup, SS    Hold, FF
                                 (ps)         (ps)
 =============================== ============ ============
-s_axis_tdata                    +388.2       +17.2
-s_axis_tvalid                   +257.0       +42.0
-s_axis_tready                   +514.9       +56.2
-m_axis_tdata                    +208.4       +78.0
-m_axis_tvalid                   +276.3       +102.1
-m_axis_tready                   +88.7        +35.4
-scan_in                         +255.0       +17.2
-scan_out                        +261.0       +72.3
-mbist_done, mbist_fail          +314.2       +141.6
-core_rst_n, host_rst_n          +698.9       none
-mbist_en, mbist mode            +886.3       none
+s_axis_tdata                    +388.9       +16.1
+s_axis_tvalid                   +253.9       +38.4
+s_axis_tready                   +524.9       +51.7
+m_axis_tdata                    +198.4       +76.3
+m_axis_tvalid                   +264.7       +107.3
+m_axis_tready                   +104.9       +32.7
+scan_in                         +321.6       +8.4
+scan_out                        +236.4       +50.1
+mbist_done, mbist_fail          +340.1       +146.9
+core_rst_n, host_rst_n          +736.1       none
+mbist_en, mbist mode            +871.9       none
 =============================== ============ ============
+
+The least hold margin at a port, +8.4 ps, is on the scan input path from
+scan_in[2] to u_table.entry_head[278]_reg/SI. Run 10 kept +17.2 ps there.
 
 8 Hand-off views
 ================
@@ -457,8 +472,10 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. Views that carry macro timing or power rest on
-the macros' typical-only models and are estimates at the other corners.
+it by ``make views-activity``. The ECO stage of run 12 did not finish, so
+its views were built from the final database before the ECO. Views that
+carry macro timing or power rest on the macros' typical-only models and are
+estimates at the other corners.
 
 ======================= =====================================================
 View                    Contents
@@ -515,11 +532,12 @@ writes another instance path for a copy at the chip level.
 On the final database of run 10 (commit 9d61932) read_saif annotated all
 195,258 ports and pins. report_power gave the same total from the SAIF as
 from the sign-off's own activity file, 33.73 mW with the typical libraries
-and 30.64 mW with the slow ones. The sign-off's 52.9 mW includes the 19 mW
-that the IR analysis adds to the macros. Without them it is 33.85 mW,
-0.12 mW (0.4%) above the replay, 0.09 mW of it in the macros, for which the
-sign-off reads its own copy of the Liberty. These figures rest on the
-macros' typical-only models and are estimates.
+and 30.64 mW with the slow ones. Run 10's sign-off gave 52.9 mW, including
+the 19 mW that the IR analysis adds to the macros. Without them it was
+33.85 mW, 0.12 mW (0.4%) above the replay, 0.09 mW of it in the macros, for
+which the sign-off reads its own copy of the Liberty. The SAIF view of run
+12 was written, but the replay was not repeated on it. These figures rest on
+the macros' typical-only models and are estimates.
 
 8.2 Read-back
 -------------
@@ -532,7 +550,7 @@ slow Liberty's setup and hold at five inputs and clock-to-output at five
 outputs with OpenSTA on the final database, the slow SPEF view and the func
 SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
 pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
-The largest differences for views written from run 10's final database
+The largest differences for views written from run 12's final database
 are given below.
 
 ===================== ============================================ ===========
@@ -541,14 +559,14 @@ Check                 Ports                                        Largest
 ===================== ============================================ ===========
 Setup and hold        s_axis_tvalid, s_axis_tdata[0], [63], [126], 0.0 ps
                       m_axis_tready
-Clock-to-output       s_axis_tready, m_axis_tvalid,                -4.3 ps
+Clock-to-output       s_axis_tready, m_axis_tvalid,                -3.5 ps
                       m_axis_tdata[0], [127], mbist_done
 ===================== ============================================ ===========
 
 The block is signed off with a 5% timing derate, which the Liberty views do
-not carry. Against the derated block, the same ports' setup is up to 34 ps
+not carry. Against the derated block, the same ports' setup is up to 32 ps
 and their hold up to 27 ps smaller in the Liberty, and clock-to-output up to
-36 ps earlier. A chip timer cannot derate the checks inside the model, so
+35 ps earlier. A chip timer cannot derate the checks inside the model, so
 the chip must either keep these margins at the block's ports or time the
 block flat from its netlist and SPEF.
 
@@ -556,7 +574,7 @@ block flat from its netlist and SPEF.
 =======
 
 The chip must supply the block's power under the power virus, the bench's
-workload run of section 8. The sign-off of run 10 computed it on the final
+workload run of section 8. The sign-off of run 12 computed it on the final
 netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
 host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
 each log macro for IR analysis. Its parts are given below.
@@ -566,14 +584,14 @@ Part                                 Power (mW)
 ==================================== ============
 Clock tree and clock gates           5.0
 Flops                                6.9
-Combinational cells                  8.5
-Macros, from their Liberty views     13.5
+Combinational cells                  8.4
+Macros, from their Liberty views     13.4
 Macros, added for IR analysis        19.0
-Total at the virus power             52.9
-Total at 1.25 times the virus power  66.1
+Total at the virus power             52.7
+Total at 1.25 times the virus power  65.9
 ==================================== ============
 
-The macros take 32.5 mW of the total. Their Liberty share rests on
+The macros take 32.4 mW of the total. Their Liberty share rests on
 typical-only views, so it and the total are estimates. Leakage is 1.4 mW of
 the total. The DPU's four copies draw four times as much when all run the
 virus at once.
@@ -581,20 +599,20 @@ virus at once.
 The block has one supply, so VDD delivers and VSS returns the same current.
 The current of each bump was summed from the sign-off's current file of its
 rail, over the grid segments that leave the source points under its pad,
-and is given below for run 10.
+and is given below for run 12.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
                                         (mA)
 ========== ====== ======== ============ ==============
-bump_0_0   VDD    25.0     13.7         17.1
-bump_2_0   VDD    125.0    30.4         37.9
-bump_4_0   VDD    225.0    31.5         39.4
-VDD total                  75.5         94.4
-bump_1_0   VSS    75.0     27.2         34.0
-bump_3_0   VSS    175.0    30.8         38.5
-bump_5_0   VSS    275.0    17.6         22.0
-VSS total                  75.5         94.4
+bump_0_0   VDD    25.0     14.0         17.5
+bump_2_0   VDD    125.0    29.9         37.4
+bump_4_0   VDD    225.0    31.4         39.3
+VDD total                  75.3         94.2
+bump_1_0   VSS    75.0     27.0         33.8
+bump_3_0   VSS    175.0    30.5         38.1
+bump_5_0   VSS    275.0    17.8         22.3
+VSS total                  75.3         94.2
 ========== ====== ======== ============ ==============
 
 10 IR drop share
@@ -605,52 +623,55 @@ times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
 0.7 V. The drop is measured from ideal sources at the M9 strap points under
 each bump pad down to the cells, so the bumps, the package and any chip grid
 are left out. Their drops add to the block's own, and the 3% is shared out
-between the levels. The block's own drop in run 10, before any repair of its
-straps, is given below, with what it leaves of 3% (21.0 mV).
+between the levels. The block's own drop in run 12, after the repair of its
+M8 straps, is given below, with what it leaves of 3% (21.0 mV).
 
 ====== ================ ================ ================================
 Rail   At virus power   At 1.25 x virus  Left of 3% at 1.25 x virus
 ====== ================ ================ ================================
-VDD    2.47% (17.3 mV)  3.09% (21.6 mV)  none, the block is 0.09% (0.6 mV)
-                                         over
-VSS    2.18% (15.3 mV)  2.73% (19.1 mV)  0.27% (1.9 mV)
+VDD    1.88% (13.1 mV)  2.34% (16.4 mV)  0.66% (4.6 mV)
+VSS    1.98% (13.8 mV)  2.47% (17.3 mV)  0.53% (3.7 mV)
 ====== ================ ================ ================================
 
-Run 10 therefore leaves nothing of the 3% to the package and the chip grid
-on VDD, and 1.9 mV on VSS. The VDD drop peaks at the east end beyond the
-last VDD bump (x = 225 um). Run 10 was built with M8 straps of 1.6 um at an
-8.0 um pitch, narrower than those given in the Katun-AOE Specification,
-section 6.4, and a later routed run will replace these figures. The chip
-team must state the share that it leaves to the block. If the block's drop
-after the repair does not fit that share, the block's grid must be reworked.
+Run 12 therefore leaves 4.6 mV of the 3% to the package and the chip grid
+on VDD, and 3.7 mV on VSS, so VSS now sets the share. The VDD drop peaks at
+the east end beyond the last VDD bump (x = 225 um), and the VSS drop near
+the centre, at (148.6, 36.7) um. Run 12 was built with the M8 straps given
+in the Katun-AOE Specification, section 6.4, 2.0 um wide at a 6.0 um pitch.
+Run 10, with straps of 1.6 um at an 8.0 um pitch, had 3.09% on VDD and
+2.73% on VSS at 1.25 times the virus power. The chip team must state the
+share that it leaves to the block. If the block's drop does not fit that
+share, the block's grid must be reworked.
 
 11 Timing at the chip level
 ===========================
 
-In run 10 the block meets hold in every mode at every corner, with +18.6 ps
-at SS, +12.9 ps at TT and the least margin at FF. The worst hold slack at FF
-in each mode is given below.
+In run 12 the block meets hold in every mode at SS (+15.5 ps) and TT
+(+9.6 ps), but not at FF, where 11 of 24,632 endpoints of the func mode
+miss by up to 4.7 ps. Run 10 met hold at every corner, with +3.6 ps at FF.
+The worst hold slack at FF in each mode is given below.
 
 ====== ========== ============================================= =============
 Mode   Hold, FF   Path                                          Left after 4
                                                                 to 6 ps
 ====== ========== ============================================= =============
-func   +3.6 ps    u_store.gen_bank[4].address_q[7]_reg to       -0.4 to
-                  addr_in[7] of the bank 4 macro                -2.4 ps
-mbist  +3.6 ps    the same                                      -0.4 to
-                                                                -2.4 ps
-shift  +3.6 ps    the same                                      -0.4 to
-                                                                -2.4 ps
+func   -4.7 ps    s2_info[27]_reg to log_info[27]_reg, through  -8.7 to
+                  one inverter                                  -10.7 ps
+mbist  -4.7 ps    the same                                      -8.7 to
+                                                                -10.7 ps
+shift  -4.7 ps    the same                                      -8.7 to
+                                                                -10.7 ps
 ====== ========== ============================================= =============
 
 On this kit, hold inside a block reads 4 to 6 ps worse when the chip is
-timed flat than in the block's own timing. Run 10 therefore leaves no hold
-margin for flat timing at FF. Its worst path ends on a macro input, whose
-hold requirement comes from a typical-only model, so it is an estimate. The
-chip must therefore time the block flat from its netlist and SPEF, and a
-hold miss found inside the block that way must be repaired in the block by a
-later run. The port paths keep at least 17.2 ps of hold at FF
-(section 7.7).
+timed flat than in the block's own timing. Run 12 therefore misses hold at
+FF in the block's own timing, and by up to 10.7 ps when the chip is timed
+flat. Its worst path runs between two flops on different gated branches of
+core_clk and involves no macro. The ECO stage repairs hold to 10 ps on the
+extracted routes, but it did not finish in run 12. The chip must therefore
+time the block flat from its netlist and SPEF, and a hold miss found inside
+the block that way must be repaired in the block by a later run. The port
+paths keep at least 8.4 ps of hold at FF (section 7.7).
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -662,23 +683,31 @@ applies its own.
 12 Open items and what was not checked
 ======================================
 
-The misses of run 10 that concern the chip are listed below. Each stands in
+The misses of run 12 that concern the chip are listed below. Each stands in
 the block's list of open sign-off items.
 
 ====================== ======================================================
-Item                   Run 10
+Item                   Run 12
 ====================== ======================================================
-Detailed route         one pass only, with 17,330 markers at sign-off (3,209
-                       shorts), 15 DRC rule items beyond a stock block's and
-                       1,215 LVS shorts, VDD to VSS among them. The views,
-                       the SPEF and every timing figure therefore come from
-                       an unfinished route
-Setup at SS            -52.4 ps in func and mbist on 127 endpoints, worst at
-                       the enable of a tag clock gate in the in-flight table
-Slew                   clock slew up to 83.3 ps against 60 ps at TT on 5
-                       pins, and data slew over 0.32 ns on 116 pins at SS
-IR drop                VDD over its limit (section 10)
+Setup at SS            -9.8 ps in func and mbist on 1 of 24,652 endpoints,
+                       from s2_entry[4]_reg to the enable of a tag clock gate
+                       in the in-flight table (run 10 had -52.4 ps on 127
+                       endpoints)
+Hold at FF             -4.7 ps in every mode on 11 endpoints (section 11)
+Slew                   clock slew up to 76.8 ps against 60 ps at TT on 10
+                       pins, and data slew over 0.32 ns on 122 pins at SS,
+                       up to 0.398 ns at the scan enable pins
+Port buffers           scan_in[9], scan_out[0] to scan_out[3] and
+                       scan_out[8] share their net with logic without a
+                       buffer (section 7.7)
 ====================== ======================================================
+
+The ECO stage, which repairs setup, hold, data slew and the port buffers on
+the routed database, did not finish in run 12 (section 1). Detailed routing,
+LVS and IR drop pass in run 12, where run 10 had 17,330 routing markers,
+1,215 LVS shorts and VDD over its IR limit. DRC passes with no rule item
+beyond a stock block's in the 53 of the die's 264 windows that the deck ran
+on.
 
 The following were not checked, each for the reason given.
 
@@ -687,20 +716,20 @@ Item                   Reason
 ====================== ======================================================
 Crosstalk              No check of the sign-off analyses coupling, and
                        flow/post_cts.tcl cleared the double-spacing rule from
-                       the 526 clock nets below the clock gates to shorten
-                       detailed routing.
+                       the 526 clock nets below the clock gates in run 12 to
+                       shorten detailed routing.
 Antenna rules          The kit has none, so the sign-off's antenna check had
                        nothing to judge.
 Electromigration and   The IR analysis reports the largest grid-segment
-current density        current (5.08 mA on VDD, 3.95 mA on VSS at the virus
-                       power in run 10), but no limit was applied to it or
+current density        current (3.65 mA on VDD, 4.13 mA on VSS at the virus
+                       power in run 12), but no limit was applied to it or
                        to any signal wire.
 Macro models           The macros have typical-only views, so every timing
                        and power figure that involves them is an estimate,
                        with their timing derated by 10% at every corner.
 Power at other corners The sign-off computes power at TT only. The replay of
-                       section 8.1 gives one figure at SS, and none exists at
-                       FF.
+                       section 8.1 gives one figure at SS, for run 10, and
+                       none exists at FF.
 Glitch power           The activity comes from a simulation without cell
                        delays, so glitches are not counted.
 Dynamic drop           Only static IR drop was analysed.
