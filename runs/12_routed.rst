@@ -178,7 +178,23 @@ netlist-checks      scan shift through 16 chains, all 11,811 flops;
                     5 and in the log prefix macro
 ir-maps             VDD 16.4 mV (2.34%), VSS 17.3 mV (2.47%) at 1.25
                     times the workload power
+views               LEF, Liberty and SPEF for slow and fast, netlist,
+                    SDC for func, shift and mbist, GDS, bump map
+views-readback      LEF of 329.022 x 72.9 um with 301 signal pins
+                    (north 131, south 131, west 39) and six bumps;
+                    GDS top cell katun_aoe with 42 layers; 30 port
+                    figures of the slow Liberty against the block
+views-clocks        core_clk flops 379.1 ps mean at SS (320.4 to
+                    434.5), 226.4 ps at FF; host_clk flops 167.1 and
+                    105.8 ps
+views-activity      SAIF of the sign-off's workload, 301 ports and
+                    194,952 pins over 7,972.7 ns
+views-chains        the 16 chains with their lengths and polarity
 =================== ================================================
+
+The views were written with VIEWS_RESULTS pointed at the final database
+before the ECO and VIEWS_SIGNOFF at this sign-off. The core_clk mean at SS
+equals the sign-off's own mean clock arrival (379.1 ps).
 
 The four-state reset check first stopped on this netlist with a module
 declared twice: scan flops of several threshold voltages map to one kit
@@ -190,6 +206,8 @@ model, and each got a wrapper. The wrappers are now written once per model
 
 - The ECO stage's routed database, and with it the sign-off, views and own
   checks of the repaired design.
-- own-faults on run 12's inputs.
 - The clock slew on the u_store.p2_clk leaf: no change to the tree yet.
-- A --record run of the full sign-off on run 12.
+- A --record run of the full sign-off on run 12. Only slack and routing
+  were recorded (``signoff run --only slack,routing --record`` on the same
+  database), which wrote setup slack -0.009752 ns, hold slack -0.004679 ns
+  and wire length 521,206 um to runs/signoff.csv.

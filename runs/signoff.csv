@@ -8,11 +8,11 @@ katun_aoe,core_area_um2,23122.2
 katun_aoe,die_area_um2,23985.7
 katun_aoe,excepted_endpoints,2230
 katun_aoe,exceptions,14
-katun_aoe,hold_slack_ns,0.003586
+katun_aoe,hold_slack_ns,-0.004679
 katun_aoe,max_delays_ns,1
 katun_aoe,period_ns,1.176
 katun_aoe,power_mw,52.8539
-katun_aoe,setup_slack_ns,-0.052355
+katun_aoe,setup_slack_ns,-0.009752
 katun_aoe,synth_cells,47355
 katun_aoe,timed_endpoints,74398
-katun_aoe,wire_length_um,536416
+katun_aoe,wire_length_um,521206
