@@ -27,8 +27,8 @@ chip must keep its own routes out of that strip.
 
 The block is not signed off. Its measured figures come from run 12, the
 first database whose detailed route converged, with no violation after seven
-passes. The ECO stage of run 12 did not finish, so its views and figures
-come from the final database before the ECO. The sign-off of that database
+passes. The ECO stage of run 12 finished only after its views were made,
+so its views and figures come from the final database before the ECO. The sign-off of that database
 ended SIGNOFF FAIL, with 25 checks passed and the slack, clocks, electrical
 and record checks failed. The misses that concern the chip are listed in
 section 12. A few figures were measured by hand on run 10 (commit 9d61932),
@@ -472,8 +472,8 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The ECO stage of run 12 did not finish, so
-its views were built from the final database before the ECO. Views that
+it by ``make views-activity``. The views of run 12 were built from the
+final database before the ECO, since the ECO stage finished later. Views that
 carry macro timing or power rest on the macros' typical-only models and are
 estimates at the other corners.
 
@@ -668,7 +668,8 @@ timed flat than in the block's own timing. Run 12 therefore misses hold at
 FF in the block's own timing, and by up to 10.7 ps when the chip is timed
 flat. Its worst path runs between two flops on different gated branches of
 core_clk and involves no macro. The ECO stage repairs hold to 10 ps on the
-extracted routes, but it did not finish in run 12. The chip must therefore
+extracted routes, and on its database of run 12 hold was met in a partial
+sign-off, whose setup missed by 21.9 ps. The chip must therefore
 time the block flat from its netlist and SPEF, and a hold miss found inside
 the block that way must be repaired in the block by a later run. The port
 paths keep at least 8.4 ps of hold at FF (section 7.7).
@@ -703,7 +704,10 @@ Port buffers           scan_in[9], scan_out[0] to scan_out[3] and
 ====================== ======================================================
 
 The ECO stage, which repairs setup, hold, data slew and the port buffers on
-the routed database, did not finish in run 12 (section 1). Detailed routing,
+the routed database, finished in run 12 after the views were made. Its
+database, judged for slack, slew, clocks and routing only, met hold and the
+port buffers, left data slew over on 6 pins and missed setup by 21.9 ps at
+one endpoint. Detailed routing,
 LVS and IR drop pass in run 12, where run 10 had 17,330 routing markers,
 1,215 LVS shorts and VDD over its IR limit. DRC passes with no rule item
 beyond a stock block's in the 53 of the die's 264 windows that the deck ran

@@ -86,10 +86,32 @@ minutes later. The stage now frees the net of each pin named by such a stop
 and routes again, and keeps those pins in the build folder for the next
 attempt, which frees them up front (commits aab0fe8 and e90de4b). It also
 gives every port that shares its net with logic a buffer of its own
-(section 5). The last attempt freed net7191 of that pin, added six port
-buffers, rerouted 2,494 nets, and was still routing when the record was
-written. The pin file for it was written from the log of the stop, since
-the stage that stopped did not yet keep it.
+(section 5). The third attempt (``make eco``, e90de4b) freed net7191 of
+that pin up front, added six port buffers, rerouted 2,494 nets and finished
+in 1 h 12 min, with no stop and an empty violation report from the router.
+The pin file for it was written from the log of the stop, since the stage
+that stopped did not yet keep it.
+
+A partial sign-off of the ECO stage's database then ran::
+
+    signoff run signoff/katun_aoe.toml -j 12 --only slack,electrical,clocks,routing \
+        --out build/signoff/eco_partial
+
+============================= ===================== =====================
+Item                          Before the ECO        After the ECO
+============================= ===================== =====================
+Setup, worst at SS            -9.8 ps, 1 endpoint   -21.9 ps, 1 endpoint
+Hold, worst at FF             -4.7 ps, 11 endpoints met
+Data slew over 0.32 ns at SS  122 pins              6 pins (worst 0.380 ns)
+Ports beside logic            6                     0
+Routing                       pass                  pass
+============================= ===================== =====================
+
+The setup miss grew at the same tag-gate enable: the repair took the
+changed nets from global-route estimates and read +10.7 ps, and their
+detailed routes came out slower. The rows of the misses that the ECO
+cleared left signoff/pending, whose rows now follow the ECO stage's
+database, the one that the sign-off configuration names.
 
 The hold repair warned once that a net had no
 estimated parasitics and fell back to a wire-load model (EST-0027), so the
@@ -190,6 +212,8 @@ views-clocks        core_clk flops 379.1 ps mean at SS (320.4 to
 views-activity      SAIF of the sign-off's workload, 301 ports and
                     194,952 pins over 7,972.7 ns
 views-chains        the 16 chains with their lengths and polarity
+own-faults          23 of 23 damaged inputs caught, and the good
+                    inputs pass as controls
 =================== ================================================
 
 The views were written with VIEWS_RESULTS pointed at the final database
@@ -204,8 +228,8 @@ model, and each got a wrapper. The wrappers are now written once per model
 8 Not Run or Not Met
 ====================
 
-- The ECO stage's routed database, and with it the sign-off, views and own
-  checks of the repaired design.
+- The full sign-off, the views and the own checks of the ECO stage's
+  database; only slack, electrical, clocks and routing were judged on it.
 - The clock slew on the u_store.p2_clk leaf: no change to the tree yet.
 - A --record run of the full sign-off on run 12. Only slack and routing
   were recorded (``signoff run --only slack,routing --record`` on the same

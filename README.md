@@ -15,16 +15,17 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 **Status: not signed off.** Run 12 routed the design to the end for the
 first time: detailed routing converged to zero violations in seven passes,
-and the sign-off of the routed database passes routing, DRC, LVS and IR
+and the full sign-off of the final database passes routing, DRC, LVS and IR
 drop in every mode and corner. It ended SIGNOFF FAIL on slack, clocks,
-electrical and record. Setup misses by 9.8 ps at one endpoint and hold by
-4.7 ps at eleven, data slew is over its limit on the scan-enable
-distribution, clock slew is over on ten clock pins, six scan ports sit
-beside logic without a buffer, and the record held run 10's figures. Each
-miss now stands in `signoff/pending`. The ECO stage, which repairs all but
-the clock slew on the routed database, stopped twice on the router, and its
-third attempt had not finished (see Open items), so the figures below are
-those of the routed database before the ECO.
+electrical and record: setup missed by 9.8 ps at one endpoint and hold by
+4.7 ps at eleven, data slew was over its limit on the scan-enable
+distribution, clock slew on ten clock pins, six scan ports sat beside logic
+without a buffer, and the record held run 10's figures. The ECO stage then
+finished on its third attempt, and a partial sign-off of its database
+(slack, electrical, clocks and routing) shows hold met, the ports buffered
+and data slew down to six pins, but setup worse at the same endpoint
+(-21.9 ps). Each remaining miss stands in `signoff/pending`. The table below
+gives the full sign-off of the database before the ECO.
 
 ## RTL freeze
 
@@ -66,6 +67,7 @@ stage; its sign-off ran on the final database (`-D odb=... -D gds=...` to
 | Port buffers | every port behind a buffer | 6 scan ports beside logic | sign-off of run 12, d23508e |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 12, d23508e |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the final netlist (16 chains, 11,811 of 11,811 flops; four outputs known from edge 5 of reset; MBIST fails on both planted faults) | run 12, d23508e (`make netlist-checks`, after e122103) |
+| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 12, d23508e (`make own-faults` on the final database before the ECO) |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | all written from run 12's final database before the ECO and read back (LEF 301 pins on their sides, GDS top cell and 42 layers, Liberty against the block at slow), with the bump map, the virus SAIF, the clock figures and the scan chains | run 12, d23508e (`make views views-readback views-clocks views-activity views-chains`) |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
@@ -79,25 +81,29 @@ on one colour scale.
 
 Each stands in `signoff/pending` with its figure, from run 12.
 
-- The ECO stage did not finish in run 12. The router stopped on a pin
-  without an access point (DRT-1231 on u_table.entry_slot[1369]_reg/D), a
-  pin whose net and cells the repair had not touched. The stage now frees
-  such a pin's net and routes again, and keeps those pins for the next
-  attempt. Its repair read +10.7 ps setup and +10.0 ps hold on the
-  extracted routed database before that stop.
-- Setup misses by 9.8 ps at SS at one endpoint, the enable of a tag clock
-  gate of the in-flight table (s2_entry[4]_reg to set 4, way 4), in func
-  and mbist. Run 10 missed by 52.4 ps at 127 endpoints.
-- Hold misses by 4.7 ps at FF at eleven endpoints (s2_info to log_info).
-- Data slew is over 0.32 ns on 122 pins at SS, the SE pins behind the
-  scan-enable buffers (a BUFx10 drives 80 scan flops), which the ECO
-  repairs.
+- The ECO stage finished in run 12 only on its third attempt. The router
+  twice stopped on a pin without an access point (DRT-1231 on
+  u_table.entry_slot[1369]_reg/D), a pin whose net and cells the repair had
+  not touched. The stage now frees such a pin's net, routes again, and keeps
+  those pins for the next attempt. Its repair read +10.7 ps setup and
+  +10.0 ps hold, taking the changed nets from global-route estimates.
+- On the ECO stage's database (partial sign-off of slack, electrical,
+  clocks and routing): routing passes, hold passes, every port has its
+  buffer, data slew is over on 6 pins at SS (worst 0.380 ns), and setup
+  misses by 21.9 ps at the tag-gate enable below.
+- Setup misses at SS at one endpoint, the enable of a tag clock gate of
+  the in-flight table (s2_entry[4]_reg to set 4, way 4), in func and
+  mbist: by 9.8 ps before the ECO and 21.9 ps after it. Run 10 missed by
+  52.4 ps at 127 endpoints.
+- Before the ECO, hold missed by 4.7 ps at FF at eleven endpoints (s2_info
+  to log_info) and data slew was over 0.32 ns on 122 pins at SS, the SE
+  pins behind the scan-enable buffers (a BUFx10 drove 80 scan flops).
 - Clock slew is 76.8 ps at TT on ten pins, worst
   u_store.p2_forward[2]_reg/CLK on a leaf of the u_store.p2_clk subtree
   (run 10: 83.3 ps on five). The tree has not been changed for it.
-- Six scan ports (scan_in[9], scan_out[0] to [3] and [8]) sit on nets that
-  reach logic without a buffer, because the flow buffers the ports before
-  the chains are stitched. The ECO stage now buffers them.
+- Before the ECO, six scan ports (scan_in[9], scan_out[0] to [3] and [8])
+  sat on nets that reach logic without a buffer, because the flow buffers
+  the ports before the chains are stitched. The ECO stage buffers them.
 - The record check of run 12's sign-off failed on setup slack and wire
   length, which moved from run 10's record. A second run,
   `signoff run --only slack,routing --record` on the same database, wrote
@@ -116,9 +122,9 @@ Each stands in `signoff/pending` with its figure, from run 12.
   526 clock nets below the clock gates (runs 09 and 10), because the rule
   slowed the detailed router more than twofold; coupling onto those nets is
   therefore not bounded by spacing, and no analysis of it was made.
-- The views of the ECO stage's database, which run 12 did not reach. Run
-  12's views come from its final database before the ECO, written with
-  `VIEWS_RESULTS` pointed there.
+- The full sign-off, the views and the own checks of the ECO stage's
+  database. Run 12's views come from its final database before the ECO,
+  written with `VIEWS_RESULTS` pointed there.
 
 ## Tools
 
@@ -167,8 +173,8 @@ IR maps (`make ir-maps`), and runs the project's own checks:
 MBIST with planted macro faults) and `make own-faults`, which runs each own
 check on damaged inputs that it must fail on. In run 12 it ran from an
 empty build folder to the final stage in 2 h 40 min at eight threads
-(detailed routing 1 h 59 min) and then stopped in the ECO stage; see
-`runs/12_routed.rst`.
+(detailed routing 1 h 59 min) and then stopped in the ECO stage; the ECO
+stage's third attempt took 1 h 12 min. See `runs/12_routed.rst`.
 
 ## Contents
 
