@@ -283,7 +283,8 @@ test or run that covers it.
      - minor
      - The ECO stage gives every port whose net meets anything but buffers
        a BUFx2 of its own.
-     - run 12 (the stage's routed database not yet made)
+     - run 12, port_buffers passes on the ECO stage's database (partial
+       sign-off)
 
 2 Status of the covering runs
 =============================

@@ -33,5 +33,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11_closure_drt,f91337a,drt,,,,,24777,,first pass 24777 in about 33 min; the machine was restarted in the second pass and the run ended
 12_routed_grt,d23508e,grt,16.6,0.0,10.0,0,,8446,make signoff from an empty build folder; placement tree and global route equal to run 11 at eight threads
 12_routed_drt,d23508e,drt,,,,,0,8446,detailed route to the end: 24777 3952 2896 53 9 9 0 over seven passes in 1 h 49 min 38 s; 521206 um and 655769 vias
-12_routed_eco,aab0fe8,eco,10.7,0.0,10.0,,,,flow timing after the ECO repair on the extracted routes (from -9.8 and -4.7 ps); 93 hold buffers; the router stopped twice on DRT-1231 at u_table.entry_slot[1369]_reg/D; no routed ECO database
+12_routed_eco,e90de4b,eco,10.7,0.0,10.0,,0,,flow timing after the ECO repair (from -9.8 and -4.7 ps) with changed nets from global-route estimates; 93 hold buffers and 6 port buffers; two attempts stopped on DRT-1231 at u_table.entry_slot[1369]_reg/D; the third freed that pin's net up front and routed 2494 nets clean in 1 h 12 min
 12_routed_signoff,d23508e,final,-9.8,-9.8,-4.7,,0,8446,sign-off of the final database before the ECO (SS): FAIL on slack clocks electrical record; routing drc lvs ir pass; drc column is router and checker violations; VDD 2.34% and VSS 2.47% at 1.25 x virus power
+12_eco_signoff,e90de4b,eco,-21.9,-21.9,,,,,partial sign-off of the ECO database (slack electrical clocks routing) at SS: setup -21.9 ps at the tag-gate enable; hold met; data slew over on 6 pins; port buffers pass; routing passes
