@@ -101,13 +101,18 @@ A partial sign-off of the ECO stage's database then ran::
 Item                          Before the ECO        After the ECO
 ============================= ===================== =====================
 Setup, worst at SS            -9.8 ps, 1 endpoint   -21.9 ps, 1 endpoint
-Hold, worst at FF             -4.7 ps, 11 endpoints met
+Hold, worst at FF             -4.7 ps, 11 endpoints +8.3 ps
+Clock slew at TT              76.8 ps, 10 pins      77.9 ps, 10 pins
 Data slew over 0.32 ns at SS  122 pins              6 pins (worst 0.380 ns)
 Ports beside logic            6                     0
 Routing                       pass                  pass
 ============================= ===================== =====================
 
-The setup miss grew at the same tag-gate enable: the repair took the
+Setup at TT and FF and in shift mode is met with more than 217 ps, and hold
+is +29.0, +16.3 and +8.3 ps at SS, TT and FF in every mode. The partial run
+ended SIGNOFF FAIL on slack and electrical, because the pending rows of hold
+and port buffers no longer matched a miss, and OPEN on clocks. The setup
+miss grew at the same tag-gate enable: the repair took the
 changed nets from global-route estimates and read +10.7 ps, and their
 detailed routes came out slower. The rows of the misses that the ECO
 cleared left signoff/pending, whose rows now follow the ECO stage's

@@ -88,9 +88,10 @@ Each stands in `signoff/pending` with its figure, from run 12.
   those pins for the next attempt. Its repair read +10.7 ps setup and
   +10.0 ps hold, taking the changed nets from global-route estimates.
 - On the ECO stage's database (partial sign-off of slack, electrical,
-  clocks and routing): routing passes, hold passes, every port has its
-  buffer, data slew is over on 6 pins at SS (worst 0.380 ns), and setup
-  misses by 21.9 ps at the tag-gate enable below.
+  clocks and routing): routing passes, hold is met (+8.3 ps at FF), every
+  port has its buffer, data slew is over on 6 pins at SS (worst 0.380 ns),
+  clock slew is 77.9 ps on the same ten pins, and setup misses by 21.9 ps
+  at the tag-gate enable below.
 - Setup misses at SS at one endpoint, the enable of a tag clock gate of
   the in-flight table (s2_entry[4]_reg to set 4, way 4), in func and
   mbist: by 9.8 ps before the ECO and 21.9 ps after it. Run 10 missed by
