@@ -111,7 +111,9 @@ Routing                       pass                  pass
 Setup at TT and FF and in shift mode is met with more than 217 ps, and hold
 is +29.0, +16.3 and +8.3 ps at SS, TT and FF in every mode. The partial run
 ended SIGNOFF FAIL on slack and electrical, because the pending rows of hold
-and port buffers no longer matched a miss, and OPEN on clocks. The setup
+and port buffers no longer matched a miss, and OPEN on clocks. With the pending
+rows brought to this database, the same checks were run again
+(``--only slack,electrical,clocks``) and each ended OPEN. The setup
 miss grew at the same tag-gate enable: the repair took the
 changed nets from global-route estimates and read +10.7 ps, and their
 detailed routes came out slower. The rows of the misses that the ECO
