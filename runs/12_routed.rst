@@ -90,7 +90,8 @@ gives every port that shares its net with logic a buffer of its own
 that pin up front, added six port buffers, rerouted 2,494 nets and finished
 in 1 h 12 min, with no stop and an empty violation report from the router.
 The pin file for it was written from the log of the stop, since the stage
-that stopped did not yet keep it.
+that stopped did not yet keep it. The routed picture
+runs/katun_aoe_routed.png is of this database (``make routed-image``).
 
 A partial sign-off of the ECO stage's database then ran::
 

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 12](runs/katun_aoe_routed.png)
+![Routed layout, run 12, ECO database](runs/katun_aoe_routed.png)
 
 **Status: not signed off.** Run 12 routed the design to the end for the
 first time: detailed routing converged to zero violations in seven passes,
@@ -25,7 +25,9 @@ finished on its third attempt, and a partial sign-off of its database
 (slack, electrical, clocks and routing) shows hold met, the ports buffered
 and data slew down to six pins, but setup worse at the same endpoint
 (-21.9 ps). Each remaining miss stands in `signoff/pending`. The table below
-gives the full sign-off of the database before the ECO.
+gives the full sign-off of the database before the ECO, and the ECO
+database's figures where its partial sign-off judged them. DRC, LVS, IR,
+power and the views were not judged on the ECO database.
 
 ## RTL freeze
 
@@ -56,15 +58,15 @@ stage; its sign-off ran on the final database (`-D odb=... -D gds=...` to
 | Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement, 55.4% with the tree, repair and taps | run 12, d23508e (`make final-checks`) |
 | Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | run 12, d23508e |
 | SLVT share of instances | at most 35% | 7.73% (3,944 of 51,038) | run 12, d23508e (`make final-checks`) |
-| Setup, worst, func and mbist (SS / TT / FF) | not negative | -9.8 / +212.7 / +271.8 ps; 1 of 24,652 endpoints misses at SS | sign-off of run 12, d23508e |
-| Setup, worst, shift (SS / TT / FF) | not negative | +236.9 / +429.3 / +538.2 ps | sign-off of run 12, d23508e |
-| Hold, worst, every mode (SS / TT / FF) | not negative | +15.5 / +9.6 / -4.7 ps; 11 endpoints miss at FF | sign-off of run 12, d23508e |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | -9.8 / +212.7 / +271.8 ps; 1 of 24,652 endpoints misses at SS. ECO database: -21.9 / +217.9 / +277.1 ps (open) | sign-off of run 12, d23508e; ECO database, partial sign-off of run 12, e90de4b |
+| Setup, worst, shift (SS / TT / FF) | not negative | +236.9 / +429.3 / +538.2 ps. ECO database: +237.7 / +430.0 / +538.9 ps | sign-off of run 12, d23508e; ECO database, e90de4b |
+| Hold, worst, every mode (SS / TT / FF) | not negative | +15.5 / +9.6 / -4.7 ps; 11 endpoints miss at FF. ECO database: +29.0 / +16.3 / +8.3 ps (met) | sign-off of run 12, d23508e; ECO database, e90de4b |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.34% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.98% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 12 and `make ir-maps`, d23508e |
 | Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 12, d23508e |
-| Detailed route | no violation | 0 after seven passes (1 h 49 min 38 s at eight threads); routing check: 0 shorts, 0 opens | run 12, d23508e |
+| Detailed route | no violation | 0 after seven passes (1 h 49 min 38 s at eight threads); routing check: 0 shorts, 0 opens. ECO database: 0, routing check passes | run 12, d23508e; ECO database, e90de4b |
 | DRC, LVS | clean | DRC: no rule item beyond a stock block's (53 of 264 windows); LVS: 0 shorts, 0 opens | sign-off of run 12, d23508e |
-| Clock and data slew | 60 ps clock at TT, 0.32 ns data | clock 76.8 ps on 10 pins at TT; data over on 122 pins at SS (worst 0.398 ns) | sign-off of run 12, d23508e |
-| Port buffers | every port behind a buffer | 6 scan ports beside logic | sign-off of run 12, d23508e |
+| Clock and data slew | 60 ps clock at TT, 0.32 ns data | clock 76.8 ps on 10 pins at TT; data over on 122 pins at SS (worst 0.398 ns). ECO database: clock 77.9 ps on 10 pins, data over on 6 pins at SS (worst 0.380 ns) (both open) | sign-off of run 12, d23508e; ECO database, e90de4b |
+| Port buffers | every port behind a buffer | 6 scan ports beside logic. ECO database: every port buffered (met) | sign-off of run 12, d23508e; ECO database, e90de4b |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 12, d23508e |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the final netlist (16 chains, 11,811 of 11,811 flops; four outputs known from edge 5 of reset; MBIST fails on both planted faults) | run 12, d23508e (`make netlist-checks`, after e122103) |
 | Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 12, d23508e (`make own-faults` on the final database before the ECO) |
