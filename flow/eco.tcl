@@ -261,12 +261,86 @@ proc extract_routes {label} {
 }
 
 # Threshold-voltage swaps keep every pin's layout, so they need no new
-# route. They run inside an incremental global route, whose callbacks the
-# swap calls (without one the swap stops the session in the global router).
-proc swap_vt {margin} {
-    global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin $margin -verbose
-    global_route -end_incremental
+# route. Each pass takes the worst setup path at the slow corner and gives
+# every cell on it that is not yet of the fastest flavour its SLVT twin,
+# until the worst slack reaches the margin or the worst path has no cell
+# left to swap. The swap is made in the database alone: the resizer's swap
+# runs inside an incremental global route, whose end takes the wires off
+# every net of a swapped cell (seen in run 13, where 22 nets were left
+# unrouted).
+proc swap_vt {margin label} {
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set pass 0} {$pass < 500} {incr pass} {
+        if {[sta::worst_slack -max -corner slow] >= $margin} {
+            break
+        }
+        set worst ""
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                set worst $path_end
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+        set changed 0
+        foreach pin [[$worst path] pins] {
+            if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] match stem]} {
+                continue
+            }
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" &&
+                    [$iterm isOutputSignal]} {
+                    set clock 1
+                }
+            }
+            set fast [[ord::get_db] findMaster ${stem}SL]
+            if {$clock || $fast eq "NULL" || [barred [$fast getName]]} {
+                continue
+            }
+            $inst swapMaster $fast
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+        incr swapped $changed
+    }
+    puts "KATUN eco $label vt_swaps $swapped"
+}
+
+# Cells that the flow bars, apart from the scan flops that this stage
+# allows.
+proc barred {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {![string match {SDF*} $pattern] && [string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Signal nets with two or more terminals and no wire.
+proc unrouted_nets {} {
+    set bare {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend bare [$net getName]
+        }
+    }
+    return $bare
 }
 
 # ----------------------------------------------------------------------------
@@ -473,19 +547,8 @@ eco_summary "round1_extracted"
 # nets from global routes and stopped on nets whose routes did not reach
 # every pin (RSZ-0074).
 if {[sta::worst_slack -max -corner slow] < 5.0} {
-    swap_vt 5
+    swap_vt 5 round1
     eco_summary "round1_swapped"
-}
-
-# Cells that the flow bars, apart from the scan flops that this stage
-# allows.
-proc barred {name} {
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {![string match {SDF*} $pattern] && [string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # The next larger drive of the same function and flavour, or "". A hold
@@ -576,12 +639,16 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0} {
     extract_routes round2
     eco_summary "round2_extracted"
     if {[sta::worst_slack -max -corner slow] < 3.0} {
-        swap_vt 3
+        swap_vt 3 round2
         eco_summary "round2_swapped"
     }
 }
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_after [join $item { }]"
+}
+set bare [unrouted_nets]
+if {[llength $bare] > 0} {
+    error "eco: [llength $bare] signal nets have no wire: [lrange $bare 0 9]"
 }
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
