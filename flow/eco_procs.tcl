@@ -1,0 +1,496 @@
+# ----------------------------------------------------------------------------
+# eco_procs.tcl  Procedures of the ECO stage's two sessions
+# ----------------------------------------------------------------------------
+# Sourced by flow/eco.tcl and flow/eco_round2.tcl after the design is
+# loaded.
+
+# Data pins over the slew limit, read from the timer's own report.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Register clock pins whose slew at the slow corner exceeds the bound
+# below. The specification's clock slew limit (60 ps) is judged at the
+# typical corner, which this session does not load, and on the registers'
+# clock pins. In run 12 the registers' clock pins read 0.90 to 0.93 times
+# their slow-corner slew at typical (u_store.p2_forward[2]_reg/CLK: 82.7 ps
+# here, 76.8 ps at typical), so 59 ps here stands for about 54 ps there.
+set ::eco_clock_slew_bound 59.0
+proc clock_slew_violators {} {
+    set over {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+                ![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set pin "[[$iterm getInst] getName]/CLK"
+            set slew [get_property [get_pins $pin] slew_max]
+            if {$slew > $::eco_clock_slew_bound} {
+                lappend over [list $pin $slew [$net getName]]
+            }
+        }
+    }
+    return $over
+}
+
+proc eco_summary {label} {
+    set clock_over [clock_slew_violators]
+    set worst_clock 0.0
+    foreach item $clock_over {
+        set worst_clock [expr {max($worst_clock, [lindex $item 1])}]
+    }
+    puts [format "KATUN timing %-18s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f slew_pins %d clock_slew_pins %d worst_clock_slew_ps %.1f" \
+        $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast] \
+        [llength [slew_violators]] [llength $clock_over] $worst_clock]
+}
+
+
+# ----------------------------------------------------------------------------
+# Procedures of a repair round
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+# A cell's footprint: its master without the threshold-voltage flavour. A
+# change of flavour alone keeps the layout of every pin (the kit's cells of
+# one function and size differ only in their implant layers), so such a cell
+# keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+    return $name
+}
+
+proc snapshot {} {
+    set block [ord::get_db_block]
+    set ::pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set ::pins_before [$net getName] [net_pins $net]
+    }
+    set ::place_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::place_before [$inst getName] [list {*}[$inst getLocation] [footprint [$inst getMaster]]]
+    }
+}
+
+# Every other cell is locked so that only new and resized cells move in
+# legalization.
+proc lock_cells {} {
+    set ::locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
+    }
+}
+
+proc unlock_cells {} {
+    foreach inst $::locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Every net whose pins changed, or whose cells moved or changed footprint,
+# loses its wires and is routed again. Cells within 1 um of a moved or new
+# cell, in its row and the rows beside it, lose their wires too: the router
+# finds no access point on such a pin while its old wire stays (DRT-1231,
+# seen in run 12 on a flop beside the repair).
+proc free_changed_wires {label} {
+    set block [ord::get_db_block]
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [footprint [$inst getMaster]]]
+        if {![dict exists $::place_before $name] || [dict get $::place_before $name] ne $now} {
+            dict set moved $name 1
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set reach [$block getDbUnitsPerMicron]
+    set spans [dict create]
+    foreach name [dict keys $moved] {
+        set box [[$block findInst $name] getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            dict lappend spans $near_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+        }
+    }
+    set near [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        if {![dict exists $spans $row]} {
+            continue
+        }
+        foreach span [dict get $spans $row] {
+            if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+                dict set near [$inst getName] 1
+                break
+            }
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set pins [net_pins $net]
+        set changed [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {[dict exists $moved $inst_name] || [dict exists $near $inst_name]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "KATUN eco $label moved_or_new_cells [dict size $moved] near_cells [dict size $near] rerouted_nets $rerouted"
+}
+
+# The router stops on the first pin that it finds no access point for
+# (DRT-1231), even one on a net that the repair left alone, as on
+# u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire
+# and the route is started again. The pins are read from this session's log.
+# Each stop costs a quarter of an hour, so the pins of earlier stops, kept
+# in the build folder, are freed before the first attempt.
+proc free_pins {block pins} {
+    set freed 0
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            continue
+        }
+        puts "KATUN eco pin_without_access $pin net [[$iterm getNet] getName]"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr freed
+    }
+    return $freed
+}
+
+proc route_with_retry {label} {
+    set block [ord::get_db_block]
+    set pins_file $::env(REPORTS_DIR)/eco_pins_without_access.txt
+    if {[file exists $pins_file]} {
+        set stream [open $pins_file]
+        free_pins $block [split [string trim [read $stream]] "\n"]
+        close $stream
+    }
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    set attempt 0
+    set start [clock seconds]
+    while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$label.rpt -verbose 0} message]} {
+        incr attempt
+        set stream [open $log_file]
+        set pins [dict create]
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]] {
+            dict set pins $pin 1
+        }
+        close $stream
+        set stream [open $pins_file a]
+        puts $stream [join [dict keys $pins] "\n"]
+        close $stream
+        if {[free_pins $block [dict keys $pins]] == 0 || $attempt > 4} {
+            error "eco: detailed route of $label failed ($message)"
+        }
+    }
+    puts "KATUN eco $label routed in [expr {[clock seconds] - $start}] s after $attempt stops"
+}
+
+# The routed nets are extracted with the kit's rules, as the final report
+# does, and read at both corners, so that the next repair and the judgement
+# after it see the detailed routes, not their global estimates.
+define_process_corner -ext_model_index 0 X
+proc extract_routes {label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(REPORTS_DIR)/eco_$label.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Threshold-voltage swaps keep every pin's layout, so they need no new
+# route. Each pass takes the worst setup path at the slow corner and gives
+# every cell on it that is not yet of the fastest flavour its SLVT twin,
+# until the worst slack reaches the margin or the worst path has no cell
+# left to swap. The swap is made in the database alone: the resizer's swap
+# runs inside an incremental global route, whose end takes the wires off
+# every net of a swapped cell (seen in run 13, where 22 nets were left
+# unrouted).
+proc swap_vt {margin label} {
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set pass 0} {$pass < 500} {incr pass} {
+        if {[sta::worst_slack -max -corner slow] >= $margin} {
+            break
+        }
+        set worst ""
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                set worst $path_end
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+        set changed 0
+        foreach pin [[$worst path] pins] {
+            if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] match stem]} {
+                continue
+            }
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" &&
+                    [$iterm isOutputSignal]} {
+                    set clock 1
+                }
+            }
+            set fast [[ord::get_db] findMaster ${stem}SL]
+            if {$clock || $fast eq "NULL" || [barred [$fast getName]]} {
+                continue
+            }
+            $inst swapMaster $fast
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+        incr swapped $changed
+    }
+    puts "KATUN eco $label vt_swaps $swapped"
+}
+
+# Cells that the flow bars, apart from the scan flops that this stage
+# allows.
+proc barred {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {![string match {SDF*} $pattern] && [string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Signal nets with two or more terminals and no wire.
+proc unrouted_nets {} {
+    set bare {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend bare [$net getName]
+        }
+    }
+    return $bare
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves over the slew bound
+# ----------------------------------------------------------------------------
+# A leaf whose far pins exceed the bound drives too much resistive wire
+# (run 12: clknet_3_7_0_u_store.p2_clk, one BUFx12 at the west end of ten
+# sinks spread over 39 by 41 um). It is split at the same level of the
+# tree: its sinks are parted in two groups by distance, a copy of the
+# driver on the same input net takes the far group, and each driver moves
+# to the middle of its group.
+proc split_clock_leaf {net_name index} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 4} {
+        puts "KATUN eco clock_leaf $net_name not split ([llength $loads] loads)"
+        return
+    }
+    set driver_inst [$driver getInst]
+    if {![string match {BUF*} [[$driver_inst getMaster] getName]]} {
+        puts "KATUN eco clock_leaf $net_name not split (driver [[$driver_inst getMaster] getName])"
+        return
+    }
+    set input_net [[$driver_inst findITerm A] getNet]
+    set points {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    # Two groups by distance: seeded with the two sinks farthest apart, each
+    # sink joins the nearer middle, and the middles are found again.
+    set seeds {}
+    set widest -1
+    foreach a $points {
+        foreach b $points {
+            set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+            if {$d > $widest} {
+                set widest $d
+                set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set groups [list {} {}]
+        foreach p $points {
+            set d0 [expr {abs([lindex $p 1] - [lindex $seeds 0 0]) + abs([lindex $p 2] - [lindex $seeds 0 1])}]
+            set d1 [expr {abs([lindex $p 1] - [lindex $seeds 1 0]) + abs([lindex $p 2] - [lindex $seeds 1 1])}]
+            set g [expr {$d0 <= $d1 ? 0 : 1}]
+            lset groups $g [concat [lindex $groups $g] [list $p]]
+        }
+        set seeds {}
+        foreach group $groups {
+            set sx 0
+            set sy 0
+            foreach p $group {
+                incr sx [lindex $p 1]
+                incr sy [lindex $p 2]
+            }
+            lappend seeds [list [expr {$sx / max(1, [llength $group])}] [expr {$sy / max(1, [llength $group])}]]
+        }
+    }
+    set middles {}
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach p $group {
+            incr sx [lindex $p 1]
+            incr sy [lindex $p 2]
+        }
+        lappend middles [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    # The driver keeps the group nearer to it.
+    set location [$driver_inst getLocation]
+    set distances {}
+    foreach middle $middles {
+        lappend distances [expr {abs([lindex $middle 0] - [lindex $location 0]) + abs([lindex $middle 1] - [lindex $location 1])}]
+    }
+    set keep [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $keep}]
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] "eco_clkbuf_$index"]
+    set copy_net [odb::dbNet_create $block "eco_clknet_$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach p [lindex $groups $far] {
+        set iterm [lindex $p 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set core [$block getCoreArea]
+    foreach inst [list $driver_inst $copy] middle [list [lindex $middles $keep] [lindex $middles $far]] {
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max([lindex $middle 0] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max([lindex $middle 1], [$core yMin]), [$core yMax] - 1000)}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+    }
+    puts "KATUN eco clock_leaf $net_name split: [llength [lindex $groups $keep]] sinks stay on [$driver_inst getName], [llength [lindex $groups $far]] move to [$copy getName] ([$copy_net getName])"
+}
+
+
+# The next larger drive of the same function and flavour, or "". A hold
+# buffer becomes the smallest buffer of its flavour.
+proc larger_master {master} {
+    if {[regexp {^HB.*(_ASAP7_75t_(?:R|L|SL))$} [$master getName] match flavour]} {
+        return [[ord::get_db] findMaster BUFx2$flavour]
+    }
+    if {![regexp {^(.+x)(\d+)(f?)(_ASAP7_75t_(?:R|L|SL))$} [$master getName] match base drive suffix flavour]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^[string map {. \\.} $base](\\d+)f?$flavour\$" [$candidate getName] match other] &&
+                $other > $drive && ($best eq "" || $other < $best_drive) &&
+                ![barred [$candidate getName]]} {
+                set best $candidate
+                set best_drive $other
+            }
+        }
+    }
+    return $best
+}
+
+proc upsize_slew_drivers {} {
+    set block [ord::get_db_block]
+    set count 0
+    set drivers [dict create]
+    foreach pin [slew_violators] {
+        regsub -all {([][])} $pin {\\\1} odb_pin
+        set iterm [$block findITerm $odb_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "KATUN eco slew_pin $pin not found"
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set drivers [[$other getInst] getName] $pin
+            }
+        }
+    }
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set bigger [larger_master [$inst getMaster]]
+        if {$bigger eq ""} {
+            puts "KATUN eco slew_driver $name [[$inst getMaster] getName] has no larger drive"
+            continue
+        }
+        puts "KATUN eco slew_driver $name [[$inst getMaster] getName] to [$bigger getName] for [dict get $drivers $name]"
+        $inst swapMaster $bigger
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+
+proc sta_leaves {} {
+    set leaves [dict create]
+    foreach item [clock_slew_violators] {
+        dict set leaves [lindex $item 2] 1
+    }
+    return [dict keys $leaves]
+}
