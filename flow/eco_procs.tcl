@@ -228,14 +228,14 @@ proc route_with_retry {label} {
     puts "KATUN eco $label routed in [expr {[clock seconds] - $start}] s after $attempt stops"
 }
 
-# The routed nets are extracted with the kit's rules, as the final report
-# does, and read at both corners, so that the next repair and the judgement
-# after it see the detailed routes, not their global estimates.
-define_process_corner -ext_model_index 0 X
-proc extract_routes {label} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(REPORTS_DIR)/eco_$label.spef
-    write_spef $spef
+# The routed nets' parasitics, extracted with the kit's rules in a session
+# of their own (flow/eco_extract.tcl), are read at both corners, so that
+# the judgement sees the detailed routes, not their global estimates. The
+# extraction is never run in a session that writes the database: after it
+# the router's checker found 42,979 markers in a 20 by 32 um window that
+# held 35 before (run 13), and a database written after it failed the
+# sign-off's routing and DRC checks across the block.
+proc read_routes {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }

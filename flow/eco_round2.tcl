@@ -1,11 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco_round2.tcl  Second session of the ECO stage: judged on extracted routes
 # ----------------------------------------------------------------------------
-# The first session's routed database is loaded in a session of its own:
-# a second detailed route in the session of the first wrote signal wires
-# over the M2 rails and broke the spacing and area rules across the whole
-# block (run 13: 43,000 markers in a 20 by 32 um window, against 35 after
-# the first route), while the router's own report stayed empty.
+# The first session's routed database is loaded with the parasitics that
+# flow/eco_extract.tcl extracted from it. This session writes
+# 6_eco_round2.odb; flow/eco_finish.tcl judges it on its own extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_round1.odb 6_final.sdc
@@ -21,7 +19,7 @@ while {[$block findInst eco_clkbuf_$index] ne "NULL"} {
     incr index
 }
 
-extract_routes round1
+read_routes $::env(KATUN_ECO_SPEF)
 eco_summary "round1_extracted"
 
 # ----------------------------------------------------------------------------
@@ -59,30 +57,5 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0} {
     free_changed_wires round2
     global_route -end_incremental
     route_with_retry round2
-    extract_routes round2
-    eco_summary "round2_extracted"
-    if {[sta::worst_slack -max -corner slow] < 3.0} {
-        swap_vt 3 round2
-        eco_summary "round2_swapped"
-    }
 }
-foreach item [clock_slew_violators] {
-    puts "KATUN eco clock_slew_after [join $item { }]"
-}
-set bare [unrouted_nets]
-if {[llength $bare] > 0} {
-    error "eco: [llength $bare] signal nets have no wire: [lrange $bare 0 9]"
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
-
-
-# ----------------------------------------------------------------------------
-# Fill and write
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
+write_db $::env(RESULTS_DIR)/6_eco_round2.odb

@@ -48,7 +48,7 @@ ROUTE_INPUTS :=
 STAGE_ARGS_route := SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 FINAL_INPUTS := $(KATUN_ROOT)/flow/layer_rc.tcl
-ECO_INPUTS   := $(addprefix $(KATUN_ROOT)/flow/,eco.tcl eco_procs.tcl eco_round2.tcl)
+ECO_INPUTS   := $(addprefix $(KATUN_ROOT)/flow/,eco.tcl eco_procs.tcl eco_extract.tcl eco_round2.tcl eco_finish.tcl)
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/katun_aoe/eco
 
 # Each stage reads the head of config.mk and its own sections, from its
@@ -133,13 +133,21 @@ final: route
 eco: final
 	@$(call stage_guard,eco,final,$(ECO_INPUTS),../eco/6_final.gds); \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	rm -f $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco_round1.odb && \
+	rm -f $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco_round1.odb $(FLOW_RESULTS)/6_eco_round2.odb && \
 	$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
 	test -f $(FLOW_RESULTS)/6_eco_round1.odb && \
 	grep "^KATUN" $(FLOW_LOGS)/7_eco.log && \
-	$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=7_eco_round2 > /dev/null && \
+	KATUN_ECO_DB=6_eco_round1.odb KATUN_ECO_SPEF=$(FLOW_REPORTS)/eco_round1.spef \
+	    $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract1 > /dev/null && \
+	KATUN_ECO_SPEF=$(FLOW_REPORTS)/eco_round1.spef \
+	    $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=7_eco_round2 > /dev/null && \
+	test -f $(FLOW_RESULTS)/6_eco_round2.odb && \
+	KATUN_ECO_DB=6_eco_round2.odb KATUN_ECO_SPEF=$(FLOW_REPORTS)/eco_round2.spef \
+	    $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract2 > /dev/null && \
+	KATUN_ECO_SPEF=$(FLOW_REPORTS)/eco_round2.spef \
+	    $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=7_eco_finish > /dev/null && \
 	test -f $(FLOW_RESULTS)/6_eco.odb && \
-	grep "^KATUN" $(FLOW_LOGS)/7_eco_round2.log && \
+	grep -h "^KATUN" $(FLOW_LOGS)/7_eco_round2.log $(FLOW_LOGS)/7_eco_finish.log && \
 	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
 	cp $(FLOW_RESULTS)/6_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	cp $(FLOW_RESULTS)/6_eco.sdc $(ECO_RESULTS)/6_final.sdc && \

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# eco_finish.tcl  Last session of the ECO stage: swaps, checks, fill
+# ----------------------------------------------------------------------------
+# Loads 6_eco_round2.odb with the parasitics that flow/eco_extract.tcl
+# extracted from it, fixes what setup still misses by threshold-voltage
+# swaps (no route), checks that every signal net has its wire, fills and
+# writes 6_eco.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_round2.odb 6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_procs.tcl]
+read_routes $::env(KATUN_ECO_SPEF)
+eco_summary "round2_extracted"
+if {[sta::worst_slack -max -corner slow] < 3.0} {
+    swap_vt 3 round2
+    eco_summary "round2_swapped"
+}
+foreach item [clock_slew_violators] {
+    puts "KATUN eco clock_slew_after [join $item { }]"
+}
+set bare [unrouted_nets]
+if {[llength $bare] > 0} {
+    error "eco: [llength $bare] signal nets have no wire: [lrange $bare 0 9]"
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco.sdc
