@@ -15,8 +15,10 @@ specification was changed for each. Rows DR-1 to DR-8 come from the first
 review, and rows DR-9 to DR-13 from a second review of the corrected plan.
 Rows DR-14 to DR-17 were found later, while the RTL and the flow were
 written, rows DR-18 to DR-23 by reading the first routed design (run 10),
-and row DR-24 by reading the first converged route (run 12). The table gives the failing case, its severity, the fix and the
-test or run that covers it.
+row DR-24 by reading the first converged route (run 12), and rows DR-25
+and DR-26 by reading the ECO stage's results on that route (run 13). The
+table gives the failing case, its severity, the fix and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +287,46 @@ test or run that covers it.
        a BUFx2 of its own.
      - run 12, port_buffers passes on the ECO stage's database (partial
        sign-off)
+   * - DR-25
+     - A leaf of the gated clock u_store.p2_clk drives ten sinks spread
+       over 39 by 41 um from one BUFx12 at its west end. The routed leaf
+       gives its far register pins 76.8 ps of clock slew at the typical
+       corner (limit 60 ps), and a u_log write-gate leaf gives 60.9 ps.
+       The tree builder's clustering, not a detour of the route, makes
+       the spread.
+     - minor
+     - The ECO stage splits a leaf whose register pins exceed 59 ps at the
+       slow corner: a copy of its driver on the same input net takes the
+       far group of sinks, and each driver moves to the middle of its
+       group. It looks again after its first route.
+     - run 13, clock slew item of the sign-off on the ECO stage's database
+   * - DR-26
+     - The ECO stage's repair takes the nets it changes from global-route
+       estimates. In run 12 it read +10.7 ps of setup, and the routed
+       result missed by 21.9 ps; in run 13 the first route missed by
+       56.1 ps on the extracted parasitics.
+     - serious
+     - After each route the stage extracts the routed nets with the kit's
+       rules, in a session that writes only the SPEF (on run 12's ECO
+       database this gave the sign-off's setup slack within 0.1 ps and its
+       hold at the fast corner within 1.1 ps), fixes setup by
+       threshold-voltage swaps made in the database, which keep every
+       pin's layout and need no route, and gives a data pin still over the
+       slew limit a stronger driver before one more route. Extraction in a
+       session that then writes the database, and the resizer's swap inside
+       an incremental global route, each broke the routed database in run
+       13 (see that run's record, section 2).
+     - run 13, slack and electrical items of the sign-off on the ECO
+       stage's database
 
 2 Status of the covering runs
 =============================
 
 The testbench runs named above have all been run on the RTL and pass, and
 the Murphi models have been run as given in Katun-AOE Protocol Models. On
-run 12's routed database the sign-off ran the gate-level bench, the
-crossing check and timing in every mode and corner, and the project's own
-checks ran the four-state reset simulation, the scan shift and MBIST with
-planted faults. Those pass, except the timing and slew misses listed with
-DR-18 and DR-23, which stand in the open items of the sign-off.
+run 13's ECO database the sign-off ran the gate-level bench, the crossing
+check and timing in every mode and corner, and the project's own checks ran
+the four-state reset simulation, the scan shift and MBIST with planted
+faults. Those pass. Setup, hold and clock slew are met there (DR-18, DR-25,
+DR-26); the data slew of one net (DR-23's repair, not finished) stands in
+the open items of the sign-off.

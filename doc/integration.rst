@@ -25,7 +25,18 @@ commit d23508e, final database before the ECO), as in that of run 10, these
 obstructions end at x = 327.942 um, 1.08 um short of the east edge, so the
 chip must keep its own routes out of that strip.
 
-The block is not signed off. Its measured figures come from run 12, the
+The block is not signed off. Run 13 ran the sign-off on the ECO stage's database of
+run 12's route (flow inputs of commit d23508e to the final stage, ECO
+stage of commit ade3b1a): setup and hold are met in every mode and corner
+(worst setup +4.8 ps at SS, worst hold +5.8 ps at FF), clock slew is
+51.0 ps at TT, and routing, DRC, LVS and IR pass; data slew exceeds
+0.32 ns on 12 loads of one net, which stands open. The hand-off views in
+the build folder were written again from that database (``make views``),
+and the figures quoted below come from run 12's final database before
+the ECO unless they name run 13; the
+differences are small (wire length 520,946 against 521,206 um, power
+52.8 against 52.7 mW, IR drop at 1.25 times the virus power VDD 2.35%
+against 2.34% and VSS 2.47% in both). The other measured figures come from run 12, the
 first database whose detailed route converged, with no violation after seven
 passes. The ECO stage of run 12 finished only after its views were made,
 so its views and figures come from the final database before the ECO. The sign-off of that database
@@ -662,6 +673,10 @@ mbist  -4.7 ps    the same                                      -8.7 to
 shift  -4.7 ps    the same                                      -8.7 to
                                                                 -10.7 ps
 ====== ========== ============================================= =============
+
+On run 13's ECO database hold is met at every corner: +24.4 ps at SS,
++15.1 ps at TT and +5.8 ps at FF in every mode, which leaves -0.2 to
++1.8 ps when the 4 to 6 ps below are taken.
 
 On this kit, hold inside a block reads 4 to 6 ps worse when the chip is
 timed flat than in the block's own timing. Run 12 therefore misses hold at

@@ -36,3 +36,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12_routed_eco,e90de4b,eco,10.7,0.0,10.0,,0,,flow timing after the ECO repair (from -9.8 and -4.7 ps) with changed nets from global-route estimates; 93 hold buffers and 6 port buffers; two attempts stopped on DRT-1231 at u_table.entry_slot[1369]_reg/D; the third freed that pin's net up front and routed 2494 nets clean in 1 h 12 min
 12_routed_signoff,d23508e,final,-9.8,-9.8,-4.7,,0,8446,sign-off of the final database before the ECO (SS): FAIL on slack clocks electrical record; routing drc lvs ir pass; drc column is router and checker violations; VDD 2.34% and VSS 2.47% at 1.25 x virus power
 12_eco_signoff,e90de4b,eco,-21.9,-21.9,,,,,partial sign-off of the ECO database (slack electrical clocks routing) at SS: setup -21.9 ps at the tag-gate enable; hold met; data slew over on 6 pins; port buffers pass; routing passes
+13_eco_round1,958bc31,eco,-56.1,-721.0,5.8,,0,,ECO session 1 on run 12's routed database: 6 port buffers 14 slew buffers 95 hold buffers 5 swaps and two clock leaves split; 2668 nets routed in 1 h 7 min; timing from the extracted route (the repair had estimated +10.7 ps)
+13_eco_round2,ade3b1a,eco,-2.5,-3.9,5.8,,0,,ECO sessions 2 to 4: 25 database swaps (+13.6 ps) four drivers sized one clock leaf split; 234 nets routed in 1 h 0 min; timing from the extracted route
+13_eco_final,ade3b1a,eco,4.8,0.0,5.8,,0,,ECO session 5: 7 database swaps; every signal net routed; 12 data pins of net11144 still over the slew limit
+13_eco_signoff,ade3b1a,eco,4.8,0.0,5.8,,0,8459,sign-off of the ECO database (SS setup; FF hold): FAIL on slack and clocks through run 12's pending rows only (both met; clock slew 51.0 ps at TT); electrical open (12 pins of one net); routing drc lvs ir record pass; VDD 2.35% and VSS 2.47% at 1.25 x virus power
