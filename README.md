@@ -77,7 +77,9 @@ The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps before
 the grid repair are `runs/katun_aoe_ir_VDD_run10.png` and
 `runs/katun_aoe_ir_VSS_run10.png`, and after it
-`runs/katun_aoe_ir_VDD_run12.png` and `runs/katun_aoe_ir_VSS_run12.png`,
+`runs/katun_aoe_ir_VDD_run12.png` and `runs/katun_aoe_ir_VSS_run12.png`
+(and on run 13's ECO database `runs/katun_aoe_ir_VDD_run13.png` and
+`runs/katun_aoe_ir_VSS_run13.png`, from `make ir-maps SIGNOFF_OUT=build/signoff/run13`),
 on one colour scale.
 
 ## Open items
