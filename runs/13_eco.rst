@@ -205,7 +205,7 @@ activity), and the good inputs passed as controls.
 With signoff/pending brought to this database (the slack and clocks rows
 removed, the electrical row rewritten), ``signoff run --only
 slack,clocks,electrical --out build/signoff/run13_pending`` ran; slack
-passed (54 of 54) and electrical ended OPEN.
+(54 of 54) and clocks (24 of 24) passed, and electrical ended OPEN.
 
 7 Not Run or Not Met
 ====================
