@@ -332,7 +332,7 @@ proc unrouted_nets {} {
 # tree: its sinks are parted in two groups by distance, a copy of the
 # driver on the same input net takes the far group, and each driver moves
 # to the middle of its group.
-proc split_clock_leaf {net_name index} {
+proc split_clock_leaf {net_name index {prefix eco_clkbuf}} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     set driver NULL
@@ -409,9 +409,9 @@ proc split_clock_leaf {net_name index} {
     }
     set keep [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
     set far [expr {1 - $keep}]
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] "eco_clkbuf_$index"]
-    set copy_net [odb::dbNet_create $block "eco_clknet_$index"]
-    $copy_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] "${prefix}_$index"]
+    set copy_net [odb::dbNet_create $block "${prefix}_net_$index"]
+    $copy_net setSigType [$net getSigType]
     [$copy findITerm A] connect $input_net
     [$copy findITerm Y] connect $copy_net
     foreach p [lindex $groups $far] {
@@ -485,6 +485,21 @@ proc upsize_slew_drivers {} {
         incr count
     }
     return $count
+}
+
+# Nets of data pins still over the slew limit whose driver is a buffer.
+proc slew_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin [slew_violators] {
+        regsub -all {([][])} $pin {\\\1} odb_pin
+        set iterm [$block findITerm $odb_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict set nets [[$iterm getNet] getName] 1
+    }
+    return [dict keys $nets]
 }
 
 proc sta_leaves {} {

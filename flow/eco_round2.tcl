@@ -50,6 +50,14 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0} {
         split_clock_leaf $net_name $index
         incr index
     }
+    # A data net still over the limit after its driver reached the largest
+    # cell is split like a clock leaf: a copy of its driver on the same
+    # input net takes the far group of loads.
+    set data_index 0
+    foreach net_name [slew_nets] {
+        split_clock_leaf $net_name $data_index eco_slewbuf
+        incr data_index
+    }
     eco_summary "round2_sized"
     unlock_cells
     detailed_placement
