@@ -328,5 +328,6 @@ run 13's ECO database the sign-off ran the gate-level bench, the crossing
 check and timing in every mode and corner, and the project's own checks ran
 the four-state reset simulation, the scan shift and MBIST with planted
 faults. Those pass. Setup, hold and clock slew are met there (DR-18, DR-25,
-DR-26); the data slew of one net (DR-23's repair, not finished) stands in
-the open items of the sign-off.
+DR-26); data slew was over on the loads of one net. Run 13b split that net
+in the ECO stage (DR-23's repair), and the full sign-off of its database
+passed every check.

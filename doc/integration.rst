@@ -29,8 +29,11 @@ The block is not signed off. Run 13 ran the sign-off on the ECO stage's database
 run 12's route (flow inputs of commit d23508e to the final stage, ECO
 stage of commit ade3b1a): setup and hold are met in every mode and corner
 (worst setup +4.8 ps at SS, worst hold +5.8 ps at FF), clock slew is
-51.0 ps at TT, and routing, DRC, LVS and IR pass; data slew exceeds
-0.32 ns on 12 loads of one net, which stands open. The hand-off views in
+51.0 ps at TT, and routing, DRC, LVS and IR pass; data slew exceeded
+0.32 ns on 12 loads of one net. Run 13b split that net in the ECO stage
+(commit 70dd47a), and the full sign-off of its database ended SIGNOFF
+PASS, with setup +13.8 ps at SS and the same hold (+5.8 ps at FF); no
+views were written from run 13b's database. The hand-off views in
 the build folder were written again from that database (``make views``),
 and the figures quoted below come from run 12's final database before
 the ECO unless they name run 13; the

@@ -218,7 +218,59 @@ slack,clocks,electrical --out build/signoff/run13_pending`` ran; slack
   section 2 was found in the development run; the last was stopped in its
   first route, since its detailed route and this run's second session's
   route together left under 1 GB of the machine's memory.
-- Splitting data nets whose far loads exceed the slew limit (net11144).
 - A --record run: the record check passed, so runs/signoff.csv keeps its
   figures.
 - R-11 (a trunk clock tree) was not tried.
+
+8 Run 13b: Data Nets Split, SIGNOFF PASS
+========================================
+
+The second session now also splits a data net whose loads stay over the
+slew limit after its driver reached the largest cell, as it splits clock
+leaves: a copy of the driver on the same input net takes the far group of
+loads (flow/eco_procs.tcl and flow/eco_round2.tcl of commit 70dd47a). Sessions 2 to 5 ran again from the same 6_eco_round1.odb, in a
+work folder of their own, with these scripts at eight threads:
+
+==================== ======== ======== ======== ========== ===========
+Point                Setup    Setup    Hold     Data slew  Clock slew
+                     WNS (ps) TNS (ps) WNS (ps) pins       pins
+==================== ======== ======== ======== ========== ===========
+session 3, estimated +13.6    0.0      +4.9     0          0
+session 5, extracted +13.8    0.0      +5.8     0          0
+==================== ======== ======== ======== ========== ===========
+
+Session 3 sized the same four drivers, split the same u_log leaf, and split
+net11144: 25 loads stay on wire11156 and 12 move to eco_slewbuf_0. It
+routed 328 nets in 1 h 6 min; session 5 needed no swap. With the pending
+row of data slew taken out of signoff/pending, the full sign-off ran on
+that database::
+
+    signoff run signoff/katun_aoe.toml -j 14 -D odb=$TRIAL/6_final.odb \
+        -D gds=$TRIAL/6_final.gds --out build/signoff/run13b
+
+where $TRIAL is the eco results folder of that work folder. It ended, in
+19 minutes::
+
+    SIGNOFF PASS katun_aoe: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+====== ====== ====== ====== ====== ====== ======
+Mode   Setup  Setup  Setup  Hold   Hold   Hold
+       SS     TT     FF     SS     TT     FF
+====== ====== ====== ====== ====== ====== ======
+func   +13.8  +218.1 +277.2 +24.4  +15.1  +5.8
+mbist  +13.8  +218.1 +277.2 +24.4  +15.1  +5.8
+shift  +237.0 +429.7 +538.6 +24.4  +15.1  +5.8
+====== ====== ====== ====== ====== ====== ======
+
+Electrical passes in every mode and corner, clock slew is 51.0 ps at TT,
+and routing, DRC, LVS, IR (1.97% at virus power, 13.8 mV), power
+(52.7 mW), gatesim, equiv, crossings, mutants, coverage, goals and record
+pass; 51,158 cells, 520,966 um of wire.
+
+Not run on this database: the own checks (final-checks, netlist-checks,
+own-faults), the views and the IR maps; section 6 gives them on run 13's
+database, which differs by one buffer and the routes of 328 nets. Session 1
+ran at 958bc31, whose clock-leaf nets are named eco_clknet_N; the committed
+procedures name them eco_clkbuf_net_N, a difference of names only. The
+routed picture in runs/ is of run 13's database.

@@ -40,3 +40,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13_eco_round2,ade3b1a,eco,-2.5,-3.9,5.8,,0,,ECO sessions 2 to 4: 25 database swaps (+13.6 ps) four drivers sized one clock leaf split; 234 nets routed in 1 h 0 min; timing from the extracted route
 13_eco_final,ade3b1a,eco,4.8,0.0,5.8,,0,,ECO session 5: 7 database swaps; every signal net routed; 12 data pins of net11144 still over the slew limit
 13_eco_signoff,ade3b1a,eco,4.8,0.0,5.8,,0,8459,sign-off of the ECO database (SS setup; FF hold): FAIL on slack and clocks through run 12's pending rows only (both met; clock slew 51.0 ps at TT); electrical open (12 pins of one net); routing drc lvs ir record pass; VDD 2.35% and VSS 2.47% at 1.25 x virus power
+13b_eco_signoff,70dd47a,eco,13.8,0.0,5.8,,0,8460,sessions 2 to 5 again from run 13's 6_eco_round1.odb with data nets split (net11144: 25 and 12 loads); 328 nets routed in 1 h 6 min; full sign-off SIGNOFF PASS (29 passed); electrical clocks routing drc lvs ir record pass

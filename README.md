@@ -13,19 +13,20 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Routed layout, run 13, ECO database](runs/katun_aoe_routed.png)
 
-**Status: not signed off.** Run 13 reworked the ECO stage on run 12's
-routed database: the stage now judges its repair on extracted routes, in
-five sessions, fixes setup by threshold-voltage swaps that need no route,
-and splits clock leaves whose far pins exceed the slew bound. The full
-sign-off of its database meets setup and hold in every mode and corner
-(worst +4.8 ps setup at SS, +5.8 ps hold at FF), meets clock slew (51.0 ps
-at TT against 60 ps), and passes routing, DRC, LVS, IR, power, the
-gate-level bench, equivalence and record. It ended SIGNOFF FAIL only
-because run 12's pending rows for slack and clocks no longer matched a
-miss; those rows are gone, and the one open item left is data slew: 12
-loads of one net (net11144) over 0.32 ns, worst 0.369 ns at SS and
-0.387 ns at FF. `make signoff` has not yet run clean from a clean clone
-with the five-session ECO stage, and release 1.0 is not made.
+**Status: SIGNOFF PASS on run 13b's database; release 1.0 not made.**
+Run 13 reworked the ECO stage on run 12's routed database: the stage now
+judges its repair on extracted routes, in five sessions, fixes setup by
+threshold-voltage swaps that need no route, and splits clock leaves, and
+(run 13b, commit 70dd47a) data nets, whose far pins exceed the slew limit.
+The full sign-off of run 13b's database ended SIGNOFF PASS (29 checks
+passed): setup +13.8 ps at SS and hold +5.8 ps at FF in every mode, clock
+slew 51.0 ps at TT, and every electrical, routing, DRC, LVS, IR, power,
+bench, equivalence and record item passes. What is not done: `make
+signoff` has not run from a clean clone with this ECO stage (run 13b's
+first ECO session ran at 958bc31 on run 12's build folder, its other four
+at 70dd47a in a folder of their own), the own checks and views were run on
+run 13's database (one buffer and 328 routes apart), not on run 13b's,
+and `signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -43,8 +44,10 @@ in its commit.
 Each figure names the run that made it (records in `runs/`) and the commit
 the run used. Run 13 is the ECO stage on run 12's routed database (flow
 inputs of d23508e up to the final stage, unchanged since), its first
-session from commit 958bc31 and the other four from ade3b1a, signed off
-with `signoff run signoff/katun_aoe.toml --out build/signoff/run13`; see
+session from commit 958bc31 and the other four from ade3b1a, judged with
+`signoff run signoff/katun_aoe.toml --out build/signoff/run13`. Run 13b
+repeats sessions 2 to 5 from the same first session with the data-net
+split of 70dd47a, and its full sign-off ended SIGNOFF PASS; see
 `runs/13_eco.rst` for the exact commands. Run 12 is `make signoff
 NUM_CORES=8` from an empty build folder to the final database.
 
@@ -58,15 +61,15 @@ NUM_CORES=8` from an empty build folder to the final database.
 | Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in the ECO database with taps | run 13, ade3b1a (`make final-checks`) |
 | Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | run 13, ade3b1a |
 | SLVT share of instances | at most 35% | 7.78% (3,982 of 51,157) | run 13, ade3b1a (`make final-checks`) |
-| Setup, worst, func and mbist (SS / TT / FF) | not negative | +4.8 / +218.2 / +277.2 ps (run 12 before the ECO: -9.8 ps at SS) | sign-off of run 13, ade3b1a |
-| Setup, worst, shift (SS / TT / FF) | not negative | +236.9 / +429.6 / +538.6 ps | sign-off of run 13, ade3b1a |
-| Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 13, ade3b1a |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps) | sign-off of run 13b, 70dd47a |
+| Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 13b, 70dd47a |
+| Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 13b, 70dd47a (same in run 13) |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 13 and `make ir-maps`, ade3b1a |
 | Power, virus workload at 850 MHz | for IR | 52.8 mW, of which 32.4 mW in the macros | sign-off of run 13, ade3b1a |
 | Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); ECO database: routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; run 13, ade3b1a |
-| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-off of run 13, ade3b1a |
-| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 13, ade3b1a |
-| Data slew | 0.32 ns | over on 12 pins, all loads of net11144, worst 0.369 ns at SS, 0.374 ns at TT, 0.387 ns at FF (open) | sign-off of run 13, ade3b1a |
+| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-offs of runs 13 and 13b |
+| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 13b, 70dd47a (same in run 13) |
+| Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 13b, 70dd47a |
 | Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 13, ade3b1a |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 13, ade3b1a |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 13, ade3b1a (`make netlist-checks`) |
@@ -84,19 +87,15 @@ on one colour scale.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+`signoff/pending` holds no row: every check of run 13b's sign-off passed.
 
-- Data slew is over 0.32 ns on 12 pins at every corner, all loads of one
-  net, net11144: 37 loads over 74 by 36 um, driven by wire11156, which
-  the ECO stage sized up to BUFx24, the largest buffer. Worst place8776/A,
-  0.369 ns at SS and 0.387 ns at FF. The net needs its loads parted
-  between two drivers, which the ECO stage does for clock leaves but not
-  yet for data nets.
-- `make signoff` has not run clean from a clean clone with the
-  five-session ECO stage, and `--release` has not been run. A clean clone
-  reproduced run 12 to the routed database (same netlist and via count);
-  its ECO was stopped each time a fault of the stage was found, and the
-  last time for memory (section 7 of `runs/13_eco.rst`).
+- `make signoff` has not run clean from a clean clone with the ECO stage of
+  70dd47a, and `--release` has not been run, so release 1.0 is not made. A
+  clean clone reproduced run 12 to the routed database (same netlist and
+  via count); its ECO was stopped each time a fault of the stage was
+  found, and the last time for memory (section 7 of `runs/13_eco.rst`).
+- The own checks, the views and the IR maps ran on run 13's database, not
+  on run 13b's, which differs by one buffer and 328 routes.
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
@@ -112,7 +111,7 @@ Each stands in `signoff/pending` with its figure.
   therefore not bounded by spacing, and no analysis of it was made.
 - The ECO stage as one `make eco` from the final database: run 13's
   first session ran at 958bc31 and its other four at ade3b1a (the same
-  commands), on the build folder of run 12.
+  commands), on the build folder of run 12; run 13b's four at 70dd47a.
 
 ## Tools
 
