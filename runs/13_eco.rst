@@ -268,9 +268,13 @@ and routing, DRC, LVS, IR (1.97% at virus power, 13.8 mV), power
 (52.7 mW), gatesim, equiv, crossings, mutants, coverage, goals and record
 pass; 51,158 cells, 520,966 um of wire.
 
-Not run on this database: the own checks (final-checks, netlist-checks,
-own-faults), the views and the IR maps; section 6 gives them on run 13's
-database, which differs by one buffer and the routes of 328 nets. Session 1
+On this database ``make final-checks ECO_RESULTS=$TRIAL`` passed 41 items
+(utilization 55.5% with taps, SLVT 7.77%, 3,976 of 51,158), and ``make
+netlist-checks NETLIST=$TRIAL/6_final.v`` passed scan shift through all 16
+chains, the four-state reset check and MBIST with both planted faults
+caught. Not run on it: own-faults, the views and the IR maps; section 6
+gives them on run 13's database, which differs by one buffer and the
+routes of 328 nets. Session 1
 ran at 958bc31, whose clock-leaf nets are named eco_clknet_N; the committed
 procedures name them eco_clkbuf_net_N, a difference of names only. The
 routed picture in runs/ is of run 13's database.

@@ -24,9 +24,9 @@ slew 51.0 ps at TT, and every electrical, routing, DRC, LVS, IR, power,
 bench, equivalence and record item passes. What is not done: `make
 signoff` has not run from a clean clone with this ECO stage (run 13b's
 first ECO session ran at 958bc31 on run 12's build folder, its other four
-at 70dd47a in a folder of their own), the own checks and views were run on
-run 13's database (one buffer and 328 routes apart), not on run 13b's,
-and `signoff run --release` has not been run.
+at 70dd47a in a folder of their own), the views and own-faults ran on run
+13's database (one buffer and 328 routes apart), not on run 13b's, and
+`signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -94,8 +94,9 @@ on one colour scale.
   clean clone reproduced run 12 to the routed database (same netlist and
   via count); its ECO was stopped each time a fault of the stage was
   found, and the last time for memory (section 7 of `runs/13_eco.rst`).
-- The own checks, the views and the IR maps ran on run 13's database, not
-  on run 13b's, which differs by one buffer and 328 routes.
+- final-checks and netlist-checks passed on run 13b's database too; the
+  views, the IR maps and own-faults ran on run 13's database only, which
+  differs by one buffer and 328 routes.
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
