@@ -277,4 +277,5 @@ gives them on run 13's database, which differs by one buffer and the
 routes of 328 nets. Session 1
 ran at 958bc31, whose clock-leaf nets are named eco_clknet_N; the committed
 procedures name them eco_clkbuf_net_N, a difference of names only. The
-routed picture in runs/ is of run 13's database.
+routed picture runs/katun_aoe_routed.png is of this database (the flow's
+layout_image.tcl on its eco results).

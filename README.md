@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 13, ECO database](runs/katun_aoe_routed.png)
+![Routed layout, run 13b, ECO database](runs/katun_aoe_routed.png)
 
 **Status: SIGNOFF PASS on run 13b's database; release 1.0 not made.**
 Run 13 reworked the ECO stage on run 12's routed database: the stage now
@@ -53,26 +53,26 @@ NUM_CORES=8` from an empty build folder to the final database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 13, ade3b1a |
-| Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 13, ade3b1a |
-| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 13, ade3b1a |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 13, ade3b1a |
-| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,157 in the ECO database | run 13, ade3b1a |
-| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in the ECO database with taps | run 13, ade3b1a (`make final-checks`) |
-| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | run 13, ade3b1a |
-| SLVT share of instances | at most 35% | 7.78% (3,982 of 51,157) | run 13, ade3b1a (`make final-checks`) |
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 13b, 70dd47a |
+| Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 13b, 70dd47a |
+| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 13b, 70dd47a |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 13b, 70dd47a |
+| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 13b's ECO database | run 13b, 70dd47a |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 13b's ECO database with taps | run 13b, 70dd47a (`make final-checks`) |
+| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 13b, 70dd47a |
+| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) | run 13b, 70dd47a (`make final-checks`) |
 | Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps) | sign-off of run 13b, 70dd47a |
 | Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 13b, 70dd47a |
 | Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 13b, 70dd47a (same in run 13) |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 13 and `make ir-maps`, ade3b1a |
-| Power, virus workload at 850 MHz | for IR | 52.8 mW, of which 32.4 mW in the macros | sign-off of run 13, ade3b1a |
-| Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); ECO database: routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; run 13, ade3b1a |
+| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 13b, 70dd47a |
+| Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); ECO database: routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; sign-off of run 13b, 70dd47a |
 | DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-offs of runs 13 and 13b |
 | Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 13b, 70dd47a (same in run 13) |
 | Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 13b, 70dd47a |
-| Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 13, ade3b1a |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 13, ade3b1a |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on the ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 13, ade3b1a (`make netlist-checks`) |
+| Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 13b, 70dd47a |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 13b, 70dd47a |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 13b's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 13b, 70dd47a (`make netlist-checks`; also run 13) |
 | Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 13, ade3b1a (`make own-faults` on the ECO database and run 13's sign-off) |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of run 13's sign-off | run 13, ade3b1a (`make views views-readback views-activity`) |
 
