@@ -272,9 +272,25 @@ On this database ``make final-checks ECO_RESULTS=$TRIAL`` passed 41 items
 (utilization 55.5% with taps, SLVT 7.77%, 3,976 of 51,158), and ``make
 netlist-checks NETLIST=$TRIAL/6_final.v`` passed scan shift through all 16
 chains, the four-state reset check and MBIST with both planted faults
-caught. Not run on it: own-faults, the views and the IR maps; section 6
-gives them on run 13's database, which differs by one buffer and the
-routes of 328 nets. Session 1
+caught.
+
+The views, the IR maps and own-faults then ran on it too, at commit
+93addfd (the scripts of 70dd47a), with the views in a folder of their own::
+
+    make views views-readback views-clocks views-activity views-chains \
+        VIEWS_RESULTS=$TRIAL VIEWS_DIR=build/views_13b \
+        VIEWS_WORK=build/views_work_13b VIEWS_SIGNOFF=build/signoff/run13b
+    make ir-maps SIGNOFF_OUT=build/signoff/run13b IR_MAPS=build/ir_maps_13b
+    make own-faults FINAL_ODB=$TRIAL/6_final.odb SIGNOFF_OUT=build/signoff/run13b
+
+All passed, in 19 minutes: 1,612 readback items; the virus SAIF of this
+sign-off's workload (301 ports, 195,192 pins over 7,972.7 ns); clock
+arrival at the slow corner 379.5 ps mean at the core_clk flops (320.5 to
+433.1), 366.2 ps at the macros and 167.4 ps at the host_clk flops; IR at
+1.25 times the virus power VDD 16.42 mV (2.35%) at (247.75, 71.55) um and
+VSS 17.26 mV (2.47%) at (148.55, 36.72) um, the figures and places of run
+13; own-faults caught 23 of 23 damaged inputs with the controls passing.
+Session 1
 ran at 958bc31, whose clock-leaf nets are named eco_clknet_N; the committed
 procedures name them eco_clkbuf_net_N, a difference of names only. The
 routed picture runs/katun_aoe_routed.png is of this database (the flow's

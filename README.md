@@ -24,9 +24,8 @@ slew 51.0 ps at TT, and every electrical, routing, DRC, LVS, IR, power,
 bench, equivalence and record item passes. What is not done: `make
 signoff` has not run from a clean clone with this ECO stage (run 13b's
 first ECO session ran at 958bc31 on run 12's build folder, its other four
-at 70dd47a in a folder of their own), the views and own-faults ran on run
-13's database (one buffer and 328 routes apart), not on run 13b's, and
-`signoff run --release` has not been run.
+at 70dd47a in a folder of their own), and `signoff run --release` has not
+been run. The views, IR maps and own checks passed on run 13b's database.
 
 ## RTL freeze
 
@@ -64,7 +63,7 @@ NUM_CORES=8` from an empty build folder to the final database.
 | Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps) | sign-off of run 13b, 70dd47a |
 | Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 13b, 70dd47a |
 | Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 13b, 70dd47a (same in run 13) |
-| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 13 and `make ir-maps`, ade3b1a |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 13b and `make ir-maps`, 70dd47a (same in run 13) |
 | Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 13b, 70dd47a |
 | Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); ECO database: routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; sign-off of run 13b, 70dd47a |
 | DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-offs of runs 13 and 13b |
@@ -73,8 +72,8 @@ NUM_CORES=8` from an empty build folder to the final database.
 | Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 13b, 70dd47a |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 13b, 70dd47a |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 13b's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 13b, 70dd47a (`make netlist-checks`; also run 13) |
-| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 13, ade3b1a (`make own-faults` on the ECO database and run 13's sign-off) |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of run 13's sign-off | run 13, ade3b1a (`make views views-readback views-activity`) |
+| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 13b, 70dd47a (`make own-faults` on its database and sign-off; also run 13) |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of its sign-off | run 13b, 70dd47a (`make views views-readback views-activity`; also run 13) |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps before
@@ -94,9 +93,9 @@ on one colour scale.
   clean clone reproduced run 12 to the routed database (same netlist and
   via count); its ECO was stopped each time a fault of the stage was
   found, and the last time for memory (section 7 of `runs/13_eco.rst`).
-- final-checks and netlist-checks passed on run 13b's database too; the
-  views, the IR maps and own-faults ran on run 13's database only, which
-  differs by one buffer and 328 routes.
+- final-checks, netlist-checks, the views with their readback, the IR maps
+  and own-faults passed on run 13b's database too (section 8 of
+  `runs/13_eco.rst`).
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
