@@ -20,37 +20,25 @@ Model.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power
 mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
-must pass around the block. Note that in the LEF view of run 12 (flow of
-commit d23508e, final database before the ECO), as in that of run 10, these
-obstructions end at x = 327.942 um, 1.08 um short of the east edge, so the
-chip must keep its own routes out of that strip.
+must pass around the block. Note that in the LEF view of run 13b, as in
+those of runs 10 and 12, these obstructions end at x = 327.942 um, 1.08 um
+short of the east edge, so the chip must keep its own routes out of that
+strip.
 
-The block is not signed off. Run 13 ran the sign-off on the ECO stage's database of
-run 12's route (flow inputs of commit d23508e to the final stage, ECO
-stage of commit ade3b1a): setup and hold are met in every mode and corner
-(worst setup +4.8 ps at SS, worst hold +5.8 ps at FF), clock slew is
-51.0 ps at TT, and routing, DRC, LVS and IR pass; data slew exceeded
-0.32 ns on 12 loads of one net. Run 13b split that net in the ECO stage
-(commit 70dd47a), and the full sign-off of its database ended SIGNOFF
-PASS, with setup +13.8 ps at SS and the same hold (+5.8 ps at FF); no
-views were written from run 13b's database. The hand-off views in
-the build folder were written again from that database (``make views``),
-and the figures quoted below come from run 12's final database before
-the ECO unless they name run 13; the
-differences are small (wire length 520,946 against 521,206 um, power
-52.8 against 52.7 mW, IR drop at 1.25 times the virus power VDD 2.35%
-against 2.34% and VSS 2.47% in both). The other measured figures come from run 12, the
-first database whose detailed route converged, with no violation after seven
-passes. The ECO stage of run 12 finished only after its views were made,
-so its views and figures come from the final database before the ECO. The sign-off of that database
-ended SIGNOFF FAIL, with 25 checks passed and the slack, clocks, electrical
-and record checks failed. The misses that concern the chip are listed in
-section 12. A few figures were measured by hand on run 10 (commit 9d61932),
-whose detailed route stopped after one pass, and were not measured again.
-The text names run 10 wherever it gives one of them. Each figure is given
-once, in a table or sentence that names the run, and a later run will
-replace it. Figures that involve the SRAM macros rest on their typical-only
-models and are estimates.
+The block is signed off. The figures in these notes come from run 13b
+unless they name another run: the ECO stage's database made from run 12's
+routed database (flow inputs of commit d23508e to the final stage, the
+first ECO session of commit 958bc31 and the other four of commit 70dd47a).
+Its full sign-off ended SIGNOFF PASS: setup +13.8 ps at SS and hold
++5.8 ps at FF in every mode, clock slew 51.0 ps at TT, and every
+electrical, routing, DRC, LVS and IR item passes. The hand-off views were
+written from that database and read back (section 8). A few figures were
+measured by hand on run 10 (commit 9d61932), whose detailed route stopped
+after one pass, and were not measured again; the text names run 10
+wherever it gives one of them. Each figure is given once, in a table or
+sentence that names the run, and a later run will replace it. Figures
+that involve the SRAM macros rest on their typical-only models and are
+estimates.
 
 2 Clocks
 ========
@@ -80,7 +68,7 @@ m_axis_tready high.
 -------------------
 
 The delay from each clock pin to the registers was measured by ``make
-views-clocks`` with OpenSTA on the final database and SPEF of run 12, with
+views-clocks`` with OpenSTA on the ECO database and SPEF of run 13b, with
 one corner loaded in each session, the func constraints and propagated
 clocks. The arrival at each register is taken midway between its early and
 late arrival under the 5% derate, as the sign-off takes it. The table gives
@@ -90,13 +78,13 @@ the mean and the range over the registers.
 Sinks               Count   SS mean  SS range (ps)    FF mean  FF range (ps)
                             (ps)                      (ps)
 =================== ======= ======== ================ ======== ================
-core_clk, flops     11,655  379.1    320.4 to 434.5   226.4    184.7 to 261.3
-core_clk, macros    10      365.9    348.5 to 375.8   203.2    193.2 to 209.7
-host_clk, flops     156     167.1    164.4 to 170.7   105.8    103.3 to 108.9
+core_clk, flops     11,655  379.5    320.5 to 433.1   226.6    184.8 to 260.5
+core_clk, macros    10      366.2    348.8 to 376.1   203.4    193.3 to 209.9
+host_clk, flops     156     167.4    164.5 to 170.9   106.0    103.7 to 109.0
 =================== ======= ======== ================ ======== ================
 
 On run 10, each mean moved by less than 0.5 ps without the derate, and this
-was not measured again on run 12. The chip's clock tree should take each
+was not measured again since. The chip's clock tree should take each
 clock pin as a sink with the mean delay above, so that the chip registers
 that exchange data with the block are clocked together with the block's own.
 
@@ -111,17 +99,17 @@ are given below. A positive offset is a later clock.
 =================================== ========= ================ ================
 Ports                               Registers SS offset (ps)   FF offset (ps)
 =================================== ========= ================ ================
-s_axis (core_clk)                   262       -14.0 to +15.6   -9.1 to +9.7
-scan_in and scan_out 0 to 14        30        -28.6 to +28.3   -14.9 to +14.9
+s_axis (core_clk)                   262       -13.9 to +16.2   -9.0 to +10.0
+scan_in and scan_out 0 to 14        30        -29.5 to +29.4   -15.8 to +15.8
 (core_clk)
-mbist_done, mbist_fail (core_clk)   2         -1.6 to +5.3     -2.3 to +2.5
-m_axis, scan_in and scan_out 15     138       -2.7 to +3.6     -2.5 to +3.1
+mbist_done, mbist_fail (core_clk)   2         -1.1 to +6.2     -1.9 to +3.3
+m_axis, scan_in and scan_out 15     138       -2.9 to +3.5     -2.3 to +3.0
 (host_clk)
 =================================== ========= ================ ================
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk), and run 12 passed in every mode and
-corner. The chain ends carry the widest offsets, because the chains are
+(58.8 ps on core_clk, 50 ps on host_clk), and run 13b passed in every mode
+and corner. The chain ends carry the widest offsets, because the chains are
 stitched by location and end wherever their last flop stands.
 
 3 Resets
@@ -176,7 +164,7 @@ pin, well within one shift cycle.
 
 The block holds sixteen chains of SDFHx1 scan flops. Chain n runs from
 scan_in[n] to scan_out[n], and no chain crosses a clock domain. The chains
-of run 12 are listed below.
+of run 13b are listed below.
 
 ========= ========= ======= =================================
 Chains    Clock     Flops   scan_out against scan_in
@@ -194,8 +182,8 @@ netlist-checks``) traces each chain in the final netlist and writes its
 clock, length, buffer and inverter counts and polarity to
 build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
 that file to build/views/katun_aoe_scan_chains.txt, from which the table
-above is taken. On run 12 the simulation shifted a pattern through all 16
-chains (11,811 flops) and found no inverter between flops.
+above is taken. On run 13b's ECO netlist the simulation shifted a pattern
+through all 16 chains (11,811 flops) and found no inverter between flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
 mode (section 7). No mode times capture with test_mode high
@@ -445,38 +433,39 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 Every output leaves from a register, and an input passes at most the skid
 control (s_axis_tvalid) or the output-register control (m_axis_tready)
 before its first register. The outputs were checked in an OpenROAD session
-on the final database of run 10, and this check was not repeated on run 12.
+on the final database of run 10, and this check was not repeated since.
 Each of the 148 outputs is driven by the QN pin of an SDFHx1 flop, and the
 132 functional outputs through one inverter and one or two buffers. No timed
-path in the func mode runs from an input to an output. The sign-off of
-run 12 found that scan_in[9], scan_out[0] to scan_out[3] and scan_out[8]
-share their net with logic and have no buffer of their own, and run 10's
-flow left the same ports unbuffered. The ECO stage now gives each such port
-a buffer, but no routed database has it yet.
+path in the func mode runs from an input to an output. In runs 10 and 12
+the ports scan_in[9], scan_out[0] to scan_out[3] and scan_out[8] shared
+their net with logic and had no buffer of their own. The ECO stage gives
+each such port a buffer, and the sign-off of run 13b found every port
+behind a buffer.
 
-The worst slack at each group of ports in the sign-off of run 12 is given
+The worst slack at each group of ports in the sign-off of run 13b is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
-above and the 5% derate. The reset pins and mbist_en are shown against their
-1.0 ns bound.
+above and the 5% derate, taken from the sign-off's timing tables, which
+hold the worst path at each endpoint. The reset pins and mbist_en are shown
+against their 1.0 ns bound.
 
 =============================== ============ ============
 Ports                           Setup, SS    Hold, FF
                                 (ps)         (ps)
 =============================== ============ ============
-s_axis_tdata                    +388.9       +16.1
-s_axis_tvalid                   +253.9       +38.4
-s_axis_tready                   +524.9       +51.7
-m_axis_tdata                    +198.4       +76.3
-m_axis_tvalid                   +264.7       +107.3
-m_axis_tready                   +104.9       +32.7
-scan_in                         +321.6       +8.4
-scan_out                        +236.4       +50.1
-mbist_done, mbist_fail          +340.1       +146.9
+s_axis_tdata                    +390.9       +15.0
+s_axis_tvalid                   +256.4       +37.1
+s_axis_tready                   +522.8       +52.1
+m_axis_tdata                    +199.7       +76.3
+m_axis_tvalid                   +264.9       +107.2
+m_axis_tready                   +109.6       +32.8
+scan_in                         +324.1       +7.7
+scan_out                        +243.0       +62.6
+mbist_done, mbist_fail          +337.0       +144.8
 core_rst_n, host_rst_n          +736.1       none
-mbist_en, mbist mode            +871.9       none
+mbist_en, mbist mode            +871.7       none
 =============================== ============ ============
 
-The least hold margin at a port, +8.4 ps, is on the scan input path from
+The least hold margin at a port, +7.7 ps, is on the scan input path from
 scan_in[2] to u_table.entry_head[278]_reg/SI. Run 10 kept +17.2 ps there.
 
 8 Hand-off views
@@ -486,8 +475,8 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The views of run 12 were built from the
-final database before the ECO, since the ECO stage finished later. Views that
+it by ``make views-activity``. The views described here were built from
+run 13b's ECO database. Views that
 carry macro timing or power rest on the macros' typical-only models and are
 estimates at the other corners.
 
@@ -550,7 +539,8 @@ and 30.64 mW with the slow ones. Run 10's sign-off gave 52.9 mW, including
 the 19 mW that the IR analysis adds to the macros. Without them it was
 33.85 mW, 0.12 mW (0.4%) above the replay, 0.09 mW of it in the macros, for
 which the sign-off reads its own copy of the Liberty. The SAIF view of run
-12 was written, but the replay was not repeated on it. These figures rest on
+13b was written (301 ports and 195,192 pins over 7,972.7 ns), but the
+replay was not repeated on it. These figures rest on
 the macros' typical-only models and are estimates.
 
 8.2 Read-back
@@ -564,8 +554,8 @@ slow Liberty's setup and hold at five inputs and clock-to-output at five
 outputs with OpenSTA on the final database, the slow SPEF view and the func
 SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
 pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
-The largest differences for views written from run 12's final database
-are given below.
+The largest differences for views written from run 13b's ECO database
+are given below; all 1,612 readback items passed.
 
 ===================== ============================================ ===========
 Check                 Ports                                        Largest
@@ -578,7 +568,7 @@ Clock-to-output       s_axis_tready, m_axis_tvalid,                -3.5 ps
 ===================== ============================================ ===========
 
 The block is signed off with a 5% timing derate, which the Liberty views do
-not carry. Against the derated block, the same ports' setup is up to 32 ps
+not carry. Against the derated block, the same ports' setup is up to 33 ps
 and their hold up to 27 ps smaller in the Liberty, and clock-to-output up to
 35 ps earlier. A chip timer cannot derate the checks inside the model, so
 the chip must either keep these margins at the block's ports or time the
@@ -588,7 +578,7 @@ block flat from its netlist and SPEF.
 =======
 
 The chip must supply the block's power under the power virus, the bench's
-workload run of section 8. The sign-off of run 12 computed it on the final
+workload run of section 8. The sign-off of run 13b computed it on the ECO
 netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
 host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
 each log macro for IR analysis. Its parts are given below.
@@ -613,7 +603,7 @@ virus at once.
 The block has one supply, so VDD delivers and VSS returns the same current.
 The current of each bump was summed from the sign-off's current file of its
 rail, over the grid segments that leave the source points under its pad,
-and is given below for run 12.
+and is given below for run 13b.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
@@ -637,20 +627,21 @@ times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
 0.7 V. The drop is measured from ideal sources at the M9 strap points under
 each bump pad down to the cells, so the bumps, the package and any chip grid
 are left out. Their drops add to the block's own, and the 3% is shared out
-between the levels. The block's own drop in run 12, after the repair of its
-M8 straps, is given below, with what it leaves of 3% (21.0 mV).
+between the levels. The block's own drop in run 13b, with the M8 straps
+repaired in run 12, is given below, with what it leaves of 3% (21.0 mV).
 
 ====== ================ ================ ================================
 Rail   At virus power   At 1.25 x virus  Left of 3% at 1.25 x virus
 ====== ================ ================ ================================
-VDD    1.88% (13.1 mV)  2.34% (16.4 mV)  0.66% (4.6 mV)
-VSS    1.98% (13.8 mV)  2.47% (17.3 mV)  0.53% (3.7 mV)
+VDD    1.88% (13.1 mV)  2.35% (16.4 mV)  0.65% (4.6 mV)
+VSS    1.97% (13.8 mV)  2.47% (17.3 mV)  0.53% (3.7 mV)
 ====== ================ ================ ================================
 
-Run 12 therefore leaves 4.6 mV of the 3% to the package and the chip grid
-on VDD, and 3.7 mV on VSS, so VSS now sets the share. The VDD drop peaks at
-the east end beyond the last VDD bump (x = 225 um), and the VSS drop near
-the centre, at (148.6, 36.7) um. Run 12 was built with the M8 straps given
+Run 13b therefore leaves 4.6 mV of the 3% to the package and the chip grid
+on VDD, and 3.7 mV on VSS, so VSS sets the share. The VDD drop peaks east of
+the last VDD bump (x = 225 um), at (247.8, 71.6) um on the north edge, and
+the VSS drop near the centre, at (148.6, 36.7) um. Runs 12 to 13b were
+built with the M8 straps given
 in the Katun-AOE Specification, section 6.4, 2.0 um wide at a 6.0 um pitch.
 Run 10, with straps of 1.6 um at an 8.0 um pitch, had 3.09% on VDD and
 2.73% on VSS at 1.25 times the virus power. The chip team must state the
@@ -660,37 +651,28 @@ share, the block's grid must be reworked.
 11 Timing at the chip level
 ===========================
 
-In run 12 the block meets hold in every mode at SS (+15.5 ps) and TT
-(+9.6 ps), but not at FF, where 11 of 24,632 endpoints of the func mode
-miss by up to 4.7 ps. Run 10 met hold at every corner, with +3.6 ps at FF.
-The worst hold slack at FF in each mode is given below.
+In run 13b the block meets hold in every mode and corner: +24.4 ps at SS,
++15.1 ps at TT and +5.8 ps at FF, on the same path in every mode. At FF,
+9 of the 24,780 endpoints of the func mode keep less than 10 ps; the three
+with the least are given below.
 
-====== ========== ============================================= =============
-Mode   Hold, FF   Path                                          Left after 4
-                                                                to 6 ps
-====== ========== ============================================= =============
-func   -4.7 ps    s2_info[27]_reg to log_info[27]_reg, through  -8.7 to
-                  one inverter                                  -10.7 ps
-mbist  -4.7 ps    the same                                      -8.7 to
-                                                                -10.7 ps
-shift  -4.7 ps    the same                                      -8.7 to
-                                                                -10.7 ps
-====== ========== ============================================= =============
-
-On run 13's ECO database hold is met at every corner: +24.4 ps at SS,
-+15.1 ps at TT and +5.8 ps at FF in every mode, which leaves -0.2 to
-+1.8 ps when the 4 to 6 ps below are taken.
+================================================ ======== =============
+Path, func mode at FF                            Hold     Left after 4
+                                                          to 6 ps
+================================================ ======== =============
+u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg +5.8 ps  -0.2 to +1.8 ps
+scan_in[2] to u_table.entry_head[278]_reg/SI     +7.7 ps  +1.7 to +3.7 ps
+s2_operand[44]_reg to u_combiner.operand[44]_reg +9.4 ps  +3.4 to +5.4 ps
+================================================ ======== =============
 
 On this kit, hold inside a block reads 4 to 6 ps worse when the chip is
-timed flat than in the block's own timing. Run 12 therefore misses hold at
-FF in the block's own timing, and by up to 10.7 ps when the chip is timed
-flat. Its worst path runs between two flops on different gated branches of
-core_clk and involves no macro. The ECO stage repairs hold to 10 ps on the
-extracted routes, and on its database of run 12 hold was met in a partial
-sign-off, whose setup missed by 21.9 ps. The chip must therefore
-time the block flat from its netlist and SPEF, and a hold miss found inside
-the block that way must be repaired in the block by a later run. The port
-paths keep at least 8.4 ps of hold at FF (section 7.7).
+timed flat than in the block's own timing. The worst path of run 13b may
+therefore miss by up to 0.2 ps in flat timing. It runs between two flops
+of the counter store's pipeline and involves no macro. The ECO stage
+repairs hold to a 10 ps margin on estimated wires, and on the extracted
+routes +5.8 ps remained. The chip must therefore time the block flat from its netlist and
+SPEF, and a hold miss found inside the block that way must be repaired in
+the block by a later run.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -702,34 +684,11 @@ applies its own.
 12 Open items and what was not checked
 ======================================
 
-The misses of run 12 that concern the chip are listed below. Each stands in
-the block's list of open sign-off items.
-
-====================== ======================================================
-Item                   Run 12
-====================== ======================================================
-Setup at SS            -9.8 ps in func and mbist on 1 of 24,652 endpoints,
-                       from s2_entry[4]_reg to the enable of a tag clock gate
-                       in the in-flight table (run 10 had -52.4 ps on 127
-                       endpoints)
-Hold at FF             -4.7 ps in every mode on 11 endpoints (section 11)
-Slew                   clock slew up to 76.8 ps against 60 ps at TT on 10
-                       pins, and data slew over 0.32 ns on 122 pins at SS,
-                       up to 0.398 ns at the scan enable pins
-Port buffers           scan_in[9], scan_out[0] to scan_out[3] and
-                       scan_out[8] share their net with logic without a
-                       buffer (section 7.7)
-====================== ======================================================
-
-The ECO stage, which repairs setup, hold, data slew and the port buffers on
-the routed database, finished in run 12 after the views were made. Its
-database, judged for slack, slew, clocks and routing only, met hold and the
-port buffers, left data slew over on 6 pins and missed setup by 21.9 ps at
-one endpoint. Detailed routing,
-LVS and IR drop pass in run 12, where run 10 had 17,330 routing markers,
-1,215 LVS shorts and VDD over its IR limit. DRC passes with no rule item
-beyond a stock block's in the 53 of the die's 264 windows that the deck ran
-on.
+Run 13b has no open sign-off item. Its route, DRC and LVS pass, with no
+rule item in DRC beyond a stock block's in the 53 of the die's 264 windows
+that the deck ran on. Run 10 had 17,330 routing markers, 1,215 LVS shorts
+and VDD over its IR limit, and run 12, before the ECO, missed setup by
+9.8 ps and hold by 4.7 ps, with clock and data slew over their limits.
 
 The following were not checked, each for the reason given.
 
@@ -738,13 +697,13 @@ Item                   Reason
 ====================== ======================================================
 Crosstalk              No check of the sign-off analyses coupling, and
                        flow/post_cts.tcl cleared the double-spacing rule from
-                       the 526 clock nets below the clock gates in run 12 to
-                       shorten detailed routing.
+                       the 526 clock nets below the clock gates (runs 12 to
+                       13b) to shorten detailed routing.
 Antenna rules          The kit has none, so the sign-off's antenna check had
                        nothing to judge.
 Electromigration and   The IR analysis reports the largest grid-segment
 current density        current (3.65 mA on VDD, 4.13 mA on VSS at the virus
-                       power in run 12), but no limit was applied to it or
+                       power in run 13b), but no limit was applied to it or
                        to any signal wire.
 Macro models           The macros have typical-only views, so every timing
                        and power figure that involves them is an estimate,
@@ -759,9 +718,9 @@ At-speed capture       No mode times scan capture at the functional clock
                        rates (section 4.1).
 test_mode and scan_en  Every mode holds them at a constant, so only their
                        settling time was measured (section 4.1).
-Global route overflow  The router does not report the overflow that its
-                       incremental route kept after the repair on the global
-                       routes, so its size is unknown.
+DRC windows            The sign-off's deck ran on 53 of the die's 264
+                       windows, which it draws itself; the other windows
+                       were not checked by the deck.
 Four copies together   Timing, power and IR were analysed for one copy with
                        ideal sources at its pads, so the package current of
                        four copies and any coupling between them are the
