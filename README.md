@@ -96,6 +96,14 @@ on one colour scale.
 - final-checks, netlist-checks, the views with their readback, the IR maps
   and own-faults passed on run 13b's database too (section 8 of
   `runs/13_eco.rst`).
+- Hold at FF is +5.8 ps in the block's own timing. On this kit hold reads
+  4 to 6 ps worse when a chip is timed flat, which leaves -0.2 to +1.8 ps
+  on the worst path (u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg);
+  the integration notes, section 11, ask the chip to time the block flat.
+- The clock tree is the tree builder's: the core_clk flops' arrival spreads
+  over 112.6 ps at SS (320.5 to 433.1 ps, run 13b). A trunk along the long
+  axis with balanced branches was not tried, since routing converged and
+  global route ended with no overflow without it.
 - Mutants: the two survivors of 30 change nothing that a port shows against
   a documented rule (a core-reset term that the same reset covers, and one
   age bit of the retire queue's oldest-entry choice); the reasons stand in
