@@ -143,7 +143,8 @@ side, the flow through placement with its checks (constraints in every
 mode, placement, power grid, floorplan and scan targets) and
 `signoff run --early` on the placed database. A run on a clean clone with
 an empty HOME, an empty build folder and the system PATH took 20 min 44 s
-on 86b85e7, beside an ECO run, and exited 0.
+on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
+CPU priority beside a detailed route, it took 17 min 20 s and exited 0.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
