@@ -62,10 +62,22 @@ test:
 -include scripts/netlist_checks.mk
 -include tests/faults/faults.mk
 
+# The bump-map picture and the damaged IR maps draw with matplotlib.
+views-bumps own-faults: deps
+
 SIGNOFF_OUT := build/signoff/full
 IR_MAPS     := build/ir_maps
 
-.PHONY: signoff signoff-run final-checks ir-maps ir-placed
+.PHONY: signoff signoff-run final-checks ir-maps ir-placed deps
+
+# Python packages of the IR maps, the bump-map picture and the readback
+# scripts. A new machine has none of them; a system Python that refuses pip
+# (PEP 668) takes them from apt instead.
+deps:
+	@python3 -c "import matplotlib, numpy" 2>/dev/null || \
+	    python3 -m pip install -q matplotlib numpy || \
+	    { apt-get update -qq && apt-get install -y -qq python3-matplotlib python3-numpy; }
+	@python3 -c "import matplotlib, numpy"
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)
@@ -74,7 +86,7 @@ final-checks:
 	$(OPENROAD_PY) scripts/check_final.py --odb $(ECO_RESULTS)/6_final.odb --config flow/config.mk \
 	    --bumps flow/katun_aoe_bumps.csv --sources signoff/katun_aoe.bumps.toml
 
-ir-maps:
+ir-maps: deps
 	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --bumps flow/katun_aoe_bumps.csv \
 	    --plan $(FLOW_PLAN)/katun_aoe_plan.json --out $(IR_MAPS)
 
@@ -96,7 +108,7 @@ ir-placed:
 
 # From a clean checkout to GDS, the ECO and the views, then the sign-off and the
 # project's own checks. Every step runs, and the target fails if any did.
-signoff: eco
+signoff: deps eco
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
