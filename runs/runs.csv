@@ -41,3 +41,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13_eco_final,ade3b1a,eco,4.8,0.0,5.8,,0,,ECO session 5: 7 database swaps; every signal net routed; 12 data pins of net11144 still over the slew limit
 13_eco_signoff,ade3b1a,eco,4.8,0.0,5.8,,0,8459,sign-off of the ECO database (SS setup; FF hold): FAIL on slack and clocks through run 12's pending rows only (both met; clock slew 51.0 ps at TT); electrical open (12 pins of one net); routing drc lvs ir record pass; VDD 2.35% and VSS 2.47% at 1.25 x virus power
 13b_eco_signoff,70dd47a,eco,13.8,0.0,5.8,,0,8460,sessions 2 to 5 again from run 13's 6_eco_round1.odb with data nets split (net11144: 25 and 12 loads); 328 nets routed in 1 h 6 min; full sign-off SIGNOFF PASS (29 passed); electrical clocks routing drc lvs ir record pass
+15_release_drt,4c7ac6b,drt,,,,0,0,,make signoff NUM_CORES=8 from a clean clone with an empty build folder on a new machine; grt 331 s without overflow; route 24777 3952 2896 53 9 9 0 in 2739 s; 6_final.odb byte-equal to run 12's
+15_release_eco,4c7ac6b,eco,13.8,0.0,5.8,,0,,ECO stage in one make step (3923 s): 6 port buffers two clock leaves split 2668 nets routed after one DRT-1231 stop; 25 swaps four drivers sized one clock leaf and net11144 split 328 nets routed; timing from the extracted route
+15_release_signoff,4c7ac6b,eco,13.8,0.0,5.8,,0,8460,make signoff ended 0 in 9343 s: SIGNOFF PASS (28 passed; lock not applicable in a clone without the locked folder); views readback ir-maps final-checks netlist-checks own-faults pass; VDD 2.35% and VSS 2.47% at 1.25 x virus power

@@ -13,19 +13,14 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Routed layout, run 13b, ECO database](runs/katun_aoe_routed.png)
 
-**Status: SIGNOFF PASS on run 13b's database; release 1.0 not made.**
-Run 13 reworked the ECO stage on run 12's routed database: the stage now
-judges its repair on extracted routes, in five sessions, fixes setup by
-threshold-voltage swaps that need no route, and splits clock leaves, and
-(run 13b, commit 70dd47a) data nets, whose far pins exceed the slew limit.
-The full sign-off of run 13b's database ended SIGNOFF PASS (29 checks
-passed): setup +13.8 ps at SS and hold +5.8 ps at FF in every mode, clock
-slew 51.0 ps at TT, and every electrical, routing, DRC, LVS, IR, power,
-bench, equivalence and record item passes. What is not done: `make
-signoff` has not run from a clean clone with this ECO stage (run 13b's
-first ECO session ran at 958bc31 on run 12's build folder, its other four
-at 70dd47a in a folder of their own), and `signoff run --release` has not
-been run. The views, IR maps and own checks passed on run 13b's database.
+**Status: SIGNOFF PASS; release 1.0 is commit 5f7f465.** Run 15 ran
+`make signoff NUM_CORES=8` from a clean clone (commit 4c7ac6b) with an
+empty build folder: it exited 0 in 2 h 35 min 43 s, its sign-off ended
+SIGNOFF PASS (28 passed; the lock check is not applicable in a clone with
+no locked folder beside it), and every own check passed. `signoff run
+signoff/katun_aoe.toml --release` on that database at 5f7f465 (which only
+adds `make deps`) ended SIGNOFF PASS in 864 s. Run 15 reproduced run 13b's
+figures (`runs/15_release.rst`).
 
 ## RTL freeze
 
@@ -52,28 +47,28 @@ NUM_CORES=8` from an empty build folder to the final database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 13b, 70dd47a |
-| Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 13b, 70dd47a |
-| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 13b, 70dd47a |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 13b, 70dd47a |
-| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 13b's ECO database | run 13b, 70dd47a |
-| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 13b's ECO database with taps | run 13b, 70dd47a (`make final-checks`) |
-| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 13b, 70dd47a |
-| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) | run 13b, 70dd47a (`make final-checks`) |
-| Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps) | sign-off of run 13b, 70dd47a |
-| Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 13b, 70dd47a |
-| Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 13b, 70dd47a (same in run 13) |
-| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 13b and `make ir-maps`, 70dd47a (same in run 13) |
-| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 13b, 70dd47a |
-| Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); ECO database: routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; sign-off of run 13b, 70dd47a |
-| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-offs of runs 13 and 13b |
-| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 13b, 70dd47a (same in run 13) |
-| Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 13b, 70dd47a |
-| Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 13b, 70dd47a |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 13b, 70dd47a |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 13b's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 13b, 70dd47a (`make netlist-checks`; also run 13) |
-| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 13b, 70dd47a (`make own-faults` on its database and sign-off; also run 13) |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of its sign-off | run 13b, 70dd47a (`make views views-readback views-activity`; also run 13) |
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 15, 4c7ac6b |
+| Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 15, 4c7ac6b |
+| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 15, 4c7ac6b |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 15, 4c7ac6b |
+| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 15's ECO database | run 15, 4c7ac6b |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 15's ECO database with taps | run 15, 4c7ac6b (`make final-checks`) |
+| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 15, 4c7ac6b |
+| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) | run 15, 4c7ac6b (`make final-checks`) |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps) | sign-off of run 15, 4c7ac6b |
+| Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 15, 4c7ac6b |
+| Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%) | sign-off of run 15 and `make ir-maps`, 4c7ac6b (same in runs 13 and 13b) |
+| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 15, 4c7ac6b |
+| Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); run 15: 0 after the same seven passes (2,739 s for the stage), and on its ECO database the routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; run 15, 4c7ac6b |
+| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-off of run 15, 4c7ac6b (also runs 13 and 13b) |
+| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
+| Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 15, 4c7ac6b |
+| Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 15, 4c7ac6b |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 15, 4c7ac6b |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 15's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 15, 4c7ac6b (`make netlist-checks`; also runs 13 and 13b) |
+| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 15, 4c7ac6b (`make own-faults` on its database and sign-off; also runs 13 and 13b) |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of its sign-off | run 15, 4c7ac6b (`make views views-readback views-activity`; also runs 13 and 13b) |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps before
@@ -86,16 +81,9 @@ on one colour scale.
 
 ## Open items
 
-`signoff/pending` holds no row: every check of run 13b's sign-off passed.
+`signoff/pending` holds no row: every check of run 15's sign-off and
+release run passed.
 
-- `make signoff` has not run clean from a clean clone with the ECO stage of
-  70dd47a, and `--release` has not been run, so release 1.0 is not made. A
-  clean clone reproduced run 12 to the routed database (same netlist and
-  via count); its ECO was stopped each time a fault of the stage was
-  found, and the last time for memory (section 7 of `runs/13_eco.rst`).
-- final-checks, netlist-checks, the views with their readback, the IR maps
-  and own-faults passed on run 13b's database too (section 8 of
-  `runs/13_eco.rst`).
 - Hold at FF is +5.8 ps in the block's own timing. On this kit hold reads
   4 to 6 ps worse when a chip is timed flat, which leaves -0.2 to +1.8 ps
   on the worst path (u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg);
@@ -117,9 +105,8 @@ on one colour scale.
   526 clock nets below the clock gates (runs 09 and 10), because the rule
   slowed the detailed router more than twofold; coupling onto those nets is
   therefore not bounded by spacing, and no analysis of it was made.
-- The ECO stage as one `make eco` from the final database: run 13's
-  first session ran at 958bc31 and its other four at ade3b1a (the same
-  commands), on the build folder of run 12; run 13b's four at 70dd47a.
+- The routed picture above is of run 13b's ECO database; run 15's, with
+  the same figures but for 4 um of wire, was not drawn.
 
 ## Tools
 
@@ -127,8 +114,8 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off: only its SIGNOFF PASS signs the block off),
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default
 `/opt/orfs/flow`), OpenROAD, Yosys with read_slang, KLayout, Verilator 5,
-Icarus Verilog 13, Python 3 with pytest and matplotlib (for the IR maps and
-the bump map),
+Icarus Verilog 13, Python 3 with pytest, matplotlib and numpy (for the IR maps and
+the bump map; `make deps` installs the last two, and `make signoff` runs it),
 and rumur for the protocol models (`make model`, outside CI).
 
 ## Use
