@@ -25,6 +25,16 @@ those of runs 10 and 12, these obstructions end at x = 327.942 um, 1.08 um
 short of the east edge, so the chip must keep its own routes out of that
 strip.
 
+Release 1.0 is run 15's database: ``make signoff NUM_CORES=8`` from a
+clean clone with an empty build folder, which ended SIGNOFF PASS, and the
+release run on it, which ended SIGNOFF PASS too. Run 15 repeats run 13b's
+flow and ECO stage in one command, and its sign-off figures equal run
+13b's (setup, hold, clock slew, power, IR, cell counts, readback items)
+except 4 um of wire; slack at the ports moved by up to 2.6 ps (least hold
+at a port +8.2 ps at scan_in[2], against +7.7 ps below), and the largest
+core_clk arrival at slow is 433.0 ps against 433.1 ps. The figures below
+were not all re-read from run 15 and stay those of run 13b.
+
 The block is signed off. The figures in these notes come from run 13b
 unless they name another run: the ECO stage's database made from run 12's
 routed database (flow inputs of commit d23508e to the final stage, the
