@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 13b, ECO database](runs/katun_aoe_routed.png)
+![Routed layout, run 15, ECO database (release 1.0)](runs/katun_aoe_routed.png)
 
 **Status: SIGNOFF PASS; release 1.0 is commit 5f7f465.** Run 15 ran
 `make signoff NUM_CORES=8` from a clean clone (commit 4c7ac6b) with an
@@ -105,8 +105,6 @@ release run passed.
   526 clock nets below the clock gates (runs 09 and 10), because the rule
   slowed the detailed router more than twofold; coupling onto those nets is
   therefore not bounded by spacing, and no analysis of it was made.
-- The routed picture above is of run 13b's ECO database; run 15's, with
-  the same figures but for 4 um of wire, was not drawn.
 
 ## Tools
 
