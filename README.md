@@ -43,7 +43,11 @@ session from commit 958bc31 and the other four from ade3b1a, judged with
 repeats sessions 2 to 5 from the same first session with the data-net
 split of 70dd47a, and its full sign-off ended SIGNOFF PASS; see
 `runs/13_eco.rst` for the exact commands. Run 12 is `make signoff
-NUM_CORES=8` from an empty build folder to the final database.
+NUM_CORES=8` from an empty build folder to the final database. Run 15
+is `make signoff NUM_CORES=8` from a clean clone of 4c7ac6b with an empty
+build folder, through the ECO stage, views, sign-off and own checks
+(`runs/15_release.rst`); it is the release 1.0 database, and its
+`--release` run was made at 5f7f465.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -89,7 +93,7 @@ release run passed.
   on the worst path (u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg);
   the integration notes, section 11, ask the chip to time the block flat.
 - The clock tree is the tree builder's: the core_clk flops' arrival spreads
-  over 112.6 ps at SS (320.5 to 433.1 ps, run 13b). A trunk along the long
+  over 112.5 ps at SS (320.5 to 433.0 ps, run 15, 4c7ac6b). A trunk along the long
   axis with balanced branches was not tried, since routing converged and
   global route ended with no overflow without it.
 - Mutants: the two survivors of 30 change nothing that a port shows against
@@ -161,6 +165,8 @@ stage's third attempt took 1 h 12 min. See `runs/12_routed.rst`. In run 13
 a clean clone reached the final stage in 2 h 31 min; the five-session ECO
 stage took about 1 h 12 min for its first session and 1 h 8 min for the
 other four, with another flow's route beside it (`runs/13_eco.rst`).
+In run 15 the whole target took 2 h 35 min 43 s from an empty build folder
+at eight threads on this session's machine (route 2,739 s, ECO 3,923 s).
 
 ## Contents
 
