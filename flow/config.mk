@@ -59,8 +59,9 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export KATUN_SCAN_CHAINS    = 16
+export KATUN_SPARE_HALO     = $(firstword $(MACRO_PLACE_HALO))
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing

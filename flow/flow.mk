@@ -36,7 +36,7 @@ SYNTH_INPUTS := $(RTL_PATHS) $(wildcard $(KATUN_ROOT)/design.json) $(KATUN_ROOT)
                 $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,floorplan.py scan_swap.tcl \
                     pins.tcl macro_place.tcl pdn.tcl bumps.py)
-PLACE_INPUTS := $(KATUN_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spare_cells.tcl)
 CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=

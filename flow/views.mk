@@ -48,9 +48,9 @@ mv $(2).part $(2)
 endef
 
 .PHONY: views views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds \
-        views-activity views-readback views-chains views-clocks
+        views-activity views-readback views-chains views-clocks views-spares
 
-views: views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds
+views: views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-gds views-spares
 
 views-lef: $(VIEWS_DIR)/katun_aoe.lef
 views-liberty: $(VIEWS_LIB)
@@ -62,6 +62,7 @@ views-gds: $(VIEWS_DIR)/katun_aoe.gds
 views-activity: $(VIEWS_DIR)/katun_aoe_virus.saif
 views-chains: $(VIEWS_DIR)/katun_aoe_scan_chains.txt
 views-clocks: $(VIEWS_DIR)/katun_aoe_clocks.txt
+views-spares: $(VIEWS_DIR)/katun_aoe_spares.csv
 
 # ----------------------------------------------------------------------------
 # Views written by OpenROAD, one session each
@@ -93,6 +94,16 @@ $(VIEWS_DIR)/katun_aoe.gds: $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds
 
 $(VIEWS_DIR)/katun_aoe_bumps.csv: $(KATUN_ROOT)/flow/katun_aoe_bumps.csv
 	$(call copy_view,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARES_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO *= *\([0-9.]*\).*/\1/p' $(KATUN_ROOT)/flow/config.mk)
+
+$(VIEWS_DIR)/katun_aoe_spares.csv: $(VIEWS_ODB) $(KATUN_ROOT)/scripts/spare_view.py
+	@mkdir -p $(VIEWS_DIR)
+	$(OPENROAD_PY) $(KATUN_ROOT)/scripts/spare_view.py --odb $(VIEWS_ODB) --halo $(SPARES_HALO) --out $@.part
+	mv $@.part $@
 
 # ----------------------------------------------------------------------------
 # Bump map picture

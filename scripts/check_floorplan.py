@@ -402,8 +402,11 @@ def check_chains(check, block, settings):
 
     flops = {}
     domains = {}
+    spares = 0
     for inst in block.getInsts():
-        if inst.getMaster().getName().startswith("SDFH"):
+        if spare_flop(inst):
+            spares += 1
+        elif inst.getMaster().getName().startswith("SDFH"):
             flops[inst.getName()] = inst
             domains[inst.getName()] = clock_of(inst)
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
@@ -416,7 +419,8 @@ def check_chains(check, block, settings):
         return isinstance(found, odb.dbBTerm) and found.getName() == "scan_en"
 
     enable = [inst.getName() for inst in block.getInsts()
-              if re.match(r"^(SDFH|ICG)", inst.getMaster().getName()) and not enabled_by_scan_en(inst)]
+              if re.match(r"^(SDFH|ICG)", inst.getMaster().getName()) and not spare_flop(inst)
+              and not enabled_by_scan_en(inst)]
     check.expect(not enable, f"{len(enable)} scan flops or clock gates whose SE is not scan_en, first {enable[:3]}")
 
     visited = set()
@@ -457,7 +461,20 @@ def check_chains(check, block, settings):
     check.expect(per_clock == CHAINS, f"chains per clock {per_clock}, target {CHAINS}")
     missing = set(flops) - visited
     check.expect(not missing, f"{len(missing)} scan flops on no chain, first {sorted(missing)[:3]}")
-    return len(visited)
+    return len(visited), spares
+
+
+# A spare flop stays off the chains only while it serves nothing: data, scan
+# input and scan enable tied low, and its output open.
+def spare_flop(inst):
+    if not inst.getName().startswith("spare_") or not inst.getMaster().getName().startswith("SDFH"):
+        return False
+    for pin in ("D", "SI", "SE"):
+        net = inst.findITerm(pin).getNet()
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None or not driver.getInst().getMaster().getName().startswith("TIELO"):
+            return False
+    return inst.findITerm("QN").getNet() is None
 
 
 def main():
@@ -481,13 +498,13 @@ def main():
         centre, log_centre = found if found else (None, None)
         check_pins(check, placed, centre, log_centre)
         check_layers(check, placed, settings)
-        stitched = check_chains(check, placed, settings)
+        stitched, spares = check_chains(check, placed, settings)
     except Exception as error:  # a check that cannot run fails
         print(f"check_floorplan: cannot check: {error!r}", flush=True)
         sys.exit(2)
 
     print(f"utilization {utilization:.1f}% ({area:.0f} of {free:.0f} um2 free), "
-          f"{stitched} flops on chains")
+          f"{stitched} flops on chains, {spares} tied spare flops off them")
     for miss in check.misses:
         print(f"MISS {miss}")
     print(f"{check.passes} passed, {len(check.misses)} failed", flush=True)

@@ -19,8 +19,9 @@ def arguments():
         description="Write a copy of a netlist with one connection damaged",
         epilog="cut_si: scan input of a chain flop left open. tie_se: scan enable of a chain "
                "flop tied low. float_d: data input of a flop left open, the flop named by "
-               "--flop or the one behind --port.")
-    parser.add_argument("--kind", required=True, choices=["cut_si", "tie_se", "float_d"])
+               "--flop or the one behind --port. spare_se: scan enable of the first spare flop "
+               "on the scan_en port.")
+    parser.add_argument("--kind", required=True, choices=["cut_si", "tie_se", "float_d", "spare_se"])
     parser.add_argument("--in", dest="source", default=sim.DEFAULT_NETLIST)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chain", type=int, default=3)
@@ -69,6 +70,11 @@ def main():
 
     if options.kind in ("cut_si", "tie_se"):
         inst = chain_flop(connectivity, options.chain, options.position)
+    elif options.kind == "spare_se":
+        spares = sorted(flop.name for flop in connectivity.flops() if flop.name.startswith("spare_"))
+        if not spares:
+            raise sim.CheckFailure("no spare flop in the netlist")
+        inst = connectivity.by_name[spares[0]]
     elif options.flop:
         inst = connectivity.by_name.get(options.flop)
         if inst is None or "D" not in inst.pins:
@@ -88,6 +94,9 @@ def main():
         text = add_after_header(text, [f" wire {LOW_NET};",
                                        f" TIELOx1_ASAP7_75t_R damage_tie (.L({LOW_NET}));"])
         change = f"SE of {inst.name} tied low"
+    elif options.kind == "spare_se":
+        text = reconnect(text, inst, "SE", "scan_en")
+        change = f"SE of {inst.name} on scan_en"
     else:
         text = reconnect(text, inst, "D", OPEN_NET)
         text = add_after_header(text, [f" wire {OPEN_NET};"])

@@ -46,12 +46,26 @@ def trace(netlist, library):
                                        f"{clock or 'no port'}, not {expected_clock(chain.index)}")
 
     on_chain = {flop.name for chain in chains for flop in chain.flops}
-    flops = connectivity.flops()
+    spares = [flop for flop in connectivity.flops() if is_spare(connectivity, flop)]
+    flops = [flop for flop in connectivity.flops() if flop not in spares]
     missing = sorted(flop.name for flop in flops if flop.name not in on_chain)
     if missing:
         shown = ", ".join(missing[:3])
         raise sim.CheckFailure(f"{len(missing)} of {len(flops)} flops are on no chain ({shown})")
-    return chains, len(flops)
+    return chains, len(flops), len(spares)
+
+
+# A spare flop stays off the chains only while it serves nothing: data, scan
+# input and scan enable tied low, and its output open.
+def is_spare(connectivity, flop):
+    if not flop.name.startswith("spare_"):
+        return False
+    for pin in ("D", "SI", "SE"):
+        bits = flop.pins.get(pin) or []
+        driver = connectivity.source(bits[0]) if len(bits) == 1 else None
+        if driver is None or driver[0] in ("port", "constant") or not driver[0].cell.startswith("TIELO"):
+            return False
+    return not any(flop.pins.get("QN") or [])
 
 
 # ----------------------------------------------------------------------------
@@ -123,7 +137,7 @@ def main():
     netlist = sim.Netlist(options.netlist)
     library = sim.CellLibrary(root)
     library.check_masters(netlist)
-    chains, flop_count = trace(netlist, library)
+    chains, flop_count, spare_count = trace(netlist, library)
 
     work = sim.prepare_work(options.work)
     cells = work / "cells_two_state.v"
@@ -164,6 +178,7 @@ def main():
     on_chains = sum(len(chain.flops) for chain in chains)
     return (f"{CHAINS} chains, core 0-14 {core_text} flops, host 15 "
             f"{len(chains[HOST_CHAIN].flops)} flops, {on_chains} of {flop_count} flops on chains, "
+            f"{spare_count} tied spare flops off the chains, "
             f"{inverting} inverting, {cycles} shift cycles matched at the traced lengths "
             f"({version}, build {build_seconds:.0f} s, run {run_seconds:.0f} s)")
 

@@ -22,6 +22,8 @@ FAULT_IR_GOOD  = $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage
 # print that line.
 EXPECT.scan_cut_si       := ^FAIL scan_shift: chain 3: damage_open has no driver
 EXPECT.scan_tie_se       := ^FAIL scan_shift: chain 3: scan_out differs
+EXPECT.scan_spare_se     := ^FAIL scan_shift: 1 of \d+ flops are on no chain \(spare_c\d+_r\d+_flop\)
+EXPECT.spares_untied     := ^FAIL spares: spare_c\d+_r\d+_nand2_\d+/A is not tied
 EXPECT.reset_float_d     := ^FAIL reset_xcheck: \w+ is [xXzZ]+ at \w+_clk edge
 EXPECT.mbist_float_d     := ^FAIL mbist_fault: .* run: mbist_fail \S+ at mbist_done
 EXPECT.slvt_swap         := ^MISS SLVT share is
@@ -154,6 +156,17 @@ own-faults:
 	$(call activity_case,length) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_cut_si,--kind cut_si,scan_shift.py) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_tie_se,--kind tie_se,scan_shift.py) || failed=$$((failed + 1)); \
+	$(call netlist_case,scan_spare_se,--kind spare_se,scan_shift.py) || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name spares --work $(OWN_FAULTS_WORK) --done '^PASS spares' --good $(FINAL_ODB) \
+	    --check "$(OPENROAD_PY) scripts/spare_view.py --odb $(FINAL_ODB) --halo $(SPARES_HALO) \
+	             --out $(OWN_FAULTS_WORK)/control_spares.csv" \
+	    || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,spares_untied) --good $(FINAL_ODB) --control $(OWN_FAULTS_WORK)/control_spares.log \
+	    --make "$(OPENROAD_PY) tests/faults/damage_spares.py --odb $(FINAL_ODB) \
+	            --out $(OWN_FAULTS_WORK)/spares_untied/spares.odb" \
+	    --check "$(OPENROAD_PY) scripts/spare_view.py --odb $(OWN_FAULTS_WORK)/spares_untied/spares.odb \
+	             --halo $(SPARES_HALO) --out $(OWN_FAULTS_WORK)/spares_untied/spares.csv" \
+	    || failed=$$((failed + 1)); \
 	$(call netlist_case,reset_float_d,--kind float_d --flop u_core_reset.sync_stage1_reg,reset_xcheck.py) \
 	    || failed=$$((failed + 1)); \
 	$(call netlist_case,mbist_float_d,--kind float_d --port mbist_fail,mbist_fault.py) \
