@@ -20,6 +20,7 @@ if {[sta::worst_slack -max -corner slow] < 3.0} {
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_after [join $item { }]"
 }
+puts "KATUN eco finish hold_endpoints_below_10ps [llength [hold_endpoints 10.0]]"
 set bare [unrouted_nets]
 if {[llength $bare] > 0} {
     error "eco: [llength $bare] signal nets have no wire: [lrange $bare 0 9]"

@@ -509,3 +509,103 @@ proc sta_leaves {} {
     }
     return [dict keys $leaves]
 }
+
+# ----------------------------------------------------------------------------
+# Hold on extracted routes
+# ----------------------------------------------------------------------------
+# The first session repairs hold on the global estimates of the nets it
+# changes, and about 4 ps of that margin was gone once they were routed and
+# extracted (run 15: +5.8 ps at FF in the sign-off against a 10 ps margin).
+# Here every endpoint below the margin at the fast corner gets a hold buffer
+# in front of its pin, placed beside it, and a buffer already there grows to
+# the next hold buffer. A change whose endpoint falls below the setup guard
+# at the slow corner is undone. The new net is one cell long, so the old
+# net's extracted parasitics still stand for its route until the next
+# extraction judges the result.
+set ::hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc hold_endpoints {margin} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [$path_end pin]
+    }
+    return $ends
+}
+
+proc repair_hold_extracted {margin guard label} {
+    set block [ord::get_db_block]
+    set inserted 0
+    set grown 0
+    set undone 0
+    set held [dict create]
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set changed 0
+        foreach pin [hold_endpoints $margin] {
+            set name [get_full_name $pin]
+            if {[dict exists $held $name]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                dict set held $name [list port $pin]
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+            set own [expr {$driver_inst ne "NULL" && [string match eco_holdbuf_* [$driver_inst getName]] &&
+                           [llength [$net getITerms]] == 2}]
+            if {$own} {
+                set master [[$driver_inst getMaster] getName]
+                set step [lsearch $::hold_masters $master]
+                if {$step < 0 || $step == [llength $::hold_masters] - 1} {
+                    dict set held $name [list largest $pin]
+                    continue
+                }
+                $driver_inst swapMaster [[ord::get_db] findMaster [lindex $::hold_masters [expr {$step + 1}]]]
+                if {[get_property $pin slack_max] < $guard} {
+                    $driver_inst swapMaster [[ord::get_db] findMaster $master]
+                    dict set held $name [list setup $pin]
+                    incr undone
+                    continue
+                }
+                incr grown
+            } else {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::hold_masters 0]] \
+                                eco_holdbuf_$::hold_index]
+                set buffer_net [odb::dbNet_create $block eco_holdnet_$::hold_index]
+                incr ::hold_index
+                $iterm disconnect
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $buffer_net
+                $iterm connect $buffer_net
+                set box [$iterm getBBox]
+                $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+                $buffer setPlacementStatus PLACED
+                if {[get_property $pin slack_max] < $guard} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $buffer_net
+                    dict set held $name [list setup $pin]
+                    incr undone
+                    continue
+                }
+                incr inserted
+            }
+            incr changed
+        }
+        eco_summary "${label}_hold_$pass"
+        if {$changed == 0} {
+            break
+        }
+    }
+    dict for {name item} $held {
+        lassign $item reason pin
+        puts [format "KATUN eco hold_left %s %s slack_min %.1f slack_max %.1f" $name $reason \
+                  [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    puts "KATUN eco $label hold_buffers $inserted grown $grown undone $undone"
+    return [expr {$inserted + $grown}]
+}

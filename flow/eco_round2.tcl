@@ -18,6 +18,10 @@ set index 0
 while {[$block findInst eco_clkbuf_$index] ne "NULL"} {
     incr index
 }
+set ::hold_index 0
+while {[$block findInst eco_holdbuf_$::hold_index] ne "NULL"} {
+    incr ::hold_index
+}
 
 read_routes $::env(KATUN_ECO_SPEF)
 eco_summary "round1_extracted"
@@ -26,8 +30,9 @@ eco_summary "round1_extracted"
 # Round 2
 # ----------------------------------------------------------------------------
 # Setup first by threshold-voltage swaps, which need no route. A data pin
-# still over the slew limit gets a stronger driver, and a clock leaf still
-# over the bound is split again; then the changed nets are routed again.
+# still over the slew limit gets a stronger driver, a clock leaf still over
+# the bound is split again, and hold is repaired to its margin; then the
+# changed nets are routed again.
 # The resizer is not used here: on a routed session it takes the changed
 # nets from global routes and stopped on nets whose routes did not reach
 # every pin (RSZ-0074).
@@ -36,8 +41,18 @@ if {[sta::worst_slack -max -corner slow] < 5.0} {
     eco_summary "round1_swapped"
 }
 
+# Sign-off asks for 10 ps of hold at the fast corner. This session's fast
+# corner read the sign-off's within 1.1 ps on run 12's ECO database, and
+# the route of the new buffers moves the old nets' wires a little, so the
+# margin here is 14 ps. The setup guard keeps the slow corner clear of the
+# hold buffers.
+set hold_margin 14.0
+set setup_guard 10.0
+
 set clock_leaves [sta_leaves]
-if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0} {
+set hold_ends [llength [hold_endpoints $hold_margin]]
+puts "KATUN eco round2 hold_endpoints_below_margin $hold_ends"
+if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0 || $hold_ends > 0} {
     snapshot
     lock_cells
     global_route -start_incremental
@@ -58,6 +73,7 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0} {
         split_clock_leaf $net_name $data_index eco_slewbuf
         incr data_index
     }
+    repair_hold_extracted $hold_margin $setup_guard round2
     eco_summary "round2_sized"
     unlock_cells
     detailed_placement
