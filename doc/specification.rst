@@ -1162,7 +1162,13 @@ contexts      64 contexts add to one counter. Then a probe event to counter 8
               of that bank, each response within the 512-cycle bound, four
               counters of bank 0 in turn with a probe to a fifth, and two
               counters in turn in the probe's bank and in another bank, with
-              the probe's latency equal within 2 cycles
+              the probe's latency equal within 2 cycles. Last come 16 rounds of
+              four to six counters of bank 0 in turn, with one to three probe
+              counters of that bank. Every event changes the opcode of its
+              counter and so closes the entry before it, which gives the
+              closing order. After the answer to the last entry closed before
+              a given entry, at most 4 later entries of its bank are answered
+              ahead of it, and some entry reaches that limit (section 3.5)
 alternate     one context alternates add and XOR on one counter, closing on an
               opcode change without a bubble
 workload      the power virus, every event to a different bank with all operand

@@ -20,6 +20,8 @@ module katun_aoe_tb;
   localparam int          WINDOW_CYCLES   = 4096;
   localparam int          AGE_CYCLES      = 32;
   localparam int          CROSSING_SLACK  = 2;
+  localparam int          PASS_LIMIT      = 4;
+  localparam int          PASS_ROUNDS     = 16;
   localparam real         MIN_RATE        = 0.999;
   localparam real         HOST_PERIOD     = 1.0;
 
@@ -250,6 +252,13 @@ module katun_aoe_tb;
   longint       latency_ceiling [int unsigned];
   longint       latency_seen    [int unsigned];
   int unsigned  ordered_tags    [$];
+
+  // Pass limit: entries of one event each, unanswered, in closing order
+  int unsigned  closing_order [$];
+  bit           pass_checked  [int unsigned];
+  int unsigned  open_entry    [int unsigned];
+  int           passes        [int unsigned];
+  int           most_passes = 0;
 
   // Random numbers, one stream for stimulus and one for the host
   logic [63:0]  stimulus_state = 64'h9E37_79B9_7F4A_7C15;
@@ -516,6 +525,29 @@ module katun_aoe_tb;
     return 1'b0;
   endfunction
 
+  // Egress follows issue order, so an answer to a later entry while an
+  // earlier one is unanswered is an issue ahead of the oldest entry, and a
+  // pass when both are in one bank.
+  function automatic void count_pass(int unsigned tag);
+    int unsigned oldest;
+    int          position = -1;
+
+    if (!pass_checked.exists(tag)) return;
+    pass_checked.delete(tag);
+    foreach (closing_order[i]) if (closing_order[i] == tag) position = i;
+    if (position >= 0) closing_order.delete(position);
+    if (position == 0 || closing_order.size() == 0) return;
+
+    oldest = closing_order[0];
+    if (outstanding[tag].location[10:8] != outstanding[oldest].location[10:8]) return;
+    if (!passes.exists(oldest)) passes[oldest] = 0;
+    passes[oldest]++;
+    if (passes[oldest] > most_passes) most_passes = passes[oldest];
+    if (passes[oldest] > PASS_LIMIT)
+      fail($sformatf("%s passed %0d times by entries of its bank while it was the oldest entry",
+                     describe(outstanding[oldest].data), passes[oldest]));
+  endfunction
+
   function automatic void check_response(logic [127:0] word, longint offered_at, longint quiet);
     int unsigned tag = word[95:64];
     record_t     beat_record;
@@ -625,6 +657,8 @@ module katun_aoe_tb;
       end
       void'(ordered_tags.pop_front());
     end
+    count_pass(tag);
+    if (finished) return;
 
     // Directed case
     if (case_response.exists(tag)) begin
@@ -1235,6 +1269,7 @@ module katun_aoe_tb;
     bank_merging();
     bank_contention();
     bank_rotations();
+    pass_limit();
     finish_run();
   endtask
 
@@ -1314,6 +1349,58 @@ module katun_aoe_tb;
         fail($sformatf("probe answered after %0d cycles with two counters of its bank in turn, %0d with them in another",
                        shared[i], apart[i]));
     end
+  endtask
+
+  // Each event changes the opcode of its context and counter, so it closes
+  // the entry of the event before it. Entries therefore enter the retire
+  // queue in the arrival order of the events that close them.
+  function automatic void send_in_turn(int opcode, int counter, int context_number);
+    int unsigned pair = {16'(context_number), 16'(counter)};
+    if (open_entry.exists(pair)) closing_order.push_back(open_entry[pair]);
+    open_entry[pair] = next_tag;
+    pass_checked[next_tag] = 1'b1;
+    send_event(opcode, counter, context_number, operand());
+  endfunction
+
+  // Four to six counters of bank 0 in turn keep the bank written every
+  // cycle, and one to three probe counters of bank 0 take an event every 6
+  // to 17 beats, each of which needs a read. A probe held as the oldest entry
+  // fills retire-queue slots 5 to 7 behind it. No counter waits 32 cycles
+  // for its next event, so no entry closes by age. The rounds must reach the
+  // pass limit and never exceed it.
+  task automatic pass_limit();
+    int width;
+    int probes;
+    int probe_counter [3];
+    int probe_due [3];
+    int probe_opcode [3];
+    most_passes = 0;
+    for (int round = 0; round < PASS_ROUNDS; round++) begin
+      width  = 4 + below(3);
+      probes = 1 + below(3);
+      open_entry.delete();
+      foreach (probe_counter[k]) begin
+        probe_counter[k] = 8 * (100 + 10 * round + k);
+        probe_due[k]     = below(16);
+        probe_opcode[k]  = ADD;
+      end
+      for (int i = 0; i < 300; i++) begin
+        for (int k = 0; k < probes; k++) begin
+          if (i == probe_due[k]) begin
+            send_in_turn(probe_opcode[k], probe_counter[k], 12);
+            probe_opcode[k] = probe_opcode[k] == ADD ? XOR : ADD;
+            probe_due[k]    = i + 6 + below(12);
+          end
+        end
+        send_in_turn((i / width) % 2 ? XOR : ADD, 16 * (i % width), 7);
+      end
+
+      // The barrier closes the last entry of each counter
+      send_packet(HASH_SEED, 64'h0);
+      drain();
+    end
+    $display("pass limit: %0d rounds, most passes of an oldest entry %0d", PASS_ROUNDS, most_passes);
+    if (!finished && most_passes != PASS_LIMIT) fail("no entry reached the pass limit");
   endtask
 
   task automatic run_alternate();
