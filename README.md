@@ -54,7 +54,7 @@ build folder, through the ECO stage, views, sign-off and own checks
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 15, 4c7ac6b |
 | Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 15, 4c7ac6b |
 | Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 15, 4c7ac6b |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | sign-off of run 15, 4c7ac6b |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (run 15: 28 of 30) | `make mutants`, 8ee57af |
 | Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 15's ECO database | run 15, 4c7ac6b |
 | Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 15's ECO database with taps | run 15, 4c7ac6b (`make final-checks`) |
 | Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 15, 4c7ac6b |
@@ -96,9 +96,9 @@ release run passed.
   over 112.5 ps at SS (320.5 to 433.0 ps, run 15, 4c7ac6b). A trunk along the long
   axis with balanced branches was not tried, since routing converged and
   global route ended with no overflow without it.
-- Mutants: the two survivors of 30 change nothing that a port shows against
-  a documented rule (a core-reset term that the same reset covers, and one
-  age bit of the retire queue's oldest-entry choice); the reasons stand in
+- Mutants: the one survivor of 30 changes nothing that a port shows (a
+  core-reset term of the egress FIFO's write ready that the same reset
+  covers), and no proof of its equivalence was made; the reason stands in
   `signoff/pending`.
 
 ## Not checked
