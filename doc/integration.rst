@@ -584,6 +584,55 @@ and their hold up to 27 ps smaller in the Liberty, and clock-to-output up to
 the chip must either keep these margins at the block's ports or time the
 block flat from its netlist and SPEF.
 
+8.3 Spare cells
+---------------
+
+The block holds spare cells so that a functional fix can be made in metal
+alone after tapeout. flow/spare_cells.tcl creates them after global
+placement, in clusters on a grid of columns 24 um apart and rows 13 um
+apart. A cluster is kept only where it clears every macro and its 2 um halo
+by 3 um, and each group of four banks is kept out as a whole, so no spare
+stands under a macro or in a bank pin channel. This leaves 35 clusters:
+five at the west end of the strip and ten at the east end, 16 in the south
+band under the banks, and four in the centre section above the log
+macros. Each cluster holds the cells below. The kit
+has no two-input multiplexer, so an AO22 and one of the spare inverters
+make one.
+
+============ =========== ======== ==================================
+Cell         Per cluster In block Inputs
+============ =========== ======== ==================================
+NAND2x1      3           105      tied low
+NOR2x1       2           70       tied low
+INVx1        2           70       tied low
+BUFx2        1           35       tied low
+AOI21x1      1           35       tied low
+OAI21x1      1           35       tied low
+XOR2x1       1           35       tied low
+XNOR2x1      1           35       tied low
+AO22x1       1           35       tied low
+TIELOx1      1           35       drives the cluster's inputs
+SDFHx1       every other 18       D, SI and SE tied low, CLK on
+                                  core_clk
+============ =========== ======== ==================================
+
+The 508 spare cells are 1.0% of the cells at placement. The gates, the tie
+cells and the tie nets carry dont_touch, so no repair resizes, buffers or
+removes them, and every gate output is left open. The spare flops carry no
+dont_touch, because the clock tree builder must take them as sinks of
+core_clk. They are on no scan chain, and the scan checks of section 4.1
+excuse a flop from the chains only while its data, scan input and scan
+enable are tied low and its output is open.
+
+``make views-spares`` writes katun_aoe_spares.csv with the instance, cell
+and lower-left corner (um) of every spare, read from the final database.
+It fails when a spare lies under a macro or its halo, has lost its tie or
+its dont_touch, drives a net, or when a spare flop has no clock. A fix
+takes a spare's inputs off its tie net and its output onto the changed
+net in an incremental global route, frees the wires of every touched net,
+and routes them again with the detailed router, as a flow variant of its
+own that is finished with the ECO stage's reports and GDS.
+
 9 Power
 =======
 

@@ -42,11 +42,11 @@ if {[sta::worst_slack -max -corner slow] < 5.0} {
 }
 
 # Sign-off asks for 10 ps of hold at the fast corner. This session's fast
-# corner read the sign-off's within 1.1 ps on run 12's ECO database, and
-# the route of the new buffers moves the old nets' wires a little, so the
-# margin here is 14 ps. The setup guard keeps the slow corner clear of the
-# hold buffers.
-set hold_margin 14.0
+# corner read the sign-off's within 1.1 ps on run 12's ECO database. The
+# route of the new buffers moves the old nets' wires, and the last session
+# may still swap cells on setup paths, so the margin here is 16 ps. The
+# setup guard keeps the slow corner clear of the hold buffers.
+set hold_margin 16.0
 set setup_guard 10.0
 
 set clock_leaves [sta_leaves]
