@@ -15,8 +15,10 @@ specification was changed for each. Rows DR-1 to DR-8 come from the first
 review, and rows DR-9 to DR-13 from a second review of the corrected plan.
 Rows DR-14 to DR-17 were found later, while the RTL and the flow were
 written, rows DR-18 to DR-23 by reading the first routed design (run 10),
-row DR-24 by reading the first converged route (run 12), and rows DR-25
-and DR-26 by reading the ECO stage's results on that route (run 13). The
+row DR-24 by reading the first converged route (run 12), rows DR-25
+and DR-26 by reading the ECO stage's results on that route (run 13), and
+rows DR-27 to DR-31 by reading release 1.0 (run 15) as a hand-off for
+tapeout. The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -318,6 +320,59 @@ that covers it.
        13 (see that run's record, section 2).
      - run 13, slack and electrical items of the sign-off on the ECO
        stage's database
+   * - DR-27
+     - Hold at FF is +5.8 ps in release 1.0 (u_store.p1_tail[3]_reg to
+       u_store.p2_tail[3]_reg), and flat timing was expected to read 4 to
+       6 ps worse, so the chip could see -0.2 ps. The ECO stage repairs
+       hold to 10 ps on the global estimates of the nets it changes, and
+       about 4 ps of that is gone once they are routed and extracted.
+     - serious
+     - The ECO stage's second session, which judges setup on the extracted
+       routes, also repairs hold there: every endpoint below 16 ps at the
+       fast corner gets a hold buffer in front of its pin, or a larger one,
+       unless its setup slack at the slow corner would fall below 10 ps.
+     - @@DR27COVER@@
+   * - DR-28
+     - Flat timing of the four copies was inferred from a rule of thumb,
+       not measured, so a miss that only the chip's timing shows would be
+       found after hand-off.
+     - serious
+     - ``make flat-timing`` times four copies of the final netlist flat in
+       OpenSTA, each with its own SPEF, in the func and shift modes at the
+       slow and fast corners, and fails below 0 ps. Section 11 of the
+       Katun-AOE Integration Notes gives its figures.
+     - @@DR28COVER@@
+   * - DR-29
+     - Release 1.0 has no spare cells, so after tapeout no functional fix
+       could be made in metal alone.
+     - serious
+     - 508 spare cells in 35 clusters (NAND2, NOR2, INV, BUF, AOI21, OAI21,
+       XOR2, XNOR2, AO22 and 18 scan flops), created after global
+       placement clear of the macros, their halos and the bank channels,
+       with tied inputs. The gates carry dont_touch and the flops are left
+       to the tree builder. The view katun_aoe_spares.csv lists them
+       (Katun-AOE Integration Notes, section 8.3).
+     - @@DR29COVER@@
+   * - DR-30
+     - Two mutants of the sign-off's draw survived with explanations but
+       no test: the retire queue's age bit between slots 7 and 5, and the
+       egress FIFO write ready with its core-reset term stuck at 1.
+     - minor
+     - The contexts run gains pass-limit rounds that fill retire-queue
+       slots 5 to 7 from one bank and hold every oldest entry to at most
+       four passes, so the age-bit mutant fails it. For the write-ready
+       mutant the rule first proposed (no log read and no response load
+       during core reset) is not kept by the unchanged RTL, which does a
+       log read in the first reset cycle, and no equivalence proof was
+       made, so it remains a survivor.
+     - @@DR30COVER@@
+   * - DR-31
+     - The release run of 1.0 was made in a clone with no locked folder
+       beside it, so the lock check was not applicable and did not run.
+     - minor
+     - ``make signoff`` and the release run of 1.1 are made in a checkout
+       with the locked folder beside it.
+     - @@DR31COVER@@
 
 2 Status of the covering runs
 =============================

@@ -21,6 +21,30 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# ----------------------------------------------------------------------------
+# Supply pins of the spare cells
+# ----------------------------------------------------------------------------
+# global_connect skips an instance with dont_touch (ODB-0383), so the spare
+# gates and tie cells leave placement with open supply pins. Their pins lie
+# on the rails already, so each is joined to its net in the database alone,
+# with the instance's dont_touch lifted for the connection.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[$iterm getNet] ne "NULL" || ![dict exists $supply_nets $type]} {
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [dict get $supply_nets $type]
+        $inst setDoNotTouch $held
+        incr joined
+    }
+}
+puts "KATUN eco supply_pins_joined $joined"
+
 eco_summary "routed"
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_before [join $item { }]"
