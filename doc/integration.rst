@@ -618,7 +618,10 @@ SDFHx1       every other 18       D, SI and SE tied low, CLK on
 
 The 508 spare cells are 1.0% of the cells at placement. The gates, the tie
 cells and the tie nets carry dont_touch, so no repair resizes, buffers or
-removes them, and every gate output is left open. The spare flops carry no
+removes them, and every gate output is left open. global_connect skips an
+instance with dont_touch, so the supply pins of the gates and tie cells stay
+open from placement to the ECO stage, whose first session joins them to VDD
+and VSS. Their pins lie on the rails, so no wire changes. The spare flops carry no
 dont_touch, because the clock tree builder must take them as sinks of
 core_clk. They are on no scan chain, and the scan checks of section 4.1
 excuse a flop from the chains only while its data, scan input and scan
@@ -626,8 +629,9 @@ enable are tied low and its output is open.
 
 ``make views-spares`` writes katun_aoe_spares.csv with the instance, cell
 and lower-left corner (um) of every spare, read from the final database.
-It fails when a spare lies under a macro or its halo, has lost its tie or
-its dont_touch, drives a net, or when a spare flop has no clock. A fix
+It fails when a spare lies under a macro or its halo, has a supply pin
+off its supply net, has lost its tie or its dont_touch, drives a net, or
+when a spare flop has no clock. A fix
 takes a spare's inputs off its tie net and its output onto the changed
 net in an incremental global route, frees the wires of every touched net,
 and routes them again with the detailed router, as a flow variant of its

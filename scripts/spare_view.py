@@ -65,12 +65,19 @@ def main():
         if kind.startswith(TIE_PREFIX):
             if not inst.isDoNotTouch():
                 misses.append(f"{name} has no dont_touch")
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND") and (
+                        iterm.getNet() is None or iterm.getNet().getSigType() != mterm.getSigType()):
+                    misses.append(f"{name}/{mterm.getName()} is on no {mterm.getSigType().lower()} net")
             continue
 
-        # Inputs tied low, outputs open
+        # Supplies on their nets, inputs tied low, outputs open
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
             if mterm.getSigType() in ("POWER", "GROUND"):
+                if iterm.getNet() is None or iterm.getNet().getSigType() != mterm.getSigType():
+                    misses.append(f"{name}/{mterm.getName()} is on no {mterm.getSigType().lower()} net")
                 continue
             net = iterm.getNet()
             if mterm.getIoType() == "OUTPUT":
