@@ -60,6 +60,7 @@ test:
 # ----------------------------------------------------------------------------
 -include flow/views.mk
 -include scripts/netlist_checks.mk
+-include scripts/flat_timing.mk
 -include tests/faults/faults.mk
 
 # The bump-map picture and the damaged IR maps draw with matplotlib.
@@ -114,6 +115,7 @@ signoff: deps eco
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	$(MAKE) --no-print-directory views-clocks || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory views-activity || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
