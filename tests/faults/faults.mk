@@ -45,6 +45,8 @@ EXPECT.views_gds_missing   := ^views_readback: cannot check: .*/katun_aoe\.gds d
 EXPECT.bump_map_unparsed   := ^bump_map: cannot draw: \S+/bumps\.csv line \d+: 1 fields
 EXPECT.activity_unparsed   := ^activity_saif: cannot convert: \S+/activity\.tcl line \d+: not an activity entry
 EXPECT.activity_length     := ^activity_saif: cannot convert: core_clk: \S+ toggles in
+EXPECT.flat_spef_missing   := ^flat_timing: cannot time: SPEF of u_slice2 \S+ does not exist
+EXPECT.flat_hold_cut       := ^FAIL func FF: .*hold -[\d.]+ ps in u_slice1
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -90,6 +92,13 @@ activity_case = $(call FAULT_RUN,activity_$(1)) --good $(SIGNOFF_OUT)/activity/a
     --check "python3 scripts/activity_saif.py --activity $(OWN_FAULTS_WORK)/activity_$(1)/activity/activity.tcl \
              --out $(OWN_FAULTS_WORK)/activity_$(1)/virus.saif"
 
+# Flat timing of a damaged copy runs in func mode at the fast corner only,
+# where the hold buffer is chosen. The damaged copy is put in place through
+# the lists of netlists and SPEF files.
+flat_check = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=FF \
+    FLAT_WORK=$(OWN_FAULTS_WORK)/$(1)/flat $(2)
+FLAT_CUT   = $(OWN_FAULTS_WORK)/flat_hold_cut
+
 bump_map_draw = python3 scripts/bump_map.py draw --layout $(VIEWS_WORK)/katun_aoe_layout.json --bumps $(1) --out $(2)
 
 # ----------------------------------------------------------------------------
@@ -98,6 +107,9 @@ bump_map_draw = python3 scripts/bump_map.py draw --layout $(VIEWS_WORK)/katun_ao
 # Every case runs, and the target fails if any case was not caught or not
 # run. The netlist cases take most of the time in their simulator builds.
 .PHONY: own-faults
+
+# The hold buffer case times the block with the libraries of flat timing.
+own-faults: $(FLAT_SEQ_COPIES)
 
 own-faults:
 	@mkdir -p $(OWN_FAULTS_WORK)
@@ -154,6 +166,21 @@ own-faults:
 	    || failed=$$((failed + 1)); \
 	$(call activity_case,unparsed) || failed=$$((failed + 1)); \
 	$(call activity_case,length) || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,flat_spef_missing) --good $(FLAT_NETLIST) $(FLAT_SPEF) $(FLAT_REPORT) \
+	    --make "rm -f $(OWN_FAULTS_WORK)/flat_spef_missing/block.spef" \
+	    --check "$(call flat_check,flat_spef_missing,FLAT_SPEFS='$(FLAT_SPEF) $(FLAT_SPEF) \
+	             $(OWN_FAULTS_WORK)/flat_spef_missing/block.spef $(FLAT_SPEF)')" \
+	    || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name flat --work $(OWN_FAULTS_WORK) --done '^flat_timing: func FF timed' \
+	    --good $(FLAT_NETLIST) $(FLAT_SPEF) $(FLAT_REPORT) --check "$(call flat_check,control_flat)" \
+	    || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,flat_hold_cut) --good $(FLAT_NETLIST) $(FLAT_SPEF) $(FLAT_REPORT) \
+	    --control $(OWN_FAULTS_WORK)/control_flat.log \
+	    --make "python3 tests/faults/cut_hold_buffer.py --netlist $(FLAT_NETLIST) --spef $(FLAT_SPEF) \
+	            --liberty $(call flat_libs,FF) --out $(FLAT_CUT)" \
+	    --check "$(call flat_check,flat_hold_cut,FLAT_NETLISTS='$(FLAT_NETLIST) $(FLAT_CUT)/netlist.v \
+	             $(FLAT_NETLIST) $(FLAT_NETLIST)' FLAT_SPEFS='$(FLAT_SPEF) $(FLAT_CUT)/block.spef $(FLAT_SPEF) $(FLAT_SPEF)')" \
+	    || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_cut_si,--kind cut_si,scan_shift.py) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_tie_se,--kind tie_se,scan_shift.py) || failed=$$((failed + 1)); \
 	$(call netlist_case,scan_spare_se,--kind spare_se,scan_shift.py) || failed=$$((failed + 1)); \
