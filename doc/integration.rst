@@ -744,6 +744,46 @@ at the block's ports, or time the block flat. The views were also written
 without the constraints' driving cell and output load, so a chip timer
 applies its own.
 
+11.1 Flat timing of four copies
+-------------------------------
+
+``make flat-timing`` times four copies of the block flat in OpenSTA. It
+generates a top, katun_aoe_flat, that places the copies u_slice0 to
+u_slice3. core_clk and host_clk reach all four copies from shared top ports,
+and every other port of a copy has a top port of its own, named with the
+prefix slice0\_ to slice3\_. Each copy reads the ECO stage's final netlist
+and SPEF, the SPEF with ``read_spef -path``, and the top's own nets are
+ideal wires. The func and shift constraints are read unchanged, with every
+port name mapped onto the four copies, in one session for each mode and
+corner. Libraries, derates, uncertainties and parasitics are those of the
+sign-off at SS and FF. The mbist mode is not timed flat.
+
+For each mode and corner the script gives the worst setup and hold slack of
+the paths that start and end inside a copy, with the copy, the path and the
+difference from the block's sign-off figure. The target fails if any of
+these slacks is negative, and also if an input is missing, a SPEF is not
+read cleanly, a loaded net has no parasitics, the constraints raise a
+warning or a session ends without a verdict. A path through a macro is
+marked as an estimate. The bar is applied to the following figures.
+
+================== ============ ==========================================
+Figure             Bar          Modes and corners
+================== ============ ==========================================
+Setup inside copy  at least 0   func and shift, at SS and FF
+Hold inside copy   at least 0   func and shift, at SS and FF
+================== ============ ==========================================
+
+Paths to and from the ports are left out, because the block's driving cell
+on each clock port drives all four copies from the shared port. On a
+database of the base flow (without the ECO stage), the delay at the core_clk
+port then grew from 19 to 22 ps (early and late) to 56 to 65 ps at SS, so
+its early and late values lay 9 ps apart instead of 3 ps. Reconvergence
+pessimism removal takes this out of every path inside a copy, but a hold
+check from an input port read 9 ps smaller than in the block's own timing.
+Where the block's worst path lay inside it (setup at SS and hold at FF, in
+both modes), the flat figure equalled the block's. Flat timing has not yet
+been run on the release 1.0 database.
+
 12 Open items and what was not checked
 ======================================
 
@@ -784,8 +824,9 @@ test_mode and scan_en  Every mode holds them at a constant, so only their
 DRC windows            The sign-off's deck ran on 53 of the die's 264
                        windows, which it draws itself; the other windows
                        were not checked by the deck.
-Four copies together   Timing, power and IR were analysed for one copy with
-                       ideal sources at its pads, so the package current of
-                       four copies and any coupling between them are the
-                       chip's to check.
+Four copies together   Power and IR were analysed for one copy with ideal
+                       sources at its pads, so the package current of four
+                       copies and any coupling between them are the chip's
+                       to check. Flat timing of four copies (section 11.1)
+                       leaves out the chip's own wiring and clock tree.
 ====================== ======================================================
