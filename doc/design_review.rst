@@ -331,7 +331,9 @@ that covers it.
        routes, also repairs hold there: every endpoint below 16 ps at the
        fast corner gets a hold buffer in front of its pin, or a larger one,
        unless its setup slack at the slow corner would fall below 10 ps.
-     - @@DR27COVER@@
+     - run 16: the second session reached +16.0 ps at the fast
+       corner on the first session's extracted routes with 2,372 hold
+       buffers; the sign-off of its database is open
    * - DR-28
      - Flat timing of the four copies was inferred from a rule of thumb,
        not measured, so a miss that only the chip's timing shows would be
@@ -341,7 +343,9 @@ that covers it.
        OpenSTA, each with its own SPEF, in the func and shift modes at the
        slow and fast corners, and fails below 0 ps. Section 11 of the
        Katun-AOE Integration Notes gives its figures.
-     - @@DR28COVER@@
+     - ``make flat-timing`` on release 1.0's final database
+       rebuilt before the ECO stage (run 16a): equal to the block's own
+       figures inside the copies; on an ECO database it is open
    * - DR-29
      - Release 1.0 has no spare cells, so after tapeout no functional fix
        could be made in metal alone.
@@ -352,7 +356,10 @@ that covers it.
        with tied inputs. The gates carry dont_touch and the flops are left
        to the tree builder. The view katun_aoe_spares.csv lists them
        (Katun-AOE Integration Notes, section 8.3).
-     - @@DR29COVER@@
+     - run 16: placement checks, global route without
+       overflow and a converged detailed route with the spares. Their 980
+       supply pins, left open by global_connect, were found in run 16's
+       final database and are joined by the ECO stage
    * - DR-30
      - Two mutants of the sign-off's draw survived with explanations but
        no test: the retire queue's age bit between slots 7 and 5, and the
@@ -365,14 +372,17 @@ that covers it.
        during core reset) is not kept by the unchanged RTL, which does a
        log read in the first reset cycle, and no equivalence proof was
        made, so it remains a survivor.
-     - @@DR30COVER@@
+     - ``make mutants`` at f4545d8: 29 of 30 caught and 20 of
+       20 in control; the write-ready mutant is open
    * - DR-31
      - The release run of 1.0 was made in a clone with no locked folder
        beside it, so the lock check was not applicable and did not run.
      - minor
      - ``make signoff`` and the release run of 1.1 are made in a checkout
        with the locked folder beside it.
-     - @@DR31COVER@@
+     - the lock check passes in ``make test`` in a checkout
+       beside the locked folder (run 16's CI rehearsal); the release run
+       of 1.1 is open
 
 2 Status of the covering runs
 =============================
