@@ -35,6 +35,12 @@ at a port +8.2 ps at scan_in[2], against +7.7 ps below), and the largest
 core_clk arrival at slow is 433.0 ps against 433.1 ps. The figures below
 were not all re-read from run 15 and stay those of run 13b.
 
+The flow of the next release adds spare cells (section 8.3), hold repair
+on the extracted routes (section 11) and flat timing of four copies
+(section 11.1). Its first build, run 16, had not completed its sign-off
+when these notes were last revised, so the figures below remain those of
+release 1.0 unless they name run 16.
+
 The block is signed off. The figures in these notes come from run 13b
 unless they name another run: the ECO stage's database made from run 12's
 routed database (flow inputs of commit d23508e to the final stage, the
@@ -719,23 +725,26 @@ In run 13b the block meets hold in every mode and corner: +24.4 ps at SS,
 9 of the 24,780 endpoints of the func mode keep less than 10 ps; the three
 with the least are given below.
 
-================================================ ======== =============
-Path, func mode at FF                            Hold     Left after 4
-                                                          to 6 ps
-================================================ ======== =============
-u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg +5.8 ps  -0.2 to +1.8 ps
-scan_in[2] to u_table.entry_head[278]_reg/SI     +7.7 ps  +1.7 to +3.7 ps
-s2_operand[44]_reg to u_combiner.operand[44]_reg +9.4 ps  +3.4 to +5.4 ps
-================================================ ======== =============
+================================================ ========
+Path, func mode at FF                            Hold
+================================================ ========
+u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg +5.8 ps
+scan_in[2] to u_table.entry_head[278]_reg/SI     +7.7 ps
+s2_operand[44]_reg to u_combiner.operand[44]_reg +9.4 ps
+================================================ ========
 
-On this kit, hold inside a block reads 4 to 6 ps worse when the chip is
-timed flat than in the block's own timing. The worst path of run 13b may
-therefore miss by up to 0.2 ps in flat timing. It runs between two flops
-of the counter store's pipeline and involves no macro. The ECO stage
-repairs hold to a 10 ps margin on estimated wires, and on the extracted
-routes +5.8 ps remained. The chip must therefore time the block flat from its netlist and
-SPEF, and a hold miss found inside the block that way must be repaired in
-the block by a later run.
+These notes assumed at first that hold inside a block reads 4 to 6 ps worse
+when the chip is timed flat, which would have left the worst path of run 13b
+at -0.2 to +1.8 ps. ``make flat-timing`` (section 11.1) measured it on the
+final database of release 1.0's flow, rebuilt on the machine of run 16 up
+to the final stage, before the ECO stage. In the func and shift modes at SS
+and FF, the worst setup and hold inside each of the four copies equalled the
+block's own figures wherever the block's worst path lay inside it (hold
+-4.7 ps at FF there, before the ECO stage's repair), so no such loss was
+seen. The ECO stage now also repairs hold on the extracted routes, to a
+16 ps margin at the fast corner (Katun-AOE Design Review, DR-27). Neither
+the ECO database of release 1.0 nor that of run 16 has been timed flat yet,
+and the figures above stay those of run 13b.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
