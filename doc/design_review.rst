@@ -331,9 +331,10 @@ that covers it.
        routes, also repairs hold there: every endpoint below 16 ps at the
        fast corner gets a hold buffer in front of its pin, or a larger one,
        unless its setup slack at the slow corner would fall below 10 ps.
-     - run 16: the second session reached +16.0 ps at the fast
-       corner on the first session's extracted routes with 2,372 hold
-       buffers; the sign-off of its database is open
+     - run 16: +16.0 ps at the fast corner before the second route,
+       with 2,372 hold buffers, but +7.2 ps at FF in every mode in the
+       sign-off of the routed result, so the 10 ps wanted is open (the
+       route also freed clock leaves near the new buffers)
    * - DR-28
      - Flat timing of the four copies was inferred from a rule of thumb,
        not measured, so a miss that only the chip's timing shows would be
@@ -343,9 +344,11 @@ that covers it.
        OpenSTA, each with its own SPEF, in the func and shift modes at the
        slow and fast corners, and fails below 0 ps. Section 11 of the
        Katun-AOE Integration Notes gives its figures.
-     - ``make flat-timing`` on release 1.0's final database
-       rebuilt before the ECO stage (run 16a): equal to the block's own
-       figures inside the copies; on an ECO database it is open
+     - ``make flat-timing`` on run 16's ECO database: every figure at
+       least 0 (setup +5.9 ps at SS, 8.3 ps below the block's own on the
+       same path; hold +7.2 ps at FF, as in the block); and on release
+       1.0's final database rebuilt before the ECO stage (run 16a), where
+       it fails on the block's own hold miss as it should
    * - DR-29
      - Release 1.0 has no spare cells, so after tapeout no functional fix
        could be made in metal alone.
@@ -359,7 +362,9 @@ that covers it.
      - run 16: placement checks, global route without
        overflow and a converged detailed route with the spares. Their 980
        supply pins, left open by global_connect, were found in run 16's
-       final database and are joined by the ECO stage
+       final database and are joined by the ECO stage; on its ECO
+       database the spare view passes, utilization with taps is 56.7%,
+       and IR is 1.87% (VDD) and 1.79% (VSS) at the virus power
    * - DR-30
      - Two mutants of the sign-off's draw survived with explanations but
        no test: the retire queue's age bit between slots 7 and 5, and the
@@ -381,8 +386,8 @@ that covers it.
      - ``make signoff`` and the release run of 1.1 are made in a checkout
        with the locked folder beside it.
      - the lock check passes in ``make test`` in a checkout
-       beside the locked folder (run 16's CI rehearsal); the release run
-       of 1.1 is open
+       beside the locked folder (run 16's CI rehearsal) and in run 16's
+       sign-off; the release run of 1.1 is open
 
 2 Status of the covering runs
 =============================

@@ -37,9 +37,11 @@ were not all re-read from run 15 and stay those of run 13b.
 
 The flow of the next release adds spare cells (section 8.3), hold repair
 on the extracted routes (section 11) and flat timing of four copies
-(section 11.1). Its first build, run 16, had not completed its sign-off
-when these notes were last revised, so the figures below remain those of
-release 1.0 unless they name run 16.
+(section 11.1). Its first build, run 16 (commits 52711f8 to 4135286), is
+not released: its sign-off failed only the record check, on a cell area
+2.3% above release 1.0's, and its hold at FF is +7.2 ps, below the 10 ps
+wanted inside the block. Its views were not written, so the figures below
+remain those of release 1.0 unless they name run 16.
 
 The block is signed off. The figures in these notes come from run 13b
 unless they name another run: the ECO stage's database made from run 12's
@@ -622,7 +624,12 @@ SDFHx1       every other 18       D, SI and SE tied low, CLK on
                                   core_clk
 ============ =========== ======== ==================================
 
-The 508 spare cells are 1.0% of the cells at placement. The gates, the tie
+The 508 spare cells are 1.0% of the cells at placement and 0.94% of the
+cells in run 16's ECO database. With them, and with that run's hold
+buffers, utilization of the area free of macros and halos is 56.7% with
+taps (release 1.0: 55.5%), and the static drop at the virus power is 1.87%
+on VDD and 1.79% on VSS (release 1.0: 1.88% and 1.97%), which is 2.34%
+and 2.24% at 1.25 times that power, within the 3% limit. The gates, the tie
 cells and the tie nets carry dont_touch, so no repair resizes, buffers or
 removes them, and every gate output is left open. global_connect skips an
 instance with dont_touch, so the supply pins of the gates and tie cells stay
@@ -742,9 +749,31 @@ and FF, the worst setup and hold inside each of the four copies equalled the
 block's own figures wherever the block's worst path lay inside it (hold
 -4.7 ps at FF there, before the ECO stage's repair), so no such loss was
 seen. The ECO stage now also repairs hold on the extracted routes, to a
-16 ps margin at the fast corner (Katun-AOE Design Review, DR-27). Neither
-the ECO database of release 1.0 nor that of run 16 has been timed flat yet,
-and the figures above stay those of run 13b.
+16 ps margin at the fast corner (Katun-AOE Design Review, DR-27).
+
+Run 16's ECO database, which is not released, was timed flat too. The
+table gives the worst slack inside the four copies (all four read the
+same) against the block's own sign-off of that database, whose figures
+include paths to and from the ports.
+
+=============== ================== ==================
+Mode and corner Setup, flat/block  Hold, flat/block
+                (ps)               (ps)
+=============== ================== ==================
+func, SS        +5.9 / +14.3       +26.2 / +31.0
+func, FF        +426.4 / +272.8    +7.2 / +7.2
+shift, SS       +603.9 / +279.4    +26.2 / +31.0
+shift, FF       +811.6 / +576.0    +7.2 / +7.2
+=============== ================== ==================
+
+Every figure meets the bar of 0 ps. At SS, flat timing reads the block's
+worst setup path (u_table.c_set[1]_reg to
+u_store.gen_slot[0].head_q[3]_reg) 8.3 ps worse, and a hold path inside
+the block (u_table.entry_overdue[36]_reg to s2_operand[59]_reg/SI) at
++26.2 ps, below the block's worst hold at SS. The cause was not analysed.
+At FF both read the block's figures. The setup figure at FF runs through
+a macro and is an estimate. The ECO database of release 1.0 has not been
+timed flat.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -790,8 +819,8 @@ its early and late values lay 9 ps apart instead of 3 ps. Reconvergence
 pessimism removal takes this out of every path inside a copy, but a hold
 check from an input port read 9 ps smaller than in the block's own timing.
 Where the block's worst path lay inside it (setup at SS and hold at FF, in
-both modes), the flat figure equalled the block's. Flat timing has not yet
-been run on the release 1.0 database.
+both modes), the flat figure equalled the block's on that database. On run
+16's ECO database (section 11) it did at FF, but not at SS.
 
 12 Open items and what was not checked
 ======================================

@@ -44,3 +44,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 15_release_drt,4c7ac6b,drt,,,,0,0,,make signoff NUM_CORES=8 from a clean clone with an empty build folder on a new machine; grt 331 s without overflow; route 24777 3952 2896 53 9 9 0 in 2739 s; 6_final.odb byte-equal to run 12's
 15_release_eco,4c7ac6b,eco,13.8,0.0,5.8,,0,,ECO stage in one make step (3923 s): 6 port buffers two clock leaves split 2668 nets routed after one DRT-1231 stop; 25 swaps four drivers sized one clock leaf and net11144 split 328 nets routed; timing from the extracted route
 15_release_signoff,4c7ac6b,eco,13.8,0.0,5.8,,0,8460,make signoff ended 0 in 9343 s: SIGNOFF PASS (28 passed; lock not applicable in a clone without the locked folder); views readback ir-maps final-checks netlist-checks own-faults pass; VDD 2.35% and VSS 2.47% at 1.25 x virus power
+16a_rebuild_1.0_final,f2af3bd,final,,,,0,0,,make final NUM_CORES=8 of release 1.0's flow on this machine; 6_final.odb byte-equal to runs 12 and 15 (MD5 e80035d6); flat timing of four copies on it equal to the block's own inside the copies (setup -9.8 ps at SS and hold -4.7 ps at FF before any ECO)
+16_place,52711f8,place,20.0,0.0,-12.5,,,7783,508 spare cells in 35 clusters after global placement (1.00% of 50726 cells); placement checks 11954 passed; 11811 flops on chains and 18 tied spare flops off them; utilization at start 50.0%
+16_grt,52711f8,grt,14.5,0.0,10.0,0,,,after repair at global route (before: -38.2 ps and hold -17.9 ps); 628451 um (release 1.0's flow: 625475 um and +16.6 ps)
+16_drt,52711f8,drt,,,,0,0,,route 17228 3636 2698 55 9 9 0 in 3274 s; 980 supply pins of the dont_touch spares left open by global_connect (ODB-0383)
+16_eco,4135286,eco,14.3,0.0,7.2,,0,,ECO stage in 8329 s: 980 spare supply pins joined; 5 port buffers 3 clock leaves split 3387 nets routed in 2100 s; 49 swaps 5 drivers sized 2372 hold buffers to 16 ps at FF then 20654 nets rerouted in 5693 s after one DRT-1231 stop; hold +7.2 ps on the extracted result
+16_signoff,4135286,eco,14.3,0.0,7.2,,0,8656,signoff run -j 12: SIGNOFF FAIL on record only (cell area 8656.2 against 8459.9 recorded); 28 passed with lock; IR VDD 1.87% VSS 1.79% at virus power; power 52.91 mW; make signoff and --release not run
