@@ -118,14 +118,15 @@ release run passed. The following are open.
   to u_store.p2_tail[3]_reg). Flat timing of four copies, measured on
   release 1.0's final database before the ECO stage, read the same worst
   hold inside the copies as the block's own, so the 4 to 6 ps flat loss that
-  the integration notes once assumed was not seen (Integration Notes,
-  section 11). 1.1's ECO stage repairs hold on the extracted routes to
-  16 ps at the fast corner.
+  the integration notes once assumed was not seen there. On run 16's ECO
+  database flat timing read the same hold at FF, but setup at SS 8.3 ps
+  below the block's on the same path (+5.9 ps), for a cause not yet
+  analysed (Integration Notes, section 11).
 - The ECO stage's hold repair on run 16 placed 2,372 hold buffers, and
   every cell within 1 um of a new cell loses its wires, so the second route
-  freed 20,654 nets, ran 47 min and stopped once on a pin without access
-  (DRT-1231), after which it routes again. A narrower freeing rule would
-  shorten it.
+  freed 20,654 nets. It stopped once after about 47 min on a pin without
+  access (DRT-1231), and the second attempt completed, 5,693 s in all.
+  A narrower freeing rule would shorten it.
 - The spare gates and tie cells carry dont_touch from placement, and
   global_connect skips them (ODB-0383), so their 980 supply pins stay open
   in the placed and routed databases until the ECO stage's first session
