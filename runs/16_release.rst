@@ -35,7 +35,7 @@ with an empty ``build/`` at eight threads:
 - ``signoff run signoff/katun_aoe.toml -j 12 --out build/signoff/full``
   on the ECO database, at 4135286 (section 5).
 - ``make flat-timing`` on the ECO stage's netlist and SPEF with that
-  report, from the working tree at 9deb8eb (section 6).
+  report, from the working tree at ff08231 (section 6).
 
 ``make signoff``, its views and own checks, and the release run were not
 run: the ECO stage's second route took 95 minutes (section 4), and no

@@ -88,7 +88,7 @@ given in parentheses where they differ.
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 15's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 15, 4c7ac6b (`make netlist-checks`; also runs 13 and 13b) |
 | Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (four cases added since, two for flat timing and two for the spares, were each run alone and caught; the whole target has not run since) (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 15, 4c7ac6b (`make own-faults` on its database and sign-off; also runs 13 and 13b) |
 | Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells, 1.00% of 50,726 at placement, in 35 clusters; placement checks pass with them; spare view passes on the routed database once the supply pins are joined | run 16, 52711f8 to 4135286 |
-| Flat timing of four copies (own) | setup and hold at least 0 inside the copies | run 16's ECO database: setup +5.9 ps at SS (block +14.3 ps on the same path) and hold +7.2 ps at FF (block +7.2 ps), func and shift, all four copies alike; passes. On release 1.0's final database before the ECO stage: equal to the block's own (hold -4.7 ps, so it fails there as it should) | `make flat-timing` at 9deb8eb on run 16 (4135286) |
+| Flat timing of four copies (own) | setup and hold at least 0 inside the copies | run 16's ECO database: setup +5.9 ps at SS (block +14.3 ps on the same path) and hold +7.2 ps at FF (block +7.2 ps), func and shift, all four copies alike; passes. On release 1.0's final database before the ECO stage: equal to the block's own (hold -4.7 ps, so it fails there as it should) | `make flat-timing` at ff08231 on run 16 (4135286) |
 | Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of its sign-off | run 15, 4c7ac6b (`make views views-readback views-activity`; also runs 13 and 13b) |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
