@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 15, ECO database (release 1.0)](runs/katun_aoe_routed.png)
+![Routed layout, run 16, ECO database (not released)](runs/katun_aoe_routed.png)
 
 **Status: release 1.0 is signed off (SIGNOFF PASS, commit 5f7f465, run
 15). Release 1.1 is not yet signed off.** Its flow adds 508 spare cells for
@@ -62,7 +62,8 @@ build folder, through the ECO stage, views, sign-off and own checks
 (`runs/15_release.rst`); it is the release 1.0 database, and its
 `--release` run was made at 5f7f465. Run 16 is the first build of release
 1.1's flow (`runs/16_release.rst`); it is not released, and its figures are
-given in parentheses where they differ.
+given in parentheses where they differ (its sign-off and own checks on
+its ECO database at 4135286).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -71,17 +72,17 @@ given in parentheses where they differ.
 | Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 15, 4c7ac6b |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (run 15: 28 of 30) | `make mutants`, f4545d8 |
 | Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 15's ECO database (run 16: 54,108 with 508 spares and 2,372 hold buffers) | run 15, 4c7ac6b |
-| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 15's ECO database with taps | run 15, 4c7ac6b (`make final-checks`) |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 15's ECO database with taps (run 16: 56.7% with taps) | run 15, 4c7ac6b (`make final-checks`) |
 | Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 15, 4c7ac6b |
-| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) | run 15, 4c7ac6b (`make final-checks`) |
+| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) (run 16: 7.49%, 4,050 of 54,098) | run 15, 4c7ac6b (`make final-checks`) |
 | Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps; run 16, not released: +14.3 / +212.8 / +272.8 ps) | sign-off of run 15, 4c7ac6b |
 | Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 15, 4c7ac6b |
 | Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF; run 16, not released: +31.0 / +18.1 / +7.2 ps, below the 10 ps wanted at FF) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
 | Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%; run 16, not released, at virus power: VDD 1.87%, VSS 1.79%) | sign-off of run 15 and `make ir-maps`, 4c7ac6b (same in runs 13 and 13b) |
-| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros | sign-off of run 15, 4c7ac6b |
+| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros (run 16: 52.9 mW) | sign-off of run 15, 4c7ac6b; run 16, 4135286 |
 | Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); run 15: 0 after the same seven passes (2,739 s for the stage), and on its ECO database the routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; run 15, 4c7ac6b |
-| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens | sign-off of run 15, 4c7ac6b (also runs 13 and 13b) |
-| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
+| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens (run 16: DRC 3 of 3 items, LVS 7 of 7) | sign-off of run 15, 4c7ac6b (also runs 13 and 13b) |
+| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) (run 16: 47.7 ps) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
 | Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 15, 4c7ac6b |
 | Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 15, 4c7ac6b |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 15, 4c7ac6b |
@@ -102,8 +103,10 @@ on one colour scale.
 
 ## Open items
 
-`signoff/pending` holds no row: every check of run 15's sign-off and
-release run passed. The following are open.
+`signoff/pending` holds no row for release 1.0: every check of run 15's
+sign-off and release run passed. It holds two rows for run 16: the record
+item of cell area (+2.3%) and the own target of 10 ps of hold at FF
+(+7.2 ps). The following are open.
 
 - Release 1.1 is not signed off. On run 16's ECO database the sign-off
   failed only its record check (cell area +2.3%, to be recorded once the
