@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Loads 6_eco_round2.odb with the parasitics that flow/eco_extract.tcl
 # extracted from it, fixes what setup still misses by threshold-voltage
-# swaps (no route), checks that every signal net has its wire, fills and
+# swaps (no route), raises hold still below its margin by threshold-voltage
+# steps (no route), checks that every signal net has its wire, fills and
 # writes 6_eco.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,6 +18,11 @@ if {[sta::worst_slack -max -corner slow] < 3.0} {
     swap_vt 3 round2
     eco_summary "round2_swapped"
 }
+# Sign-off asks for 10 ps of hold at the fast corner, which this
+# session's fast corner read within 1.1 ps on run 12's ECO database; a
+# threshold-voltage step keeps every wire, so 12 ps here leaves that
+# difference covered. The setup guard is the second session's.
+hold_vt_slow 12.0 10.0 finish
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_after [join $item { }]"
 }

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# eco_procs.tcl  Procedures of the ECO stage's two sessions
+# eco_procs.tcl  Procedures of the ECO stage's sessions
 # ----------------------------------------------------------------------------
-# Sourced by flow/eco.tcl and flow/eco_round2.tcl after the design is
-# loaded.
+# Sourced by flow/eco.tcl, flow/eco_round2.tcl and flow/eco_finish.tcl after
+# the design is loaded.
 
 # Data pins over the slew limit, read from the timer's own report.
 proc slew_violators {} {
@@ -608,4 +608,109 @@ proc repair_hold_extracted {margin guard label} {
     }
     puts "KATUN eco $label hold_buffers $inserted grown $grown undone $undone"
     return [expr {$inserted + $grown}]
+}
+
+# ----------------------------------------------------------------------------
+# Hold after the last route, without a route
+# ----------------------------------------------------------------------------
+# The second session's route moves wires of nets beside its new cells,
+# clock leaves among them, and run 16's extracted result read 7.2 ps at the
+# fast corner on one endpoint that had 16 ps before that route
+# (s1_operand[33]_reg to s2_operand[33]_reg: the capture clock's leaf
+# lengthened). The last session therefore raises each endpoint still below
+# the margin by threshold-voltage steps alone (SLVT to LVT, LVT to RVT),
+# which keep every pin's layout and so every wire and its extraction. On
+# the endpoint's worst hold path, cells are taken from the endpoint back to
+# the launching register, clock tree cells and the capturing register
+# left out, one step per pass. A step is undone when the slow corner's
+# worst setup slack falls below the guard (or below its value before the
+# step, if that was already under the guard), or the endpoint's hold slack
+# does not grow.
+proc hold_vt_slow {margin guard label} {
+    set slowed 0
+    set undone 0
+    set tried [dict create]
+    for {set pass 0} {$pass < 60} {incr pass} {
+        # Endpoints are kept by name: a swap rebuilds the cell's timing arcs,
+        # and a path found before it must not be read after it (an assertion
+        # in the timer stopped the session when one was).
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            lappend ends [get_full_name [$path_end pin]]
+        }
+        if {[llength $ends] == 0} {
+            break
+        }
+        set changed 0
+        foreach end_name $ends {
+            set end_pin [get_pins $end_name]
+            set path_end [lindex [find_timing_paths -path_delay min -corner fast -to $end_pin \
+                                      -endpoint_path_count 1] 0]
+            if {$path_end eq "" || [$path_end slack] >= $margin} {
+                continue
+            }
+            set end_inst [[sta::sta_to_db_pin $end_pin] getInst]
+            set insts {}
+            foreach pin [[$path_end path] pins] {
+                if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} {
+                    continue
+                }
+                if {$inst eq $end_inst || [lsearch -exact $insts $inst] >= 0} {
+                    continue
+                }
+                set clock 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" &&
+                        [$iterm isOutputSignal]} {
+                        set clock 1
+                    }
+                }
+                if {!$clock} {
+                    lappend insts $inst
+                }
+            }
+            foreach inst [lreverse $insts] {
+                set name [$inst getName]
+                if {[dict exists $tried $name]} {
+                    continue
+                }
+                set master [$inst getMaster]
+                if {[$master isBlock] || ![regexp {^(.+_ASAP7_75t_)(SL|L)$} [$master getName] match stem flavour]} {
+                    continue
+                }
+                set slow [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+                if {$slow eq "NULL" || [barred [$slow getName]]} {
+                    continue
+                }
+                dict set tried $name 1
+                set setup_before [sta::worst_slack -max -corner slow]
+                set hold_before [get_property $end_pin slack_min]
+                $inst swapMaster $slow
+                set floor [expr {min($guard, $setup_before)}]
+                if {[sta::worst_slack -max -corner slow] < $floor ||
+                    [get_property $end_pin slack_min] <= $hold_before} {
+                    $inst swapMaster $master
+                    incr undone
+                    continue
+                }
+                puts [format "KATUN eco hold_vt %s %s to %s for %s hold %.1f to %.1f ps" $name \
+                          [$master getName] [$slow getName] [get_full_name $end_pin] \
+                          $hold_before [get_property $end_pin slack_min]]
+                incr slowed
+                incr changed
+                break
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        puts [format "KATUN eco hold_vt_left %s slack_min %.1f" [get_full_name [$path_end pin]] [$path_end slack]]
+    }
+    puts "KATUN eco $label hold_vt_steps $slowed undone $undone"
+    eco_summary "${label}_hold_vt"
+    return $slowed
 }
