@@ -183,8 +183,12 @@ proc free_changed_wires {label} {
 # (DRT-1231), even one on a net that the repair left alone, as on
 # u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire
 # and the route is started again. The pins are read from this session's log.
-# Each stop costs a quarter of an hour, so the pins of earlier stops, kept
-# in the build folder, are freed before the first attempt.
+# Each stop costs a quarter of an hour, so the pins of the stage's earlier
+# stops (the first session's, in the second) are freed before the first
+# attempt. The stage removes the list when it starts, so that its result
+# does not depend on an earlier run in the same build folder (run 17's
+# first start found run 16's list and freed one more net in its first
+# route than a clean build would).
 proc free_pins {block pins} {
     set freed 0
     foreach pin $pins {

@@ -133,7 +133,8 @@ final: route
 eco: final
 	@$(call stage_guard,eco,final,$(ECO_INPUTS),../eco/6_final.gds); \
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	rm -f $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco_round1.odb $(FLOW_RESULTS)/6_eco_round2.odb && \
+	rm -f $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco_round1.odb $(FLOW_RESULTS)/6_eco_round2.odb \
+	      $(FLOW_REPORTS)/eco_pins_without_access.txt && \
 	$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco > /dev/null && \
 	test -f $(FLOW_RESULTS)/6_eco_round1.odb && \
 	grep "^KATUN" $(FLOW_LOGS)/7_eco.log && \
