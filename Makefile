@@ -62,6 +62,7 @@ test:
 -include scripts/netlist_checks.mk
 -include scripts/flat_timing.mk
 -include tests/faults/faults.mk
+-include scripts/integration_figures.mk
 
 # The bump-map picture and the damaged IR maps draw with matplotlib.
 views-bumps own-faults: deps

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# integration_figures.mk  Figures of the integration notes
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT      ?= build/signoff/full
+FIGURES_WORK     ?= build/integration
+FIGURES_ODB      ?= build/flow/results/asap7/katun_aoe/eco/6_final.odb
+OPENROAD_PY      ?= openroad -python -exit -no_splash
+
+.PHONY: integration-figures port-slack
+
+integration-figures: port-slack
+
+# Slack at the ports, from the sign-off's own timing tables
+port-slack:
+	python3 scripts/port_slack.py --timing $(SIGNOFF_OUT)/timing --out $(FIGURES_WORK)/port_slack.txt
