@@ -8,9 +8,9 @@ FIGURES_ODB      ?= build/flow/results/asap7/katun_aoe/eco/6_final.odb
 FIGURES_SPEF     ?= build/flow/results/asap7/katun_aoe/eco/6_final.spef
 OPENROAD_PY      ?= openroad -python -exit -no_splash
 
-.PHONY: integration-figures port-slack lef-figures port-drivers static-settle
+.PHONY: integration-figures port-slack lef-figures port-drivers static-settle bump-currents
 
-integration-figures: port-slack lef-figures port-drivers static-settle
+integration-figures: port-slack lef-figures port-drivers static-settle bump-currents
 
 # Slack at the ports, from the sign-off's own timing tables
 port-slack:
@@ -33,3 +33,9 @@ static-settle: $(FLAT_SEQ_COPIES)
 	    openroad -no_splash -threads 4 -exit scripts/static_settle.tcl > $(FIGURES_WORK)/static_settle.log 2>&1 || \
 	    { tail -3 $(FIGURES_WORK)/static_settle.log; echo "static_settle: failed, see $(FIGURES_WORK)/static_settle.log"; exit 1; }
 	@cat $(FIGURES_WORK)/static_settle.txt
+
+# Current of each bump and the largest grid segment, from the sign-off's
+# grid currents at the workload power
+bump-currents:
+	python3 scripts/bump_currents.py --signoff $(SIGNOFF_OUT) --bumps flow/katun_aoe_bumps.csv \
+	    --sources signoff/katun_aoe.bumps.toml --out $(FIGURES_WORK)/bump_currents.txt
