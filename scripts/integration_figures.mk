@@ -6,6 +6,7 @@ SIGNOFF_OUT      ?= build/signoff/full
 FIGURES_WORK     ?= build/integration
 FIGURES_ODB      ?= build/flow/results/asap7/katun_aoe/eco/6_final.odb
 FIGURES_SPEF     ?= build/flow/results/asap7/katun_aoe/eco/6_final.spef
+FIGURES_LEF      ?= build/views/katun_aoe.lef
 OPENROAD_PY      ?= openroad -python -exit -no_splash
 
 .PHONY: integration-figures port-slack lef-figures port-drivers static-settle bump-currents
@@ -17,8 +18,8 @@ port-slack:
 	python3 scripts/port_slack.py --timing $(SIGNOFF_OUT)/timing --out $(FIGURES_WORK)/port_slack.txt
 
 # Pin spans and obstructions of the LEF view
-lef-figures: build/views/katun_aoe.lef
-	python3 scripts/lef_figures.py --lef $< --out $(FIGURES_WORK)/lef_figures.txt
+lef-figures:
+	python3 scripts/lef_figures.py --lef $(FIGURES_LEF) --out $(FIGURES_WORK)/lef_figures.txt
 
 # Cells between the ports and their registers
 port-drivers:
