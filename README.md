@@ -196,6 +196,12 @@ copies of the final netlist flat in OpenSTA, each with its own SPEF, in the
 func and shift modes at the slow and fast corners, as the chip will. `make ir-placed`
 estimates the static drop on the tree's database, for judging a grid before
 routing.
+`make integration-figures` measures, into `build/integration/`, the figures
+of the integration notes that no other target gives: slack at each group of
+ports from the sign-off's timing tables, pin spans and obstructions of the
+LEF view, the cells between the ports and their registers, the settling
+time of test_mode and scan_en, and the current of each bump. It reads a
+finished build and runs outside `make signoff`.
 
 The full sign-off, outside CI, is
 
@@ -230,7 +236,7 @@ at eight threads on this session's machine (route 2,739 s, ECO 3,923 s).
 | `tests/faults/` | generators of damaged inputs for the own checks, and `make own-faults` |
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | ORFS configuration, synthesis, floorplan, power grid, bump map and scan scripts |
-| `scripts/` | the project's own checks: floorplan and scan targets, final database, netlist simulations, IR maps, flat timing of four copies, spare cells |
+| `scripts/` | the project's own checks: floorplan and scan targets, final database, netlist simulations, IR maps, flat timing of four copies, spare cells, figures of the integration notes |
 | `signoff/` | sign-off configuration, locked limits, bump sources, open items |
 | `doc/` | specification, interface, protocol models, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures, layout pictures and IR maps |
