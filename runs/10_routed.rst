@@ -232,3 +232,35 @@ record check at 19 of 19, and the own checks and the 16 fault cases passed.
 - Reinforced straps east of 225 um and a second IR map.
 - The overflow that the incremental global route kept after the repair,
   which the router does not report.
+
+9 Figures Measured by Hand
+==========================
+
+The integration notes took a few figures from OpenROAD and OpenSTA sessions
+run by hand on this run's final database and SPEF at commit 9d61932. The
+session scripts were not kept. The figures are listed below.
+
+============================== ===============================================
+Figure                         Result
+============================== ===============================================
+Settling of test_mode and      last loads 0.68 ns after the pin, at SS, from a
+scan_en                        BUFx4_ASAP7_75t_L driver
+Clock insertion without the    each mean of section 2.1 of the integration
+derate                         notes moved by less than 0.5 ps
+Output drivers                 148 outputs driven by the QN pin of an SDFHx1,
+                               the 132 functional ones through one inverter
+                               and one or two buffers; no func path from an
+                               input to an output
+Least hold at scan_in[2]       +17.2 ps at FF, to
+                               u_table.entry_head[278]_reg/SI
+SAIF replay                    read_saif annotated all 195,258 ports and pins;
+                               report_power gave 33.73 mW with the typical
+                               libraries and 30.64 mW with the slow ones, the
+                               same total as from the sign-off's activity file
+============================== ===============================================
+
+The sign-off gave 52.9 mW with the 19 mW that the IR analysis adds to the
+macros, so 33.85 mW without them, 0.12 mW (0.4%) above the replay, 0.09 mW
+of it in the macros, for which the sign-off reads its own copy of the
+Liberty. ``make static-settle`` and ``make port-drivers`` now measure the
+first and third rows on any final database.
