@@ -48,7 +48,7 @@ $(FLAT_LIB_COPIES)/asap7sc7p5t_SEQ_%.lib: $(FLAT_KIT_LIBS)/asap7sc7p5t_SEQ_%.lib
 
 flat-timing: $(FLAT_SEQ_COPIES)
 	@mkdir -p $(FLAT_WORK)
-	@python3 scripts/flat_top.py --netlists $(FLAT_NETLISTS) --spefs $(FLAT_SPEFS) --shared $(FLAT_CLOCKS) \
+	@python3 scripts/flat_top.py --netlists $(FLAT_NETLISTS) --spefs $(FLAT_SPEFS) \
 	    --modes $(FLAT_MODES) --report $(FLAT_REPORT) --out $(FLAT_WORK)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \

@@ -91,20 +91,20 @@ if {[dict get $missing unannotated] + [dict get $missing partial] > 0} {
 # Constraints
 # ----------------------------------------------------------------------------
 # The block's constraints are read as they are. Each port name they give
-# becomes that port on every copy, and the clock ports are shared.
-set shared $::env(FLAT_CLOCKS)
+# becomes that port on every copy, the clock ports too, so that one clock
+# has the four copies' clock ports as its sources. On the chip each copy's
+# clock pin is driven by its own branch of the tree. A single top port for
+# all four copies put the constraints' one driving cell on four clock
+# roots, raised the slew at each copy's clock pin from 42 to 134 ps, and
+# read setup at SS 8.3 ps below the block's own on run 16's database.
 rename get_ports flat_get_ports
 proc get_ports {args} {
-    global prefixes shared
+    global prefixes
     if {[llength $args] != 1} {
         error "get_ports $args is not mapped to the copies"
     }
     set patterns {}
     foreach pattern [lindex $args 0] {
-        if {$pattern in $shared} {
-            lappend patterns $pattern
-            continue
-        }
         foreach prefix $prefixes {
             lappend patterns $prefix$pattern
         }
@@ -122,11 +122,13 @@ if {[regexp -line {^(Warning|Error).*$} $text line]} {
 rename get_ports {}
 rename flat_get_ports get_ports
 
+# Every clock must be one of the block's clock ports, on all four copies
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        if {[get_full_name $source] ni $shared} {
-            cannot_time "clock [get_name $clock] comes from [get_full_name $source], not a shared port"
-        }
+    set name [get_name $clock]
+    set wanted [lsort [lmap prefix $prefixes {string cat $prefix $name}]]
+    set found [lsort [lmap source [get_property $clock sources] {get_full_name $source}]]
+    if {$name ni $::env(FLAT_CLOCKS) || $found ne $wanted} {
+        cannot_time "clock $name comes from [join $found { }], not from the copies' own ports $name"
     }
 }
 set_propagated_clock [all_clocks]

@@ -23,7 +23,7 @@ def arguments():
     parser = argparse.ArgumentParser(description="Write the top netlist of four block copies for flat timing")
     parser.add_argument("--netlists", nargs=4, required=True, help="final netlist of each copy, in copy order")
     parser.add_argument("--spefs", nargs=4, required=True, help="SPEF of each copy, in copy order")
-    parser.add_argument("--shared", nargs="+", required=True, help="clock ports fed to every copy")
+    parser.add_argument("--shared", nargs="*", default=[], help="ports fed to every copy from one top port")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--report", required=True, help="report.json of the block's sign-off run")
     parser.add_argument("--out", required=True)
@@ -181,7 +181,7 @@ def main():
         ports = found
     missing = set(options.shared) - {port[3] for port in ports if port[0] == "input"}
     if missing:
-        raise CannotTime(f"shared clock {' '.join(sorted(missing))} is no input of {modules[0]}")
+        raise CannotTime(f"shared port {' '.join(sorted(missing))} is no input of {modules[0]}")
 
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -189,8 +189,8 @@ def main():
     write_netlist(out / f"{TOP}.v", modules, ports, options.shared)
     write_spef(out / f"{TOP}.spef", len(modules), ports, options.shared)
     count = sum(len(bits(port)) for port in ports)
-    print(f"flat_top: {TOP} with {len(modules)} copies of {count} port bits, "
-          f"{' '.join(options.shared)} shared")
+    shared = " ".join(options.shared) if options.shared else "no port"
+    print(f"flat_top: {TOP} with {len(modules)} copies of {count} port bits, {shared} shared")
 
 
 if __name__ == "__main__":
