@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# cut_hold_buffer.py  Block copy with one hold buffer shorted out
+# cut_hold_buffer.py  Block copy with one path's hold buffers shorted out
 # ----------------------------------------------------------------------------
-# Writes a copy of the final netlist and its SPEF in which the hold buffer
-# that leaves the worst hold slack behind is removed and its input net joined
-# to its output net, so flat timing must fail hold on the copy that uses it.
+# Writes a copy of the final netlist and its SPEF in which the hold buffers
+# of the path that then keeps the worst hold slack are removed, each input
+# net joined to its output net, so flat timing must fail hold on the copy
+# that uses it.
 
 import argparse
 import os
@@ -22,7 +23,7 @@ class Refused(Exception):
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Remove the hold buffer whose loss fails hold")
+    parser = argparse.ArgumentParser(description="Remove the hold buffers of a path whose loss fails hold")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="fast corner libraries")
@@ -54,11 +55,11 @@ def pick(options, out):
     if status != 0 or len(found) != 1:
         raise Refused(f"no buffer chosen (exit {status}, see {log})")
     fields = found[0].split()
-    name, left = fields[1], float(fields[3])
+    names, left = fields[1].split(","), float(fields[3])
     if left >= 0.0:
-        raise Refused(f"removing {name} leaves {left:+.1f} ps, so no hold buffer fails hold alone")
+        raise Refused(f"removing {' '.join(names)} leaves {left:+.1f} ps, so no path's hold buffers fail hold")
     print(found[0])
-    return name
+    return names
 
 
 # ----------------------------------------------------------------------------
@@ -162,13 +163,18 @@ def main():
         if not Path(path).is_file():
             raise Refused(f"{path} does not exist")
 
-    buffer = pick(options, out)
-    netlist, source, target = cut_netlist(Path(options.netlist).read_text(), buffer, options.module)
-    spef = cut_spef(Path(options.spef).read_text(), buffer, source, target)
+    netlist = Path(options.netlist).read_text()
+    spef = Path(options.spef).read_text()
+    joined = []
+    buffers = pick(options, out)
+    for index, buffer in enumerate(buffers):
+        module = options.module if index == len(buffers) - 1 else MODULE
+        netlist, source, target = cut_netlist(netlist, buffer, module)
+        spef = cut_spef(spef, buffer, source, target)
+        joined.append(f"{buffer} removed, {target} joined to {source}")
     (out / "netlist.v").write_text(netlist)
     (out / "block.spef").write_text(spef)
-    print(f"wrote {out}/netlist.v and block.spef: {buffer} removed, {target} joined to {source}, "
-          f"module {options.module}")
+    print(f"wrote {out}/netlist.v and block.spef: {'; '.join(joined)}, module {options.module}")
 
 
 if __name__ == "__main__":
