@@ -30,13 +30,15 @@ def main():
         raise RuntimeError(f"{args.odb} holds no design")
     block = chip.getBlock()
 
-    # Every second logic cell that is not SLVT yet
+    # Every second logic cell that is not SLVT yet. OpenDB refuses to swap
+    # the master of a dont_touch instance (ODB-0368) and aborts the session,
+    # so the spare cells are left alone.
     candidates = 0
     swapped = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
-        if master.getType() != "CORE" or name.endswith(SLVT_SUFFIX):
+        if master.getType() != "CORE" or name.endswith(SLVT_SUFFIX) or inst.isDoNotTouch():
             continue
         candidates += 1
         if candidates % 2 == 1:
