@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import math
 import os
 import sys
 import tomllib
@@ -61,15 +62,28 @@ def read_sources(path):
     return sources
 
 
-# Each source point is an ideal supply, so every current at it flows away
-# from it (VDD) or into it (VSS), and a segment between two source points
-# carries none. The bump's current is then the sum over the segments that
-# touch its source points.
-def read_currents(path, points):
+# Each source is an ideal supply, so every current at it flows away from it
+# (VDD) or into it (VSS), and a segment between two source nodes carries
+# none. The sign-off feeds each source point over a square pin on its layer,
+# and the grid usually has no node at the point itself, so every node inside
+# the square belongs to the source. The bump's current is then the sum over
+# the segments that leave its source nodes.
+def read_currents(path, points, source_um):
     if not os.path.isfile(path):
         raise Unreadable(f"{path} does not exist")
-    keys = {(layer, round(x / TOLERANCE_UM), round(y / TOLERANCE_UM)): index
-            for index, (layer, x, y) in enumerate(points)}
+    half = source_um / 2 + TOLERANCE_UM
+    buckets = {}
+    for index, (layer, x, y) in enumerate(points):
+        for column in range(math.floor(x - half), math.floor(x + half) + 1):
+            buckets.setdefault((layer, column), []).append(index)
+
+    def source_of(layer, x, y):
+        for index in buckets.get((layer, math.floor(x)), ()):
+            _, source_x, source_y = points[index]
+            if abs(x - source_x) <= half and abs(y - source_y) <= half:
+                return index
+        return None
+
     at_point = [0.0] * len(points)
     touched = [0] * len(points)
     segments = 0
@@ -90,8 +104,7 @@ def read_currents(path, points):
             except ValueError:
                 raise Unreadable(f"{path} line {number}: not numeric: {row}") from None
             segments += 1
-            ends = [keys.get((row[0].strip(), round(x0 / TOLERANCE_UM), round(y0 / TOLERANCE_UM))),
-                    keys.get((row[3].strip(), round(x1 / TOLERANCE_UM), round(y1 / TOLERANCE_UM)))]
+            ends = [source_of(row[0].strip(), x0, y0), source_of(row[3].strip(), x1, y1)]
             if largest is None or current > largest[0]:
                 largest = (current, row[0].strip(), x0, y0, row[3].strip(), x1, y1)
             if ends[0] is not None and ends[1] is not None:
@@ -114,6 +127,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder with ir/NET.current.csv")
     parser.add_argument("--bumps", required=True, help="bump map (katun_aoe_bumps.csv)")
     parser.add_argument("--sources", required=True, help="source points (katun_aoe.bumps.toml)")
+    parser.add_argument("--source-um", type=float, default=1.6,
+                        help="side of the square pin over which the sign-off feeds each source point")
     parser.add_argument("--scale", type=float, default=1.25, help="power scale of the second column")
     parser.add_argument("--out", help="table written here as well")
     args = parser.parse_args()
@@ -127,7 +142,7 @@ def main():
         for net in RAILS:
             points = sources[net]
             at_point, segments, largest = read_currents(
-                os.path.join(args.signoff, "ir", f"{net}.current.csv"), points)
+                os.path.join(args.signoff, "ir", f"{net}.current.csv"), points, args.source_um)
             total = 0.0
             for bump in (bump for bump in bumps if bump["net"] == net):
                 half = bump["pad"] / 2 + TOLERANCE_UM
