@@ -20,43 +20,21 @@ Model.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power
 mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
-must pass around the block. Note that in the LEF view of run 13b, as in
-those of runs 10 and 12, these obstructions end at x = 327.942 um, 1.08 um
-short of the east edge, so the chip must keep its own routes out of that
-strip.
+must pass around the block. Note that in the LEF view of run 17 these
+obstructions end at x = {{file:build/integration/lef_figures.txt:M1 x1}} um,
+{{file:build/integration/lef_figures.txt:M1 short of east}} um short of the
+east edge, so the chip must keep its own routes out of that strip.
 
-Release 1.0 is run 15's database: ``make signoff NUM_CORES=8`` from a
-clean clone with an empty build folder, which ended SIGNOFF PASS, and the
-release run on it, which ended SIGNOFF PASS too. Run 15 repeats run 13b's
-flow and ECO stage in one command, and its sign-off figures equal run
-13b's (setup, hold, clock slew, power, IR, cell counts, readback items)
-except 4 um of wire; slack at the ports moved by up to 2.6 ps (least hold
-at a port +8.2 ps at scan_in[2], against +7.7 ps below), and the largest
-core_clk arrival at slow is 433.0 ps against 433.1 ps. The figures below
-were not all re-read from run 15 and stay those of run 13b.
-
-The flow of the next release adds spare cells (section 8.3), hold repair
-on the extracted routes (section 11) and flat timing of four copies
-(section 11.1). Its first build, run 16 (commits 52711f8 to 4135286), is
-not released: its sign-off failed only the record check, on a cell area
-2.3% above release 1.0's, and its hold at FF is +7.2 ps, below the 10 ps
-wanted inside the block. Its views were not written, so the figures below
-remain those of release 1.0 unless they name run 16.
-
-The block is signed off. The figures in these notes come from run 13b
-unless they name another run: the ECO stage's database made from run 12's
-routed database (flow inputs of commit d23508e to the final stage, the
-first ECO session of commit 958bc31 and the other four of commit 70dd47a).
-Its full sign-off ended SIGNOFF PASS: setup +13.8 ps at SS and hold
-+5.8 ps at FF in every mode, clock slew 51.0 ps at TT, and every
-electrical, routing, DRC, LVS and IR item passes. The hand-off views were
-written from that database and read back (section 8). A few figures were
-measured by hand on run 10 (commit 9d61932), whose detailed route stopped
-after one pass, and were not measured again; the text names run 10
-wherever it gives one of them. Each figure is given once, in a table or
-sentence that names the run, and a later run will replace it. Figures
-that involve the SRAM macros rest on their typical-only models and are
-estimates.
+Release 1.1 is run 17: ``make signoff`` at commit {{run17:commit}}, whose
+sign-off ended {{report:verdict}}, and ``signoff run
+signoff/katun_aoe.toml --release`` on the same database, which ended
+{{release:verdict}}. {{run17:the flow stages that make signoff ran, and
+those it found up to date with the build that made them}}. Every figure in
+these notes comes from run 17 and was read from the file or log named
+beside it. The flow places spare cells for metal-only fixes (section 8.3)
+and repairs hold on the extracted routes (section 11), and four copies of
+the block are timed flat (section 11.1). Figures that involve the SRAM
+macros rest on their typical-only models and are estimates.
 
 2 Clocks
 ========
@@ -85,26 +63,42 @@ m_axis_tready high.
 2.1 Insertion delay
 -------------------
 
-The delay from each clock pin to the registers was measured by ``make
-views-clocks`` with OpenSTA on the ECO database and SPEF of run 13b, with
-one corner loaded in each session, the func constraints and propagated
-clocks. The arrival at each register is taken midway between its early and
-late arrival under the 5% derate, as the sign-off takes it. The table gives
-the mean and the range over the registers.
+The delay from each clock pin to the registers is measured by ``make
+views-clocks`` with OpenSTA on the ECO database and SPEF, with one corner
+loaded in each session, the func constraints and propagated clocks. The
+arrival at each register is taken midway between its early and late
+arrival under the 5% derate, as the sign-off takes it. The table gives the
+mean and the range over the registers of run 17, from
+build/views/katun_aoe_clocks.txt.
 
-=================== ======= ======== ================ ======== ================
-Sinks               Count   SS mean  SS range (ps)    FF mean  FF range (ps)
-                            (ps)                      (ps)
-=================== ======= ======== ================ ======== ================
-core_clk, flops     11,655  379.5    320.5 to 433.1   226.6    184.8 to 260.5
-core_clk, macros    10      366.2    348.8 to 376.1   203.4    193.3 to 209.9
-host_clk, flops     156     167.4    164.5 to 170.9   106.0    103.7 to 109.0
-=================== ======= ======== ================ ======== ================
+=================== ========== ========== ============ ========== ============
+Sinks               Count      SS mean    SS range     FF mean    FF range
+                               (ps)       (ps)         (ps)       (ps)
+=================== ========== ========== ============ ========== ============
+core_clk, flops     |cf_n|     |cf_sm|    |cf_sr|      |cf_fm|    |cf_fr|
+core_clk, macros    |cm_n|     |cm_sm|    |cm_sr|      |cm_fm|    |cm_fr|
+host_clk, flops     |hf_n|     |hf_sm|    |hf_sr|      |hf_fm|    |hf_fr|
+=================== ========== ========== ============ ========== ============
 
-On run 10, each mean moved by less than 0.5 ps without the derate, and this
-was not measured again since. The chip's clock tree should take each
-clock pin as a sink with the mean delay above, so that the chip registers
-that exchange data with the block are clocked together with the block's own.
+.. |cf_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops count}}
+.. |cf_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops mean_ps}}
+.. |cf_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops min_ps to max_ps}}
+.. |cf_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk flops mean_ps}}
+.. |cf_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk flops min_ps to max_ps}}
+.. |cm_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros count}}
+.. |cm_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros mean_ps}}
+.. |cm_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros min_ps to max_ps}}
+.. |cm_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk macros mean_ps}}
+.. |cm_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk macros min_ps to max_ps}}
+.. |hf_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops count}}
+.. |hf_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops mean_ps}}
+.. |hf_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops min_ps to max_ps}}
+.. |hf_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast host_clk flops mean_ps}}
+.. |hf_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast host_clk flops min_ps to max_ps}}
+
+The chip's clock tree should take each clock pin as a sink with the mean
+delay above, so that the chip registers that exchange data with the block
+are clocked together with the block's own.
 
 2.2 Port skew
 -------------
@@ -114,21 +108,36 @@ close to the mean of their clock, so each port sees the timing that its
 budget assumes. Their offsets from the mean, measured in the same sessions,
 are given below. A positive offset is a later clock.
 
-=================================== ========= ================ ================
-Ports                               Registers SS offset (ps)   FF offset (ps)
-=================================== ========= ================ ================
-s_axis (core_clk)                   262       -13.9 to +16.2   -9.0 to +10.0
-scan_in and scan_out 0 to 14        30        -29.5 to +29.4   -15.8 to +15.8
+=================================== ========== ============== ==============
+Ports                               Registers  SS offset (ps) FF offset (ps)
+=================================== ========== ============== ==============
+s_axis (core_clk)                   |ps_n|     |ps_s|         |ps_f|
+scan_in and scan_out 0 to 14        |pc_n|     |pc_s|         |pc_f|
 (core_clk)
-mbist_done, mbist_fail (core_clk)   2         -1.1 to +6.2     -1.9 to +3.3
-m_axis, scan_in and scan_out 15     138       -2.9 to +3.5     -2.3 to +3.0
+mbist_done, mbist_fail (core_clk)   |pm_n|     |pm_s|         |pm_f|
+m_axis, scan_in and scan_out 15     |ph_n|     |ph_s|         |ph_f|
 (host_clk)
-=================================== ========= ================ ================
+=================================== ========== ============== ==============
+
+.. |ps_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow s_axis (core_clk) registers}}
+.. |ps_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow s_axis (core_clk) offset_min_ps to offset_max_ps}}
+.. |ps_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast s_axis (core_clk) offset_min_ps to offset_max_ps}}
+.. |pc_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow scan_in and scan_out 0 to 14 (core_clk) registers}}
+.. |pc_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow scan_in and scan_out 0 to 14 (core_clk) offset_min_ps to offset_max_ps}}
+.. |pc_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast scan_in and scan_out 0 to 14 (core_clk) offset_min_ps to offset_max_ps}}
+.. |pm_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow mbist_done, mbist_fail (core_clk) registers}}
+.. |pm_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow mbist_done, mbist_fail (core_clk) offset_min_ps to offset_max_ps}}
+.. |pm_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast mbist_done, mbist_fail (core_clk) offset_min_ps to offset_max_ps}}
+.. |ph_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow m_axis, scan_in and scan_out 15 (host_clk) registers}}
+.. |ph_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow m_axis, scan_in and scan_out 15 (host_clk) offset_min_ps to offset_max_ps}}
+.. |ph_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast m_axis, scan_in and scan_out 15 (host_clk) offset_min_ps to offset_max_ps}}
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk), and run 13b passed in every mode
-and corner. The chain ends carry the widest offsets, because the chains are
-stitched by location and end wherever their last flop stands.
+(58.8 ps on core_clk, 50 ps on host_clk). In run 17 the largest offset
+that it found was {{report:port_skew_ns in ps}} ps, and its clocks check
+{{report:checks.clocks.status}} in every mode and corner. The chain ends
+carry the widest offsets, because the chains are stitched by location and
+end wherever their last flop stands.
 
 3 Resets
 ========
@@ -175,21 +184,30 @@ from the 2nd edge.
 test_mode and scan_en are static, and must be driven low in functional use.
 test_mode bypasses the reset synchronizers (section 3), and scan_en selects
 the scan input of every flop and opens every clock gate through its test
-enable. Every mode of the sign-off holds both at a constant, so neither
-is timed. Measured with OpenSTA on run 10's final database and SPEF at SS,
-from a BUFx4_ASAP7_75t_L driver, their last loads settle 0.68 ns after the
-pin, well within one shift cycle.
+enable. Every mode of the sign-off holds both at a constant, so neither is
+timed. ``make static-settle`` times them alone, at SS on the final database
+and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run 17
+the last load of test_mode settles
+{{file:build/integration/static_settle.txt:test_mode latest_ps}} ps after
+the pin, and that of scan_en
+{{file:build/integration/static_settle.txt:scan_en latest_ps}} ps after it,
+well within one shift cycle.
 
 The block holds sixteen chains of SDFHx1 scan flops. Chain n runs from
 scan_in[n] to scan_out[n], and no chain crosses a clock domain. The chains
-of run 13b are listed below.
+of run 17 are listed below.
 
-========= ========= ======= =================================
-Chains    Clock     Flops   scan_out against scan_in
-========= ========= ======= =================================
-0 to 14   core_clk  777     inverted
-15        host_clk  156     true
-========= ========= ======= =================================
+========= ========= ========== =================================
+Chains    Clock     Flops      scan_out against scan_in
+========= ========= ========== =================================
+0 to 14   core_clk  |ch_cn|    |ch_cp|
+15        host_clk  |ch_hn|    |ch_hp|
+========= ========= ========== =================================
+
+.. |ch_cn| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chains 0 to 14 flops}}
+.. |ch_cp| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chains 0 to 14 polarity}}
+.. |ch_hn| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chain 15 flops}}
+.. |ch_hp| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chain 15 polarity}}
 
 SDFHx1 has only an inverting output (QN), and each QN drives the next flop's
 scan input through buffers only, so every flop inverts the shifted data
@@ -200,13 +218,15 @@ netlist-checks``) traces each chain in the final netlist and writes its
 clock, length, buffer and inverter counts and polarity to
 build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
 that file to build/views/katun_aoe_scan_chains.txt, from which the table
-above is taken. On run 13b's ECO netlist the simulation shifted a pattern
-through all 16 chains (11,811 flops) and found no inverter between flops.
+above is taken. On run 17's ECO netlist the simulation shifted a pattern
+through {{log:netlist-checks:PASS scan_shift N of N flops on chains}} and
+found {{file:build/views/katun_aoe_scan_chains.txt:inverters total}}
+inverters between flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
-mode (section 7). No mode times capture with test_mode high
-at the functional clock rates, so capture must run at the shift rate, where
-the shift mode times it.
+mode (section 7). No mode times capture with test_mode high at the
+functional clock rates, so capture must run at the shift rate, where the
+shift mode times it.
 
 4.2 Memory BIST
 ---------------
@@ -330,8 +350,9 @@ the tables has 3.0 ns outside instead.
 7.1 Ingress
 -----------
 
-The ingress ports are on M5 along the north edge, from x = 118.8 to
-181.2 um, over the centre section. They are listed below.
+The ingress ports are on M5 along the north edge, over the centre
+section, at x = {{file:build/integration/lef_figures.txt:ingress span}} um in run 17's LEF view. They
+are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -350,8 +371,8 @@ s_axis_tready   out  core_clk 470 / 0 ps 5 fF              register, inverter,
 7.2 Egress
 ----------
 
-The egress ports are on M5 along the south edge, from x = 161.3 to 223.7 um,
-beside the log macros. They are listed below.
+The egress ports are on M5 along the south edge, beside the log macros,
+at x = {{file:build/integration/lef_figures.txt:egress span}} um. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -376,14 +397,18 @@ are listed below.
 Port            Dir  Pin                          Driver            Behind the
                                                                     pin
 =============== ==== ============================ ================= ==========
-core_clk        in   north edge, x = 150.0 um, M5 BUFx4_ASAP7_75t_L clock tree
-host_clk        in   south edge, x = 192.5 um, M5 BUFx4_ASAP7_75t_L clock tree
+core_clk        in   north edge, x = |ck_c|, M5   BUFx4_ASAP7_75t_L clock tree
+host_clk        in   south edge, x = |ck_h|, M5   BUFx4_ASAP7_75t_L clock tree
 =============== ==== ============================ ================= ==========
+
+.. |ck_c| replace:: {{file:build/integration/lef_figures.txt:core_clk span}} um
+.. |ck_h| replace:: {{file:build/integration/lef_figures.txt:host_clk span}} um
 
 7.4 Resets
 ----------
 
-The reset pins are on M4 at the south end of the west edge. They are listed
+The reset pins are on M4 at the south end of the west edge, at
+y = {{file:build/integration/lef_figures.txt:resets span}} um. They are listed
 below, with the bound that replaces a budget for an asynchronous input.
 
 =============== ==== ====== ==================== ================= =============
@@ -401,8 +426,9 @@ host_rst_n      in   async  1.0 ns from the pin, BUFx4_ASAP7_75t_L reset_sync on
 7.5 Test and scan
 -----------------
 
-The test and scan pins are on M4 along the west edge, from y = 9.1 to
-63.8 um. Outside the shift mode the scan ports take 450 ps, the tighter of
+The test and scan pins are on M4 along the west edge. test_mode and
+scan_en lie at y = {{file:build/integration/lef_figures.txt:test span}} um, just north of the reset
+pins, and the scan pins at y = {{file:build/integration/lef_figures.txt:scan span}} um. Outside the shift mode the scan ports take 450 ps, the tighter of
 the two stream budgets, so that their paths stay timed. They are listed
 below.
 
@@ -428,8 +454,9 @@ scan_out[15]    out  host_clk 450 / 0 ps 5 fF              last flop of the
 7.6 Memory BIST
 ---------------
 
-The memory BIST pins are on M4 on the west edge, between the resets and the
-scan pins. mbist_en is held low in the func and shift modes, and in the
+The memory BIST pins are on M4 on the west edge, at
+y = {{file:build/integration/lef_figures.txt:memory BIST span}} um, between scan_en and the scan
+pins. mbist_en is held low in the func and shift modes, and in the
 mbist mode its path from the pin is bounded like a reset's. The pins are
 listed below.
 
@@ -450,41 +477,67 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 
 Every output leaves from a register, and an input passes at most the skid
 control (s_axis_tvalid) or the output-register control (m_axis_tready)
-before its first register. The outputs were checked in an OpenROAD session
-on the final database of run 10, and this check was not repeated since.
-Each of the 148 outputs is driven by the QN pin of an SDFHx1 flop, and the
-132 functional outputs through one inverter and one or two buffers. No timed
-path in the func mode runs from an input to an output. In runs 10 and 12
-the ports scan_in[9], scan_out[0] to scan_out[3] and scan_out[8] shared
-their net with logic and had no buffer of their own. The ECO stage gives
-each such port a buffer, and the sign-off of run 13b found every port
-behind a buffer.
+before its first register. ``make port-drivers`` traces every port of the
+final database to its registers. In run 17,
+{{file:build/integration/port_drivers.txt:outputs}} outputs are driven by
+the QN pin of an SDFHx1 flop, and the functional outputs pass
+{{file:build/integration/port_drivers.txt:functional inverters and buffers}}
+on the way. The logic cells ahead of the first registers are
+{{file:build/integration/port_drivers.txt:s_axis_tvalid}} on s_axis_tvalid
+and {{file:build/integration/port_drivers.txt:m_axis_tready}} on
+m_axis_tready, and
+{{file:build/integration/port_drivers.txt:input to output without a register}}
+paths run from an input to an output without a register. The sign-off
+found {{report:checks.electrical[port_buffers]}}.
 
-The worst slack at each group of ports in the sign-off of run 13b is given
+The worst slack at each group of ports in the sign-off of run 17 is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
-above and the 5% derate, taken from the sign-off's timing tables, which
-hold the worst path at each endpoint. The reset pins and mbist_en are shown
-against their 1.0 ns bound.
+above and the 5% derate. ``make port-slack`` takes it from the sign-off's
+timing tables (build/signoff/full/timing), which hold the worst path at
+each endpoint. The reset pins and mbist_en are shown against their 1.0 ns
+bound.
 
 =============================== ============ ============
 Ports                           Setup, SS    Hold, FF
                                 (ps)         (ps)
 =============================== ============ ============
-s_axis_tdata                    +390.9       +15.0
-s_axis_tvalid                   +256.4       +37.1
-s_axis_tready                   +522.8       +52.1
-m_axis_tdata                    +199.7       +76.3
-m_axis_tvalid                   +264.9       +107.2
-m_axis_tready                   +109.6       +32.8
-scan_in                         +324.1       +7.7
-scan_out                        +243.0       +62.6
-mbist_done, mbist_fail          +337.0       +144.8
-core_rst_n, host_rst_n          +736.1       none
-mbist_en, mbist mode            +871.7       none
+s_axis_tdata                    |sl_sd_s|    |sl_sd_h|
+s_axis_tvalid                   |sl_sv_s|    |sl_sv_h|
+s_axis_tready                   |sl_sr_s|    |sl_sr_h|
+m_axis_tdata                    |sl_md_s|    |sl_md_h|
+m_axis_tvalid                   |sl_mv_s|    |sl_mv_h|
+m_axis_tready                   |sl_mr_s|    |sl_mr_h|
+scan_in                         |sl_si_s|    |sl_si_h|
+scan_out                        |sl_so_s|    |sl_so_h|
+mbist_done, mbist_fail          |sl_mb_s|    |sl_mb_h|
+core_rst_n, host_rst_n          |sl_rs_s|    none
+mbist_en, mbist mode            |sl_me_s|    none
 =============================== ============ ============
 
-The least hold margin at a port, +7.7 ps, is on the scan input path from
-scan_in[2] to u_table.entry_head[278]_reg/SI. Run 10 kept +17.2 ps there.
+.. |sl_sd_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tdata setup_ps}}
+.. |sl_sd_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tdata hold_ps}}
+.. |sl_sv_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tvalid setup_ps}}
+.. |sl_sv_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tvalid hold_ps}}
+.. |sl_sr_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tready setup_ps}}
+.. |sl_sr_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tready hold_ps}}
+.. |sl_md_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tdata setup_ps}}
+.. |sl_md_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tdata hold_ps}}
+.. |sl_mv_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tvalid setup_ps}}
+.. |sl_mv_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tvalid hold_ps}}
+.. |sl_mr_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tready setup_ps}}
+.. |sl_mr_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tready hold_ps}}
+.. |sl_si_s| replace:: {{file:build/integration/port_slack.txt:scan_in setup_ps}}
+.. |sl_si_h| replace:: {{file:build/integration/port_slack.txt:scan_in hold_ps}}
+.. |sl_so_s| replace:: {{file:build/integration/port_slack.txt:scan_out setup_ps}}
+.. |sl_so_h| replace:: {{file:build/integration/port_slack.txt:scan_out hold_ps}}
+.. |sl_mb_s| replace:: {{file:build/integration/port_slack.txt:mbist_done, mbist_fail setup_ps}}
+.. |sl_mb_h| replace:: {{file:build/integration/port_slack.txt:mbist_done, mbist_fail hold_ps}}
+.. |sl_rs_s| replace:: {{file:build/integration/port_slack.txt:core_rst_n, host_rst_n setup_ps}}
+.. |sl_me_s| replace:: {{file:build/integration/port_slack.txt:mbist_en, mbist mode setup_ps}}
+
+The least hold margin at a port is
+{{file:build/integration/port_slack.txt:least of the hold_ps column}} ps,
+on the path {{file:build/integration/port_slack.txt:its worst hold path}}.
 
 8 Hand-off views
 ================
@@ -493,10 +546,9 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The views described here were built from
-run 13b's ECO database. Views that
-carry macro timing or power rest on the macros' typical-only models and are
-estimates at the other corners.
+it by ``make views-activity``. The views of release 1.1 were built from run
+17's ECO database. Views that carry macro timing or power rest on the
+macros' typical-only models and are estimates at the other corners.
 
 ======================= =====================================================
 View                    Contents
@@ -527,6 +579,12 @@ Power-virus stimulus    ingress beats of the bench's workload run
 Switching activity      katun_aoe_virus.saif, the activity of the power-virus
                         run on the final netlist as the sign-off counted it,
                         in SAIF 2.0
+Scan chains             katun_aoe_scan_chains.txt, the clock, length and
+                        polarity of every chain (section 4.1)
+Clock arrival           katun_aoe_clocks.txt, insertion delay and port
+                        register offsets at SS and FF (section 2)
+Spare cells             katun_aoe_spares.csv, the instance, cell and
+                        lower-left corner of every spare (section 8.3)
 IR maps                 static drop of each rail at 1.25 times the virus
                         power, drawn by ``make ir-maps`` from the sign-off's
                         voltage files on one colour scale, 0 to 3% of 0.7 V,
@@ -550,16 +608,10 @@ read_saif rejects a name that holds the divider, escaped or not. The file is
 read with ``read_saif -scope katun_aoe``, and the script's ``--scope`` option
 writes another instance path for a copy at the chip level.
 
-On the final database of run 10 (commit 9d61932) read_saif annotated all
-195,258 ports and pins. report_power gave the same total from the SAIF as
-from the sign-off's own activity file, 33.73 mW with the typical libraries
-and 30.64 mW with the slow ones. Run 10's sign-off gave 52.9 mW, including
-the 19 mW that the IR analysis adds to the macros. Without them it was
-33.85 mW, 0.12 mW (0.4%) above the replay, 0.09 mW of it in the macros, for
-which the sign-off reads its own copy of the Liberty. The SAIF view of run
-13b was written (301 ports and 195,192 pins over 7,972.7 ns), but the
-replay was not repeated on it. These figures rest on
-the macros' typical-only models and are estimates.
+The SAIF view of run 17 holds
+{{log:views-activity:N ports and N pins of N instances}} over
+{{report:workload_ns}} ns. Its activity rests on the macros' typical-only
+models, so power computed from it is an estimate.
 
 8.2 Read-back
 -------------
@@ -572,25 +624,31 @@ slow Liberty's setup and hold at five inputs and clock-to-output at five
 outputs with OpenSTA on the final database, the slow SPEF view and the func
 SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
 pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
-The largest differences for views written from run 13b's ECO database
-are given below; all 1,612 readback items passed.
+For the views of run 17, {{log:views-readback:N passed, N failed}} readback
+items passed, and the largest differences are given below.
 
 ===================== ============================================ ===========
 Check                 Ports                                        Largest
                                                                    difference
 ===================== ============================================ ===========
-Setup and hold        s_axis_tvalid, s_axis_tdata[0], [63], [126], 0.0 ps
+Setup and hold        s_axis_tvalid, s_axis_tdata[0], [63], [126], |rb_sh|
                       m_axis_tready
-Clock-to-output       s_axis_tready, m_axis_tvalid,                -3.5 ps
+Clock-to-output       s_axis_tready, m_axis_tvalid,                |rb_co|
                       m_axis_tdata[0], [127], mbist_done
 ===================== ============================================ ===========
 
+.. |rb_sh| replace:: {{log:views-readback:largest diff, setup and hold rows}}
+.. |rb_co| replace:: {{log:views-readback:largest diff, clock-to-output rows}}
+
 The block is signed off with a 5% timing derate, which the Liberty views do
-not carry. Against the derated block, the same ports' setup is up to 33 ps
-and their hold up to 27 ps smaller in the Liberty, and clock-to-output up to
-35 ps earlier. A chip timer cannot derate the checks inside the model, so
-the chip must either keep these margins at the block's ports or time the
-block flat from its netlist and SPEF.
+not carry. Against the derated block, the same ports' setup is up to
+{{log:views-readback:largest derated diff, setup rows}} ps and their hold up
+to {{log:views-readback:largest derated diff, hold rows}} ps smaller in the
+Liberty, and clock-to-output up to
+{{log:views-readback:largest derated diff, clock-to-output rows}} ps
+earlier. A chip timer cannot derate the checks inside the model, so the
+chip must either keep these margins at the block's ports or time the block
+flat from its netlist and SPEF.
 
 8.3 Spare cells
 ---------------
@@ -600,61 +658,58 @@ alone after tapeout. flow/spare_cells.tcl creates them after global
 placement, in clusters on a grid of columns 24 um apart and rows 13 um
 apart. A cluster is kept only where it clears every macro and its 2 um halo
 by 3 um, and each group of four banks is kept out as a whole, so no spare
-stands under a macro or in a bank pin channel. This leaves 35 clusters:
-five at the west end of the strip and ten at the east end, 16 in the south
-band under the banks, and four in the centre section above the log
-macros. Each cluster holds the cells below. The kit
-has no two-input multiplexer, so an AO22 and one of the spare inverters
-make one.
+stands under a macro or in a bank pin channel. The clusters lie at the west
+and east ends of the strip, in the south band under the banks and in the
+centre section above the log macros. Each cluster holds the cells below.
+The kit has no two-input multiplexer, so an AO22 and one of the spare
+inverters make one.
 
-============ =========== ======== ==================================
-Cell         Per cluster In block Inputs
-============ =========== ======== ==================================
-NAND2x1      3           105      tied low
-NOR2x1       2           70       tied low
-INVx1        2           70       tied low
-BUFx2        1           35       tied low
-AOI21x1      1           35       tied low
-OAI21x1      1           35       tied low
-XOR2x1       1           35       tied low
-XNOR2x1      1           35       tied low
-AO22x1       1           35       tied low
-TIELOx1      1           35       drives the cluster's inputs
-SDFHx1       every other 18       D, SI and SE tied low, CLK on
-                                  core_clk
-============ =========== ======== ==================================
+============ =========== ==================================
+Cell         Per cluster Inputs
+============ =========== ==================================
+NAND2x1      3           tied low
+NOR2x1       2           tied low
+INVx1        2           tied low
+BUFx2        1           tied low
+AOI21x1      1           tied low
+OAI21x1      1           tied low
+XOR2x1       1           tied low
+XNOR2x1      1           tied low
+AO22x1       1           tied low
+TIELOx1      1           drives the cluster's inputs
+SDFHx1       every other D, SI and SE tied low, CLK on
+                         core_clk
+============ =========== ==================================
 
-The 508 spare cells are 1.0% of the cells at placement and 0.94% of the
-cells in run 16's ECO database. With them, and with that run's hold
-buffers, utilization of the area free of macros and halos is 56.7% with
-taps (release 1.0: 55.5%), and the static drop at the virus power is 1.87%
-on VDD and 1.79% on VSS (release 1.0: 1.88% and 1.97%), which is 2.34%
-and 2.24% at 1.25 times that power, within the 3% limit. The gates, the tie
-cells and the tie nets carry dont_touch, so no repair resizes, buffers or
-removes them, and every gate output is left open. global_connect skips an
-instance with dont_touch, so the supply pins of the gates and tie cells stay
-open from placement to the ECO stage, whose first session joins them to VDD
-and VSS. Their pins lie on the rails, so no wire changes. The spare flops carry no
-dont_touch, because the clock tree builder must take them as sinks of
-core_clk. They are on no scan chain, and the scan checks of section 4.1
-excuse a flop from the chains only while its data, scan input and scan
-enable are tied low and its output is open.
+In run 17 the block holds {{log:views-spares:KATUN spares N cells in N clusters}},
+{{log:views-spares:N% of N cells}} of its cells, with the mix
+{{log:views-spares:cell counts}}. The gates, the tie cells and the tie nets
+carry dont_touch, so no repair resizes, buffers or removes them, and every
+gate output is left open. global_connect skips an instance with
+dont_touch, so the supply pins of the gates and tie cells stay open from
+placement to the ECO stage, whose first session joins them to VDD and VSS
+({{log:build/flow/logs/asap7/katun_aoe/base/7_eco.log:KATUN eco supply_pins_joined}}
+pins in run 17). Their pins lie on the rails, so no wire changes. The spare
+flops carry no dont_touch, because the clock tree builder must take them as
+sinks of core_clk. They are on no scan chain, and the scan checks of
+section 4.1 excuse a flop from the chains only while its data, scan input
+and scan enable are tied low and its output is open.
 
 ``make views-spares`` writes katun_aoe_spares.csv with the instance, cell
 and lower-left corner (um) of every spare, read from the final database.
 It fails when a spare lies under a macro or its halo, has a supply pin
 off its supply net, has lost its tie or its dont_touch, drives a net, or
-when a spare flop has no clock. A fix
-takes a spare's inputs off its tie net and its output onto the changed
-net in an incremental global route, frees the wires of every touched net,
-and routes them again with the detailed router, as a flow variant of its
-own that is finished with the ECO stage's reports and GDS.
+when a spare flop has no clock. A fix takes a spare's inputs off its tie net
+and its output onto the changed net in an incremental global route, frees
+the wires of every touched net, and routes them again with the detailed
+router, as a flow variant of its own that is finished with the ECO stage's
+reports and GDS.
 
 9 Power
 =======
 
 The chip must supply the block's power under the power virus, the bench's
-workload run of section 8. The sign-off of run 13b computed it on the ECO
+workload run of section 8. The sign-off of run 17 computes it on the ECO
 netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
 host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
 each log macro for IR analysis. Its parts are given below.
@@ -662,38 +717,65 @@ each log macro for IR analysis. Its parts are given below.
 ==================================== ============
 Part                                 Power (mW)
 ==================================== ============
-Clock tree and clock gates           5.0
-Flops                                6.9
-Combinational cells                  8.4
-Macros, from their Liberty views     13.4
+Clock tree and clock gates           |pw_clk|
+Flops                                |pw_seq|
+Combinational cells                  |pw_comb|
+Macros, from their Liberty views     |pw_lib|
 Macros, added for IR analysis        19.0
-Total at the virus power             52.7
-Total at 1.25 times the virus power  65.9
+Total at the virus power             |pw_tot|
+Total at 1.25 times the virus power  |pw_125|
 ==================================== ============
 
-The macros take 32.4 mW of the total. Their Liberty share rests on
-typical-only views, so it and the total are estimates. Leakage is 1.4 mW of
-the total. The DPU's four copies draw four times as much when all run the
-virus at once.
+.. |pw_clk| replace:: {{report:clock_power_mw}}
+.. |pw_seq| replace:: {{report:sequential_power_mw}}
+.. |pw_comb| replace:: {{report:combinational_power_mw}}
+.. |pw_lib| replace:: {{report:macro_power_mw minus 19.0}}
+.. |pw_tot| replace:: {{report:power_mw}}
+.. |pw_125| replace:: {{report:power_mw times 1.25}}
+
+The macros take {{report:macro_power_mw}} mW of the total. Their Liberty
+share rests on typical-only views, so it and the total are estimates.
+Leakage is {{report:leakage_power_mw}} mW of the total. The DPU's four
+copies draw four times as much when all run the virus at once.
 
 The block has one supply, so VDD delivers and VSS returns the same current.
-The current of each bump was summed from the sign-off's current file of its
-rail, over the grid segments that leave the source points under its pad,
-and is given below for run 13b.
+``make bump-currents`` sums the current of each bump from the sign-off's
+current file of its rail (build/signoff/full/ir/VDD.current.csv and
+VSS.current.csv), over the grid segments that touch the source points under
+its pad. The currents of run 17 are given below.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
                                         (mA)
 ========== ====== ======== ============ ==============
-bump_0_0   VDD    25.0     14.0         17.5
-bump_2_0   VDD    125.0    29.9         37.4
-bump_4_0   VDD    225.0    31.4         39.3
-VDD total                  75.3         94.2
-bump_1_0   VSS    75.0     27.0         33.8
-bump_3_0   VSS    175.0    30.5         38.1
-bump_5_0   VSS    275.0    17.8         22.3
-VSS total                  75.3         94.2
+bump_0_0   VDD    25.0     |bc_0|       |bc_0s|
+bump_2_0   VDD    125.0    |bc_2|       |bc_2s|
+bump_4_0   VDD    225.0    |bc_4|       |bc_4s|
+VDD total                  |bc_d|       |bc_ds|
+bump_1_0   VSS    75.0     |bc_1|       |bc_1s|
+bump_3_0   VSS    175.0    |bc_3|       |bc_3s|
+bump_5_0   VSS    275.0    |bc_5|       |bc_5s|
+VSS total                  |bc_v|       |bc_vs|
 ========== ====== ======== ============ ==============
+
+.. |bc_0| replace:: {{file:build/integration/bump_currents.txt:bump_0_0 current_mA}}
+.. |bc_0s| replace:: {{file:build/integration/bump_currents.txt:bump_0_0 x1.25_mA}}
+.. |bc_2| replace:: {{file:build/integration/bump_currents.txt:bump_2_0 current_mA}}
+.. |bc_2s| replace:: {{file:build/integration/bump_currents.txt:bump_2_0 x1.25_mA}}
+.. |bc_4| replace:: {{file:build/integration/bump_currents.txt:bump_4_0 current_mA}}
+.. |bc_4s| replace:: {{file:build/integration/bump_currents.txt:bump_4_0 x1.25_mA}}
+.. |bc_d| replace:: {{file:build/integration/bump_currents.txt:VDD total current_mA}}
+.. |bc_ds| replace:: {{file:build/integration/bump_currents.txt:VDD total x1.25_mA}}
+.. |bc_1| replace:: {{file:build/integration/bump_currents.txt:bump_1_0 current_mA}}
+.. |bc_1s| replace:: {{file:build/integration/bump_currents.txt:bump_1_0 x1.25_mA}}
+.. |bc_3| replace:: {{file:build/integration/bump_currents.txt:bump_3_0 current_mA}}
+.. |bc_3s| replace:: {{file:build/integration/bump_currents.txt:bump_3_0 x1.25_mA}}
+.. |bc_5| replace:: {{file:build/integration/bump_currents.txt:bump_5_0 current_mA}}
+.. |bc_5s| replace:: {{file:build/integration/bump_currents.txt:bump_5_0 x1.25_mA}}
+.. |bc_v| replace:: {{file:build/integration/bump_currents.txt:VSS total current_mA}}
+.. |bc_vs| replace:: {{file:build/integration/bump_currents.txt:VSS total x1.25_mA}}
+
+Each rail total must equal the total power over 0.7 V.
 
 10 IR drop share
 ================
@@ -703,77 +785,100 @@ times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
 0.7 V. The drop is measured from ideal sources at the M9 strap points under
 each bump pad down to the cells, so the bumps, the package and any chip grid
 are left out. Their drops add to the block's own, and the 3% is shared out
-between the levels. The block's own drop in run 13b, with the M8 straps
-repaired in run 12, is given below, with what it leaves of 3% (21.0 mV).
+between the levels. The block's own drop in run 17 is given below, with
+what it leaves of 3% (21.0 mV). The drop at the virus power is the
+sign-off's, and the drop at 1.25 times that power is scaled from it by
+``make ir-maps``, since static drop is linear in the load current.
 
 ====== ================ ================ ================================
 Rail   At virus power   At 1.25 x virus  Left of 3% at 1.25 x virus
 ====== ================ ================ ================================
-VDD    1.88% (13.1 mV)  2.35% (16.4 mV)  0.65% (4.6 mV)
-VSS    1.97% (13.8 mV)  2.47% (17.3 mV)  0.53% (3.7 mV)
+VDD    |ir_dv|          |ir_ds|          |ir_dl|
+VSS    |ir_sv|          |ir_ss|          |ir_sl|
 ====== ================ ================ ================================
 
-Run 13b therefore leaves 4.6 mV of the 3% to the package and the chip grid
-on VDD, and 3.7 mV on VSS, so VSS sets the share. The VDD drop peaks east of
-the last VDD bump (x = 225 um), at (247.8, 71.6) um on the north edge, and
-the VSS drop near the centre, at (148.6, 36.7) um. Runs 12 to 13b were
-built with the M8 straps given
-in the Katun-AOE Specification, section 6.4, 2.0 um wide at a 6.0 um pitch.
-Run 10, with straps of 1.6 um at an 8.0 um pitch, had 3.09% on VDD and
-2.73% on VSS at 1.25 times the virus power. The chip team must state the
-share that it leaves to the block. If the block's drop does not fit that
-share, the block's grid must be reworked.
+.. |ir_dv| replace:: {{report:checks.ir[drop/VDD] % (mV)}}
+.. |ir_ds| replace:: {{file:build/ir_maps/katun_aoe_ir.txt:VDD worst % (mV) at 1.25 x power}}
+.. |ir_dl| replace:: {{21.0 mV minus the VDD drop at 1.25 x, in % and mV}}
+.. |ir_sv| replace:: {{report:checks.ir[drop/VSS] % (mV)}}
+.. |ir_ss| replace:: {{file:build/ir_maps/katun_aoe_ir.txt:VSS worst % (mV) at 1.25 x power}}
+.. |ir_sl| replace:: {{21.0 mV minus the VSS drop at 1.25 x, in % and mV}}
+
+The rail with the least left over sets the share that the block leaves to
+the package and the chip grid. The VDD drop peaks at
+{{file:build/ir_maps/katun_aoe_ir.txt:VDD at (x, y) um}} and the VSS drop at
+{{file:build/ir_maps/katun_aoe_ir.txt:VSS at (x, y) um}}. The grid has the
+M8 straps given in the Katun-AOE Specification, section 6.4, 2.0 um wide
+at a 6.0 um pitch. The maps are build/ir_maps/katun_aoe_ir_VDD.png and
+katun_aoe_ir_VSS.png. The chip team must state the share that it leaves to
+the block. If the block's drop does not fit that share, the block's grid
+must be reworked.
 
 11 Timing at the chip level
 ===========================
 
-In run 13b the block meets hold in every mode and corner: +24.4 ps at SS,
-+15.1 ps at TT and +5.8 ps at FF, on the same path in every mode. At FF,
-9 of the 24,780 endpoints of the func mode keep less than 10 ps; the three
-with the least are given below.
+The ECO stage repairs hold on the extracted routes of the block, to a
+16 ps margin at the fast corner with a 10 ps setup guard at the slow
+corner, and its last session raises any endpoint still below 12 ps by
+threshold-voltage steps, which keep every wire. The block is meant to keep
+at least 10 ps of hold at FF inside it, so that the chip's own wiring and
+clock tree have room (Katun-AOE Design Review, DR-27).
 
-================================================ ========
-Path, func mode at FF                            Hold
-================================================ ========
-u_store.p1_tail[3]_reg to u_store.p2_tail[3]_reg +5.8 ps
-scan_in[2] to u_table.entry_head[278]_reg/SI     +7.7 ps
-s2_operand[44]_reg to u_combiner.operand[44]_reg +9.4 ps
-================================================ ========
+In run 17 the block's worst hold is
+{{report:hold_slack_func_SS_ns in ps}} ps at SS,
+{{report:hold_slack_func_TT_ns in ps}} ps at TT and
+{{report:hold_slack_func_FF_ns in ps}} ps at FF in the func mode, on the path
+{{report:checks.slack[hold/func/FF] path}}, and
+{{report:hold_slack_shift_FF_ns in ps}} ps and
+{{report:hold_slack_mbist_FF_ns in ps}} ps at FF in the shift and mbist modes.
+At FF, {{file:build/integration/port_slack.txt:hold func FF: N of N endpoints below 10 ps}}
+endpoints of the func mode keep less than 10 ps. The three with the least
+are given below.
 
-These notes assumed at first that hold inside a block reads 4 to 6 ps worse
-when the chip is timed flat, which would have left the worst path of run 13b
-at -0.2 to +1.8 ps. ``make flat-timing`` (section 11.1) measured it on the
-final database of release 1.0's flow, rebuilt on the machine of run 16 up
-to the final stage, before the ECO stage. In the func and shift modes at SS
-and FF, the worst setup and hold inside each of the four copies equalled the
-block's own figures wherever the block's worst path lay inside it (hold
--4.7 ps at FF there, before the ECO stage's repair), so no such loss was
-seen. The ECO stage now also repairs hold on the extracted routes, to a
-16 ps margin at the fast corner (Katun-AOE Design Review, DR-27).
+================================================ ============
+Path, func mode at FF                            Hold (ps)
+================================================ ============
+|hp_1p|                                          |hp_1s|
+|hp_2p|                                          |hp_2s|
+|hp_3p|                                          |hp_3s|
+================================================ ============
 
-Run 16's ECO database, which is not released, was timed flat too. The
-table gives the worst slack inside the four copies (all four read the
-same) against the block's own sign-off of that database, whose figures
+.. |hp_1p| replace:: {{file:build/integration/port_slack.txt:first line under hold func FF, path}}
+.. |hp_1s| replace:: {{file:build/integration/port_slack.txt:first line under hold func FF, ps}}
+.. |hp_2p| replace:: {{file:build/integration/port_slack.txt:second line under hold func FF, path}}
+.. |hp_2s| replace:: {{file:build/integration/port_slack.txt:second line under hold func FF, ps}}
+.. |hp_3p| replace:: {{file:build/integration/port_slack.txt:third line under hold func FF, path}}
+.. |hp_3s| replace:: {{file:build/integration/port_slack.txt:third line under hold func FF, ps}}
+
+``make flat-timing`` (section 11.1) timed four copies of run 17's ECO
+netlist flat, each with its own SPEF. The table gives the worst slack
+inside the four copies against the block's own sign-off, whose figures
 include paths to and from the ports.
 
 =============== ================== ==================
 Mode and corner Setup, flat/block  Hold, flat/block
                 (ps)               (ps)
 =============== ================== ==================
-func, SS        +5.9 / +14.3       +26.2 / +31.0
-func, FF        +426.4 / +272.8    +7.2 / +7.2
-shift, SS       +603.9 / +279.4    +26.2 / +31.0
-shift, FF       +811.6 / +576.0    +7.2 / +7.2
+func, SS        |ft_fss|           |ft_fsh|
+func, FF        |ft_ffs|           |ft_ffh|
+shift, SS       |ft_sss|           |ft_ssh|
+shift, FF       |ft_sfs|           |ft_sfh|
 =============== ================== ==================
 
-Every figure meets the bar of 0 ps. At SS, flat timing reads the block's
-worst setup path (u_table.c_set[1]_reg to
-u_store.gen_slot[0].head_q[3]_reg) 8.3 ps worse, and a hold path inside
-the block (u_table.entry_overdue[36]_reg to s2_operand[59]_reg/SI) at
-+26.2 ps, below the block's worst hold at SS. The cause was not analysed.
-At FF both read the block's figures. The setup figure at FF runs through
-a macro and is an estimate. The ECO database of release 1.0 has not been
-timed flat.
+.. |ft_fss| replace:: {{file:build/flat_timing/func_SS.log:func SS setup inside / block}}
+.. |ft_fsh| replace:: {{file:build/flat_timing/func_SS.log:func SS hold inside / block}}
+.. |ft_ffs| replace:: {{file:build/flat_timing/func_FF.log:func FF setup inside / block}}
+.. |ft_ffh| replace:: {{file:build/flat_timing/func_FF.log:func FF hold inside / block}}
+.. |ft_sss| replace:: {{file:build/flat_timing/shift_SS.log:shift SS setup inside / block}}
+.. |ft_ssh| replace:: {{file:build/flat_timing/shift_SS.log:shift SS hold inside / block}}
+.. |ft_sfs| replace:: {{file:build/flat_timing/shift_FF.log:shift FF setup inside / block}}
+.. |ft_sfh| replace:: {{file:build/flat_timing/shift_FF.log:shift FF hold inside / block}}
+
+Every figure must meet the bar of 0 ps, and the target
+{{log:flat-timing:PASS or FAIL of each session}}. Where the flat figure
+differs from the block's, the log names both paths
+({{file:build/flat_timing/func_SS.log:path lines}}). A setup figure whose
+path runs through a macro is an estimate.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -812,24 +917,20 @@ Hold inside copy   at least 0   func and shift, at SS and FF
 ================== ============ ==========================================
 
 Paths to and from the ports are left out, because the block's driving cell
-on each clock port drives all four copies from the shared port. On a
-database of the base flow (without the ECO stage), the delay at the core_clk
-port then grew from 19 to 22 ps (early and late) to 56 to 65 ps at SS, so
-its early and late values lay 9 ps apart instead of 3 ps. Reconvergence
-pessimism removal takes this out of every path inside a copy, but a hold
-check from an input port read 9 ps smaller than in the block's own timing.
-Where the block's worst path lay inside it (setup at SS and hold at FF, in
-both modes), the flat figure equalled the block's on that database. On run
-16's ECO database (section 11) it did at FF, but not at SS.
+on each clock port drives all four copies from the shared port. That load
+spreads the early and late delay at the core_clk port, so a hold check from
+an input port reads smaller than in the block's own timing, while
+reconvergence pessimism removal takes the spread out of every path inside
+a copy.
 
 12 Open items and what was not checked
 ======================================
 
-Run 13b has no open sign-off item. Its route, DRC and LVS pass, with no
-rule item in DRC beyond a stock block's in the 53 of the die's 264 windows
-that the deck ran on. Run 10 had 17,330 routing markers, 1,215 LVS shorts
-and VDD over its IR limit, and run 12, before the ECO, missed setup by
-9.8 ps and hold by 4.7 ps, with clock and data slew over their limits.
+The items that run 17's sign-off left open, if any, are
+{{report:checks with status fail, and the rows of signoff/pending}}. Its
+route, DRC and LVS pass, with no rule item in DRC beyond a stock block's in
+the {{report:checks.drc.notes:the deck ran on N of the die's N windows}}
+windows that the deck ran on.
 
 The following were not checked, each for the reason given.
 
@@ -838,20 +939,22 @@ Item                   Reason
 ====================== ======================================================
 Crosstalk              No check of the sign-off analyses coupling, and
                        flow/post_cts.tcl cleared the double-spacing rule from
-                       the 526 clock nets below the clock gates (runs 12 to
-                       13b) to shorten detailed routing.
+                       |xt_nets| clock nets below the clock gates to
+                       shorten detailed routing.
 Antenna rules          The kit has none, so the sign-off's antenna check had
                        nothing to judge.
-Electromigration and   The IR analysis reports the largest grid-segment
-current density        current (3.65 mA on VDD, 4.13 mA on VSS at the virus
-                       power in run 13b), but no limit was applied to it or
+Electromigration and   The IR analysis gives the current of every grid
+current density        segment (largest |em_vdd| mA on VDD and |em_vss| mA
+                       on VSS at the virus power, from ``make
+                       bump-currents``), but no limit was applied to it or
                        to any signal wire.
 Macro models           The macros have typical-only views, so every timing
                        and power figure that involves them is an estimate,
                        with their timing derated by 10% at every corner.
-Power at other corners The sign-off computes power at TT only. The replay of
-                       section 8.1 gives one figure at SS, for run 10, and
-                       none exists at FF.
+Power at other corners The sign-off computes power at TT only.
+SAIF replay            The SAIF view was not read back into a power
+                       analysis for run 17, so its agreement with the
+                       sign-off's own activity was not measured.
 Glitch power           The activity comes from a simulation without cell
                        delays, so glitches are not counted.
 Dynamic drop           Only static IR drop was analysed.
@@ -859,12 +962,16 @@ At-speed capture       No mode times scan capture at the functional clock
                        rates (section 4.1).
 test_mode and scan_en  Every mode holds them at a constant, so only their
                        settling time was measured (section 4.1).
-DRC windows            The sign-off's deck ran on 53 of the die's 264
-                       windows, which it draws itself; the other windows
-                       were not checked by the deck.
+DRC windows            The sign-off's deck ran only on the windows that it
+                       draws itself, and the other windows were not checked
+                       by the deck.
 Four copies together   Power and IR were analysed for one copy with ideal
                        sources at its pads, so the package current of four
                        copies and any coupling between them are the chip's
                        to check. Flat timing of four copies (section 11.1)
                        leaves out the chip's own wiring and clock tree.
 ====================== ======================================================
+
+.. |xt_nets| replace:: {{log:build/flow/logs/asap7/katun_aoe/base/4_1_cts.log:KATUN clock rule cleared on N nets}}
+.. |em_vdd| replace:: {{file:build/integration/bump_currents.txt:VDD largest segment}}
+.. |em_vss| replace:: {{file:build/integration/bump_currents.txt:VSS largest segment}}
