@@ -21,20 +21,22 @@ Model.
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power
 mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
 must pass around the block. Note that in the LEF view of run 17 these
-obstructions end at x = {{file:build/integration/lef_figures.txt:M1 x1}} um,
-{{file:build/integration/lef_figures.txt:M1 short of east}} um short of the
-east edge, so the chip must keep its own routes out of that strip.
+obstructions end at x = 327.942 um, 1.080 um short of the east edge, so the
+chip must keep its own routes out of that strip.
 
-Release 1.1 is run 17: ``make signoff`` at commit {{run17:commit}}, whose
-sign-off ended {{report:verdict}}, and ``signoff run
-signoff/katun_aoe.toml --release`` on the same database, which ended
-{{release:verdict}}. {{run17:the flow stages that make signoff ran, and
-those it found up to date with the build that made them}}. Every figure in
-these notes comes from run 17 and was read from the file or log named
-beside it. The flow places spare cells for metal-only fixes (section 8.3)
-and repairs hold on the extracted routes (section 11), and four copies of
-the block are timed flat (section 11.1). Figures that involve the SRAM
-macros rest on their typical-only models and are estimates.
+Release 1.1 is run 17: ``make signoff`` at commit 6fe3161, whose sign-off
+ended SIGNOFF PASS with 29 checks passed and 5 not applicable, and ``signoff
+run signoff/katun_aoe.toml --release`` on the same database, which ended
+SIGNOFF PASS with the same 29 checks passed, the lock check among them.
+``make signoff`` rebuilt no flow stage, because it found every stage up to
+date by its content key. Synthesis to the final stage came from ``make
+final`` at commit 52711f8, whose flow inputs are unchanged at 6fe3161, and
+the ECO stage from ``make eco`` of run 17 on that database. Every figure in
+these notes comes from run 17 and was read from the file or log named beside
+it. The flow places spare cells for metal-only fixes (section 8.3) and
+repairs hold on the extracted routes (section 11), and four copies of the
+block are timed flat (section 11.1). Figures that involve the SRAM macros
+rest on their typical-only models and are estimates.
 
 2 Clocks
 ========
@@ -80,21 +82,21 @@ core_clk, macros    |cm_n|     |cm_sm|    |cm_sr|      |cm_fm|    |cm_fr|
 host_clk, flops     |hf_n|     |hf_sm|    |hf_sr|      |hf_fm|    |hf_fr|
 =================== ========== ========== ============ ========== ============
 
-.. |cf_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops count}}
-.. |cf_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops mean_ps}}
-.. |cf_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk flops min_ps to max_ps}}
-.. |cf_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk flops mean_ps}}
-.. |cf_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk flops min_ps to max_ps}}
-.. |cm_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros count}}
-.. |cm_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros mean_ps}}
-.. |cm_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow core_clk macros min_ps to max_ps}}
-.. |cm_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk macros mean_ps}}
-.. |cm_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast core_clk macros min_ps to max_ps}}
-.. |hf_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops count}}
-.. |hf_sm| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops mean_ps}}
-.. |hf_sr| replace:: {{file:build/views/katun_aoe_clocks.txt:slow host_clk flops min_ps to max_ps}}
-.. |hf_fm| replace:: {{file:build/views/katun_aoe_clocks.txt:fast host_clk flops mean_ps}}
-.. |hf_fr| replace:: {{file:build/views/katun_aoe_clocks.txt:fast host_clk flops min_ps to max_ps}}
+.. |cf_n| replace:: 11,673
+.. |cf_sm| replace:: 375.0
+.. |cf_sr| replace:: 331.5 to 423.2
+.. |cf_fm| replace:: 224.0
+.. |cf_fr| replace:: 191.6 to 269.0
+.. |cm_n| replace:: 10
+.. |cm_sm| replace:: 362.5
+.. |cm_sr| replace:: 344.6 to 372.3
+.. |cm_fm| replace:: 201.3
+.. |cm_fr| replace:: 189.8 to 208.2
+.. |hf_n| replace:: 156
+.. |hf_sm| replace:: 169.5
+.. |hf_sr| replace:: 166.5 to 172.3
+.. |hf_fm| replace:: 108.2
+.. |hf_fr| replace:: 105.6 to 111.0
 
 The chip's clock tree should take each clock pin as a sink with the mean
 delay above, so that the chip registers that exchange data with the block
@@ -105,8 +107,8 @@ are clocked together with the block's own.
 
 The registers that capture from an input or launch to an output are clocked
 close to the mean of their clock, so each port sees the timing that its
-budget assumes. Their offsets from the mean, measured in the same sessions,
-are given below. A positive offset is a later clock.
+budget assumes. Their offsets from the mean in run 17, measured in the same
+sessions, are given below. A positive offset is a later clock.
 
 =================================== ========== ============== ==============
 Ports                               Registers  SS offset (ps) FF offset (ps)
@@ -119,25 +121,24 @@ m_axis, scan_in and scan_out 15     |ph_n|     |ph_s|         |ph_f|
 (host_clk)
 =================================== ========== ============== ==============
 
-.. |ps_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow s_axis (core_clk) registers}}
-.. |ps_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow s_axis (core_clk) offset_min_ps to offset_max_ps}}
-.. |ps_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast s_axis (core_clk) offset_min_ps to offset_max_ps}}
-.. |pc_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow scan_in and scan_out 0 to 14 (core_clk) registers}}
-.. |pc_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow scan_in and scan_out 0 to 14 (core_clk) offset_min_ps to offset_max_ps}}
-.. |pc_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast scan_in and scan_out 0 to 14 (core_clk) offset_min_ps to offset_max_ps}}
-.. |pm_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow mbist_done, mbist_fail (core_clk) registers}}
-.. |pm_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow mbist_done, mbist_fail (core_clk) offset_min_ps to offset_max_ps}}
-.. |pm_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast mbist_done, mbist_fail (core_clk) offset_min_ps to offset_max_ps}}
-.. |ph_n| replace:: {{file:build/views/katun_aoe_clocks.txt:slow m_axis, scan_in and scan_out 15 (host_clk) registers}}
-.. |ph_s| replace:: {{file:build/views/katun_aoe_clocks.txt:slow m_axis, scan_in and scan_out 15 (host_clk) offset_min_ps to offset_max_ps}}
-.. |ph_f| replace:: {{file:build/views/katun_aoe_clocks.txt:fast m_axis, scan_in and scan_out 15 (host_clk) offset_min_ps to offset_max_ps}}
+.. |ps_n| replace:: 262
+.. |ps_s| replace:: -27.6 to +8.4
+.. |ps_f| replace:: -19.9 to +7.9
+.. |pc_n| replace:: 30
+.. |pc_s| replace:: -21.3 to +29.1
+.. |pc_f| replace:: -13.1 to +19.1
+.. |pm_n| replace:: 2
+.. |pm_s| replace:: -18.9 to -18.5
+.. |pm_f| replace:: -9.7 to -9.3
+.. |ph_n| replace:: 138
+.. |ph_s| replace:: -2.9 to +2.8
+.. |ph_f| replace:: -2.6 to +2.8
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk). In run 17 the largest offset
-that it found was {{report:port_skew_ns in ps}} ps, and its clocks check
-{{report:checks.clocks.status}} in every mode and corner. The chain ends
-carry the widest offsets, because the chains are stitched by location and
-end wherever their last flop stands.
+(58.8 ps on core_clk, 50 ps on host_clk). In run 17 the largest offset that
+it found was 29.1 ps, and its clocks check passed in every mode and corner.
+The chain ends carry the widest offsets, because the chains are stitched by
+location and end wherever their last flop stands.
 
 3 Resets
 ========
@@ -175,6 +176,13 @@ test_mode high the synchronizers are bypassed and the pins reset the
 flops of their domain directly. s_axis_tready and m_axis_tvalid are then low
 from the 2nd edge.
 
+In run 17 the four-state simulation of the final netlist (``make
+netlist-checks``, Icarus Verilog) found s_axis_tready, mbist_done,
+mbist_fail and m_axis_tvalid known at every edge from the 5th edge of a
+reset to 1,200 core_clk edges after its release, and s_axis_tready rose
+1,029 core_clk edges after the release. m_axis_tdata and scan_out were not
+checked, and they still held unknown bits at the end of the run.
+
 4 Scan and memory BIST
 ======================
 
@@ -187,15 +195,13 @@ the scan input of every flop and opens every clock gate through its test
 enable. Every mode of the sign-off holds both at a constant, so neither is
 timed. ``make static-settle`` times them alone, at SS on the final database
 and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run 17
-the last load of test_mode settles
-{{file:build/integration/static_settle.txt:test_mode latest_ps}} ps after
-the pin, and that of scan_en
-{{file:build/integration/static_settle.txt:scan_en latest_ps}} ps after it,
-well within one shift cycle.
+the last load of test_mode settles 185.6 ps after the pin, and that of
+scan_en 686.8 ps after it, well within one shift cycle.
 
-The block holds sixteen chains of SDFHx1 scan flops. Chain n runs from
-scan_in[n] to scan_out[n], and no chain crosses a clock domain. The chains
-of run 17 are listed below.
+The block holds sixteen chains of SDFH scan flops, almost all SDFHx1 (in
+run 17 the repairs sized six of them to SDFHx2 and one to SDFHx4). Chain n
+runs from scan_in[n] to scan_out[n], and no chain crosses a clock domain.
+The chains of run 17 are listed below.
 
 ========= ========= ========== =================================
 Chains    Clock     Flops      scan_out against scan_in
@@ -204,24 +210,22 @@ Chains    Clock     Flops      scan_out against scan_in
 15        host_clk  |ch_hn|    |ch_hp|
 ========= ========= ========== =================================
 
-.. |ch_cn| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chains 0 to 14 flops}}
-.. |ch_cp| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chains 0 to 14 polarity}}
-.. |ch_hn| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chain 15 flops}}
-.. |ch_hp| replace:: {{file:build/views/katun_aoe_scan_chains.txt:chain 15 polarity}}
+.. |ch_cn| replace:: 777 each
+.. |ch_cp| replace:: inverted
+.. |ch_hn| replace:: 156
+.. |ch_hp| replace:: true
 
-SDFHx1 has only an inverting output (QN), and each QN drives the next flop's
-scan input through buffers only, so every flop inverts the shifted data
-once. The QN of the k-th flop from scan_in shows the shifted bit inverted k
-times, and a chain of odd length inverts from scan_in to scan_out. The order
-of the flops follows from the netlist. The scan simulation (``make
-netlist-checks``) traces each chain in the final netlist and writes its
-clock, length, buffer and inverter counts and polarity to
+The kit's SDFH flops have only an inverting output (QN), and each QN drives
+the next flop's scan input through buffers only, so every flop inverts the
+shifted data once. The QN of the k-th flop from scan_in shows the shifted
+bit inverted k times, and a chain of odd length inverts from scan_in to
+scan_out. The order of the flops follows from the netlist. The scan
+simulation (``make netlist-checks``) traces each chain in the final netlist
+and writes its clock, length, buffer and inverter counts and polarity to
 build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
 that file to build/views/katun_aoe_scan_chains.txt, from which the table
 above is taken. On run 17's ECO netlist the simulation shifted a pattern
-through {{log:netlist-checks:PASS scan_shift N of N flops on chains}} and
-found {{file:build/views/katun_aoe_scan_chains.txt:inverters total}}
-inverters between flops.
+through all 11,811 flops on the chains and found no inverters between flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
 mode (section 7). No mode times capture with test_mode high at the
@@ -262,6 +266,11 @@ applied before traffic. A core reset ends a run in progress and clears both
 flags. After it, only the level of mbist_en at the 4th core_clk edge at
 which core_rst_n is sampled high counts, and a new run starts if it is high.
 
+In run 17 the simulation of the final netlist in ``make netlist-checks`` saw
+mbist_done rise after 10,245 core_clk edges, with mbist_fail low on good
+macros and high with a stuck bit placed in bank 5 or in the prefix log
+macro.
+
 5 Supply and bumps
 ==================
 
@@ -274,7 +283,9 @@ even. A bump feeds the block only where its 20 um pad on M9 lies wholly
 inside the outline. The 329.022 x 72.900 um outline fixed at RTL freeze
 therefore holds one row of six bumps at y = 25 um. The seventh position of
 that row (x = 325 um) is left out, because its pad would overhang the east
-edge by 6 um.
+edge by 6 um. On run 17's final database ``make final-checks`` found three
+VDD and three VSS bumps on the checkerboard, with only that position left
+out.
 
 The delivered bump map lists the bumps below. It is generated by
 flow/bumps.py from the frozen outline and copied to
@@ -350,9 +361,8 @@ the tables has 3.0 ns outside instead.
 7.1 Ingress
 -----------
 
-The ingress ports are on M5 along the north edge, over the centre
-section, at x = {{file:build/integration/lef_figures.txt:ingress span}} um in run 17's LEF view. They
-are listed below.
+The ingress ports are on M5 along the north edge, over the centre section,
+at x = 118.812 to 181.212 um in run 17's LEF view. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -371,8 +381,8 @@ s_axis_tready   out  core_clk 470 / 0 ps 5 fF              register, inverter,
 7.2 Egress
 ----------
 
-The egress ports are on M5 along the south edge, beside the log macros,
-at x = {{file:build/integration/lef_figures.txt:egress span}} um. They are listed below.
+The egress ports are on M5 along the south edge, beside the log macros, at x
+= 161.340 to 223.740 um. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -401,15 +411,15 @@ core_clk        in   north edge, x = |ck_c|, M5   BUFx4_ASAP7_75t_L clock tree
 host_clk        in   south edge, x = |ck_h|, M5   BUFx4_ASAP7_75t_L clock tree
 =============== ==== ============================ ================= ==========
 
-.. |ck_c| replace:: {{file:build/integration/lef_figures.txt:core_clk span}} um
-.. |ck_h| replace:: {{file:build/integration/lef_figures.txt:host_clk span}} um
+.. |ck_c| replace:: 150.012 um
+.. |ck_h| replace:: 192.540 um
 
 7.4 Resets
 ----------
 
-The reset pins are on M4 at the south end of the west edge, at
-y = {{file:build/integration/lef_figures.txt:resets span}} um. They are listed
-below, with the bound that replaces a budget for an asynchronous input.
+The reset pins are on M4 at the south end of the west edge, at y = 9.084 to
+10.524 um. They are listed below, with the bound that replaces a budget for
+an asynchronous input.
 
 =============== ==== ====== ==================== ================= =============
 Port            Dir  Clock  Bound                Driver            Behind the
@@ -426,11 +436,11 @@ host_rst_n      in   async  1.0 ns from the pin, BUFx4_ASAP7_75t_L reset_sync on
 7.5 Test and scan
 -----------------
 
-The test and scan pins are on M4 along the west edge. test_mode and
-scan_en lie at y = {{file:build/integration/lef_figures.txt:test span}} um, just north of the reset
-pins, and the scan pins at y = {{file:build/integration/lef_figures.txt:scan span}} um. Outside the shift mode the scan ports take 450 ps, the tighter of
-the two stream budgets, so that their paths stay timed. They are listed
-below.
+The test and scan pins are on M4 along the west edge. test_mode and scan_en
+lie at y = 11.964 to 13.404 um, just north of the reset pins, and the scan
+pins at y = 19.164 to 63.804 um. Outside the shift mode the scan ports take
+450 ps, the tighter of the two stream budgets, so that their paths stay
+timed. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -454,11 +464,10 @@ scan_out[15]    out  host_clk 450 / 0 ps 5 fF              last flop of the
 7.6 Memory BIST
 ---------------
 
-The memory BIST pins are on M4 on the west edge, at
-y = {{file:build/integration/lef_figures.txt:memory BIST span}} um, between scan_en and the scan
-pins. mbist_en is held low in the func and shift modes, and in the
-mbist mode its path from the pin is bounded like a reset's. The pins are
-listed below.
+The memory BIST pins are on M4 on the west edge, at y = 14.844 to 17.724 um,
+between scan_en and the scan pins. mbist_en is held low in the func and
+shift modes, and in the mbist mode its path from the pin is bounded like a
+reset's. The pins are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -475,20 +484,17 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 7.7 Registers and slack at the ports
 ------------------------------------
 
-Every output leaves from a register, and an input passes at most the skid
-control (s_axis_tvalid) or the output-register control (m_axis_tready)
-before its first register. ``make port-drivers`` traces every port of the
-final database to its registers. In run 17,
-{{file:build/integration/port_drivers.txt:outputs}} outputs are driven by
-the QN pin of an SDFHx1 flop, and the functional outputs pass
-{{file:build/integration/port_drivers.txt:functional inverters and buffers}}
-on the way. The logic cells ahead of the first registers are
-{{file:build/integration/port_drivers.txt:s_axis_tvalid}} on s_axis_tvalid
-and {{file:build/integration/port_drivers.txt:m_axis_tready}} on
-m_axis_tready, and
-{{file:build/integration/port_drivers.txt:input to output without a register}}
-paths run from an input to an output without a register. The sign-off
-found {{report:checks.electrical[port_buffers]}}.
+Every output leaves from a register, and the data inputs pass little
+logic before their first register. ``make port-drivers`` traces every port
+of the final database to its registers. In run 17, 147 of the 148 outputs
+are driven by the QN pin of an SDFHx1 flop, and one scan output by the QN
+pin of an SDFHx4 flop. Each of the 132 functional outputs passes one
+inverter and one buffer (105 outputs) or two buffers (27 outputs) on the
+way, and each scan output passes one to four buffers and no inverter. The
+logic cells ahead of the first registers, buffers and inverters aside, are
+at most one on each s_axis_tdata bit, seven on s_axis_tvalid and five on
+m_axis_tready. No path runs from an input to an output without a register.
+The sign-off found no port that meets logic without a buffer between.
 
 The worst slack at each group of ports in the sign-off of run 17 is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
@@ -514,30 +520,29 @@ core_rst_n, host_rst_n          |sl_rs_s|    none
 mbist_en, mbist mode            |sl_me_s|    none
 =============================== ============ ============
 
-.. |sl_sd_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tdata setup_ps}}
-.. |sl_sd_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tdata hold_ps}}
-.. |sl_sv_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tvalid setup_ps}}
-.. |sl_sv_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tvalid hold_ps}}
-.. |sl_sr_s| replace:: {{file:build/integration/port_slack.txt:s_axis_tready setup_ps}}
-.. |sl_sr_h| replace:: {{file:build/integration/port_slack.txt:s_axis_tready hold_ps}}
-.. |sl_md_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tdata setup_ps}}
-.. |sl_md_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tdata hold_ps}}
-.. |sl_mv_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tvalid setup_ps}}
-.. |sl_mv_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tvalid hold_ps}}
-.. |sl_mr_s| replace:: {{file:build/integration/port_slack.txt:m_axis_tready setup_ps}}
-.. |sl_mr_h| replace:: {{file:build/integration/port_slack.txt:m_axis_tready hold_ps}}
-.. |sl_si_s| replace:: {{file:build/integration/port_slack.txt:scan_in setup_ps}}
-.. |sl_si_h| replace:: {{file:build/integration/port_slack.txt:scan_in hold_ps}}
-.. |sl_so_s| replace:: {{file:build/integration/port_slack.txt:scan_out setup_ps}}
-.. |sl_so_h| replace:: {{file:build/integration/port_slack.txt:scan_out hold_ps}}
-.. |sl_mb_s| replace:: {{file:build/integration/port_slack.txt:mbist_done, mbist_fail setup_ps}}
-.. |sl_mb_h| replace:: {{file:build/integration/port_slack.txt:mbist_done, mbist_fail hold_ps}}
-.. |sl_rs_s| replace:: {{file:build/integration/port_slack.txt:core_rst_n, host_rst_n setup_ps}}
-.. |sl_me_s| replace:: {{file:build/integration/port_slack.txt:mbist_en, mbist mode setup_ps}}
+.. |sl_sd_s| replace:: +374.4
+.. |sl_sd_h| replace:: +17.6
+.. |sl_sv_s| replace:: +230.1
+.. |sl_sv_h| replace:: +61.2
+.. |sl_sr_s| replace:: +543.4
+.. |sl_sr_h| replace:: +40.3
+.. |sl_md_s| replace:: +204.0
+.. |sl_md_h| replace:: +73.7
+.. |sl_mv_s| replace:: +272.3
+.. |sl_mv_h| replace:: +103.9
+.. |sl_mr_s| replace:: +103.3
+.. |sl_mr_h| replace:: +36.9
+.. |sl_si_s| replace:: +302.7
+.. |sl_si_h| replace:: +25.4
+.. |sl_so_s| replace:: +267.2
+.. |sl_so_h| replace:: +61.2
+.. |sl_mb_s| replace:: +319.4
+.. |sl_mb_h| replace:: +136.7
+.. |sl_rs_s| replace:: +704.6
+.. |sl_me_s| replace:: +878.8
 
-The least hold margin at a port is
-{{file:build/integration/port_slack.txt:least of the hold_ps column}} ps,
-on the path {{file:build/integration/port_slack.txt:its worst hold path}}.
+The least hold margin at a port is +17.6 ps, on the path from
+s_axis_tdata[48] to u_ingress.entry_data[0][48]_reg/D.
 
 8 Hand-off views
 ================
@@ -608,9 +613,8 @@ read_saif rejects a name that holds the divider, escaped or not. The file is
 read with ``read_saif -scope katun_aoe``, and the script's ``--scope`` option
 writes another instance path for a copy at the chip level.
 
-The SAIF view of run 17 holds
-{{log:views-activity:N ports and N pins of N instances}} over
-{{report:workload_ns}} ns. Its activity rests on the macros' typical-only
+The SAIF view of run 17 holds 301 ports and 201,581 pins of 54,108
+instances over 7,972.7 ns. Its activity rests on the macros' typical-only
 models, so power computed from it is an estimate.
 
 8.2 Read-back
@@ -624,8 +628,8 @@ slow Liberty's setup and hold at five inputs and clock-to-output at five
 outputs with OpenSTA on the final database, the slow SPEF view and the func
 SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
 pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
-For the views of run 17, {{log:views-readback:N passed, N failed}} readback
-items passed, and the largest differences are given below.
+For the views of run 17, all 1,612 readback items passed (none failed),
+and the largest differences are given below.
 
 ===================== ============================================ ===========
 Check                 Ports                                        Largest
@@ -637,18 +641,19 @@ Clock-to-output       s_axis_tready, m_axis_tvalid,                |rb_co|
                       m_axis_tdata[0], [127], mbist_done
 ===================== ============================================ ===========
 
-.. |rb_sh| replace:: {{log:views-readback:largest diff, setup and hold rows}}
-.. |rb_co| replace:: {{log:views-readback:largest diff, clock-to-output rows}}
+.. |rb_sh| replace:: 0.0 ps
+.. |rb_co| replace:: 5.0 ps
+
+The largest clock-to-output difference is that of m_axis_tdata[0] on a
+falling output (Liberty 388.5 ps, block 393.5 ps), which meets the 5 ps
+tolerance with no margin left.
 
 The block is signed off with a 5% timing derate, which the Liberty views do
-not carry. Against the derated block, the same ports' setup is up to
-{{log:views-readback:largest derated diff, setup rows}} ps and their hold up
-to {{log:views-readback:largest derated diff, hold rows}} ps smaller in the
-Liberty, and clock-to-output up to
-{{log:views-readback:largest derated diff, clock-to-output rows}} ps
-earlier. A chip timer cannot derate the checks inside the model, so the
-chip must either keep these margins at the block's ports or time the block
-flat from its netlist and SPEF.
+not carry. Against the derated block, the same ports' setup is up to 33.0 ps
+and their hold up to 25.8 ps smaller in the Liberty, and clock-to-output up
+to 35.8 ps earlier. A chip timer cannot derate the checks inside the model,
+so the chip must either keep these margins at the block's ports or time the
+block flat from its netlist and SPEF.
 
 8.3 Spare cells
 ---------------
@@ -681,19 +686,19 @@ SDFHx1       every other D, SI and SE tied low, CLK on
                          core_clk
 ============ =========== ==================================
 
-In run 17 the block holds {{log:views-spares:KATUN spares N cells in N clusters}},
-{{log:views-spares:N% of N cells}} of its cells, with the mix
-{{log:views-spares:cell counts}}. The gates, the tie cells and the tie nets
-carry dont_touch, so no repair resizes, buffers or removes them, and every
-gate output is left open. global_connect skips an instance with
-dont_touch, so the supply pins of the gates and tie cells stay open from
-placement to the ECO stage, whose first session joins them to VDD and VSS
-({{log:build/flow/logs/asap7/katun_aoe/base/7_eco.log:KATUN eco supply_pins_joined}}
-pins in run 17). Their pins lie on the rails, so no wire changes. The spare
-flops carry no dont_touch, because the clock tree builder must take them as
-sinks of core_clk. They are on no scan chain, and the scan checks of
-section 4.1 excuse a flop from the chains only while its data, scan input
-and scan enable are tied low and its output is open.
+In run 17 the block holds 508 spare cells in 35 clusters, 0.94% of its
+54,108 cells. They are 105 NAND2x1, 70 NOR2x1, 70 INVx1, 35 each of BUFx2,
+AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1 and TIELOx1, and 18 SDFHx1. The
+gates, the tie cells and the tie nets carry dont_touch, so no repair
+resizes, buffers or removes them, and every gate output is left open.
+global_connect skips an instance with dont_touch, so the supply pins of the
+gates and tie cells stay open from placement to the ECO stage, whose first
+session joins them to VDD and VSS (980 pins in run 17). Their pins lie on
+the rails, so no wire changes. The spare flops carry no dont_touch, because
+the clock tree builder must take them as sinks of core_clk. They are on no
+scan chain, and the scan checks of section 4.1 excuse a flop from the chains
+only while its data, scan input and scan enable are tied low and its output
+is open.
 
 ``make views-spares`` writes katun_aoe_spares.csv with the instance, cell
 and lower-left corner (um) of every spare, read from the final database.
@@ -721,28 +726,30 @@ Clock tree and clock gates           |pw_clk|
 Flops                                |pw_seq|
 Combinational cells                  |pw_comb|
 Macros, from their Liberty views     |pw_lib|
-Macros, added for IR analysis        19.0
+Macros, added for IR analysis        19.00
 Total at the virus power             |pw_tot|
 Total at 1.25 times the virus power  |pw_125|
 ==================================== ============
 
-.. |pw_clk| replace:: {{report:clock_power_mw}}
-.. |pw_seq| replace:: {{report:sequential_power_mw}}
-.. |pw_comb| replace:: {{report:combinational_power_mw}}
-.. |pw_lib| replace:: {{report:macro_power_mw minus 19.0}}
-.. |pw_tot| replace:: {{report:power_mw}}
-.. |pw_125| replace:: {{report:power_mw times 1.25}}
+.. |pw_clk| replace:: 5.05
+.. |pw_seq| replace:: 6.85
+.. |pw_comb| replace:: 8.56
+.. |pw_lib| replace:: 13.45
+.. |pw_tot| replace:: 52.91
+.. |pw_125| replace:: 66.14
 
-The macros take {{report:macro_power_mw}} mW of the total. Their Liberty
-share rests on typical-only views, so it and the total are estimates.
-Leakage is {{report:leakage_power_mw}} mW of the total. The DPU's four
-copies draw four times as much when all run the virus at once.
+The macros take 32.45 mW of the total. Their Liberty share rests on
+typical-only views, so it and the total are estimates. Leakage is 1.39 mW
+of the total. The DPU's four copies draw four times as much when all run
+the virus at once.
 
 The block has one supply, so VDD delivers and VSS returns the same current.
 ``make bump-currents`` sums the current of each bump from the sign-off's
 current file of its rail (build/signoff/full/ir/VDD.current.csv and
-VSS.current.csv), over the grid segments that touch the source points under
-its pad. The currents of run 17 are given below.
+VSS.current.csv), over the grid segments that leave the source nodes under
+its pad. The sign-off feeds each source point over a 1.6 um square pin on
+M9, so every grid node inside that square is a source node. The currents
+of run 17 are given below. They rest on the power above and are estimates.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
@@ -758,24 +765,24 @@ bump_5_0   VSS    275.0    |bc_5|       |bc_5s|
 VSS total                  |bc_v|       |bc_vs|
 ========== ====== ======== ============ ==============
 
-.. |bc_0| replace:: {{file:build/integration/bump_currents.txt:bump_0_0 current_mA}}
-.. |bc_0s| replace:: {{file:build/integration/bump_currents.txt:bump_0_0 x1.25_mA}}
-.. |bc_2| replace:: {{file:build/integration/bump_currents.txt:bump_2_0 current_mA}}
-.. |bc_2s| replace:: {{file:build/integration/bump_currents.txt:bump_2_0 x1.25_mA}}
-.. |bc_4| replace:: {{file:build/integration/bump_currents.txt:bump_4_0 current_mA}}
-.. |bc_4s| replace:: {{file:build/integration/bump_currents.txt:bump_4_0 x1.25_mA}}
-.. |bc_d| replace:: {{file:build/integration/bump_currents.txt:VDD total current_mA}}
-.. |bc_ds| replace:: {{file:build/integration/bump_currents.txt:VDD total x1.25_mA}}
-.. |bc_1| replace:: {{file:build/integration/bump_currents.txt:bump_1_0 current_mA}}
-.. |bc_1s| replace:: {{file:build/integration/bump_currents.txt:bump_1_0 x1.25_mA}}
-.. |bc_3| replace:: {{file:build/integration/bump_currents.txt:bump_3_0 current_mA}}
-.. |bc_3s| replace:: {{file:build/integration/bump_currents.txt:bump_3_0 x1.25_mA}}
-.. |bc_5| replace:: {{file:build/integration/bump_currents.txt:bump_5_0 current_mA}}
-.. |bc_5s| replace:: {{file:build/integration/bump_currents.txt:bump_5_0 x1.25_mA}}
-.. |bc_v| replace:: {{file:build/integration/bump_currents.txt:VSS total current_mA}}
-.. |bc_vs| replace:: {{file:build/integration/bump_currents.txt:VSS total x1.25_mA}}
+.. |bc_0| replace:: 14.1
+.. |bc_0s| replace:: 17.6
+.. |bc_2| replace:: 30.0
+.. |bc_2s| replace:: 37.5
+.. |bc_4| replace:: 31.5
+.. |bc_4s| replace:: 39.4
+.. |bc_d| replace:: 75.6
+.. |bc_ds| replace:: 94.5
+.. |bc_1| replace:: 27.2
+.. |bc_1s| replace:: 33.9
+.. |bc_3| replace:: 30.6
+.. |bc_3s| replace:: 38.2
+.. |bc_5| replace:: 17.9
+.. |bc_5s| replace:: 22.3
+.. |bc_v| replace:: 75.6
+.. |bc_vs| replace:: 94.5
 
-Each rail total must equal the total power over 0.7 V.
+Each rail's total of 75.6 mA equals the total power over 0.7 V, as it must.
 
 10 IR drop share
 ================
@@ -797,22 +804,22 @@ VDD    |ir_dv|          |ir_ds|          |ir_dl|
 VSS    |ir_sv|          |ir_ss|          |ir_sl|
 ====== ================ ================ ================================
 
-.. |ir_dv| replace:: {{report:checks.ir[drop/VDD] % (mV)}}
-.. |ir_ds| replace:: {{file:build/ir_maps/katun_aoe_ir.txt:VDD worst % (mV) at 1.25 x power}}
-.. |ir_dl| replace:: {{21.0 mV minus the VDD drop at 1.25 x, in % and mV}}
-.. |ir_sv| replace:: {{report:checks.ir[drop/VSS] % (mV)}}
-.. |ir_ss| replace:: {{file:build/ir_maps/katun_aoe_ir.txt:VSS worst % (mV) at 1.25 x power}}
-.. |ir_sl| replace:: {{21.0 mV minus the VSS drop at 1.25 x, in % and mV}}
+.. |ir_dv| replace:: 1.87% (13.1 mV)
+.. |ir_ds| replace:: 2.34% (16.4 mV)
+.. |ir_dl| replace:: 0.66% (4.6 mV)
+.. |ir_sv| replace:: 1.79% (12.5 mV)
+.. |ir_ss| replace:: 2.24% (15.7 mV)
+.. |ir_sl| replace:: 0.76% (5.3 mV)
 
-The rail with the least left over sets the share that the block leaves to
-the package and the chip grid. The VDD drop peaks at
-{{file:build/ir_maps/katun_aoe_ir.txt:VDD at (x, y) um}} and the VSS drop at
-{{file:build/ir_maps/katun_aoe_ir.txt:VSS at (x, y) um}}. The grid has the
-M8 straps given in the Katun-AOE Specification, section 6.4, 2.0 um wide
-at a 6.0 um pitch. The maps are build/ir_maps/katun_aoe_ir_VDD.png and
-katun_aoe_ir_VSS.png. The chip team must state the share that it leaves to
-the block. If the block's drop does not fit that share, the block's grid
-must be reworked.
+The rail with the least left over, VDD in run 17, sets the share that the
+block leaves to the package and the chip grid. The VDD drop peaks at
+(154.182, 18.048) um, on the log macro u_log.u_log_info.u_macro, and the VSS
+drop at (117.558, 52.380) um, on the clock buffer
+clkbuf_3_2__f_core_clk_regs. The grid has the M8 straps given in the
+Katun-AOE Specification, section 6.4, 2.0 um wide at a 6.0 um pitch. The
+maps are build/ir_maps/katun_aoe_ir_VDD.png and katun_aoe_ir_VSS.png. The
+chip team must state the share that it leaves to the block. If the block's
+drop does not fit that share, the block's grid must be reworked.
 
 11 Timing at the chip level
 ===========================
@@ -824,16 +831,18 @@ threshold-voltage steps, which keep every wire. The block is meant to keep
 at least 10 ps of hold at FF inside it, so that the chip's own wiring and
 clock tree have room (Katun-AOE Design Review, DR-27).
 
-In run 17 the block's worst hold is
-{{report:hold_slack_func_SS_ns in ps}} ps at SS,
-{{report:hold_slack_func_TT_ns in ps}} ps at TT and
-{{report:hold_slack_func_FF_ns in ps}} ps at FF in the func mode, on the path
-{{report:checks.slack[hold/func/FF] path}}, and
-{{report:hold_slack_shift_FF_ns in ps}} ps and
-{{report:hold_slack_mbist_FF_ns in ps}} ps at FF in the shift and mbist modes.
-At FF, {{file:build/integration/port_slack.txt:hold func FF: N of N endpoints below 10 ps}}
-endpoints of the func mode keep less than 10 ps. The three with the least
-are given below.
+In run 17 the extracted hold after the ECO stage's second route read
++7.2 ps. The last session stepped three launch flops from LVT to RVT
+(s1_operand[33]_reg, s2_operand[27]_reg and
+u_log.macro_write_address[1]_reg), which raised it to +12.7 ps in the
+stage's own timing. The sign-off then reads the block's worst hold as
++31.9 ps at SS, +22.3 ps at TT and +13.5 ps at FF in the func mode, the
+last on the path from s2_operand[9]_reg/QN to u_combiner.operand[9]_reg/D,
+and +13.5 ps at FF in the shift and mbist modes. Its worst setup is
++14.3 ps at SS, from u_table.c_set[1]_reg/QN to
+u_store.gen_slot[0].head_q[3]_reg/D. At FF, none of the 24,780 hold
+endpoints of the func mode keeps less than 10 ps. The three with the least
+hold in run 17 are given below.
 
 ================================================ ============
 Path, func mode at FF                            Hold (ps)
@@ -843,17 +852,17 @@ Path, func mode at FF                            Hold (ps)
 |hp_3p|                                          |hp_3s|
 ================================================ ============
 
-.. |hp_1p| replace:: {{file:build/integration/port_slack.txt:first line under hold func FF, path}}
-.. |hp_1s| replace:: {{file:build/integration/port_slack.txt:first line under hold func FF, ps}}
-.. |hp_2p| replace:: {{file:build/integration/port_slack.txt:second line under hold func FF, path}}
-.. |hp_2s| replace:: {{file:build/integration/port_slack.txt:second line under hold func FF, ps}}
-.. |hp_3p| replace:: {{file:build/integration/port_slack.txt:third line under hold func FF, path}}
-.. |hp_3s| replace:: {{file:build/integration/port_slack.txt:third line under hold func FF, ps}}
+.. |hp_1p| replace:: s2_operand[9]_reg/QN to u_combiner.operand[9]_reg/D
+.. |hp_1s| replace:: +13.5
+.. |hp_2p| replace:: u_store.gen_slot[3].opcode_q[0]_reg/QN to u_store.gen_slot[3].total_q[32]_reg/SI
+.. |hp_2s| replace:: +14.6
+.. |hp_3p| replace:: u_store.gen_slot[5].opcode_q[0]_reg/QN to u_store.gen_slot[5].head_q[0]_reg/SI
+.. |hp_3s| replace:: +14.7
 
 ``make flat-timing`` (section 11.1) timed four copies of run 17's ECO
-netlist flat, each with its own SPEF. The table gives the worst slack
-inside the four copies against the block's own sign-off, whose figures
-include paths to and from the ports.
+netlist flat, each copy with the ECO stage's SPEF. The table gives run 17's
+worst slack inside the four copies against the block's own sign-off, whose
+figures include paths to and from the ports.
 
 =============== ================== ==================
 Mode and corner Setup, flat/block  Hold, flat/block
@@ -865,20 +874,26 @@ shift, SS       |ft_sss|           |ft_ssh|
 shift, FF       |ft_sfs|           |ft_sfh|
 =============== ================== ==================
 
-.. |ft_fss| replace:: {{file:build/flat_timing/func_SS.log:func SS setup inside / block}}
-.. |ft_fsh| replace:: {{file:build/flat_timing/func_SS.log:func SS hold inside / block}}
-.. |ft_ffs| replace:: {{file:build/flat_timing/func_FF.log:func FF setup inside / block}}
-.. |ft_ffh| replace:: {{file:build/flat_timing/func_FF.log:func FF hold inside / block}}
-.. |ft_sss| replace:: {{file:build/flat_timing/shift_SS.log:shift SS setup inside / block}}
-.. |ft_ssh| replace:: {{file:build/flat_timing/shift_SS.log:shift SS hold inside / block}}
-.. |ft_sfs| replace:: {{file:build/flat_timing/shift_FF.log:shift FF setup inside / block}}
-.. |ft_sfh| replace:: {{file:build/flat_timing/shift_FF.log:shift FF hold inside / block}}
+.. |ft_fss| replace:: +14.3 / +14.3
+.. |ft_fsh| replace:: +31.9 / +31.9
+.. |ft_ffs| replace:: +426.5 / +272.8 (estimate)
+.. |ft_ffh| replace:: +13.5 / +13.5
+.. |ft_sss| replace:: +603.9 / +279.4
+.. |ft_ssh| replace:: +31.9 / +31.9
+.. |ft_sfs| replace:: +811.6 / +576.0
+.. |ft_sfh| replace:: +13.5 / +13.5
 
-Every figure must meet the bar of 0 ps, and the target
-{{log:flat-timing:PASS or FAIL of each session}}. Where the flat figure
-differs from the block's, the log names both paths
-({{file:build/flat_timing/func_SS.log:path lines}}). A setup figure whose
-path runs through a macro is an estimate.
+Every figure must meet the bar of 0 ps, and the target passed in all four
+sessions, with the same figure in each of the four copies. The log of each
+session names the path inside the copy and the block's path. At func SS
+both setup figures come from u_table.c_set[1]_reg/QN to
+u_store.gen_slot[0].head_q[3]_reg/D, and every hold figure equals the
+block's on the same path. Where a setup figure differs, the block's worst
+path is a port path (m_axis_tready to m_axis_tdata[75]_reg/D at func FF,
+core_rst_n to u_log.gen_link[63].u_link_gate.u_icg/ENA in the shift mode).
+The flat setup figure at func FF runs from the log macro's read data
+(u_log.u_log_prefix.u_macro/rdata_out[3] to response_data[62]_reg/D), so it
+is an estimate.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -892,22 +907,26 @@ applies its own.
 
 ``make flat-timing`` times four copies of the block flat in OpenSTA. It
 generates a top, katun_aoe_flat, that places the copies u_slice0 to
-u_slice3. core_clk and host_clk reach all four copies from shared top ports,
-and every other port of a copy has a top port of its own, named with the
-prefix slice0\_ to slice3\_. Each copy reads the ECO stage's final netlist
-and SPEF, the SPEF with ``read_spef -path``, and the top's own nets are
-ideal wires. The func and shift constraints are read unchanged, with every
-port name mapped onto the four copies, in one session for each mode and
-corner. Libraries, derates, uncertainties and parasitics are those of the
-sign-off at SS and FF. The mbist mode is not timed flat.
+u_slice3. Every port of a copy, core_clk and host_clk included, has a top
+port of its own, named with the prefix slice0\_ to slice3\_, as on the
+chip, where each copy's clock pin is driven by its own branch of the clock
+tree. Each clock of the constraints has the four copies' clock ports as its
+sources, and each of those ports has the constraints' BUFx4_ASAP7_75t_L as
+its driving cell. Each copy reads the ECO stage's final netlist and SPEF,
+the SPEF with ``read_spef -path``, and the top's own nets are ideal wires.
+The func and shift constraints are read unchanged, with every port name
+mapped onto the four copies, in one session for each mode and corner.
+Libraries, derates, uncertainties and parasitics are those of the sign-off
+at SS and FF. The mbist mode is not timed flat.
 
 For each mode and corner the script gives the worst setup and hold slack of
 the paths that start and end inside a copy, with the copy, the path and the
 difference from the block's sign-off figure. The target fails if any of
 these slacks is negative, and also if an input is missing, a SPEF is not
 read cleanly, a loaded net has no parasitics, the constraints raise a
-warning or a session ends without a verdict. A path through a macro is
-marked as an estimate. The bar is applied to the following figures.
+warning, a clock does not come from the four copies' own clock ports or a
+session ends without a verdict. A path through a macro is marked as an
+estimate. The bar is applied to the following figures.
 
 ================== ============ ==========================================
 Figure             Bar          Modes and corners
@@ -916,21 +935,30 @@ Setup inside copy  at least 0   func and shift, at SS and FF
 Hold inside copy   at least 0   func and shift, at SS and FF
 ================== ============ ==========================================
 
-Paths to and from the ports are left out, because the block's driving cell
-on each clock port drives all four copies from the shared port. That load
-spreads the early and late delay at the core_clk port, so a hold check from
-an input port reads smaller than in the block's own timing, while
-reconvergence pessimism removal takes the spread out of every path inside
-a copy.
+Paths to and from the ports are left out. Each copy's ports keep the
+block's own budgets, driving cell and load, so these paths are those of the
+block's sign-off (section 7.7), and their timing on the chip depends on the
+chip's wiring, which the flat top does not model.
+
+The block's core_clk tree splits right at its core_clk pin, so the slew at
+that pin enters every clock path of the copy. The chip must deliver to each
+copy's clock pin a slew no slower than that of the constraints'
+BUFx4_ASAP7_75t_L driving one copy, because a slower slew costs setup. As a
+measured example, an earlier form of the flat top fed all four copies from
+one top port per clock. Its one BUFx4_ASAP7_75t_L then drove four clock
+roots (41 fF instead of 10 fF), the slew at each copy's clock pin rose from
+42 ps to 134 ps, and setup at SS read 8.3 ps below the block's own on run
+16's database. With a port for each copy, run 17's flat setup at SS
+equals the block's (section 11).
 
 12 Open items and what was not checked
 ======================================
 
-The items that run 17's sign-off left open, if any, are
-{{report:checks with status fail, and the rows of signoff/pending}}. Its
-route, DRC and LVS pass, with no rule item in DRC beyond a stock block's in
-the {{report:checks.drc.notes:the deck ran on N of the die's N windows}}
-windows that the deck ran on.
+Run 17's sign-off left no item open. No check failed, and signoff/pending
+holds no row. Its comments give the reason for the one mutant of 30 that
+survives (the core-reset term of the egress FIFO's write ready), which no
+port shows. The route, DRC and LVS pass, with no rule item in DRC beyond a
+stock block's in the 53 of the die's 264 windows that the deck ran on.
 
 The following were not checked, each for the reason given.
 
@@ -972,6 +1000,6 @@ Four copies together   Power and IR were analysed for one copy with ideal
                        leaves out the chip's own wiring and clock tree.
 ====================== ======================================================
 
-.. |xt_nets| replace:: {{log:build/flow/logs/asap7/katun_aoe/base/4_1_cts.log:KATUN clock rule cleared on N nets}}
-.. |em_vdd| replace:: {{file:build/integration/bump_currents.txt:VDD largest segment}}
-.. |em_vss| replace:: {{file:build/integration/bump_currents.txt:VSS largest segment}}
+.. |xt_nets| replace:: 526
+.. |em_vdd| replace:: 3.66
+.. |em_vss| replace:: 4.14
