@@ -18,7 +18,7 @@ written, rows DR-18 to DR-23 by reading the first routed design (run 10),
 row DR-24 by reading the first converged route (run 12), rows DR-25
 and DR-26 by reading the ECO stage's results on that route (run 13), and
 rows DR-27 to DR-31 by reading release 1.0 (run 15) as a hand-off for
-tapeout. The
+tapeout, with their fixes in release 1.1 (run 17). The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -331,10 +331,15 @@ that covers it.
        routes, also repairs hold there: every endpoint below 16 ps at the
        fast corner gets a hold buffer in front of its pin, or a larger one,
        unless its setup slack at the slow corner would fall below 10 ps.
-     - run 16: +16.0 ps at the fast corner before the second route,
-       with 2,372 hold buffers, but +7.2 ps at FF in every mode in the
-       sign-off of the routed result, so the 10 ps wanted is open (the
-       route also freed clock leaves near the new buffers)
+       That route also frees clock leaves beside the new buffers, so the
+       last session judges hold again on its extraction and raises every
+       endpoint still below 12 ps by threshold-voltage steps on its worst
+       hold path (SLVT to LVT, LVT to RVT), which keep every wire.
+     - run 17 (release 1.1): 2,372 hold buffers gave +16.0 ps before the
+       second route and +7.2 ps after it; three launch flops stepped to
+       RVT gave +12.7 ps in the stage, and the sign-off read +13.5 ps at
+       FF in every mode with setup +14.3 ps at SS (run 16 stopped at the
+       +7.2 ps)
    * - DR-28
      - Flat timing of the four copies was inferred from a rule of thumb,
        not measured, so a miss that only the chip's timing shows would be
@@ -342,13 +347,19 @@ that covers it.
      - serious
      - ``make flat-timing`` times four copies of the final netlist flat in
        OpenSTA, each with its own SPEF, in the func and shift modes at the
-       slow and fast corners, and fails below 0 ps. Section 11 of the
-       Katun-AOE Integration Notes gives its figures.
-     - ``make flat-timing`` on run 16's ECO database: every figure at
-       least 0 (setup +5.9 ps at SS, 8.3 ps below the block's own on the
-       same path; hold +7.2 ps at FF, as in the block); and on release
-       1.0's final database rebuilt before the ECO stage (run 16a), where
-       it fails on the block's own hold miss as it should
+       slow and fast corners, and fails below 0 ps. Each copy has its own
+       clock ports, since on the chip each copy's clock pin is driven by
+       its own branch of the tree. Its first form fed all four copies from
+       one top clock port, so the constraints' one driving cell drove four
+       clock roots and setup at SS read 8.3 ps below the block's on run
+       16. Section 11 of the Katun-AOE Integration Notes gives its
+       figures.
+     - ``make flat-timing`` in run 17's ``make signoff`` (figures in its
+       run record and section 11 of the integration notes); on release
+       1.0's final database rebuilt before the ECO stage (run 16a) it
+       fails on the block's own hold miss as it should, and ``make
+       own-faults`` fails it with one copy's SPEF missing and with one
+       path's hold buffers removed from one copy
    * - DR-29
      - Release 1.0 has no spare cells, so after tapeout no functional fix
        could be made in metal alone.
@@ -359,12 +370,13 @@ that covers it.
        with tied inputs. The gates carry dont_touch and the flops are left
        to the tree builder. The view katun_aoe_spares.csv lists them
        (Katun-AOE Integration Notes, section 8.3).
-     - run 16: placement checks, global route without
-       overflow and a converged detailed route with the spares. Their 980
-       supply pins, left open by global_connect, were found in run 16's
-       final database and are joined by the ECO stage; on its ECO
-       database the spare view passes, utilization with taps is 56.7%,
-       and IR is 1.87% (VDD) and 1.79% (VSS) at the virus power
+     - run 16: placement checks, global route without overflow and a
+       converged detailed route with the spares. Their 980 supply pins,
+       left open by global_connect, were found in run 16's final database
+       and are joined by the ECO stage. Run 17 (release 1.1): the spare
+       view passes on the ECO database, utilization with taps is 56.7%,
+       and IR is 1.87% (VDD) and 1.79% (VSS) at the virus power in its
+       sign-off
    * - DR-30
      - Two mutants of the sign-off's draw survived with explanations but
        no test: the retire queue's age bit between slots 7 and 5, and the
@@ -385,9 +397,8 @@ that covers it.
      - minor
      - ``make signoff`` and the release run of 1.1 are made in a checkout
        with the locked folder beside it.
-     - the lock check passes in ``make test`` in a checkout
-       beside the locked folder (run 16's CI rehearsal) and in run 16's
-       sign-off; the release run of 1.1 is open
+     - run 17: ``make signoff`` and the release run of release 1.1, each
+       with the lock check run and passed
 
 2 Status of the covering runs
 =============================
@@ -400,4 +411,7 @@ the four-state reset simulation, the scan shift and MBIST with planted
 faults. Those pass. Setup, hold and clock slew are met there (DR-18, DR-25,
 DR-26); data slew was over on the loads of one net. Run 13b split that net
 in the ECO stage (DR-23's repair), and the full sign-off of its database
-passed every check.
+passed every check. Release 1.1 (run 17, commit 5b785fc) covers rows DR-27
+to DR-31: its sign-off and release run passed every check with the lock
+check run, and its own checks, flat timing of four copies among them,
+passed in the same ``make signoff``. Row DR-30 keeps one surviving mutant.

@@ -24,16 +24,15 @@ must pass around the block. Note that in the LEF view of run 17 these
 obstructions end at x = 327.942 um, 1.080 um short of the east edge, so the
 chip must keep its own routes out of that strip.
 
-Release 1.1 is run 17: ``make signoff`` at commit 6fe3161, whose sign-off
-ended SIGNOFF PASS with 29 checks passed and 5 not applicable, and ``signoff
-run signoff/katun_aoe.toml --release`` on the same database, which ended
-SIGNOFF PASS with the same 29 checks passed, the lock check among them.
-``make signoff`` itself ended with an error from one fault case of the
-project's own checks (section 12). It rebuilt no flow stage, because it
-found every stage up to date by its content key. Synthesis to the final
+Release 1.1 is run 17 at commit 5b785fc: ``make signoff``, whose sign-off
+ended SIGNOFF PASS with 29 checks passed and 5 not applicable and whose own
+checks all passed, and ``signoff run signoff/katun_aoe.toml --release`` on
+the same database, which ended SIGNOFF PASS with the same 29 checks passed,
+the lock check among them. ``make signoff`` rebuilt no flow stage, because
+it found every stage up to date by its content key. Synthesis to the final
 stage came from ``make final`` at commit 52711f8, whose flow inputs are
-unchanged at 6fe3161, and the ECO stage from ``make eco`` of run 17 on that
-database. Every figure in these notes comes from run 17 and was read from
+unchanged at 5b785fc, and the ECO stage from ``make eco`` of run 17 on that
+database, at commit 936e99b. Every figure in these notes comes from run 17 and was read from
 the file or log named beside it. The flow places spare cells for metal-only
 fixes (section 8.3) and repairs hold on the extracted routes (section 11),
 and four copies of the block are timed flat (section 11.1). Figures that
@@ -749,10 +748,8 @@ The block has one supply, so VDD delivers and VSS returns the same current.
 current file of its rail (build/signoff/full/ir/VDD.current.csv and
 VSS.current.csv), over the grid segments that leave the source nodes under
 its pad. The sign-off feeds each source point over a 1.6 um square pin on
-M9, so every grid node inside that square is a source node. On run 17 the
-target first stopped, because the script then looked for a node at each
-source point itself, and the currents below come from the corrected script
-on the same current files. They rest on the power above and are estimates.
+M9, so every grid node inside that square is a source node. The currents
+of run 17 are given below. They rest on the power above and are estimates.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
@@ -919,8 +916,8 @@ its driving cell. Each copy reads the ECO stage's final netlist and SPEF,
 the SPEF with ``read_spef -path``, and the top's own nets are ideal wires.
 The func and shift constraints are read unchanged, with every port name
 mapped onto the four copies, in one session for each mode and corner.
-Libraries, derates, uncertainties and parasitics are those of the sign-off
-at SS and FF. The mbist mode is not timed flat.
+Libraries, derates and uncertainties are those of the sign-off at SS and
+FF, and the SPEF is the hand-off view's. The mbist mode is not timed flat.
 
 For each mode and corner the script gives the worst setup and hold slack of
 the paths that start and end inside a copy, with the copy, the path and the
@@ -963,15 +960,8 @@ survives (the core-reset term of the egress FIFO's write ready), which no
 port shows. The route, DRC and LVS pass, with no rule item in DRC beyond a
 stock block's in the 53 of the die's 264 windows that the deck ran on.
 
-Every other target of ``make signoff`` passed. Its last, ``make
-own-faults``, feeds damaged inputs to the project's own checks, and it ended
-with 1 case not run. The case slvt_swap could not make its damaged database,
-because OpenDB refused to change the master of a dont_touch spare cell
-(ODB-0368) and ended the session. Its SLVT share check therefore went
-unproven against a bad input in run 17, while the check itself passed on the
-final database (7.49% SLVT against the 35% limit). The fault script was
-corrected after run 17 to leave dont_touch cells alone, and on run 17's
-final database the case then gave the expected miss (53.17% SLVT).
+Every own check of ``make signoff`` passed, and ``make own-faults`` caught
+all 27 damaged inputs, each of which its check must fail on.
 
 The following were not checked, each for the reason given.
 

@@ -50,3 +50,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16_drt,52711f8,drt,,,,0,0,,route 17228 3636 2698 55 9 9 0 in 3274 s; 980 supply pins of the dont_touch spares left open by global_connect (ODB-0383)
 16_eco,4135286,eco,14.3,0.0,7.2,,0,,ECO stage in 8329 s: 980 spare supply pins joined; 5 port buffers 3 clock leaves split 3387 nets routed in 2100 s; 49 swaps 5 drivers sized 2372 hold buffers to 16 ps at FF then 20654 nets rerouted in 5693 s after one DRT-1231 stop; hold +7.2 ps on the extracted result
 16_signoff,4135286,eco,14.3,0.0,7.2,,0,8656,signoff run -j 12: SIGNOFF FAIL on record only (cell area 8656.2 against 8459.9 recorded); 28 passed with lock; IR VDD 1.87% VSS 1.79% at virus power; power 52.91 mW; make signoff and --release not run
+17_eco,936e99b,eco,14.3,0.0,12.7,,0,,ECO stage in 8037 s on run 16's routed database (stages to final up to date by key): sessions 1 to 4 as run 16 (3387 nets routed in 2147 s; 2372 hold buffers to 16 ps then 20654 nets routed in 5312 s after one DRT-1231 stop; +7.2 ps extracted); finish session stepped 3 launch flops LVT to RVT for hold +12.7 ps with setup +14.3 ps
+17_record,6fe3161,eco,14.3,0.0,13.5,,0,8656,signoff run --record -j 12: 28 passed with lock; runs/signoff.csv renewed (failed only on run 16's pending row for the record item)
+17_signoff_first,6fe3161,eco,14.3,0.0,13.5,,0,8656,make signoff exited 2 after 2685 s: SIGNOFF PASS (29 passed with lock and record) and every own check passed but own-faults did not run slvt_swap (ODB-0368 on a dont_touch spare gate)
+17_release,5b785fc,eco,14.3,0.0,13.5,,0,8656,signoff run --release -j 8 in 913 s (first run at 6fe3161 the same in 882 s): SIGNOFF PASS 29 passed with lock and record; hold +13.5 ps at FF every mode; IR VDD 1.87% VSS 1.79% at virus power; power 52.91 mW; clock slew 47.7 ps; release 1.1

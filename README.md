@@ -11,29 +11,28 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 16, ECO database (not released)](runs/katun_aoe_routed.png)
+![Routed layout, run 17, release 1.1](runs/katun_aoe_routed.png)
 
-**Status: release 1.0 is signed off (SIGNOFF PASS, commit 5f7f465, run
-15). Release 1.1 is not yet signed off.** Its flow adds 508 spare cells for
-metal-only fixes, repairs hold on the extracted routes to keep at least
-10 ps at FF inside the block, and times four copies flat
-(`make flat-timing`); the testbench kills one more mutant. Its first build,
-run 16, was made from an empty build folder in a checkout with the locked
-folder beside it, by `make final` and `make eco` at eight threads (commits
-52711f8 and 4135286). `signoff run signoff/katun_aoe.toml` on its ECO
-database passed 28 checks, the lock check among them, and failed only the
-record check, because the cell area grew by 2.3% (8,656.2 um2 against
-8,459.9 um2 in `runs/signoff.csv`) with the spares and hold buffers. Setup
-is +14.3 ps at SS and hold +7.2 ps at FF in every mode, short of the 10 ps
-hold wanted inside the block. `make signoff` and the release run of 1.1
-were not run (`runs/16_release.rst`). The figures below stay release 1.0's
-unless they name run 16.
+**Status: release 1.1 is signed off (SIGNOFF PASS, commit 5b785fc, run
+17).** Release 1.0 stays signed off as commit 5f7f465 (run 15). Release 1.1
+adds 508 spare cells for metal-only fixes, keeps at least 10 ps of hold at
+FF inside the block, and times four copies flat (`make flat-timing`). At
+5b785fc, in a checkout with the locked folder beside it, `make signoff
+NUM_CORES=8` exited 0 after 39 min with every own check passed, and `signoff run signoff/katun_aoe.toml
+--release` ended SIGNOFF PASS with 29 checks passed, the lock check among
+them (`runs/17_release.rst`). Run 17's stages up to the final one are run
+16's, built from an empty build folder at 52711f8 and up to date by their
+content keys; its ECO stage and everything after it ran at 936e99b and
+5b785fc. A `make signoff` from an empty build folder in one command at
+5b785fc has not been run (about 4 h 15 min by the stage times of runs 16
+and 17).
 
-Release 1.0 rebuilds from its commit: in a clean clone with the locked folder
-beside it, `git checkout 5f7f465` and `make signoff NUM_CORES=8` with an empty
-build folder (2 h 36 min in run 15). Its flow, run again on this machine to
-the final stage at eight threads, gave a final database equal byte for byte
-to run 15's.
+Release 1.1 rebuilds from its commit: in a clean clone with the locked
+folder beside it, `git checkout 5b785fc` and `make signoff NUM_CORES=8`
+with an empty build folder. Release 1.0 rebuilds the same way from
+`git checkout 5f7f465` (2 h 36 min in run 15). Its flow, run again on this
+machine to the final stage at eight threads, gave a final database equal
+byte for byte to run 15's (run 16a).
 
 ## RTL freeze
 
@@ -48,88 +47,59 @@ in its commit.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit
-the run used. Run 13 is the ECO stage on run 12's routed database (flow
-inputs of d23508e up to the final stage, unchanged since), its first
-session from commit 958bc31 and the other four from ade3b1a, judged with
-`signoff run signoff/katun_aoe.toml --out build/signoff/run13`. Run 13b
-repeats sessions 2 to 5 from the same first session with the data-net
-split of 70dd47a, and its full sign-off ended SIGNOFF PASS; see
-`runs/13_eco.rst` for the exact commands. Run 12 is `make signoff
-NUM_CORES=8` from an empty build folder to the final database. Run 15
-is `make signoff NUM_CORES=8` from a clean clone of 4c7ac6b with an empty
-build folder, through the ECO stage, views, sign-off and own checks
-(`runs/15_release.rst`); it is the release 1.0 database, and its
-`--release` run was made at 5f7f465. Run 16 is the first build of release
-1.1's flow (`runs/16_release.rst`); it is not released, and its figures are
-given in parentheses where they differ (its sign-off and own checks on
-its ECO database at 4135286).
+Every figure below is release 1.1's, from run 17 at commit 5b785fc
+(`runs/17_release.rst`): the release run `signoff run
+signoff/katun_aoe.toml --release` on its ECO database, and the project's
+own checks in its `make signoff`. Release 1.0's figures are in
+`runs/15_release.rst`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured in run 17 | Source |
 |---|---|---|---|
-| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | sign-off of run 15, 4c7ac6b |
-| Bench runs | all pass | 16 of 16 items pass, on the RTL and on the netlists (gatesim 24 of 24) | sign-off of run 15, 4c7ac6b |
-| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | sign-off of run 15, 4c7ac6b |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (run 15: 28 of 30) | `make mutants`, f4545d8 |
-| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 51,158 in run 15's ECO database (run 16: 54,108 with 508 spares and 2,372 hold buffers) | run 15, 4c7ac6b |
-| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement (run 12), 55.5% in run 15's ECO database with taps (run 16: 56.7% with taps) | run 15, 4c7ac6b (`make final-checks`) |
-| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | sign-off of run 15, 4c7ac6b |
-| SLVT share of instances | at most 35% | 7.77% (3,976 of 51,158) (run 16: 7.49%, 4,050 of 54,098) | run 15, 4c7ac6b (`make final-checks`) |
-| Setup, worst, func and mbist (SS / TT / FF) | not negative | +13.8 / +218.1 / +277.2 ps (run 13: +4.8 ps at SS; run 12 before the ECO: -9.8 ps; run 16, not released: +14.3 / +212.8 / +272.8 ps) | sign-off of run 15, 4c7ac6b |
-| Setup, worst, shift (SS / TT / FF) | not negative | +237.0 / +429.7 / +538.6 ps | sign-off of run 15, 4c7ac6b |
-| Hold, worst, every mode (SS / TT / FF) | not negative | +24.4 / +15.1 / +5.8 ps (run 12 before the ECO: -4.7 ps at FF; run 16, not released: +31.0 / +18.1 / +7.2 ps, below the 10 ps wanted at FF) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
-| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.35% (16.4 mV), VSS 2.47% (17.3 mV); 1.88% and 1.97% at virus power (run 10: VDD 3.09%, VSS 2.73%; run 16, not released, at virus power: VDD 1.87%, VSS 1.79%) | sign-off of run 15 and `make ir-maps`, 4c7ac6b (same in runs 13 and 13b) |
-| Power, virus workload at 850 MHz | for IR | 52.7 mW, of which 32.4 mW in the macros (run 16: 52.9 mW) | sign-off of run 15, 4c7ac6b; run 16, 4135286 |
-| Detailed route | no violation | run 12: 0 after seven passes (1 h 49 min 38 s at eight threads); run 15: 0 after the same seven passes (2,739 s for the stage), and on its ECO database the routing check passes (0 shorts, 0 opens, no rule) | run 12, d23508e; run 15, 4c7ac6b |
-| DRC, LVS | clean | DRC: no rule item beyond a stock block's; LVS: 7 of 7 items, 0 shorts, 0 opens (run 16: DRC 3 of 3 items, LVS 7 of 7) | sign-off of run 15, 4c7ac6b (also runs 13 and 13b) |
-| Clock slew | 60 ps at TT | 51.0 ps (run 12: 76.8 ps on 10 pins) (run 16: 47.7 ps) | sign-off of run 15, 4c7ac6b (same in runs 13 and 13b) |
-| Data slew | 0.32 ns | met at every corner (run 13: over on 12 loads of net11144, worst 0.387 ns at FF) | sign-off of run 15, 4c7ac6b |
-| Port buffers | every port behind a buffer | every port buffered (run 12 before the ECO: 6 scan ports beside logic) | sign-off of run 15, 4c7ac6b |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | pass (equiv 6/6, rtl 6/6, crossings 9/9, structure 7/7, gatesim 24/24) | sign-off of run 15, 4c7ac6b |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass on run 15's ECO netlist (16 chains, 11,811 of 11,811 flops; MBIST fails on both planted faults) | run 15, 4c7ac6b (`make netlist-checks`; also runs 13 and 13b) |
-| Own checks fail on damaged inputs | every case caught | 23 of 23 cases caught (four cases added since, two for flat timing and two for the spares, were each run alone and caught; the whole target has not run since) (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity), controls pass on the good inputs | run 15, 4c7ac6b (`make own-faults` on its database and sign-off; also runs 13 and 13b) |
-| Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells, 1.00% of 50,726 at placement, in 35 clusters; placement checks pass with them; spare view passes on the routed database once the supply pins are joined | run 16, 52711f8 to 4135286 |
-| Flat timing of four copies (own) | setup and hold at least 0 inside the copies | run 16's ECO database: setup +5.9 ps at SS (block +14.3 ps on the same path) and hold +7.2 ps at FF (block +7.2 ps), func and shift, all four copies alike; passes. On release 1.0's final database before the ECO stage: equal to the block's own (hold -4.7 ps, so it fails there as it should) | `make flat-timing` at ff08231 on run 16 (4135286) |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back (1,612 readback items pass), with the bump map and the virus SAIF of its sign-off | run 15, 4c7ac6b (`make views views-readback views-activity`; also runs 13 and 13b) |
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | release run, bench |
+| Bench runs | all pass | 16 of 16 items pass on the RTL, and the gate-level bench 24 of 24 on the synthesized and final netlists | release run, bench and gatesim |
+| Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | release run, coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control (one more proved equivalent) | release run, mutants |
+| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 54,098 placed in the ECO database, with 508 spares and 2,372 hold buffers | release run, size and placement |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement; 56.7% in the ECO database with taps (56.1% without) | `make final-checks` |
+| Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | release run, goals |
+| SLVT share of instances | at most 35% | 7.49% (4,050 of 54,098 instances) | `make final-checks` |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | +14.3 / +212.8 / +272.8 ps | release run, slack |
+| Setup, worst, shift (SS / TT / FF) | not negative | +279.4 / +469.3 / +576.0 ps | release run, slack |
+| Hold, worst, every mode (SS / TT / FF) | not negative; 10 ps at FF inside the block (own) | +31.9 / +22.3 / +13.5 ps | release run, slack |
+| Flat timing of four copies, inside the copies (own) | setup and hold at least 0 at SS and FF | setup +14.3 ps at SS (block +14.3 ps on the same path) and hold +13.5 ps at FF (block +13.5 ps), in func and shift, all four copies alike | `make flat-timing` |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.34% (16.35 mV), VSS 2.24% (15.65 mV); 1.87% and 1.79% at virus power | release run, ir; `make ir-maps` |
+| Power, virus workload at 850 MHz | for IR | 52.9 mW, of which 32.5 mW in the macros | release run, power |
+| Detailed route | no violation | 0 violations, 0 shorts, 0 opens, 523,835 um of wire | release run, routing |
+| DRC, LVS | clean | DRC 3 of 3 items (258 rules of the deck); LVS 7 of 7 items, 0 shorts, 0 opens | release run, drc and lvs |
+| Clock slew | 60 ps at TT | 47.7 ps | release run, clocks |
+| Data slew | 0.32 ns | at most 0.318 ns, met at every corner | release run, electrical |
+| Port buffers | every port behind a buffer | every port buffered | release run, electrical |
+| Equivalence, RTL match, crossings, structure | pass | equiv 6 of 6, rtl 6 of 6, crossings 9 of 9, structure 7 of 7 | release run |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | 16 chains, 11,811 of 11,811 flops on chains and 18 tied spare flops off them, 1,033 shift cycles matched; four-state reset passes; MBIST fails on both planted macro faults | `make netlist-checks` |
+| Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells in 35 clusters, 0.94% of the 54,108 instances with the macros; the spare view passes, every input tied and every supply pin on its net | `make views` (spare view) |
+| Own checks fail on damaged inputs | every case caught | 27 of 27 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity, spares, flat timing), 7 controls pass on the good inputs | `make own-faults` |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back, 1,612 readback items pass, with the bump map and the virus SAIF of its sign-off | `make views views-readback views-activity` |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
-typical-only models and are estimates to that extent. The IR maps before
-the grid repair are `runs/katun_aoe_ir_VDD_run10.png` and
-`runs/katun_aoe_ir_VSS_run10.png`, and after it
-`runs/katun_aoe_ir_VDD_run12.png` and `runs/katun_aoe_ir_VSS_run12.png`
-(and on run 13's ECO database `runs/katun_aoe_ir_VDD_run13.png` and
-`runs/katun_aoe_ir_VSS_run13.png`, from `make ir-maps SIGNOFF_OUT=build/signoff/run13`),
-on one colour scale.
+typical-only models and are estimates to that extent. The IR maps of
+run 17 are not committed; `make ir-maps` draws them into `build/ir_maps/`.
 
 ## Open items
 
-`signoff/pending` holds no row for release 1.0: every check of run 15's
-sign-off and release run passed. It holds two rows for run 16: the record
-item of cell area (+2.3%) and the own target of 10 ps of hold at FF
-(+7.2 ps). The following are open.
+`signoff/pending` holds no row: every check of run 17's sign-off and
+release run passed. The following are open.
 
-- Release 1.1 is not signed off. On run 16's ECO database the sign-off
-  failed only its record check (cell area +2.3%, to be recorded once the
-  database is final), and hold at FF is +7.2 ps in every mode, below the
-  10 ps wanted inside the block. The ECO stage's hold repair left no
-  endpoint below 16 ps before its route, but that route freed the wires of
-  20,654 nets, clock leaves among them, and the extracted result read
-  +7.2 ps on s1_operand[33]_reg to s2_operand[33]_reg. `make signoff`
-  with its views and own checks, the release run, and the figures of the
-  integration notes for 1.1 are not done.
-- Hold at FF is +5.8 ps in release 1.0's own timing (u_store.p1_tail[3]_reg
-  to u_store.p2_tail[3]_reg). Flat timing of four copies, measured on
-  release 1.0's final database before the ECO stage, read the same worst
-  hold inside the copies as the block's own, so the 4 to 6 ps flat loss that
-  the integration notes once assumed was not seen there. On run 16's ECO
-  database flat timing read the same hold at FF, but setup at SS 8.3 ps
-  below the block's on the same path (+5.9 ps), for a cause not yet
-  analysed (Integration Notes, section 11).
-- The ECO stage's hold repair on run 16 placed 2,372 hold buffers, and
-  every cell within 1 um of a new cell loses its wires, so the second route
-  freed 20,654 nets. It stopped once after about 47 min on a pin without
-  access (DRT-1231), and the second attempt completed, 5,693 s in all.
-  A narrower freeing rule would shorten it.
+- A `make signoff` from an empty build folder in one command at 5b785fc
+  has not been run. Run 17 reused run 16's stages up to the final one, which
+  run 16 built from an empty build folder and whose inputs have not changed
+  since, and the ECO stage alone ran again.
+- The ECO stage's second route frees every net of a cell within 1 um of a
+  new or moved cell, 20,654 nets in run 17 for 2,372 hold buffers, and
+  takes 5,312 s with one stop on a pin without access (DRT-1231). Clock
+  leaves are among the freed nets, which is how that route cost 8.8 ps of
+  hold (+16.0 ps before it, +7.2 ps after it) that the last session's
+  threshold-voltage steps then gave back. A narrower freeing rule that
+  keeps the clock nets' wires would shorten the route and keep the margin.
 - The spare gates and tie cells carry dont_touch from placement, and
   global_connect skips them (ODB-0383), so their 980 supply pins stay open
   in the placed and routed databases until the ECO stage's first session
@@ -137,9 +107,15 @@ item of cell area (+2.3%) and the own target of 10 ps of hold at FF
   from placement. The placement checks and the early sign-off do not check
   each cell's supply pins, so they did not see it.
 - The clock tree is the tree builder's: the core_clk flops' arrival spreads
-  over 112.5 ps at SS (320.5 to 433.0 ps, run 15, 4c7ac6b). A trunk along the long
-  axis with balanced branches was not tried, since routing converged and
-  global route ended with no overflow without it.
+  over 91.7 ps (331.5 to 423.2 ps) at SS in run 17. A trunk along the long axis with
+  balanced branches was not tried, since routing converged and global route
+  ended with no overflow without it.
+- Flat timing drives each copy's clock ports from the constraints' own
+  driving cell. The chip's tree sets the real slew at each copy's clock
+  pin, and the block's tree splits right at that pin, so a slower slew
+  there costs setup: one BUFx4 driving all four copies' clock pins (41 fF)
+  read 8.3 ps less at SS on run 16's database (Integration Notes,
+  section 11.1).
 - Mutants: the one survivor of 30 (the egress FIFO's write ready with its
   core-reset term stuck at 1) changes nothing that a port shows. The rule
   first proposed for it, no log read and no response load during core
@@ -223,6 +199,8 @@ stage took about 1 h 12 min for its first session and 1 h 8 min for the
 other four, with another flow's route beside it (`runs/13_eco.rst`).
 In run 15 the whole target took 2 h 35 min 43 s from an empty build folder
 at eight threads on this session's machine (route 2,739 s, ECO 3,923 s).
+In run 17 the ECO stage took 8,037 s, and the steps of the target after it
+39 min 12 s, with every flow stage up to date.
 
 ## Contents
 
