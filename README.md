@@ -82,7 +82,9 @@ own checks in its `make signoff`. Release 1.0's figures are in
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps of
-run 17 are not committed; `make ir-maps` draws them into `build/ir_maps/`.
+run 17 at 1.25 times the virus power, from `make ir-maps`, are
+`runs/katun_aoe_ir_VDD_run17.png` and `runs/katun_aoe_ir_VSS_run17.png`, on
+one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
