@@ -168,7 +168,9 @@ mode, placement, power grid, floorplan and scan targets) and
 `signoff run --early` on the placed database. A run on a clean clone with
 an empty HOME, an empty build folder and the system PATH took 20 min 44 s
 on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
-CPU priority beside a detailed route, it took 17 min 20 s and exited 0.
+CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
+0022749, in a clean clone beside the locked folder with an empty HOME and
+environment, it took 9 min 6 s and exited 0.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
