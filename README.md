@@ -53,7 +53,7 @@ signoff/katun_aoe.toml --release` on its ECO database, and the project's
 own checks in its `make signoff`. Release 1.0's figures are in
 `runs/15_release.rst`.
 
-| Target | Specification | Measured in run 17 | Source |
+| Target | Specification | Measured in run 17 | Source (run 17, commit 5b785fc) |
 |---|---|---|---|
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | release run, bench |
 | Bench runs | all pass | 16 of 16 items pass on the RTL, and the gate-level bench 24 of 24 on the synthesized and final netlists | release run, bench and gatesim |
