@@ -20,9 +20,12 @@ Model.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power
 mesh, so the LEF view obstructs every layer from M1 to M9 and chip routes
-must pass around the block. Note that in the LEF view of run 17 these
-obstructions end at x = 327.942 um, 1.080 um short of the east edge, so the
-chip must keep its own routes out of that strip.
+must pass around the block. Each obstruction is the bounding box of the
+block's shapes, which meets the north, south and west edges at the pins.
+On the east side it ends at x = 327.942 um, where the rows, the tap cells
+and the power grid end at the core boundary. The strip from there to the
+east edge, 1.080 um wide, holds no drawn shape in the ECO database or the
+GDS view of run 17, so chip routes may use it.
 
 Release 1.1 is run 17 at commit 5b785fc: ``make signoff``, whose sign-off
 ended SIGNOFF PASS with 29 checks passed and 5 not applicable and whose own
@@ -134,9 +137,25 @@ m_axis, scan_in and scan_out 15     |ph_n|     |ph_s|         |ph_f|
 .. |ph_s| replace:: -2.9 to +2.8
 .. |ph_f| replace:: -2.6 to +2.8
 
+A register that serves two rows is counted in each. Three core_clk
+registers are both stream registers and scan chain ends, so the three
+core_clk rows hold 291 distinct registers. They are listed below.
+
+=============================== ================ ==============================
+Register                        Stream port      Scan port
+=============================== ================ ==============================
+u_ingress.entry_data[0][13]_reg s_axis_tdata[13] scan_in[5], first flop of
+                                                 chain 5
+u_ingress.entry_data[1][35]_reg s_axis_tdata[35] scan_out[4], last flop of
+                                                 chain 4
+u_log.beats_ahead[0]_reg        s_axis_tvalid    scan_out[7], last flop of
+                                                 chain 7
+=============================== ================ ==============================
+
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk). In run 17 the largest offset that
-it found was 29.1 ps, and its clocks check passed in every mode and corner.
+(58.8 ps on core_clk, 50 ps on host_clk). It counts each register once,
+291 on core_clk and 138 on host_clk. In run 17 the largest offset that it
+found was 29.1 ps, and its clocks check passed in every mode and corner.
 The chain ends carry the widest offsets, because the chains are stitched by
 location and end wherever their last flop stands.
 

@@ -118,17 +118,10 @@ release run passed. The following are open.
   there costs setup: one BUFx4 driving all four copies' clock pins (41 fF)
   read 8.3 ps less at SS on run 16's database (Integration Notes,
   section 11.1).
-- The LEF view's obstructions end at x = 327.942 um on every layer, 1.080 um
-  short of the east edge, while they start at x = 0 on the west. The chip
-  must keep its routes out of that strip (Integration Notes, section 1);
-  the view writer was not corrected.
 - In the view read-back of run 17, the Liberty view's falling clock-to-output
   of m_axis_tdata[0] differs from the block's timing by 5.00 ps, which is
   exactly the read-back tolerance. Every other port is within 1.8 ps. The
   cause was not analysed.
-- The sign-off counts 291 core_clk port registers for its port skew items,
-  while `make views-clocks` lists 294 (262 on s_axis, 30 on the scan ports,
-  2 on the MBIST outputs). The difference was not traced.
 - Mutants: the one survivor of 30 (the egress FIFO's write ready with its
   core-reset term stuck at 1) changes nothing that a port shows. The rule
   first proposed for it, no log read and no response load during core
