@@ -616,6 +616,26 @@ IR maps                 static drop of each rail at 1.25 times the virus
                         the floorplan plan lists
 ======================= =====================================================
 
+In each Liberty view, the clock-to-output and transition tables of every
+output hold the block's own latest arrival and slew at the pin, timed on
+the extracted wires with propagated clocks, a clock source latency of 0 and
+no derate. They are taken at external loads of 0, 2.88, 5.76, 11.52, 23.04,
+46.08 and 92.16 fF. Each table is indexed at the output's pin capacitance
+plus these loads, because a chip timer adds the pin capacitance to the load
+that it sees on its net. An output's pin capacitance is the wire capacitance
+of the block's net to the pin. The host output registers and their buffers
+are placed at x = 274 to 326 um, so most egress wires are long and
+resistive. At 5 fF the slew at the pin exceeds the kit's 320 ps limit at 11
+outputs at SS and 3 at FF, and scan_out[10] has the highest (426.8 ps at SS,
+408.4 ps at FF). The chip must check the slew at the cells that these
+outputs drive.
+
+An input's pin capacitance is the total capacitance of its net in the
+block, wire included. Its setup and hold constraints include the wire from
+the pin to the first cell (16.0 ps for m_axis_tready at SS), timed with an
+ideal transition at the pin. They are single values and do not follow the
+transition that the chip's driver gives.
+
 No typical-corner Liberty view is written, because the flow times the block
 at the slow and fast corners only.
 
@@ -642,37 +662,43 @@ models, so power computed from it is an estimate.
 ``make views-readback`` reads the views back against the block. It checks
 that every view exists, the LEF's size and each pin's edge, layer and span
 against the floorplan plan, the bump pads against the LEF's M9 shapes, and
-the GDS's top cell, extent and layers (M1 to M9, V1 to V8). It compares the
-slow Liberty's setup and hold at five inputs and clock-to-output at five
-outputs with OpenSTA on the final database, the slow SPEF view and the func
-SDC view, without timing derate. Outputs are read at 5 fF plus the Liberty
-pin capacitance, as a chip timer loads them. A difference over 5 ps fails.
-For the views of run 17, all 1,612 readback items passed (none failed),
-and the largest differences are given below.
+the GDS's top cell, extent and layers (M1 to M9, V1 to V8). It compares
+both Liberty views at every signal port with OpenSTA on the final database,
+the SPEF view of the same corner and the func SDC view, without timing
+derate. The compared figures are the setup and hold of each input to each
+capture clock, and the clock-to-output and slew of each output. A clock
+port must be a clock pin in the view, and a port without a timed path
+(test_mode, scan_en and mbist_en under case analysis, and the unused
+s_axis_tdata[127]) must have no arc. Every pin and arc of the view must
+have a figure from the block. Outputs are read at 5 fF plus the Liberty pin
+capacitance, as a chip timer loads them. A difference over 5 ps fails.
 
-===================== ============================================ ===========
-Check                 Ports                                        Largest
-                                                                   difference
-===================== ============================================ ===========
-Setup and hold        s_axis_tvalid, s_axis_tdata[0], [63], [126], |rb_sh|
-                      m_axis_tready
-Clock-to-output       s_axis_tready, m_axis_tvalid,                |rb_co|
-                      m_axis_tdata[0], [127], mbist_done
-===================== ============================================ ===========
+Each compared figure counts as two items, its arc and its value, so the
+read-back of run 17's database has 6,277 items. The views of release 1.1
+were written before the output tables were taken from the block, and they
+fail 755 items, all at outputs. Their clock-to-output is up to 17.5 ps
+early and their slew up to 374.9 ps low, both at scan_out[10] at FF.
+Views written again from run 17's ECO database with the current scripts
+pass every item, and the largest differences are given below.
 
-.. |rb_sh| replace:: 0.0 ps
-.. |rb_co| replace:: 5.0 ps
+===================== ========================= =========================
+Check                 SS                        FF
+===================== ========================= =========================
+Setup and hold        0.0 ps                    0.0 ps
+Clock-to-output       +0.5 ps, m_axis_tdata[21] +0.2 ps, m_axis_tdata[110]
+Output slew           -1.2 ps, m_axis_tdata[93] -0.6 ps, m_axis_tdata[93]
+===================== ========================= =========================
 
-The largest clock-to-output difference is that of m_axis_tdata[0] on a
-falling output (Liberty 388.5 ps, block 393.5 ps), which meets the 5 ps
-tolerance with no margin left.
+The output differences come from the linear interpolation of the tables
+between their points at 2.88 and 5.76 fF.
 
 The block is signed off with a 5% timing derate, which the Liberty views do
-not carry. Against the derated block, the same ports' setup is up to 33.0 ps
-and their hold up to 25.8 ps smaller in the Liberty, and clock-to-output up
-to 35.8 ps earlier. A chip timer cannot derate the checks inside the model,
-so the chip must either keep these margins at the block's ports or time the
-block flat from its netlist and SPEF.
+not carry. Against the derated block at SS, the Liberty's setup is up to
+33.3 ps and its hold up to 33.9 ps smaller (scan_in[7]), and its
+clock-to-output up to 35.5 ps earlier (mbist_done). At FF the same figures
+are 18.8, 18.9 and 22.5 ps. A chip timer cannot derate the checks inside
+the model, so the chip must either keep these margins at the block's ports
+or time the block flat from its netlist and SPEF.
 
 8.3 Spare cells
 ---------------

@@ -128,25 +128,25 @@ $(VIEWS_DIR)/katun_aoe_virus.saif: $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEW
 # ----------------------------------------------------------------------------
 # Read-back of the views
 # ----------------------------------------------------------------------------
-READBACK_CORNER := slow
-READBACK_PORTS  := s_axis_tvalid s_axis_tdata[0] s_axis_tdata[63] s_axis_tdata[126] m_axis_tready \
-                   s_axis_tready m_axis_tvalid m_axis_tdata[0] m_axis_tdata[127] mbist_done
-READBACK_TABLE  := $(VIEWS_WORK)/katun_aoe_ports_$(READBACK_CORNER).txt
+# Every signal port at both corners. The script leaves out the supply ports.
+READBACK_CORNERS := $(VIEWS_CORNERS)
+READBACK_PORTS   := *
+READBACK_TABLES  := $(READBACK_CORNERS:%=$(VIEWS_WORK)/katun_aoe_ports_%.txt)
 
-$(READBACK_TABLE): $(VIEWS_ODB) $(VIEWS_DIR)/katun_aoe_$(READBACK_CORNER).spef $(VIEWS_DIR)/katun_aoe_func.sdc \
-                   $(KATUN_ROOT)/scripts/views_readback.tcl
+$(READBACK_TABLES): $(VIEWS_WORK)/katun_aoe_ports_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/katun_aoe_%.spef \
+                    $(VIEWS_DIR)/katun_aoe_func.sdc $(KATUN_ROOT)/scripts/views_readback.tcl
 	@mkdir -p $(VIEWS_WORK)
 	@rm -f $@
-	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/scripts/views_readback.tcl RUN_LOG_NAME_STEM=7_views_readback \
-	    CORNERS=$(READBACK_CORNER) KATUN_VIEW_ODB=$(VIEWS_ODB) KATUN_VIEW_DIR=$(VIEWS_DIR) \
+	@$(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/scripts/views_readback.tcl RUN_LOG_NAME_STEM=7_views_readback_$* \
+	    CORNERS=$* KATUN_VIEW_ODB=$(VIEWS_ODB) KATUN_VIEW_DIR=$(VIEWS_DIR) \
 	    KATUN_READBACK_TABLE=$@ KATUN_READBACK_PORTS='$(READBACK_PORTS)' > /dev/null; \
-	test -f $@ || { tail -5 $(FLOW_LOGS)/7_views_readback.log; \
-	                echo "views: read-back timing failed, see $(FLOW_LOGS)/7_views_readback.log"; exit 1; }
-	@grep "^KATUN" $(FLOW_LOGS)/7_views_readback.log
+	test -f $@ || { tail -5 $(FLOW_LOGS)/7_views_readback_$*.log; \
+	                echo "views: read-back timing at $* failed, see $(FLOW_LOGS)/7_views_readback_$*.log"; exit 1; }
+	@grep "^KATUN" $(FLOW_LOGS)/7_views_readback_$*.log
 
-views-readback: $(READBACK_TABLE) $(VIEWS_FILES) $(VIEWS_PLAN)
+views-readback: $(READBACK_TABLES) $(VIEWS_FILES) $(VIEWS_PLAN)
 	$(KLAYOUT_PYTHON) $(KATUN_ROOT)/scripts/views_readback.py --views $(VIEWS_DIR) --plan $(VIEWS_PLAN) \
-	    --timing $(READBACK_TABLE) --corner $(READBACK_CORNER) \
+	    --timing $(READBACK_TABLES) --corner $(READBACK_CORNERS) \
 	    --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --expect $(VIEWS_FILES)
 
 # ----------------------------------------------------------------------------

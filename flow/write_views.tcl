@@ -103,7 +103,84 @@ if {$view eq "lib"} {
 
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $target.part
+    write_timing_model -library_name ${design}_$corner -cell_name $design $target.model
+
+    # write_timing_model lumps each output's wire at its driver, so the
+    # output tables miss the wire's resistance. They are replaced by the
+    # block's own arrival and slew at the pin for each external load, indexed
+    # at the pin capacitance plus that load, as a chip timer looks them up.
+    unset_timing_derate
+    set external_loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
+
+    # OpenSTA keeps a port net's reduced parasitics from the first timing
+    # update, so they are read again after each set_load. Every path search
+    # in this session warns that core_clk and host_clk have no common period.
+    # Arrivals do not depend on it, so the warning is held back.
+    suppress_message STA 1010
+    foreach load $external_loads {
+        set_load $load [all_outputs]
+        load_parasitics $folder $design
+        foreach port [all_outputs] {
+            set name [get_name $port]
+            foreach edge {rise fall} {
+                set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay max] 0]
+                if {$path_end eq ""} {
+                    error "write_views: no path to $name ($edge)"
+                }
+                set clock($name) [get_name [$path_end target_clk]]
+                lappend measured($name,cell_$edge) [expr {[$path_end data_arrival_time] * 1e12}]
+                lappend measured($name,${edge}_transition) [get_property $port slew_max_$edge]
+            }
+        }
+        puts "write_views: outputs timed at $load fF"
+    }
+    unsuppress_message STA 1010
+
+    # Output tables of the model
+    set handle [open $target.model]
+    set model [split [read -nonewline $handle] \n]
+    close $handle
+    set handle [open $target.part w]
+    set pin ""
+    set kind ""
+    foreach line $model {
+        if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+            set direction ""
+            set related ""
+        } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+        } elseif {[regexp {^\s*capacitance : ([-\d.]+);$} $line -> capacitance]} {
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{$} $line -> kind]} {
+            set indexed 0
+            if {$direction ne "output"} {
+                set kind ""
+            } elseif {![info exists clock($pin)] || $clock($pin) ne $related} {
+                error "write_views: $pin has an arc from $related that the block does not time"
+            }
+        } elseif {$kind ne "" && [regexp {^(\s*)index_1\(} $line -> indent]} {
+            set index [lmap load $external_loads {format %.5f [expr {$capacitance + $load}]}]
+            set line "${indent}index_1(\"[join $index {, }]\");"
+            set indexed 1
+        } elseif {$kind ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+            if {!$indexed} {
+                error "write_views: the $kind table of $pin has no index of its own"
+            }
+            set values [lmap value $measured($pin,$kind) {format %.5f $value}]
+            set line "${indent}values(\"[join $values {,}]\");"
+            set kind ""
+            incr replaced($pin)
+        }
+        puts $handle $line
+    }
+    close $handle
+    foreach port [all_outputs] {
+        set name [get_name $port]
+        if {![info exists replaced($name)] || $replaced($name) != 4} {
+            error "write_views: the model has no four output tables of $name"
+        }
+    }
+    file delete $target.model
+    puts "KATUN lib $corner: output tables of [llength [all_outputs]] ports from the block at the pin"
     finish $target.part $target
 }
 

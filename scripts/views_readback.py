@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # Run with a Python that has the KLayout module:
 #   $PYTHON_EXE scripts/views_readback.py --views build/views --plan PLAN.json
-#       --timing TABLE --layer-properties $PLATFORM_DIR/KLayout/asap7.lyp --expect FILE...
-# TABLE is written by scripts/views_readback.tcl from the final database.
+#       --corner slow fast --timing SLOW_TABLE FAST_TABLE
+#       --layer-properties $PLATFORM_DIR/KLayout/asap7.lyp --expect FILE...
+# Each TABLE is written by scripts/views_readback.tcl from the final database.
 
 import argparse
 import csv
@@ -33,7 +34,11 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 GDS_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
               "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-LIBERTY_CHECKS = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge"}
+LIBERTY_CHECKS = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge",
+                  "transition": "rising_edge"}
+LIBERTY_TABLES = {"setup": "{edge}_constraint", "hold": "{edge}_constraint", "clock_to_output": "cell_{edge}",
+                  "transition": "{edge}_transition"}
+PORT_CLASSES = ("clock", "untimed")
 
 
 class Unreadable(Exception):
@@ -44,6 +49,9 @@ class Check:
     def __init__(self):
         self.misses = []
         self.passes = 0
+
+    def miss(self, text):
+        self.misses.append(text)
 
     def expect(self, condition, text):
         if condition:
@@ -299,7 +307,7 @@ def liberty_value(pin, clock, check, edge):
             and arc.attributes.get("related_pin") == clock and arc.attributes.get("timing_type") == kind]
     if len(arcs) != 1:
         return None
-    table_kind = (f"{edge}_constraint" if check != "clock_to_output" else f"cell_{edge}")
+    table_kind = LIBERTY_TABLES[check].format(edge=edge)
     tables = [table for table in arcs[0].groups if table.kind == table_kind]
     if len(tables) != 1 or "values" not in tables[0].attributes:
         return None
@@ -308,6 +316,7 @@ def liberty_value(pin, clock, check, edge):
     return interpolate(table.attributes.get("index_1", []), table.attributes["values"], load)
 
 
+# A clock port or a port without a timed path has a row without figures.
 def read_timing(path):
     rows = []
     with open(existing(path)) as handle:
@@ -316,7 +325,12 @@ def read_timing(path):
                 continue
             fields = line.split()
             try:
-                if len(fields) != 6 or fields[1] not in LIBERTY_CHECKS or fields[2] not in ("rise", "fall"):
+                if len(fields) != 6:
+                    raise ValueError
+                if fields[1] in PORT_CLASSES and fields[2] == "-" and fields[4:] == ["-", "-"]:
+                    rows.append((fields[0], fields[1], None, fields[3], None, None))
+                    continue
+                if fields[1] not in LIBERTY_CHECKS or fields[2] not in ("rise", "fall"):
                     raise ValueError
                 rows.append((fields[0], fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
             except ValueError:
@@ -324,6 +338,11 @@ def read_timing(path):
     if not rows:
         raise Unreadable(f"{path} holds no port figure")
     return rows
+
+
+def data_arcs(pin):
+    return [arc for arc in pin.groups if arc.kind == "timing"
+            and arc.attributes.get("timing_type") in LIBERTY_CHECKS.values()]
 
 
 def check_liberty(check, path, timing):
@@ -334,8 +353,21 @@ def check_liberty(check, path, timing):
         return []
     pins = liberty_pins(cells[0], {})
     lines = []
+    covered = set()
     for port, kind, edge, clock, block, derated in timing:
         pin = pins.get(port)
+        if kind in PORT_CLASSES:
+            if kind == "clock":
+                check.expect(pin is not None and pin.attributes.get("clock") == "true",
+                             f"Liberty pin {port} is not a clock pin, the block has clock {clock} on it")
+            else:
+                check.expect(pin is not None and not data_arcs(pin),
+                             f"Liberty pin {port} {'is missing' if pin is None else 'has timing arcs'}, "
+                             f"the block has no timed path through it")
+            covered.add((port, None, None, None))
+            lines.append(f"{port:<18} {kind:<15} {'-':<4} {clock:<8} {'-':>9} {'-':>9} {'-':>8} {'-':>9} {'-':>8}")
+            continue
+        covered.add((port, LIBERTY_CHECKS[kind], clock, LIBERTY_TABLES[kind].format(edge=edge)))
         value = liberty_value(pin, clock, kind, edge) if pin else None
         if not check.expect(value is not None, f"Liberty has no {kind} {edge} arc of {port} to {clock}"):
             continue
@@ -345,6 +377,22 @@ def check_liberty(check, path, timing):
                      f"({difference:+.2f} ps, tolerance {TOLERANCE_PS:g} ps)")
         lines.append(f"{port:<18} {kind:<15} {edge:<4} {clock:<8} {value:9.2f} {block:9.2f} {difference:+8.2f} "
                      f"{derated:9.2f} {value - derated:+8.2f}")
+
+    # Every signal pin and table of the view must have a row in the block's table.
+    ports = {key[0] for key in covered}
+    tables = {table.format(edge=edge) for table in LIBERTY_TABLES.values() for edge in ("rise", "fall")}
+    for name, pin in sorted(pins.items()):
+        if name in SUPPLIES:
+            continue
+        if name not in ports:
+            check.miss(f"Liberty pin {name} has no row in the block's port table")
+            continue
+        for arc in data_arcs(pin):
+            for table in arc.groups:
+                key = (name, arc.attributes.get("timing_type"), arc.attributes.get("related_pin"), table.kind)
+                if table.kind in tables and key not in covered:
+                    check.miss(f"Liberty {key[3]} of the {key[1]} arc of {name} to {key[2]} "
+                               f"has no figure from the block")
     return lines
 
 
@@ -388,9 +436,10 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back against the block")
     parser.add_argument("--views", required=True, help="views folder")
     parser.add_argument("--plan", required=True, help="floorplan plan (katun_aoe_plan.json)")
-    parser.add_argument("--timing", required=True, help="port figures from scripts/views_readback.tcl")
+    parser.add_argument("--timing", nargs="+", required=True,
+                        help="port figures from scripts/views_readback.tcl, one table for each corner")
     parser.add_argument("--layer-properties", required=True, help="the kit's KLayout layer properties")
-    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--corner", nargs="+", default=["slow"], help="corner of each timing table")
     parser.add_argument("--expect", nargs="*", default=[], help="every view file that must exist")
     args = parser.parse_args()
 
@@ -403,22 +452,26 @@ def main():
         with open(existing(args.plan)) as handle:
             plan = json.load(handle)
         bumps = read_bumps(view("_bumps.csv"))
+        if len(args.corner) != len(args.timing):
+            raise Unreadable(f"{len(args.timing)} timing tables for {len(args.corner)} corners")
         summaries = [check_lef(check, view(".lef"), plan, bumps),
                      check_gds(check, view(".gds"), plan, layer_names(args.layer_properties))]
-        rows = check_liberty(check, view(f"_{args.corner}.lib"), read_timing(args.timing))
+        rows = {corner: check_liberty(check, view(f"_{corner}.lib"), read_timing(table))
+                for corner, table in zip(args.corner, args.timing)}
     except (Unreadable, KeyError, ValueError) as error:
         print(f"views_readback: cannot check: {type(error).__name__}: {error}", flush=True)
         sys.exit(2)
 
     for summary in summaries:
         print(summary)
-    print(f"Liberty {args.corner} against the block at {args.corner}, outputs at {OUTPUT_LOAD_FF:g} fF "
-          f"and their pin capacitance, "
-          f"tolerance {TOLERANCE_PS:g} ps (ps):")
-    print(f"{'port':<18} {'check':<15} {'edge':<4} {'clock':<8} {'liberty':>9} {'block':>9} {'diff':>8} "
-          f"{'derated':>9} {'diff':>8}")
-    for row in rows:
-        print(row)
+    for corner in args.corner:
+        print(f"Liberty {corner} against the block at {corner}, outputs at {OUTPUT_LOAD_FF:g} fF "
+              f"and their pin capacitance, "
+              f"tolerance {TOLERANCE_PS:g} ps (ps):")
+        print(f"{'port':<18} {'check':<15} {'edge':<4} {'clock':<8} {'liberty':>9} {'block':>9} {'diff':>8} "
+              f"{'derated':>9} {'diff':>8}")
+        for row in rows[corner]:
+            print(row)
     for miss in check.misses:
         print(f"MISS {miss}")
     print(f"{check.passes} passed, {len(check.misses)} failed", flush=True)

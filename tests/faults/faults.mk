@@ -76,10 +76,10 @@ ir_case = $(call FAULT_RUN,ir_$(1)) --good $(FAULT_IR_GOOD) --control $(OWN_FAUL
 # The views cases need the views, the read-back's port figures and the bump
 # map's layout, so they run after views-readback.
 readback_check = $(KLAYOUT_PYTHON) scripts/views_readback.py --views $(1) --plan $(VIEWS_PLAN) \
-    --timing $(READBACK_TABLE) --corner $(READBACK_CORNER) \
+    --timing $(READBACK_TABLES) --corner $(READBACK_CORNERS) \
     --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --expect $(addprefix $(1)/,$(notdir $(VIEWS_FILES)))
 
-views_case = $(call FAULT_RUN,views_$(1)) --good $(VIEWS_FILES) $(READBACK_TABLE) $(VIEWS_PLAN) \
+views_case = $(call FAULT_RUN,views_$(1)) --good $(VIEWS_FILES) $(READBACK_TABLES) $(VIEWS_PLAN) \
     --control $(OWN_FAULTS_WORK)/control_views.log \
     --make "python3 tests/faults/damage_views.py --kind $(1) --source $(VIEWS_DIR) \
             --out $(OWN_FAULTS_WORK)/views_$(1)/views" \
@@ -144,7 +144,7 @@ own-faults:
 	             --plan $(OWN_FAULTS_WORK)/ir_plan_region/plan.json --out $(OWN_FAULTS_WORK)/ir_plan_region/maps" \
 	    || failed=$$((failed + 1)); \
 	$(FAULT_CASE) control --name views --work $(OWN_FAULTS_WORK) --done '^\d+ passed, \d+ failed' \
-	    --good $(VIEWS_FILES) $(READBACK_TABLE) $(VIEWS_PLAN) --check "$(call readback_check,$(VIEWS_DIR))" \
+	    --good $(VIEWS_FILES) $(READBACK_TABLES) $(VIEWS_PLAN) --check "$(call readback_check,$(VIEWS_DIR))" \
 	    || failed=$$((failed + 1)); \
 	$(call views_case,liberty_shift) || failed=$$((failed + 1)); \
 	$(call views_case,lef_pin_side) || failed=$$((failed + 1)); \
