@@ -387,8 +387,12 @@ that covers it.
        four passes, so the age-bit mutant fails it. For the write-ready
        mutant the rule first proposed (no log read and no response load
        during core reset) is not kept by the unchanged RTL, which does a
-       log read in the first reset cycle, and no equivalence proof was
-       made, so it remains a survivor.
+       log read in the first reset cycle. A side-by-side simulation of the
+       RTL and the mutant outside the bench shows that the mutant is not
+       equivalent at the ports: it changes m_axis_tdata when mbist_en rises
+       with a beat in flight, which Katun-AOE Interface and Programming
+       Model, section 9, forbids. No bench run may make that use, so it
+       remains a survivor.
      - ``make mutants`` at f4545d8: 29 of 30 caught and 20 of
        20 in control; the write-ready mutant is open
    * - DR-31

@@ -1001,9 +1001,11 @@ equals the block's (section 11).
 
 Run 17's sign-off left no item open. No check failed, and signoff/pending
 holds no row. Its comments give the reason for the one mutant of 30 that
-survives (the core-reset term of the egress FIFO's write ready), which no
-port shows. The route, DRC and LVS pass, with no rule item in DRC beyond a
-stock block's in the 53 of the die's 264 windows that the deck ran on.
+survives (the core-reset term of the egress FIFO's write ready). A port
+shows it only when mbist_en is raised while a beat is in flight, which
+Katun-AOE Interface and Programming Model, section 9, forbids. The route,
+DRC and LVS pass, with no rule item in DRC beyond a stock block's in the 53
+of the die's 264 windows that the deck ran on.
 
 Every own check of ``make signoff`` passed, and ``make own-faults`` caught
 all 27 damaged inputs, each of which its check must fail on.

@@ -123,11 +123,21 @@ release run passed. The following are open.
   exactly the read-back tolerance. Every other port is within 1.8 ps. The
   cause was not analysed.
 - Mutants: the one survivor of 30 (the egress FIFO's write ready with its
-  core-reset term stuck at 1) changes nothing that a port shows. The rule
-  first proposed for it, no log read and no response load during core
-  reset, is not kept by the unchanged RTL, which does a log read in the
-  first reset cycle, and no proof of its equivalence was made. The reason
+  core-reset term stuck at 1) shows at a port only when mbist_en is raised
+  while a beat is in flight, which section 9 of the Interface and
+  Programming Model forbids. The extra log read that it makes in the first
+  cycle of a core reset then reaches m_axis_tdata through the data held in
+  the log macros. No bench run can check that use, and the mutant is not
+  equivalent at the ports, so no equivalence proof can exist. Under the
+  interface's rules, 150 random runs of a side-by-side simulation outside
+  the bench showed no port difference, which is not a proof. The reason
   stands in `signoff/pending`.
+- The response builder keeps walking while a memory test runs, and the
+  test port then owns the log macros' read port. A beat in flight when
+  mbist_en rises therefore leaves with stale log data, its record is not
+  freed until the next core reset, and its own log write is dropped. Only
+  the interface's rule (Interface and Programming Model, section 9) keeps
+  this from happening; the RTL does not stop it.
 
 ## Not checked
 
