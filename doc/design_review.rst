@@ -18,7 +18,8 @@ written, rows DR-18 to DR-23 by reading the first routed design (run 10),
 row DR-24 by reading the first converged route (run 12), rows DR-25
 and DR-26 by reading the ECO stage's results on that route (run 13), and
 rows DR-27 to DR-31 by reading release 1.0 (run 15) as a hand-off for
-tapeout, with their fixes in release 1.1 (run 17). The
+tapeout, with their fixes in release 1.1 (run 17), and rows DR-32 and DR-33
+by reading every port of release 1.1's views against the block. The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -403,6 +404,37 @@ that covers it.
        with the locked folder beside it.
      - run 17: ``make signoff`` and the release run of release 1.1, each
        with the lock check run and passed
+   * - DR-32
+     - The Liberty views of release 1.1 give each output its driver's
+       table at the lumped capacitance of its net, so the resistance of
+       the wire to the pin is missing. The host output registers and their
+       buffers stand at x = 274 to 326 um, far from the egress pins, and at
+       5 fF the views are up to 17.5 ps early, with a slew of 31.9 ps where
+       the block has 406.8 ps (scan_out[10] at FF). The read-back compared
+       ten ports and passed, m_axis_tdata[0] at 5.00 ps against a 5 ps
+       tolerance.
+     - serious
+     - The view writer replaces every output table with the block's own
+       arrival and slew at the pin, timed on the extracted wires at seven
+       external loads. The read-back compares every signal port at both
+       corners, output slews included.
+     - run 18 (release 1.1.1, commit 342f340): ``make signoff`` read the
+       views back with 6,277 of 6,277 items passed; release 1.1's views,
+       read back the same way outside make, fail 755 of them
+   * - DR-33
+     - With the specification's 5 fF at the pin, 11 outputs at SS and 3 at
+       FF have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at
+       SS), because their port buffers, or the chain ends that drive the
+       scan_out pins, stand far from the pins. The constraints set no
+       slew limit on a port, so neither the resizer nor the sign-off saw
+       it.
+     - serious
+     - Open. A limit of 320 ps on the outputs in the constraints, with
+       every output's buffer moved onto its pin after global placement
+       and a buffer added at each chain end, gave at most 43.5 ps at the
+       pins at placement, no overflow and +11.3 ps of setup at global
+       route. It needs a new run from synthesis.
+     - run 19, a probe to global route; no release carries it
 
 2 Status of the covering runs
 =============================
@@ -419,3 +451,5 @@ passed every check. Release 1.1 (run 17, commit 5b785fc) covers rows DR-27
 to DR-31: its sign-off and release run passed every check with the lock
 check run, and its own checks, flat timing of four copies among them,
 passed in the same ``make signoff``. Row DR-30 keeps one surviving mutant.
+Run 18 rebuilt release 1.1 from an empty build folder with the same result,
+and covers row DR-32 as release 1.1.1. Row DR-33 is open.

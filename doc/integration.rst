@@ -35,8 +35,13 @@ the lock check among them. ``make signoff`` rebuilt no flow stage, because
 it found every stage up to date by its content key. Synthesis to the final
 stage came from ``make final`` at commit 52711f8, whose flow inputs are
 unchanged at 5b785fc, and the ECO stage from ``make eco`` of run 17 on that
-database, at commit 936e99b. Every figure in these notes comes from run 17 and was read from
-the file or log named beside it. The flow places spare cells for metal-only
+database, at commit 936e99b. Release 1.1.1 is the same database with the
+Liberty views of section 8.2, signed off in run 18 at commit 342f340:
+``make signoff`` and the release run both ended SIGNOFF PASS with 29 checks
+passed, the lock check among them. Run 18 also built the database again from
+an empty build folder at 238822d, equal byte for byte to run 17's. Every
+figure in these notes comes from run 17, or from run 18 where a section
+names it, and was read from the file or log named beside it. The flow places spare cells for metal-only
 fixes (section 8.3) and repairs hold on the extracted routes (section 11),
 and four copies of the block are timed flat (section 11.1). Figures that
 involve the SRAM macros rest on their typical-only models and are estimates.
@@ -570,8 +575,8 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The views of release 1.1 were built from run
-17's ECO database. Views that carry macro timing or power rest on the
+it by ``make views-activity``. The views of releases 1.1 and 1.1.1 were
+built from run 17's ECO database, which run 18 rebuilt unchanged. Views that carry macro timing or power rest on the
 macros' typical-only models and are estimates at the other corners.
 
 ======================= =====================================================
@@ -678,8 +683,9 @@ read-back of run 17's database has 6,277 items. The views of release 1.1
 were written before the output tables were taken from the block, and they
 fail 755 items, all at outputs. Their clock-to-output is up to 17.5 ps
 early and their slew up to 374.9 ps low, both at scan_out[10] at FF.
-Views written again from run 17's ECO database with the current scripts
-pass every item, and the largest differences are given below.
+The views of release 1.1.1, written by ``make signoff`` at 342f340 from
+the same database (run 18), pass every item, and the largest differences
+are given below.
 
 ===================== ========================= =========================
 Check                 SS                        FF

@@ -54,3 +54,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17_record,6fe3161,eco,14.3,0.0,13.5,,0,8656,signoff run --record -j 12: 28 passed with lock; runs/signoff.csv renewed (failed only on run 16's pending row for the record item)
 17_signoff_first,6fe3161,eco,14.3,0.0,13.5,,0,8656,make signoff exited 2 after 2685 s: SIGNOFF PASS (29 passed with lock and record) and every own check passed but own-faults did not run slvt_swap (ODB-0368 on a dont_touch spare gate)
 17_release,5b785fc,eco,14.3,0.0,13.5,,0,8656,signoff run --release -j 8 in 913 s (first run at 6fe3161 the same in 882 s): SIGNOFF PASS 29 passed with lock and record; hold +13.5 ps at FF every mode; IR VDD 1.87% VSS 1.79% at virus power; power 52.91 mW; clock slew 47.7 ps; release 1.1
+18_clean,238822d,eco,14.3,0.0,13.5,,0,8656,make signoff NUM_CORES=8 from an empty build folder in 14031 s: every database equal byte for byte to runs 16 and 17 (GDS time stamps aside); SIGNOFF PASS 29 passed with lock and record; every own check passed; 27 of 27 own faults caught
+18_views,342f340,eco,14.3,0.0,13.5,,0,8656,make signoff NUM_CORES=8 in the same clone in 2493 s with the stages up to date: Liberty output tables from the block at the pin; read-back 6277 of 6277 at every port and both corners; SIGNOFF PASS 29 passed; release 1.1.1
+18_release,342f340,eco,14.3,0.0,13.5,,0,8656,signoff run --release -j 6 in 893 s: SIGNOFF PASS 29 passed with lock; figures equal to run 17
+19_probe,30c7625+,grt,11.3,0.0,10.0,0,,,output port buffers on their pins and chain ends buffered with set_max_transition 320 on outputs at four threads: worst output pin slew 43.5 ps at placement (562.4 ps before); not routed

@@ -11,28 +11,34 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 17, release 1.1](runs/katun_aoe_routed.png)
+![Routed layout, runs 17 and 18, releases 1.1 and 1.1.1](runs/katun_aoe_routed.png)
 
-**Status: release 1.1 is signed off (SIGNOFF PASS, commit 5b785fc, run
-17).** Release 1.0 stays signed off as commit 5f7f465 (run 15). Release 1.1
-adds 508 spare cells for metal-only fixes, keeps at least 10 ps of hold at
-FF inside the block, and times four copies flat (`make flat-timing`). At
-5b785fc, in a checkout with the locked folder beside it, `make signoff
-NUM_CORES=8` exited 0 after 39 min with every own check passed, and `signoff run signoff/katun_aoe.toml
---release` ended SIGNOFF PASS with 29 checks passed, the lock check among
-them (`runs/17_release.rst`). Run 17's stages up to the final one are run
-16's, built from an empty build folder at 52711f8 and up to date by their
-content keys; its ECO stage and everything after it ran at 936e99b and
-5b785fc. A `make signoff` from an empty build folder in one command at
-5b785fc has not been run (about 4 h 15 min by the stage times of runs 16
-and 17).
+**Status: release 1.1.1 is signed off (SIGNOFF PASS, commit 342f340, run
+18).** It is release 1.1's layout (commit 5b785fc, run 17) with Liberty
+views whose output tables are the block's own timing at the pin, on the
+extracted wires. Release 1.1's views leave out the wire between each
+output's buffer and its pin (Katun-AOE Design Review, row DR-32), so the
+chip should take release 1.1.1's. Release 1.0 stays signed off as commit
+5f7f465 (run 15). Release 1.1 added 508 spare cells for metal-only fixes,
+at least 10 ps of hold at FF inside the block, and flat timing of four
+copies (`make flat-timing`).
 
-Release 1.1 rebuilds from its commit: in a clean clone with the locked
-folder beside it, `git checkout 5b785fc` and `make signoff NUM_CORES=8`
-with an empty build folder. Release 1.0 rebuilds the same way from
-`git checkout 5f7f465` (2 h 36 min in run 15). Its flow, run again on this
-machine to the final stage at eight threads, gave a final database equal
-byte for byte to run 15's (run 16a).
+In run 18, in a new clone beside the locked folder with an empty build
+folder, `make signoff NUM_CORES=8` at 238822d (the flow and checks of
+5b785fc) exited 0 after 3 h 53 min 51 s with SIGNOFF PASS, 29 checks
+passed with the lock check, and every own check passed. Every database
+equals run 17's byte for byte. In the same clone `make signoff` at 342f340
+exited 0 after 41 min 33 s with the views written again, and
+`signoff run signoff/katun_aoe.toml --release` at 342f340 ended SIGNOFF
+PASS with 29 checks passed, the lock check among them
+(`runs/18_clean_build.rst`).
+
+Each release rebuilds from its commit: in a clean clone with the locked
+folder beside it, `git checkout 342f340` (release 1.1.1), `5b785fc`
+(release 1.1) or `5f7f465` (release 1.0), and `make signoff NUM_CORES=8`
+with an empty build folder. Release 1.0 took 2 h 36 min in run 15, and its
+flow, run again on this machine to the final stage at eight threads, gave
+a final database equal byte for byte to run 15's (run 16a).
 
 ## RTL freeze
 
@@ -47,10 +53,13 @@ in its commit.
 
 ## Targets and results
 
-Every figure below is release 1.1's, from run 17 at commit 5b785fc
+Every figure below is from run 17 at commit 5b785fc
 (`runs/17_release.rst`): the release run `signoff run
 signoff/katun_aoe.toml --release` on its ECO database, and the project's
-own checks in its `make signoff`. Release 1.0's figures are in
+own checks in its `make signoff`. Run 18 rebuilt that database byte for
+byte from an empty build folder, and its release run and own checks at
+342f340 gave the same figures, except the view read-back, whose row names
+run 18 (`runs/18_clean_build.rst`). Release 1.0's figures are in
 `runs/15_release.rst`.
 
 | Target | Specification | Measured in run 17 | Source (run 17, commit 5b785fc) |
@@ -78,7 +87,7 @@ own checks in its `make signoff`. Release 1.0's figures are in
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | 16 chains, 11,811 of 11,811 flops on chains and 18 tied spare flops off them, 1,033 shift cycles matched; four-state reset passes; MBIST fails on both planted macro faults | `make netlist-checks` |
 | Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells in 35 clusters, 0.94% of the 54,108 instances with the macros; the spare view passes, every input tied and every supply pin on its net | `make views` (spare view) |
 | Own checks fail on damaged inputs | every case caught | 27 of 27 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity, spares, flat timing), 7 controls pass on the good inputs | `make own-faults` |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database and read back, 1,612 readback items pass, with the bump map and the virus SAIF of its sign-off | `make views views-readback views-activity` |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database, with the bump map and the virus SAIF of its sign-off; run 18 at 342f340: every signal port read back at both corners, output slews included, 6,277 of 6,277 items pass (largest difference 1.18 ps); release 1.1's views, read back the same way, fail 755 items at the outputs | `make views views-readback views-activity` |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps of
@@ -88,13 +97,22 @@ one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
-`signoff/pending` holds no row: every check of run 17's sign-off and
-release run passed. The following are open.
+`signoff/pending` holds no row: every check of the sign-off and release
+runs of runs 17 and 18 passed. The following are open.
 
-- A `make signoff` from an empty build folder in one command at 5b785fc
-  has not been run. Run 17 reused run 16's stages up to the final one, which
-  run 16 built from an empty build folder and whose inputs have not changed
-  since, and the ECO stage alone ran again.
+- With the specification's 5 fF at the pin, 11 outputs at SS and 3 at FF
+  have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS),
+  in both releases 1.1 and 1.1.1. The host output registers, their port
+  buffers and the egress FIFO stand at x = 274 to 326 um, east of the
+  egress pins and of the place that section 5.2 of the specification gives
+  them, and each scan chain end drives its scan_out pin directly. The
+  constraints set no slew limit on a port, so neither the resizer nor the
+  sign-off saw it. Release 1.1.1's Liberty views give these slews to the
+  chip (Integration Notes, section 8.2). Run 19, a probe to global route,
+  moved every output's buffer onto its pin, buffered the chain ends and
+  limited the outputs to 320 ps: the worst slew at a pin fell to 43.5 ps
+  at placement, with no overflow and +11.3 ps of setup at global route. It
+  needs a new run from synthesis (row DR-33).
 - The ECO stage's second route frees every net of a cell within 1 um of a
   new or moved cell, 20,654 nets in run 17 for 2,372 hold buffers, and
   takes 5,312 s with one stop on a pin without access (DRT-1231). Clock
@@ -118,10 +136,6 @@ release run passed. The following are open.
   there costs setup: one BUFx4 driving all four copies' clock pins (41 fF)
   read 8.3 ps less at SS on run 16's database (Integration Notes,
   section 11.1).
-- In the view read-back of run 17, the Liberty view's falling clock-to-output
-  of m_axis_tdata[0] differs from the block's timing by 5.00 ps, which is
-  exactly the read-back tolerance. Every other port is within 1.8 ps. The
-  cause was not analysed.
 - Mutants: the one survivor of 30 (the egress FIFO's write ready with its
   core-reset term stuck at 1) shows at a port only when mbist_en is raised
   while a beat is in flight, which section 9 of the Interface and
@@ -173,7 +187,8 @@ an empty HOME, an empty build folder and the system PATH took 20 min 44 s
 on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
 CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
 0022749, in a clean clone beside the locked folder with an empty HOME and
-environment, it took 9 min 6 s and exited 0.
+environment, it took 9 min 6 s and exited 0, and on 342f340 the same way
+10 min 59 s, beside a `make signoff`.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
@@ -218,7 +233,9 @@ other four, with another flow's route beside it (`runs/13_eco.rst`).
 In run 15 the whole target took 2 h 35 min 43 s from an empty build folder
 at eight threads on this session's machine (route 2,739 s, ECO 3,923 s).
 In run 17 the ECO stage took 8,037 s, and the steps of the target after it
-39 min 12 s, with every flow stage up to date.
+39 min 12 s, with every flow stage up to date. In run 18 the whole target
+took 3 h 53 min 51 s from an empty build folder at eight threads (route
+3,363 s, ECO 7,295 s).
 
 ## Contents
 
