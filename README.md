@@ -62,7 +62,7 @@ byte from an empty build folder, and its release run and own checks at
 run 18 (`runs/18_clean_build.rst`). Release 1.0's figures are in
 `runs/15_release.rst`.
 
-| Target | Specification | Measured in run 17 | Source (run 17, commit 5b785fc) |
+| Target | Specification | Measured in run 17, repeated by run 18 | Source (run 17 at 5b785fc; run 18 at 342f340) |
 |---|---|---|---|
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | release run, bench |
 | Bench runs | all pass | 16 of 16 items pass on the RTL, and the gate-level bench 24 of 24 on the synthesized and final netlists | release run, bench and gatesim |
@@ -81,7 +81,7 @@ run 18 (`runs/18_clean_build.rst`). Release 1.0's figures are in
 | Detailed route | no violation | 0 violations, 0 shorts, 0 opens, 523,835 um of wire | release run, routing |
 | DRC, LVS | clean | DRC 3 of 3 items (258 rules of the deck); LVS 7 of 7 items, 0 shorts, 0 opens | release run, drc and lvs |
 | Clock slew | 60 ps at TT | 47.7 ps | release run, clocks |
-| Data slew | 0.32 ns | at most 0.318 ns, met at every corner | release run, electrical |
+| Data slew | 0.32 ns | at most 0.318 ns at every cell pin, met at every corner; **missed at output pins**: with 5 fF, 11 outputs at SS and 3 at FF exceed 320 ps (scan_out[10] 426.8 ps at SS), open (row DR-33, `signoff/pending`) | release run, electrical; output pins from run 18's Liberty view read-back |
 | Port buffers | every port behind a buffer | every port buffered | release run, electrical |
 | Equivalence, RTL match, crossings, structure | pass | equiv 6 of 6, rtl 6 of 6, crossings 9 of 9, structure 7 of 7 | release run |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | 16 chains, 11,811 of 11,811 flops on chains and 18 tied spare flops off them, 1,033 shift cycles matched; four-state reset passes; MBIST fails on both planted macro faults | `make netlist-checks` |
@@ -97,8 +97,9 @@ one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
-`signoff/pending` holds no row: every check of the sign-off and release
-runs of runs 17 and 18 passed. The following are open.
+Every check of the sign-off and release runs of runs 17 and 18 passed.
+`signoff/pending` holds one row of the project's own, outside the
+sign-off's keys: the output slew miss below. The following are open.
 
 - With the specification's 5 fF at the pin, 11 outputs at SS and 3 at FF
   have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS),
