@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(KATUN_PLACE_ODB)
 
 set mode $::env(KATUN_MODE)
 if {$mode eq "flow"} {
@@ -241,6 +241,31 @@ foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         lappend failures "check_power_grid $net: $message"
     }
+}
+
+# Cells added after the floorplan's global_connect, and dont_touch cells,
+# which it skips (ODB-0383), can have supply pins on no net. check_power_grid
+# sees only the pins on a net, so these are looked for here.
+set open_pins {}
+set open_insts {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            set name [string map {\\ {}} [$inst getName]]
+            lappend open_pins $name/[$mterm getName]
+            dict set open_insts $name 1
+        }
+    }
+}
+set open_pins [lsort -dictionary $open_pins]
+foreach pin $open_pins {
+    note $report "open supply pin $pin"
+}
+note $report "supply pins open: [llength $open_pins] on [dict size $open_insts] instances"
+if {[llength $open_pins]} {
+    lappend failures "[llength $open_pins] open supply pins on [dict size $open_insts] instances\
+        ([join [lrange $open_pins 0 4] {, }][expr {[llength $open_pins] > 5 ? ", ..." : ""}])"
 }
 
 finish $report $mode $failures

@@ -17,6 +17,8 @@ import sys
 DESIGN = "katun_aoe"
 TOLERANCE_PS = 5.0
 OUTPUT_LOAD_FF = 5.0
+OUTPUT_SLEW_LIMIT_PS = 320.0
+TIME_UNIT = "1ps"
 EDGE_TOLERANCE = 0.005
 SPAN_TOLERANCE = 0.03
 
@@ -345,12 +347,15 @@ def data_arcs(pin):
             and arc.attributes.get("timing_type") in LIBERTY_CHECKS.values()]
 
 
-def check_liberty(check, path, timing):
+def check_liberty(check, path, timing, corner):
     root = read_liberty(path)
+    for library in root.groups:
+        unit = library.attributes.get("time_unit")
+        check.expect(unit == TIME_UNIT, f"Liberty {path} has time unit {unit}, not {TIME_UNIT}")
     cells = [group for library in root.groups for group in library.groups
              if group.kind == "cell" and group.name == DESIGN]
     if not check.expect(len(cells) == 1, f"Liberty {path} has no cell {DESIGN}"):
-        return []
+        return [], None
     pins = liberty_pins(cells[0], {})
     lines = []
     covered = set()
@@ -393,7 +398,36 @@ def check_liberty(check, path, timing):
                 if table.kind in tables and key not in covered:
                     check.miss(f"Liberty {key[3]} of the {key[1]} arc of {name} to {key[2]} "
                                f"has no figure from the block")
-    return lines
+    return lines, check_output_slew(check, pins, timing, corner)
+
+
+# Slew at each output pin with the specification's load, from the block and
+# from the view, against the data slew limit
+def check_output_slew(check, pins, timing, corner):
+    block = {(port, edge): (clock, figure) for port, kind, edge, clock, figure, _ in timing if kind == "transition"}
+    outputs = sorted(name for name, pin in pins.items() if pin.attributes.get("direction") == "output")
+    check.expect(outputs, f"Liberty at {corner} has no output pin")
+    above = set()
+    worst = None
+    for port in outputs:
+        for edge in ("rise", "fall"):
+            clock, figure = block.get((port, edge), (None, None))
+            value = liberty_value(pins[port], clock, "transition", edge) if clock else None
+            if not check.expect(figure is not None and value is not None,
+                                f"output {port} has no {edge} slew at {corner} "
+                                f"{'in the block' if figure is None else 'in the Liberty view'}"):
+                continue
+            for source, slew in (("block", figure), ("Liberty view", value)):
+                if not check.expect(slew <= OUTPUT_SLEW_LIMIT_PS,
+                                    f"slew at output {port} ({edge}, {corner}) in the {source}: {slew:.2f} ps "
+                                    f"at {OUTPUT_LOAD_FF:g} fF, above {OUTPUT_SLEW_LIMIT_PS:g} ps"):
+                    above.add(port)
+                if worst is None or slew > worst[0]:
+                    worst = (slew, port, edge, source)
+    if worst is None:
+        return f"output slew at {corner}: no output has a figure"
+    return (f"output slew at {corner}, {OUTPUT_LOAD_FF:g} fF: {len(above)} of {len(outputs)} outputs above "
+            f"{OUTPUT_SLEW_LIMIT_PS:g} ps, worst {worst[1]} {worst[2]} {worst[0]:.2f} ps in the {worst[3]}")
 
 
 # ----------------------------------------------------------------------------
@@ -456,12 +490,13 @@ def main():
             raise Unreadable(f"{len(args.timing)} timing tables for {len(args.corner)} corners")
         summaries = [check_lef(check, view(".lef"), plan, bumps),
                      check_gds(check, view(".gds"), plan, layer_names(args.layer_properties))]
-        rows = {corner: check_liberty(check, view(f"_{corner}.lib"), read_timing(table))
+        rows = {corner: check_liberty(check, view(f"_{corner}.lib"), read_timing(table), corner)
                 for corner, table in zip(args.corner, args.timing)}
     except (Unreadable, KeyError, ValueError) as error:
         print(f"views_readback: cannot check: {type(error).__name__}: {error}", flush=True)
         sys.exit(2)
 
+    summaries += [rows[corner][1] for corner in args.corner if rows[corner][1]]
     for summary in summaries:
         print(summary)
     for corner in args.corner:
@@ -470,7 +505,7 @@ def main():
               f"tolerance {TOLERANCE_PS:g} ps (ps):")
         print(f"{'port':<18} {'check':<15} {'edge':<4} {'clock':<8} {'liberty':>9} {'block':>9} {'diff':>8} "
               f"{'derated':>9} {'diff':>8}")
-        for row in rows[corner]:
+        for row in rows[corner][0]:
             print(row)
     for miss in check.misses:
         print(f"MISS {miss}")

@@ -14,6 +14,7 @@ import sys
 
 KINDS = {
     "liberty_shift":     "setup of s_axis_tvalid (rise) made 20 ps later in the slow Liberty",
+    "liberty_slew":      "rise slew of m_axis_tvalid made 400 ps slower at every load in the slow Liberty",
     "lef_pin_side":      "core_clk moved from the north edge to the south edge in the LEF",
     "gds_missing":       "the GDS left out",
     "activity_unparsed": "the middle activity entry cut short by its probability",
@@ -22,6 +23,7 @@ KINDS = {
 }
 DESIGN = "katun_aoe"
 SHIFT_PS = 20.0
+SLOW_SLEW_PS = 400.0
 STAMP = ".damaged_views"
 
 
@@ -58,6 +60,16 @@ def shift_setup(text):
         raise RuntimeError("no setup_rising rise constraint of s_axis_tvalid")
     value = float(pin.group(1)) + SHIFT_PS
     return text[:pin.start(1)] + f"{value:.5f}" + text[pin.end(1):]
+
+
+# The search stops at the next pin, so no other pin's table is taken.
+def slow_slew(text):
+    table = re.search(r'pin\("m_axis_tvalid"\) \{(?:(?!pin\().)*?rise_transition\(\w+\) \{\s*'
+                      r'index_1\("[^"]*"\);\s*values\("([^"]*)"\)', text, re.DOTALL)
+    if not table:
+        raise RuntimeError("no rise transition table of m_axis_tvalid")
+    values = ",".join(f"{float(value) + SLOW_SLEW_PS:.5f}" for value in table.group(1).split(","))
+    return text[:table.start(1)] + values + text[table.end(1):]
 
 
 def move_clock(text):
@@ -107,11 +119,11 @@ def main():
         change = cut_entry if args.kind == "activity_unparsed" else halve_run
         rewrite(os.path.join(args.source, damaged), os.path.join(args.out, damaged), change)
     else:
-        damaged = {"liberty_shift": f"{DESIGN}_slow.lib", "lef_pin_side": f"{DESIGN}.lef",
-                   "gds_missing": f"{DESIGN}.gds"}[args.kind]
+        damaged = {"liberty_shift": f"{DESIGN}_slow.lib", "liberty_slew": f"{DESIGN}_slow.lib",
+                   "lef_pin_side": f"{DESIGN}.lef", "gds_missing": f"{DESIGN}.gds"}[args.kind]
         linked_copy(args.source, args.out, damaged)
         if args.kind != "gds_missing":
-            change = shift_setup if args.kind == "liberty_shift" else move_clock
+            change = {"liberty_shift": shift_setup, "liberty_slew": slow_slew, "lef_pin_side": move_clock}[args.kind]
             rewrite(os.path.join(args.source, damaged), os.path.join(args.out, damaged), change)
     print(f"wrote {args.out}: {KINDS[args.kind]}")
 

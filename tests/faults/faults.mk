@@ -4,6 +4,7 @@
 
 NETLIST         ?= build/flow/results/asap7/katun_aoe/eco/6_final.v
 FINAL_ODB       ?= build/flow/results/asap7/katun_aoe/eco/6_final.odb
+PLACED_ODB      ?= build/flow/results/asap7/katun_aoe/base/3_place.odb
 SIGNOFF_OUT     ?= build/signoff/full
 OWN_FAULTS_WORK ?= build/own_faults
 OPENROAD_PY     ?= openroad -python -exit -no_splash
@@ -24,6 +25,7 @@ EXPECT.scan_cut_si       := ^FAIL scan_shift: chain 3: damage_open has no driver
 EXPECT.scan_tie_se       := ^FAIL scan_shift: chain 3: scan_out differs
 EXPECT.scan_spare_se     := ^FAIL scan_shift: 1 of \d+ flops are on no chain \(spare_c\d+_r\d+_flop\)
 EXPECT.spares_untied     := ^FAIL spares: spare_c\d+_r\d+_nand2_\d+/A is not tied
+EXPECT.place_supply_open := ^open supply pin u_core_reset\.sync_stage1_reg/VDD
 EXPECT.reset_float_d     := ^FAIL reset_xcheck: \w+ is [xXzZ]+ at \w+_clk edge
 EXPECT.mbist_float_d     := ^FAIL mbist_fault: .* run: mbist_fail \S+ at mbist_done
 EXPECT.slvt_swap         := ^MISS SLVT share is
@@ -40,6 +42,7 @@ EXPECT.ir_above_supply   := ^ir_maps: cannot map: \S+/VDD\.voltage\.csv: a node 
 EXPECT.ir_below_ground   := ^ir_maps: cannot map: \S+/VSS\.voltage\.csv: a node at \S+ V lies below ground
 EXPECT.ir_plan_region    := ^ir_maps: cannot map: \S+/plan\.json: grid region 1 spans
 EXPECT.views_liberty_shift := ^MISS Liberty setup rise of s_axis_tvalid:
+EXPECT.views_liberty_slew  := ^MISS slew at output m_axis_tvalid \(rise, slow\) in the Liberty view: [\d.]+ ps
 EXPECT.views_lef_pin_side  := ^MISS LEF pin core_clk lies on .*south.*, not north
 EXPECT.views_gds_missing   := ^views_readback: cannot check: .*/katun_aoe\.gds does not exist
 EXPECT.bump_map_unparsed   := ^bump_map: cannot draw: \S+/bumps\.csv line \d+: 1 fields
@@ -99,6 +102,12 @@ flat_check = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNE
     FLAT_WORK=$(OWN_FAULTS_WORK)/$(1)/flat $(2)
 FLAT_CUT   = $(OWN_FAULTS_WORK)/flat_hold_cut
 
+# Placement checks in func mode, with their log and report in a folder of
+# their own
+place_check = $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/place_checks.tcl CORNERS='slow fast' \
+    RUN_LOG_NAME_STEM=3_7_checks_func KATUN_MODE=func KATUN_PLACE_ODB=$(1) LOG_DIR=$(2) REPORTS_DIR=$(2)
+PLACE_OPEN = $(OWN_FAULTS_WORK)/place_supply_open
+
 bump_map_draw = python3 scripts/bump_map.py draw --layout $(VIEWS_WORK)/katun_aoe_layout.json --bumps $(1) --out $(2)
 
 # ----------------------------------------------------------------------------
@@ -147,6 +156,7 @@ own-faults:
 	    --good $(VIEWS_FILES) $(READBACK_TABLES) $(VIEWS_PLAN) --check "$(call readback_check,$(VIEWS_DIR))" \
 	    || failed=$$((failed + 1)); \
 	$(call views_case,liberty_shift) || failed=$$((failed + 1)); \
+	$(call views_case,liberty_slew) || failed=$$((failed + 1)); \
 	$(call views_case,lef_pin_side) || failed=$$((failed + 1)); \
 	$(call views_case,gds_missing) || failed=$$((failed + 1)); \
 	$(FAULT_CASE) control --name bump_map --work $(OWN_FAULTS_WORK) --done '^bump_map: \S+: \d+ bumps' \
@@ -193,6 +203,14 @@ own-faults:
 	            --out $(OWN_FAULTS_WORK)/spares_untied/spares.odb" \
 	    --check "$(OPENROAD_PY) scripts/spare_view.py --odb $(OWN_FAULTS_WORK)/spares_untied/spares.odb \
 	             --halo $(SPARES_HALO) --out $(OWN_FAULTS_WORK)/spares_untied/spares.csv" \
+	    || failed=$$((failed + 1)); \
+	$(FAULT_CASE) control --name place --work $(OWN_FAULTS_WORK) --done '^supply pins open: \d+' --good $(PLACED_ODB) \
+	    --check "$(call place_check,$(PLACED_ODB),$(OWN_FAULTS_WORK)/control_place_checks)" \
+	    || failed=$$((failed + 1)); \
+	$(call FAULT_RUN,place_supply_open) --good $(PLACED_ODB) --control $(OWN_FAULTS_WORK)/control_place.log \
+	    --make "$(OPENROAD_PY) tests/faults/damage_supply.py --odb $(PLACED_ODB) --out $(PLACE_OPEN)/3_place.odb \
+	            --inst u_core_reset.sync_stage1_reg --pin VDD" \
+	    --check "$(call place_check,$(PLACE_OPEN)/3_place.odb,$(PLACE_OPEN))" \
 	    || failed=$$((failed + 1)); \
 	$(call netlist_case,reset_float_d,--kind float_d --flop u_core_reset.sync_stage1_reg,reset_xcheck.py) \
 	    || failed=$$((failed + 1)); \

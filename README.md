@@ -182,7 +182,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`), and, side by
 side, the flow through placement with its checks (constraints in every
-mode, placement, power grid, floorplan and scan targets) and
+mode, placement, power grid, the supply pins of every instance, floorplan
+and scan targets) and
 `signoff run --early` on the placed database. A run on a clean clone with
 an empty HOME, an empty build folder and the system PATH took 20 min 44 s
 on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
