@@ -5,6 +5,7 @@
 # Neighbouring blocks
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
+set_max_transition 320 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -59,15 +59,21 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# The egress region of run 20 is left out: see the specification, section 5.2.
+export KATUN_EGRESS_REGION  = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/egress_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export KATUN_SCAN_CHAINS    = 16
 export KATUN_SPARE_HALO     = $(firstword $(MACRO_PLACE_HALO))
+export KATUN_MACRO_HALO     = $(firstword $(MACRO_PLACE_HALO))
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_setup.tcl
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                              -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 10

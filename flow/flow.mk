@@ -36,8 +36,9 @@ SYNTH_INPUTS := $(RTL_PATHS) $(wildcard $(KATUN_ROOT)/design.json) $(KATUN_ROOT)
                 $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,floorplan.py scan_swap.tcl \
                     pins.tcl macro_place.tcl pdn.tcl bumps.py)
-PLACE_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spare_cells.tcl)
-CTS_INPUTS   := $(KATUN_ROOT)/flow/post_cts.tcl $(KATUN_ROOT)/flow/cts_setup.tcl
+PLACE_INPUTS := $(addprefix $(KATUN_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl spare_cells.tcl port_buffers.tcl \
+                egress_region.tcl post_detail_place.tcl)
+CTS_INPUTS   := $(addprefix $(KATUN_ROOT)/flow/,post_cts.tcl cts_setup.tcl clock_tree.tcl)
 GRT_INPUTS   := $(KATUN_ROOT)/flow/post_grt.tcl
 ROUTE_INPUTS :=
 
@@ -166,14 +167,15 @@ place-checks:
 	for mode in func flow shift mbist; do \
 	    corners=$$([ $$mode = func ] && echo "slow fast" || echo slow); \
 	    $(ORFS) run RUN_SCRIPT=$(KATUN_ROOT)/flow/place_checks.tcl CORNERS="$$corners" \
-	        RUN_LOG_NAME_STEM=3_7_checks_$$mode KATUN_MODE=$$mode > /dev/null 2>&1 & \
+	        RUN_LOG_NAME_STEM=3_7_checks_$$mode KATUN_MODE=$$mode KATUN_PLACE_ODB=$(FLOW_RESULTS)/3_place.odb \
+	        > /dev/null 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
 	failed=0; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for mode in func flow shift mbist; do \
 	    log=$(FLOW_LOGS)/3_7_checks_$$mode.log; \
-	    sed -n '/KATUN SDC END/,$$p' $$log | grep -vE "^(KATUN|Startpoint|Endpoint)" | grep -E "^(FAIL|PASS|setup|hold|cell_area|check_setup|shift:)"; \
+	    sed -n '/KATUN SDC END/,$$p' $$log | grep -vE "^(KATUN|Startpoint|Endpoint)" | grep -E "^(FAIL|PASS|setup|hold|cell_area|check_setup|shift:|supply pins)"; \
 	    if sed -n '/KATUN SDC BEGIN/,/KATUN SDC END/p' $$log | grep -E "WARNING|ERROR"; then \
 	        echo "place-checks: the $$mode constraints raised warnings"; failed=1; \
 	    fi; \

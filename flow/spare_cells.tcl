@@ -185,6 +185,24 @@ foreach site $sites {
     incr cluster_count
 }
 
+# Supply pins
+# global_connect skips a dont_touch instance (ODB-0383), so the spares' supply
+# pins are joined here, before they are held.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set supply_pins 0
+foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[$iterm getNet] eq "NULL" && [dict exists $supply_nets $type]} {
+            $iterm connect [dict get $supply_nets $type]
+            incr supply_pins
+        }
+    }
+}
+
 # Ties, gates and their nets are held once every pin is connected, because
 # a dont_touch net takes no new connection.
 foreach object $held {
@@ -192,6 +210,6 @@ foreach object $held {
 }
 
 set cell_count [llength [$block getInsts]]
-utl::info FLW 151 [format "spare cells: %d clusters, %d gates, %d scan flops, %d tie cells (%.2f%% of %d cells)" \
-    $cluster_count $gate_count $flop_count $cluster_count \
+utl::info FLW 151 [format "spare cells: %d clusters, %d gates, %d scan flops, %d tie cells, %d supply pins joined (%.2f%% of %d cells)" \
+    $cluster_count $gate_count $flop_count $cluster_count $supply_pins \
     [expr {100.0 * ($gate_count + $flop_count + $cluster_count) / $cell_count}] $cell_count]
