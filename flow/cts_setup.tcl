@@ -25,3 +25,5 @@ foreach clock_port {core_clk host_clk} {
     }
     puts "KATUN root $clock_port $counts"
 }
+
+source $::env(FLOW_DIR)/clock_tree.tcl

@@ -8,21 +8,43 @@ set ::clock_tree_built 1
 source $::env(KATUN_FLOW_SDC)
 
 # Double spacing below the clock gates
-# The tree builder gives the root of every gated subtree a rule of its own
-# (546 nets under 266 rules). On a cut of the globally routed design the
-# detailed router's first pass took 7 min without them against 29 min with
-# them, so only the trunks of the two clock ports keep theirs.
+# The tree builder gives every level above the leaves a rule of double
+# spacing. On a cut of the globally routed design the detailed router's
+# first pass took 7 min without the rules below the clock gates against
+# 29 min with them, so the rule is kept on the trunk and the branches only,
+# and cleared from every net that a clock gate drives through buffers.
+proc below_gate {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 set cleared 0
+set kept 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
     }
-    if {[regexp {(core|host)_clk} [$net getName]]} {
+    if {![below_gate $net]} {
+        incr kept
         continue
     }
     $net setNonDefaultRule NULL
     incr cleared
 }
+puts "KATUN clock rule kept on $kept nets"
 puts "KATUN clock rule cleared on $cleared nets"
 estimate_parasitics -placement
 
@@ -115,6 +137,209 @@ proc clock_arrivals {} {
             [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Gate and branch balance
+# ----------------------------------------------------------------------------
+# The tree builder balances a clock gate against the registers beside it by
+# an estimate of the gate's subtree, and the branches against each other by
+# an estimate of theirs. On the global routes both estimates left the
+# registers 99 ps apart, the estimate on the placement 44 ps. The registers
+# are therefore timed on global routes in groups (those of one gate, and
+# those of a branch without a gate), every gate's group is delayed to the
+# latest group of its branch, and then every branch to the latest branch. A
+# delay is one or more BUFx4 ahead of the gate, of the first buffer of the
+# registers without a gate, or of the branch buffer. The
+# routes serve only this step, and the repair below times on the placement.
+proc update_clock_parasitics {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# Branch buffer and clock gate above a clock pin
+proc clock_parents {iterm} {
+    set gate ""
+    for {set depth 0} {$depth < 24} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match clkbranch_core_* [$inst getName]]} {
+            return [list [$inst getName] $gate]
+        }
+        if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+            set gate [$inst getName]
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc middle {pins} {
+    set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [expr {([lindex $times 0] + [lindex $times end]) / 2}]
+}
+
+# Delays each group until its middle arrival is within half a stage of its
+# target, and returns the last buffer added to each group.
+proc delay_groups {inputs pins targets} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set middles [dict map {group group_pins} $pins {middle $group_pins}]
+    set stage [dict create]
+    set last [dict create]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set early {}
+        dict for {group input} $inputs {
+            set step [expr {[dict exists $stage $group] ? [dict get $stage $group] : 15.0}]
+            if {[dict get $targets $group] - [dict get $middles $group] > $step / 2} {
+                lappend early $group
+            }
+        }
+        puts "KATUN clock balance pass $pass early groups [llength $early]"
+        if {![llength $early]} {
+            break
+        }
+        foreach group $early {
+            set input [dict get $inputs $group]
+            set feed [$input getNet]
+            set name clkdelay_[incr ::clock_delays]
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            $input disconnect
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $input connect $net
+            lassign [[$input getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            dict set last $group $buffer
+        }
+        update_clock_parasitics
+        foreach group $early {
+            set now [middle [dict get $pins $group]]
+            dict set stage $group [expr {$now - [dict get $middles $group]}]
+            dict set middles $group $now
+        }
+    }
+    return $last
+}
+
+# Register groups
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::clock_delays 0
+set block [ord::get_db_block]
+set group_pins [dict create]
+set group_branch [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fake* [get_property $cell ref_name]] || [string match s2_entry* [get_full_name $cell]]} {
+        continue
+    }
+    set parents [clock_parents [sta::sta_to_db_pin $pin]]
+    if {$parents eq ""} {
+        continue
+    }
+    lassign $parents branch gate
+    set group [expr {$gate eq "" ? $branch : $gate}]
+    dict lappend group_pins $group $pin
+    dict set group_branch $group $branch
+}
+
+# Gates to the latest group of their branch
+set latest [dict create]
+dict for {group pins} $group_pins {
+    set branch [dict get $group_branch $group]
+    set time [middle $pins]
+    if {![dict exists $latest $branch] || $time > [dict get $latest $branch]} {
+        dict set latest $branch $time
+    }
+}
+set gate_inputs [dict create]
+set unbalanced 0
+set gate_pins [dict create]
+set gate_targets [dict create]
+dict for {group pins} $group_pins {
+    set inst [$block findInst $group]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_inputs $group [$inst findITerm CLK]
+    } else {
+        # The tree builder drives a branch's registers without a gate from a
+        # subtree of their own, whose first buffer takes the delay.
+        set net [$block findNet ${group}_regs]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            puts "KATUN clock group $group left unbalanced: no subtree of its own"
+            incr unbalanced
+            continue
+        }
+        dict set gate_inputs $group [[[$net getFirstOutput] getInst] findITerm A]
+    }
+    dict set gate_pins $group $pins
+    dict set gate_targets $group [dict get $latest [dict get $group_branch $group]]
+}
+set gate_delays [delay_groups $gate_inputs $gate_pins $gate_targets]
+puts "KATUN clock groups delayed [dict size $gate_delays] of [dict size $gate_inputs], $unbalanced left unbalanced"
+
+# Branches to the latest branch
+set branch_inputs [dict create]
+set branch_pins [dict create]
+dict for {group pins} $group_pins {
+    set branch [dict get $group_branch $group]
+    dict set branch_inputs $branch [[$block findInst $branch] findITerm A]
+    dict lappend branch_pins $branch {*}$pins
+}
+set branch_middles [dict map {branch pins} $branch_pins {middle $pins}]
+set target [tcl::mathfunc::max {*}[dict values $branch_middles]]
+set branch_delays [delay_groups $branch_inputs $branch_pins [dict map {branch pins} $branch_pins {set target}]]
+
+# Trim
+# The last delay buffer of each branch then takes the size that brings its
+# middle arrival nearest the target. Every size is tried on all branches at
+# once, which holds the number of timing updates to six.
+set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set best [dict create]
+foreach name $trim_masters {
+    dict for {branch buffer} $branch_delays {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+    }
+    update_clock_parasitics
+    dict for {branch buffer} $branch_delays {
+        set error [expr {abs([middle [dict get $branch_pins $branch]] - $target)}]
+        if {![dict exists $best $branch] || $error < [lindex [dict get $best $branch] 1]} {
+            dict set best $branch [list $name $error]
+        }
+    }
+}
+dict for {branch buffer} $branch_delays {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex [dict get $best $branch] 0]]
+}
+update_clock_parasitics
+global_route -end_incremental
+dict for {branch pins} $branch_pins {
+    puts [format "KATUN clock branch %-28s registers %5d middle_ps %6.1f target_ps %6.1f" $branch \
+              [llength $pins] [middle $pins] $target]
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {[string match clkdelay_* [$inst getName]]} {
+        incr added
+    }
+}
+puts "KATUN clock delay buffers $added"
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Tree as built

@@ -33,6 +33,9 @@ if {$spef ne ""} {
     read_spef -corner $corner $spef
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # The database is routed again here, in memory only.
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_iterations 30
     estimate_parasitics -global_routing
     puts "KATUN clocks timed from the global routes, not from extracted parasitics"
 }
@@ -67,9 +70,12 @@ proc spread {label values} {
 }
 
 # Arrival at every sink
+# A register on a net named early_clknet_* is clocked early on purpose by
+# the flow, so it is listed apart and kept out of its clock's flop figures.
 set arrival [dict create]
 set flops [dict create]
 set macros [dict create]
+set early [dict create]
 foreach clock {core_clk host_clk} {
     dict set flops $clock {}
     dict set macros $clock {}
@@ -77,8 +83,11 @@ foreach clock {core_clk host_clk} {
         set cell [get_cells -of_objects $pin]
         set time [midway $pin]
         dict set arrival $clock [get_full_name $cell] $time
+        set iterm [sta::sta_to_db_pin $pin]
         if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             dict lappend macros $clock $time
+        } elseif {[string match early_clknet_* [[$iterm getNet] getName]]} {
+            dict set early [get_full_name $cell] [list $clock [[$iterm getNet] getName] $time]
         } else {
             dict lappend flops $clock $time
         }
@@ -88,6 +97,13 @@ foreach clock {core_clk host_clk} {
 set sinks [list "core_clk flops"  [spread "core_clk flops" [dict get $flops core_clk]] \
                 "core_clk macros" [spread "core_clk macros" [dict get $macros core_clk]] \
                 "host_clk flops"  [spread "host_clk flops" [dict get $flops host_clk]]]
+if {[dict size $early]} {
+    set times {}
+    dict for {name figures} $early {
+        lappend times [lindex $figures 2]
+    }
+    lappend sinks "core_clk flops early on purpose" [spread "early flops" $times]
+}
 # Means of the flops
 set mean(core_clk) [lindex [dict get $sinks "core_clk flops"] 1]
 set mean(host_clk) [lindex [dict get $sinks "host_clk flops"] 1]
@@ -140,6 +156,14 @@ lappend rows [format "# %-6s %-44s %9s %13s %13s" corner ports registers offset_
 dict for {label figures} $offsets {
     lassign $figures count - low high
     lappend rows [format "%-8s %-44s %9d %+13.1f %+13.1f" $corner $label $count $low $high]
+}
+
+if {[dict size $early]} {
+    lappend rows [format "# %-6s %-44s %-36s %13s" corner "registers early on purpose" net arrival_ps]
+    dict for {name figures} $early {
+        lassign $figures clock net time
+        lappend rows [format "%-8s %-44s %-36s %13.1f" $corner $name $net $time]
+    }
 }
 
 set handle [open $table.part w]
