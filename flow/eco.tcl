@@ -21,30 +21,6 @@ set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# ----------------------------------------------------------------------------
-# Supply pins of the spare cells
-# ----------------------------------------------------------------------------
-# global_connect skips an instance with dont_touch (ODB-0383), so the spare
-# gates and tie cells leave placement with open supply pins. Their pins lie
-# on the rails already, so each is joined to its net in the database alone,
-# with the instance's dont_touch lifted for the connection.
-set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-set joined 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {[$iterm getNet] ne "NULL" || ![dict exists $supply_nets $type]} {
-            continue
-        }
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm connect [dict get $supply_nets $type]
-        $inst setDoNotTouch $held
-        incr joined
-    }
-}
-puts "KATUN eco supply_pins_joined $joined"
-
 eco_summary "routed"
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_before [join $item { }]"
@@ -128,8 +104,9 @@ repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
 eco_summary "repaired"
-unlock_cells
+unlock_changed_cells
 detailed_placement
+unlock_cells
 check_placement -verbose
 free_changed_wires round1
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -14,8 +14,11 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_procs.tcl]
 read_routes $::env(KATUN_ECO_SPEF)
 eco_summary "round2_extracted"
-if {[sta::worst_slack -max -corner slow] < 3.0} {
-    swap_vt 3 round2
+# The second route keeps most old wires, which left round 2's worst path
+# 10 ps slower than a full reroute gave on run 18's database, so the swaps
+# here aim for 10 ps.
+if {[sta::worst_slack -max -corner slow] < 10.0} {
+    swap_vt 10 round2
     eco_summary "round2_swapped"
 }
 # Sign-off asks for 10 ps of hold at the fast corner, which this

@@ -94,8 +94,8 @@ proc snapshot {} {
     }
 }
 
-# Every other cell is locked so that only new and resized cells move in
-# legalization.
+# Every other cell is locked so that only new, resized and moved cells
+# move in legalization.
 proc lock_cells {} {
     set ::locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -112,103 +112,306 @@ proc unlock_cells {} {
     }
 }
 
-# Every net whose pins changed, or whose cells moved or changed footprint,
-# loses its wires and is routed again. Cells within 1 um of a moved or new
-# cell, in its row and the rows beside it, lose their wires too: the router
-# finds no access point on such a pin while its old wire stays (DRT-1231,
-# seen in run 12 on a flop beside the repair).
-proc free_changed_wires {label} {
+# A cell that the repair resized while it was locked is freed for the
+# legalization. The cells left alone stay locked through it: run 18's
+# second round legalized every cell, moved 760 of them that the repair had
+# not touched (clock loads among them), and so routed 53 clock nets again.
+proc unlock_changed_cells {} {
     set block [ord::get_db_block]
+    foreach name [dict keys [changed_cells]] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Cells that are new, moved or of another footprint since the snapshot.
+proc changed_cells {} {
     set moved [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         set now [list {*}[$inst getLocation] [footprint [$inst getMaster]]]
-        if {![dict exists $::place_before $name] || [dict get $::place_before $name] ne $now} {
-            dict set moved $name 1
+        if {![dict exists $::place_before $name]} {
+            dict set moved $name new
+        } elseif {[lrange [dict get $::place_before $name] 0 1] ne [lrange $now 0 1]} {
+            dict set moved $name moved
+        } elseif {[dict get $::place_before $name] ne $now} {
+            dict set moved $name resized
         }
     }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach [$block getDbUnitsPerMicron]
-    set spans [dict create]
-    foreach name [dict keys $moved] {
-        set box [[$block findInst $name] getBBox]
-        set row [expr {[$box yMin] / $row_height}]
-        foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            dict lappend spans $near_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    return $moved
+}
+
+# Nets of the clock network: the nets that the database marks as clock,
+# the nets on register and macro clock pins, and the nets upstream of them
+# through buffers, inverters and clock gates.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set clock [dict create]
+    set todo {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock [$net getName] 1
+            lappend todo $net
         }
     }
-    set near [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL" &&
+            ![dict exists $clock [[$iterm getNet] getName]]} {
+            dict set clock [[$iterm getNet] getName] 1
+            lappend todo [$iterm getNet]
+        }
+    }
+    while {[llength $todo] > 0} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
             continue
         }
-        set box [$inst getBBox]
-        set row [expr {[$box yMin] / $row_height}]
-        if {![dict exists $spans $row]} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {ICG*} $master]} {
+            set inputs {CLK}
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set inputs {A}
+        } else {
             continue
         }
-        foreach span [dict get $spans $row] {
-            if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-                dict set near [$inst getName] 1
-                break
+        foreach input $inputs {
+            set iterm [$inst findITerm $input]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $clock [[$iterm getNet] getName]]} {
+                dict set clock [[$iterm getNet] getName] 1
+                lappend todo [$iterm getNet]
             }
         }
     }
-    set rerouted 0
+    return $clock
+}
+
+# Pin access layers (M1, V1 and M2 in this kit): the routing layers up to
+# the second and the cut layers between them. A via of a wire counts on
+# them when either of its metal layers is one of them.
+proc access_layers {} {
+    set layers [dict create]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} {
+            continue
+        }
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 2} {
+            break
+        }
+        if {[$layer getType] eq "ROUTING" || [dict size $layers] > 0} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    return $layers
+}
+
+proc second_routing_layer {} {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == 2} {
+            return $layer
+        }
+    }
+    error "eco: the technology has no second routing layer"
+}
+
+proc access_shapes {wire layers} {
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {![dict exists $layers [[$via getBottomLayer] getName]] &&
+                    ![dict exists $layers [[$via getTopLayer] getName]]} {
+                    continue
+                }
+            } elseif {![dict exists $layers [[$shape getTechLayer] getName]]} {
+                continue
+            }
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Pin shapes on the access layers, grown by a halo and kept in 2 um bins.
+set ::pin_bin 2000
+proc pin_bins {iterms layers halo} {
+    set bins [dict create]
+    foreach iterm $iterms {
+        foreach item [$iterm getGeometries] {
+            lassign $item layer rect
+            if {![dict exists $layers [$layer getName]]} {
+                continue
+            }
+            set box [list [expr {[$rect xMin] - $halo}] [expr {[$rect yMin] - $halo}] \
+                         [expr {[$rect xMax] + $halo}] [expr {[$rect yMax] + $halo}]]
+            for {set x [expr {[lindex $box 0] / $::pin_bin}]} {$x <= [lindex $box 2] / $::pin_bin} {incr x} {
+                for {set y [expr {[lindex $box 1] / $::pin_bin}]} {$y <= [lindex $box 3] / $::pin_bin} {incr y} {
+                    dict lappend bins $x,$y [list {*}$box [$iterm getNet]]
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+# Nets, other than each pin's own, with a wire shape over one of the pins.
+# Returns the signal nets and the clock nets found, as two lists.
+proc pin_blockers {bins layers clock skip} {
+    set signal {}
+    set clock_found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        set hit 0
+        foreach shape [access_shapes $wire $layers] {
+            lassign $shape x0 y0 x1 y1
+            for {set x [expr {$x0 / $::pin_bin}]} {$x <= $x1 / $::pin_bin && !$hit} {incr x} {
+                for {set y [expr {$y0 / $::pin_bin}]} {$y <= $y1 / $::pin_bin && !$hit} {incr y} {
+                    if {![dict exists $bins $x,$y]} {
+                        continue
+                    }
+                    foreach box [dict get $bins $x,$y] {
+                        if {[lindex $box 4] ne $net && $x1 > [lindex $box 0] && $x0 < [lindex $box 2] &&
+                            $y1 > [lindex $box 1] && $y0 < [lindex $box 3]} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            if {[dict exists $clock [$net getName]]} {
+                lappend clock_found $net
+            } else {
+                lappend signal $net
+            }
+        }
+    }
+    return [list $signal $clock_found]
+}
+
+# A net loses its wires and is routed again when its pins changed or one
+# of its cells is new, moved or resized. Any other net keeps its wires
+# unless it is a signal net with a shape over a pin of such a cell on the
+# access layers: the router finds no access point on a pin under an old
+# wire (DRT-1231). A clock net that the repair did not change keeps its
+# wires even over such a pin, so that the clock leaves keep the delays
+# that the hold repair was judged on.
+proc free_changed_wires {label} {
+    set block [ord::get_db_block]
+    set moved [changed_cells]
+    set kinds [dict create new 0 moved 0 resized 0]
+    dict for {name kind} $moved {
+        dict incr kinds $kind
+    }
+    set clock [clock_nets]
+    set freed [dict create]
+    set pins {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set name [$net getName]
-        set pins [net_pins $net]
-        set changed [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins}]
-        if {!$changed} {
-            foreach iterm [$net getITerms] {
-                set inst_name [[$iterm getInst] getName]
-                if {[dict exists $moved $inst_name] || [dict exists $near $inst_name]} {
-                    set changed 1
-                    break
-                }
+        set changed [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                lappend pins $iterm
             }
         }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+        if {$changed} {
+            dict set freed $name [$net getWire]
         }
     }
-    puts "KATUN eco $label moved_or_new_cells [dict size $moved] near_cells [dict size $near] rerouted_nets $rerouted"
+    set layers [access_layers]
+    set spacing [[second_routing_layer] getSpacing]
+    lassign [pin_blockers [pin_bins $pins $layers $spacing] $layers $clock $freed] blockers clock_blockers
+    set counts [dict create signal 0 clock 0 blocking 0]
+    dict for {name wire} $freed {
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            dict incr counts [expr {[dict exists $clock $name] ? "clock" : "signal"}]
+        }
+    }
+    foreach net $blockers {
+        odb::dbWire_destroy [$net getWire]
+        dict incr counts blocking
+    }
+    foreach net $clock_blockers {
+        puts "KATUN eco $label clock_wire_kept [$net getName]"
+    }
+    puts [format "KATUN eco %s new_cells %d moved_cells %d resized_cells %d freed_signal_nets %d freed_clock_nets %d freed_blocking_nets %d clock_nets_kept_over_pins %d" \
+              $label [dict get $kinds new] [dict get $kinds moved] [dict get $kinds resized] \
+              [dict get $counts signal] [dict get $counts clock] [dict get $counts blocking] [llength $clock_blockers]]
 }
 
 # The router stops on the first pin that it finds no access point for
 # (DRT-1231), even one on a net that the repair left alone, as on
-# u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire
-# and the route is started again. The pins are read from this session's log.
-# Each stop costs a quarter of an hour, so the pins of the stage's earlier
-# stops (the first session's, in the second) are freed before the first
-# attempt. The stage removes the list when it starts, so that its result
-# does not depend on an earlier run in the same build folder (run 17's
-# first start found run 16's list and freed one more net in its first
-# route than a clean build would).
-proc free_pins {block pins} {
+# u_table.entry_slot[1369]_reg/D in run 12. Such a pin's net loses its wire,
+# unless it is a clock net, and so do the signal nets with a wire within
+# two tracks of the pin on the access layers; then the route is started
+# again. The pins are read from this session's log. Each stop costs a
+# start of the router, so the pins of the stage's earlier stops (the first
+# session's, in the second) are freed before the first attempt. The stage
+# removes the list when it starts, so that its result does not depend on an
+# earlier run in the same build folder (run 17's first start found run
+# 16's list and freed one more net in its first route than a clean build
+# would).
+proc free_pins {block pins clock} {
+    set layers [access_layers]
+    set halo [expr {2 * [[second_routing_layer] getPitch]}]
     set freed 0
     foreach pin $pins {
         set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        puts "KATUN eco pin_without_access $pin net [[$iterm getNet] getName]"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr freed
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL" && ![dict exists $clock [$net getName]]} {
+            puts "KATUN eco pin_without_access $pin net [$net getName]"
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+        lassign [pin_blockers [pin_bins [list $iterm] $layers $halo] $layers $clock [dict create]] blockers kept
+        foreach other $blockers {
+            puts "KATUN eco pin_without_access $pin blocking_net [$other getName]"
+            odb::dbWire_destroy [$other getWire]
+            incr freed
+        }
+        foreach other $kept {
+            puts "KATUN eco pin_without_access $pin clock_wire_kept [$other getName]"
+        }
     }
     return $freed
 }
 
 proc route_with_retry {label} {
     set block [ord::get_db_block]
+    set clock [clock_nets]
     set pins_file $::env(REPORTS_DIR)/eco_pins_without_access.txt
     if {[file exists $pins_file]} {
         set stream [open $pins_file]
-        free_pins $block [split [string trim [read $stream]] "\n"]
+        free_pins $block [split [string trim [read $stream]] "\n"] $clock
         close $stream
     }
     set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
@@ -225,7 +428,7 @@ proc route_with_retry {label} {
         set stream [open $pins_file a]
         puts $stream [join [dict keys $pins] "\n"]
         close $stream
-        if {[free_pins $block [dict keys $pins]] == 0 || $attempt > 4} {
+        if {[free_pins $block [dict keys $pins] $clock] == 0 || $attempt > 4} {
             error "eco: detailed route of $label failed ($message)"
         }
     }

@@ -75,8 +75,9 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0 || $hold_ends 
     }
     repair_hold_extracted $hold_margin $setup_guard round2
     eco_summary "round2_sized"
-    unlock_cells
+    unlock_changed_cells
     detailed_placement
+    unlock_cells
     check_placement -verbose
     free_changed_wires round2
     global_route -end_incremental
