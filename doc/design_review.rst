@@ -19,7 +19,9 @@ row DR-24 by reading the first converged route (run 12), rows DR-25
 and DR-26 by reading the ECO stage's results on that route (run 13), and
 rows DR-27 to DR-31 by reading release 1.0 (run 15) as a hand-off for
 tapeout, with their fixes in release 1.1 (run 17), and rows DR-32 and DR-33
-by reading every port of release 1.1's views against the block. The
+by reading every port of release 1.1's views against the block, and rows
+DR-34 to DR-40 by reading release 1.1.1 as a hand-off and from the work on
+release 1.2. The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -429,12 +431,98 @@ that covers it.
        slew limit on a port, so neither the resizer nor the sign-off saw
        it.
      - serious
-     - Open. A limit of 320 ps on the outputs in the constraints, with
-       every output's buffer moved onto its pin after global placement
-       and a buffer added at each chain end, gave at most 43.5 ps at the
-       pins at placement, no overflow and +11.3 ps of setup at global
-       route. It needs a new run from synthesis.
-     - run 19, a probe to global route; no release carries it
+     - Release 1.2's flow sets 320 ps on every output, moves every
+       output's buffer onto its pin after global placement and adds a
+       buffer at each chain end. The view read-back fails any output above
+       320 ps at the pin at SS or FF with 5 fF.
+     - run 19, a probe to global route; run 21 (release 1.2's
+       flow): at most 43.6 ps at the pins at placement; the routed and
+       extracted figure is open until its sign-off
+   * - DR-34
+     - The egress FIFO, the response builder and the host output registers
+       stand in the east end (x = 274 to 326 um), not beside the log macros
+       under the egress pins as section 5.2 plans, and the east end was to
+       hold low-power logic only.
+     - major
+     - Open. A placement region for global placement holds them under the
+       pins, found by module path, clock and connectivity. The cells fill
+       most of the free area at the placement density, so with the egress
+       out of the east end the counter store's pipeline took it: setup
+       fell from +20.3 ps to -119.6 ps at placement and stayed at -29.9 ps
+       after the tree's repair, and more against the log macros. The region
+       is a flow option, off, and section 5.2 gives the layout as placed.
+     - run 20: five regions by global placement alone and four by the
+       place stage
+   * - DR-35
+     - core_clk's tree was the tree builder's default: register arrivals
+       spread over 91.7 ps at SS, clock gates about 110 ps ahead of their
+       registers, and 2,372 hold buffers in the ECO stage (run 17).
+     - major
+     - The tree is designed from the floorplan (section 5.4): gates placed
+       beside their registers, ten branch buffers on the bank row's south
+       edge, and a balance step on global routes that delays early gate
+       groups and branches to the latest.
+     - run 20, try 3: 56.7 ps on global routes at the tree, 959 hold
+       buffers in the tree's repair against 1,197; run 21: 75.3 ps on the
+       tree's global routes, above the 60 ps goal
+   * - DR-36
+     - The ECO stage's second route freed every net of a cell within 1 um
+       of a new or moved cell: 20,654 nets, clock leaves among them, for
+       2,372 hold buffers, in 5,312 s with one stop (run 17), and hold fell
+       from +16.0 ps to +7.2 ps across it. Its legalization also moved 760
+       cells that the repair had not touched.
+     - major
+     - Only the nets of new, moved or resized cells, and signal nets with a
+       wire over one of their pins on M1 to M2, are freed; a clock net that
+       the ECO did not change keeps its wires; only changed cells move in
+       legalization.
+     - run 20 on run 18's first-round database: 5,092 nets, no unchanged
+       clock net, 3,484 s at four threads, hold +12.0 ps after the route;
+       run 21's ECO stage had not ended when this was written
+   * - DR-37
+     - The placed database had open supply pins on 3,444 instances (6,888
+       pins in run 18): the spares, which global_connect skips as
+       dont_touch (ODB-0383), and the buffers added during placement. The
+       placement checks and the early sign-off looked at no cell's supply
+       pins.
+     - major
+     - The spares' supply pins are joined where they are placed, and every
+       cell's after detailed placement. The placement checks fail on any
+       open supply pin, and own-faults shows it on a damaged copy.
+     - run 21: 0 open supply pins at placement; the own-faults case
+       place_supply_open fails the check on a damaged copy of run 18's
+       placed database
+   * - DR-38
+     - The project's own pending row for the output slews had a key with a
+       colon, which reads like a sign-off item.
+     - minor
+     - The row is gone with DR-33; the project's own rows take keys
+       without a colon.
+     - signoff/pending of release 1.2
+   * - DR-39
+     - A review of sections 5.2 and 5.4 before the first full run found
+       that the tree's figures came from a trial without a run record, the
+       trunk was described but the script places only branch buffers, the
+       crosstalk exposure of clock nets without double spacing was not
+       stated, host_clk's locality was written as a condition, the rise in
+       clock latency was not given, and a gate group without a subtree of
+       its own was skipped by the balance step without a message.
+     - medium
+     - Run 20 records the trials. Section 5.4 describes what the script
+       builds, states host_clk's miss, gives the latency and the nets
+       without the rule, and the balance step reports each group that it
+       leaves.
+     - run 20 and the release's clock figures
+   * - DR-40
+     - The balance step delays the stage-2 gate with its branch, so the
+       s2_entry registers, clocked from that gate's output, launch later
+       than the tag gates that capture their decode: 477.7 ps against
+       356.0 ps at global route, and the enable path is the worst setup
+       path (+1.7 ps after the global-route repair, against +14.5 ps in
+       release 1.1).
+     - minor
+     - Open. The ECO stage's threshold-voltage swaps cover the path.
+     - run 21 at global route
 
 2 Status of the covering runs
 =============================

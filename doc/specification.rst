@@ -787,8 +787,37 @@ retire queue and ALU at the centre, and the MBIST controller near the centre,
 which uses the same bank-side registers as the counter store. Each bank's
 address and write-data registers sit at the south end of its pin channel.
 The two log macros stand side by side at the south edge of the centre
-section, with the response builder and the egress FIFO beside them under the
-egress pins.
+section, and the counter store's retire queue and ALU east of them. The
+plan puts the response builder and the egress FIFO under the egress pins
+(161 to 224 um) as well.
+
+Global placement follows the plan except at the two ends. The combiner
+stands in the west end and under pairs 1 and 2 (x = 19 to 121 um in run 18).
+The east end holds the egress FIFO, the response builder and the 156 host_clk
+registers (x = 274 to 326 um), which toggle with every response, so it is not
+low-power logic only. Its supply is judged by the IR analysis of the layout
+as placed (section 6.3). The output buffers on the egress pins carry the
+egress outputs west to the pins.
+
+The planned position of the egress was tried with a placement region for
+global placement, flush with the bank row's east end and as wide as the
+egress needs at the placement density (flow option KATUN_EGRESS_REGION,
+off). Its members are found in the netlist by module path (u_egress,
+u_builder), by clock (host_clk) and by connectivity. At the placement
+density the cells fill most of the free area, so the region only decides
+which logic takes the east end, and with the egress out of it the counter
+store's pipeline went there. Setup at placement fell from +20.3 ps to
+-119.6 ps, and -29.9 ps remained after the tree's repair. Against the log
+macros the loss was larger (run 20). The egress under its pins is therefore
+not met in this release.
+
+Every output gets a buffer of its own placed on its pin, just inside the
+core. The port buffers that the flow inserts before global placement are
+moved there after it, and each scan chain end, which is stitched after the
+ports are buffered and would otherwise drive its scan_out pin from its last
+flop, gets a new BUFx4. The wire from the register to the port buffer is
+then the resizer's to repair against the kit's 320 ps input slew limit, and
+the constraints set the same limit on every output for the port's own net.
 
 5.3 Pins
 --------
@@ -812,34 +841,133 @@ East   none                                             0
 
 A span is 130 or 38 pitches. The ingress pins are centred over the 70 um
 centre section, where the bank row leaves the north edge free. The egress
-pins start just east of the log macros and run along the south band, next
-to the response builder and the egress FIFO. The west pins are centred on
+pins start just east of the log macros and run along the south band, with
+an output buffer on each pin (section 5.2). The west pins are centred on
 the 73 um height.
 
 5.4 Clock tree and routing
 --------------------------
 
-Each clock gets its own tree of BUFx12 cells, with the clock wire estimated
-on M5. The tree builder gives the root net of every tree a rule of double
-spacing, and each clock gate starts a tree of its own. The rule is kept on
-the trunks of core_clk and host_clk (20 nets) and cleared from the 526 nets
-below the clock gates, whose subtrees are short and local. With the rule on
-them, the detailed router's first pass took four times as long on a cut of
-the design (run 09). Signals route on M2 to M7 and clocks on M4 to M7.
+core_clk enters at the middle of the north edge (x = 150 um) and clocks
+11,673 registers and 10 macros. 10,834 of the registers and every macro sit
+behind one of 275 clock gates, so the root itself drives 839 registers and
+the 275 gates. The flow's clock tree script builds the tree in three steps:
+branch buffers placed from the floorplan, the tree builder's tree from the
+pin to the branch buffers and one subtree below each, and a balance step
+that delays early gates and branches. The bank macros are found by master,
+the gates by cell type and the branches by section, and only the s2_entry
+registers of the last part of this section are taken by name. In the
+release the core_clk registers arrive within 75.3 ps at SS on the global routes of the tree (450.7 to 526.0 ps,
+run 21), above the 60 ps goal at SS.
+
+Every clock gate is first placed at the centroid of the registers or the
+macro that it clocks, so that each gated subtree is short. The root's sinks
+are then split into ten branches, by the sections of section 5.2 (pair 1
+with the west end, pair 2, centre, pair 3, pair 4 with the east end) and,
+at the south edge of the bank row (y = 29.8 um), into north and south. A
+gate counts where its registers are. The bank row's south edge is taken as
+the branch line because the channel registers stand in the pin channels
+just above it and the south band, 27 um high, lies below it. Each branch
+gets a BUFx12 on that line at the centroid of its registers, and the tree
+builder, with BUFx12 only and its own sink clustering, builds the tree from
+the pin to the branch buffers and one subtree below each. The script places
+no trunk repeaters; the tree builder chooses the path from the pin to the
+branch buffers. The branches are given below for release 1.2's candidate (run 21), with
+the registers behind gates counted.
+
+============ =========== =========== ==================
+Branch       Root sinks  Registers   Centroid x, y (um)
+============ =========== =========== ==================
+pair1_south  43          3,123       48.1, 18.6
+pair1_north  19          145         49.6, 58.9
+pair2_south  4           280         97.2, 26.3
+pair2_north  15          141         93.1, 59.3
+centre_south 62          1,052       175.4, 22.5
+centre_north 718         2,380       143.3, 45.2
+pair3_south  82          673         210.0, 17.6
+pair3_north  10          136         206.6, 59.4
+pair4_south  86          1,333       271.5, 19.7
+pair4_north  75          2,422       296.2, 35.8
+============ =========== =========== ==================
+
+The north branches of the pairs have their centroids about 29 um above the
+branch line and pair 4's north branch lies in the east end, so their
+subtrees are the longest.
+
+A gate is still clocked ahead of its registers by the delay of its own
+subtree, and the tree builder balances it for that delay by an estimate.
+On run 18's placement that estimate left the registers 99 ps apart on the
+global routes, against 88 ps for release 1.1's tree (run 20). The flow
+therefore routes the design globally after the tree, times the registers in
+groups (those of one gate, and those of one branch that have no gate),
+delays every group to the latest group of its branch, then every branch to
+the latest branch, and trims the last delay of each branch to the size that
+brings it nearest. A delay is a BUFx4 ahead of the gate, of the first
+buffer of the registers without a gate, or of the branch buffer, and the
+release has 184 of them. Balancing to the latest group adds latency
+but no group is left early, which is what gave hold failures into the
+macros. The gates stay at the top of their subtrees and are clocked 40 to
+200 ps before their registers, so the enable paths of the gates are the
+tightest paths that start at a register; the s2_entry registers below are
+clocked early for that reason.
+
+The tree builder gives every level above the leaves a rule of double
+spacing. The rule is kept on every net that no clock gate drives and
+cleared from the nets below the gates, because those subtrees are short and
+local, and with the rule on them the detailed router's first pass took four
+times as long on a cut of the design (run 09, with 526 nets cleared). The
+leaf nets, the nets below the gates and the balance step's delay nets have
+no rule. Signals route on M2 to M7 and clocks on M4 to M7.
+
+On run 21's routed database before the ECO stage, 127 clock nets with
+1,383 um of wire keep the rule and 2,606 clock nets with 66,865 um of wire
+have none. Coupling onto the latter is not bounded by spacing, and no
+crosstalk analysis was made.
+
+host_clk keeps the tree builder's own tree from its pin on the south edge
+(x = 192.5 um). Because the egress stands in the east end (section 5.2),
+the host_clk registers are at x = 274 to 324 um (run 21), not under the pin, and host_clk is
+not local to the egress in this release.
+
+The latency of each clock at the release's sinks is given below (run 21, the tree's database timed on its global routes at SS).
+
+============ ====================== ======= ============= =============
+Clock        Sinks                  Count   Mean (ps)     Range (ps)
+============ ====================== ======= ============= =============
+core_clk     flops                  11,670  476.5         450.7 to 526.0
+core_clk     macros                 10      464.6         451.2 to 474.3
+host_clk     flops                  156     184.4         181.5 to 188.5
+============ ====================== ======= ============= =============
+
+The same tree gave a spread of 56.7 ps on run 18's placement (run 20, try
+3), and 75.3 ps on this placement, where the output buffers stand on their
+pins. The mean latency of the core_clk flops is 85 ps above release 1.1's
+tree on run 18's placement (391.4 ps), because every group is delayed to
+the latest. The chip's budgets for core_clk take these figures, or the
+release's clock figures once its extracted run is made.
+
+The registers that are clocked early on purpose are listed below. Their
+clock nets are named early_clknet_*, and the clock figures list them apart
+and leave them out of the spread.
+
+============== ===== ===================== ======================================
+Registers      Count Clock                 Reason
+============== ===== ===================== ======================================
+s2_entry       3     one BUFx4 from the    the set and way decode of s2_entry
+                     stage-2 gate's output drives the enable of every tag gate,
+                                           and their inputs have over 700 ps of
+                                           setup slack
+============== ===== ===================== ======================================
+
+In the release s2_entry arrives at 451.4 ps at SS on the tree's global routes, 25 ps before the mean
+of the other registers (run 21). Hold on its outputs is
+repaired with the rest.
 
 After the tree, setup is repaired to a margin of 30 ps and hold to 10 ps,
 and on the global routes setup is repaired to 15 ps and hold to 10 ps. The
 margins cover what the global routes and the detailed routes take from the
 estimates of the stage before (140 ps and 30 ps of setup in run 10). The
 repair may size the scan flops, which the swap makes SDFHx1 throughout.
-
-The clock gates of the in-flight table's tags sit at the top of their own
-subtrees, so they are clocked about 110 ps before the registers below them
-(run 10). Their enables are decoded from s2_entry, which itself sits below
-the stage-2 gate. The s2_entry registers are therefore driven by one BUFx4
-from the output of the stage-2 gate, which clocks them about 80 ps earlier
-than the other stage-2 registers. Their inputs have more than 700 ps of
-setup slack, and hold on their outputs is repaired with the rest.
 
 6 Bumps and power
 =================

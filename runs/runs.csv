@@ -58,3 +58,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18_views,342f340,eco,14.3,0.0,13.5,,0,8656,make signoff NUM_CORES=8 in the same clone in 2493 s with the stages up to date: Liberty output tables from the block at the pin; read-back 6277 of 6277 at every port and both corners; SIGNOFF PASS 29 passed; release 1.1.1
 18_release,342f340,eco,14.3,0.0,13.5,,0,8656,signoff run --release -j 6 in 893 s: SIGNOFF PASS 29 passed with lock; figures equal to run 17
 19_probe,30c7625+,grt,11.3,0.0,10.0,0,,,output port buffers on their pins and chain ends buffered with set_max_transition 320 on outputs at four threads: worst output pin slew 43.5 ps at placement (562.4 ps before); not routed
+20_region_A,3b1dd2d+,cts,9.6,0.0,6.9,,,,egress region 160.4-242.5 um for global placement: setup -159.3 ps at placement; tree repair reached +9.6 ps and hold +6.9 ps (release 1.1 tree)
+20_region_D,3b1dd2d+,cts,-29.9,-76.0,10.0,,,,egress region flush with the bank row (203.5-271.9 um): setup -119.6 ps at placement and -29.9 ps after the tree repair; region left out
+20_tree_try3,3b1dd2d+,grt,15.5,0.0,10.0,0,,,designed core_clk tree on run 18's placement at four threads: spread 56.7 ps at SS on global routes (reference 87.7 ps); 959 hold buffers in the tree repair (1197)
+21_grt,9ebad51,grt,1.7,0.0,10.0,0,,,clean build of release 1.2's flow at eight threads: 0 open supply pins and worst output pin slew 43.6 ps at placement; tree spread 75.3 ps at SS on global routes
+21_route,9ebad51,route,,,,,0,,detailed route 0 violations in 4336 s; 523930 um of wire

@@ -1,0 +1,105 @@
+.. ----------------------------------------------------------------------------
+.. 21_release_candidate.rst  Clean build of release 1.2's flow
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run 21: Clean Build of Release 1.2's Flow (candidate)
+=====================================================
+
+1 Commands
+==========
+
+On 2026-12-23, in a new clone beside the locked folder, with an empty build
+folder and eight threads:
+
+- ``make eco NUM_CORES=8``, started at commit 3acfb8f. Commit 9ebad51
+  changes only the four ECO scripts, and the clone was moved to it while
+  detailed routing ran, before the ECO stage began, so every stage ran on
+  the files of 9ebad51.
+- The clock figures of the tree's database on its global routes, at SS
+  (``scripts/clock_figures.tcl``, run outside make on ``4_cts.odb``).
+- A clock net census of the routed database before the ECO stage (nets
+  with and without the double-spacing rule, and their wire).
+- ``.ci/run`` on 9ebad51 in a separate clean clone with an empty HOME and
+  environment: rc 0 in 659 s.
+
+The same flow at eight threads in the main checkout (trial E of run 20)
+gave the same figures up to global routing, to the last digit.
+
+2 Results to Global Route
+=========================
+
+The stage times and figures below come from the stage logs and the
+placement checks.
+
+====================== ========== ==============================================
+Stage                  Time (s)   Figures
+====================== ========== ==============================================
+synth                  65         47,341 cells after the scan swap
+floorplan              50         utilization 50.0%
+place                  225        setup +20.3 ps, hold -12.5 ps (ideal clocks);
+                                  0 open supply pins; 1,016 spare supply pins
+                                  joined; 132 port buffers moved onto their
+                                  pins and 16 added at chain ends; worst
+                                  output pin slew 43.6 ps (trial E)
+cts                    442        184 delay buffers; setup +11.1 ps and hold
+                                  +5.6 ps after the tree's repair
+grt                    350        no overflow; setup -55.8 ps before and
+                                  +1.7 ps after the repair, hold +10.0 ps
+route                  4,336      0 violations, 523,930 um of wire
+final                  231
+====================== ========== ==============================================
+
+The clock figures of the tree, on its global routes at SS, are given below.
+
+================================ ======= ========= =====================
+Sinks                            Count   Mean (ps) Range (ps)
+================================ ======= ========= =====================
+core_clk flops                   11,670  476.5     450.7 to 526.0
+core_clk macros                  10      464.6     451.2 to 474.3
+host_clk flops                   156     184.4     181.5 to 188.5
+s2_entry, early on purpose       3       451.4     451.3 to 451.4
+================================ ======= ========= =====================
+
+The spread of 75.3 ps misses the 60 ps goal; the same tree gave 56.7 ps on
+run 18's placement (run 20, try 3). The worst setup path after the
+global-route repair runs from s2_entry to a tag gate's enable: the balance
+step delayed the stage-2 gate, so s2_entry launches at 477.7 ps while the
+tag gate captures at 356.0 ps (row DR-40).
+
+3 Against Release 1.1.1
+=======================
+
+The figures below compare run 18 (release 1.1.1) with this run as far as it
+went.
+
+============================== ================== ==================
+Figure                         Release 1.1.1      Run 21
+============================== ================== ==================
+Setup at placement (ideal)     +20.0 ps           +20.3 ps
+Open supply pins at placement  6,888              0
+Worst output slew at the pins  562.4 ps (place)   43.6 ps (place)
+Tree spread, SS, global routes 87.7 ps            75.3 ps
+Mean core_clk latency, SS      391.4 ps           476.5 ps
+Setup after the grt repair     +14.5 ps           +1.7 ps
+Hold after the grt repair      +10.0 ps           +10.0 ps
+Detailed route                 3,363 s, 0 viol.   4,336 s, 0 viol.
+Wire after detailed route      522,819 um         523,930 um
+Clock nets without the rule    526                2,606 (66,865 um)
+============================== ================== ==================
+
+The ECO stage's first session repaired the routed database from -60.4 ps
+of setup and -7.8 ps of hold (slow and fast corners, extracted) to +11.3
+ps and +10.0 ps on estimates. Its first route freed 95 changed signal nets,
+6 clock nets that it had split and 174 signal nets over new pins, and kept
+the wires of 31 clock nets over new pins. The stage had not ended when
+this record was written.
+
+4 Not Done
+==========
+
+The ECO stage's routes, the extraction after them, the views, the
+sign-off, the record of its figures, the release run and the project's
+own checks on this build were not finished, so release 1.2 is not signed
+off. The own-faults cases for open supply pins and output slews were run
+on run 18's data only.

@@ -33,6 +33,21 @@ exited 0 after 41 min 33 s with the views written again, and
 PASS with 29 checks passed, the lock check among them
 (`runs/18_clean_build.rst`).
 
+**Release 1.2 is not signed off yet.** Its flow is on main: every
+output's buffer on its pin with a 320 ps limit on the outputs, the spares'
+and every cell's supply pins joined in placement with a check on them, a
+core_clk tree designed from the floorplan (Katun-AOE Specification,
+section 5.4), and an ECO route that frees only what the ECO changed. Its
+clean build (run 21, commit 9ebad51, eight threads, an empty build folder
+beside the locked folder) passed placement with 0 open supply pins and a
+worst output slew of 43.6 ps at the pins, the tree and global routing with
+no overflow and +1.7 ps of setup after the repair, and detailed routing
+with 0 violations in 4,336 s; its ECO stage and sign-off had not ended when
+this was written (`runs/21_release_candidate.rst`). The egress is still in
+the east end rather than under its pins (row DR-34), and the tree's spread
+is 75.3 ps against a goal of 60 ps. Until 1.2 is signed off, the chip
+should take release 1.1.1.
+
 Each release rebuilds from its commit: in a clean clone with the locked
 folder beside it, `git checkout 342f340` (release 1.1.1), `5b785fc`
 (release 1.1) or `5f7f465` (release 1.0), and `make signoff NUM_CORES=8`
@@ -81,7 +96,7 @@ run 18 (`runs/18_clean_build.rst`). Release 1.0's figures are in
 | Detailed route | no violation | 0 violations, 0 shorts, 0 opens, 523,835 um of wire | release run, routing |
 | DRC, LVS | clean | DRC 3 of 3 items (258 rules of the deck); LVS 7 of 7 items, 0 shorts, 0 opens | release run, drc and lvs |
 | Clock slew | 60 ps at TT | 47.7 ps | release run, clocks |
-| Data slew | 0.32 ns | at most 0.318 ns at every cell pin, met at every corner; **missed at output pins**: with 5 fF, 11 outputs at SS and 3 at FF exceed 320 ps (scan_out[10] 426.8 ps at SS), open (row DR-33, `signoff/pending`) | release run, electrical; output pins from run 18's Liberty view read-back |
+| Data slew | 0.32 ns | at most 0.318 ns at every cell pin, met at every corner; **missed at output pins**: with 5 fF, 11 outputs at SS and 3 at FF exceed 320 ps (scan_out[10] 426.8 ps at SS), open in 1.1.1 and fixed in 1.2's flow (row DR-33) | release run, electrical; output pins from run 18's Liberty view read-back |
 | Port buffers | every port behind a buffer | every port buffered | release run, electrical |
 | Equivalence, RTL match, crossings, structure | pass | equiv 6 of 6, rtl 6 of 6, crossings 9 of 9, structure 7 of 7 | release run |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | 16 chains, 11,811 of 11,811 flops on chains and 18 tied spare flops off them, 1,033 shift cycles matched; four-state reset passes; MBIST fails on both planted macro faults | `make netlist-checks` |
@@ -98,39 +113,35 @@ one colour scale from 0 to 3% of the supply.
 ## Open items
 
 Every check of the sign-off and release runs of runs 17 and 18 passed.
-`signoff/pending` holds one row of the project's own, outside the
-sign-off's keys: the output slew miss below. The following are open.
+`signoff/pending` holds no row of the project's own; any such row takes a
+key without a colon. The following are open.
 
 - With the specification's 5 fF at the pin, 11 outputs at SS and 3 at FF
-  have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS),
-  in both releases 1.1 and 1.1.1. The host output registers, their port
-  buffers and the egress FIFO stand at x = 274 to 326 um, east of the
-  egress pins and of the place that section 5.2 of the specification gives
-  them, and each scan chain end drives its scan_out pin directly. The
-  constraints set no slew limit on a port, so neither the resizer nor the
-  sign-off saw it. Release 1.1.1's Liberty views give these slews to the
-  chip (Integration Notes, section 8.2). Run 19, a probe to global route,
-  moved every output's buffer onto its pin, buffered the chain ends and
-  limited the outputs to 320 ps: the worst slew at a pin fell to 43.5 ps
-  at placement, with no overflow and +11.3 ps of setup at global route. It
-  needs a new run from synthesis (row DR-33).
-- The ECO stage's second route frees every net of a cell within 1 um of a
-  new or moved cell, 20,654 nets in run 17 for 2,372 hold buffers, and
-  takes 5,312 s with one stop on a pin without access (DRT-1231). Clock
-  leaves are among the freed nets, which is how that route cost 8.8 ps of
-  hold (+16.0 ps before it, +7.2 ps after it) that the last session's
-  threshold-voltage steps then gave back. A narrower freeing rule that
-  keeps the clock nets' wires would shorten the route and keep the margin.
-- The spare gates and tie cells carry dont_touch from placement, and
-  global_connect skips them (ODB-0383), so their 980 supply pins stay open
-  in the placed and routed databases until the ECO stage's first session
-  joins them. Joining them in flow/spare_cells.tcl itself needs a new run
-  from placement. The placement checks and the early sign-off do not check
-  each cell's supply pins, so they did not see it.
-- The clock tree is the tree builder's: the core_clk flops' arrival spreads
-  over 91.7 ps (331.5 to 423.2 ps) at SS in run 17. A trunk along the long axis with
-  balanced branches was not tried, since routing converged and global route
-  ended with no overflow without it.
+  have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS)
+  in releases 1.1 and 1.1.1 (row DR-33). Release 1.2's flow places every
+  output's buffer on its pin, buffers each chain end and limits the
+  outputs to 320 ps, and the view read-back now fails any output above
+  320 ps at SS or FF (on release 1.1.1's views it fails those 14 outputs).
+  Run 21 gave at most 43.6 ps at the pins at placement; the routed and
+  extracted figure needs the end of its ECO stage and sign-off.
+- The egress FIFO, the response builder and the host_clk registers stand
+  in the east end, x = 274 to 324 um, not under the egress pins (row
+  DR-34), so host_clk is not local to its pin either. A placement region
+  under the pins cost 120 ps of setup at placement and left -29.9 ps
+  after the tree's repair (run 20); it is a flow option, off.
+- core_clk's designed tree spreads the flops over 75.3 ps at SS on the
+  tree's global routes in run 21 (450.7 to 526.0 ps), against a goal of
+  60 ps. Three designs were tried (run 20): 99.3, 63.5 and 56.7 ps on run
+  18's placement, and the best is the release's. Its mean latency is about
+  85 ps higher than release 1.1's tree. The extracted figure needs run 21's
+  views.
+- The balance step delays the stage-2 gate, so the s2_entry registers no
+  longer launch ahead of the tag gates that they feed, and that enable
+  path is the worst setup path at global route (+1.7 ps after the repair,
+  row DR-40).
+- The ECO route's new freeing rule routed run 18's second round in 3,484 s
+  at four threads, freeing 5,092 nets and no unchanged clock net (20,654
+  before); its time in a full ECO stage at eight threads comes with run 21.
 - Flat timing drives each copy's clock ports from the constraints' own
   driving cell. The chip's tree sets the real slew at each copy's clock
   pin, and the block's tree splits right at that pin, so a slower slew
@@ -157,11 +168,14 @@ sign-off's keys: the output slew miss below. The following are open.
 ## Not checked
 
 - Crosstalk. No check of the sign-off measures it and the specification
-  sets no target for it, so it is no miss with a figure. Note that
-  `flow/post_cts.tcl` clears the tree builder's double-spacing rule on the
-  526 clock nets below the clock gates (runs 09 and 10), because the rule
-  slowed the detailed router more than twofold; coupling onto those nets is
-  therefore not bounded by spacing, and no analysis of it was made.
+  sets no target for it, so it is no miss with a figure. The clock nets
+  below the clock gates, the leaf nets and the balance step's delay nets
+  carry no double-spacing rule, because the rule slowed the detailed
+  router more than twofold (runs 09 and 10): in release 1.1.1 526 nets, and
+  in run 21's routed database before the ECO 2,606 clock nets with
+  66,865 um of wire, against 127 nets and 1,383 um that keep the rule.
+  Coupling onto them is not bounded by spacing, and no analysis of it was
+  made.
 
 ## Tools
 
