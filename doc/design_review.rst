@@ -436,8 +436,9 @@ that covers it.
        buffer at each chain end. The view read-back fails any output above
        320 ps at the pin at SS or FF with 5 fF.
      - run 19, a probe to global route; run 21 (release 1.2's
-       flow): at most 43.6 ps at the pins at placement; the routed and
-       extracted figure is open until its sign-off
+       flow): at most 43.6 ps at the pins at placement and 46.7 ps at
+       SS on the routed, extracted database before the ECO stage; the
+       read-back of 1.2's views is open until its sign-off
    * - DR-34
      - The egress FIFO, the response builder and the host output registers
        stand in the east end (x = 274 to 326 um), not beside the log macros

@@ -20,6 +20,10 @@ folder and eight threads:
   (``scripts/clock_figures.tcl``, run outside make on ``4_cts.odb``).
 - A clock net census of the routed database before the ECO stage (nets
   with and without the double-spacing rule, and their wire).
+- The slew at every output pin on the routed database before the ECO
+  stage, with its extracted parasitics, the func constraints (5 fF at each
+  output) and the slow corner: at most 46.7 ps (m_axis_tdata[66]), none
+  above 320 ps.
 - ``.ci/run`` on 9ebad51 in a separate clean clone with an empty HOME and
   environment: rc 0 in 659 s.
 
@@ -78,7 +82,8 @@ Figure                         Release 1.1.1      Run 21
 ============================== ================== ==================
 Setup at placement (ideal)     +20.0 ps           +20.3 ps
 Open supply pins at placement  6,888              0
-Worst output slew at the pins  562.4 ps (place)   43.6 ps (place)
+Worst output slew at the pins  562.4 ps (place)   43.6 ps (place),
+                               426.8 ps (views)   46.7 ps (routed, SS)
 Tree spread, SS, global routes 87.7 ps            75.3 ps
 Mean core_clk latency, SS      391.4 ps           476.5 ps
 Setup after the grt repair     +14.5 ps           +1.7 ps

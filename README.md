@@ -122,8 +122,9 @@ key without a colon. The following are open.
   output's buffer on its pin, buffers each chain end and limits the
   outputs to 320 ps, and the view read-back now fails any output above
   320 ps at SS or FF (on release 1.1.1's views it fails those 14 outputs).
-  Run 21 gave at most 43.6 ps at the pins at placement; the routed and
-  extracted figure needs the end of its ECO stage and sign-off.
+  Run 21 gave at most 43.6 ps at the pins at placement and 46.7 ps at SS
+  on its routed, extracted database before the ECO stage; the read-back of
+  1.2's views needs the end of its ECO stage.
 - The egress FIFO, the response builder and the host_clk registers stand
   in the east end, x = 274 to 324 um, not under the egress pins (row
   DR-34), so host_clk is not local to its pin either. A placement region
