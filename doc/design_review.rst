@@ -520,10 +520,13 @@ that covers it.
        than the tag gates that capture their decode: 477.7 ps against
        356.0 ps at global route, and the enable path is the worst setup
        path (+1.7 ps after the global-route repair, against +14.5 ps in
-       release 1.1).
-     - minor
-     - Open. The ECO stage's threshold-voltage swaps cover the path.
-     - run 21 at global route
+       release 1.1). After the ECO stage's first route and its swaps the
+       tag gate enables are the worst setup paths, at -42.4 ps at SS.
+     - serious
+     - Open. The stage-2 gate is to be left out of the balance delays, so
+       that s2_entry launches ahead of the tag gates, or the tag gates
+       balanced for it; the ECO stage's swaps cannot recover it.
+     - run 21, global route and the ECO stage's first round
 
 2 Status of the covering runs
 =============================

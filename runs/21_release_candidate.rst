@@ -96,12 +96,36 @@ Wire after detailed route      522,819 um         523,930 um
 Clock nets without the rule    526                2,606 (66,865 um)
 ============================== ================== ==================
 
-The ECO stage's first session repaired the routed database from -60.4 ps
-of setup and -7.8 ps of hold (slow and fast corners, extracted) to +11.3
-ps and +10.0 ps on estimates. Its first route freed 95 changed signal nets,
-6 clock nets that it had split and 174 signal nets over new pins, and kept
-the wires of 31 clock nets over new pins. The stage had not ended when
-this record was written.
+The ECO stage's figures so far are given below, from its KATUN lines
+(setup at SS and hold at FF, on extracted parasitics where named).
+
+========================== ============== ============== ==================
+Step                       Setup          Hold           Run 18
+========================== ============== ============== ==================
+routed, extracted          -60.4 ps       -7.8 ps        -65.8 / +2.6 ps
+round 1 repaired (est.)    +11.3 ps       +10.0 ps       +11.8 / +10.0 ps
+round 1 routed, extracted  -119.7 ps      +2.4 ps        -58.3 / -0.2 ps
+after 45 swaps             -52.4 ps       +2.4 ps        -8.9 / -0.2 ps
+round 2 hold repair        -42.4 ps       +14.4 ps       +8.5 / +16.0 ps
+========================== ============== ============== ==================
+
+Round 1's route freed 95 changed signal nets, 6 clock nets that it had
+split and 174 signal nets over new pins, kept the wires of 31 clock nets
+over new pins, and took 3,603 s with one stop (u_egress.g_word[2].word[15]
+_reg/D, net response_data[15]), against 1,743 s and 3,387 freed nets in run
+18. Round 2 added 2,381 hold buffers and freed 2,376 changed signal nets,
+2,603 signal nets over new pins and no clock net, keeping the wires of 516
+clock nets over new pins (20,654 nets freed in run 17).
+
+After the swaps the worst setup paths end at the enables of the table's tag
+gates (-42.4 ps at u_table.gen_set[6].gen_way[1].u_tag_gate, then -36.7
+and -34.4 ps), read on round 1's database with its extraction at SS. They
+start at s2_entry, which the balance step made late (row DR-40), and no
+swap or route of the ECO stage recovers that much. The fix belongs in the
+tree: leave the stage-2 gate out of the balance delays, so that s2_entry
+launches ahead of the tag gates as in release 1.1, or balance the tag gates
+for it. The stage was still running its second route when this record was
+written.
 
 4 Not Done
 ==========

@@ -42,8 +42,9 @@ clean build (run 21, commit 9ebad51, eight threads, an empty build folder
 beside the locked folder) passed placement with 0 open supply pins and a
 worst output slew of 43.6 ps at the pins, the tree and global routing with
 no overflow and +1.7 ps of setup after the repair, and detailed routing
-with 0 violations in 4,336 s; its ECO stage and sign-off had not ended when
-this was written (`runs/21_release_candidate.rst`). The egress is still in
+with 0 violations in 4,336 s. Its ECO stage then left the tag gates'
+enable paths at -42.4 ps of setup at SS (row DR-40), so this build cannot
+be signed off (`runs/21_release_candidate.rst`). The egress is still in
 the east end rather than under its pins (row DR-34), and the tree's spread
 is 75.3 ps against a goal of 60 ps. Until 1.2 is signed off, the chip
 should take release 1.1.1.
@@ -137,9 +138,11 @@ key without a colon. The following are open.
   85 ps higher than release 1.1's tree. The extracted figure needs run 21's
   views.
 - The balance step delays the stage-2 gate, so the s2_entry registers no
-  longer launch ahead of the tag gates that they feed, and that enable
-  path is the worst setup path at global route (+1.7 ps after the repair,
-  row DR-40).
+  longer launch ahead of the tag gates that they feed. That enable path is
+  the worst setup path at global route (+1.7 ps after the repair) and,
+  after the ECO stage's first route and swaps, -42.4 ps at SS (row DR-40),
+  so run 21's database cannot be signed off. The tree needs the stage-2
+  gate left out of the balance delays before release 1.2's next build.
 - The ECO route's new freeing rule routed run 18's second round in 3,484 s
   at four threads, freeing 5,092 nets and no unchanged clock net (20,654
   before); its time in a full ECO stage at eight threads comes with run 21.
