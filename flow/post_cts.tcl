@@ -266,6 +266,18 @@ dict for {group pins} $group_pins {
         dict set latest $branch $time
     }
 }
+# The stage-2 gate also clocks the s2_entry registers, which must launch
+# ahead of the tag gates that their decode enables. Its delay therefore
+# goes below the gate, at the first buffer of its subtree, so that the
+# early clock taken from the gate's output further down stays early.
+set s2_gate ""
+foreach cell [get_cells s2_entry*_reg] {
+    set s2_gate [lindex [clock_parents [[sta::sta_to_db_inst $cell] findITerm CLK]] 1]
+}
+if {$s2_gate eq ""} {
+    error "post_cts.tcl: no clock gate above the s2_entry registers"
+}
+
 set gate_inputs [dict create]
 set unbalanced 0
 set gate_pins [dict create]
@@ -273,7 +285,16 @@ set gate_targets [dict create]
 dict for {group pins} $group_pins {
     set inst [$block findInst $group]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        dict set gate_inputs $group [$inst findITerm CLK]
+        set input [$inst findITerm CLK]
+        if {$group eq $s2_gate} {
+            set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] \
+                           [$inst findITerm GCLK]]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                error "post_cts.tcl: the stage-2 gate does not drive one buffer"
+            }
+            set input [lindex $loads 0]
+        }
+        dict set gate_inputs $group $input
     } else {
         # The tree builder drives a branch's registers without a gate from a
         # subtree of their own, whose first buffer takes the delay.
