@@ -523,10 +523,12 @@ that covers it.
        release 1.1). After the ECO stage's first route and its swaps the
        tag gate enables are the worst setup paths, at -42.4 ps at SS.
      - serious
-     - Open. The stage-2 gate is to be left out of the balance delays, so
-       that s2_entry launches ahead of the tag gates, or the tag gates
-       balanced for it; the ECO stage's swaps cannot recover it.
-     - run 21, global route and the ECO stage's first round
+     - The balance step puts the stage-2 gate's delay below the gate, at
+       the first buffer of its subtree, so that the early clock of
+       s2_entry is taken ahead of it.
+     - run 21 shows the fault; run 22 to global route: s2_entry at
+       419.2 ps against 451.4 ps, setup +13.6 ps after the repair against
+       +1.7 ps; not yet routed
 
 2 Status of the covering runs
 =============================

@@ -904,7 +904,10 @@ delays every group to the latest group of its branch, then every branch to
 the latest branch, and trims the last delay of each branch to the size that
 brings it nearest. A delay is a BUFx4 ahead of the gate, of the first
 buffer of the registers without a gate, or of the branch buffer, and the
-release has 184 of them. Balancing to the latest group adds latency
+release candidate (run 21) has 184 of them. The stage-2 gate's delay is
+placed below the gate, at the first buffer of its subtree, so that the
+early clock of the s2_entry registers, taken from the gate's output, stays
+ahead of it (run 22). Balancing to the latest group adds latency
 but no group is left early, which is what gave hold failures into the
 macros. The gates stay at the top of their subtrees and are clocked 40 to
 200 ps before their registers, so the enable paths of the gates are the

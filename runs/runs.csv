@@ -63,3 +63,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20_tree_try3,3b1dd2d+,grt,15.5,0.0,10.0,0,,,designed core_clk tree on run 18's placement at four threads: spread 56.7 ps at SS on global routes (reference 87.7 ps); 959 hold buffers in the tree repair (1197)
 21_grt,9ebad51,grt,1.7,0.0,10.0,0,,,clean build of release 1.2's flow at eight threads: 0 open supply pins and worst output pin slew 43.6 ps at placement; tree spread 75.3 ps at SS on global routes
 21_route,9ebad51,route,,,,,0,,detailed route 0 violations in 4336 s; 523930 um of wire
+22_grt,813bad0,grt,13.6,0.0,9.6,0,,,stage-2 gate delay below the gate: s2_entry at 419.2 ps (451.4); spread 77.3 ps at SS on global routes; not routed

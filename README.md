@@ -141,8 +141,11 @@ key without a colon. The following are open.
   longer launch ahead of the tag gates that they feed. That enable path is
   the worst setup path at global route (+1.7 ps after the repair) and,
   after the ECO stage's first route and swaps, -42.4 ps at SS (row DR-40),
-  so run 21's database cannot be signed off. The tree needs the stage-2
-  gate left out of the balance delays before release 1.2's next build.
+  so run 21's database cannot be signed off. The balance step now puts
+  the stage-2 gate's delay below the gate: at global route this gave +13.6
+  ps of setup after the repair, against +1.7 ps, with s2_entry at 419.2 ps
+  (run 22). Release 1.2 needs a new build from the tree stage with it,
+  then its ECO stage and sign-off.
 - The ECO route's new freeing rule routed run 18's second round in 3,484 s
   at four threads, freeing 5,092 nets and no unchanged clock net (20,654
   before); its time in a full ECO stage at eight threads comes with run 21.
