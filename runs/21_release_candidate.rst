@@ -124,8 +124,9 @@ start at s2_entry, which the balance step made late (row DR-40), and no
 swap or route of the ECO stage recovers that much. The fix belongs in the
 tree: leave the stage-2 gate out of the balance delays, so that s2_entry
 launches ahead of the tag gates as in release 1.1, or balance the tag gates
-for it. The stage was still running its second route when this record was
-written.
+for it. The stage's second route was still running when the work on this run
+ended, and it was stopped unfinished; run 22 carries the fix to global
+route.
 
 4 Not Done
 ==========
