@@ -54,8 +54,9 @@ route                  4,336      0 violations, 523,930 um of wire
 final                  231
 ====================== ========== ==============================================
 
-The placed layout is ``runs/katun_aoe_placed_run21.png`` (the flow's
-placement picture, scaled down).
+The placed layout is ``runs/katun_aoe_placed_run21.png`` and the routed
+layout before the ECO stage ``runs/katun_aoe_routed_run21.png`` (the flow's
+pictures of ``3_place.odb`` and ``6_final.odb``, scaled down).
 
 The clock figures of the tree, on its global routes at SS, are given below.
 

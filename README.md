@@ -69,7 +69,10 @@ in its commit.
 
 ## Targets and results
 
-Every figure below is from run 17 at commit 5b785fc
+The table is release 1.1.1's, the release that is signed off. Release
+1.2's build (run 21 at 9ebad51, run 22 at 813bad0) did not reach sign-off,
+so its figures stand in its run records and the open items below, and its
+misses in `signoff/pending`. Every figure below is from run 17 at commit 5b785fc
 (`runs/17_release.rst`): the release run `signoff run
 signoff/katun_aoe.toml --release` on its ECO database, and the project's
 own checks in its `make signoff`. Run 18 rebuilt that database byte for
@@ -114,8 +117,10 @@ one colour scale from 0 to 3% of the supply.
 ## Open items
 
 Every check of the sign-off and release runs of runs 17 and 18 passed.
-`signoff/pending` holds no row of the project's own; any such row takes a
-key without a colon. The following are open.
+`signoff/pending` holds four rows of the project's own, with keys
+without a colon: the output slews of release 1.1.1, the egress placement,
+the clock spread and release 1.2's setup after run 21's ECO stage. The
+following are open.
 
 - With the specification's 5 fF at the pin, 11 outputs at SS and 3 at FF
   have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS)
