@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 
 
 source [file join [file dirname [info script]] eco_procs.tcl]
+legal_names
 
 eco_summary "routed"
 foreach item [clock_slew_violators] {

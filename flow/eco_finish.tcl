@@ -26,6 +26,10 @@ if {[sta::worst_slack -max -corner slow] < 10.0} {
 # threshold-voltage step keeps every wire, so 12 ps here leaves that
 # difference covered. The setup guard is the second session's.
 hold_vt_slow 12.0 10.0 finish
+if {[llength [slew_violators]] > 0} {
+    slew_vt 12.0 finish
+    eco_summary "finish_slew_vt"
+}
 foreach item [clock_slew_violators] {
     puts "KATUN eco clock_slew_after [join $item { }]"
 }

@@ -46,6 +46,67 @@ proc clock_slew_violators {} {
     return $over
 }
 
+# Nets that carry a clock to a register, a gate or a macro. The data slew
+# repairs leave them to the clock tree's own steps.
+proc clock_carrying {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK clk}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Names that the Verilog and SPEF views cannot carry as they stand
+# Verilog gives nets and instances one name space, and the tree's branch
+# and delay buffers share their names with their output nets. A name with
+# a bracket that is not escaped reads back as a bus bit, so the extraction
+# of such a net or pin is not matched to it (the port buffers of the scan
+# chain ends). The nets and instances are renamed, and their wires and
+# parasitics stay with them.
+proc legal_names {} {
+    set block [ord::get_db_block]
+    set instances 0
+    set nets 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first "\\" $name] < 0 && [regexp {[][]} $name]} {
+            set new [string map {[ _ ] {}} $name]
+            if {[$block findInst $new] ne "NULL"} {
+                error "eco: cannot rename instance $name, $new exists"
+            }
+            $inst rename $new
+            incr instances
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set new ""
+        if {[string first "\\" $name] < 0 && [regexp {[][]} $name]} {
+            set ports [$net getBTerms]
+            if {[llength $ports] == 1} {
+                set new [[lindex $ports 0] getName]
+            } else {
+                set new [string map {[ _ ] {}} $name]
+            }
+        } elseif {[$block findInst $name] ne "NULL"} {
+            set new ${name}_net
+        }
+        if {$new eq "" || $new eq $name} {
+            continue
+        }
+        if {[$block findNet $new] ne "NULL"} {
+            error "eco: cannot rename net $name, $new exists"
+        }
+        $net rename $new
+        incr nets
+    }
+    puts "KATUN eco renamed instances $instances nets $nets"
+}
+
 proc eco_summary {label} {
     set clock_over [clock_slew_violators]
     set worst_clock 0.0
@@ -673,6 +734,9 @@ proc upsize_slew_drivers {} {
             puts "KATUN eco slew_pin $pin not found"
             continue
         }
+        if {[clock_carrying [$iterm getNet]]} {
+            continue
+        }
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
                 dict set drivers [[$other getInst] getName] $pin
@@ -701,7 +765,7 @@ proc slew_nets {} {
     foreach pin [slew_violators] {
         regsub -all {([][])} $pin {\\\1} odb_pin
         set iterm [$block findITerm $odb_pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_carrying [$iterm getNet]]} {
             continue
         }
         dict set nets [[$iterm getNet] getName] 1
@@ -815,6 +879,47 @@ proc repair_hold_extracted {margin guard label} {
     }
     puts "KATUN eco $label hold_buffers $inserted grown $grown undone $undone"
     return [expr {$inserted + $grown}]
+}
+
+# Drivers of data pins still over the slew limit step to a faster
+# threshold voltage, which keeps the footprint and every wire. A step that
+# takes hold at the fast corner below the floor is undone.
+proc slew_vt {hold_floor label} {
+    set block [ord::get_db_block]
+    set stepped 0
+    foreach pin [slew_violators] {
+        regsub -all {([][])} $pin {\\\1} odb_pin
+        set iterm [$block findITerm $odb_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_carrying [$iterm getNet]]} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] match stem flavour]} {
+            puts "KATUN eco slew_vt $pin driver [$inst getName] [$master getName] has no faster flavour"
+            continue
+        }
+        set fast [[ord::get_db] findMaster ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]]
+        if {$fast eq "NULL" || [barred [$fast getName]]} {
+            continue
+        }
+        set hold_before [sta::worst_slack -min -corner fast]
+        $inst swapMaster $fast
+        set hold_after [sta::worst_slack -min -corner fast]
+        if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+            $inst swapMaster $master
+            puts "KATUN eco slew_vt $pin driver [$inst getName] undone for hold"
+            continue
+        }
+        puts "KATUN eco slew_vt $pin driver [$inst getName] [$master getName] to [$fast getName]"
+        incr stepped
+    }
+    puts "KATUN eco $label slew_vt_steps $stepped"
+    return $stepped
 }
 
 # ----------------------------------------------------------------------------

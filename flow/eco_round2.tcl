@@ -49,6 +49,11 @@ if {[sta::worst_slack -max -corner slow] < 5.0} {
 set hold_margin 16.0
 set setup_guard 10.0
 
+# A data pin within 20 ps of the 320 ps limit counts as over it here: the
+# route after this round moves old wires, and in run 21 two pins ended
+# 0.6 ps over the limit at the fast corner after it, with no repair left.
+set_max_transition 300 [current_design]
+
 set clock_leaves [sta_leaves]
 set hold_ends [llength [hold_endpoints $hold_margin]]
 puts "KATUN eco round2 hold_endpoints_below_margin $hold_ends"
@@ -73,6 +78,7 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0 || $hold_ends 
         split_clock_leaf $net_name $data_index eco_slewbuf
         incr data_index
     }
+    set_max_transition 320 [current_design]
     repair_hold_extracted $hold_margin $setup_guard round2
     eco_summary "round2_sized"
     unlock_changed_cells
