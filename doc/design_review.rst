@@ -21,7 +21,8 @@ rows DR-27 to DR-31 by reading release 1.0 (run 15) as a hand-off for
 tapeout, with their fixes in release 1.1 (run 17), and rows DR-32 and DR-33
 by reading every port of release 1.1's views against the block, and rows
 DR-34 to DR-40 by reading release 1.1.1 as a hand-off and from the work on
-release 1.2. The
+release 1.2, and rows DR-41 and DR-42 from a sign-off run on the ECO
+database of release 1.2's first candidate (run 21). The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -526,9 +527,39 @@ that covers it.
      - The balance step puts the stage-2 gate's delay below the gate, at
        the first buffer of its subtree, so that the early clock of
        s2_entry is taken ahead of it.
-     - run 21 shows the fault; run 22 to global route: s2_entry at
+     - run 21 shows the fault (its ECO stage's last session then reached
+       +12.4 ps with 24 more swaps); run 22 to global route: s2_entry at
        419.2 ps against 451.4 ps, setup +13.6 ps after the repair against
-       +1.7 ps; not yet routed
+       +1.7 ps
+   * - DR-41
+     - A sign-off run on run 21's ECO database could not read its netlist:
+       the tree's 10 branch buffers and 184 delay buffers have the names
+       of their own output nets, which Verilog does not allow in one
+       module, so the bench, equivalence, crossing, power and IR checks
+       stopped. The 16 chain-end port buffers and their port nets carry
+       brackets that are not escaped, so their extraction was not matched
+       to them, and with the 194 nets above 220 nets had partial
+       parasitics, in the sign-off and in the ECO stage's own timing.
+     - serious
+     - The ECO stage renames them before its first repair: a net that
+       shares an instance's name takes the suffix _net, and the brackets of
+       the other names become underscores, or the port's own name for a
+       port net.
+     - a trial on run 21's round-1 database (16 instances and 210 nets
+       renamed, no shared name in the written Verilog); release 1.2's
+       sign-off
+   * - DR-42
+     - In the same run two data pins of one 39-load net (net11477, driven
+       by a BUFx12f at SLVT) were at 320.6 ps at FF against the 320 ps
+       limit. They were under 300 ps before the ECO stage's second route,
+       which rerouted the net, and the last session had no slew repair.
+     - medium
+     - The second round repairs data pins over 300 ps, and leaves
+       clock-carrying nets to the tree's steps. The last session steps the
+       driver of a pin still over the limit to a faster threshold voltage,
+       unless hold at FF falls below 12 ps. A driver that is already SLVT
+       at its largest size is left and fails the sign-off.
+     - release 1.2's sign-off
 
 2 Status of the covering runs
 =============================

@@ -118,22 +118,54 @@ _reg/D, net response_data[15]), against 1,743 s and 3,387 freed nets in run
 2,603 signal nets over new pins and no clock net, keeping the wires of 516
 clock nets over new pins (20,654 nets freed in run 17).
 
-After the swaps the worst setup paths end at the enables of the table's tag
-gates (-42.4 ps at u_table.gen_set[6].gen_way[1].u_tag_gate, then -36.7
-and -34.4 ps), read on round 1's database with its extraction at SS. They
-start at s2_entry, which the balance step made late (row DR-40), and no
-swap or route of the ECO stage recovers that much. The fix belongs in the
-tree: leave the stage-2 gate out of the balance delays, so that s2_entry
-launches ahead of the tag gates as in release 1.1, or balance the tag gates
-for it. The stage's second route was still running when the work on this run
-ended, and it was stopped unfinished; run 22 carries the fix to global
-route.
+After round 1's swaps the worst setup paths end at the enables of the
+table's tag gates (-42.4 ps at u_table.gen_set[6].gen_way[1].u_tag_gate,
+then -36.7 and -34.4 ps), read on round 1's database with its extraction
+at SS. They start at s2_entry, which the balance step made late (row
+DR-40). The fix belongs in the tree: leave the stage-2 gate out of the
+balance delays, so that s2_entry launches ahead of the tag gates as in
+release 1.1. Run 22 carries the fix to global route.
 
-4 Not Done
-==========
+4 End of the ECO Stage
+======================
 
-The ECO stage's routes, the extraction after them, the views, the
-sign-off, the record of its figures, the release run and the project's
-own checks on this build were not finished, so release 1.2 is not signed
-off. The own-faults cases for open supply pins and output slews were run
-on run 18's data only.
+The ECO stage was left running when the first version of this record was
+written, and it ran to its end. Its second route took 3,578 s with no
+stop. The last session then read its extraction and made 24 more swaps.
+
+========================== ============== ============== ==================
+Step                       Setup          Hold           Slew pins
+========================== ============== ============== ==================
+round 2 routed, extracted  -56.7 ps       +13.5 ps       7
+after 24 swaps             +12.4 ps       +11.9 ps       2
+========================== ============== ============== ==================
+
+The stage took 7,903 s in all, and the GDS view was written.
+
+5 Sign-off Run on the ECO Database
+==================================
+
+``signoff run signoff/katun_aoe.toml -D odb=... -D gds=... -j 4`` was run
+at 49dce59 on this ECO database, as a preview of release 1.2's sign-off
+and not as a release. It ended SIGNOFF FAIL, with 19 checks passed. The
+checks that failed show three faults of the flow, none of them in timing:
+
+- The netlist could not be read (``Cannot add cell
+  `\clkbranch_core_centre_north' because a signal with the same name was
+  already created``). The tree's 10 branch buffers and 184 delay buffers
+  share their names with their nets, so the bench on the final netlist,
+  equivalence, the RTL and structure checks, crossings, power and IR
+  stopped (row DR-41).
+- 220 of 53,997 nets had partial parasitics: those 194 nets, and the nets
+  of the 16 chain-end port buffers, whose names hold brackets that are not
+  escaped (row DR-41).
+- Two pins of one data net were over the slew limit at FF
+  (``place8776/A 0.3206 ns (at most 0.32)``), after the second route
+  rerouted that net (row DR-42).
+
+The checks that passed include slack in every mode and corner (setup
++12.4 ps at SS, hold +11.95 ps at FF, on the partly annotated nets), clock
+slew 49.7 ps at TT, routing with 0 violations and 523,568 um of wire, DRC,
+LVS, the bench on the RTL, coverage and mutants. Commit 18de396 fixes the
+three faults in the ECO stage. This database is not a release, and the
+project's own checks were not run on it.
