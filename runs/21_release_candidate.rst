@@ -167,5 +167,11 @@ The checks that passed include slack in every mode and corner (setup
 +12.4 ps at SS, hold +11.95 ps at FF, on the partly annotated nets), clock
 slew 49.7 ps at TT, routing with 0 violations and 523,568 um of wire, DRC,
 LVS, the bench on the RTL, coverage and mutants. Commit 18de396 fixes the
-three faults in the ECO stage. This database is not a release, and the
-project's own checks were not run on it.
+three faults in the ECO stage.
+
+The same run was repeated on a copy of the database whose names were
+changed by the ECO stage's new renaming step alone (16 instances and 210
+nets). It ended SIGNOFF FAIL with 28 checks passed and electrical the only
+failure, on the same two pins. Setup read +13.2 ps at SS with every net
+annotated, hold +11.95 ps at FF, and power 53.9 mW. This database is not a
+release, and the project's own checks were not run on it.

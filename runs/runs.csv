@@ -66,3 +66,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22_grt,813bad0,grt,13.6,0.0,9.6,0,,,stage-2 gate delay below the gate: s2_entry at 419.2 ps (451.4); spread 77.3 ps at SS on global routes; not routed
 21_eco,9ebad51,eco,12.4,0.0,11.9,,,,ECO stage in 7903 s: round 1 route 3603 s (1 stop); round 2 route 3578 s (0 stops) with 2381 hold buffers; 24 swaps in the last session; 2 data pins over the slew limit left
 21_signoff_preview,49dce59,signoff,12.4,,11.95,,0,,sign-off run on run 21's ECO database: FAIL; netlist unreadable (tree buffers share names with their nets); 220 nets partly annotated; 2 pins at 320.6 ps at FF (rows DR-41 and DR-42)
+21_signoff_renamed,18de396,signoff,13.2,,11.95,,0,,same sign-off run on run 21's ECO database with the renaming step of 18de396 applied: FAIL with 28 checks passed; electrical fails on the same 2 pins; power 53.9 mW
