@@ -438,8 +438,9 @@ that covers it.
        320 ps at the pin at SS or FF with 5 fF.
      - run 19, a probe to global route; run 21 (release 1.2's
        flow): at most 43.6 ps at the pins at placement and 46.7 ps at
-       SS on the routed, extracted database before the ECO stage; the
-       read-back of 1.2's views is open until its sign-off
+       SS on the routed, extracted database before the ECO stage; release
+       1.2 (run 23): the read-back of its views gives at most 43.2 ps at
+       SS and 20.1 ps at FF, 0 of 148 outputs above 320 ps
    * - DR-34
      - The egress FIFO, the response builder and the host output registers
        stand in the east end (x = 274 to 326 um), not beside the log macros
@@ -454,7 +455,7 @@ that covers it.
        after the tree's repair, and more against the log macros. The region
        is a flow option, off, and section 5.2 gives the layout as placed.
      - run 20: five regions by global placement alone and four by the
-       place stage
+       place stage; open in release 1.2 (run 23, x = 274 to 327 um)
    * - DR-35
      - core_clk's tree was the tree builder's default: register arrivals
        spread over 91.7 ps at SS, clock gates about 110 ps ahead of their
@@ -465,8 +466,9 @@ that covers it.
        edge, and a balance step on global routes that delays early gate
        groups and branches to the latest.
      - run 20, try 3: 56.7 ps on global routes at the tree, 959 hold
-       buffers in the tree's repair against 1,197; run 21: 75.3 ps on the
-       tree's global routes, above the 60 ps goal
+       buffers in the tree's repair against 1,197; release 1.2 (run 23):
+       74.4 ps at SS on the extracted routes, above the 60 ps goal, and
+       3,897 hold buffers against 3,807
    * - DR-36
      - The ECO stage's second route freed every net of a cell within 1 um
        of a new or moved cell: 20,654 nets, clock leaves among them, for
@@ -480,7 +482,9 @@ that covers it.
        legalization.
      - run 20 on run 18's first-round database: 5,092 nets, no unchanged
        clock net, 3,484 s at four threads, hold +12.0 ps after the route;
-       run 21's ECO stage had not ended when this was written
+       release 1.2 (run 23): 5,141 nets and no clock net freed by the
+       second route, 5,089 s with one stop, hold +14.1 ps before it and
+       +14.0 ps after it
    * - DR-37
      - The placed database had open supply pins on 3,444 instances (6,888
        pins in run 18): the spares, which global_connect skips as
@@ -491,7 +495,7 @@ that covers it.
      - The spares' supply pins are joined where they are placed, and every
        cell's after detailed placement. The placement checks fail on any
        open supply pin, and own-faults shows it on a damaged copy.
-     - run 21: 0 open supply pins at placement; the own-faults case
+     - runs 21 and 23: 0 open supply pins at placement; the own-faults case
        place_supply_open fails the check on a damaged copy of run 18's
        placed database
    * - DR-38
@@ -500,7 +504,7 @@ that covers it.
      - minor
      - The row is gone with DR-33; the project's own rows take keys
        without a colon.
-     - signoff/pending of release 1.2
+     - signoff/pending of release 1.2 (run 23)
    * - DR-39
      - A review of sections 5.2 and 5.4 before the first full run found
        that the tree's figures came from a trial without a run record, the
@@ -546,8 +550,8 @@ that covers it.
        the other names become underscores, or the port's own name for a
        port net.
      - a trial on run 21's round-1 database (16 instances and 210 nets
-       renamed, no shared name in the written Verilog); release 1.2's
-       sign-off
+       renamed, no shared name in the written Verilog); release 1.2
+       (run 23): every net annotated and the netlist read by every check
    * - DR-42
      - In the same run two data pins of one 39-load net (net11477, driven
        by a BUFx12f at SLVT) were at 320.6 ps at FF against the 320 ps
@@ -559,7 +563,8 @@ that covers it.
        driver of a pin still over the limit to a faster threshold voltage,
        unless hold at FF falls below 12 ps. A driver that is already SLVT
        at its largest size is left and fails the sign-off.
-     - release 1.2's sign-off
+     - release 1.2 (run 23): the 38-load net's driver went to BUFx24 and
+       the net was split; 0 pins over the limit, worst 314.5 ps at SS
 
 2 Status of the covering runs
 =============================
@@ -577,4 +582,6 @@ to DR-31: its sign-off and release run passed every check with the lock
 check run, and its own checks, flat timing of four copies among them,
 passed in the same ``make signoff``. Row DR-30 keeps one surviving mutant.
 Run 18 rebuilt release 1.1 from an empty build folder with the same result,
-and covers row DR-32 as release 1.1.1. Row DR-33 is open.
+and covers row DR-32 as release 1.1.1. Release 1.2 (run 23, commit
+c1aa178) covers rows DR-33 and DR-35 to DR-42 with the same result; rows
+DR-34 and the spread goal of DR-35 stay open.

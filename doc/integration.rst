@@ -24,27 +24,51 @@ must pass around the block. Each obstruction is the bounding box of the
 block's shapes, which meets the north, south and west edges at the pins.
 On the east side it ends at x = 327.942 um, where the rows, the tap cells
 and the power grid end at the core boundary. The strip from there to the
-east edge, 1.080 um wide, holds no drawn shape in the ECO database or the
-GDS view of run 17, so chip routes may use it.
+east edge, 1.080 um wide, holds no cell, no signal route and no supply
+route in the ECO database of run 23, so chip routes may use it. The GDS
+view was not searched for shapes in that strip.
 
-Release 1.1 is run 17 at commit 5b785fc: ``make signoff``, whose sign-off
-ended SIGNOFF PASS with 29 checks passed and 5 not applicable and whose own
-checks all passed, and ``signoff run signoff/katun_aoe.toml --release`` on
-the same database, which ended SIGNOFF PASS with the same 29 checks passed,
-the lock check among them. ``make signoff`` rebuilt no flow stage, because
-it found every stage up to date by its content key. Synthesis to the final
-stage came from ``make final`` at commit 52711f8, whose flow inputs are
-unchanged at 5b785fc, and the ECO stage from ``make eco`` of run 17 on that
-database, at commit 936e99b. Release 1.1.1 is the same database with the
-Liberty views of section 8.2, signed off in run 18 at commit 342f340:
-``make signoff`` and the release run both ended SIGNOFF PASS with 29 checks
-passed, the lock check among them. Run 18 also built the database again from
-an empty build folder at 238822d, equal byte for byte to run 17's. Every
-figure in these notes comes from run 17, or from run 18 where a section
-names it, and was read from the file or log named beside it. The flow places spare cells for metal-only
-fixes (section 8.3) and repairs hold on the extracted routes (section 11),
-and four copies of the block are timed flat (section 11.1). Figures that
-involve the SRAM macros rest on their typical-only models and are estimates.
+Release 1.2 is run 23 at commit c1aa178, whose flow is that of commit
+18de396 (the later commits change documents only). Its ``make signoff``
+found every flow stage up to date by its content key and rebuilt none, its
+sign-off ended SIGNOFF PASS with 29 checks passed and 5 not applicable, and
+every own check passed. ``signoff run signoff/katun_aoe.toml --release`` on
+the same database ended SIGNOFF PASS with the same 29 checks passed, the
+lock check and the record check among them. A sign-off run with
+``--record`` on the same database wrote the release's figures to
+runs/signoff.csv and ended SIGNOFF PASS with 28 checks passed, its record
+check not applicable because it writes the figures instead of comparing
+them. Every figure in these notes comes from run 23
+and was read from the file or log named beside it, unless the text names
+another run. Where the notes compare, they compare with release 1.1.1,
+which is run 18 at commit 342f340 (the database of release 1.1, run 17,
+with the Liberty views of section 8.2).
+
+Release 1.2 changes the following against release 1.1.1.
+
+=================== =========================================================
+Change              Effect at the chip
+=================== =========================================================
+Output buffers      every output's port buffer is placed on its pin and each
+                    scan chain end gets a BUFx4 there, so the slew at the pin
+                    is at most 43.2 ps at SS with 5 fF, against 426.8 ps
+                    in release 1.1.1 (section 8)
+Output slew limit   the constraints set a maximum transition of 320 ps on
+                    every output (section 7)
+core_clk tree       built from the floorplan, with new insertion delay and
+                    port register offsets (section 2)
+Supply pins         joined at placement for the spares and for every cell
+                    (section 8.3)
+ECO stage           frees only the nets that it changed, repairs data slew
+                    with a 300 ps margin in its second round and renames 16
+                    instances and 210 nets whose names Verilog and SPEF
+                    cannot carry (section 11)
+=================== =========================================================
+
+The flow places spare cells for metal-only fixes (section 8.3) and repairs
+hold on the extracted routes (section 11), and four copies of the block are
+timed flat (section 11.1). Figures that involve the SRAM macros rest on
+their typical-only models and are estimates.
 
 2 Clocks
 ========
@@ -73,38 +97,66 @@ m_axis_tready high.
 2.1 Insertion delay
 -------------------
 
+core_clk enters at the middle of the north edge, and its tree is built from
+the floorplan (Katun-AOE Specification, section 5.4). Each of the 275 clock
+gates is placed beside the registers or the macro that it clocks, and the
+root drives the gates and the 839 registers that have no gate. Ten BUFx12
+branch buffers stand on the south edge of the bank row (y = 29.8 um), one
+for the north and one for the south band of each of the five sections, and
+the tree builder's tree runs from the pin to them, with one subtree below
+each. A balance step on the global routes then delays the early gate groups
+and branches to the latest, with 184 BUFx4 delays in run 23. The three
+s2_entry registers are clocked early on purpose, through one BUFx4 from the
+output of the stage-2 gate, because their decode drives the enable of every
+tag gate. host_clk keeps the tree builder's own tree from its pin on the
+south edge.
+
 The delay from each clock pin to the registers is measured by ``make
 views-clocks`` with OpenSTA on the ECO database and SPEF, with one corner
 loaded in each session, the func constraints and propagated clocks. The
 arrival at each register is taken midway between its early and late
 arrival under the 5% derate, as the sign-off takes it. The table gives the
-mean and the range over the registers of run 17, from
-build/views/katun_aoe_clocks.txt.
+mean and the range over the registers of run 23, from
+build/views/katun_aoe_clocks.txt. The s2_entry registers have a row of
+their own and are left out of the core_clk flops.
 
 =================== ========== ========== ============ ========== ============
 Sinks               Count      SS mean    SS range     FF mean    FF range
                                (ps)       (ps)         (ps)       (ps)
 =================== ========== ========== ============ ========== ============
 core_clk, flops     |cf_n|     |cf_sm|    |cf_sr|      |cf_fm|    |cf_fr|
+core_clk, s2_entry  |ce_n|     |ce_sm|    |ce_sr|      |ce_fm|    |ce_fr|
 core_clk, macros    |cm_n|     |cm_sm|    |cm_sr|      |cm_fm|    |cm_fr|
 host_clk, flops     |hf_n|     |hf_sm|    |hf_sr|      |hf_fm|    |hf_fr|
 =================== ========== ========== ============ ========== ============
 
-.. |cf_n| replace:: 11,673
-.. |cf_sm| replace:: 375.0
-.. |cf_sr| replace:: 331.5 to 423.2
-.. |cf_fm| replace:: 224.0
-.. |cf_fr| replace:: 191.6 to 269.0
+.. |cf_n| replace:: 11,670
+.. |cf_sm| replace:: 463.7
+.. |cf_sr| replace:: 429.2 to 503.6
+.. |cf_fm| replace:: 274.3
+.. |cf_fr| replace:: 249.4 to 300.0
+.. |ce_n| replace:: 3
+.. |ce_sm| replace:: 405.9
+.. |ce_sr| replace:: 405.9 to 405.9
+.. |ce_fm| replace:: 233.7
+.. |ce_fr| replace:: 233.7 to 233.8
 .. |cm_n| replace:: 10
-.. |cm_sm| replace:: 362.5
-.. |cm_sr| replace:: 344.6 to 372.3
-.. |cm_fm| replace:: 201.3
-.. |cm_fr| replace:: 189.8 to 208.2
+.. |cm_sm| replace:: 445.7
+.. |cm_sr| replace:: 432.8 to 461.2
+.. |cm_fm| replace:: 247.7
+.. |cm_fr| replace:: 239.4 to 258.7
 .. |hf_n| replace:: 156
-.. |hf_sm| replace:: 169.5
-.. |hf_sr| replace:: 166.5 to 172.3
-.. |hf_fm| replace:: 108.2
-.. |hf_fr| replace:: 105.6 to 111.0
+.. |hf_sm| replace:: 152.7
+.. |hf_sr| replace:: 149.6 to 156.7
+.. |hf_fm| replace:: 96.5
+.. |hf_fr| replace:: 93.5 to 100.2
+
+The other core_clk flops arrive within 74.4 ps of each other at SS and
+50.6 ps at FF, against 91.7 ps and 77.4 ps in release 1.1.1 and against
+the goal of 60 ps at SS (Katun-AOE Specification, section 5.4). Their mean
+at SS is 88.7 ps later than in release 1.1.1 (375.0 ps), because the
+balance step delays every group to the latest. The s2_entry registers
+arrive 57.8 ps ahead of that mean at SS.
 
 The chip's clock tree should take each clock pin as a sink with the mean
 delay above, so that the chip registers that exchange data with the block
@@ -115,7 +167,7 @@ are clocked together with the block's own.
 
 The registers that capture from an input or launch to an output are clocked
 close to the mean of their clock, so each port sees the timing that its
-budget assumes. Their offsets from the mean in run 17, measured in the same
+budget assumes. Their offsets from the mean in run 23, measured in the same
 sessions, are given below. A positive offset is a later clock.
 
 =================================== ========== ============== ==============
@@ -130,21 +182,21 @@ m_axis, scan_in and scan_out 15     |ph_n|     |ph_s|         |ph_f|
 =================================== ========== ============== ==============
 
 .. |ps_n| replace:: 262
-.. |ps_s| replace:: -27.6 to +8.4
-.. |ps_f| replace:: -19.9 to +7.9
+.. |ps_s| replace:: -5.6 to +1.8
+.. |ps_f| replace:: -2.5 to +2.6
 .. |pc_n| replace:: 30
-.. |pc_s| replace:: -21.3 to +29.1
-.. |pc_f| replace:: -13.1 to +19.1
+.. |pc_s| replace:: -28.8 to +26.8
+.. |pc_f| replace:: -20.3 to +17.2
 .. |pm_n| replace:: 2
-.. |pm_s| replace:: -18.9 to -18.5
-.. |pm_f| replace:: -9.7 to -9.3
+.. |pm_s| replace:: -2.0 to -1.0
+.. |pm_f| replace:: -0.2 to +0.5
 .. |ph_n| replace:: 138
-.. |ph_s| replace:: -2.9 to +2.8
-.. |ph_f| replace:: -2.6 to +2.8
+.. |ph_s| replace:: -3.1 to +4.0
+.. |ph_f| replace:: -3.0 to +3.7
 
-A register that serves two rows is counted in each. Three core_clk
-registers are both stream registers and scan chain ends, so the three
-core_clk rows hold 291 distinct registers. They are listed below.
+A register that serves two rows is counted in each. In run 23's ECO netlist
+three core_clk registers are both stream registers and scan chain ends, so
+the three core_clk rows hold 291 distinct registers. They are listed below.
 
 =============================== ================ ==============================
 Register                        Stream port      Scan port
@@ -158,11 +210,12 @@ u_log.beats_ahead[0]_reg        s_axis_tvalid    scan_out[7], last flop of
 =============================== ================ ==============================
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk). It counts each register once,
-291 on core_clk and 138 on host_clk. In run 17 the largest offset that it
-found was 29.1 ps, and its clocks check passed in every mode and corner.
-The chain ends carry the widest offsets, because the chains are stitched by
-location and end wherever their last flop stands.
+(58.8 ps on core_clk, 50 ps on host_clk). It counts each register once, 291
+on core_clk and 138 on host_clk. In run 23 the largest offset that it found
+was 28.8 ps (u_egress.g_word[15].word[97]_reg at SS), and its clocks check
+passed in every mode and corner. The chain ends carry the widest offsets,
+because the chains are stitched by location and end wherever their last flop
+stands.
 
 3 Resets
 ========
@@ -200,7 +253,7 @@ test_mode high the synchronizers are bypassed and the pins reset the
 flops of their domain directly. s_axis_tready and m_axis_tvalid are then low
 from the 2nd edge.
 
-In run 17 the four-state simulation of the final netlist (``make
+In run 23 the four-state simulation of the final netlist (``make
 netlist-checks``, Icarus Verilog) found s_axis_tready, mbist_done,
 mbist_fail and m_axis_tvalid known at every edge from the 5th edge of a
 reset to 1,200 core_clk edges after its release, and s_axis_tready rose
@@ -218,14 +271,14 @@ test_mode bypasses the reset synchronizers (section 3), and scan_en selects
 the scan input of every flop and opens every clock gate through its test
 enable. Every mode of the sign-off holds both at a constant, so neither is
 timed. ``make static-settle`` times them alone, at SS on the final database
-and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run 17
-the last load of test_mode settles 185.6 ps after the pin, and that of
-scan_en 686.8 ps after it, well within one shift cycle.
+and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run 23
+the last load of test_mode settles 172.7 ps after the pin, and that of
+scan_en 676.1 ps after it, well within one shift cycle.
 
 The block holds sixteen chains of SDFH scan flops, almost all SDFHx1 (in
-run 17 the repairs sized six of them to SDFHx2 and one to SDFHx4). Chain n
-runs from scan_in[n] to scan_out[n], and no chain crosses a clock domain.
-The chains of run 17 are listed below.
+the ECO netlist of run 23 the repairs sized eleven of them to SDFHx2). Chain
+n runs from scan_in[n] to scan_out[n], and no chain crosses a clock domain.
+The chains of run 23 are listed below.
 
 ========= ========= ========== =================================
 Chains    Clock     Flops      scan_out against scan_in
@@ -248,7 +301,7 @@ simulation (``make netlist-checks``) traces each chain in the final netlist
 and writes its clock, length, buffer and inverter counts and polarity to
 build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
 that file to build/views/katun_aoe_scan_chains.txt, from which the table
-above is taken. On run 17's ECO netlist the simulation shifted a pattern
+above is taken. On run 23's ECO netlist the simulation shifted a pattern
 through all 11,811 flops on the chains and found no inverters between flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
@@ -290,7 +343,7 @@ applied before traffic. A core reset ends a run in progress and clears both
 flags. After it, only the level of mbist_en at the 4th core_clk edge at
 which core_rst_n is sampled high counts, and a new run starts if it is high.
 
-In run 17 the simulation of the final netlist in ``make netlist-checks`` saw
+In run 23 the simulation of the final netlist in ``make netlist-checks`` saw
 mbist_done rise after 10,245 core_clk edges, with mbist_fail low on good
 macros and high with a stuck bit placed in bank 5 or in the prefix log
 macro.
@@ -307,7 +360,7 @@ even. A bump feeds the block only where its 20 um pad on M9 lies wholly
 inside the outline. The 329.022 x 72.900 um outline fixed at RTL freeze
 therefore holds one row of six bumps at y = 25 um. The seventh position of
 that row (x = 325 um) is left out, because its pad would overhang the east
-edge by 6 um. On run 17's final database ``make final-checks`` found three
+edge by 6 um. On run 23's final database ``make final-checks`` found three
 VDD and three VSS bumps on the checkerboard, with only that position left
 out.
 
@@ -378,15 +431,16 @@ launching edge and the minimum the earliest. For an output, the maximum is
 the time that the logic outside needs before the capturing edge and the
 minimum its hold. Both count from the mean clock arrival at the block's
 registers (section 2.1). The constraints drive every input with a
-BUFx4_ASAP7_75t_L and load every output with 5 fF, and the chip must keep
-its side within the budgets. In the shift mode every port with a budget in
-the tables has 3.0 ns outside instead.
+BUFx4_ASAP7_75t_L, load every output with 5 fF and set a maximum
+transition of 320 ps on every output, and the chip must keep its side
+within the budgets. In the shift mode every port with a budget in the
+tables has 3.0 ns outside instead.
 
 7.1 Ingress
 -----------
 
 The ingress ports are on M5 along the north edge, over the centre section,
-at x = 118.812 to 181.212 um in run 17's LEF view. They are listed below.
+at x = 118.812 to 181.212 um in run 23's LEF view. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -405,8 +459,8 @@ s_axis_tready   out  core_clk 470 / 0 ps 5 fF              register, inverter,
 7.2 Egress
 ----------
 
-The egress ports are on M5 along the south edge, beside the log macros, at x
-= 161.340 to 223.740 um. They are listed below.
+The egress ports are on M5 along the south edge, beside the log macros, at
+x = 161.340 to 223.740 um. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -508,19 +562,19 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 7.7 Registers and slack at the ports
 ------------------------------------
 
-Every output leaves from a register, and the data inputs pass little
-logic before their first register. ``make port-drivers`` traces every port
-of the final database to its registers. In run 17, 147 of the 148 outputs
-are driven by the QN pin of an SDFHx1 flop, and one scan output by the QN
-pin of an SDFHx4 flop. Each of the 132 functional outputs passes one
-inverter and one buffer (105 outputs) or two buffers (27 outputs) on the
-way, and each scan output passes one to four buffers and no inverter. The
-logic cells ahead of the first registers, buffers and inverters aside, are
-at most one on each s_axis_tdata bit, seven on s_axis_tvalid and five on
-m_axis_tready. No path runs from an input to an output without a register.
-The sign-off found no port that meets logic without a buffer between.
+Every output leaves from a register, and the data inputs pass little logic
+before their first register. ``make port-drivers`` traces every port of the
+final database to its registers. In run 23 every one of the 148 outputs is
+driven by the QN pin of an SDFHx1 flop. Each of the 132 functional outputs
+passes one inverter and one to three buffers on the way (one buffer at 2
+outputs, two at 70 and three at 60), and each scan output passes one to
+eight buffers and no inverter. The logic cells ahead of the first registers,
+buffers and inverters aside, are at most one on each s_axis_tdata bit, seven
+on s_axis_tvalid and five on m_axis_tready. No path runs from an input to an
+output without a register. The sign-off found no port that meets logic
+without a buffer between.
 
-The worst slack at each group of ports in the sign-off of run 17 is given
+The worst slack at each group of ports in the sign-off of run 23 is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
 above and the 5% derate. ``make port-slack`` takes it from the sign-off's
 timing tables (build/signoff/full/timing), which hold the worst path at
@@ -544,29 +598,30 @@ core_rst_n, host_rst_n          |sl_rs_s|    none
 mbist_en, mbist mode            |sl_me_s|    none
 =============================== ============ ============
 
-.. |sl_sd_s| replace:: +374.4
-.. |sl_sd_h| replace:: +17.6
-.. |sl_sv_s| replace:: +230.1
-.. |sl_sv_h| replace:: +61.2
-.. |sl_sr_s| replace:: +543.4
-.. |sl_sr_h| replace:: +40.3
-.. |sl_md_s| replace:: +204.0
-.. |sl_md_h| replace:: +73.7
-.. |sl_mv_s| replace:: +272.3
-.. |sl_mv_h| replace:: +103.9
-.. |sl_mr_s| replace:: +103.3
-.. |sl_mr_h| replace:: +36.9
-.. |sl_si_s| replace:: +302.7
-.. |sl_si_h| replace:: +25.4
-.. |sl_so_s| replace:: +267.2
-.. |sl_so_h| replace:: +61.2
-.. |sl_mb_s| replace:: +319.4
-.. |sl_mb_h| replace:: +136.7
-.. |sl_rs_s| replace:: +704.6
-.. |sl_me_s| replace:: +878.8
+.. |sl_sd_s| replace:: +378.8
+.. |sl_sd_h| replace:: +19.1
+.. |sl_sv_s| replace:: +237.4
+.. |sl_sv_h| replace:: +37.9
+.. |sl_sr_s| replace:: +512.8
+.. |sl_sr_h| replace:: +57.7
+.. |sl_md_s| replace:: +129.6
+.. |sl_md_h| replace:: +87.4
+.. |sl_mv_s| replace:: +266.0
+.. |sl_mv_h| replace:: +109.2
+.. |sl_mr_s| replace:: +160.1
+.. |sl_mr_h| replace:: +36.2
+.. |sl_si_s| replace:: +253.5
+.. |sl_si_h| replace:: +22.8
+.. |sl_so_s| replace:: +153.8
+.. |sl_so_h| replace:: +64.3
+.. |sl_mb_s| replace:: +334.0
+.. |sl_mb_h| replace:: +141.8
+.. |sl_rs_s| replace:: +711.2
+.. |sl_me_s| replace:: +881.2
 
-The least hold margin at a port is +17.6 ps, on the path from
-s_axis_tdata[48] to u_ingress.entry_data[0][48]_reg/D.
+The least setup margin at a port is +129.6 ps, at m_axis_tdata[39]
+(+204.0 ps in release 1.1.1). The least hold margin at a port is +19.1 ps,
+on the path from s_axis_tdata[0] to u_ingress.entry_data[1][0]_reg/D.
 
 8 Hand-off views
 ================
@@ -575,9 +630,10 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The views of releases 1.1 and 1.1.1 were
-built from run 17's ECO database, which run 18 rebuilt unchanged. Views that carry macro timing or power rest on the
-macros' typical-only models and are estimates at the other corners.
+it by ``make views-activity``. The views of release 1.2 were built by
+``make signoff`` in run 23 from its ECO database. Views that carry macro
+timing or power rest on the macros' typical-only models and are estimates
+at the other corners.
 
 ======================= =====================================================
 View                    Contents
@@ -622,24 +678,26 @@ IR maps                 static drop of each rail at 1.25 times the virus
 ======================= =====================================================
 
 In each Liberty view, the clock-to-output and transition tables of every
-output hold the block's own latest arrival and slew at the pin, timed on
-the extracted wires with propagated clocks, a clock source latency of 0 and
-no derate. They are taken at external loads of 0, 2.88, 5.76, 11.52, 23.04,
+output hold the block's own latest arrival and slew at the pin, timed on the
+extracted wires with propagated clocks, a clock source latency of 0 and no
+derate. They are taken at external loads of 0, 2.88, 5.76, 11.52, 23.04,
 46.08 and 92.16 fF. Each table is indexed at the output's pin capacitance
 plus these loads, because a chip timer adds the pin capacitance to the load
 that it sees on its net. An output's pin capacitance is the wire capacitance
-of the block's net to the pin. The host output registers and their buffers
-are placed at x = 274 to 326 um, so most egress wires are long and
-resistive. At 5 fF the slew at the pin exceeds the kit's 320 ps limit at 11
-outputs at SS and 3 at FF, and scan_out[10] has the highest (426.8 ps at SS,
-408.4 ps at FF). The chip must check the slew at the cells that these
-outputs drive.
+of the block's net to the pin. The egress FIFO and the host output registers
+stand in the east end, at x = 274 to 326 um (lower-left corners in run 23's
+ECO database), not under the egress pins, so the wire from each host output
+register to its port buffer is long. Each port buffer stands on its pin,
+so the net that it drives to the pin is short. At 5 fF the slew at the pin is
+at most 43.2 ps at SS (m_axis_tdata[64]) and 20.1 ps at FF
+(m_axis_tdata[44]), against the kit's 320 ps limit and 426.8 ps at
+scan_out[10] in release 1.1.1.
 
-An input's pin capacitance is the total capacitance of its net in the
-block, wire included. Its setup and hold constraints include the wire from
-the pin to the first cell (16.0 ps for m_axis_tready at SS), timed with an
-ideal transition at the pin. They are single values and do not follow the
-transition that the chip's driver gives.
+An input's pin capacitance is the total capacitance of its net in the block,
+wire included. Its setup and hold constraints include the wire from the pin
+to the first cell, timed with an ideal transition at the pin. They are
+single values and do not follow the transition that the chip's driver
+gives. The delay of that wire alone was not measured for release 1.2.
 
 No typical-corner Liberty view is written, because the flow times the block
 at the slow and fast corners only.
@@ -657,7 +715,7 @@ read_saif rejects a name that holds the divider, escaped or not. The file is
 read with ``read_saif -scope katun_aoe``, and the script's ``--scope`` option
 writes another instance path for a copy at the chip level.
 
-The SAIF view of run 17 holds 301 ports and 201,581 pins of 54,108
+The SAIF view of run 23 holds 301 ports and 202,853 pins of 54,744
 instances over 7,972.7 ns. Its activity rests on the macros' typical-only
 models, so power computed from it is an estimate.
 
@@ -678,33 +736,31 @@ s_axis_tdata[127]) must have no arc. Every pin and arc of the view must
 have a figure from the block. Outputs are read at 5 fF plus the Liberty pin
 capacitance, as a chip timer loads them. A difference over 5 ps fails.
 
-Each compared figure counts as two items, its arc and its value, so the
-read-back of run 17's database has 6,277 items. The views of release 1.1
-were written before the output tables were taken from the block, and they
-fail 755 items, all at outputs. Their clock-to-output is up to 17.5 ps
-early and their slew up to 374.9 ps low, both at scan_out[10] at FF.
-The views of release 1.1.1, written by ``make signoff`` at 342f340 from
-the same database (run 18), pass every item, and the largest differences
-are given below.
+Each compared figure counts as two items, its arc and its value. The
+read-back also fails an output whose slew at the pin is above 320 ps at SS
+or FF with 5 fF, in the block or in the Liberty view. Release 1.1.1's views
+would fail that check at 11 outputs at SS and 3 at FF (run 18). The
+read-back of run 23 has 8,057 items and passes every one, and the largest
+differences are given below.
 
-===================== ========================= =========================
-Check                 SS                        FF
-===================== ========================= =========================
-Setup and hold        0.0 ps                    0.0 ps
-Clock-to-output       +0.5 ps, m_axis_tdata[21] +0.2 ps, m_axis_tdata[110]
-Output slew           -1.2 ps, m_axis_tdata[93] -0.6 ps, m_axis_tdata[93]
-===================== ========================= =========================
+===================== =========================== ===========================
+Check                 SS                          FF
+===================== =========================== ===========================
+Setup and hold        0.0 ps                      0.0 ps
+Clock-to-output       -0.1 ps, m_axis_tdata[106]  0.0 ps
+Output slew           -0.4 ps, mbist_done         -0.2 ps, m_axis_tdata[14]
+===================== =========================== ===========================
 
 The output differences come from the linear interpolation of the tables
 between their points at 2.88 and 5.76 fF.
 
 The block is signed off with a 5% timing derate, which the Liberty views do
 not carry. Against the derated block at SS, the Liberty's setup is up to
-33.3 ps and its hold up to 33.9 ps smaller (scan_in[7]), and its
-clock-to-output up to 35.5 ps earlier (mbist_done). At FF the same figures
-are 18.8, 18.9 and 22.5 ps. A chip timer cannot derate the checks inside
-the model, so the chip must either keep these margins at the block's ports
-or time the block flat from its netlist and SPEF.
+38.3 ps and its hold up to 38.9 ps smaller (scan_in[6]), and its
+clock-to-output up to 43.1 ps earlier (scan_out[13]). At FF the same figures
+are 22.5, 22.7 and 25.9 ps. A chip timer cannot derate the checks inside the
+model, so the chip must either keep these margins at the block's ports or
+time the block flat from its netlist and SPEF.
 
 8.3 Spare cells
 ---------------
@@ -737,19 +793,20 @@ SDFHx1       every other D, SI and SE tied low, CLK on
                          core_clk
 ============ =========== ==================================
 
-In run 17 the block holds 508 spare cells in 35 clusters, 0.94% of its
-54,108 cells. They are 105 NAND2x1, 70 NOR2x1, 70 INVx1, 35 each of BUFx2,
+In run 23 the block holds 508 spare cells in 35 clusters, 0.93% of its
+54,744 cells. They are 105 NAND2x1, 70 NOR2x1, 70 INVx1, 35 each of BUFx2,
 AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1 and TIELOx1, and 18 SDFHx1. The
 gates, the tie cells and the tie nets carry dont_touch, so no repair
 resizes, buffers or removes them, and every gate output is left open.
-global_connect skips an instance with dont_touch, so the supply pins of the
-gates and tie cells stay open from placement to the ECO stage, whose first
-session joins them to VDD and VSS (980 pins in run 17). Their pins lie on
-the rails, so no wire changes. The spare flops carry no dont_touch, because
-the clock tree builder must take them as sinks of core_clk. They are on no
-scan chain, and the scan checks of section 4.1 excuse a flop from the chains
-only while its data, scan input and scan enable are tied low and its output
-is open.
+global_connect skips an instance with dont_touch, so the placement stage
+joins the supply pins of the spares to VDD and VSS where they are placed
+(1,016 pins in run 23), and those of every cell after detailed placement.
+The placement checks of run 23's ``make signoff`` found no open supply pin.
+The pins lie on the rails, so no wire changes. The spare flops carry no
+dont_touch, because the clock tree builder must take them as sinks of
+core_clk. They are on no scan chain, and the scan checks of section 4.1
+excuse a flop from the chains only while its data, scan input and scan
+enable are tied low and its output is open.
 
 ``make views-spares`` writes katun_aoe_spares.csv with the instance, cell
 and lower-left corner (um) of every spare, read from the final database.
@@ -765,7 +822,7 @@ reports and GDS.
 =======
 
 The chip must supply the block's power under the power virus, the bench's
-workload run of section 8. The sign-off of run 17 computes it on the ECO
+workload run of section 8. The sign-off of run 23 computes it on the ECO
 netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
 host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
 each log macro for IR analysis. Its parts are given below.
@@ -782,16 +839,17 @@ Total at the virus power             |pw_tot|
 Total at 1.25 times the virus power  |pw_125|
 ==================================== ============
 
-.. |pw_clk| replace:: 5.05
-.. |pw_seq| replace:: 6.85
-.. |pw_comb| replace:: 8.56
+.. |pw_clk| replace:: 5.89
+.. |pw_seq| replace:: 6.86
+.. |pw_comb| replace:: 8.70
 .. |pw_lib| replace:: 13.45
-.. |pw_tot| replace:: 52.91
-.. |pw_125| replace:: 66.14
+.. |pw_tot| replace:: 53.90
+.. |pw_125| replace:: 67.37
 
 The macros take 32.45 mW of the total. Their Liberty share rests on
-typical-only views, so it and the total are estimates. Leakage is 1.39 mW
-of the total. The DPU's four copies draw four times as much when all run
+typical-only views, so it and the total are estimates. Leakage is 1.40 mW of
+the total. The clock tree and clock gates take 5.89 mW, against 5.05 mW in
+release 1.1.1. The DPU's four copies draw four times as much when all run
 the virus at once.
 
 The block has one supply, so VDD delivers and VSS returns the same current.
@@ -800,7 +858,7 @@ current file of its rail (build/signoff/full/ir/VDD.current.csv and
 VSS.current.csv), over the grid segments that leave the source nodes under
 its pad. The sign-off feeds each source point over a 1.6 um square pin on
 M9, so every grid node inside that square is a source node. The currents
-of run 17 are given below. They rest on the power above and are estimates.
+of run 23 are given below. They rest on the power above and are estimates.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
@@ -816,24 +874,24 @@ bump_5_0   VSS    275.0    |bc_5|       |bc_5s|
 VSS total                  |bc_v|       |bc_vs|
 ========== ====== ======== ============ ==============
 
-.. |bc_0| replace:: 14.1
-.. |bc_0s| replace:: 17.6
-.. |bc_2| replace:: 30.0
-.. |bc_2s| replace:: 37.5
-.. |bc_4| replace:: 31.5
-.. |bc_4s| replace:: 39.4
-.. |bc_d| replace:: 75.6
-.. |bc_ds| replace:: 94.5
-.. |bc_1| replace:: 27.2
-.. |bc_1s| replace:: 33.9
-.. |bc_3| replace:: 30.6
-.. |bc_3s| replace:: 38.2
-.. |bc_5| replace:: 17.9
-.. |bc_5s| replace:: 22.3
-.. |bc_v| replace:: 75.6
-.. |bc_vs| replace:: 94.5
+.. |bc_0| replace:: 14.5
+.. |bc_0s| replace:: 18.1
+.. |bc_2| replace:: 30.3
+.. |bc_2s| replace:: 37.9
+.. |bc_4| replace:: 32.2
+.. |bc_4s| replace:: 40.3
+.. |bc_d| replace:: 77.0
+.. |bc_ds| replace:: 96.2
+.. |bc_1| replace:: 27.6
+.. |bc_1s| replace:: 34.5
+.. |bc_3| replace:: 31.0
+.. |bc_3s| replace:: 38.8
+.. |bc_5| replace:: 18.3
+.. |bc_5s| replace:: 22.9
+.. |bc_v| replace:: 77.0
+.. |bc_vs| replace:: 96.2
 
-Each rail's total of 75.6 mA equals the total power over 0.7 V, as it must.
+Each rail's total of 77.0 mA equals the total power over 0.7 V, as it must.
 
 10 IR drop share
 ================
@@ -843,7 +901,7 @@ times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
 0.7 V. The drop is measured from ideal sources at the M9 strap points under
 each bump pad down to the cells, so the bumps, the package and any chip grid
 are left out. Their drops add to the block's own, and the 3% is shared out
-between the levels. The block's own drop in run 17 is given below, with
+between the levels. The block's own drop in run 23 is given below, with
 what it leaves of 3% (21.0 mV). The drop at the virus power is the
 sign-off's, and the drop at 1.25 times that power is scaled from it by
 ``make ir-maps``, since static drop is linear in the load current.
@@ -855,45 +913,56 @@ VDD    |ir_dv|          |ir_ds|          |ir_dl|
 VSS    |ir_sv|          |ir_ss|          |ir_sl|
 ====== ================ ================ ================================
 
-.. |ir_dv| replace:: 1.87% (13.1 mV)
-.. |ir_ds| replace:: 2.34% (16.4 mV)
-.. |ir_dl| replace:: 0.66% (4.6 mV)
-.. |ir_sv| replace:: 1.79% (12.5 mV)
-.. |ir_ss| replace:: 2.24% (15.7 mV)
-.. |ir_sl| replace:: 0.76% (5.3 mV)
+.. |ir_dv| replace:: 1.94% (13.6 mV)
+.. |ir_ds| replace:: 2.43% (17.0 mV)
+.. |ir_dl| replace:: 0.57% (4.0 mV)
+.. |ir_sv| replace:: 2.14% (15.0 mV)
+.. |ir_ss| replace:: 2.68% (18.8 mV)
+.. |ir_sl| replace:: 0.32% (2.2 mV)
 
-The rail with the least left over, VDD in run 17, sets the share that the
+The rail with the least left over, VSS in run 23, sets the share that the
 block leaves to the package and the chip grid. The VDD drop peaks at
-(154.182, 18.048) um, on the log macro u_log.u_log_info.u_macro, and the VSS
-drop at (117.558, 52.380) um, on the clock buffer
-clkbuf_3_2__f_core_clk_regs. The grid has the M8 straps given in the
-Katun-AOE Specification, section 6.4, 2.0 um wide at a 6.0 um pitch. The
-maps are build/ir_maps/katun_aoe_ir_VDD.png and katun_aoe_ir_VSS.png. The
-chip team must state the share that it leaves to the block. If the block's
-drop does not fit that share, the block's grid must be reworked.
+(274.482, 51.570) um, on the clock buffer
+clkbuf_2_0__f_clkbranch_core_pair4_north_regs, and the VSS drop at (149.742,
+36.720) um, on the balance step's delay buffer delaybuf_79_core_clk. The
+grid has the M8 straps given in the Katun-AOE Specification, section 6.4,
+2.0 um wide at a 6.0 um pitch. The maps are
+build/ir_maps/katun_aoe_ir_VDD.png and katun_aoe_ir_VSS.png. The chip team
+must state the share that it leaves to the block. If the block's drop does
+not fit that share, the block's grid must be reworked.
 
 11 Timing at the chip level
 ===========================
 
-The ECO stage repairs hold on the extracted routes of the block, to a
-16 ps margin at the fast corner with a 10 ps setup guard at the slow
-corner, and its last session raises any endpoint still below 12 ps by
-threshold-voltage steps, which keep every wire. The block is meant to keep
-at least 10 ps of hold at FF inside it, so that the chip's own wiring and
-clock tree have room (Katun-AOE Design Review, DR-27).
+The ECO stage repairs the routed block in two rounds and a last session.
+Each round frees and routes again only the nets that it changed (new, moved
+or resized cells and changed pins) and the signal nets with a wire over a
+pin of such a cell, so a clock net that the ECO did not change keeps its
+wires. The second round repairs data slew to 300 ps, 20 ps inside the kit's
+limit, and hold on the extracted routes to a 16 ps margin at the fast
+corner with a 10 ps setup guard at the slow corner. The last session swaps
+threshold voltages until setup at SS reaches 10 ps, because the kept wires
+leave the worst path slower than a full route would, and raises any
+endpoint still below 12 ps of hold by threshold-voltage steps, which keep
+every wire. The stage also renames the instances and nets whose names
+Verilog and SPEF cannot carry (16 chain-end buffers and 210 nets in run
+23). The block is meant to keep at least 10 ps of hold at FF inside it, so
+that the chip's own wiring and clock tree have room (Katun-AOE Design
+Review, DR-27).
 
-In run 17 the extracted hold after the ECO stage's second route read
-+7.2 ps. The last session stepped three launch flops from LVT to RVT
-(s1_operand[33]_reg, s2_operand[27]_reg and
-u_log.macro_write_address[1]_reg), which raised it to +12.7 ps in the
-stage's own timing. The sign-off then reads the block's worst hold as
-+31.9 ps at SS, +22.3 ps at TT and +13.5 ps at FF in the func mode, the
-last on the path from s2_operand[9]_reg/QN to u_combiner.operand[9]_reg/D,
-and +13.5 ps at FF in the shift and mbist modes. Its worst setup is
-+14.3 ps at SS, from u_table.c_set[1]_reg/QN to
-u_store.gen_slot[0].head_q[3]_reg/D. At FF, none of the 24,780 hold
-endpoints of the func mode keeps less than 10 ps. The three with the least
-hold in run 17 are given below.
+In run 23 the first round's route left setup at -37.7 ps at SS on the
+extracted routes, and 20 threshold-voltage swaps raised it to +1.7 ps. The
+second round added 2,528 hold buffers, and its extracted timing read +14.1 ps
+of setup and +14.0 ps of hold, so the last session made no swap and no
+step. The sign-off then reads the block's worst hold as +34.9 ps at SS,
++24.1 ps at TT and +14.0 ps at FF in the func mode, the last on the path
+from u_store.result[58]_reg/QN to u_store.result_delayed[58]_reg/D, and
++14.0 ps at FF in the shift and mbist modes. Its worst setup is +14.1 ps at
+SS, from the prefix log macro's read data
+(u_log.u_log_prefix.u_macro/rdata_out[1] to response_data[18]_reg/D), so it
+rests on the macro's typical-only model and is an estimate. At FF, none of
+the 24,780 hold endpoints of the func mode keeps less than 10 ps. The three
+with the least hold in run 23 are given below.
 
 ================================================ ============
 Path, func mode at FF                            Hold (ps)
@@ -903,15 +972,15 @@ Path, func mode at FF                            Hold (ps)
 |hp_3p|                                          |hp_3s|
 ================================================ ============
 
-.. |hp_1p| replace:: s2_operand[9]_reg/QN to u_combiner.operand[9]_reg/D
-.. |hp_1s| replace:: +13.5
-.. |hp_2p| replace:: u_store.gen_slot[3].opcode_q[0]_reg/QN to u_store.gen_slot[3].total_q[32]_reg/SI
-.. |hp_2s| replace:: +14.6
-.. |hp_3p| replace:: u_store.gen_slot[5].opcode_q[0]_reg/QN to u_store.gen_slot[5].head_q[0]_reg/SI
-.. |hp_3s| replace:: +14.7
+.. |hp_1p| replace:: u_store.result[58]_reg/QN to u_store.result_delayed[58]_reg/D
+.. |hp_1s| replace:: +14.0
+.. |hp_2p| replace:: u_egress.g_word[6].word[42]_reg/QN to u_egress.g_word[6].word[115]_reg/SI
+.. |hp_2s| replace:: +15.0
+.. |hp_3p| replace:: s2_operand[60]_reg/QN to s2_operand[36]_reg/SI
+.. |hp_3s| replace:: +15.3
 
-``make flat-timing`` (section 11.1) timed four copies of run 17's ECO
-netlist flat, each copy with the ECO stage's SPEF. The table gives run 17's
+``make flat-timing`` (section 11.1) timed four copies of run 23's ECO
+netlist flat, each copy with the ECO stage's SPEF. The table gives run 23's
 worst slack inside the four copies against the block's own sign-off, whose
 figures include paths to and from the ports.
 
@@ -925,26 +994,27 @@ shift, SS       |ft_sss|           |ft_ssh|
 shift, FF       |ft_sfs|           |ft_sfh|
 =============== ================== ==================
 
-.. |ft_fss| replace:: +14.3 / +14.3
-.. |ft_fsh| replace:: +31.9 / +31.9
-.. |ft_ffs| replace:: +426.5 / +272.8 (estimate)
-.. |ft_ffh| replace:: +13.5 / +13.5
-.. |ft_sss| replace:: +603.9 / +279.4
-.. |ft_ssh| replace:: +31.9 / +31.9
-.. |ft_sfs| replace:: +811.6 / +576.0
-.. |ft_sfh| replace:: +13.5 / +13.5
+.. |ft_fss| replace:: +14.1 / +14.1 (estimate)
+.. |ft_fsh| replace:: +34.9 / +34.9
+.. |ft_ffs| replace:: +377.3 / +294.3 (estimate)
+.. |ft_ffh| replace:: +14.0 / +14.0
+.. |ft_sss| replace:: +633.6 / +261.3
+.. |ft_ssh| replace:: +34.9 / +34.9
+.. |ft_sfs| replace:: +825.1 / +563.1
+.. |ft_sfh| replace:: +14.0 / +14.0
 
 Every figure must meet the bar of 0 ps, and the target passed in all four
 sessions, with the same figure in each of the four copies. The log of each
 session names the path inside the copy and the block's path. At func SS
-both setup figures come from u_table.c_set[1]_reg/QN to
-u_store.gen_slot[0].head_q[3]_reg/D, and every hold figure equals the
-block's on the same path. Where a setup figure differs, the block's worst
-path is a port path (m_axis_tready to m_axis_tdata[75]_reg/D at func FF,
-core_rst_n to u_log.gen_link[63].u_link_gate.u_icg/ENA in the shift mode).
-The flat setup figure at func FF runs from the log macro's read data
-(u_log.u_log_prefix.u_macro/rdata_out[3] to response_data[62]_reg/D), so it
-is an estimate.
+both setup figures come from the prefix log macro's read data
+(u_log.u_log_prefix.u_macro/rdata_out[1] to response_data[18]_reg/D), so
+they are estimates, and every hold figure equals the block's on the same
+path. Where a setup figure differs, the block's worst path is a port path
+(m_axis_tready to m_axis_tdata[112]_reg/D at func FF, core_rst_n to
+u_log.gen_link[55].u_link_gate.u_icg/ENA in the shift mode). The flat
+setup figure at func FF also runs from the log macro's read data
+(u_log.u_log_prefix.u_macro/rdata_out[12] to response_data[62]_reg/D), so
+it is an estimate.
 
 The Liberty views carry no timing derate, while the sign-off times the block
 with 5% on every cell and net and 10% on the macros. A chip that times the
@@ -999,14 +1069,32 @@ measured example, an earlier form of the flat top fed all four copies from
 one top port per clock. Its one BUFx4_ASAP7_75t_L then drove four clock
 roots (41 fF instead of 10 fF), the slew at each copy's clock pin rose from
 42 ps to 134 ps, and setup at SS read 8.3 ps below the block's own on run
-16's database. With a port for each copy, run 17's flat setup at SS
+16's database. With a port for each copy, run 23's flat setup at SS
 equals the block's (section 11).
 
 12 Open items and what was not checked
 ======================================
 
-Run 17's sign-off left no item open. No check failed, and signoff/pending
-holds no row. Its comments give the reason for the one mutant of 30 that
+Run 23's sign-off failed no check. signoff/pending at c1aa178 holds four rows of
+the project's own, outside the sign-off's keys, which are listed below with
+their state in run 23.
+
+========================== ==================================================
+Row                        State in run 23
+========================== ==================================================
+output_slew_release_1_1_1  concerns release 1.1.1 only. Release 1.2 holds
+                           every output at or below 43.2 ps at the pin
+                           with 5 fF (section 8)
+egress_placement           still open. The egress stands in the east end,
+                           not under its pins (section 8)
+clock_spread               still open. The core_clk flops spread 74.4 ps at
+                           SS on the extracted routes, against the goal of
+                           60 ps (section 2.1)
+release_1_2_setup          gives run 21's -42.4 ps, and run 23 signs off
+                           with +14.1 ps of setup at SS (section 11)
+========================== ==================================================
+
+The comments of signoff/pending give the reason for the one mutant of 30 that
 survives (the core-reset term of the egress FIFO's write ready). A port
 shows it only when mbist_en is raised while a beat is in flight, which
 Katun-AOE Interface and Programming Model, section 9, forbids. The route,
@@ -1014,7 +1102,7 @@ DRC and LVS pass, with no rule item in DRC beyond a stock block's in the 53
 of the die's 264 windows that the deck ran on.
 
 Every own check of ``make signoff`` passed, and ``make own-faults`` caught
-all 27 damaged inputs, each of which its check must fail on.
+all 29 damaged inputs, each of which its check must fail on.
 
 The following were not checked, each for the reason given.
 
@@ -1024,7 +1112,7 @@ Item                   Reason
 Crosstalk              No check of the sign-off analyses coupling, and
                        flow/post_cts.tcl cleared the double-spacing rule from
                        |xt_nets| clock nets below the clock gates to
-                       shorten detailed routing.
+                       shorten detailed routing, and kept it on 127.
 Antenna rules          The kit has none, so the sign-off's antenna check had
                        nothing to judge.
 Electromigration and   The IR analysis gives the current of every grid
@@ -1037,7 +1125,7 @@ Macro models           The macros have typical-only views, so every timing
                        with their timing derated by 10% at every corner.
 Power at other corners The sign-off computes power at TT only.
 SAIF replay            The SAIF view was not read back into a power
-                       analysis for run 17, so its agreement with the
+                       analysis for run 23, so its agreement with the
                        sign-off's own activity was not measured.
 Glitch power           The activity comes from a simulation without cell
                        delays, so glitches are not counted.
@@ -1056,6 +1144,6 @@ Four copies together   Power and IR were analysed for one copy with ideal
                        leaves out the chip's own wiring and clock tree.
 ====================== ======================================================
 
-.. |xt_nets| replace:: 526
-.. |em_vdd| replace:: 3.66
-.. |em_vss| replace:: 4.14
+.. |xt_nets| replace:: 808
+.. |em_vdd| replace:: 3.73
+.. |em_vss| replace:: 4.19

@@ -792,10 +792,11 @@ plan puts the response builder and the egress FIFO under the egress pins
 (161 to 224 um) as well.
 
 Global placement follows the plan except at the two ends. The combiner
-stands in the west end and under pairs 1 and 2 (x = 19 to 121 um in run 18).
-The east end holds the egress FIFO, the response builder and the 156 host_clk
-registers (x = 274 to 326 um), which toggle with every response, so it is not
-low-power logic only. Its supply is judged by the IR analysis of the layout
+stands in the west end and under pairs 1 and 2 (x = 19 to 121 um for 90% of
+its cells in runs 18 and 23). The east end holds the egress FIFO (x = 274
+to 327 um), most of the response builder and the 156 host_clk registers
+(x = 274 to 324 um, run 23), which toggle with every response, so it is
+not low-power logic only. Its supply is judged by the IR analysis of the layout
 as placed (section 6.3). The output buffers on the egress pins carry the
 egress outputs west to the pins.
 
@@ -856,9 +857,9 @@ branch buffers placed from the floorplan, the tree builder's tree from the
 pin to the branch buffers and one subtree below each, and a balance step
 that delays early gates and branches. The bank macros are found by master,
 the gates by cell type and the branches by section, and only the s2_entry
-registers of the last part of this section are taken by name. In the
-release the core_clk registers arrive within 75.3 ps at SS on the global routes of the tree (450.7 to 526.0 ps,
-run 21), above the 60 ps goal at SS.
+registers of the last part of this section are taken by name. In
+release 1.2 the core_clk registers arrive within 74.4 ps at SS on the
+extracted routes (429.2 to 503.6 ps, run 23), above the 60 ps goal at SS.
 
 Every clock gate is first placed at the centroid of the registers or the
 macro that it clocks, so that each gated subtree is short. The root's sinks
@@ -872,8 +873,8 @@ gets a BUFx12 on that line at the centroid of its registers, and the tree
 builder, with BUFx12 only and its own sink clustering, builds the tree from
 the pin to the branch buffers and one subtree below each. The script places
 no trunk repeaters; the tree builder chooses the path from the pin to the
-branch buffers. The branches are given below for release 1.2's candidate (run 21), with
-the registers behind gates counted.
+branch buffers. The branches of release 1.2 (run 23) are given below, with the registers
+behind gates counted.
 
 ============ =========== =========== ==================
 Branch       Root sinks  Registers   Centroid x, y (um)
@@ -903,8 +904,8 @@ groups (those of one gate, and those of one branch that have no gate),
 delays every group to the latest group of its branch, then every branch to
 the latest branch, and trims the last delay of each branch to the size that
 brings it nearest. A delay is a BUFx4 ahead of the gate, of the first
-buffer of the registers without a gate, or of the branch buffer, and the
-release candidate (run 21) has 184 of them. The stage-2 gate's delay is
+buffer of the registers without a gate, or of the branch buffer, and
+release 1.2 (run 23) has 184 of them. The stage-2 gate's delay is
 placed below the gate, at the first buffer of its subtree, so that the
 early clock of the s2_entry registers, taken from the gate's output, stays
 ahead of it (run 22). Balancing to the latest group adds latency
@@ -922,32 +923,32 @@ times as long on a cut of the design (run 09, with 526 nets cleared). The
 leaf nets, the nets below the gates and the balance step's delay nets have
 no rule. Signals route on M2 to M7 and clocks on M4 to M7.
 
-On run 21's routed database before the ECO stage, 127 clock nets with
-1,383 um of wire keep the rule and 2,606 clock nets with 66,865 um of wire
-have none. Coupling onto the latter is not bounded by spacing, and no
+In release 1.2's ECO database (run 23), 127 clock nets with 1,391 um of
+wire keep the rule and 2,608 clock nets with 66,923 um of wire have none. Coupling onto the latter is not bounded by spacing, and no
 crosstalk analysis was made.
 
 host_clk keeps the tree builder's own tree from its pin on the south edge
 (x = 192.5 um). Because the egress stands in the east end (section 5.2),
-the host_clk registers are at x = 274 to 324 um (run 21), not under the pin, and host_clk is
-not local to the egress in this release.
+the host_clk registers are at x = 274 to 324 um (run 23), not under the
+pin, and host_clk is not local to the egress in this release.
 
-The latency of each clock at the release's sinks is given below (run 21, the tree's database timed on its global routes at SS).
+The latency of each clock at release 1.2's sinks is given below, from its
+clock figures on the ECO database and its extraction at SS (run 23).
 
 ============ ====================== ======= ============= =============
 Clock        Sinks                  Count   Mean (ps)     Range (ps)
 ============ ====================== ======= ============= =============
-core_clk     flops                  11,670  476.5         450.7 to 526.0
-core_clk     macros                 10      464.6         451.2 to 474.3
-host_clk     flops                  156     184.4         181.5 to 188.5
+core_clk     flops                  11,670  463.7         429.2 to 503.6
+core_clk     macros                 10      445.7         432.8 to 461.2
+host_clk     flops                  156     152.7         149.6 to 156.7
 ============ ====================== ======= ============= =============
 
-The same tree gave a spread of 56.7 ps on run 18's placement (run 20, try
-3), and 75.3 ps on this placement, where the output buffers stand on their
-pins. The mean latency of the core_clk flops is 85 ps above release 1.1's
-tree on run 18's placement (391.4 ps), because every group is delayed to
-the latest. The chip's budgets for core_clk take these figures, or the
-release's clock figures once its extracted run is made.
+The same tree gave a spread of 56.7 ps on run 18's placement on global
+routes (run 20, try 3), and 77.3 ps on this placement on global routes
+(run 22), where the output buffers stand on their pins. The mean latency
+of the core_clk flops is 89 ps above release 1.1's tree (375.0 ps, 331.5
+to 423.2 ps, run 17), because every group is delayed to the latest. The
+chip's budgets for core_clk take these figures.
 
 The registers that are clocked early on purpose are listed below. Their
 clock nets are named early_clknet_*, and the clock figures list them apart
@@ -962,8 +963,8 @@ s2_entry       3     one BUFx4 from the    the set and way decode of s2_entry
                                            setup slack
 ============== ===== ===================== ======================================
 
-In the release s2_entry arrives at 451.4 ps at SS on the tree's global routes, 25 ps before the mean
-of the other registers (run 21). Hold on its outputs is
+In release 1.2 s2_entry arrives at 405.9 ps at SS, 58 ps before the mean
+of the other registers (run 23). Hold on its outputs is
 repaired with the rest.
 
 After the tree, setup is repaired to a margin of 30 ps and hold to 10 ps,

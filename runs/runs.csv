@@ -67,3 +67,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_eco,9ebad51,eco,12.4,0.0,11.9,,,,ECO stage in 7903 s: round 1 route 3603 s (1 stop); round 2 route 3578 s (0 stops) with 2381 hold buffers; 24 swaps in the last session; 2 data pins over the slew limit left
 21_signoff_preview,49dce59,signoff,12.4,,11.95,,0,,sign-off run on run 21's ECO database: FAIL; netlist unreadable (tree buffers share names with their nets); 220 nets partly annotated; 2 pins at 320.6 ps at FF (rows DR-41 and DR-42)
 21_signoff_renamed,18de396,signoff,13.2,,11.95,,0,,same sign-off run on run 21's ECO database with the renaming step of 18de396 applied: FAIL with 28 checks passed; electrical fails on the same 2 pins; power 53.9 mW
+23_eco,18de396,eco,14.1,0.0,14.0,,0,,release 1.2 from an empty build folder at eight threads: route 3643 s; ECO 9022 s (routes 3455 s and 5089 s, one stop each); 3897 hold buffers; 16 instances and 210 nets renamed
+23_release,c1aa178,signoff,14.1,0.0,14.0,,0,,release 1.2: make signoff exit 0 in 53 min 37 s with SIGNOFF PASS and every own check; release run SIGNOFF PASS with 29 checks; spread 74.4 ps at SS; worst output slew 43.2 ps at SS; IR 2.43%/2.68% at 1.25x

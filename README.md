@@ -11,50 +11,47 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, runs 17 and 18, releases 1.1 and 1.1.1](runs/katun_aoe_routed.png)
+![Routed layout, run 23, release 1.2](runs/katun_aoe_routed_run23.png)
 
-**Status: release 1.1.1 is signed off (SIGNOFF PASS, commit 342f340, run
-18).** It is release 1.1's layout (commit 5b785fc, run 17) with Liberty
-views whose output tables are the block's own timing at the pin, on the
-extracted wires. Release 1.1's views leave out the wire between each
-output's buffer and its pin (Katun-AOE Design Review, row DR-32), so the
-chip should take release 1.1.1's. Release 1.0 stays signed off as commit
-5f7f465 (run 15). Release 1.1 added 508 spare cells for metal-only fixes,
-at least 10 ps of hold at FF inside the block, and flat timing of four
-copies (`make flat-timing`).
+**Status: release 1.2 is signed off (SIGNOFF PASS, commit c1aa178, run
+23).** Every output's buffer stands on its pin and each scan chain end has
+a buffer of its own there, so every output meets the kit's 320 ps slew
+limit at the pin with 5 fF, at SS and FF, in the read-back of the
+release's own views (row DR-33). The supply pins of every cell, the spares
+among them, are joined at placement and checked there. core_clk runs on a
+tree designed from the floorplan (Katun-AOE Specification, section 5.4),
+and the ECO stage frees only the nets that it changed and the signal nets
+over its new pins. The RTL, the outline and the bump plan are release
+1.1.1's. Two goals of the release are missed and listed below: the egress
+stands in the east end, not under its pins (row DR-34), and the core_clk
+registers spread over 74.4 ps at SS against a goal of 60 ps.
 
-In run 18, in a new clone beside the locked folder with an empty build
-folder, `make signoff NUM_CORES=8` at 238822d (the flow and checks of
-5b785fc) exited 0 after 3 h 53 min 51 s with SIGNOFF PASS, 29 checks
-passed with the lock check, and every own check passed. Every database
-equals run 17's byte for byte. In the same clone `make signoff` at 342f340
-exited 0 after 41 min 33 s with the views written again, and
-`signoff run signoff/katun_aoe.toml --release` at 342f340 ended SIGNOFF
-PASS with 29 checks passed, the lock check among them
-(`runs/18_clean_build.rst`).
+In run 23, in a new clone beside the locked folder with an empty build
+folder, `make eco NUM_CORES=8` built the release's database from
+synthesis in 3 h 54 min (detailed route 3,643 s, ECO stage 9,022 s) with
+the flow of commit 18de396. `signoff run signoff/katun_aoe.toml --record`
+on it ended SIGNOFF PASS with 28 checks, and its figures are commit
+c1aa178. At c1aa178 in the same clone, `make signoff NUM_CORES=8` found
+every stage up to date by content and exited 0 after 53 min 37 s with
+SIGNOFF PASS (29 checks with the lock check) and every own check passed,
+and `signoff run signoff/katun_aoe.toml --release` ended SIGNOFF PASS with
+29 checks passed, the lock and record checks among them
+(`runs/23_release.rst`).
 
-**Release 1.2 is not signed off yet.** Its flow is on main: every
-output's buffer on its pin with a 320 ps limit on the outputs, the spares'
-and every cell's supply pins joined in placement with a check on them, a
-core_clk tree designed from the floorplan (Katun-AOE Specification,
-section 5.4), and an ECO route that frees only what the ECO changed. Its
-clean build (run 21, commit 9ebad51, eight threads, an empty build folder
-beside the locked folder) passed placement with 0 open supply pins and a
-worst output slew of 43.6 ps at the pins, the tree and global routing with
-no overflow and +1.7 ps of setup after the repair, and detailed routing
-with 0 violations in 4,336 s. Its ECO stage then left the tag gates'
-enable paths at -42.4 ps of setup at SS (row DR-40), so this build cannot
-be signed off (`runs/21_release_candidate.rst`). The egress is still in
-the east end rather than under its pins (row DR-34), and the tree's spread
-is 75.3 ps against a goal of 60 ps. Until 1.2 is signed off, the chip
-should take release 1.1.1.
+Release 1.1.1 (commit 342f340, run 18) and release 1.0 (commit 5f7f465,
+run 15) stay signed off. Release 1.1 (commit 5b785fc, run 17) has the same
+layout as 1.1.1, but its Liberty views leave out the wire between each
+output's buffer and its pin (row DR-32).
 
 Each release rebuilds from its commit: in a clean clone with the locked
-folder beside it, `git checkout 342f340` (release 1.1.1), `5b785fc`
-(release 1.1) or `5f7f465` (release 1.0), and `make signoff NUM_CORES=8`
-with an empty build folder. Release 1.0 took 2 h 36 min in run 15, and its
-flow, run again on this machine to the final stage at eight threads, gave
-a final database equal byte for byte to run 15's (run 16a).
+folder beside it, `git checkout c1aa178` (release 1.2), `342f340`
+(release 1.1.1), `5b785fc` (release 1.1) or `5f7f465` (release 1.0), and
+`make signoff NUM_CORES=8` with an empty build folder. Release 1.2's
+flow, from synthesis to the ECO stage, took 3 h 54 min in run 23, and
+release 1.1.1's whole target 3 h 54 min in run 18. Release 1.0 took 2 h 36
+min in run 15, and its flow, run again on this machine to the final stage
+at eight threads, gave a final database equal byte for byte to run 15's
+(run 16a).
 
 ## RTL freeze
 
@@ -69,91 +66,79 @@ in its commit.
 
 ## Targets and results
 
-The table is release 1.1.1's, the release that is signed off. Release
-1.2's build (run 21 at 9ebad51, run 22 at 813bad0) did not reach sign-off,
-so its figures stand in its run records and the open items below, and its
-misses in `signoff/pending`. Every figure below is from run 17 at commit 5b785fc
-(`runs/17_release.rst`): the release run `signoff run
-signoff/katun_aoe.toml --release` on its ECO database, and the project's
-own checks in its `make signoff`. Run 18 rebuilt that database byte for
-byte from an empty build folder, and its release run and own checks at
-342f340 gave the same figures, except the view read-back, whose row names
-run 18 (`runs/18_clean_build.rst`). Release 1.0's figures are in
-`runs/15_release.rst`.
+The table is release 1.2's. Every figure is from run 23 at commit c1aa178
+(`runs/23_release.rst`): its release run `signoff run
+signoff/katun_aoe.toml --release` on the ECO database, and the project's own
+checks in its `make signoff`. Release 1.1.1's figures are in
+`runs/18_clean_build.rst` and `runs/17_release.rst`, and the run record
+compares the two.
 
-| Target | Specification | Measured in run 17, repeated by run 18 | Source (run 17 at 5b785fc; run 18 at 342f340) |
+| Target | Specification | Measured in run 23 | Source |
 |---|---|---|---|
 | Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 1.0000 and 1.0000 | release run, bench |
 | Bench runs | all pass | 16 of 16 items pass on the RTL, and the gate-level bench 24 of 24 on the synthesized and final netlists | release run, bench and gatesim |
 | Coverage of RTL lines and branches | 90% each | 99.4% and 98.9% | release run, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 20 of 20 in control (one more proved equivalent) | release run, mutants |
-| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 54,098 placed in the ECO database, with 508 spares and 2,372 hold buffers | release run, size and placement |
-| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement; 56.7% in the ECO database with taps (56.1% without) | `make final-checks` |
+| Cells | near 48,000, at most 96,000 | 47,355 synthesized; 54,734 placed in the ECO database, with 508 spares and 3,897 hold buffers | release run, size and placement |
+| Utilization of the area free of macros and keep-outs | 50% at the start of placement | 50.0% at placement; 57.3% in the ECO database with taps (56.7% without) | `make final-checks` |
 | Outline | 4.5:1, long axis east-west | 329.022 x 72.900 um (23,985.7 um2), six bumps; die_area goal passes | release run, goals |
-| SLVT share of instances | at most 35% | 7.49% (4,050 of 54,098 instances) | `make final-checks` |
-| Setup, worst, func and mbist (SS / TT / FF) | not negative | +14.3 / +212.8 / +272.8 ps | release run, slack |
-| Setup, worst, shift (SS / TT / FF) | not negative | +279.4 / +469.3 / +576.0 ps | release run, slack |
-| Hold, worst, every mode (SS / TT / FF) | not negative; 10 ps at FF inside the block (own) | +31.9 / +22.3 / +13.5 ps | release run, slack |
-| Flat timing of four copies, inside the copies (own) | setup and hold at least 0 at SS and FF | setup +14.3 ps at SS (block +14.3 ps on the same path) and hold +13.5 ps at FF (block +13.5 ps), in func and shift, all four copies alike | `make flat-timing` |
-| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.34% (16.35 mV), VSS 2.24% (15.65 mV); 1.87% and 1.79% at virus power | release run, ir; `make ir-maps` |
-| Power, virus workload at 850 MHz | for IR | 52.9 mW, of which 32.5 mW in the macros | release run, power |
-| Detailed route | no violation | 0 violations, 0 shorts, 0 opens, 523,835 um of wire | release run, routing |
+| SLVT share of instances | at most 35% | 8.00% (4,379 of 54,734 instances) | `make final-checks` |
+| Setup, worst, func and mbist (SS / TT / FF) | not negative | +14.1 / +249.8 / +294.3 ps | release run, slack |
+| Setup, worst, shift (SS / TT / FF) | not negative | +261.3 / +454.1 / +563.1 ps | release run, slack |
+| Hold, worst, every mode (SS / TT / FF) | not negative; 10 ps at FF inside the block (own) | +34.9 / +24.1 / +14.0 ps | release run, slack |
+| Flat timing of four copies, inside the copies (own) | setup and hold at least 0 at SS and FF | func: setup +14.1 ps at SS, hold +14.0 ps at FF; shift: setup +633.6 ps at SS, hold +14.0 ps at FF; equal to the block | `make flat-timing` |
+| Static IR drop per rail at 1.25 x virus power | at most 3% (2.4% at virus power) | VDD 2.43% (16.98 mV), VSS 2.68% (18.76 mV); 1.94% and 2.14% at virus power | release run, ir; `make ir-maps` |
+| Power, virus workload at 850 MHz | for IR | 53.9 mW, of which 32.4 mW in the macros | release run, power |
+| Detailed route | no violation | 0 violations, 0 shorts, 0 opens, 524,357 um of wire | release run, routing |
 | DRC, LVS | clean | DRC 3 of 3 items (258 rules of the deck); LVS 7 of 7 items, 0 shorts, 0 opens | release run, drc and lvs |
-| Clock slew | 60 ps at TT | 47.7 ps | release run, clocks |
-| Data slew | 0.32 ns | at most 0.318 ns at every cell pin, met at every corner; **missed at output pins**: with 5 fF, 11 outputs at SS and 3 at FF exceed 320 ps (scan_out[10] 426.8 ps at SS), open in 1.1.1 and fixed in 1.2's flow (row DR-33) | release run, electrical; output pins from run 18's Liberty view read-back |
-| Port buffers | every port behind a buffer | every port buffered | release run, electrical |
+| Clock slew | 60 ps at TT | 48.8 ps | release run, clocks |
+| core_clk spread of the registers (goal of the release) | 60 ps at SS, s2_entry left out | **missed**: 74.4 ps (429.2 to 503.6 ps); release 1.1: 91.7 ps | `make views-clocks` |
+| Data slew | 0.32 ns | at most 0.3145 ns at every cell pin at every corner; at the output pins with 5 fF at most 43.2 ps at SS (m_axis_tdata[64]) and 20.1 ps at FF, none above 320 ps (release 1.1.1: 426.8 ps) | release run, electrical; `make views-readback` |
+| Port buffers | every port behind a buffer, outputs on their pins | every port buffered; every output's buffer on its pin and a BUFx4 at each chain end | release run, electrical; flow |
 | Equivalence, RTL match, crossings, structure | pass | equiv 6 of 6, rtl 6 of 6, crossings 9 of 9, structure 7 of 7 | release run |
 | Scan shift, four-state reset, MBIST with planted faults (own) | pass | 16 chains, 11,811 of 11,811 flops on chains and 18 tied spare flops off them, 1,033 shift cycles matched; four-state reset passes; MBIST fails on both planted macro faults | `make netlist-checks` |
-| Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells in 35 clusters, 0.94% of the 54,108 instances with the macros; the spare view passes, every input tied and every supply pin on its net | `make views` (spare view) |
-| Own checks fail on damaged inputs | every case caught | 27 of 27 cases caught (scan, reset, MBIST, SLVT, bump map, IR maps, views, activity, spares, flat timing), 7 controls pass on the good inputs | `make own-faults` |
-| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database, with the bump map and the virus SAIF of its sign-off; run 18 at 342f340: every signal port read back at both corners, output slews included, 6,277 of 6,277 items pass (largest difference 1.18 ps); release 1.1's views, read back the same way, fail 755 items at the outputs | `make views views-readback views-activity` |
+| Spare cells (own) | about 1% of the cells, in clusters clear of the macros | 508 cells in 35 clusters, 0.93% of 54,744 cells; the spare view passes, every supply pin joined at placement (0 open) | `make views` (spare view), placement checks |
+| Own checks fail on damaged inputs | every case caught | 29 of 29 cases caught, 8 controls pass on the good inputs | `make own-faults` |
+| Hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode | written from the ECO database with the bump map, the virus SAIF and the spare list; every signal port read back at both corners, output slews included: 8,057 of 8,057 items pass | `make views views-readback views-activity` |
 
 The throughput, timing, power and IR figures rest on the SRAMs' abstract,
 typical-only models and are estimates to that extent. The IR maps of
-run 17 at 1.25 times the virus power, from `make ir-maps`, are
-`runs/katun_aoe_ir_VDD_run17.png` and `runs/katun_aoe_ir_VSS_run17.png`, on
+run 23 at 1.25 times the virus power, from `make ir-maps`, are
+`runs/katun_aoe_ir_VDD_run23.png` and `runs/katun_aoe_ir_VSS_run23.png`, on
 one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
-Every check of the sign-off and release runs of runs 17 and 18 passed.
-`signoff/pending` holds four rows of the project's own, with keys
-without a colon: the output slews of release 1.1.1, the egress placement,
-the clock spread and release 1.2's setup after run 21's ECO stage. The
-following are open.
+Every check of release 1.2's sign-off and release runs (run 23) passed.
+`signoff/pending` holds three rows of the project's own, with keys
+without a colon: the egress placement, the clock spread, and the hold
+buffers and setup against release 1.1. The following are open.
 
-- With the specification's 5 fF at the pin, 11 outputs at SS and 3 at FF
-  have a slew above the kit's 320 ps limit (scan_out[10] 426.8 ps at SS)
-  in releases 1.1 and 1.1.1 (row DR-33). Release 1.2's flow places every
-  output's buffer on its pin, buffers each chain end and limits the
-  outputs to 320 ps, and the view read-back now fails any output above
-  320 ps at SS or FF (on release 1.1.1's views it fails those 14 outputs).
-  Run 21 gave at most 43.6 ps at the pins at placement and 46.7 ps at SS
-  on its routed, extracted database before the ECO stage; the read-back of
-  1.2's views needs the end of its ECO stage.
 - The egress FIFO, the response builder and the host_clk registers stand
-  in the east end, x = 274 to 324 um, not under the egress pins (row
+  in the east end, x = 274 to 327 um, not under the egress pins (row
   DR-34), so host_clk is not local to its pin either. A placement region
   under the pins cost 120 ps of setup at placement and left -29.9 ps
   after the tree's repair (run 20); it is a flow option, off.
-- core_clk's designed tree spreads the flops over 75.3 ps at SS on the
-  tree's global routes in run 21 (450.7 to 526.0 ps), against a goal of
-  60 ps. Three designs were tried (run 20): 99.3, 63.5 and 56.7 ps on run
-  18's placement, and the best is the release's. Its mean latency is about
-  85 ps higher than release 1.1's tree. The extracted figure needs run 21's
-  views.
-- The balance step delays the stage-2 gate, so the s2_entry registers no
-  longer launch ahead of the tag gates that they feed. That enable path is
-  the worst setup path at global route (+1.7 ps after the repair) and,
-  after the ECO stage's first route and swaps, -42.4 ps at SS (row DR-40),
-  so run 21's database cannot be signed off. The balance step now puts
-  the stage-2 gate's delay below the gate: at global route this gave +13.6
-  ps of setup after the repair, against +1.7 ps, with s2_entry at 419.2 ps
-  (run 22). Release 1.2 needs a new build from the tree stage with it,
-  then its ECO stage and sign-off.
-- The ECO route's new freeing rule routed run 18's second round in 3,484 s
-  at four threads, freeing 5,092 nets and no unchanged clock net (20,654
-  before); its time in a full ECO stage at eight threads comes with run 21.
+- core_clk's designed tree spreads the flops over 74.4 ps at SS on the
+  extracted routes of run 23 (429.2 to 503.6 ps, s2_entry left out),
+  against a goal of 60 ps and 91.7 ps in release 1.1. Three designs were
+  tried (run 20): 99.3, 63.5 and 56.7 ps on run 18's placement, and the
+  best is the release's. Its mean latency, 463.7 ps, is 88.7 ps above
+  release 1.1's tree (375.0 ps).
+- The release's hold buffers and setup are not better than release 1.1's,
+  as the tree's goal asked: 3,897 hold buffers against 3,807 (scan 2,559
+  against 2,596, macro 114 against 16, other 1,224 against 1,195, counted
+  by `scripts/hold_buffer_kinds.tcl`), and setup +14.1 ps at SS against
+  +14.3 ps. The tree's own repair used 1,243 (1,197) and the global-route
+  repair 60 (148); the ECO stage's second round added 2,528 (2,372), most
+  of the difference and all of the macro rise. Its cause was not analysed.
+- The sign-off's clock skew figure is 97.8 ps at SS. It equals the span
+  from the three s2_entry registers (405.9 ps), which the specification
+  clocks early on purpose, to the latest register (503.6 ps), so it
+  appears to count them; the sign-off sets no bar on it.
+- The ECO stage's two routes took 3,455 s and 5,089 s in run 23, each with
+  one stop on a pin without access, and freed no clock net that the stage
+  did not change (5 split leaves in round 1, none in round 2).
 - Flat timing drives each copy's clock ports from the constraints' own
   driving cell. The chip's tree sets the real slew at each copy's clock
   pin, and the block's tree splits right at that pin, so a slower slew
@@ -184,8 +169,8 @@ following are open.
   below the clock gates, the leaf nets and the balance step's delay nets
   carry no double-spacing rule, because the rule slowed the detailed
   router more than twofold (runs 09 and 10): in release 1.1.1 526 nets, and
-  in run 21's routed database before the ECO 2,606 clock nets with
-  66,865 um of wire, against 127 nets and 1,383 um that keep the rule.
+  in release 1.2's ECO database (run 23) 2,608 clock nets with 66,923 um
+  of wire, against 127 nets and 1,391 um that keep the rule.
   Coupling onto them is not bounded by spacing, and no analysis of it was
   made.
 
@@ -216,7 +201,8 @@ on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
 CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
 0022749, in a clean clone beside the locked folder with an empty HOME and
 environment, it took 9 min 6 s and exited 0, and on 342f340 the same way
-10 min 59 s, beside a `make signoff`.
+10 min 59 s, beside a `make signoff`, and on b9cba5d the same way
+9 min 22 s, beside the ECO stage of run 23.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
@@ -263,7 +249,9 @@ at eight threads on this session's machine (route 2,739 s, ECO 3,923 s).
 In run 17 the ECO stage took 8,037 s, and the steps of the target after it
 39 min 12 s, with every flow stage up to date. In run 18 the whole target
 took 3 h 53 min 51 s from an empty build folder at eight threads (route
-3,363 s, ECO 7,295 s).
+3,363 s, ECO 7,295 s). In run 23 `make eco` took 3 h 54 min from an empty
+build folder (route 3,643 s, ECO 9,022 s) and `make signoff` after it
+53 min 37 s.
 
 ## Contents
 
