@@ -130,6 +130,20 @@ cases with 8 controls passing, and flat timing of four copies equals the
 block in func and shift at SS and FF. The timing, power and IR figures
 rest on the SRAMs' abstract, typical-only models and are estimates.
 
+The release run's verdict and the own checks' lines, from the logs of
+this run::
+
+    SIGNOFF PASS katun_aoe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    slew/func/TT | 48.815 ps (at most 60), u_table.entry_slot[1387]_reg/CLK; 0 of 11829 pins over
+    output slew at slow, 5 fF: 0 of 148 outputs above 320 ps, worst m_axis_tdata[64] rise 43.21 ps in the block
+    output slew at fast, 5 fF: 0 of 148 outputs above 320 ps, worst m_axis_tdata[44] rise 20.10 ps in the block
+    KATUN clocks slow     core_clk flops        11670   463.7   429.2   503.6
+    PASS func SS: setup +14.1 ps in u_slice0 (estimate, through a macro), hold +34.9 ps in u_slice0
+    PASS func FF: setup +377.3 ps in u_slice0 (estimate, through a macro), hold +14.0 ps in u_slice0
+    VSS  worst  18.76 mV  2.68% at 1.25 x power (15.01 mV 2.14% as solved) on delaybuf_79_core_clk
+    SLVT 8.00% (4379 of 54734 instances without taps, fill and decap), limit 35%
+    own-faults: every fault caught
+
 4 Not Done
 ==========
 
