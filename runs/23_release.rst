@@ -131,7 +131,7 @@ block in func and shift at SS and FF. The timing, power and IR figures
 rest on the SRAMs' abstract, typical-only models and are estimates.
 
 The release run's verdict and the own checks' lines, from the logs of
-this run::
+this run, with spacing and locations shortened::
 
     SIGNOFF PASS katun_aoe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     slew/func/TT | 48.815 ps (at most 60), u_table.entry_slot[1387]_reg/CLK; 0 of 11829 pins over
