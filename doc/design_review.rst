@@ -22,7 +22,12 @@ tapeout, with their fixes in release 1.1 (run 17), and rows DR-32 and DR-33
 by reading every port of release 1.1's views against the block, and rows
 DR-34 to DR-40 by reading release 1.1.1 as a hand-off and from the work on
 release 1.2, and rows DR-41 and DR-42 from a sign-off run on the ECO
-database of release 1.2's first candidate (run 21). The
+database of release 1.2's first candidate (run 21). Rows DR-43 to DR-49
+come from the review of ECO 1 (release 1.3), made before its patch was
+final, by working cases through the requirements, the revised Katun-AOE
+Interface and Programming Model section 9 and the ECO's plan, with a
+directed simulation of the patched RTL and a SAT proof of the planned gates
+against it. The
 table gives the failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -565,6 +570,77 @@ that covers it.
        at its largest size is left and fails the sign-off.
      - release 1.2 (run 23): the 38-load net's driver went to BUFx24 and
        the net was split; 0 pins over the limit, worst 314.5 ps at SS
+   * - DR-43
+     - mbist_en falls one edge before the drain ends. The synchronizer
+       still shows it high, so the run starts for one cycle, writes zero to
+       row 0 of banks 0 and 1 and to log record 0, and stops. mbist_done
+       and mbist_fail stay low, and counters 0 and 1 read 0 afterwards.
+     - high
+     - No gate fix fits a metal-only change, because March C- writes from
+       its first cycle. The rule of release 1.2 stays: mbist_en must stay
+       high until mbist_done rises or a core reset. Section 9.3 of the
+       interface states the outcome of a fall (responses still delivered,
+       counters undefined, core reset needed).
+     - bench ``+test=mbist``, case mbist_cancel: mbist_en falls during the
+       drain, every response is checked, and traffic resumes after a core
+       reset
+   * - DR-44
+     - The draft of section 9 put the idle start at the ninth edge and
+       mbist_done 10,245 cycles after the start. The patched RTL starts at
+       the sixth edge, and mbist_done follows 10,242 cycles later.
+     - medium
+     - Section 9 gives the sixth edge, 10,242 cycles after the start and
+       10,248 after a rising mbist_en, and 10,246 after the first edge out
+       of a core reset with mbist_en high, where the run starts at the
+       fourth edge because s_axis_tready is already low.
+     - bench ``+test=mbist``: exact start and done counts in every case
+   * - DR-45
+     - A refused beat accepted last leaves before merged events that wait
+       for their entry to age out, so the last response of the drain is
+       not the one to the last accepted beat, as the draft said.
+     - low
+     - Section 9.1 says that the run starts one cycle after the last
+       response of the drain enters the FIFO, and never before the sixth
+       edge.
+     - bench ``+test=mbist``, case mbist_merges
+   * - DR-46
+     - The spare view fails on every spare that an ECO uses: its inputs
+       are no longer tied, its output drives a net, and it has lost
+       dont_touch. ECO 1's views and own-faults could not pass.
+     - high
+     - The ECO writes the list of the spares it took, and the spare view
+       leaves those out and still fails on any other spare in use. The
+       own-faults cases that untie a spare damage spare_c00_r0, which ECO 1
+       does not use.
+     - ECO 1's ``make eco1-views`` and ``make eco1-own-faults``
+   * - DR-47
+     - The request flop is a new register. Off the chains it fails the
+       scan shift check; on a chain it adds one flop and one inversion.
+     - medium
+     - The ECO puts it in front of the chain flop nearest to it, by metal,
+       so that chain has 778 flops and no longer inverts (Specification,
+       section 7.1). The new link is reported for hold in shift mode.
+     - ECO 1's scan shift through every chain and its sign-off in shift
+       mode
+   * - DR-48
+     - The ingress-closed gate reads the QN of s_axis_tready's register,
+       which also drives the port, so the port's output path gains a load.
+     - low
+     - The ECO's timing report includes the s_axis_tready port path, and
+       the sign-off's port budgets judge it.
+     - ECO 1's timing report and sign-off
+   * - DR-49
+     - No log record marks the bank write-back stage or the bank-side write
+       register, so a free log does not prove that the last write has
+       landed.
+     - low
+     - The base enters the emit queue two cycles before its write-back, and
+       the builder needs at least three more cycles to read the record and
+       hand the response to the FIFO, so the last write lands at least
+       three edges before the test takes the banks (seen in the review's
+       simulation). A write that landed during the test would fail March
+       C-.
+     - bench ``+test=mbist``: mbist_fail must stay low in every drain case
 
 2 Status of the covering runs
 =============================

@@ -198,8 +198,8 @@ updated every cycle.
 ==============
 
 s_axis_tready is low while the core domain is in reset, for the counter
-sweep that follows a core reset (section 8.1), while a memory test runs
-(section 9), and whenever the block cannot take another beat. It falls one
+sweep that follows a core reset (section 8.1), from a memory-test request
+until mbist_en falls (section 9), and whenever the block cannot take another beat. It falls one
 cycle before the core logic enters reset, so no beat is accepted at the edge
 where reset takes effect.
 
@@ -271,36 +271,110 @@ domain is in reset or leaving it, may be lost.
 9 Memory BIST
 =============
 
-A rising mbist_en starts a March C- test of all ten memories, two counter
+A rising mbist_en requests a March C- test of all ten memories, two counter
 banks at a time, with both log memories tested alongside the first pair.
-mbist_en must only be raised while no beat is in flight and the egress
-stream is idle, and it must stay high until mbist_done rises or a core reset
-is applied.
+From release 1.3 on, mbist_en may rise at any time, also under traffic.
+It must stay high until mbist_done rises or a core reset is applied.
 
-mbist_en is synchronized on core_clk, so s_axis_tready falls a few cycles
-after it rises, and it is low from the sixth rising edge of core_clk at which
-mbist_en is high. The host must not offer a beat from the rising edge of
-mbist_en until s_axis_tready is high again after mbist_en has fallen.
+9.1 Request and drain
+---------------------
 
-mbist_done rises when the run ends, between 10,000 and 10,700 core_clk
-cycles after mbist_en rises, and mbist_fail is high with it if any read
-returned an unexpected value. Both stay unchanged until the next rising
-edge of mbist_en, and both are low after a core reset. March C- ends by
-reading zeros, so a passing run leaves every counter at zero. After mbist_en
-falls, the block takes traffic again without a reset, with its configuration
-registers as they were. After a failing run the counter values are undefined,
-and a core reset must be applied before traffic.
+mbist_en is synchronized on core_clk. Counting the rising edges of core_clk
+at which mbist_en is high, mbist_done and mbist_fail fall at the third, and
+s_axis_tready is low from the sixth. No beat is accepted from that edge
+on. A beat that is offered in the cycle in which s_axis_tready falls is not
+accepted and stays offered, as the stream protocol requires.
+
+Every beat accepted before s_axis_tready fell is processed as usual: merged,
+retired, applied to its counter and answered on the egress stream, exactly
+once and with the value it would have had without the request. A
+configuration packet among them takes effect and is acknowledged before the
+run.
+
+The run starts at the first rising edge of core_clk after a cycle in which
+all of the following held:
+
+- the synchronized mbist_en is high, and s_axis_tready is low;
+- no accepted beat is in the front end, the in-flight table, the combiner,
+  the counter store or the retire queue;
+- every record of the response log is free, and the response builder has
+  written its last response into the egress FIFO.
+
+With no beat in flight at the request, the run starts at the sixth edge,
+together with the fall of s_axis_tready. If s_axis_tready is already low
+with nothing in flight, as during the counter sweep after a core reset, it
+starts at the fourth edge. Otherwise it starts one cycle after the last
+response of the drain has entered the egress FIFO, and never before the
+sixth edge. Edges are counted from the first edge at which mbist_en is high,
+as edge one, and the cycle counts below are counted the same way. The last response of the drain need not be the one
+to the last accepted beat, since a refused beat can overtake merged events
+(section 6). That response reaches m_axis_tdata only after the run has
+started, so a host that has received the responses to all of its beats
+knows that the run is under way. If the host holds m_axis_tready low, the
+drain waits until the FIFO has room for the remaining responses. While the
+host keeps m_axis_tready high, the drain ends within the response latency
+bound of section 6.
+
+9.2 Run and result
+------------------
+
+mbist_done rises when the run ends, 10,242 core_clk cycles after the run
+starts, so 10,248 cycles after mbist_en rises on an idle block. mbist_fail
+is high with it if any read returned an unexpected value. Both stay
+unchanged until the next request, and both are low after a core reset.
+March C- ends by reading zeros, so a passing run leaves every counter at
+zero. After mbist_en falls, s_axis_tready rises again and the block takes
+traffic without a reset, with its configuration registers as they were.
+After a failing run the counter values are undefined, and a core reset must
+be applied before traffic.
+
+9.3 Events during a request
+---------------------------
+
+The table gives the outcome of events that meet a request.
+
+===================================== ==================================================
+Event                                 Outcome
+===================================== ==================================================
+mbist_en falls before mbist_done      Not allowed. A run may have started in the
+rises                                 cycles before the fall, since the synchronizer
+                                      still shows mbist_en high, and March C- writes
+                                      from its first cycle. The counter values are then
+                                      undefined, and a core reset must be applied
+                                      before traffic. The responses to beats accepted
+                                      before the request are still delivered.
+Core reset during the drain           Beats still inside the block are dropped as for
+                                      any core reset (section 8.1). If mbist_en is
+                                      still high, the request is seen again as
+                                      described below.
+Host reset during the drain           The responses that reach the FIFO while the host
+                                      domain is in reset are discarded (section 8.2).
+                                      The drain completes, once the FIFO reset
+                                      handshake has ended if host_rst_n rose before,
+                                      and the run starts.
+Configuration packet in flight        Applied and acknowledged before the run.
+===================================== ==================================================
 
 A core reset ends a run in progress, even when core_rst_n is sampled low at
 a single rising edge of core_clk. The core sees mbist_en through a
 synchronizer that the core reset clears, so after the reset only the level
-of mbist_en at the first edge with the core domain out of reset counts. With
-test_mode low this is the fourth rising edge at which core_rst_n is sampled
-high. If mbist_en is high at that edge, a new run starts as if mbist_en had
-risen there, and mbist_done rises exactly as many cycles after that edge as
-it does after the first edge at which a rising mbist_en is sampled high. If
-mbist_en is low at that edge, no run starts, whatever its level during the
-reset, and the counter sweep of section 8.1 follows as after any core reset.
+of mbist_en from the first edge with the core domain out of reset counts.
+With test_mode low this is the fourth rising edge at which core_rst_n is
+sampled high. If mbist_en is high at that edge, a new run is requested as if
+mbist_en had risen there. Counting that edge as the first, the run starts
+at the fourth, without a drain, because nothing is in flight after a core
+reset and s_axis_tready is already low, and mbist_done rises 10,246 cycles
+after the first. That is two
+cycles sooner than after a rising mbist_en on an idle block, where the run
+waits for s_axis_tready to fall. The run takes place during the counter
+sweep of section 8.1, as in release 1.2: the test takes the banks, and the
+sweep's writes give way to it. s_axis_tready stays low from the reset until
+mbist_en has fallen after the run. If mbist_en is low at that edge, no run starts, whatever its level
+during the reset.
+
+Releases 1.2 and earlier take the memories as soon as the request is seen,
+and mbist_done rises 10,245 cycles after mbist_en. There mbist_en must only
+be raised with no beat in flight and the egress stream idle.
 
 10 Scan
 =======

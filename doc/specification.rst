@@ -569,6 +569,12 @@ three cycles) are the models' own.
      - Pass limit 4 (section 3.5).
      - testbench only, argued to act only with three or more counters of
        one bank
+   * - Release 1.3: the memory test starts when no beat is ahead of S3,
+       no log record is held and the builder's stage is empty. The request
+       closes the ingress at once.
+     - The start also waits for accept_enable and s_axis_tready to be low
+       and for the builder's response register to be empty (section 11.1).
+     - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
 early release of an emit slot, the overdue rule, the retire floor and the
@@ -1134,7 +1140,9 @@ the core chains balanced in length. In the shift mode both clocks run at
 every clock gate takes scan_en on its test enable, so shift reaches every
 flop. No chain ends on the first stage of a synchronizer. Because the SDFH
 output is inverting, each core chain of 777 flops inverts and the host
-chain of 156 flops does not. The scan simulation writes each chain's length
+chain of 156 flops does not. From release 1.3 on, one core chain holds
+the request flop of section 11 as well, so it has 778 flops and does not
+invert. The scan simulation writes each chain's length
 and polarity, traced from the netlist, to its work folder.
 
 7.2 Memory BIST
@@ -1145,9 +1153,12 @@ log-side registers. The test applies 10 operations to every word (w0, then
 r0 w1, r1 w0, r0 w1, r1 w0 and r0). The banks are tested two at a time for
 the reason given in section 6.5, so each pair takes 10 x 256 = 2,560 cycles
 and the four pairs 10,240 cycles. The log macros take 10 x 128 = 1,280
-cycles and run alongside the first pair. The mbist run measured 10,245 core_clk cycles from
-the rise of mbist_en to the rise of mbist_done, within the bounds of
-Katun-AOE Interface and Programming Model, section 9.
+cycles and run alongside the first pair. In release 1.2 the mbist run
+measured 10,245 core_clk cycles from the rise of mbist_en to the rise of
+mbist_done. From release 1.3 on the run starts only when the core has
+drained (section 11), and mbist_done rises 10,242 cycles after the start,
+10,248 cycles after mbist_en rises on an idle block (Katun-AOE Interface
+and Programming Model, section 9).
 
 8 Timing
 ========
