@@ -15,7 +15,10 @@ combiner, the retire queue, the counter store and the response builder as
 units that pass messages, and it allows every interleaving of their steps.
 The pipeline model steps S2 to R4 and the emit queue one core_clk cycle at a
 time. Both follow Katun-AOE Specification, sections 3.4 to 3.8, and check
-the outcomes of Katun-AOE Interface and Programming Model, section 6.
+the outcomes of Katun-AOE Interface and Programming Model, section 6. The
+message model also covers the memory BIST request of release 1.3, which
+drains the core before the test takes the banks and the log macros
+(Katun-AOE Interface and Programming Model, section 9).
 
 The two models are listed below.
 
@@ -28,7 +31,9 @@ Pipeline model         ordering_pipeline.m   S2 to R4 and the emit queue, cycle 
 
 Both files are in model/murphi. Every idle field (a free way, an empty queue
 slot, a beat not yet arrived) is undefined, so that idle contents do not
-multiply the states.
+multiply the states. In the message model the contexts and the table ways
+are scalarsets, so Rumur keeps one of any two states that differ only by a
+swap of contexts or of ways.
 
 2 Message model
 ===============
@@ -45,22 +50,52 @@ any time. A closed entry takes no hits, and it moves to the retire queue only
 after its pending slot write has landed. The counter store takes the head of
 the retire queue, forwards the newest in-flight result as the base or reads
 the counter, and writes back in issue order. Each write-back sends its base
-to the emit queue, and the builder returns one response per record with
-value op(base, prefix). A configuration packet closes every entry, waits
-until the table, the combiner, the retire queue and the counter store are
-empty, and then puts its acknowledgement in the emit queue.
+to the emit queue. A configuration packet closes every entry, waits until
+the table, the combiner, the retire queue and the counter store are empty,
+and then writes its acknowledgement record and puts it in the emit queue.
+
+The builder takes the head of the emit queue and issues the read of its
+first record in the same step, then reads the other records one at a time.
+A record is freed when its read is issued. Its read data stays in the
+builder's stage until the response, with value op(base, prefix), is written
+to the egress FIFO, and the next read waits for that write. The host can
+hold off the write for any number of steps.
 
 A message that its receiver does not expect is an error. A slot write to a
 free way, a close of an entry that is not open, a retire of an event that was
 not merged and a response for a beat that has not retired or has already
 been answered each stop the check.
 
-2.2 Size
+2.2 Memory test
+---------------
+
+A memory test request can be raised in any state. It closes the ingress at
+once, and no beat arrives while it stands. The test takes the memories when
+the request stands and the core is drained as the RTL sees it:
+
+- no beat is in the front end or waits for its S3 write,
+- no record is held in the log,
+- the builder's stage holds no read data.
+
+A request can be withdrawn before its test starts. No test follows, and
+the ingress opens again. A test ends in one step and leaves the counter at
+zero, as a passing March C- run does, and its request is then withdrawn.
+Every beat before the test has been answered, so the beat history then
+starts again as from reset.
+
+While the test holds the memories, a log write (S3 or acknowledgement), a
+log read or a use of its read data by the builder, and a bank read or
+write-back by the counter store each stop the check with an error. Each
+request also chooses whether it may be withdrawn. A request that is never
+withdrawn must reach its test, and the drain property of section 4 checks
+this.
+
+2.3 Size
 --------
 
 The model is sized so that two contexts collide on one counter with both
-opcodes and with a configuration packet. The sizes are given in the
-following table.
+opcodes and with a configuration packet, and a memory test request can meet
+any state of that traffic. The sizes are given in the following table.
 
 ======================== ===========================================
 Item                     Size
@@ -74,6 +109,8 @@ Table                    2 ways
 Retire queue             2 entries
 Updates in flight        2
 Emit queue               2 entries
+Builder                  1 stage for read data
+Memory test requests     any number, one at a time
 ======================== ===========================================
 
 Operand 0 is left out because it is the identity of both opcodes, and 2 is
@@ -167,10 +204,24 @@ Bank port           no bank read in the cycle of a write-back to that     pipeli
                     bank
 Starvation          an entry passed over in at most 2 cycles that had an  pipeline
                     emit credit
+Closed ingress      the test holds the memories only while its request    message
+                    stands, so no beat arrives during the test
+Memory access       no log write, log read, use of log read data, bank    message
+                    read or write-back while the test holds the memories
+Drained test        while the test holds the memories, no beat is in the  message
+                    front end or waits for S3, the table, the queues and
+                    the bank pipeline are empty, and every beat has been
+                    answered
+Builder idle        no read data in the builder's stage while the test    message
+                    holds the memories
+Counter at the test equals the fold of every update, rebuilt from the     message
+                    beat history, when the test starts
 Deadlock            no state whose every step leaves it unchanged         both
                     (Rumur stuttering check)
 Liveness            from every state, some continuation answers every     both
                     beat
+Drain               from every state, a memory test request that is       message
+                    never withdrawn reaches its test
 =================== ===================================================== ==========
 
 A finished run starts again from reset, so that the end state is not taken
@@ -185,12 +236,19 @@ model/murphi/run.sh. The results are given in the following table.
 ================ ======= ============ =========== ============ ======== ==========
 Model            Beats   State bits   States      Rules fired  Time     Result
 ================ ======= ============ =========== ============ ======== ==========
-Message model    4       439          8,042,998   23,386,019   116 s    no error
-Pipeline model   4       595          2,980,178   8,628,141    186 s    no error
+Message model    4       447          7,609,027   28,242,428   198 s    no error
+Pipeline model   4       558          2,980,178   8,628,141    127 s    no error
 ================ ======= ============ =========== ============ ======== ==========
 
-The whole script took 6 min 4 s of wall time, compilation included. Most of
-each time is the liveness proof. Without it the pipeline model takes 31 s.
+The whole script took 5 min 54 s of wall time, compilation included. Most of
+each time is the liveness proof, which Rumur runs on one thread. Without it
+the message model takes 34 s and the pipeline model 31 s.
+
+The first message model with the memory test had the ways as a plain range
+and took an emit entry and read its first record in two steps. It reached
+18,498,971 states and took 377 s, beyond the limit of five minutes. The
+symmetry of ways and the single step of section 2.1 brought it to the
+figures above.
 
 Neither model gave a counterexample for the design as specified. To show
 that each check can fail, one rule at a time was removed from a copy of a
@@ -199,12 +257,13 @@ model, and every such copy failed. The results are listed below.
 =========================================== =========== ============================================= =========
 Rule removed                                Model       First failure                                 States
 =========================================== =========== ============================================= =========
-Closed entries leave in closing order       message     responses of one context out of arrival       39,621
+Closed entries leave in closing order       message     responses of one context out of arrival       2,430
                                                         order
-Closed entry waits for its slot write       message     retire reads a slot never written             161
+Closed entry waits for its slot write       message     retire reads a slot never written             40
 Closed entry takes no hit                   message     close of an entry that is not open            263
-Barrier waits for the counter store         message     acknowledgement overtakes an earlier response 12,105
-Emit credit                                 message     emit credit invariant                         384,217
+Barrier waits for the counter store         message     acknowledgement overtakes an earlier response 9,786
+Emit credit                                 message     emit credit invariant                         140,799
+Test waits for the builder's stage          message     builder idle invariant                        103
 S3 bypass                                   pipeline    S2 reads the slot of an entry not yet written 97
 Forwarding                                  pipeline    base is not the counter before this update    8,592
 Aged entry is not hit in the same cycle     pipeline    slot write to a free way                      1,597
@@ -216,8 +275,20 @@ Barrier waits for the bank pipeline         pipeline    acknowledgement overtake
 =========================================== =========== ============================================= =========
 
 The copies of the message model were run without the liveness property,
-which does not change the safety checks. The last column gives the states
-explored up to the first failure.
+which does not change the safety checks, except the copy without the
+builder's stage in the drain condition, which kept it. The last column
+gives the states explored up to the first failure, which varies a little
+from run to run on 4 threads. The rows of the pipeline model come from its
+earlier runs and were not repeated.
+
+The trace of the builder's failure is short. One XOR event of context 1
+arrives, and a request that is never withdrawn is raised. The event's entry
+closes by age, retires and writes back, and the builder takes the entry and
+reads its only record. The log is then free while the stage still holds the
+read data, and the test starts. With the builder idle invariant and the
+answered-beat check also removed, the same copy stops at the builder's use
+of the log's read data during the test (9,508 states), this time after a
+configuration packet whose acknowledgement was read just before the request.
 
 The starvation bound was found by lowering it. With both fixes an entry that
 has an emit credit is passed over in at most 2 cycles, and without
@@ -241,7 +312,14 @@ The message model leaves out the following:
 - log capacity, the free list and s_axis_tready,
 - the egress FIFO, the host clock and resets,
 - the timing of the bank pipeline, which is reduced to two updates written
-  back in issue order.
+  back in issue order,
+- the synchronizer of mbist_en and the delay until s_axis_tready falls,
+  because the request closes the ingress at once, so the terms of the start
+  condition on accept_enable and s_axis_tready are not model-checked,
+- the March C- sequence, failing runs, a withdrawal during a run and the
+  counter sweep after a core reset,
+- the builder's response register, which is merged with its stage, and the
+  cycle between taking an emit entry and reading its first record.
 
 The pipeline model leaves out the following:
 
@@ -298,6 +376,17 @@ state:
     before it applies. The acknowledgement is then the only entry pushed in
     that cycle.
 11. The base goes to the emit queue in the write-back cycle (E + 4).
+12. A record is freed when its read is issued, so a free log does not mean
+    that the builder is done. The memory test also waits until the builder
+    holds no read data and its last response is in the egress FIFO.
+    Otherwise the test takes the log's read port while the builder still
+    needs its last read data (section 5).
+13. Every entry of the table, the retire queue, the bank pipeline and the
+    emit queue holds at least one record, and an acknowledgement holds its
+    own. A free log with no beat ahead of S3 therefore means that those
+    units are empty, and the model confirms it.
+14. A withdrawal before the test reopens the ingress and starts no test. The
+    drain then goes on as normal traffic.
 
 8 Testbench cases
 =================
@@ -338,16 +427,23 @@ PM-11   counter 8 ADD 1; counter 0 ADD 1, XOR 1,      counter 8: 0 within the re
 PM-12   counter 0 ADD 1, then a hash-seed packet      event 0 before the acknowledgement; probe 1
         in the next cycle, with m_axis_tready low for
         50 cycles
+PM-13   m_axis_tready low; counter 0: ADD 1 in N      0 to N - 1 in order, each once; the run starts
+        consecutive cycles (one run for each N from   one cycle after the last response enters the
+        16 to 20); mbist_en high 100 cycles after     egress FIFO; probe 0 after mbist_en falls
+        the last; tready high 300 cycles later
 ======= ============================================= ================================================
 
 The cases come from these failures: PM-1 from closing order, PM-2 from the
 slot write, PM-3 from the closed entry, PM-4 and PM-12 from the two barrier
-failures, PM-5 from both emit credit failures, PM-6 from the bypass, PM-7 from
-forwarding, PM-8 from the aged entry, PM-9 from the bank port, PM-10 from
-cancellation of a write-back that is not superseded, and PM-11 from the
-missing cancellation. The timing that made each failure in the model (an age
-close in a given cycle, say) cannot be forced at the ports, so PM-1, PM-2,
-PM-8 and PM-9 use long runs or sweeps to reach it.
+failures, PM-5 from both emit credit failures, PM-6 from the bypass, PM-7
+from forwarding, PM-8 from the aged entry, PM-9 from the bank port, PM-10
+from cancellation of a write-back that is not superseded, PM-11 from the
+missing cancellation, and PM-13 from the builder's stage. In PM-13 the host
+stall holds the walk of the one entry with its last read data in the stage,
+and the sweep of N makes the log empty at that moment in one of the runs.
+The timing that made each failure in the model (an age close in a given
+cycle, say) cannot be forced at the ports, so PM-1, PM-2, PM-8 and PM-9 use
+long runs or sweeps to reach it.
 
 9 Running
 =========

@@ -16,8 +16,8 @@ const
   VALUES:       4;
 
 type
-  context_t:     0..CONTEXTS-1;
-  way_t:         0..WAYS-1;
+  context_t:     scalarset(CONTEXTS);
+  way_t:         scalarset(WAYS);
   beat_t:        0..BEATS-1;
   beat_count_t:  0..BEATS;
   value_t:       0..VALUES-1;
@@ -30,6 +30,7 @@ type
   status_t: enum { st_arrived, st_merged, st_retired, st_responded };
   state_t:  enum { way_free, way_open, way_closed };
   item_t:   enum { item_base, item_ack };
+  test_t:   enum { test_idle, test_running, test_ended };
 
   log_record_t: record
     beat:   beat_t;
@@ -68,7 +69,6 @@ type
     opcode: opcode_t;
     base:   value_t;
     log:    log_t;
-    beat:   beat_t;
   end;
 
   write_t: record
@@ -114,6 +114,15 @@ var
   builder_busy:   boolean;
   builder:        emit_entry_t;
   builder_index:  beat_count_t;
+  stage_full:     boolean;
+  stage_beat:     beat_t;
+  stage_value:    value_t;
+  log_records:    beat_count_t;
+
+  -- memory test
+  mbist_request:  boolean;
+  may_withdraw:   boolean;
+  test_state:     test_t;
 
   -- reference
   reference:      value_t;
@@ -157,6 +166,24 @@ begin
   assert way[w].state = way_open "close of an entry that is not open";
   way[w].state := way_closed;
   close_order[w] := closed_ways();
+end;
+
+-- The counter is checked against a fold of every update in retirement
+-- order, rebuilt from the beat history and not from the running reference.
+function fold_updates(): value_t;
+var
+  fold: value_t;
+begin
+  fold := 0;
+  for s: beat_t do
+    for b: beat_t do
+      if b < arrived & beat_kind[b] = kind_event & beat_sequence[b] = s
+         & s < retired then
+        fold := apply(beat_opcode[b], fold, beat_operand[b]);
+      endif;
+    endfor;
+  endfor;
+  return fold;
 end;
 
 procedure clear_log(var log: log_t);
@@ -204,6 +231,14 @@ begin
   builder_busy := false;
   undefine builder;
   builder_index := 0;
+  stage_full := false;
+  undefine stage_beat;
+  undefine stage_value;
+  log_records := 0;
+
+  mbist_request := false;
+  undefine may_withdraw;
+  test_state := test_idle;
 
   reference := 0;
   retired := 0;
@@ -223,7 +258,7 @@ end;
 -- 2 gives the same result under add and XOR in two bits.
 ruleset c: context_t; o: opcode_t; v: 0..1 do
   rule "event arrives"
-    arrived < BEATS & !head_valid
+    arrived < BEATS & !head_valid & !mbist_request
   ==>
   begin
     beat_kind[arrived] := kind_event;
@@ -238,7 +273,7 @@ ruleset c: context_t; o: opcode_t; v: 0..1 do
 end;
 
 rule "configuration arrives"
-  arrived < BEATS & !head_valid
+  arrived < BEATS & !head_valid & !mbist_request
 ==>
 begin
   beat_kind[arrived] := kind_config;
@@ -252,16 +287,18 @@ end;
 -- In-flight table
 -- ============================================================================
 
--- Hit, opcode change and plain miss for the event at the head
+-- Hit and opcode change for the event at the head
 rule "table takes event"
   head_valid & !write.valid & !barrier & beat_kind[head] = kind_event
+  & exists w: way_t do
+      way[w].state = way_open & way[w].context = beat_context[head]
+    endexists
 ==>
 var
   c: context_t;
   o: opcode_t;
   found: boolean;
   hit: way_t;
-  allocated: boolean;
 begin
   c := beat_context[head];
   o := beat_opcode[head];
@@ -274,7 +311,7 @@ begin
     endif;
   endfor;
 
-  if found & way[hit].opcode = o then
+  if way[hit].opcode = o then
     way[hit].pending := 1;
     write.valid := true;
     write.way := hit;
@@ -282,29 +319,33 @@ begin
     write.alloc := false;
     head_valid := false;
     undefine head;
-  elsif found then
-    if can_close() then
-      close_way(hit);
-    endif;
-  else
-    allocated := false;
-    for w: way_t do
-      if !allocated & way[w].state = way_free then
-        allocated := true;
-        way[w].state := way_open;
-        way[w].context := c;
-        way[w].opcode := o;
-        way[w].pending := 1;
-        clear_log(way[w].log);
-        write.valid := true;
-        write.way := w;
-        write.beat := head;
-        write.alloc := true;
-        head_valid := false;
-        undefine head;
-      endif;
-    endfor;
+  elsif can_close() then
+    close_way(hit);
   endif;
+end;
+
+-- Plain miss into any free way
+ruleset w: way_t do
+  rule "table allocates"
+    head_valid & !write.valid & !barrier & beat_kind[head] = kind_event
+    & way[w].state = way_free
+    & !exists x: way_t do
+        way[x].state = way_open & way[x].context = beat_context[head]
+      endexists
+  ==>
+  begin
+    way[w].state := way_open;
+    way[w].context := beat_context[head];
+    way[w].opcode := beat_opcode[head];
+    way[w].pending := 1;
+    clear_log(way[w].log);
+    write.valid := true;
+    write.way := w;
+    write.beat := head;
+    write.alloc := true;
+    head_valid := false;
+    undefine head;
+  end;
 end;
 
 -- Victim close when a miss finds no free way
@@ -357,10 +398,15 @@ rule "barrier applies"
   & emit_count < EMIT_DEPTH
 ==>
 begin
+  assert test_state = test_idle "log write during the memory test";
   undefine emit_queue[emit_count];
   emit_queue[emit_count].item := item_ack;
-  emit_queue[emit_count].beat := head;
+  clear_log(emit_queue[emit_count].log);
+  emit_queue[emit_count].log.entry[0].beat := head;
+  emit_queue[emit_count].log.entry[0].prefix := 0;
+  emit_queue[emit_count].log.count := 1;
   emit_count := emit_count + 1;
+  log_records := log_records + 1;
   beat_status[head] := st_retired;
   barrier := false;
   head_valid := false;
@@ -388,6 +434,7 @@ begin
     assert way[w].pending = 1 "slot write without a pending hit";
   endswitch;
   assert beat_status[b] = st_arrived "event merged twice";
+  assert test_state = test_idle "log write during the memory test";
 
   n := way[w].log.count;
   way[w].log.entry[n].beat := b;
@@ -400,6 +447,7 @@ begin
     way[w].slot := apply(way[w].opcode, way[w].slot, beat_operand[b]);
   endif;
   way[w].log.count := n + 1;
+  log_records := log_records + 1;
   way[w].pending := 0;
   beat_status[b] := st_merged;
 
@@ -448,6 +496,7 @@ begin
   if bank_count > 0 then
     base := bank_pipe[bank_count-1].result;
   else
+    assert test_state = test_idle "bank read during the memory test";
     base := counter;
   endif;
 
@@ -485,6 +534,7 @@ rule "bank writes back"
 ==>
 begin
   assert emit_count < EMIT_DEPTH "base without an emit slot";
+  assert test_state = test_idle "bank write during the memory test";
   counter := bank_pipe[0].result;
 
   undefine emit_queue[emit_count];
@@ -543,8 +593,36 @@ begin
   beat_status[b] := st_responded;
 end;
 
+-- The record is freed when its read is issued, but the response is formed
+-- later from the read data that the macro holds, so the stage still uses
+-- the log until the response is written.
+procedure read_record();
+var
+  r: log_record_t;
+begin
+  assert test_state = test_idle "log read during the memory test";
+  r := builder.log.entry[builder_index];
+  stage_full := true;
+  stage_beat := r.beat;
+  if builder.item = item_ack then
+    stage_value := 0;
+  else
+    stage_value := apply(builder.opcode, builder.base, r.prefix);
+  endif;
+  log_records := log_records - 1;
+
+  builder_index := builder_index + 1;
+  if builder_index = builder.log.count then
+    builder_busy := false;
+    undefine builder;
+    builder_index := 0;
+  else
+    builder_busy := true;
+  endif;
+end;
+
 rule "builder takes emit entry"
-  !builder_busy & emit_count > 0
+  !builder_busy & emit_count > 0 & !stage_full
 ==>
 begin
   builder := emit_queue[0];
@@ -553,58 +631,106 @@ begin
   endfor;
   undefine emit_queue[EMIT_DEPTH-1];
   emit_count := emit_count - 1;
-
-  if builder.item = item_ack then
-    respond(builder.beat, 0);
-    undefine builder;
-  else
-    builder_busy := true;
-    builder_index := 0;
-  endif;
+  builder_index := 0;
+  read_record();
 end;
 
-rule "builder emits response"
-  builder_busy
+rule "builder reads record"
+  builder_busy & !stage_full
 ==>
-var
-  r: log_record_t;
 begin
-  r := builder.log.entry[builder_index];
-  respond(r.beat, apply(builder.opcode, builder.base, r.prefix));
-  builder_index := builder_index + 1;
-  if builder_index = builder.log.count then
-    builder_busy := false;
-    undefine builder;
-    builder_index := 0;
-  endif;
+  read_record();
+end;
+
+-- The stage and the response register are one step here. A stalled host
+-- can hold off the egress FIFO write for any time.
+rule "builder writes response"
+  stage_full
+==>
+begin
+  assert test_state = test_idle "log read data used during the memory test";
+  respond(stage_beat, stage_value);
+  stage_full := false;
+  undefine stage_beat;
+  undefine stage_value;
+end;
+
+-- ============================================================================
+-- Memory test
+-- ============================================================================
+
+-- The core is drained when no beat waits for its record and every record is
+-- free, and the builder no longer holds read data.
+function core_drained(): boolean;
+begin
+  return !head_valid & !write.valid & log_records = 0
+         & !stage_full;
+end;
+
+-- may_withdraw is chosen with the request, so that a request that is never
+-- withdrawn can be held to reaching its test by the second liveness property.
+ruleset withdraw: boolean do
+  rule "memory test requested"
+    !mbist_request
+  ==>
+  begin
+    mbist_request := true;
+    may_withdraw := withdraw;
+  end;
+end;
+
+rule "request withdrawn during drain"
+  mbist_request & test_state = test_idle & may_withdraw
+==>
+begin
+  mbist_request := false;
+  undefine may_withdraw;
+end;
+
+rule "memory test starts"
+  mbist_request & test_state = test_idle & core_drained()
+==>
+begin
+  assert counter = fold_updates() "counter before the test is not the fold of all updates";
+  test_state := test_running;
+  undefine may_withdraw;
+end;
+
+-- A passing March C- run leaves every counter at zero. Every beat before it
+-- has been answered, so the beat history starts again as from reset.
+rule "memory test ends"
+  test_state = test_running
+==>
+begin
+  reset_all();
+  mbist_request := true;
+  test_state := test_ended;
+end;
+
+rule "request withdrawn after the test"
+  test_state = test_ended
+==>
+begin
+  mbist_request := false;
+  undefine may_withdraw;
+  test_state := test_idle;
 end;
 
 -- ============================================================================
 -- End of run
 -- ============================================================================
 
--- The counter is checked against a fold of every update in retirement
--- order, rebuilt from the beat history and not from the running reference.
 rule "all beats answered"
-  arrived = BEATS & !head_valid
+  arrived = BEATS & !head_valid & !mbist_request
   & forall b: beat_t do beat_status[b] = st_responded endforall
 ==>
-var
-  fold: value_t;
 begin
   assert forall w: way_t do way[w].state = way_free endforall "table not empty at end";
   assert !write.valid & retire_count = 0 & bank_count = 0 & emit_count = 0
-         & !builder_busy "pipeline not empty at end";
+         & !builder_busy & !stage_full & log_records = 0
+         "pipeline not empty at end";
 
-  fold := 0;
-  for s: beat_t do
-    for b: beat_t do
-      if beat_kind[b] = kind_event & beat_sequence[b] = s & s < retired then
-        fold := apply(beat_opcode[b], fold, beat_operand[b]);
-      endif;
-    endfor;
-  endfor;
-  assert counter = fold "final counter is not the fold of all updates";
+  assert counter = fold_updates() "final counter is not the fold of all updates";
   assert responded = retired "events retired and answered differ";
 
   reset_all();
@@ -629,6 +755,26 @@ invariant "emit credit covers bases in flight"
 invariant "bank holds the reference when idle"
   bank_count = 0 -> counter = reference;
 
+invariant "memory test only under a request"
+  test_state != test_idle -> mbist_request;
+
+invariant "no record held while the test holds the memories"
+  test_state != test_idle
+  -> (!head_valid & !write.valid
+      & forall w: way_t do way[w].state = way_free endforall
+      & retire_count = 0 & bank_count = 0 & emit_count = 0 & !builder_busy);
+
+invariant "builder idle while the test holds the memories"
+  test_state != test_idle -> !stage_full;
+
+invariant "every accepted beat answered before the test"
+  test_state != test_idle
+  -> forall b: beat_t do b < arrived -> beat_status[b] = st_responded endforall;
+
 -- From every state, some run answers every beat (no deadlock or livelock)
 liveness "every beat can be answered"
   arrived = BEATS & forall b: beat_t do beat_status[b] = st_responded endforall;
+
+-- A request that stays up drains the core and gets its test
+liveness "a held request reaches the memory test"
+  !mbist_request | test_state != test_idle | may_withdraw;
