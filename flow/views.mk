@@ -102,7 +102,8 @@ SPARES_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO *= *\([0-9.]*\).*/\1/p
 
 $(VIEWS_DIR)/katun_aoe_spares.csv: $(VIEWS_ODB) $(KATUN_ROOT)/scripts/spare_view.py
 	@mkdir -p $(VIEWS_DIR)
-	$(OPENROAD_PY) $(KATUN_ROOT)/scripts/spare_view.py --odb $(VIEWS_ODB) --halo $(SPARES_HALO) --out $@.part
+	$(OPENROAD_PY) $(KATUN_ROOT)/scripts/spare_view.py --odb $(VIEWS_ODB) --halo $(SPARES_HALO) \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) --out $@.part
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--halo", type=float, required=True, help="macro halo, um")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares that an ECO has taken, one instance a line")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -32,6 +33,20 @@ def main():
         fail(f"cannot read {args.odb}")
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
+
+    # Spares taken by an ECO leave the view. Every other spare must still
+    # be free.
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as stream:
+                used = {line.strip() for line in stream if line.strip()}
+        except OSError as error:
+            fail(f"cannot read {args.used}: {error}")
+        for name in sorted(used):
+            inst = block.findInst(name)
+            if inst is None or not name.startswith("spare_"):
+                fail(f"{name} in {args.used} is not a spare of {args.odb}")
 
     # Macro keep-outs
     keepouts = []
@@ -51,6 +66,8 @@ def main():
         cells += 1
         name = inst.getName()
         if not name.startswith("spare_"):
+            continue
+        if name in used:
             continue
         box = inst.getBBox()
         x0, y0, x1, y1 = (box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units)
@@ -116,6 +133,8 @@ def main():
                     if re.match(r"spare_c\d+_r\d+", name)})
     print(f"KATUN spares {len(rows)} cells in {clusters} clusters, "
           f"{100.0 * len(rows) / cells:.2f}% of {cells} cells: {mix}", flush=True)
+    if used:
+        print(f"KATUN spares {len(used)} taken by an ECO and left out: {', '.join(sorted(used))}", flush=True)
     for miss in misses[:20]:
         print(f"FAIL spares: {miss}")
     if misses:

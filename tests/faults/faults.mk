@@ -196,13 +196,14 @@ own-faults:
 	$(call netlist_case,scan_spare_se,--kind spare_se,scan_shift.py) || failed=$$((failed + 1)); \
 	$(FAULT_CASE) control --name spares --work $(OWN_FAULTS_WORK) --done '^PASS spares' --good $(FINAL_ODB) \
 	    --check "$(OPENROAD_PY) scripts/spare_view.py --odb $(FINAL_ODB) --halo $(SPARES_HALO) \
-	             --out $(OWN_FAULTS_WORK)/control_spares.csv" \
+	             $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(OWN_FAULTS_WORK)/control_spares.csv" \
 	    || failed=$$((failed + 1)); \
 	$(call FAULT_RUN,spares_untied) --good $(FINAL_ODB) --control $(OWN_FAULTS_WORK)/control_spares.log \
 	    --make "$(OPENROAD_PY) tests/faults/damage_spares.py --odb $(FINAL_ODB) \
 	            --out $(OWN_FAULTS_WORK)/spares_untied/spares.odb" \
 	    --check "$(OPENROAD_PY) scripts/spare_view.py --odb $(OWN_FAULTS_WORK)/spares_untied/spares.odb \
-	             --halo $(SPARES_HALO) --out $(OWN_FAULTS_WORK)/spares_untied/spares.csv" \
+	             --halo $(SPARES_HALO) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	             --out $(OWN_FAULTS_WORK)/spares_untied/spares.csv" \
 	    || failed=$$((failed + 1)); \
 	$(FAULT_CASE) control --name place --work $(OWN_FAULTS_WORK) --done '^supply pins open: \d+' --good $(PLACED_ODB) \
 	    --check "$(call place_check,$(PLACED_ODB),$(OWN_FAULTS_WORK)/control_place_checks)" \

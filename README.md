@@ -195,7 +195,9 @@ It runs the reference model's tests, the bench, coverage and mutants
 side, the flow through placement with its checks (constraints in every
 mode, placement, power grid, the supply pins of every instance, floorplan
 and scan targets) and
-`signoff run --early` on the placed database. A run on a clean clone with
+`signoff run --early` on the placed database. CI then runs `make eco1-src`
+and `signoff run signoff/katun_aoe_eco1.toml --only lock,design,bench` on
+ECO 1's patched copy. A run on a clean clone with
 an empty HOME, an empty build folder and the system PATH took 20 min 44 s
 on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
 CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
@@ -226,6 +228,19 @@ LEF view, the cells between the ports and their registers, the settling
 time of test_mode and scan_en, and the current of each bump. It reads a
 finished build and runs outside `make signoff`.
 
+ECO 1 has targets of its own. `make eco1-src` copies `rtl/`, `tb/` and
+`tests/netlist/` into `build/eco1/src/` and applies `eco/eco1/rtl.patch`
+and `eco/eco1/bench.patch`, and fails if either is missing or does not
+apply. `make eco1-synth` synthesizes the patched RTL for the equivalence
+check, and `make eco1` runs the ECO scripts of `eco/eco1/` on the ECO
+stage's database, each redone only when the content of its inputs changed.
+`make signoff-eco1` runs `signoff run signoff/katun_aoe_eco1.toml`. The own
+checks run on ECO 1 as `make eco1-views`, `eco1-views-readback`,
+`eco1-views-clocks`, `eco1-views-activity`, `eco1-views-chains`,
+`eco1-flat-timing`, `eco1-ir-maps`, `eco1-final-checks`,
+`eco1-netlist-checks` and `eco1-own-faults`, with their results in
+`build/eco1/`.
+
 The full sign-off, outside CI, is
 
     make signoff
@@ -237,7 +252,8 @@ IR maps (`make ir-maps`), and runs the project's own checks:
 `make final-checks` (utilization, SLVT share, bump map),
 `make netlist-checks` (scan shift through every chain, four-state reset,
 MBIST with planted macro faults) and `make own-faults`, which runs each own
-check on damaged inputs that it must fail on. In run 12 it ran from an
+check on damaged inputs that it must fail on. It then builds ECO 1 and
+runs its sign-off and the same own checks on it. In run 12 it ran from an
 empty build folder to the final stage in 2 h 40 min at eight threads
 (detailed routing 1 h 59 min) and then stopped in the ECO stage; the ECO
 stage's third attempt took 1 h 12 min. See `runs/12_routed.rst`. In run 13
