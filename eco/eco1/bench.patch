@@ -526,6 +526,15 @@
    // ==========================================================================
    // Directed cases from the reference model
    // ==========================================================================
+@@ -1123,7 +1395,7 @@
+     core_cycles(50);
+     host_mode = HOST_READY;
+     probe(first);
+-    $display("protocol model cases: PM-1 to PM-12 played");
++    $display("protocol model cases: PM-1 to PM-12 played, PM-13 in the mbist run");
+   endtask
+ 
+   // ==========================================================================
 @@ -1760,7 +2032,10 @@
      finish_run();
    endtask
@@ -549,7 +558,7 @@
      send_packet(OPCODE_ENABLE, 64'h1F);
      idle();
      #(core_period * 0.3) mbist_en = 1'b1;
-@@ -1818,6 +2095,406 @@
+@@ -1818,6 +2095,472 @@
               ready_after_release - release_cycle);
      send_event(XOR, 9, 1, 64'h9);
      send_read_back(0, COUNTERS, 16'h0BAC);
@@ -915,13 +924,78 @@
 +    finish_case();
 +  endtask
 +
++  // Protocol model case PM-13, the builder's stage at the start of a run.
++  // With m_axis_tready low, one entry of count records fills the egress and
++  // its walk stops with read data in the builder. Over counts of 16 to 20
++  // the log is empty at that moment in one of the runs. Up to 17 responses
++  // fit in the egress, so the drain is over long before mbist_en rises and
++  // the run starts at the sixth edge. With more, it waits for the host.
++  task automatic stage_request(int count);
++    logic [127:0] data;
++    int unsigned  first = next_tag;
++    longint       last;
++    longint       offset;
++    mbist_run_c   run;
++
++    host_mode = HOST_STALL;
++    core_cycles(4);
++    for (int i = 0; i < count; i++) begin
++      data = event_beat(ADD, 0, 0, 64'd1);
++      case_response[data[95:64]] = {DONE, data[125:64], 64'(i)};
++      ordered_tags.push_back(data[95:64]);
++      send(data);
++    end
++    do @(negedge core_clk); while (!finished && !outstanding.exists(first + count - 1));
++    if (finished) return;
++    last = outstanding[first + count - 1].accepted_at;
++    if (last - outstanding[first].accepted_at != count - 1) begin
++      fail($sformatf("PM-13: %0d events to counter 0 taken over %0d cycles, not in consecutive cycles", count,
++                     last - outstanding[first].accepted_at + 1));
++      return;
++    end
++
++    // mbist_en high from the 100th edge after the last beat, and the host
++    // ready 300 cycles after that
++    while (!finished && core_cycle < last + 99) @(negedge core_clk);
++    mbist_en = 1'b1;
++    @(negedge core_clk);
++    run = mbist_runs[$];
++    while (!finished && core_cycle < run.request + 300) @(negedge core_clk);
++    if (count <= EGRESS_WORDS) run.resume = core_cycle;
++    host_mode = HOST_READY;
++
++    // Probe of counter 0, which the passing run has cleared
++    wait_mbist_done();
++    if (finished) return;
++    data = event_beat(ADD, 0, 0, '0);
++    case_response[data[95:64]] = {DONE, data[125:64], 64'h0};
++    send(data);
++    offset = run.start - run.request;
++    if (count <= EGRESS_WORDS && offset != MBIST_EDGES - 1) begin
++      fail($sformatf("PM-13 with %0d events: the run started at edge %0d of the request, with every response %0s",
++                     count, offset + 1, "in the egress since before the request, the sixth expected"));
++      return;
++    end
++    $display("PM-13 with %0d events: the run started at edge %0d of the request, %0d responses owed then",
++             count, offset + 1, run.owed[offset]);
++    lower_mbist();
++  endtask
++
++  task automatic run_mbist_stage();
++    power_up();
++    for (int count = 16; count <= 20; count++) stage_request(count);
++    if (!finished) $display("protocol model case PM-13: runs of 16 to 20 events played");
++    finish_case();
++  endtask
++
 +  // ==========================================================================
 +  // Memory test run
 +  // ==========================================================================
 +
 +  // Every case in turn, or only the one that +case=NAME names
 +  string mbist_cases [$] = '{"mbist_idle", "mbist_traffic", "mbist_merges", "mbist_walk", "mbist_stall",
-+                             "mbist_core_reset", "mbist_host_reset", "mbist_cancel", "mbist_sweep", "mbist_config"};
++                             "mbist_core_reset", "mbist_host_reset", "mbist_cancel", "mbist_sweep", "mbist_config",
++                             "mbist_stage"};
 +
 +  task automatic run_mbist();
 +    logic [63:0] stimulus_start = stimulus_state;
@@ -948,7 +1022,8 @@
 +        "mbist_host_reset": run_mbist_host_reset();
 +        "mbist_cancel":     run_mbist_cancel();
 +        "mbist_sweep":      run_mbist_sweep();
-+        default:            run_mbist_config();
++        "mbist_config":     run_mbist_config();
++        default:            run_mbist_stage();
 +      endcase
 +      played++;
 +    end
@@ -956,7 +1031,7 @@
      finish_run();
    endtask
  
-@@ -1838,7 +2515,7 @@
+@@ -1838,7 +2581,7 @@
        "smoke":                    limit_ns = 20_000;
        "config", "refuse":         limit_ns = 25_000;
        "contexts":                 limit_ns = 80_000;
