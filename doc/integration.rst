@@ -314,34 +314,47 @@ shift mode times it.
 
 mbist_en starts a March C- test of all ten macros, two counter banks at a
 time, with both log macros tested alongside the first pair. It is
-asynchronous and is synchronized on core_clk. The chip runs a test in the
-steps below.
+asynchronous and is synchronized on core_clk. From release 1.3 on the chip
+may raise it under traffic, and the block drains itself before the test
+(Katun-AOE Interface and Programming Model, section 9). The chip runs a
+test in the steps below.
 
 ==== ============================================ ============================
 Step Chip                                         Block
 ==== ============================================ ============================
-1    stops offering beats and waits until every   delivers the responses
-     response has been delivered                  still in flight
-2    raises mbist_en and offers no beat from then s_axis_tready low from the
-     on                                           6th core_clk edge at which
-                                                  mbist_en is high
-3    keeps mbist_en high                          mbist_done rises 10,000 to
-                                                  10,700 core_clk cycles after
-                                                  mbist_en rose, with
+1    raises mbist_en, and keeps offering a beat   mbist_done and mbist_fail
+     that s_axis_tready has not taken             low from the 3rd core_clk
+                                                  edge at which mbist_en is
+                                                  high, s_axis_tready low from
+                                                  the 6th
+2    keeps mbist_en high and accepts the          answers every beat accepted
+     responses still owed                         before, then starts the test
+3    keeps mbist_en high                          mbist_done rises 10,242
+                                                  core_clk cycles after the
+                                                  start (10,248 after mbist_en
+                                                  rose on an idle block), with
                                                   mbist_fail high on a
                                                   mismatch
 4    reads mbist_fail and lowers mbist_en         both flags hold until the
-                                                  next rise of mbist_en
+                                                  next request
 5    waits for s_axis_tready before the next beat takes traffic without a
                                                   reset, with every counter
                                                   zero and the configuration
                                                   kept
 ==== ============================================ ============================
 
-After a failing run the counters are undefined, and a core reset must be
-applied before traffic. A core reset ends a run in progress and clears both
-flags. After it, only the level of mbist_en at the 4th core_clk edge at
-which core_rst_n is sampled high counts, and a new run starts if it is high.
+The chip knows that the test has started once it has received the
+responses to all of its beats. If it holds m_axis_tready low, the test
+waits. Release 1.2 and earlier need step 1 of the older procedure instead:
+stop offering beats and wait for every response before raising mbist_en.
+
+mbist_en must stay high until mbist_done rises. A fall before that may
+follow a start that the chip cannot see, and leaves the counters undefined,
+so a core reset must then be applied before traffic. After a failing run
+the counters are also undefined. A core reset ends a run in progress and
+clears both flags. After it, only the level of mbist_en at the 4th core_clk
+edge at which core_rst_n is sampled high counts, and a new run starts then
+if it is high, three edges later, during the counter sweep.
 
 In run 23 the simulation of the final netlist in ``make netlist-checks`` saw
 mbist_done rise after 10,245 core_clk edges, with mbist_fail low on good

@@ -1344,7 +1344,17 @@ mbist         March C- on all ten macros under a changed configuration, with no
               again, mbist_done with mbist_fail low, counters zero and the
               configuration kept afterwards, traffic without a reset, then
               mbist_en held high across a core reset (a new run of the same
-              length) and a one-edge core reset during a run (no run follows)
+              length) and a one-edge core reset during a run (no run follows).
+              From release 1.3 on (ECO 1's patched bench) the run plays ten
+              more cases, each with a full memory test: a request under
+              sustained traffic, with merges pending, with a log walk in
+              progress, with the host stalling the egress, with a core reset
+              and with a host reset during the drain, with mbist_en falling
+              during the drain (then a core reset), during the counter sweep,
+              with a configuration packet in flight, and case PM-13 of the
+              protocol models. Each checks every response against the model,
+              the start and done edges, and the counters after the run, and
+              ends with an access in the first cycle after s_axis_tready rises
 ============= =====================================================================
 
 The sustained runs (hot, contexts, alternate and workload) print
@@ -1431,3 +1441,111 @@ Script                           Measures
 ``scripts/mbist_fault.py``       memory BIST passing with good macros and
                                  failing on a planted stuck bit
 ================================ =============================================
+
+11 ECO 1
+========
+
+Release 1.3 is release 1.2 with one functional change, made as after
+tapeout: a metal-only ECO on the spare cells of section 5.2. A memory test
+may be requested under traffic. The request closes the ingress as before,
+and the memories are taken only when every beat accepted before has been
+answered (Katun-AOE Interface and Programming Model, section 9). Release
+1.2 took them at once, so a response-log walk still in progress could lose
+its read data to the test.
+
+11.1 Logic
+----------
+
+The change is a patch to the RTL, eco/eco1/rtl.patch. The RTL in rtl/
+stays as it is, so that the flow still builds release 1.2's database, and
+``make eco1-src`` applies the patch to a copy. ``mbist_ctrl`` gets one
+register. The table lists the registers of the request path after the
+change.
+
+=============== ==================================== ============================
+Register        Next state                           Drives
+=============== ==================================== ============================
+request (new)   synchronized mbist_en                ingress block, flag clear
+active          synchronized mbist_en and (active    bank and log port selects,
+                or core empty)                       free-list push, compare reset
+running         set at start, cleared as before      March C- sequencer
+done, fail      cleared when the request rises, set  mbist_done, mbist_fail
+                as before
+=============== ==================================== ============================
+
+The start is a cycle in which the synchronized mbist_en is high, active is
+low and the core is empty. The core is empty when all of the following
+hold:
+
+- the request register is high, and accept_enable and s_axis_tready are
+  both low, so the ingress stays closed while the request stands;
+- the response log's free count has its top bit set (all 128 records free,
+  since the count never exceeds 128), and no beat is counted between S0
+  and S3;
+- the response builder's read stage and response register are empty.
+
+Every in-flight table entry, retire-queue entry and emit-queue entry holds
+at least one log record until the builder has read it, so a free log with
+no beat ahead of S3 means that all of them are empty. The bank write-back
+holds no record, but it lands at least three edges before the test can
+start (row DR-49). The counter sweep is left out on purpose: after a core
+reset nothing is in flight, and the test starts during the sweep as in
+release 1.2, with priority over the sweep at the bank ports.
+
+11.2 Netlist change
+-------------------
+
+eco/eco1/eco1.tcl works on release 1.2's ECO database. It finds the
+registers by their RTL names and the gates to change by their connections:
+the NOR that forms the takeover register's input, the OA21 before running,
+the OAI21 that clears done and fail, and the AND3 before accept_enable. The
+AND3's ~active & ~sweeping input is shared with the counter store's port
+selects, so only the AND3's pin moves. The new logic takes 17 spare gates
+and one spare scan flop, each the free spare of its kind nearest to the
+mean place of the cells that it joins. The table lists them.
+
+================ ======= ==================================================
+Function         Spare   Inputs, and the pin it drives
+================ ======= ==================================================
+request          SDFHx1  the takeover register's old input (the
+                         synchronized request and the reset)
+closed           NAND2   accept_enable and s_axis_tready (QN)
+sent             NAND2   builder stage and response register (QN)
+beats_low        NAND2   beats_ahead[1:0] (QN)
+beats_high       NAND2   beats_ahead[3:2] (QN)
+log_free         NOR2    free_count[7] (QN), request (QN)
+quiet            NOR2    closed, sent
+no_beats         NOR2    beats_low, beats_high
+held_n           NAND2   quiet, no_beats
+log_busy         INV     log_free
+empty            NOR2    held_n, log_busy
+empty_n          INV     empty
+start            NOR2    active, empty_n; drives the OA21 before running
+requested        INV     request (QN); drives the OAI21 that clears the
+                         flags
+take_n           OAI21   empty, active, the takeover register's old input
+take             INV     take_n; drives the takeover register's D
+open_n           NAND2   request (QN), sweeping (QN)
+open             INV     open_n; drives the AND3 before accept_enable
+================ ======= ==================================================
+
+The request flop is put on a scan chain by metal, in front of the chain
+flop nearest to it. It takes that flop's scan input and scan enable, and
+its QN becomes that flop's scan input, so that chain has 778 flops and no
+longer inverts (section 7.1). Only the nets that gain or lose a pin are
+routed again, on M1 to M7. No cell is added, removed, moved or resized.
+The ECO writes the list of the spares that it took, and the spare view
+leaves them out.
+
+11.3 Sign-off
+-------------
+
+ECO 1 has its own sign-off configuration, signoff/katun_aoe_eco1.toml, with
+the block's locked limits and bump table. Its frozen check compares the
+final layout with release 1.2's ECO database and keeps the base layers,
+pins, pin order, outline, ports and clock tree, with changes allowed only
+on the signal metal and via layers. Its goals hold the cells added,
+removed, moved and resized at zero and bound the nets routed again at the
+40 nets of the plan. Its equivalence check compares the final netlist with
+the patched RTL resynthesised (``make eco1-synth``), and its bench is the
+patched bench, eco/eco1/bench.patch.
