@@ -1,0 +1,94 @@
+.. ----------------------------------------------------------------------------
+.. 24_eco1.rst  ECO 1 on release 1.2's spares
+.. ----------------------------------------------------------------------------
+
+=====================================
+Run 24: ECO 1 on Release 1.2's Spares
+=====================================
+
+1 Commands
+==========
+
+On 2026-12-24, in /work/main with an empty build folder and eight threads:
+
+- ``make eco NUM_CORES=8`` at commit 3731b63, release 1.2's flow, which
+  the ECO 1 commits leave unchanged (its stage keys were checked equal with
+  and without eco/eco1/eco1.mk included).
+- Before release 1.2's ECO stage had finished, the ECO's edit was tried on
+  this build's final database (run 24a below).
+- ``signoff run signoff/katun_aoe_eco1.toml --only
+  lock,design,bench,coverage,mutants -j 4`` on the patched copy (commit
+  bd9490f's bench).
+- ``make model`` with the extended message model.
+
+2 Run 24a: the edit on the final database
+=========================================
+
+eco/eco1/eco1_edit.tcl was run on this build's base 6_final.odb after the
+renaming step of the ECO stage (``legal_names``), without a route, and the
+edited database was judged with ECO 1's sign-off configuration (``-D
+odb=...``) in a separate work tree at commit bd9490f. The edit is the same
+as on the ECO database: only the repair buffers of the ECO stage differ.
+
+The query found the four gates to change, at the centre of the strip:
+
+============ ============ =================== ===========================
+Role         Instance     Cell                Place (um)
+============ ============ =================== ===========================
+live         _78717_      NOR2x1_ASAP7_75t_R  174.5, 46.3
+running      _78719_      OA21x2_ASAP7_75t_R  174.4, 45.8 (pin A1)
+clear        _78735_      OAI21x1_ASAP7_75t_R 175.8, 44.7 (pin A1)
+accept       _76622_      AND3x1_ASAP7_75t_R  177.0, 47.4 (pin B)
+============ ============ =================== ===========================
+
+It planned 40 changed nets: 18 new nets, the 6 tie nets of the used
+clusters, and 16 existing nets that gain or lose a pin. The request flop
+went in front of u_store.gen_slot[0].row_q[7]_reg, 0.9 um away.
+
+The checks on the edited netlist gave the following.
+
+============================ ======================================================
+Check                        Result
+============================ ======================================================
+equiv                        PASS, 6 of 6 items, against the patched RTL
+                             resynthesised (make eco1-synth, 47,490 cells), 32 s
+structure                    PASS, 7 of 7, 19 s
+crossings                    PASS, 9 of 9, 58 s
+rtl                          PASS, 6 of 6, 628 s
+gatesim                      PASS, 24 of 24 (the twelve runs of the patched bench,
+                             on the resynthesised and the edited netlist), 763 s
+scan shift                   PASS: 16 chains, chain 8 has 778 flops and is true,
+                             the other core chains 777 and inverting, 11,812 of
+                             11,812 flops on chains, 17 tied spare flops off them
+four-state reset             PASS: s_axis_tready, mbist_done, mbist_fail and
+                             m_axis_tvalid known from edge 5
+MBIST with planted faults    PASS: mbist_done after 10,248 edges, mbist_fail 0 on
+                             good macros and 1 with bank 5 or the prefix log stuck
+============================ ======================================================
+
+3 Function of the patched RTL
+=============================
+
+The patched bench plays eleven memory-test cases in ``+test=mbist`` (the
+tool allows twelve runs). In the run at bd9490f:
+
+=================== ===============================================================
+Check               Result
+=================== ===============================================================
+bench               16 of 16 items, rtl_simulation_s 12.1
+coverage            lines 99.4% (682 of 686), branches 98.9% (282 of 285); nothing
+                    uncovered in the changed logic
+mutants             29 of 30 caught, 20 of 20 in control logic; the survivor is
+                    release 1.2's (egress_fifo.sv:112), see signoff/pending
+=================== ===============================================================
+
+The bench measured the start at the 6th edge of a request with nothing in
+flight, mbist_done 10,242 cycles after the start (10,248 after mbist_en),
+and 10,246 cycles after the first edge out of a core reset with mbist_en
+high. Case mbist_stage (PM-13) is the only one that catches mutant
+katun_aoe.sv:391, the builder-idle term stuck at 1.
+
+The extended message model passed ``make model``: 7,609,027 states and
+28,242,428 rules in 198 s, and the pipeline model 2,980,178 states in
+127 s. Its copy without the builder-idle term in the start guard failed
+after 103 states.
