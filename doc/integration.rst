@@ -65,6 +65,25 @@ ECO stage           frees only the nets that it changed, repairs data slew
                     cannot carry (section 11)
 =================== =========================================================
 
+Release 1.3 is ECO 1 on release 1.2's ECO database (run 24; Katun-AOE
+Specification, section 11). It changes the following for the chip, and
+nothing else: pins, outline, base layers, power grid and clock tree are
+release 1.2's.
+
+=================== =========================================================
+Change              Effect at the chip
+=================== =========================================================
+mbist_en            may rise under traffic; the block drains before the test,
+                    and mbist_done follows 10,242 cycles after the start
+                    (section 4.2)
+Views               new GDS, netlist, SPEF, LEF and Liberty from ECO 1's
+                    database, written by ``make eco1-views`` into
+                    build/eco1/views/; the spare list lacks the 20 spares
+                    that ECO 1 took
+Scan                chain 8 has one more flop (778) and no longer inverts
+                    (section 4.1)
+=================== =========================================================
+
 The flow places spare cells for metal-only fixes (section 8.3) and repairs
 hold on the extracted routes (section 11), and four copies of the block are
 timed flat (section 11.1). Figures that involve the SRAM macros rest on
@@ -830,6 +849,13 @@ and its output onto the changed net in an incremental global route, frees
 the wires of every touched net, and routes them again with the detailed
 router, as a flow variant of its own that is finished with the ECO stage's
 reports and GDS.
+
+ECO 1 (release 1.3) took 19 spare gates and one spare flop from six
+clusters near the centre of the strip: 6 NAND2x1, 5 NOR2x1, 5 INVx1, 2
+BUFx2, one OAI21x1 and one SDFHx1 (Specification, section 11.2). They keep
+their names. The ECO writes their list beside its database, and ECO 1's
+spare view leaves them out, so it lists 488 spares and still fails on any
+other spare in use. The used flop is on scan chain 8, which then has 778 flops.
 
 9 Power
 =======

@@ -1502,7 +1502,8 @@ the OAI21 that clears done and fail, and the AND3 before accept_enable. The
 AND3's ~active & ~sweeping input is shared with the counter store's port
 selects, so only the AND3's pin moves. The new logic takes 17 spare gates
 and one spare scan flop, each the free spare of its kind nearest to the
-mean place of the cells that it joins. The table lists them.
+mean place of the cells that it joins, and two spare buffers keep hold on
+the new scan links. The table lists them.
 
 ================ ======= ==================================================
 Function         Spare   Inputs, and the pin it drives
@@ -1527,13 +1528,20 @@ take_n           OAI21   empty, active, the takeover register's old input
 take             INV     take_n; drives the takeover register's D
 open_n           NAND2   request (QN), sweeping (QN)
 open             INV     open_n; drives the AND3 before accept_enable
+scan_in          BUFx2   the chain's old scan input; drives the request
+                         flop's SI
+scan_out         BUFx2   request (QN); drives the next chain flop's SI
 ================ ======= ==================================================
 
 The request flop is put on a scan chain by metal, in front of the chain
 flop nearest to it. It takes that flop's scan input and scan enable, and
-its QN becomes that flop's scan input, so that chain has 778 flops and no
-longer inverts (section 7.1). Only the nets that gain or lose a pin are
-routed again, on M1 to M7. No cell is added, removed, moved or resized.
+its QN becomes that flop's scan input, each through a spare buffer, so
+that chain has 778 flops and no longer inverts (section 7.1). With direct
+links the first route of run 24 left 3.5 and 6.4 ps of hold at FF on the
+two links, under the 10 ps margin. Only the 42 nets that gain or lose a
+pin are routed again, on M1 to M7, and every other routed net is held as
+fixed during the detailed route, which otherwise redrew the pin tapers of
+131 unchanged nets, most of them clock nets with a nondefault rule. No cell is added, removed, moved or resized.
 The ECO writes the list of the spares that it took, and the spare view
 leaves them out.
 
@@ -1546,6 +1554,6 @@ final layout with release 1.2's ECO database and keeps the base layers,
 pins, pin order, outline, ports and clock tree, with changes allowed only
 on the signal metal and via layers. Its goals hold the cells added,
 removed, moved and resized at zero and bound the nets routed again at the
-40 nets of the plan. Its equivalence check compares the final netlist with
+42 nets of the plan. Its equivalence check compares the final netlist with
 the patched RTL resynthesised (``make eco1-synth``), and its bench is the
 patched bench, eco/eco1/bench.patch.

@@ -92,3 +92,59 @@ The extended message model passed ``make model``: 7,609,027 states and
 28,242,428 rules in 198 s, and the pipeline model 2,980,178 states in
 127 s. Its copy without the builder-idle term in the start guard failed
 after 103 states.
+
+4 Release 1.2 again
+===================
+
+``make eco`` rebuilt release 1.2 from an empty build folder in 4 h 12 min
+(02:21 to 06:33): synth 83 s, floorplan 64 s, place 232 s, cts 452 s, grt
+326 s, route 3,367 s, final 216 s and the ECO stage 10,298 s (its routes
+3,996 s and 5,620 s, one stop each on a pin without access). Its last session read
+setup +14.1 ps at SS and hold +14.0 ps at FF on the extracted routes, as
+in run 23. The database was not compared byte for byte with run 23's,
+which this machine no longer holds.
+
+5 Run 24b: first ECO database
+=============================
+
+``make eco1 NUM_CORES=8`` at commit bd9490f took 2,166 s, of which the
+detailed route of the changed nets took 1,829 s with no stop. Its timing
+report on the extracted routes gave:
+
+========================================== ========== =========
+Endpoint                                   Setup (ps) Hold (ps)
+========================================== ========== =========
+mbist_active_reg/D                         250.2      105.5
+u_mbist.running_reg/D                      305.8      50.4
+mbist_done_reg/D                           275.1      27.5
+mbist_fail_reg/D                           115.6      38.2
+accept_enable_reg/D                        301.8      41.5
+spare_c06_r4_flop/D (request)              330.7      74.7
+spare_c06_r4_flop/SI                       925.4      6.4
+u_store.gen_slot[0].row_q[7]_reg/SI        941.2      3.5
+s_axis_tready (port)                       478.1      72.9
+========================================== ========== =========
+
+``signoff run signoff/katun_aoe_eco1.toml --record -j 10`` on it ended
+SIGNOFF FAIL with 27 checks passed and two failed:
+
+- frozen: the configuration listed M1 to M7 and V1 to V6 as frozen
+  layers, but the check's layers are the ones that must stay unchanged, so
+  every route of the ECO failed it (13 layer items). They are now the
+  layers above M7. The six kept items (base layers, pins, pin order,
+  outline, ports, clock tree) passed, and cells added, removed, moved and
+  resized were 0.
+- goals: nets_rerouted 172 against the plan's 40. A comparison of the
+  start and final DEF showed 173 nets with other wires, 131 of them not
+  touched by the ECO, most of them clock nets whose nondefault-rule tapers
+  at the pins the router had drawn again, across the block.
+
+Slack, routing, DRC, LVS, IR, equivalence, the gate-level bench, coverage
+and mutants passed. Hold at FF was +3.5 ps on the new link into the next
+scan flop's SI, so the own 10 ps margin was missed there. The netlist
+checks (scan shift, four-state reset, MBIST with planted faults) passed on
+its netlist.
+
+The fixes in the next run: each new scan link runs through a spare
+BUFx2, and every other routed net is held as fixed during the detailed
+route.
