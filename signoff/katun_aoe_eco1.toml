@@ -24,8 +24,8 @@ gds   = "$gds"
 [frozen]
 start  = "build/flow/results/asap7/katun_aoe/eco/6_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "ECO 1 is a metal-only change to release 1.2's ECO database. It rewires placed spare cells and routes only the nets that it changed, on the signal layers M1 to M7."
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 1 is a metal-only change to release 1.2's ECO database. It rewires placed spare cells and routes only the nets that it changed, so its changes are limited to the signal metal and via layers M1 to M7 and V1 to V6, and the layers above them, which carry the power mesh, stay as they are."
 
 [[goal]]
 figure = "cells_added"
@@ -43,10 +43,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# ECO 1 is expected to change about 25 nets, so 40 leaves some room
+# The plan changes the pins of 42 nets: 20 new nets, the tie nets of the
+# used clusters and the nets that gain or lose a pin (eco1.tcl prints them).
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 42
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -50,7 +50,25 @@ foreach name [dict keys $::eco1_touched] {
 puts "KATUN eco1 freed_wires $freed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 write_db $::env(RESULTS_DIR)/6_eco1_unrouted.odb
+
+# Every other routed net is held as fixed for the detailed route, which
+# otherwise redrew the pin tapers of 131 unchanged nets in the first run,
+# most of them clock nets with their nondefault rule.
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $::eco1_touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[$net getWireType] eq "ROUTED"} {
+        $net setWireType FIXED
+        lappend held $net
+    }
+}
+puts "KATUN eco1 nets_held_fixed [llength $held]"
 route_with_retry eco1
+foreach net $held {
+    $net setWireType ROUTED
+}
 
 set bare [unrouted_nets]
 if {[llength $bare]} {

@@ -226,11 +226,25 @@ if {$next_flop eq "NULL"} {
     eco1_fail "no chain flop found for the request flop"
 }
 set chain_net [pin_net $next_flop SI]
-move_pin [$request_flop findITerm SI] $chain_net
 move_pin [$request_flop findITerm SE] [pin_net $next_flop SE]
-move_pin [$next_flop findITerm SI] [dict get $outputs request]
 puts [format "KATUN eco1 scan request flop in front of %s, %.1f um away, scan input net %s" \
           [$next_flop getName] [distance [inst_centre $request_flop] [inst_centre $next_flop]] [$chain_net getName]]
+
+# Hold on the new scan links
+# With direct links the first route left 3.5 ps of hold at FF into the
+# neighbour's SI and 6.4 ps into the request flop's, under the 10 ps
+# margin, so each link runs through a spare buffer.
+foreach {name source sink} [list scan_in $chain_net [$request_flop findITerm SI] \
+                                 scan_out [dict get $outputs request] [$next_flop findITerm SI]] {
+    lassign [nearest_spare BUFx2_ASAP7_75t_R [inst_centre [$sink getInst]]] buffer gap
+    release_spare $buffer
+    move_pin [$buffer findITerm A] $source
+    set net [new_net eco1_$name]
+    [$buffer findITerm Y] connect $net
+    move_pin $sink $net
+    puts [format "KATUN eco1 spare %-10s %-26s %-24s %6.1f um from %s" $name [$buffer getName] \
+              [[$buffer getMaster] getName] $gap [[$sink getInst] getName]]
+}
 hold_tie_nets
 
 set touched [lsort [dict keys $::eco1_touched]]
