@@ -148,3 +148,50 @@ its netlist.
 The fixes in the next run: each new scan link runs through a spare
 BUFx2, and every other routed net is held as fixed during the detailed
 route.
+
+6 Run 24c: second ECO database
+==============================
+
+``make eco1 NUM_CORES=8`` with the two spare buffers and the held nets
+took 2,034 s (detailed route 1,641 s, no stop). The timing report gave
+hold at FF of +21.9 ps into the request flop's SI and a worst hold of
++14.0 ps over the block, setup +13.9 ps at SS. ``signoff run
+signoff/katun_aoe_eco1.toml --record -j 10`` ended SIGNOFF FAIL with 28
+checks passed and one failed, goals: nets_rerouted 174 against 42.
+Holding the other nets as FIXED did not keep the router off their pin
+tapers. The row stands in signoff/pending. Frozen passed 12 of 12 items,
+and slack, routing, DRC, LVS, IR, equivalence, the gate-level bench,
+coverage and mutants passed. The netlist checks passed on its netlist:
+chain 8 with 778 flops and true polarity, MBIST done after 10,248 edges
+with both planted faults caught.
+
+The table compares release 1.2 (this build's ECO database, figures of
+run 23's record, equal where this run measured them) with ECO 1.
+
+========================= ================= =================
+Figure                    Release 1.2       ECO 1 (run 24c)
+========================= ================= =================
+Setup at SS, func         +14.1 ps          +13.9 ps
+Hold at FF                +14.0 ps          +14.0 ps
+IR at virus power         2.14%             2.14% (15.0 mV)
+Power                     53.90 mW          53.90 mW
+Wire                      524,357 um        525,092 um
+Placed cells              54,734            54,734
+Cells added, removed,     -                 0, 0, 0, 0
+moved, resized
+Spares left               508               488
+Nets rerouted             -                 174 (plan 42)
+========================= ================= =================
+
+The spares used, their cluster and their distance to the mean place of
+the cells they join are printed by eco1.tcl (KATUN eco1 spare lines):
+clusters c06_r3, c06_r4, c07_r0, c07_r1, c08_r1 and c11_r2, from 0.3 um
+(no_beats, empty_n) to 37.1 um (quiet); the request flop is spare_c06_r4_flop,
+29.2 um from its target, 0.9 um from its chain neighbour.
+
+7 Not run
+=========
+
+``make signoff`` with both configurations, ``signoff run --release`` for
+either, and ECO 1's views, read-back, flat timing, IR maps, final checks
+and own-faults were not run. Release 1.3 is therefore not signed off.

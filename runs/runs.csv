@@ -69,3 +69,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_signoff_renamed,18de396,signoff,13.2,,11.95,,0,,same sign-off run on run 21's ECO database with the renaming step of 18de396 applied: FAIL with 28 checks passed; electrical fails on the same 2 pins; power 53.9 mW
 23_eco,18de396,eco,14.1,0.0,14.0,,0,,release 1.2 from an empty build folder at eight threads: route 3643 s; ECO 9022 s (routes 3455 s and 5089 s, one stop each); 3897 hold buffers; 16 instances and 210 nets renamed
 23_release,c1aa178,signoff,14.1,0.0,14.0,,0,,release 1.2: make signoff exit 0 in 53 min 37 s with SIGNOFF PASS and every own check; release run SIGNOFF PASS with 29 checks; spread 74.4 ps at SS; worst output slew 43.2 ps at SS; IR 2.43%/2.68% at 1.25x
+24c_eco1,4763683,signoff,13.9,0.0,14.0,,0,,ECO 1 second database: make eco1 2034 s (route 1641 s); sign-off FAIL on goals only (nets_rerouted 174 vs 42); frozen 12 of 12; 20 spares used
+24b_eco1,bd9490f,signoff,13.9,0.0,3.5,,0,,ECO 1 first database: frozen layers inverted in the configuration; nets_rerouted 172; hold 3.5 ps on a new scan link

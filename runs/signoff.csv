@@ -16,3 +16,31 @@ katun_aoe,setup_slack_ns,0.014105
 katun_aoe,synth_cells,47355
 katun_aoe,timed_endpoints,74398
 katun_aoe,wire_length_um,524357
+katun_aoe_eco1,bench_events_per_cycle,1
+katun_aoe_eco1,bench_mbist_config_start_to_last_response_ns,1.23
+katun_aoe_eco1,bench_mbist_done_after_request,10248
+katun_aoe_eco1,bench_mbist_done_after_request_in_sweep,10246
+katun_aoe_eco1,bench_mbist_merges_start_to_last_response_ns,0.958
+katun_aoe_eco1,bench_mbist_stage_start_to_last_response_ns,11.39
+katun_aoe_eco1,bench_mbist_stall_start_to_last_response_ns,6.062
+katun_aoe_eco1,bench_mbist_start_edge,6
+katun_aoe_eco1,bench_mbist_start_edge_in_sweep,4
+katun_aoe_eco1,bench_mbist_start_to_last_response_ns,0.958
+katun_aoe_eco1,bench_mbist_traffic_start_to_last_response_ns,1.35
+katun_aoe_eco1,bench_mbist_walk_start_to_last_response_ns,1.822
+katun_aoe_eco1,bench_responses_per_cycle,1
+katun_aoe_eco1,bench_window_end_ns,7001.32
+katun_aoe_eco1,bench_window_start_ns,2184.42
+katun_aoe_eco1,cell_area_um2,8748.38
+katun_aoe_eco1,core_area_um2,23122.2
+katun_aoe_eco1,die_area_um2,23985.7
+katun_aoe_eco1,excepted_endpoints,2232
+katun_aoe_eco1,exceptions,14
+katun_aoe_eco1,hold_slack_ns,0.014004
+katun_aoe_eco1,max_delays_ns,1
+katun_aoe_eco1,period_ns,1.176
+katun_aoe_eco1,power_mw,53.9009
+katun_aoe_eco1,setup_slack_ns,0.013863
+katun_aoe_eco1,synth_cells,47532
+katun_aoe_eco1,timed_endpoints,74404
+katun_aoe_eco1,wire_length_um,525092

@@ -13,6 +13,20 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Routed layout, run 23, release 1.2](runs/katun_aoe_routed_run23.png)
 
+**Status: release 1.3 is ECO 1 on release 1.2, and it is not signed off
+yet.** ECO 1 lets the host raise mbist_en under traffic: the block closes
+its ingress as before, answers every beat it has accepted, and starts the
+memory test only when it has drained (Katun-AOE Interface and Programming
+Model, section 9). It is a metal-only change on release 1.2's spares: the
+RTL and bench changes are patches in `eco/eco1/`, applied to a copy, and
+`eco/eco1/eco1.tcl` rewires 19 spare gates and one spare flop on release
+1.2's ECO database and routes the changed nets (Katun-AOE Specification,
+section 11). In run 24 at commit 4763683, `signoff run
+signoff/katun_aoe_eco1.toml --record` on ECO 1's database ended SIGNOFF FAIL with 28 checks passed and one goal missed.
+Frozen (base layers, pins, pin order, outline, ports, clock tree, the layers above M7), slack, routing, DRC, LVS, IR, equivalence with the patched RTL, the gate-level bench with the new cases, coverage and mutants passed; cells added, removed, moved and resized are 0; setup is +13.9 ps at SS and hold +14.0 ps at FF. The goal on nets rerouted is missed: 174 against the plan's 42, because the detailed router redrew the pin tapers of unchanged clock nets (signoff/pending). The scan shift, four-state reset and MBIST checks passed on its netlist. The whole `make signoff` for both configurations and the two
+`--release` runs were not run, so release 1.3 is not signed off; the items
+left are listed under Open items and in `runs/24_eco1.rst`.
+
 **Status: release 1.2 is signed off (SIGNOFF PASS, commit c1aa178, run
 23).** Every output's buffer stands on its pin and each scan chain end has
 a buffer of its own there, so every output meets the kit's 320 ps slew
@@ -155,12 +169,16 @@ buffers and setup against release 1.1. The following are open.
   interface's rules, 150 random runs of a side-by-side simulation outside
   the bench showed no port difference, which is not a proof. The reason
   stands in `signoff/pending`.
-- The response builder keeps walking while a memory test runs, and the
-  test port then owns the log macros' read port. A beat in flight when
-  mbist_en rises therefore leaves with stale log data, its record is not
-  freed until the next core reset, and its own log write is dropped. Only
-  the interface's rule (Interface and Programming Model, section 9) keeps
-  this from happening; the RTL does not stop it.
+- In release 1.2 the response builder keeps walking while a memory test
+  runs, and the test port then owns the log macros' read port. A beat in
+  flight when mbist_en rises therefore leaves with stale log data. Only
+  the interface's rule keeps this from happening there. Release 1.3 (ECO
+  1) removes the rule: the test starts only when the core has drained. In
+  release 1.3 mbist_en must still stay high until mbist_done (row DR-43).
+- Release 1.3 is not signed off. `make signoff` with both configurations
+  from an empty build folder, the two `--release` runs, and ECO 1's own
+  checks other than the netlist checks (views and their read-back, flat
+  timing, IR maps, final checks, own faults) were not run in run 24.
 
 ## Not checked
 
