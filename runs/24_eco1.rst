@@ -195,3 +195,33 @@ clusters c06_r3, c06_r4, c07_r0, c07_r1, c08_r1 and c11_r2, from 0.3 um
 ``make signoff`` with both configurations, ``signoff run --release`` for
 either, and ECO 1's views, read-back, flat timing, IR maps, final checks
 and own-faults were not run. Release 1.3 is therefore not signed off.
+
+8 Report excerpts
+=================
+
+Run 24c, ``signoff run signoff/katun_aoe_eco1.toml --record -j 10``
+(shortened):
+
+::
+
+    PASS  frozen       12 of 12 items passed, 145 s
+    PASS  slack        54 of 54 items passed, 146 s
+    PASS  lvs          7 of 7 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 694 s
+    PASS  ir           2 of 2 items passed, 931 s
+    PASS  routing      6 of 6 items passed, 958 s
+    PASS  gatesim      24 of 24 items passed, 1081 s
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 174 (at most 42)
+    SIGNOFF FAIL katun_aoe_eco1 (not signed off): 28 passed; failed: goals
+
+Run 24c, eco1_timing.tcl on the extracted routes:
+
+::
+
+    KATUN eco1 endpoint spare_c06_r4_flop/SI   setup_ps 892.5 hold_ps 21.9
+    KATUN eco1 endpoint s_axis_tready          setup_ps 480.1 hold_ps 72.3
+    KATUN eco1 worst setup_ps 13.9 hold_ps 14.0
+
+The layout picture of ECO 1's database is runs/katun_aoe_routed_run24.png
+(``make eco1-routed-image``).

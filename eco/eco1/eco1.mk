@@ -11,7 +11,7 @@ ECO1_SIGNOFF := build/signoff/eco1
 
 .PHONY: eco1-src eco1-synth eco1 signoff-eco1 eco1-views eco1-views-readback eco1-views-clocks \
         eco1-views-activity eco1-flat-timing eco1-ir-maps eco1-final-checks eco1-netlist-checks \
-        eco1-views-chains eco1-own-faults
+        eco1-views-chains eco1-own-faults eco1-routed-image
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -161,3 +161,10 @@ eco1-own-faults:
 	    SIGNOFF_OUT=$(ECO1_SIGNOFF) OWN_FAULTS_WORK=$(ECO1_BUILD)/own_faults \
 	    VIEWS_DIR=$(ECO1_VIEWS) VIEWS_WORK=$(ECO1_VIEWS_WORK) $(ECO1_FLAT_ARGS) \
 	    SPARES_USED=$(ECO1_RESULTS)/eco1_spares_used.txt
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+eco1-routed-image:
+	@$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(KATUN_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=8_eco1_image \
+	    KATUN_IMAGE_STAGE=6_final KATUN_IMAGE=$(ECO1_BUILD)/katun_aoe_routed_eco1.png

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 23, release 1.2](runs/katun_aoe_routed_run23.png)
+![Routed layout, run 24, ECO 1 on release 1.2](runs/katun_aoe_routed_run24.png)
 
 **Status: release 1.3 is ECO 1 on release 1.2, and it is not signed off
 yet.** ECO 1 lets the host raise mbist_en under traffic: the block closes
@@ -52,8 +52,10 @@ and `signoff run signoff/katun_aoe.toml --release` ended SIGNOFF PASS with
 29 checks passed, the lock and record checks among them
 (`runs/23_release.rst`).
 
-Release 1.1.1 (commit 342f340, run 18) and release 1.0 (commit 5f7f465,
-run 15) stay signed off. Release 1.1 (commit 5b785fc, run 17) has the same
+Release 1.3's candidate is commit 4763683 (ECO scripts) with its record
+at db5d01f; it rebuilds with `make signoff NUM_CORES=8`, which builds release
+1.2 and then ECO 1. Release 1.1.1 (commit 342f340, run 18) and release 1.0
+(commit 5f7f465, run 15) stay signed off. Release 1.1 (commit 5b785fc, run 17) has the same
 layout as 1.1.1, but its Liberty views leave out the wire between each
 output's buffer and its pin (row DR-32).
 
@@ -120,6 +122,28 @@ typical-only models and are estimates to that extent. The IR maps of
 run 23 at 1.25 times the virus power, from `make ir-maps`, are
 `runs/katun_aoe_ir_VDD_run23.png` and `runs/katun_aoe_ir_VSS_run23.png`, on
 one colour scale from 0 to 3% of the supply.
+
+### Release 1.3 (ECO 1), not signed off
+
+The figures of ECO 1's database come from run 24c, made with the ECO
+scripts of commit 4763683: `signoff run signoff/katun_aoe_eco1.toml
+--record` and the netlist checks on its netlist (`runs/24_eco1.rst`). Its
+views, flat timing, IR maps, final checks and own-faults were not run.
+
+| Target | Bar | Measured in run 24c | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off, goals |
+| Frozen: base layers, pins, pin order, outline, ports, clock tree, layers above M7 | unchanged | 12 of 12 items pass | sign-off, frozen |
+| Nets rerouted | at most 42 (the plan) | **missed**: 174 (signoff/pending) | sign-off, goals |
+| Setup at SS, func and mbist | not negative | +13.9 ps (release 1.2: +14.1 ps) | sign-off, slack |
+| Hold at FF, every mode | at least 10 ps (own) | +14.0 ps | sign-off, slack |
+| Static IR drop at virus power | at most 2.4% | 2.14% (15.0 mV) | sign-off, ir |
+| Power, virus workload | for IR | 53.90 mW | sign-off, power |
+| Route, DRC, LVS | clean | pass; 525,092 um of wire | sign-off |
+| Equivalence with the patched RTL, gate-level bench | pass | 6 of 6; 24 of 24 | sign-off |
+| Bench, coverage, mutants on the patched RTL | all pass; 90%; 26 of 30 and 14 of 20 | 16 of 16; 99.4% and 98.9%; 29 of 30 and 20 of 20 | sign-off |
+| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass; chain 8 has 778 flops; mbist_done after 10,248 edges | `make eco1-netlist-checks` |
+| Spares used | kit spares only | 20 of 508 (17 gates, 2 buffers, 1 flop) | `eco/eco1/eco1.tcl` |
 
 ## Open items
 
