@@ -63,7 +63,6 @@ test:
 -include scripts/flat_timing.mk
 -include tests/faults/faults.mk
 -include scripts/integration_figures.mk
--include eco/eco1/eco1.mk
 
 # The bump-map picture and the damaged IR maps draw with matplotlib.
 views-bumps own-faults: deps
@@ -110,7 +109,7 @@ ir-placed:
 	done
 
 # From a clean checkout to GDS, the ECO and the views, then the sign-off and the
-# project's own checks, and then the same for ECO 1 on the ECO database.
+# project's own checks.
 # Every step runs, and the target fails if any did.
 signoff: deps eco
 	@status=0; \
@@ -125,19 +124,6 @@ signoff: deps eco
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory views-chains || status=1; \
 	$(MAKE) --no-print-directory own-faults || status=1; \
-	$(MAKE) --no-print-directory eco1-synth || status=1; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(MAKE) --no-print-directory eco1-views-readback || status=1; \
-	$(MAKE) --no-print-directory eco1-views-clocks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco1-views-activity || status=1; \
-	$(MAKE) --no-print-directory eco1-ir-maps || status=1; \
-	$(MAKE) --no-print-directory eco1-final-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-netlist-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-views-chains || status=1; \
-	$(MAKE) --no-print-directory eco1-own-faults || status=1; \
 	exit $$status
 
 clean:

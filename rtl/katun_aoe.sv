@@ -65,7 +65,9 @@ module katun_aoe #(
   // Memory BIST
   // --------------------------------------------------------------------------
 
+  logic         mbist_request;
   logic         mbist_active;
+  logic         core_empty;
   logic [7:0]   mbist_bank_enable;
   logic         mbist_bank_write;
   logic [7:0]   mbist_bank_address;
@@ -85,6 +87,8 @@ module katun_aoe #(
     .clk               (core_clk),
     .rst               (core_rst),
     .mbist_en_async    (mbist_en),
+    .core_empty        (core_empty),
+    .request           (mbist_request),
     .active            (mbist_active),
     .done              (mbist_done),
     .fail              (mbist_fail),
@@ -266,6 +270,7 @@ module katun_aoe #(
   // --------------------------------------------------------------------------
 
   logic        sweeping;
+  logic        log_empty;
   logic        builder_read;
   logic [6:0]  builder_record;
   logic [63:0] read_prefix;
@@ -288,8 +293,9 @@ module katun_aoe #(
     .read_info           (read_info),
     .read_next           (read_next),
     .beat_accepted       (s_axis_tvalid && s_axis_tready),
-    .accept_block        (sweeping || mbist_active),
+    .accept_block        (sweeping || mbist_request),
     .accept_enable       (accept_enable),
+    .empty               (log_empty),
     .mbist_active        (mbist_active),
     .mbist_write         (mbist_log_write),
     .mbist_write_address (mbist_log_write_address),
@@ -353,6 +359,7 @@ module katun_aoe #(
   logic         response_valid;
   logic [127:0] response_data;
   logic         response_ready;
+  logic         builder_idle;
 
   response_builder #(
     .EMIT_DEPTH (EMIT_DEPTH)
@@ -374,8 +381,15 @@ module katun_aoe #(
     .log_next    (read_next),
     .out_valid   (response_valid),
     .out_data    (response_data),
-    .out_ready   (response_ready)
+    .out_ready   (response_ready),
+    .idle        (builder_idle)
   );
+
+  // Drain before memory test
+  // The ingress is closed for good once the request, accept_enable and
+  // s_axis_tready all show it, so no beat can follow the empty log.
+  assign core_empty = mbist_request && !accept_enable && !s_axis_tready
+                      && log_empty && builder_idle;
 
   // --------------------------------------------------------------------------
   // H egress

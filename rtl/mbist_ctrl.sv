@@ -8,6 +8,8 @@ module mbist_ctrl #(
   input  logic               clk,
   input  logic               rst,
   input  logic               mbist_en_async,
+  input  logic               core_empty,
+  output logic               request,
   output logic               active,
   output logic               done,
   output logic               fail,
@@ -38,6 +40,7 @@ module mbist_ctrl #(
   } compare_t;
 
   logic       mbist_en_synced;
+  logic       start;
   logic       running;
   logic [2:0] element;
   logic [7:0] count;
@@ -89,13 +92,20 @@ module mbist_ctrl #(
   assign log_read_address  = address[6:0];
 
   // Sequencer
+  // The request closes the ingress at once and clears the flags. The
+  // memories are taken, and the run starts, only when the core has drained
+  // every beat accepted before.
+  assign start = mbist_en_synced && core_empty && !active;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      request <= 1'b0;
       active  <= 1'b0;
       running <= 1'b0;
     end else begin
-      active <= mbist_en_synced;
-      if (mbist_en_synced && !active)
+      request <= mbist_en_synced;
+      active  <= mbist_en_synced && (active || core_empty);
+      if (start)
         running <= 1'b1;
       else if (!mbist_en_synced || last_op)
         running <= 1'b0;
@@ -152,12 +162,12 @@ module mbist_ctrl #(
                     || (compare_out.log && (log_read_data != {128{compare_out.expected}}));
 
   // Result
-  // Both flags clear on a new run and hold otherwise.
+  // Both flags clear on a new request and hold otherwise.
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
       fail <= 1'b0;
-    end else if (mbist_en_synced && !active) begin
+    end else if (mbist_en_synced && !request) begin
       done <= 1'b0;
       fail <= 1'b0;
     end else begin

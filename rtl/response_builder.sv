@@ -27,7 +27,8 @@ module response_builder
 
   output logic                      out_valid,
   output logic [127:0]              out_data,
-  input  logic                      out_ready
+  input  logic                      out_ready,
+  output logic                      idle
 );
 
   localparam int POINTER_BITS = $clog2(EMIT_DEPTH);
@@ -203,6 +204,9 @@ module response_builder
   end
 
   assign out_valid = response_full;
+
+  // Nothing read from the log is still waiting to leave
+  assign idle = !stage_full && !response_full;
 
   // --------------------------------------------------------------------------
   // Assertions

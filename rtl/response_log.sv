@@ -27,6 +27,7 @@ module response_log
   input  logic         beat_accepted,
   input  logic         accept_block,
   output logic         accept_enable,
+  output logic         empty,
 
   input  logic         mbist_active,
   input  logic         mbist_write,
@@ -139,6 +140,10 @@ module response_log
     end
   end
 
+  // Every record free and no beat on its way. free_count never exceeds
+  // LOG_RECORDS, so its top bit alone marks a free log.
+  assign empty = free_count[7] && (beats_ahead == '0);
+
   // --------------------------------------------------------------------------
   // Log-side registers
   // --------------------------------------------------------------------------
@@ -247,6 +252,8 @@ module response_log
         else $error("record allocated with none free");
       assert (!(pop && list_count == 8'd0))
         else $error("free list popped while empty");
+      assert (free_count <= 8'(LOG_RECORDS))
+        else $error("free count %0d above the log size", free_count);
       assert (!(write && append && link_free && append_from == list_tail))
         else $error("append and free link meet on record %0d", append_from);
     end
