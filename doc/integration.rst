@@ -65,10 +65,13 @@ ECO stage           frees only the nets that it changed, repairs data slew
                     cannot carry (section 11)
 =================== =========================================================
 
-Release 1.3 is ECO 1 on release 1.2's ECO database (run 24; Katun-AOE
-Specification, section 11). It changes the following for the chip, and
-nothing else: pins, outline, base layers, power grid and clock tree are
-release 1.2's.
+The RTL has changed three times since release 1.2, and the next release
+lays it out anew on the same outline, pins and floorplan. The changes for
+the chip are given below. Until that layout is signed off, release 1.2 is
+the hand-off and the figures in these notes are its own. The first change
+was also made as a metal-only ECO on release 1.2's database (ECO 1, run 24,
+not signed off). Its scripts and patches stay in eco/eco1/ outside the
+build, and they run at commit e32575a.
 
 =================== =========================================================
 Change              Effect at the chip
@@ -76,12 +79,13 @@ Change              Effect at the chip
 mbist_en            may rise under traffic; the block drains before the test,
                     and mbist_done follows 10,242 cycles after the start
                     (section 4.2)
-Views               new GDS, netlist, SPEF, LEF and Liberty from ECO 1's
-                    database, written by ``make eco1-views`` into
-                    build/eco1/views/; the spare list lacks the 20 spares
-                    that ECO 1 took
-Scan                chain 8 has one more flop (778) and no longer inverts
-                    (section 4.1)
+host_rst_n          a reset of any width, with host_clk slow or stopped, no
+                    longer loses the response of an event accepted from the
+                    fourth core_clk edge after host_rst_n rises
+Throughput          one counter updated from many contexts in turn keeps
+                    0.999 events and responses a cycle or more
+Scan                one core chain has one more flop (778) and no longer
+                    inverts (section 4.1)
 =================== =========================================================
 
 The flow places spare cells for metal-only fixes (section 8.3) and repairs
@@ -111,7 +115,7 @@ host_clk  1.0 ns     10 ns    30 / 8 ps,    egress FIFO read side, with the
 The uncertainties are the margins that the block keeps for clock jitter, so
 the chip's clocks must not need more. One response per core cycle leaves
 only while host_clk is at least as fast as core_clk and the host keeps
-m_axis_tready high.
+m_axis_tready high. host_clk runs at 1 GHz at most.
 
 2.1 Insertion delay
 -------------------
@@ -342,7 +346,7 @@ test in the steps below.
 Step Chip                                         Block
 ==== ============================================ ============================
 1    raises mbist_en, and keeps offering a beat   mbist_done and mbist_fail
-     that s_axis_tready has not taken             low from the 3rd core_clk
+     that s_axis_tready has not taken             low from the 4th core_clk
                                                   edge at which mbist_en is
                                                   high, s_axis_tready low from
                                                   the 6th
@@ -849,13 +853,6 @@ and its output onto the changed net in an incremental global route, frees
 the wires of every touched net, and routes them again with the detailed
 router, as a flow variant of its own that is finished with the ECO stage's
 reports and GDS.
-
-ECO 1 (release 1.3) took 19 spare gates and one spare flop from six
-clusters near the centre of the strip: 6 NAND2x1, 5 NOR2x1, 5 INVx1, 2
-BUFx2, one OAI21x1 and one SDFHx1 (Specification, section 11.2). They keep
-their names. The ECO writes their list beside its database, and ECO 1's
-spare view leaves them out, so it lists 488 spares and still fails on any
-other spare in use. The used flop is on scan chain 8, which then has 778 flops.
 
 9 Power
 =======

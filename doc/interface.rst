@@ -210,7 +210,9 @@ memory test is in progress.
 
 When the host holds m_axis_tready low, responses collect in the egress FIFO
 and the queues in front of it, and s_axis_tready falls once they are full.
-At most 1,024 beats are accepted while m_axis_tready stays low. Every
+At most 1,024 beats are accepted while m_axis_tready stays low, counted
+from the fall of m_axis_tready or from the rise of host_rst_n, whichever is
+later. Every
 accepted beat still gets exactly one response, and traffic resumes when the
 host accepts again. No response is dropped for backpressure.
 
@@ -221,7 +223,12 @@ Each reset input is asynchronous and active low. It is synchronized to its
 own clock, and its domain enters and leaves reset on that clock, so each
 reset takes effect only while its clock runs. Both resets are asserted
 together at power-up, with both clocks running for at least 16 cycles of
-each clock.
+each clock. core_clk may also stop and start again at any time, and the
+block resumes where it stopped.
+
+An output low or high from edge N is sampled at that level at edge N. One
+that rises or falls at edge N, or N cycles after an input, changes at that
+edge and is sampled at its new level from edge N + 1.
 
 The registered outputs show a reset within a few edges of its own clock.
 Counting the rising edges at which the reset input is sampled low,
@@ -265,8 +272,8 @@ After host_rst_n rises, responses are delivered again once the FIFO's reset
 handshake has completed, which takes a few cycles of each clock. No response
 is delivered twice, and every delivered response is correct. Every event
 accepted from the fourth rising edge of core_clk after host_rst_n rises gets
-its response. The response of an event accepted earlier, while the host
-domain is in reset or leaving it, may be lost.
+its response. The response of any event accepted before that edge, also before
+host_rst_n fell, may be lost.
 
 9 Memory BIST
 =============
@@ -301,9 +308,9 @@ all of the following held:
   written its last response into the egress FIFO.
 
 With no beat in flight at the request, the run starts at the sixth edge,
-together with the fall of s_axis_tready. If s_axis_tready is already low
-with nothing in flight, as during the counter sweep after a core reset, it
-starts at the fourth edge. Otherwise it starts one cycle after the last
+together with the fall of s_axis_tready. If s_axis_tready is low at the
+fourth and the fifth edge with nothing in flight, as during the counter
+sweep after a core reset, the run starts at the fourth edge. Otherwise it starts one cycle after the last
 response of the drain has entered the egress FIFO, and never before the
 sixth edge. Edges are counted from the first edge at which mbist_en is high,
 as edge one, and the cycle counts below are counted the same way. The last response of the drain need not be the one

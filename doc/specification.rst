@@ -227,9 +227,10 @@ multiplexers and the clock-gate enables. Case analysis does not pass through
 the synchronizer, so every path from the synchronized copy is timed in func
 as well as in mbist. In mbist the pin is left free, so its path into the
 synchronizer carries the crossing bound of section 8.3. The synchronized copy
-changes only while every macro is idle, because mbist_en may be raised only
-with no beat in flight (Katun-AOE Interface and Programming Model,
-section 9).
+may rise under traffic (Katun-AOE Interface and Programming Model, section
+9), but the macro selects follow the active register of ``mbist_ctrl``, which
+rises only once the core is empty (section 7.3), so they change only while
+every macro is idle.
 
 3 Pipeline and units
 ====================
@@ -277,14 +278,17 @@ Base enters the emit queue             E + 2
 Bank write-back                        E + 4
 ====================================== ===================
 
-With the host always ready, a lone event is answered 48 cycles after
-acceptance, since its entry closes by age after 32 cycles. The first event
+Response latencies are counted in core_clk cycles from the edge that
+accepts the beat to the first host_clk edge at which m_axis_tvalid shows
+the response, in RTL simulation with host_clk at 1 GHz. With the host
+always ready, a lone event is answered after 47 to 48 cycles, since its
+entry closes by age after 32 cycles. The first event
 of a stream of one tag at one event a cycle is answered about as late. The
 stream's hits keep its entry open until it expires, and the next event of
 the tag then closes it. Its response is therefore offered no earlier than 32
 cycles after acceptance, and the testbench allows up to 64 (47 to 51 were
 measured, depending on the way that the entry takes). A refused event
-or a configuration packet on an idle block is answered after 15 to 16
+or a configuration packet on an idle block is answered after 14 to 15
 cycles. The longest latency measured with the host always ready was 137 to
 155 cycles, against the 512-cycle bound of Katun-AOE Interface and Programming
 Model, section 6.
@@ -573,7 +577,7 @@ three cycles) are the models' own.
        no log record is held and the builder's stage is empty. The request
        closes the ingress at once.
      - The start also waits for accept_enable and s_axis_tready to be low
-       and for the builder's response register to be empty (section 11.1).
+       and for the builder's response register to be empty (section 7.3).
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
@@ -1141,7 +1145,7 @@ every clock gate takes scan_en on its test enable, so shift reaches every
 flop. No chain ends on the first stage of a synchronizer. Because the SDFH
 output is inverting, each core chain of 777 flops inverts and the host
 chain of 156 flops does not. From release 1.3 on, one core chain holds
-the request flop of section 11 as well, so it has 778 flops and does not
+the request flop of section 7.3 as well, so it has 778 flops and does not
 invert. The scan simulation writes each chain's length
 and polarity, traced from the netlist, to its work folder.
 
@@ -1156,9 +1160,48 @@ and the four pairs 10,240 cycles. The log macros take 10 x 128 = 1,280
 cycles and run alongside the first pair. In release 1.2 the mbist run
 measured 10,245 core_clk cycles from the rise of mbist_en to the rise of
 mbist_done. From release 1.3 on the run starts only when the core has
-drained (section 11), and mbist_done rises 10,242 cycles after the start,
+drained (section 7.3), and mbist_done rises 10,242 cycles after the start,
 10,248 cycles after mbist_en rises on an idle block (Katun-AOE Interface
 and Programming Model, section 9).
+
+7.3 Memory test request
+-----------------------
+
+A memory test may be requested under traffic. The request closes the
+ingress at once, and the memories are taken only when every beat accepted
+before it has been answered (Katun-AOE Interface and Programming Model,
+section 9). The table lists the registers of the request path in
+``mbist_ctrl``.
+
+=============== ==================================== ============================
+Register        Next state                           Drives
+=============== ==================================== ============================
+request         synchronized mbist_en                ingress block, flag clear
+active          synchronized mbist_en and (active    bank and log port selects,
+                or core empty)                       free-list push, compare reset
+running         set at start, cleared as before      March C- sequencer
+done, fail      cleared when the request rises, set  mbist_done, mbist_fail
+                as before
+=============== ==================================== ============================
+
+The start is a cycle in which the synchronized mbist_en is high, active is
+low and the core is empty. The core is empty when all of the following
+hold:
+
+- the request register is high, and accept_enable and s_axis_tready are
+  both low, so the ingress stays closed while the request stands;
+- the response log's free count has its top bit set (all 128 records free,
+  since the count never exceeds 128), and no beat is counted between S0
+  and S3;
+- the response builder's read stage and response register are empty.
+
+Every in-flight table entry, retire-queue entry and emit-queue entry holds
+at least one log record until the builder has read it, so a free log with
+no beat ahead of S3 means that all of them are empty. The bank write-back
+holds no record, but it lands at least three edges before the test can
+start (row DR-49). The counter sweep is left out on purpose: after a core
+reset nothing is in flight, and the test starts during the sweep as in
+before, with priority over the sweep at the bank ports.
 
 8 Timing
 ========
@@ -1345,7 +1388,7 @@ mbist         March C- on all ten macros under a changed configuration, with no
               configuration kept afterwards, traffic without a reset, then
               mbist_en held high across a core reset (a new run of the same
               length) and a one-edge core reset during a run (no run follows).
-              From release 1.3 on (ECO 1's patched bench) the run plays ten
+              From release 1.3 on the run plays ten
               more cases, each with a full memory test: a request under
               sustained traffic, with merges pending, with a log walk in
               progress, with the host stalling the egress, with a core reset
@@ -1441,119 +1484,3 @@ Script                           Measures
 ``scripts/mbist_fault.py``       memory BIST passing with good macros and
                                  failing on a planted stuck bit
 ================================ =============================================
-
-11 ECO 1
-========
-
-Release 1.3 is release 1.2 with one functional change, made as after
-tapeout: a metal-only ECO on the spare cells of section 5.2. A memory test
-may be requested under traffic. The request closes the ingress as before,
-and the memories are taken only when every beat accepted before has been
-answered (Katun-AOE Interface and Programming Model, section 9). Release
-1.2 took them at once, so a response-log walk still in progress could lose
-its read data to the test.
-
-11.1 Logic
-----------
-
-The change is a patch to the RTL, eco/eco1/rtl.patch. The RTL in rtl/
-stays as it is, so that the flow still builds release 1.2's database, and
-``make eco1-src`` applies the patch to a copy. ``mbist_ctrl`` gets one
-register. The table lists the registers of the request path after the
-change.
-
-=============== ==================================== ============================
-Register        Next state                           Drives
-=============== ==================================== ============================
-request (new)   synchronized mbist_en                ingress block, flag clear
-active          synchronized mbist_en and (active    bank and log port selects,
-                or core empty)                       free-list push, compare reset
-running         set at start, cleared as before      March C- sequencer
-done, fail      cleared when the request rises, set  mbist_done, mbist_fail
-                as before
-=============== ==================================== ============================
-
-The start is a cycle in which the synchronized mbist_en is high, active is
-low and the core is empty. The core is empty when all of the following
-hold:
-
-- the request register is high, and accept_enable and s_axis_tready are
-  both low, so the ingress stays closed while the request stands;
-- the response log's free count has its top bit set (all 128 records free,
-  since the count never exceeds 128), and no beat is counted between S0
-  and S3;
-- the response builder's read stage and response register are empty.
-
-Every in-flight table entry, retire-queue entry and emit-queue entry holds
-at least one log record until the builder has read it, so a free log with
-no beat ahead of S3 means that all of them are empty. The bank write-back
-holds no record, but it lands at least three edges before the test can
-start (row DR-49). The counter sweep is left out on purpose: after a core
-reset nothing is in flight, and the test starts during the sweep as in
-release 1.2, with priority over the sweep at the bank ports.
-
-11.2 Netlist change
--------------------
-
-eco/eco1/eco1.tcl works on release 1.2's ECO database. It finds the
-registers by their RTL names and the gates to change by their connections:
-the NOR that forms the takeover register's input, the OA21 before running,
-the OAI21 that clears done and fail, and the AND3 before accept_enable. The
-AND3's ~active & ~sweeping input is shared with the counter store's port
-selects, so only the AND3's pin moves. The new logic takes 17 spare gates
-and one spare scan flop, each the free spare of its kind nearest to the
-mean place of the cells that it joins, and two spare buffers keep hold on
-the new scan links. The table lists them.
-
-================ ======= ==================================================
-Function         Spare   Inputs, and the pin it drives
-================ ======= ==================================================
-request          SDFHx1  the takeover register's old input (the
-                         synchronized request and the reset)
-closed           NAND2   accept_enable and s_axis_tready (QN)
-sent             NAND2   builder stage and response register (QN)
-beats_low        NAND2   beats_ahead[1:0] (QN)
-beats_high       NAND2   beats_ahead[3:2] (QN)
-log_free         NOR2    free_count[7] (QN), request (QN)
-quiet            NOR2    closed, sent
-no_beats         NOR2    beats_low, beats_high
-held_n           NAND2   quiet, no_beats
-log_busy         INV     log_free
-empty            NOR2    held_n, log_busy
-empty_n          INV     empty
-start            NOR2    active, empty_n; drives the OA21 before running
-requested        INV     request (QN); drives the OAI21 that clears the
-                         flags
-take_n           OAI21   empty, active, the takeover register's old input
-take             INV     take_n; drives the takeover register's D
-open_n           NAND2   request (QN), sweeping (QN)
-open             INV     open_n; drives the AND3 before accept_enable
-scan_in          BUFx2   the chain's old scan input; drives the request
-                         flop's SI
-scan_out         BUFx2   request (QN); drives the next chain flop's SI
-================ ======= ==================================================
-
-The request flop is put on a scan chain by metal, in front of the chain
-flop nearest to it. It takes that flop's scan input and scan enable, and
-its QN becomes that flop's scan input, each through a spare buffer, so
-that chain has 778 flops and no longer inverts (section 7.1). With direct
-links the first route of run 24 left 3.5 and 6.4 ps of hold at FF on the
-two links, under the 10 ps margin. Only the 42 nets that gain or lose a
-pin are routed again, on M1 to M7, and every other routed net is held as
-fixed during the detailed route, which otherwise redrew the pin tapers of
-131 unchanged nets, most of them clock nets with a nondefault rule. No cell is added, removed, moved or resized.
-The ECO writes the list of the spares that it took, and the spare view
-leaves them out.
-
-11.3 Sign-off
--------------
-
-ECO 1 has its own sign-off configuration, signoff/katun_aoe_eco1.toml, with
-the block's locked limits and bump table. Its frozen check compares the
-final layout with release 1.2's ECO database and keeps the base layers,
-pins, pin order, outline, ports and clock tree, with changes allowed only
-on the signal metal and via layers. Its goals hold the cells added,
-removed, moved and resized at zero and bound the nets routed again at the
-42 nets of the plan. Its equivalence check compares the final netlist with
-the patched RTL resynthesised (``make eco1-synth``), and its bench is the
-patched bench, eco/eco1/bench.patch.
