@@ -43,6 +43,23 @@ module katun_aoe_tb;
   localparam int READY_SLACK   = 64;
   localparam int STALL_INTAKE  = 1024;
 
+  // Sustained patterns of the hot run on one counter, each measured over
+  // 20,000 cycles after 2,000 cycles of the same traffic
+  localparam int PATTERN_COUNTER = 333;
+  localparam int PATTERN_WARM_UP = 2000;
+  localparam int PATTERN_WINDOW  = 20000;
+
+  // Short host resets. Beats alternate refused events and adds to one
+  // counter from the release of host_rst_n on. host_clk stops for 1,000
+  // core cycles after a stopped pulse or a glitch.
+  localparam int  SHORT_COUNTER  = 1357;
+  localparam int  SHORT_CONTEXT  = 16'h0D07;
+  localparam int  STOPPED_BEATS  = 96;
+  localparam int  SLOW_BEATS     = 64;
+  localparam int  STOP_CYCLES    = 1000;
+  localparam real GLITCH_WIDTH   = 0.04;
+  localparam real EDGE_CLEARANCE = 0.1;
+
   // Memory test. mbist_done and mbist_fail fall at the third edge of a
   // request, and mbist_done rises 10,242 cycles after the start of the run,
   // which is not seen at the ports. The start is placed from mbist_done.
@@ -97,6 +114,7 @@ module katun_aoe_tb;
   // ==========================================================================
 
   real    core_period  = 1.176;
+  real    host_period  = HOST_PERIOD;
   logic   core_clk     = 1'b0;
   logic   host_clk     = 1'b0;
   bit     core_running = 1'b1;
@@ -150,7 +168,7 @@ module katun_aoe_tb;
       begin
         #0.23;
         forever begin
-          #(HOST_PERIOD / 2.0);
+          #(host_period / 2.0);
           if (host_clk) host_clk = 1'b0;
           else if (host_running) host_clk = 1'b1;
         end
@@ -273,6 +291,7 @@ module katun_aoe_tb;
   int           quiet_edges                = 0;
   longint       quiet_since                = 0;
   bit           host_resetting             = 1'b0;
+  longint       host_release_cycle         = 0;
   longint       owed_from_cycle            = 0;
   int           measure_left               = 0;
   bit           measuring                  = 1'b0;
@@ -281,9 +300,15 @@ module katun_aoe_tb;
   realtime      measure_start_ns           = 0;
   realtime      measure_end_ns             = 0;
   int           stall_intake               = 0;
+  realtime      core_edge_ns               = 0;
 
-  // Host domain watch
-  int           host_low_edges = 0;
+  // Sustained patterns measured in one run
+  string        pattern_names     [$];
+  real          pattern_events    [$];
+  real          pattern_responses [$];
+
+  // Host domain watch, with host_rst_n as sampled at the last eight edges
+  logic [7:0]   host_samples   = '0;
   bit           last_host_low  = 1'b1;
   bit           last_valid     = 1'b0;
   bit           last_ready     = 1'b0;
@@ -941,6 +966,7 @@ module katun_aoe_tb;
     bit accepted;
 
     core_cycle++;
+    core_edge_ns = $realtime;
 
     // Reset and memory test inputs as this domain sees them
     if (!core_rst_n) begin
@@ -983,10 +1009,14 @@ module katun_aoe_tb;
       mbist_high_edges = 0;
     end
     if (host_resetting && host_rst_n) begin
-      host_resetting  = 1'b0;
-      owed_from_cycle = core_cycle + HOST_SETTLE;
+      host_resetting     = 1'b0;
+      host_release_cycle = core_cycle;
+      owed_from_cycle    = core_cycle + HOST_SETTLE - 1;
     end
-    if (!core_rst_n || sweeping || !host_running || host_resetting) quiet_since = core_cycle;
+
+    // The latency bound holds only with host_clk at least as fast as core_clk
+    if (!core_rst_n || sweeping || !host_running || host_resetting || host_period > core_period)
+      quiet_since = core_cycle;
     if (stimulus.size() == 0 && !s_axis_tvalid && owed_count == 0 && core_rst_n && !sweeping && !mbist_en
         && host_running && host_rst_n && !host_resetting && host_mode == HOST_READY)
       quiet_edges++;
@@ -1046,7 +1076,10 @@ module katun_aoe_tb;
   // ==========================================================================
 
   function automatic void check_host_outputs();
-    if (host_low_edges >= (test_mode ? DIRECT_EDGES : SYNC_EDGES) && m_axis_tvalid)
+    // A low sample of host_rst_n shows at m_axis_tvalid four edges later,
+    // after three synchronizer stages and the output register, or one edge
+    // later with test_mode high. This holds for a reset of any length.
+    if (host_samples[test_mode ? DIRECT_EDGES - 1 : SYNC_EDGES - 1] && m_axis_tvalid)
       fail("m_axis_tvalid high with the host domain in reset");
 
     // An offered response holds until it is taken
@@ -1075,8 +1108,7 @@ module katun_aoe_tb;
     logic [63:0] roll;
 
     host_cycle++;
-    if (!host_rst_n) host_low_edges++;
-    else host_low_edges = 0;
+    host_samples = {host_samples[6:0], !host_rst_n};
 
     if (checking) check_host_outputs();
     last_valid    = m_axis_tvalid;
@@ -1178,18 +1210,22 @@ module katun_aoe_tb;
     else stimulus.delete();
   endtask
 
-  task automatic measure_throughput(int warm_up);
-    real events_per_cycle;
-    real responses_per_cycle;
+  task automatic measure_rates(int warm_up, int window, output real events_per_cycle, output real responses_per_cycle);
     core_cycles(warm_up);
-    if (stimulus.size() < WINDOW_CYCLES + 200) fail("the sustained stream is too short for the window");
+    if (stimulus.size() < window + 200) fail("the sustained stream is too short for the window");
     @(negedge core_clk);
     measured_accepts   = 0;
     measured_responses = 0;
-    measure_left       = WINDOW_CYCLES;
-    core_cycles(WINDOW_CYCLES + 2);
-    events_per_cycle    = real'(measured_accepts) / WINDOW_CYCLES;
-    responses_per_cycle = real'(measured_responses) / WINDOW_CYCLES;
+    measure_left       = window;
+    core_cycles(window + 2);
+    events_per_cycle    = real'(measured_accepts) / window;
+    responses_per_cycle = real'(measured_responses) / window;
+  endtask
+
+  task automatic measure_throughput(int warm_up);
+    real events_per_cycle;
+    real responses_per_cycle;
+    measure_rates(warm_up, WINDOW_CYCLES, events_per_cycle, responses_per_cycle);
     $display("FIGURE events_per_cycle %0.4f", events_per_cycle);
     $display("FIGURE responses_per_cycle %0.4f", responses_per_cycle);
     if (events_per_cycle < MIN_RATE || responses_per_cycle < MIN_RATE)
@@ -1474,13 +1510,65 @@ module katun_aoe_tb;
     foreach (pair_counter[i]) send_event(ADD, pair_counter[i], 9, '0);
   endtask
 
+  function automatic void record_pattern(string name, real events_per_cycle, real responses_per_cycle);
+    pattern_names.push_back(name);
+    pattern_events.push_back(events_per_cycle);
+    pattern_responses.push_back(responses_per_cycle);
+    $display("FIGURE %s_events_per_cycle %0.4f", name, events_per_cycle);
+    $display("FIGURE %s_responses_per_cycle %0.4f", name, responses_per_cycle);
+  endfunction
+
+  // The run's figures are the lowest over its patterns, and every pattern
+  // must reach the rate
+  function automatic void report_patterns();
+    real   lowest_events    = pattern_events[0];
+    real   lowest_responses = pattern_responses[0];
+    string slow             = "";
+    foreach (pattern_names[i]) begin
+      if (pattern_events[i] < lowest_events) lowest_events = pattern_events[i];
+      if (pattern_responses[i] < lowest_responses) lowest_responses = pattern_responses[i];
+      if (pattern_events[i] < MIN_RATE || pattern_responses[i] < MIN_RATE)
+        slow = {slow, slow == "" ? "" : ", ", $sformatf("%s %0.4f and %0.4f", pattern_names[i], pattern_events[i],
+                                                         pattern_responses[i])};
+    end
+    $display("FIGURE events_per_cycle %0.4f", lowest_events);
+    $display("FIGURE responses_per_cycle %0.4f", lowest_responses);
+    if (slow != "") fail($sformatf("beats and responses a cycle below %0.3f: %s", MIN_RATE, slow));
+  endfunction
+
+  // One counter from several contexts in turn, with adds or with any
+  // operation, and the rest of the stream dropped after the window
+  task automatic hot_pattern(string name, int contexts, int stride, bit any_opcode);
+    real events_per_cycle;
+    real responses_per_cycle;
+    for (int i = 0; i < PATTERN_WARM_UP + PATTERN_WINDOW + 400; i++)
+      send_event(any_opcode ? below(6) : ADD, PATTERN_COUNTER, stride * (i % contexts), operand());
+    measure_rates(PATTERN_WARM_UP, PATTERN_WINDOW, events_per_cycle, responses_per_cycle);
+    record_pattern(name, events_per_cycle, responses_per_cycle);
+    clear_stimulus();
+    drain();
+  endtask
+
   task automatic run_hot();
+    real events_per_cycle;
+    real responses_per_cycle;
     power_up();
     for (int i = 0; i < 5600; i++) send_event(ADD, 77, 5, operand());
-    measure_throughput(800);
+    measure_rates(800, WINDOW_CYCLES, events_per_cycle, responses_per_cycle);
+    record_pattern("hot_one_context", events_per_cycle, responses_per_cycle);
     send_read_back(77, 1, 5);
     drain();
     age_phases();
+
+    // Contexts that come back near the entry age, and one new context in
+    // every event
+    hot_pattern("hot_contexts32", 32, 1, 1'b0);
+    hot_pattern("hot_stride9_contexts32", 32, 9, 1'b0);
+    hot_pattern("hot_stride9_contexts1000", 1000, 9, 1'b0);
+    hot_pattern("hot_random_opcodes", 8, 1, 1'b1);
+    send_read_back(PATTERN_COUNTER, 1, 5);
+    drain();
+    report_patterns();
     finish_run();
   endtask
 
@@ -1966,10 +2054,9 @@ module katun_aoe_tb;
 
   // Host reset in mid-traffic. Every counter is used by one context here,
   // so the updates of lost responses are placed in arrival order.
-  task automatic run_host_reset();
+  task automatic host_reset_phases();
     longint taken;
     longint window_start;
-    power_up();
     send_packet(OPCODE_ENABLE, 64'h3D);
     for (int phase = 0; phase < 6; phase++) begin
       if (phase == 5) begin
@@ -2029,6 +2116,226 @@ module katun_aoe_tb;
         test_mode = 1'b0;
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Short host resets
+  // ==========================================================================
+
+  // Time from t to the nearest rising edge of a running clock
+  function automatic real edge_distance(realtime t, realtime last_edge, real period);
+    real offset = t - last_edge;
+    while (offset >= period) offset -= period;
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
+  task automatic clear_of_core();
+    while (edge_distance($realtime, core_edge_ns, core_period) < EDGE_CLEARANCE) #(EDGE_CLEARANCE / 2.0);
+  endtask
+
+  task automatic clear_of_host();
+    while (edge_distance($realtime, host_edge_ns, host_period) < EDGE_CLEARANCE) #(EDGE_CLEARANCE / 2.0);
+  endtask
+
+  // A new host period takes effect at the next falling edge. At the core
+  // period the host edges keep their offset to the core edges, so the
+  // first one after the change is placed clear of them.
+  task automatic set_host_period(real period);
+    if (period == host_period) return;
+    do @(posedge host_clk);
+    while (period == core_period
+           && edge_distance($realtime + (host_period + period) / 2.0, core_edge_ns, core_period) < 2 * EDGE_CLEARANCE);
+    #(EDGE_CLEARANCE) host_period = period;
+    host_cycles(2);
+  endtask
+
+  // Refused events at the even edges after the release, the fourth among
+  // them, since their responses reach the FIFO first
+  function automatic void send_alternating(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 2 == 1) send_event(6 + (i / 2) % 2, SHORT_COUNTER, SHORT_CONTEXT, operand());
+      else send_event(ADD, SHORT_COUNTER, SHORT_CONTEXT, operand());
+    end
+  endfunction
+
+  task automatic lower_host_reset();
+    host_rst_n = 1'b0;
+    host_resetting = 1'b1;
+    mark_dropped(DROP_HOST);
+  endtask
+
+  // The first beat goes on the bus together with the rise of host_rst_n,
+  // so that a beat is offered in every core cycle from the release on
+  task automatic release_host(int beats);
+    send_alternating(beats);
+    host_rst_n    = 1'b1;
+    s_axis_tdata  = stimulus[0];
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  // A configuration packet taken a few cycles before the reset, whose
+  // response may be lost
+  task automatic packet_before_reset();
+    send_packet(HASH_SEED, draw());
+    pause(3);
+  endtask
+
+  // Every owed response once host_clk runs. Missing ones are listed by the
+  // core edge of their acceptance, the first edge after host_rst_n rose
+  // being +1.
+  task automatic expect_owed(int limit);
+    longint      last_progress = core_cycle;
+    longint      last_count    = accepted_total + answered_total;
+    int          missing       = 0;
+    int          refused       = 0;
+    longint      first_edge    = 0;
+    longint      last_edge     = 0;
+    int unsigned first_tag     = 0;
+
+    while (!finished && (stimulus.size() > 0 || s_axis_tvalid || owed_count > 0)
+           && core_cycle - last_progress <= limit) begin
+      @(posedge core_clk);
+      if (accepted_total + answered_total != last_count) begin
+        last_count    = accepted_total + answered_total;
+        last_progress = core_cycle;
+      end
+    end
+    if (finished || (owed_count == 0 && stimulus.size() == 0 && !s_axis_tvalid)) return;
+    if (owed_count == 0) begin
+      fail($sformatf("%0d beats not taken in %0d cycles after the host reset", stimulus.size(), limit));
+      return;
+    end
+
+    foreach (outstanding[tag]) begin
+      if (outstanding[tag].owed != OWED) continue;
+      last_edge = outstanding[tag].accepted_at - host_release_cycle + 1;
+      if (missing == 0) begin
+        first_edge = last_edge;
+        first_tag  = tag;
+      end
+      missing++;
+      if (outstanding[tag].status == REFUSED) refused++;
+    end
+    fail({$sformatf("%0d responses never offered, to beats taken at core edges +%0d to +%0d after host_rst_n rose",
+                    missing, first_edge, last_edge),
+          $sformatf(" (%0d refused, %0d adds), the first to %s", refused, missing - refused,
+                    describe(outstanding[first_tag].data))});
+  endtask
+
+  // A packet then passes over the lost responses, and a read-back holds the
+  // counter to every update
+  task automatic settle_short_reset();
+    expect_owed(2000);
+    send_packet(HASH_SEED, 64'h0);
+    send_event(ADD, SHORT_COUNTER, SHORT_CONTEXT, '0);
+    drain();
+    set_host_period(HOST_PERIOD);
+  endtask
+
+  // host_rst_n falls between two host edges and rises after the given
+  // number of them has sampled it low. host_clk then stops for 1,000 core
+  // cycles.
+  task automatic stopped_pulse(real period, int edges, bit packet);
+    set_host_period(period);
+    idle();
+    if (packet) packet_before_reset();
+    clear_of_host();
+    lower_host_reset();
+    host_cycles(edges);
+    stop_host_clock();
+    clear_of_core();
+    release_host(STOPPED_BEATS);
+    core_cycles(STOP_CYCLES);
+    host_running = 1'b1;
+    settle_short_reset();
+  endtask
+
+  // host_clk slower than core_clk and running throughout, with host_rst_n
+  // sampled low at exactly two edges
+  task automatic slow_pulse(real period, bit packet);
+    set_host_period(period);
+    idle();
+    if (packet) packet_before_reset();
+    clear_of_host();
+    lower_host_reset();
+    host_cycles(2);
+    #(host_period * 0.3);
+    clear_of_core();
+    release_host(SLOW_BEATS);
+    settle_short_reset();
+  endtask
+
+  // host_rst_n low for 40 ps around one host edge that is clear of core_clk,
+  // so that no core edge samples it. host_clk then stops.
+  task automatic glitch_pulse(bit packet);
+    realtime     glitch_edge;
+    longint      host_before;
+    longint      core_before;
+    set_host_period(HOST_PERIOD);
+    idle();
+    if (packet) packet_before_reset();
+    do begin
+      @(posedge host_clk);
+      glitch_edge = $realtime + host_period;
+    end while (edge_distance(glitch_edge, core_edge_ns, core_period) < EDGE_CLEARANCE);
+    #(host_period - GLITCH_WIDTH / 2.0);
+    host_before = host_cycle;
+    core_before = core_cycle;
+    lower_host_reset();
+    #(GLITCH_WIDTH);
+    host_running = 1'b0;
+    if (host_cycle != host_before + 1 || !host_samples[0] || core_cycle != core_before)
+      fail("the host_rst_n glitch was not sampled low by exactly one host edge and no core edge");
+    release_host(STOPPED_BEATS);
+    core_cycles(STOP_CYCLES);
+    host_running = 1'b1;
+    settle_short_reset();
+  endtask
+
+  // ==========================================================================
+  // Host reset run
+  // ==========================================================================
+
+  // Every case in turn from one power-up, or only the one that +case=NAME
+  // names. Each case after the first starts from an idle block.
+  string host_cases [$] = '{"mid_traffic", "stopped_1000ps_2_edges", "stopped_1000ps_3_edges",
+                            "stopped_1000ps_4_edges", "stopped_1176ps_2_edges", "stopped_1176ps_3_edges",
+                            "stopped_1176ps_4_edges", "slow_14ns", "slow_20ns", "slow_50ns", "glitch",
+                            "packet_stopped", "packet_slow", "packet_glitch"};
+
+  task automatic run_host_reset();
+    logic [63:0] stimulus_start = stimulus_state;
+    logic [63:0] host_start     = host_state;
+    string       only           = "";
+    int          played         = 0;
+    void'($value$plusargs("case=%s", only));
+    power_up();
+    foreach (host_cases[i]) begin
+      if (finished) return;
+      if (only != "" && only != host_cases[i]) continue;
+      start_case(host_cases[i]);
+      stimulus_state = (stimulus_start ^ (64'(i) * 64'hBF58_476D_1CE4_E5B9)) | 64'd1;
+      host_state     = (host_start ^ (64'(i) * 64'h94D0_49BB_1331_11EB)) | 64'd1;
+      case (host_cases[i])
+        "mid_traffic":            host_reset_phases();
+        "stopped_1000ps_2_edges": stopped_pulse(1.0, 2, 1'b0);
+        "stopped_1000ps_3_edges": stopped_pulse(1.0, 3, 1'b0);
+        "stopped_1000ps_4_edges": stopped_pulse(1.0, 4, 1'b0);
+        "stopped_1176ps_2_edges": stopped_pulse(1.176, 2, 1'b0);
+        "stopped_1176ps_3_edges": stopped_pulse(1.176, 3, 1'b0);
+        "stopped_1176ps_4_edges": stopped_pulse(1.176, 4, 1'b0);
+        "slow_14ns":              slow_pulse(14.0, 1'b0);
+        "slow_20ns":              slow_pulse(20.0, 1'b0);
+        "slow_50ns":              slow_pulse(50.0, 1'b0);
+        "glitch":                 glitch_pulse(1'b0);
+        "packet_stopped":         stopped_pulse(1.0, 2, 1'b1);
+        "packet_slow":            slow_pulse(20.0, 1'b1);
+        default:                  glitch_pulse(1'b1);
+      endcase
+      finish_case();
+      played++;
+    end
+    if (played == 0) fail($sformatf("unknown case %s", only));
     finish_run();
   endtask
 
@@ -2581,8 +2888,10 @@ module katun_aoe_tb;
       "smoke":                    limit_ns = 20_000;
       "config", "refuse":         limit_ns = 25_000;
       "contexts":                 limit_ns = 80_000;
+      "hot":                      limit_ns = 160_000;
       "mbist":                    limit_ns = 60_000 * mbist_cases.size();
-      "host_reset", "core_reset": limit_ns = 100_000;
+      "core_reset":               limit_ns = 100_000;
+      "host_reset":               limit_ns = 150_000;
       "backpressure":             limit_ns = 120_000;
       "random":                   limit_ns = 50_000;
       default:                    limit_ns = 40_000;
