@@ -255,18 +255,22 @@ queues are full. It is delivered when host_clk runs again.
 8.2 Host reset alone
 --------------------
 
-A host reset holds m_axis_tvalid low and empties the egress FIFO. While the
-core sees the host domain in reset, the core keeps accepting and executing
-events and discards their responses, so the ingress never waits on a host
-reset. Counters keep every update, including those whose responses were
-discarded.
+A host reset holds m_axis_tvalid low. While the core sees the host domain in
+reset, it keeps accepting and executing events and discards their
+responses, so the ingress never waits on a host reset while host_clk runs,
+and it empties the egress FIFO. Counters keep every update, including those
+whose responses were discarded.
 
 After host_rst_n rises, responses are delivered again once the FIFO's reset
 handshake has completed, which takes a few cycles of each clock. No response
 is delivered twice, and every delivered response is correct. Every event
 accepted from the fourth rising edge of core_clk after host_rst_n rises gets
-its response. The response of an event accepted earlier, while the host
-domain is in reset or leaving it, may be lost.
+its response, whatever the width of the reset and the rate of host_clk. If
+host_clk is stopped, the response waits, and s_axis_tready falls once the
+queues are full. A response that was offered and not accepted when the reset
+took effect is either offered again afterwards or lost with the FIFO. The
+response of an event accepted earlier, while the host domain is in reset or
+leaving it, may be lost.
 
 9 Memory BIST
 =============

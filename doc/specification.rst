@@ -102,8 +102,10 @@ Section 6.5 gives the reason for two banks rather than eight.
 The egress FIFO holds 16 words of 128 bits in flops written on core_clk, with
 5-bit Gray-coded write and read pointers. A word that has been loaded into
 the host output register stays offered until it is accepted, whatever the
-core domain does. A reset of either domain is carried to the other side by
-the handshake flags below, each through its own ``sync_2ff``.
+core domain does. The FIFO is emptied only by its write side, when the core
+sees a reset: its own, or the host's through its copy of host_rst_n. A
+reset that only the host domain sees never restarts the FIFO. The flags
+below carry each restart across, each through its own ``sync_2ff``.
 
 =================== ============ ==============================================
 Signal              Direction    Meaning
@@ -111,76 +113,75 @@ Signal              Direction    Meaning
 write_open          core to host high in the write states OPEN and LIVE
 read_ack            host to core the host's answer to write_open, forced by no
                                  reset
-restart_request     host to core set by a host reset, cleared once the host,
-                                 out of reset, sees write_open low
 write pointer       core to host 5-bit Gray count of written words
 read pointer        host to core 5-bit Gray count of loaded words
-host_rst_n          pin to core  the core's own copy, used only to decide
-                                 discards
+host_rst_n          pin to core  the core's own copy, which decides discards
+                                 and stops the write side
 =================== ============ ==============================================
 
-The write side has three states, listed below. Every condition is taken
-from a synchronized copy of the host's flags.
+The write side has three states, listed below. Every condition on the host
+is taken from a synchronized copy of read_ack. A reset means the core reset
+or the core's copy of host_rst_n.
 
 ====== ========== ================================= =================================
 State  write_open Write side                        Next state
 ====== ========== ================================= =================================
-STOP   low        pointer and words frozen. Once    OPEN once read_ack and
-                  read_ack is seen low, the write   restart_request are both seen
-                  pointer is zeroed                 low
+STOP   low        pointer and words frozen. Once    OPEN once read_ack is seen low
+                  read_ack is seen low, the write   and no reset is seen
+                  pointer is zeroed
 OPEN   high       responses held                    LIVE when read_ack is seen high,
-                                                    STOP when restart_request is seen
-LIVE   high       responses written while the FIFO  STOP when restart_request is
-                  is not full                       seen, or on a core reset
+                                                    or STOP if a reset is seen then.
+                                                    STOP when both resets are seen
+LIVE   high       responses written while the FIFO  STOP when a reset is seen
+                  is not full
 ====== ========== ================================= =================================
 
-A core reset takes the write side to STOP and leaves the write pointer and
-the words as they are. Only an OPEN state that the host has not answered
-yet, with no restart request standing, stays OPEN, since the host will still
-answer it. While the core domain is in reset, the write side takes no
-response.
+A reset leaves the write pointer and the words as they are. A request that
+read_ack has not answered yet stays open through a reset. If it were
+withdrawn, an answer already on its way could be taken for the answer to
+the next request, and the host, having seen the withdrawal, would wait for
+a zero write pointer that never comes. Only the two resets seen together
+withdraw it, which gives the state a known value at power-up. This relies
+on both clocks running while both resets are held, as at power-up (Katun-AOE
+Interface and Programming Model, section 8), so that the host has dropped
+read_ack before either reset is released.
 
 The read side follows the flags as given below.
 
 ==================== ================================================================
 Host condition       Read side
 ==================== ================================================================
-host reset           m_axis_tvalid falls and loading stops at once, and
-                     restart_request is set
-write_open seen low  loading stops, the read pointer is zeroed and read_ack
-                     falls. restart_request is cleared if the host is out of reset
-going live           read_ack is raised only when the host is out of reset, sees
-                     write_open high with read_ack and restart_request low, and
-                     its copy of the write pointer reads zero
-live                 the output register loads while write_open is seen high and
-                     the read pointer differs from the copy of the write pointer
+host reset           m_axis_tvalid falls and loading stops. A word that was offered
+                     and not accepted stays parked in the output register and is
+                     offered again after the reset. No other flop is reset
+write_open seen low  loading stops. Once no word is offered, the read pointer is
+                     zeroed, read_ack falls and a parked word is dropped
+going live           read_ack rises when write_open is seen high with read_ack low
+                     and the copy of the write pointer reads zero
+live                 the output register loads while write_open is seen high, the
+                     host is out of reset, no word is parked and the read pointer
+                     differs from the copy of the write pointer
 ==================== ================================================================
 
-Each side waits for the other in the order below, shown for a host reset.
-A core reset takes the write side to STOP itself and enters at step 3.
-Each step waits for a flag that the other side changed in an earlier step,
-seen through a synchronizer.
+Each side waits for the other in the order below. Each step waits for a flag
+that the other side changed in an earlier step, seen through a synchronizer.
 
 ==== ====== ====================================== ======================================
 Step Side   Waits for                              Action
 ==== ====== ====================================== ======================================
-1    host   host reset                             m_axis_tvalid falls, loading stops,
-                                                   restart_request is set
-2    core   restart_request seen                   LIVE or OPEN goes to STOP, write_open
-                                                   falls
-3    host   write_open seen low                    read pointer zeroed, read_ack falls,
-                                                   restart_request cleared once the host
-                                                   is out of reset
-4    core   read_ack seen low                      write pointer zeroed
-5    core   restart_request seen low               STOP goes to OPEN, write_open rises
-6    host   write_open seen high, zeroed write     read_ack rises and the host goes live
-            pointer seen, host out of reset
-7    core   read_ack seen high                     OPEN goes to LIVE, and responses are
+1    core   a reset seen                           LIVE goes to STOP, write_open falls
+2    host   write_open seen low, no word offered   read pointer zeroed, read_ack falls
+3    core   read_ack seen low                      write pointer zeroed
+4    core   read_ack seen low, no reset seen       STOP goes to OPEN, write_open rises
+5    host   write_open seen high, zeroed write     read_ack rises
+            pointer seen
+6    core   read_ack seen high                     OPEN goes to LIVE, and responses are
                                                    written again
 ==== ====== ====================================== ======================================
 
-The longest restart measured after the release of a reset was 14 core_clk
-cycles.
+With both clocks at their nominal rates, the write side was live again 8
+core_clk cycles after host_rst_n rose and 9 after core_rst_n rose. With
+host_clk at 50 ns it took 129 cycles.
 
 The write side discards a response only while its copy of host_rst_n shows
 the host in reset. In every other state but LIVE, and in LIVE while the FIFO
@@ -192,11 +193,13 @@ acceptance to the FIFO. Its log record alone is written five cycles after
 acceptance, and the retire queue and the response builder follow
 (section 3.1). Such a response therefore belongs to a beat accepted before
 the release, whose response may be lost (Katun-AOE Interface and
-Programming Model, section 8.2).
+Programming Model, section 8.2). A response written after the copy shows
+the host out of reset can be discarded only by a later reset, because the
+host domain's own reset stops nothing on the write side.
 
-Every step waits for a flag that has crossed a synchronizer, so a reset
-completes only while both clocks run. With host_clk stopped after a core
-reset, the write side waits in STOP and the pipeline backpressures.
+Every step waits for a flag that has crossed a synchronizer, so a restart
+completes only while both clocks run. With host_clk stopped, the write side
+waits in STOP or OPEN and the pipeline backpressures.
 
 The order of the steps prevents a stale word. If the write pointer and the
 open flag crossed independently, the host could see a zeroed write pointer,
@@ -204,6 +207,16 @@ its own read pointer still at 5 and an open FIFO in the same cycle, and
 deliver an old word again. Assertions in the FIFO check that the host loads
 only while live, that the read pointer is zero until read_ack is raised, and
 that neither pointer passes the other.
+
+The handshake is model-checked in Murphi (model/murphi/egress_reset.m) with
+a FIFO of two words. Either clock can stop, either reset pin can pulse at any
+time, and a synchronizer can take one extra edge to pass any change. The
+model checks that no word written after the core's copy shows the host out
+of reset is lost before a later reset, that no word is delivered twice or
+after it was discarded, that m_axis_tvalid is low while the host reset is
+applied, and that the handshake can always come back live with every owed
+word delivered. Two resets seen together are held, in the model, until the
+host has answered the stop.
 
 2.4 Modes
 ---------
@@ -1229,7 +1242,6 @@ FIFO words, 16 x 128 bits      core to host read under the synchronized
                                             write pointer
 write_open                     core to host ``sync_2ff``
 read_ack                       host to core ``sync_2ff``
-restart_request                host to core ``sync_2ff``
 core_rst_n                     pin to core  ``reset_sync``
 host_rst_n                     pin to host  ``reset_sync``
 host_rst_n, core's copy        pin to core  ``sync_2ff``

@@ -41,10 +41,10 @@ module egress_fifo (
   logic [WORDS-1:0][127:0] word_bus;
 
   logic                    read_ack_synced;
-  logic                    restart_request_synced;
   logic [4:0]              read_gray_synced;
   logic                    host_rst_n_synced;
   logic                    host_in_reset;
+  logic                    reset_seen;
 
   logic [4:0]              occupancy;
   logic                    full;
@@ -53,12 +53,13 @@ module egress_fifo (
   logic                    stopped;
 
   logic                    read_ack;
-  logic                    restart_request;
-  logic                    read_live;
   logic [4:0]              read_binary;
   logic [4:0]              read_gray;
+  logic                    parked;
   logic                    write_open_synced;
   logic [4:0]              write_gray_synced;
+  logic                    offer_held;
+  logic                    closing;
   logic                    raise;
   logic                    load;
   logic [4:0]              host_occupancy;
@@ -67,22 +68,14 @@ module egress_fifo (
   // Write side, core_clk
   // ==========================================================================
 
-  // Host flags and pointer
+  // Host flag and pointer
   // These synchronizers take no core reset, because the write side must see
-  // the host flags during a core reset. restart_request is set by the host
-  // reset and gives every flop here a known value at power-up.
+  // the host flags during a core reset.
   sync_2ff u_read_ack_sync (
     .clk      (core_clk),
     .rst      (1'b0),
     .async_in (read_ack),
     .sync_out (read_ack_synced)
-  );
-
-  sync_2ff u_restart_request_sync (
-    .clk      (core_clk),
-    .rst      (1'b0),
-    .async_in (restart_request),
-    .sync_out (restart_request_synced)
   );
 
   sync_2ff #(.WIDTH(5)) u_read_pointer_sync (
@@ -100,6 +93,7 @@ module egress_fifo (
   );
 
   assign host_in_reset = !host_rst_n_synced;
+  assign reset_seen    = core_rst || host_in_reset;
 
   // Occupancy
   assign occupancy  = write_binary - from_gray(read_gray_synced);
@@ -108,40 +102,34 @@ module egress_fifo (
 
   // Responses are dropped only while the host is seen in reset. In every
   // other state but live they wait.
-  assign accept   = write_state == WRITE_LIVE && !full && !restart_request_synced;
+  assign accept   = write_state == WRITE_LIVE && !full;
   assign wr_ready = !core_rst && (host_in_reset || accept);
   assign write    = wr_valid && !core_rst && !host_in_reset && accept;
 
-  assign stopped = !core_rst && write_state == WRITE_STOP && !read_ack_synced;
+  assign stopped = write_state == WRITE_STOP && !read_ack_synced;
 
   // Handshake state
-  // write_open is withdrawn only once read_ack has answered it, or while
-  // restart_request stands, during which the host answers nothing. A core
-  // reset therefore leaves an unanswered request standing.
+  // Either reset stops the write side, but a request that read_ack has not
+  // answered yet stays open, because an answer may already be on its way
+  // and would be taken for the answer to the next request. Only both
+  // resets together withdraw it, which clears the state at power-up.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      if (write_state == WRITE_OPEN && !read_ack_synced && !restart_request_synced)
+    if (reset_seen) begin
+      if (write_state == WRITE_OPEN && !read_ack_synced && !(core_rst && host_in_reset))
         write_state <= WRITE_OPEN;
       else
         write_state <= WRITE_STOP;
     end else if (write_state == WRITE_OPEN) begin
-      if (restart_request_synced)
-        write_state <= WRITE_STOP;
-      else if (read_ack_synced)
+      if (read_ack_synced)
         write_state <= WRITE_LIVE;
-    end else if (write_state == WRITE_LIVE) begin
-      if (restart_request_synced)
-        write_state <= WRITE_STOP;
-    end else if (stopped && !restart_request_synced) begin
-      write_state <= WRITE_OPEN;
-    end else begin
-      write_state <= WRITE_STOP;
+    end else if (write_state != WRITE_LIVE) begin
+      write_state <= stopped ? WRITE_OPEN : WRITE_STOP;
     end
   end
 
   // Write pointer
-  // A core reset leaves the pointer and the words as they are. The pointer
-  // is zeroed once read_ack shows that the host has stopped loading.
+  // Resets leave the pointer and the words as they are. The pointer is
+  // zeroed once read_ack shows that the host has stopped loading.
   always_ff @(posedge core_clk) begin
     if (stopped) begin
       write_binary <= 5'd0;
@@ -193,42 +181,28 @@ module egress_fifo (
   );
 
   // The host goes live only on an open request that it has seen arrive after
-  // its last stop, and only once it sees the zeroed write pointer itself.
-  assign raise = !host_rst && write_open_synced && !read_ack && !restart_request
-                 && write_gray_synced == 5'd0;
+  // its last stop, and only once it sees the zeroed write pointer itself. A
+  // word still offered keeps the old round open until it is taken.
+  assign offer_held = m_axis_tvalid && !m_axis_tready;
+  assign closing    = !write_open_synced && !offer_held;
+  assign raise      = write_open_synced && !read_ack && write_gray_synced == 5'd0;
 
-  assign load = read_live && write_open_synced && !host_rst
+  assign load = read_ack && write_open_synced && !host_rst && !parked
                 && read_gray != write_gray_synced
                 && (!m_axis_tvalid || m_axis_tready);
 
-  // Handshake flags
-  // No reset forces read_ack. A host reset raises restart_request instead,
-  // which asks the write side for a new round and falls once the host, out
-  // of reset, sees write_open low.
+  // Handshake flag
+  // No reset forces read_ack, so a host reset never restarts the FIFO.
   always_ff @(posedge host_clk) begin
-    if (!write_open_synced)
+    if (closing)
       read_ack <= 1'b0;
     else if (raise)
       read_ack <= 1'b1;
   end
 
-  always_ff @(posedge host_clk) begin
-    if (host_rst)
-      restart_request <= 1'b1;
-    else if (!write_open_synced)
-      restart_request <= 1'b0;
-  end
-
-  always_ff @(posedge host_clk) begin
-    if (host_rst || !write_open_synced)
-      read_live <= 1'b0;
-    else if (raise)
-      read_live <= 1'b1;
-  end
-
   // Read pointer
   always_ff @(posedge host_clk) begin
-    if (!write_open_synced) begin
+    if (closing) begin
       read_binary <= 5'd0;
       read_gray   <= 5'd0;
     end else if (load) begin
@@ -238,15 +212,26 @@ module egress_fifo (
   end
 
   // Output register
+  // A word that a host reset takes off m_axis is parked in the register and
+  // offered again after the reset, unless the round closes first.
   always_ff @(posedge host_clk) begin
     if (load)
       m_axis_tdata <= word_bus[read_binary[3:0]];
   end
 
   always_ff @(posedge host_clk) begin
+    if (closing)
+      parked <= 1'b0;
+    else if (host_rst)
+      parked <= parked || offer_held;
+    else
+      parked <= 1'b0;
+  end
+
+  always_ff @(posedge host_clk) begin
     if (host_rst)
       m_axis_tvalid <= 1'b0;
-    else if (load)
+    else if (load || (parked && !closing))
       m_axis_tvalid <= 1'b1;
     else if (m_axis_tready)
       m_axis_tvalid <= 1'b0;
@@ -269,9 +254,9 @@ module egress_fifo (
 
   always @(posedge host_clk) begin
     if (!host_rst) begin
-      assert (!(load && !(read_live && write_open_synced)))
+      assert (!(load && !(read_ack && write_open_synced)))
         else $error("egress_fifo: load while not live");
-      assert (!read_live || host_occupancy <= 5'd16)
+      assert (!(read_ack && write_open_synced) || host_occupancy <= 5'd16)
         else $error("egress_fifo: read pointer past the write pointer");
       assert (read_ack || read_binary == 5'd0)
         else $error("egress_fifo: read pointer not zero before the raise");

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run.sh  Build and check the counter ordering models
+# run.sh  Build and check the Murphi protocol models
 # ----------------------------------------------------------------------------
 
 set -u
@@ -21,7 +21,7 @@ mkdir -p "$build" || exit 2
 
 status=0
 
-for model in ordering_messages ordering_pipeline; do
+for model in ordering_messages ordering_pipeline egress_reset; do
   source_file=$here/$model.m
   log=$build/$model.log
 
