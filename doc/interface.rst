@@ -224,7 +224,9 @@ own clock, and its domain enters and leaves reset on that clock, so each
 reset takes effect only while its clock runs. Both resets are asserted
 together at power-up, with both clocks running for at least 16 cycles of
 each clock. core_clk may also stop and start again at any time, and the
-block resumes where it stopped.
+block resumes where it stopped. Whenever the core sees both resets at once, as
+at power-up, both clocks must run for at least 16 cycles of each before
+either reset is released.
 
 An output low or high from edge N is sampled at that level at edge N. One
 that rises or falls at edge N, or N cycles after an input, changes at that
@@ -262,18 +264,22 @@ queues are full. It is delivered when host_clk runs again.
 8.2 Host reset alone
 --------------------
 
-A host reset holds m_axis_tvalid low and empties the egress FIFO. While the
-core sees the host domain in reset, the core keeps accepting and executing
-events and discards their responses, so the ingress never waits on a host
-reset. Counters keep every update, including those whose responses were
-discarded.
+A host reset holds m_axis_tvalid low. While the core sees the host domain in
+reset, it keeps accepting and executing events and discards their
+responses, so the ingress never waits on a host reset while host_clk runs,
+and it empties the egress FIFO. Counters keep every update, including those
+whose responses were discarded.
 
 After host_rst_n rises, responses are delivered again once the FIFO's reset
 handshake has completed, which takes a few cycles of each clock. No response
 is delivered twice, and every delivered response is correct. Every event
 accepted from the fourth rising edge of core_clk after host_rst_n rises gets
-its response. The response of any event accepted before that edge, also before
-host_rst_n fell, may be lost.
+its response, whatever the width of the reset and the rate of host_clk. If
+host_clk is stopped, the response waits, and s_axis_tready falls once the
+queues are full. A response that was offered and not accepted when the reset
+took effect is either offered again afterwards or lost with the FIFO. The
+response of any event accepted before that edge, also before host_rst_n
+fell, may be lost.
 
 9 Memory BIST
 =============

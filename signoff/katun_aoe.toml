@@ -104,7 +104,7 @@ reason = "bit 127 of an ingress beat is reserved and ignored (Interface and Prog
 scheme = "synchroniser"
 from   = ["u_egress.u_write_pointer_sync.async_in[*]_reg", "u_egress.read_gray[*]_reg",
           "u_egress.read_binary[4]_reg", "u_egress.u_write_open_sync.async_in_reg",
-          "u_egress.read_ack_reg", "u_egress.restart_request_reg"]
+          "u_egress.read_ack_reg"]
 reason = "egress FIFO Gray pointers and handshake flags, each bit through sync_2ff (Specification, section 8.3); read_binary[4] is the read pointer's Gray MSB, merged by synthesis with the equal binary bit"
 
 [[crossing]]
