@@ -449,7 +449,7 @@ Queue               Entries      Holds
 Skid register       2            ingress beats in S0
 Close register      1            the entry closed in the previous cycle
 Retire queue        8            closed entries waiting for issue
-Emit queue          8            retired entries with their base, until the
+Emit queue          16           retired entries with their base, until the
                                  read of their last record has been issued
 Response log        128 records  one record per beat, links and free list in
                                  flops
@@ -469,7 +469,7 @@ S2               retire-queue entries plus the close  every close finds a retire
                  register are below 8, and no entry   an expired entry closes in bounded
                  is overdue                           time (section 3.4)
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
-                 1 to 3 are below 8                   arrives at E + 2
+                 1 to 3 are below 16                  arrives at E + 2
 Retire floor     while an entry enters the retire     recovers cycles lost to bank
                  queue, issue waits for 4 waiting     conflicts under the power virus
                  entries
@@ -484,6 +484,22 @@ closes keep arriving, the scheduler therefore waits until four entries are
 queued. A queue of four rarely has all its entries in the one bank being
 written, so the lost cycles are recovered and the virus runs at one beat a
 cycle.
+
+The emit queue is sized for entries that expire faster than the builder
+walks them. An entry of k records takes k builder cycles. Entries that
+expire one a cycle were allocated one a cycle, and each of their later
+events arrives within the 32-cycle age, so a run of n such entries has n at
+most 32 / (k - 1). The run leaves n (1 - 1/k) more closed entries waiting
+than it found. That is at most 16, reached when contexts return to a counter
+just within the age and every entry holds two records. The builder stays
+busy across the gap before the next run only if it also has the entries
+still in transit between the close register and the first record read, about
+five. Closed entries not yet walked therefore reach 21. They have 24 places,
+since S2 stops at 8 in the close register and the retire queue, and issue
+stops at 16 in bank stages 1 to 3 and the emit queue. The slack is kept in
+the emit queue, a plain FIFO whose depth must be a power of two, rather than
+in the retire queue, whose scheduler drives the bank address registers in
+the issue cycle (section 3.5).
 
 3.8 Configuration barrier
 -------------------------
