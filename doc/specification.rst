@@ -358,20 +358,27 @@ closing cycle, and enters the retire queue at the next edge, so entries
 retire in closing order. The age rules are as follows:
 
 - An entry expires 32 cycles after its allocation. It then takes no more
-  hits, and it closes in the first cycle in which S2 needs no close of its
-  own.
+  hits, and it closes in a cycle in which S2 needs no close of its own, in
+  the order given below.
 - An entry still open 128 cycles after its allocation is overdue. It closes
   ahead of everything else, and S2 stalls while any entry is overdue.
 - The configuration barrier expires every entry at once, and they close one
   a cycle.
 
+When several expired entries wait for a free close cycle, the one that
+expired longest ago closes first, counted in steps of 32 cycles (expired for
+64 cycles ahead of 32, 96 ahead of 64). Among entries of one step, and among
+overdue entries, the one in the lowest set closes first, and within a set
+the one in the lowest way. The age order matters when a new context arrives
+in nearly every cycle. S2 then closes a victim in most cycles, and an
+expired entry in a set that few events reach must wait for one of the
+others, which entries of lower sets would otherwise always take.
+
 The overdue rule bounds the life of an expired entry when every cycle brings
 a victim. At 128 cycles it is late enough that ordinary traffic almost never
 reaches it before a victim or a free close cycle takes the entry.
 
-When several expired entries wait to close, or several overdue ones, the
-one in the lowest set closes first, and within a set the one in the lowest
-way. At a barrier the open entries therefore close in order of set. On an
+A barrier ignores the age, so the open entries close in order of set. On an
 otherwise idle block, entries in different sets whose counters lie in
 different banks then issue, are built and leave in that order, because no
 write-back holds one of them back.
@@ -522,7 +529,8 @@ Hazard                                      Resolution
 Same entry in S2 and S3                     bypass of the last result
 Closing an entry that S2 hits or S3 writes  closed in S2, no later hit, retired after the
                                             S3 write
-Expired entry while S2 closes every cycle   overdue at 128 cycles, closes first, S2 stalls
+Expired entry while S2 closes every cycle   free close cycles in order of age, then overdue
+                                            at 128 cycles, closes first, S2 stalls
 Hit with another opcode                     close the entry and allocate a new way in the
                                             same cycle
 Second update of a counter in flight        newest in-flight result forwarded as base,
@@ -576,7 +584,8 @@ three cycles) are the models' own.
      - It is freed when the read of the last record is issued.
      - testbench only
    * - No overdue rule.
-     - Overdue entries close first and stall S2 (section 3.4).
+     - Expired entries close in order of age, and overdue entries close
+       first and stall S2 (section 3.4).
      - testbench only
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
@@ -593,12 +602,12 @@ three cycles) are the models' own.
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
-early release of an emit slot, the overdue rule, the retire floor and the
-pass limit are therefore not model-checked. They are covered only by the
-testbench runs of section 9.2. What the models leave out besides (refused
-events, opcode enables, the bank map, log capacity, s_axis_tready, the egress
-FIFO, resets, more than one set and the 32-cycle age) is listed in
-Katun-AOE Protocol Models, section 6.
+early release of an emit slot, the age order and the overdue rule, the
+retire floor and the pass limit are therefore not model-checked. They are
+covered only by the testbench runs of section 9.2. What the models leave
+out besides (refused events, opcode enables, the bank map, log capacity,
+s_axis_tready, the egress FIFO, resets, more than one set and the 32-cycle
+age) is listed in Katun-AOE Protocol Models, section 6.
 
 3.11 Size and table ways
 ------------------------

@@ -59,6 +59,7 @@ module inflight_table
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_expired;
   logic [ENTRIES-1:0]       entry_overdue;
+  logic [ENTRIES-1:0][2:0]  entry_ticks;
   logic [ENTRIES-1:0][15:0] entry_context;
   logic [ENTRIES-1:0][10:0] entry_counter;
   logic [ENTRIES-1:0][2:0]  entry_opcode;
@@ -224,6 +225,9 @@ module inflight_table
   // goes first and stalls S2, so an entry that ages out while every cycle
   // brings a victim still closes within a bounded time.
   logic [ENTRIES-1:0] aged;
+  logic [ENTRIES-1:0] aged_64;
+  logic [ENTRIES-1:0] aged_96;
+  logic [ENTRIES-1:0] aged_oldest;
   logic [ENTRIES-1:0] overdue;
   logic [ENTRIES-1:0] aged_first;
   logic [ENTRIES-1:0] overdue_first;
@@ -239,7 +243,19 @@ module inflight_table
   assign aged    = entry_valid & (entry_expired | {ENTRIES{barrier}});
   assign overdue = entry_valid & entry_overdue;
 
-  assign aged_first    = aged & (~aged + ENTRIES'(1));
+  // A free close cycle takes the entry that expired longest ago, to the
+  // 32-cycle step, so entries in sets that few events reach do not lose every
+  // free cycle to lower sets and run into the overdue stall. The barrier
+  // keeps set order.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      aged_64[e] = aged[e] && !barrier && entry_ticks[e] == 3'd2;
+      aged_96[e] = aged[e] && !barrier && entry_ticks[e] == 3'd3;
+    end
+  end
+
+  assign aged_oldest   = |aged_96 ? aged_96 : |aged_64 ? aged_64 : aged;
+  assign aged_first    = aged_oldest & (~aged_oldest + ENTRIES'(1));
   assign overdue_first = overdue & (~overdue + ENTRIES'(1));
 
   logic c_valid;
@@ -487,6 +503,7 @@ module inflight_table
       assign entry_valid[s*TABLE_WAYS + w]   = valid_q;
       assign entry_expired[s*TABLE_WAYS + w] = ticks != 3'd0;
       assign entry_overdue[s*TABLE_WAYS + w] = ticks[2];
+      assign entry_ticks[s*TABLE_WAYS + w]   = ticks;
       assign entry_context[s*TABLE_WAYS + w] = context_q;
       assign entry_counter[s*TABLE_WAYS + w] = counter_q;
       assign entry_opcode[s*TABLE_WAYS + w]  = opcode_q;
