@@ -358,8 +358,9 @@ closing cycle, and enters the retire queue at the next edge, so entries
 retire in closing order. The age rules are as follows:
 
 - An entry expires 32 cycles after its allocation. It then takes no more
-  hits, and it closes in a cycle in which S2 needs no close of its own, in
-  the order given below.
+  hits, and it closes in a cycle in which S2 needs no close of its own and
+  the retire queue has a place to spare (section 3.7), in the order given
+  below.
 - An entry still open 128 cycles after its allocation is overdue. It closes
   ahead of everything else, and S2 stalls while any entry is overdue.
 - The configuration barrier expires every entry at once, and they close one
@@ -387,7 +388,7 @@ write-back holds one of them back.
 -----------------
 
 Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
-holds eight closed entries and issues at most one a cycle. It issues the
+holds 13 closed entries and issues at most one a cycle. It issues the
 oldest entry whose bank is not written back in the issue cycle, within the
 credits of section 3.7. A bank read at edge E is written back at edge E + 4.
 Read data and write data each cross the strip in a registered step of their
@@ -455,8 +456,8 @@ Queue               Entries      Holds
 =================== ============ ==============================================
 Skid register       2            ingress beats in S0
 Close register      1            the entry closed in the previous cycle
-Retire queue        8            closed entries waiting for issue
-Emit queue          16           retired entries with their base, until the
+Retire queue        13           closed entries waiting for issue
+Emit queue          8            retired entries with their base, until the
                                  read of their last record has been issued
 Response log        128 records  one record per beat, links and free list in
                                  flops
@@ -473,10 +474,13 @@ s_axis_tready    free log records are at least the    the ready register follows
                  beats past S0 plus 3, and no sweep   count two edges later, and the margin
                  or memory test runs                  covers the beats accepted meanwhile
 S2               retire-queue entries plus the close  every close finds a retire slot, and
-                 register are below 8, and no entry   an expired entry closes in bounded
+                 register are below 13, and no entry  an expired entry closes in bounded
                  is overdue                           time (section 3.4)
+Age close        retire-queue entries plus the close  an expired entry can wait in the
+                 register are below 12                table, while S2 stalls on every beat
+                                                      once the places are taken
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
-                 1 to 3 are below 16                  arrives at E + 2
+                 1 to 3 are below 8                   arrives at E + 2
 Retire floor     while an entry enters the retire     recovers cycles lost to bank
                  queue, issue waits for 4 waiting     conflicts under the power virus
                  entries
@@ -492,21 +496,23 @@ queued. A queue of four rarely has all its entries in the one bank being
 written, so the lost cycles are recovered and the virus runs at one beat a
 cycle.
 
-The emit queue is sized for entries that expire faster than the builder
-walks them. An entry of k records takes k builder cycles. Entries that
-expire one a cycle were allocated one a cycle, and each of their later
-events arrives within the 32-cycle age, so a run of n such entries has n at
-most 32 / (k - 1). The run leaves n (1 - 1/k) more closed entries waiting
-than it found. That is at most 16, reached when contexts return to a counter
-just within the age and every entry holds two records. The builder stays
-busy across the gap before the next run only if it also has the entries
-still in transit between the close register and the first record read, about
-five. Closed entries not yet walked therefore reach 21. They have 24 places,
-since S2 stops at 8 in the close register and the retire queue, and issue
-stops at 16 in bank stages 1 to 3 and the emit queue. The slack is kept in
-the emit queue, a plain FIFO whose depth must be a power of two, rather than
-in the retire queue, whose scheduler drives the bank address registers in
-the issue cycle (section 3.5).
+The retire queue is sized for entries that close faster than the builder
+walks them. An entry of k records takes k builder cycles. Entries that close
+one a cycle hold records of events that arrived one a cycle, each within the
+32-cycle age of its entry, so a run of n such entries has n at most
+32 / (k - 1). The run leaves n (1 - 1/k) more closed entries waiting than
+it found. That is at most 16, reached when contexts return to a counter just
+within the age and every entry holds two records. The builder stays busy
+across the gap before the next run only if it also has the entries still in
+transit between the close register and the first record read, about five.
+Closed entries not yet walked therefore reach 21. They have 21 places, since
+S2 stops at 13 in the close register and the retire queue, and issue stops
+at 8 in bank stages 1 to 3 and the emit queue.
+
+When the run is one of expiries, the age close leaves the last place free
+and the rest of the run waits in the table, where an expired entry costs
+nothing until it is overdue. S2 therefore stalls only while its own victims
+and reopened entries keep the places full.
 
 3.8 Configuration barrier
 -------------------------
@@ -570,7 +576,7 @@ three cycles) are the models' own.
    * - S2 stalls only when its event needs a close into a full retire
        queue, and an age close waits.
      - S2 stalls on every beat while the retire-queue entries plus the
-       close register reach 8.
+       close register reach 13, and an age close waits while they reach 12.
      - testbench only
    * - The bypass compares the tag and opcode of the events in S2 and S3.
      - It compares the entry index (set and way).

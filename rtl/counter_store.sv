@@ -42,8 +42,7 @@ module counter_store
   output logic [511:0]                mbist_bank_read_data
 );
 
-  localparam int RETIRE_DEPTH = 8;
-  localparam int COUNT_BITS   = $clog2(EMIT_DEPTH) + 1;
+  localparam int COUNT_BITS = $clog2(EMIT_DEPTH) + 1;
 
   // --------------------------------------------------------------------------
   // Retire queue

@@ -48,8 +48,7 @@ module inflight_table
   output logic                  idle
 );
 
-  localparam int ENTRIES      = TABLE_SETS * TABLE_WAYS;
-  localparam int RETIRE_DEPTH = 8;
+  localparam int ENTRIES = TABLE_SETS * TABLE_WAYS;
 
   // --------------------------------------------------------------------------
   // Entry storage
@@ -223,7 +222,9 @@ module inflight_table
 
   // One entry a cycle leaves through the close register. An overdue entry
   // goes first and stalls S2, so an entry that ages out while every cycle
-  // brings a victim still closes within a bounded time.
+  // brings a victim still closes within a bounded time. An expired entry
+  // leaves the last retire place to S2, which otherwise stalls on every beat
+  // while the places are taken, even on a beat that closes nothing.
   logic [ENTRIES-1:0] aged;
   logic [ENTRIES-1:0] aged_64;
   logic [ENTRIES-1:0] aged_96;
@@ -233,6 +234,7 @@ module inflight_table
   logic [ENTRIES-1:0] overdue_first;
   logic [ENTRIES-1:0] close_first;
   logic               close_credit;
+  logic               aged_credit;
   logic               overdue_any;
   logic               close_overdue;
   logic               close_s2;
@@ -261,11 +263,12 @@ module inflight_table
   logic c_valid;
 
   assign close_credit  = ({1'b0, retire_count} + {4'd0, c_valid}) < 5'(RETIRE_DEPTH);
+  assign aged_credit   = ({1'b0, retire_count} + {4'd0, c_valid}) < 5'(RETIRE_DEPTH - 1);
   assign overdue_any   = |overdue;
   assign stall         = !close_credit || overdue_any;
   assign close_overdue = close_credit && overdue_any;
   assign close_s2      = !stall && (need_close || pseudo);
-  assign close_aged    = !stall && !(need_close || pseudo) && |aged;
+  assign close_aged    = !stall && !(need_close || pseudo) && |aged && aged_credit;
   assign close_first   = overdue_any ? overdue_first : aged_first;
 
   always_comb begin

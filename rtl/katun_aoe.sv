@@ -30,7 +30,7 @@ module katun_aoe #(
 
   localparam int WAY_BITS   = (TABLE_WAYS > 1) ? $clog2(TABLE_WAYS) : 1;
   localparam int ENTRY_BITS = 3 + WAY_BITS;
-  localparam int EMIT_DEPTH = 16;
+  localparam int EMIT_DEPTH = 8;
   localparam int COUNT_BITS = $clog2(EMIT_DEPTH) + 1;
 
   // --------------------------------------------------------------------------
