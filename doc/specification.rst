@@ -375,20 +375,28 @@ closing cycle, and enters the retire queue at the next edge, so entries
 retire in closing order. The age rules are as follows:
 
 - An entry expires 32 cycles after its allocation. It then takes no more
-  hits, and it closes in the first cycle in which S2 needs no close of its
-  own.
+  hits, and it closes in a cycle in which S2 needs no close of its own and
+  the retire queue has a place to spare (section 3.7), in the order given
+  below.
 - An entry still open 128 cycles after its allocation is overdue. It closes
   ahead of everything else, and S2 stalls while any entry is overdue.
 - The configuration barrier expires every entry at once, and they close one
   a cycle.
 
+When several expired entries wait for a free close cycle, the one that
+expired longest ago closes first, counted in steps of 32 cycles (expired for
+64 cycles ahead of 32, 96 ahead of 64). Among entries of one step, and among
+overdue entries, the one in the lowest set closes first, and within a set
+the one in the lowest way. The age order matters when a new context arrives
+in nearly every cycle. S2 then closes a victim in most cycles, and an
+expired entry in a set that few events reach must wait for one of the
+others, which entries of lower sets would otherwise always take.
+
 The overdue rule bounds the life of an expired entry when every cycle brings
 a victim. At 128 cycles it is late enough that ordinary traffic almost never
 reaches it before a victim or a free close cycle takes the entry.
 
-When several expired entries wait to close, or several overdue ones, the
-one in the lowest set closes first, and within a set the one in the lowest
-way. At a barrier the open entries therefore close in order of set. On an
+A barrier ignores the age, so the open entries close in order of set. On an
 otherwise idle block, entries in different sets whose counters lie in
 different banks then issue, are built and leave in that order, because no
 write-back holds one of them back.
@@ -397,7 +405,7 @@ write-back holds one of them back.
 -----------------
 
 Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
-holds eight closed entries and issues at most one a cycle. It issues the
+holds 13 closed entries and issues at most one a cycle. It issues the
 oldest entry whose bank is not written back in the issue cycle, within the
 credits of section 3.7. A bank read at edge E is written back at edge E + 4.
 Read data and write data each cross the strip in a registered step of their
@@ -465,7 +473,7 @@ Queue               Entries      Holds
 =================== ============ ==============================================
 Skid register       2            ingress beats in S0
 Close register      1            the entry closed in the previous cycle
-Retire queue        8            closed entries waiting for issue
+Retire queue        13           closed entries waiting for issue
 Emit queue          8            retired entries with their base, until the
                                  read of their last record has been issued
 Response log        128 records  one record per beat, links and free list in
@@ -483,8 +491,11 @@ s_axis_tready    free log records are at least the    the ready register follows
                  beats past S0 plus 3, and no sweep   count two edges later, and the margin
                  or memory test runs                  covers the beats accepted meanwhile
 S2               retire-queue entries plus the close  every close finds a retire slot, and
-                 register are below 8, and no entry   an expired entry closes in bounded
+                 register are below 13, and no entry  an expired entry closes in bounded
                  is overdue                           time (section 3.4)
+Age close        retire-queue entries plus the close  an expired entry can wait in the
+                 register are below 12                table, while S2 stalls on every beat
+                                                      once the places are taken
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
                  1 to 3 are below 8                   arrives at E + 2
 Retire floor     while an entry enters the retire     recovers cycles lost to bank
@@ -501,6 +512,24 @@ closes keep arriving, the scheduler therefore waits until four entries are
 queued. A queue of four rarely has all its entries in the one bank being
 written, so the lost cycles are recovered and the virus runs at one beat a
 cycle.
+
+The retire queue is sized for entries that close faster than the builder
+walks them. An entry of k records takes k builder cycles. Entries that close
+one a cycle hold records of events that arrived one a cycle, each within the
+32-cycle age of its entry, so a run of n such entries has n at most
+32 / (k - 1). The run leaves n (1 - 1/k) more closed entries waiting than
+it found. That is at most 16, reached when contexts return to a counter just
+within the age and every entry holds two records. The builder stays busy
+across the gap before the next run only if it also has the entries still in
+transit between the close register and the first record read, about five.
+Closed entries not yet walked therefore reach 21. They have 21 places, since
+S2 stops at 13 in the close register and the retire queue, and issue stops
+at 8 in bank stages 1 to 3 and the emit queue.
+
+When the run is one of expiries, the age close leaves the last place free
+and the rest of the run waits in the table, where an expired entry costs
+nothing until it is overdue. S2 therefore stalls only while its own victims
+and reopened entries keep the places full.
 
 3.8 Configuration barrier
 -------------------------
@@ -523,7 +552,8 @@ Hazard                                      Resolution
 Same entry in S2 and S3                     bypass of the last result
 Closing an entry that S2 hits or S3 writes  closed in S2, no later hit, retired after the
                                             S3 write
-Expired entry while S2 closes every cycle   overdue at 128 cycles, closes first, S2 stalls
+Expired entry while S2 closes every cycle   free close cycles in order of age, then overdue
+                                            at 128 cycles, closes first, S2 stalls
 Hit with another opcode                     close the entry and allocate a new way in the
                                             same cycle
 Second update of a counter in flight        newest in-flight result forwarded as base,
@@ -563,7 +593,7 @@ three cycles) are the models' own.
    * - S2 stalls only when its event needs a close into a full retire
        queue, and an age close waits.
      - S2 stalls on every beat while the retire-queue entries plus the
-       close register reach 8.
+       close register reach 13, and an age close waits while they reach 12.
      - testbench only
    * - The bypass compares the tag and opcode of the events in S2 and S3.
      - It compares the entry index (set and way).
@@ -577,7 +607,8 @@ three cycles) are the models' own.
      - It is freed when the read of the last record is issued.
      - testbench only
    * - No overdue rule.
-     - Overdue entries close first and stall S2 (section 3.4).
+     - Expired entries close in order of age, and overdue entries close
+       first and stall S2 (section 3.4).
      - testbench only
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
@@ -594,12 +625,12 @@ three cycles) are the models' own.
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
-early release of an emit slot, the overdue rule, the retire floor and the
-pass limit are therefore not model-checked. They are covered only by the
-testbench runs of section 9.2. What the models leave out besides (refused
-events, opcode enables, the bank map, log capacity, s_axis_tready, the egress
-FIFO, resets, more than one set and the 32-cycle age) is listed in
-Katun-AOE Protocol Models, section 6.
+early release of an emit slot, the age order and the overdue rule, the
+retire floor and the pass limit are therefore not model-checked. They are
+covered only by the testbench runs of section 9.2. What the models leave
+out besides (refused events, opcode enables, the bank map, log capacity,
+s_axis_tready, the egress FIFO, resets, more than one set and the 32-cycle
+age) is listed in Katun-AOE Protocol Models, section 6.
 
 3.11 Size and table ways
 ------------------------
