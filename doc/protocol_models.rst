@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. protocol_models.rst  Murphi models of the counter ordering rules
+.. protocol_models.rst  Murphi models of the ordering and reset rules
 .. ----------------------------------------------------------------------------
 
 =========================
@@ -18,15 +18,18 @@ time. Both follow Katun-AOE Specification, sections 3.4 to 3.8, and check
 the outcomes of Katun-AOE Interface and Programming Model, section 6. The
 message model also covers the memory BIST request of release 1.3, which
 drains the core before the test takes the banks and the log macros
-(Katun-AOE Interface and Programming Model, section 9).
+(Katun-AOE Interface and Programming Model, section 9). A third model
+checks the reset handshake of the egress FIFO across both clocks
+(Katun-AOE Specification, section 2.3).
 
-The two models are listed below.
+The three models are listed below.
 
 ====================== ===================== ==========================================
 Model                  File                  Level
 ====================== ===================== ==========================================
 Message model          ordering_messages.m   messages between units, any interleaving
 Pipeline model         ordering_pipeline.m   S2 to R4 and the emit queue, cycle by cycle
+Egress reset model     egress_reset.m        both egress FIFO sides, either clock may stop
 ====================== ===================== ==========================================
 
 Both files are in model/murphi. Every idle field (a free way, an empty queue
@@ -445,12 +448,31 @@ The timing that made each failure in the model (an age close in a given
 cycle, say) cannot be forced at the ports, so PM-1, PM-2, PM-8 and PM-9 use
 long runs or sweeps to reach it.
 
-9 Running
-=========
+9 Egress reset model
+====================
 
-``make model`` runs model/murphi/run.sh. It generates and compiles both
+The egress reset model holds a FIFO of two words with 2-bit pointers, the
+core's two-flop copy of host_rst_n, the host's three-stage reset chain and
+the handshake flags, each behind a synchronizer that may take one extra
+edge. Either clock may stop for any time, either reset pin may pulse at any
+moment, and m_axis_tready changes freely. Every written word carries a
+serial number, and a word is owed when it is written while both reset pins
+are high and the core's copy shows the host out of reset. The model checks
+that an owed word is delivered before any later reset, that no word is
+delivered twice or after it was discarded, that no side acts on a pointer
+captured while it jumps to zero, that m_axis_tvalid is low while the host
+reset is applied, and that the handshake always returns to live once no
+reset pin falls. It assumes the rule of Katun-AOE Interface and Programming
+Model, section 8, that both clocks run while the core sees both resets at
+once. With the rule of release 1.2, in which a host reset restarts the FIFO,
+the model fails on an owed word that is discarded.
+
+10 Running
+==========
+
+``make model`` runs model/murphi/run.sh. It generates and compiles the
 checkers in build/murphi with ``cc -O2 -mcx16``, runs each for at most
 300 s, and prints one line per model with its result and state count. It
-exits with 0 only if both models report no error. A failed generation or
+exits with 0 only if every model reports no error. A failed generation or
 compilation, an error, a deadlock, a failed liveness proof, a time-out or a
 missing result line is a failure. The model checks run outside CI.
