@@ -1383,7 +1383,10 @@ random        4,000 beats of random opcodes, contexts and counters, half of them
 hot           one context adds to one counter every cycle, closing by age
               against S2 hits and S3 writes, then one tag in every way of
               every set with its first response 32 to 64 cycles after
-              acceptance
+              acceptance. Then four patterns to counter 333 with random
+              operands: adds from contexts 0 to 31 in turn, from contexts 0,
+              9, ..., 279 in turn and from contexts 0, 9, ..., 8,991 in turn,
+              and a random opcode from contexts 0 to 7 in turn
 contexts      64 contexts add to one counter. Then a probe event to counter 8
               while counter 0 in the same bank is updated every cycle, eight
               merging counters of one bank at one beat a cycle, and three to six
@@ -1424,7 +1427,15 @@ core_reset    core reset in mid-traffic at each phase of an ingress handshake,
 host_reset    host reset in mid-traffic, once with the egress stalled, once with
               core_clk stopped, at two phases of the host clock and once with
               test_mode high. Ingress keeps running during the reset, and twelve
-              refused events are offered from the release of host_rst_n
+              refused events are offered from the release of host_rst_n. Then
+              short resets on an idle block, with a beat offered every cycle
+              from the release (refused beats and adds in turn): sampled low at
+              2, 3 or 4 host_clk edges at 1.0 and 1.176 ns with host_clk then
+              stopped for 1,000 core cycles, sampled low at two edges with
+              host_clk at 14, 20 and 50 ns, a 40 ps pulse that only host_clk
+              samples, and three of these with a configuration packet taken
+              just before the reset. Every beat taken from the fourth core_clk
+              edge after the release must be answered exactly once
 mbist         March C- on all ten macros under a changed configuration, with no
               beat offered from the rise of mbist_en until s_axis_tready is high
               again, mbist_done with mbist_fail low, counters zero and the
@@ -1445,7 +1456,9 @@ mbist         March C- on all ten macros under a changed configuration, with no
 
 The sustained runs (hot, contexts, alternate and workload) print
 ``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted over
-4,096 core cycles of steady traffic with the host always ready. The limits
+4,096 core cycles of steady traffic with the host always ready. The four
+patterns of the hot run are each counted over 20,000 cycles after 2,000
+cycles of the same traffic, and the run prints the lowest. The limits
 hold the lowest of each to 0.999. The workload run is the power virus, and
 its activity is the stimulus for the IR analysis.
 
