@@ -405,7 +405,7 @@ write-back holds one of them back.
 -----------------
 
 Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
-holds 13 closed entries and issues at most one a cycle. It issues the
+holds 12 closed entries and issues at most one a cycle. It issues the
 oldest entry whose bank is not written back in the issue cycle, within the
 credits of section 3.7. A bank read at edge E is written back at edge E + 4.
 Read data and write data each cross the strip in a registered step of their
@@ -473,7 +473,7 @@ Queue               Entries      Holds
 =================== ============ ==============================================
 Skid register       2            ingress beats in S0
 Close register      1            the entry closed in the previous cycle
-Retire queue        13           closed entries waiting for issue
+Retire queue        12           closed entries waiting for issue
 Emit queue          8            retired entries with their base, until the
                                  read of their last record has been issued
 Response log        128 records  one record per beat, links and free list in
@@ -491,10 +491,10 @@ s_axis_tready    free log records are at least the    the ready register follows
                  beats past S0 plus 3, and no sweep   count two edges later, and the margin
                  or memory test runs                  covers the beats accepted meanwhile
 S2               retire-queue entries plus the close  every close finds a retire slot, and
-                 register are below 13, and no entry  an expired entry closes in bounded
+                 register are below 12, and no entry  an expired entry closes in bounded
                  is overdue                           time (section 3.4)
 Age close        retire-queue entries plus the close  an expired entry can wait in the
-                 register are below 12                table, while S2 stalls on every beat
+                 register are below 11                table, while S2 stalls on every beat
                                                       once the places are taken
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
                  1 to 3 are below 8                   arrives at E + 2
@@ -522,9 +522,14 @@ it found. That is at most 16, reached when contexts return to a counter just
 within the age and every entry holds two records. The builder stays busy
 across the gap before the next run only if it also has the entries still in
 transit between the close register and the first record read, about five.
-Closed entries not yet walked therefore reach 21. They have 21 places, since
-S2 stops at 13 in the close register and the retire queue, and issue stops
-at 8 in bank stages 1 to 3 and the emit queue.
+Closed entries not yet walked therefore reach 21. They have 20 places, since
+S2 stops at 12 in the close register and the retire queue, and issue stops
+at 8 in bank stages 1 to 3 and the emit queue. A thirteenth retire entry
+would give the last place, but the outline, fixed at RTL freeze, has no
+area for it within the utilization target (section 3.11). The one missing
+place costs a stall only in the worst run, and the four one-counter
+patterns of the hot run measure at least 0.9999 events a cycle
+(section 9.2).
 
 When the run is one of expiries, the age close leaves the last place free
 and the rest of the run waits in the table, where an expired entry costs
@@ -593,7 +598,7 @@ three cycles) are the models' own.
    * - S2 stalls only when its event needs a close into a full retire
        queue, and an age close waits.
      - S2 stalls on every beat while the retire-queue entries plus the
-       close register reach 13, and an age close waits while they reach 12.
+       close register reach 12, and an age close waits while they reach 11.
      - testbench only
    * - The bypass compares the tag and opcode of the events in S2 and S3.
      - It compares the entry index (set and way).
@@ -652,6 +657,11 @@ of 24 to 48. Every value from 3 to 6 passes the testbench. The placed design
 at five ways has 46,751 cells and 7,745 um2 of cell area after the scan swap
 and placement repair, and meets setup in func mode at SS with ideal clocks
 with 21.0 ps to spare (run 04).
+
+The repairs of the retire queue and the close order (sections 3.4 and 3.7)
+came after RTL freeze. With them the flow's synthesis gives 49,143 cells,
+and the cells take 51.9% of the area free of macros and halos on the
+outline fixed at freeze, inside the floorplan check's 50 +/- 2% (run 25).
 
 A Yosys mapping of the RTL at four ways, per unit and before scan, is given
 below for the relative size of the units.

@@ -47,7 +47,7 @@ package katun_pkg;
   localparam int BANK_ROWS     = 256;
   localparam int LOG_RECORDS   = 128;
   localparam int TABLE_SETS    = 8;
-  localparam int RETIRE_DEPTH  = 13;
+  localparam int RETIRE_DEPTH  = 12;
   localparam int AGE_LIMIT     = 32;
   localparam int SWEEP_CYCLES  = 1024;
 
