@@ -71,3 +71,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23_release,c1aa178,signoff,14.1,0.0,14.0,,0,,release 1.2: make signoff exit 0 in 53 min 37 s with SIGNOFF PASS and every own check; release run SIGNOFF PASS with 29 checks; spread 74.4 ps at SS; worst output slew 43.2 ps at SS; IR 2.43%/2.68% at 1.25x
 24c_eco1,4763683,signoff,13.9,0.0,14.0,,0,,ECO 1 second database: make eco1 2034 s (route 1641 s); sign-off FAIL on goals only (nets_rerouted 174 vs 42); frozen 12 of 12; 20 spares used
 24b_eco1,bd9490f,signoff,13.9,0.0,3.5,,0,,ECO 1 first database: frozen layers inverted in the configuration; nets_rerouted 172; hold 3.5 ps on a new scan link
+25a_repairs_place,24515fa,place,9.0,0.0,-12.5,,,8108,retire queue of 13; func at SS with ideal clocks; stopped at the floorplan check: utilization 52.0% against 50 +/- 2%; 48499 cells
+25b_repairs_place,2927a31,place,19.0,0.0,-12.5,,,8103,retire queue of 12; func at SS with ideal clocks; utilization 51.9%; 49167 cells; SLVT 7.0%

@@ -1,0 +1,134 @@
+.. ----------------------------------------------------------------------------
+.. 25_repairs.rst  Host-reset and throughput repairs, and their layout
+.. ----------------------------------------------------------------------------
+
+==========================================================
+Run 25: Host-Reset and Throughput Repairs, and Their Layout
+==========================================================
+
+1 Commands
+==========
+
+On 2026-12-24, in /work/main with an empty build folder (a new machine)
+and eight threads for the flow:
+
+- ``signoff run signoff/katun_aoe.toml --only lock,design,bench -j 4`` on
+  the RTL of 52b2fd2 (release 1.2 with ECO 1's request logic folded in)
+  with the new bench cases, to show them failing.
+- ``make function JOBS=6`` at 24515fa (retire queue of 13) and
+  ``make function JOBS=4`` at 2927a31 (retire queue of 12).
+- ``make model`` at c4f16fe with the new egress reset model.
+- ``make eco NUM_CORES=8`` at 24515fa (run 25a), which stopped at the
+  floorplan check after placement, and at 2927a31 (run 25b).
+
+2 Defects
+=========
+
+Two defects were found in the RTL of release 1.2 with ECO 1's request
+logic.
+
+Responses were lost after a short host reset. host_rst_n enters through
+the host domain's reset chain and through the core's own ``sync_2ff`` copy,
+and the two were not kept in step. The write side of the egress FIFO
+resumed on the core's copy alone, while the host domain raised
+restart_request only when its own chain asserted, one host_clk edge after
+its reset. With host_clk slow or stopped, or a pulse that no core_clk edge
+sampled, the restart came after the core had written the responses of beats
+accepted from the fourth core_clk edge after the release, and zeroing both
+pointers discarded them.
+
+One counter updated from many contexts in turn ran below 0.999 events a
+cycle. Entries that close one a cycle with two records each leave the
+builder behind, the emit credit holds retire issue back, and the retire
+queue of 8 filled and stalled S2. With a new context on every event, an
+expired entry in a set that few events reach got no free close cycle,
+because free cycles went to the lowest set first, so it became overdue and
+cost a stall cycle.
+
+3 Repairs
+=========
+
+Only the core's copy of host_rst_n, or a core reset, empties the FIFO now.
+Either takes the write side to STOP, and it leaves STOP only when the copy
+shows the host out of reset and read_ack is seen low, so a response made
+after the release waits for the new round and is never written into one
+that a later flush discards. The host domain's reset holds m_axis_tvalid
+low and stops loading. A word that was offered and not taken is offered
+again after the reset. restart_request and read_live are gone. A request
+that the host has not answered stays open through a single reset, and only
+both resets together withdraw it, which also sets the state at power-up.
+
+The retire queue holds 12 entries instead of 8, an age close leaves the
+last place to S2, and a free close cycle takes the entry that expired
+longest ago (to the 32-cycle step). The Specification, section 3.7,
+derives 21 places for the worst run of expiries. A queue of 13 gives them,
+but at 13 the floorplan put the cells at 52.0% of the free area, over the
+floorplan check's 50 +/- 2% on the outline fixed at RTL freeze, so the
+queue has 12. An emit queue of 16 instead reached 1.0000 on every pattern
+but 52.8%.
+
+4 Bench
+=======
+
+The host_reset run gained the short-reset cases and the hot run the four
+one-counter patterns (Specification, section 9.2). On the RTL before the
+repairs both runs fail, as the table shows. The other ten runs pass.
+
+============================================ ================ ===========
+Case or pattern                              Before (52b2fd2) After
+============================================ ================ ===========
+stopped host_clk, 2 or 3 low edges            15 lost          0 lost
+stopped host_clk, 4 low edges                 0 lost           0 lost
+host_clk 14 / 20 / 50 ns                      4 / 8 / 15 lost  0 lost
+40 ps pulse                                   15 lost          0 lost
+packet, stopped / slow / pulse                14 / 8 / 14 lost 0 lost
+adds from contexts 0 to 31                    0.8329           1.0000
+adds from contexts 0, 9, ..., 279             0.9142           1.0000
+adds from contexts 0, 9, ..., 8,991           0.9930           1.0000
+random opcode from contexts 0 to 7            0.9907           0.9999
+============================================ ================ ===========
+
+The lost responses are those of beats accepted from the fourth core_clk
+edge after host_rst_n rose, all of them refused beats, because they reach
+the FIFO first. The rates are events a cycle, and responses a cycle are
+within 0.0007 of them. The "after" column is the bench at 2927a31.
+
+5 Models
+========
+
+``make model`` at c4f16fe: the message model passed with 7,609,027 states
+in 182 s, the pipeline model with 2,980,178 states in 117 s, and the new
+egress reset model with 9,904,216 states in 124 s. With the host reset
+restarting the FIFO as before, the egress reset model fails on an owed
+response that is discarded (703 k states). With the write side withdrawing
+an unanswered request on the core's copy alone, it fails on a read side
+that acts on a write pointer captured while it jumps to zero.
+
+6 Layout
+========
+
+Run 25a, with the retire queue of 13, placed the design with +9.0 ps of
+setup at SS with ideal clocks and stopped at the floorplan check::
+
+    utilization 52.0% (8033 of 15441 um2 free), 12329 flops on chains, 18 tied spare flops off them
+    MISS utilization at the start of placement is 52.0%, target 50 +/- 2%
+
+Run 25b, with the queue of 12, passed every placement check::
+
+    setup_wns_ps 19.0 setup_tns_ps 0.0 (slow)
+    cell_area_um2 8102.5 cells 49167 slvt_share_pct 7.0
+    utilization 51.9% (8018 of 15441 um2 free), 12223 flops on chains, 18 tied spare flops off them
+
+=========================== ============= ============= =============
+Placement, func at SS        52b2fd2       Run 25a       Run 25b
+=========================== ============= ============= =============
+Retire queue                 8             13            12
+Cells                        47,349        48,499        49,167
+Utilization                  50.2%         52.0%         51.9%
+Setup, ideal clocks          +60.9 ps      +9.0 ps       +19.0 ps
+=========================== ============= ============= =============
+
+The first column is the same flow through placement on the RTL of 52b2fd2,
+made in a separate work tree. In every one of the three the worst paths
+start at s2_entry and end in the combiner. In run 25b they have depth 16
+to 19, against 16 at 52b2fd2.

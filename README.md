@@ -11,21 +11,33 @@ OpenROAD-flow-scripts, about 47,000 cells and ten SRAM macros, in a 4.5:1
 strip between the match-action pipeline (north) and the host DMA engine
 (south).
 
-![Routed layout, run 24, ECO 1 on release 1.2](runs/katun_aoe_routed_run24.png)
+![Routed layout of release 1.2, run 23](runs/katun_aoe_routed_run23.png)
 
-**Status: release 1.3 is ECO 1 on release 1.2, and it is not signed off
-yet.** ECO 1 lets the host raise mbist_en under traffic: the block closes
-its ingress as before, answers every beat it has accepted, and starts the
-memory test only when it has drained (Katun-AOE Interface and Programming
-Model, section 9). It is a metal-only change on release 1.2's spares: the
-RTL and bench changes are patches in `eco/eco1/`, applied to a copy, and
-`eco/eco1/eco1.tcl` rewires 19 spare gates and one spare flop on release
-1.2's ECO database and routes the changed nets (Katun-AOE Specification,
-section 11). In run 24 at commit 4763683, `signoff run
-signoff/katun_aoe_eco1.toml --record` on ECO 1's database ended SIGNOFF FAIL with 28 checks passed and one goal missed.
-Frozen (base layers, pins, pin order, outline, ports, clock tree, the layers above M7), slack, routing, DRC, LVS, IR, equivalence with the patched RTL, the gate-level bench with the new cases, coverage and mutants passed; cells added, removed, moved and resized are 0; setup is +13.9 ps at SS and hold +14.0 ps at FF. The goal on nets rerouted is missed: 174 against the plan's 42, because the detailed router redrew the pin tapers of unchanged clock nets (signoff/pending). The scan shift, four-state reset and MBIST checks passed on its netlist. The whole `make signoff` for both configurations and the two
-`--release` runs were not run, so release 1.3 is not signed off; the items
-left are listed under Open items and in `runs/24_eco1.rst`.
+**Status: the RTL has changed since release 1.2, and its new layout,
+release 1.4, is not built or signed off yet. Release 1.2 stays the
+signed-off hand-off.** The RTL carries three changes. The host may raise
+mbist_en under traffic, and the block drains before the memory test takes
+the macros (Katun-AOE Interface and Programming Model, section 9). A host
+reset of any width, with host_clk slow or stopped, no longer loses the
+response of an event accepted from the fourth core_clk edge after
+host_rst_n rises (section 8.2): only the core's copy of host_rst_n empties
+the egress FIFO, and the host domain's reset only holds m_axis_tvalid low
+(Katun-AOE Specification, section 2.3). One counter updated from many
+contexts in turn keeps one event and one response a cycle: the retire
+queue holds 12 entries instead of 8, an age close leaves the last place to
+S2, and a free close cycle takes the entry that expired longest ago
+(sections 3.4 and 3.7). On this RTL (commit 2927a31) the bench passes 16 of
+16 items with the new host-reset cases and one-counter patterns, and the
+three Murphi models pass (`runs/25_repairs.rst`). The flow of release 1.2
+was started on it from synthesis (run 25), and its figures so far are in
+the run record. Its sign-off and release runs were not made.
+
+The memory-test change was first made as ECO 1, a metal-only change on
+release 1.2's spares (release 1.3 candidate, run 24, not signed off: 174
+nets rerouted against the plan's 42). The new layout does not need it. Its
+scripts, patches and sign-off configuration stay in `eco/eco1/` and
+`signoff/katun_aoe_eco1.toml`, outside `make signoff` and CI, and they run
+at commit e32575a (`runs/24_eco1.rst`).
 
 **Status: release 1.2 is signed off (SIGNOFF PASS, commit c1aa178, run
 23).** Every output's buffer stands on its pin and each scan chain end has
@@ -52,9 +64,7 @@ and `signoff run signoff/katun_aoe.toml --release` ended SIGNOFF PASS with
 29 checks passed, the lock and record checks among them
 (`runs/23_release.rst`).
 
-Release 1.3's candidate is commit 4763683 (ECO scripts) with its record
-at db5d01f; it rebuilds with `make signoff NUM_CORES=8`, which builds release
-1.2 and then ECO 1. Release 1.1.1 (commit 342f340, run 18) and release 1.0
+Release 1.1.1 (commit 342f340, run 18) and release 1.0
 (commit 5f7f465, run 15) stay signed off. Release 1.1 (commit 5b785fc, run 17) has the same
 layout as 1.1.1, but its Liberty views leave out the wire between each
 output's buffer and its pin (row DR-32).
@@ -71,14 +81,15 @@ at eight threads, gave a final database equal byte for byte to run 15's
 
 ## RTL freeze
 
-The RTL is frozen at commit e8f9461 (`rtl/` and `design.json` unchanged
-since). The outline that 50% utilization of the area free of macros and
-keep-outs gives for the frozen netlist at 4.5:1 is 329.022 x 72.900 um
+The RTL was frozen at commit e8f9461, and release 1.2 is built from it.
+The outline that 50% utilization of the area free of macros and keep-outs
+gives for the frozen netlist at 4.5:1 is 329.022 x 72.900 um
 (23,985.7 um2), with six bumps (three VDD, three VSS), as section 5.1 of
 the Katun-AOE Specification derives it. The outline is a locked limit
-(die_area_um2), and `flow/floorplan.py` takes it as a fixed input. Any later
-RTL change needs a reason from a report, a review or a failing test, written
-in its commit.
+(die_area_um2), and `flow/floorplan.py` takes it as a fixed input. The RTL
+changed after freeze for the memory-test request and for two defects, each
+with its reason in its commit. The changed RTL takes 51.9% of the free area
+on the same outline (run 25), inside the floorplan check's 50 +/- 2%.
 
 ## Targets and results
 
@@ -123,28 +134,6 @@ run 23 at 1.25 times the virus power, from `make ir-maps`, are
 `runs/katun_aoe_ir_VDD_run23.png` and `runs/katun_aoe_ir_VSS_run23.png`, on
 one colour scale from 0 to 3% of the supply.
 
-### Release 1.3 (ECO 1), not signed off
-
-The figures of ECO 1's database come from run 24c, made with the ECO
-scripts of commit 4763683: `signoff run signoff/katun_aoe_eco1.toml
---record` and the netlist checks on its netlist (`runs/24_eco1.rst`). Its
-views, flat timing, IR maps, final checks and own-faults were not run.
-
-| Target | Bar | Measured in run 24c | Source |
-|---|---|---|---|
-| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off, goals |
-| Frozen: base layers, pins, pin order, outline, ports, clock tree, layers above M7 | unchanged | 12 of 12 items pass | sign-off, frozen |
-| Nets rerouted | at most 42 (the plan) | **missed**: 174 (signoff/pending) | sign-off, goals |
-| Setup at SS, func and mbist | not negative | +13.9 ps (release 1.2: +14.1 ps) | sign-off, slack |
-| Hold at FF, every mode | at least 10 ps (own) | +14.0 ps | sign-off, slack |
-| Static IR drop at virus power | at most 2.4% | 2.14% (15.0 mV) | sign-off, ir |
-| Power, virus workload | for IR | 53.90 mW | sign-off, power |
-| Route, DRC, LVS | clean | pass; 525,092 um of wire | sign-off |
-| Equivalence with the patched RTL, gate-level bench | pass | 6 of 6; 24 of 24 | sign-off |
-| Bench, coverage, mutants on the patched RTL | all pass; 90%; 26 of 30 and 14 of 20 | 16 of 16; 99.4% and 98.9%; 29 of 30 and 20 of 20 | sign-off |
-| Scan shift, four-state reset, MBIST with planted faults (own) | pass | pass; chain 8 has 778 flops; mbist_done after 10,248 edges | `make eco1-netlist-checks` |
-| Spares used | kit spares only | 20 of 508 (17 gates, 2 buffers, 1 flop) | `eco/eco1/eco1.tcl` |
-
 ## Open items
 
 Every check of release 1.2's sign-off and release runs (run 23) passed.
@@ -183,26 +172,32 @@ buffers and setup against release 1.1. The following are open.
   there costs setup: one BUFx4 driving all four copies' clock pins (41 fF)
   read 8.3 ps less at SS on run 16's database (Integration Notes,
   section 11.1).
-- Mutants: the one survivor of 30 (the egress FIFO's write ready with its
-  core-reset term stuck at 1) shows at a port only when mbist_en is raised
-  while a beat is in flight, which section 9 of the Interface and
-  Programming Model forbids. The extra log read that it makes in the first
-  cycle of a core reset then reaches m_axis_tdata through the data held in
-  the log macros. No bench run can check that use, and the mutant is not
-  equivalent at the ports, so no equivalence proof can exist. Under the
-  interface's rules, 150 random runs of a side-by-side simulation outside
-  the bench showed no port difference, which is not a proof. The reason
-  stands in `signoff/pending`.
-- In release 1.2 the response builder keeps walking while a memory test
-  runs, and the test port then owns the log macros' read port. A beat in
-  flight when mbist_en rises therefore leaves with stale log data. Only
-  the interface's rule keeps this from happening there. Release 1.3 (ECO
-  1) removes the rule: the test starts only when the core has drained. In
-  release 1.3 mbist_en must still stay high until mbist_done (row DR-43).
-- Release 1.3 is not signed off. `make signoff` with both configurations
-  from an empty build folder, the two `--release` runs, and ECO 1's own
-  checks other than the netlist checks (views and their read-back, flat
-  timing, IR maps, final checks, own faults) were not run in run 24.
+- Mutants: the one survivor of 30 is the egress FIFO's write ready with
+  its core-reset term stuck at 1. It makes one extra log read in the first
+  cycle of a core reset, which the sign-off's proof counts at the log
+  macro's read enable. Side-by-side simulations outside the bench showed no
+  port difference (the reason stands in `signoff/pending`); this is not a
+  proof.
+- Release 1.4 is not laid out or signed off. Run 25 started `make eco` on
+  the changed RTL; `make signoff` from an empty build folder and the
+  `--release` run are still to be made, and every figure of the table
+  above is release 1.2's.
+- The retire queue has 12 entries, one place short of the bound that the
+  specification derives for the worst run of expiries (section 3.7),
+  because the fixed outline has no area for a 13th at the utilization
+  target. The bench's one-counter patterns measure 0.9999 to 1.0000.
+- At placement with ideal clocks the changed RTL has less setup margin
+  than release 1.2's: run 25's placement (retire queue of 13) gave +9.0 ps
+  at SS against +60.9 ps, on the s2_entry paths into the combiner.
+- The new egress handshake relies on one rule of the Interface and
+  Programming Model, section 8: whenever the core sees both resets at once,
+  both clocks run for 16 cycles before either is released. A core reset
+  that overlaps a host reset with host_clk stopped can otherwise leave the
+  handshake waiting. The egress reset model assumes the rule, and the bench
+  does not reach the branch that keeps an unanswered request open through a
+  single reset (two uncovered lines of `rtl/egress_fifo.sv`).
+- mbist_en must still stay high until mbist_done or a core reset (row
+  DR-43).
 
 ## Not checked
 
@@ -237,9 +232,7 @@ It runs the reference model's tests, the bench, coverage and mutants
 side, the flow through placement with its checks (constraints in every
 mode, placement, power grid, the supply pins of every instance, floorplan
 and scan targets) and
-`signoff run --early` on the placed database. CI then runs `make eco1-src`
-and `signoff run signoff/katun_aoe_eco1.toml --only lock,design,bench` on
-ECO 1's patched copy. A run on a clean clone with
+`signoff run --early` on the placed database. A run on a clean clone with
 an empty HOME, an empty build folder and the system PATH took 20 min 44 s
 on 86b85e7, beside an ECO run, and exited 0; on 7ea465d, at the lowest
 CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
@@ -270,18 +263,9 @@ LEF view, the cells between the ports and their registers, the settling
 time of test_mode and scan_en, and the current of each bump. It reads a
 finished build and runs outside `make signoff`.
 
-ECO 1 has targets of its own. `make eco1-src` copies `rtl/`, `tb/` and
-`tests/netlist/` into `build/eco1/src/` and applies `eco/eco1/rtl.patch`
-and `eco/eco1/bench.patch`, and fails if either is missing or does not
-apply. `make eco1-synth` synthesizes the patched RTL for the equivalence
-check, and `make eco1` runs the ECO scripts of `eco/eco1/` on the ECO
-stage's database, each redone only when the content of its inputs changed.
-`make signoff-eco1` runs `signoff run signoff/katun_aoe_eco1.toml`. The own
-checks run on ECO 1 as `make eco1-views`, `eco1-views-readback`,
-`eco1-views-clocks`, `eco1-views-activity`, `eco1-views-chains`,
-`eco1-flat-timing`, `eco1-ir-maps`, `eco1-final-checks`,
-`eco1-netlist-checks` and `eco1-own-faults`, with their results in
-`build/eco1/`.
+ECO 1's targets (`make eco1-src`, `eco1-synth`, `eco1`, `signoff-eco1` and
+its own checks) are defined in `eco/eco1/eco1.mk`, which the Makefile no
+longer includes. They run at commit e32575a.
 
 The full sign-off, outside CI, is
 
@@ -294,8 +278,7 @@ IR maps (`make ir-maps`), and runs the project's own checks:
 `make final-checks` (utilization, SLVT share, bump map),
 `make netlist-checks` (scan shift through every chain, four-state reset,
 MBIST with planted macro faults) and `make own-faults`, which runs each own
-check on damaged inputs that it must fail on. It then builds ECO 1 and
-runs its sign-off and the same own checks on it. In run 12 it ran from an
+check on damaged inputs that it must fail on. In run 12 it ran from an
 empty build folder to the final stage in 2 h 40 min at eight threads
 (detailed routing 1 h 59 min) and then stopped in the ECO stage; the ECO
 stage's third attempt took 1 h 12 min. See `runs/12_routed.rst`. In run 13
