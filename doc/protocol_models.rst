@@ -333,7 +333,7 @@ The pipeline model leaves out the following:
 - log capacity, the free list and s_axis_tready,
 - the record walk timing of E0 to E2, the egress FIFO and resets,
 - the split of R1 to R3, since base and result are formed at issue,
-- the specified depths of the retire queue (8) and the emit queue, and the
+- the specified depths of the retire queue (12) and the emit queue, and the
   32-cycle age, which is replaced by a close at any cycle,
 - three counters of one bank, which the pass limit needs (section 5).
 
