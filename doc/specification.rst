@@ -405,9 +405,15 @@ write-back holds one of them back.
 -----------------
 
 Counter c is stored in bank BANK_MAP[c[2:0]] at row c[10:3]. The retire queue
-holds 12 closed entries and issues at most one a cycle. It issues the
-oldest entry whose bank is not written back in the issue cycle, within the
-credits of section 3.7. A bank read at edge E is written back at edge E + 4.
+holds 12 closed entries, 8 in slots that the scheduler sees and 4 in an
+in-order spill queue behind them. The spill queue takes a closed entry only
+while every slot is full or the spill queue is not empty, and a free slot
+takes the oldest spilled entry ahead of a new one, so every spilled entry is
+younger than every slotted entry. The scheduler issues at most one entry a
+cycle, the oldest slotted entry whose bank is not written back in the issue
+cycle, within the credits of section 3.7. The scheduler, its age matrix and
+its pick multiplexer thus keep the size they have with eight places. A bank
+read at edge E is written back at edge E + 4.
 Read data and write data each cross the strip in a registered step of their
 own, so each gets a full cycle for the wire. The read address does not. It
 goes from the scheduler in the south band to the bank-side address register
@@ -473,7 +479,9 @@ Queue               Entries      Holds
 =================== ============ ==============================================
 Skid register       2            ingress beats in S0
 Close register      1            the entry closed in the previous cycle
-Retire queue        12           closed entries waiting for issue
+Retire queue        12           closed entries waiting for issue, 8 in
+                                 scheduler slots and 4 in an in-order spill
+                                 queue (section 3.5)
 Emit queue          8            retired entries with their base, until the
                                  read of their last record has been issued
 Response log        128 records  one record per beat, links and free list in

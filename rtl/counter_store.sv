@@ -48,29 +48,138 @@ module counter_store
   // Retire queue
   // --------------------------------------------------------------------------
 
+  // The scheduler sees RETIRE_SLOTS entries. The remaining places form an
+  // in-order spill queue behind them, which only fills while every slot is
+  // taken, so every spilled entry is younger than every slotted one. A free
+  // slot takes the spill head before a new push.
+  localparam int RETIRE_SLOTS = 8;
+  localparam int SPILL_DEPTH  = RETIRE_DEPTH - RETIRE_SLOTS;
+  localparam int SPILL_BITS   = $clog2(SPILL_DEPTH + 1);
+
   // Entries stay in their slot until they issue. Age order between slots is
   // kept in one flop per pair, so the scheduler can take any ready entry.
-  logic [RETIRE_DEPTH-1:0]       slot_valid;
-  logic [RETIRE_DEPTH-1:0]       slot_done;
-  logic [RETIRE_DEPTH-1:0][2:0]  slot_bank;
-  logic [RETIRE_DEPTH-1:0][7:0]  slot_row;
-  logic [RETIRE_DEPTH-1:0][2:0]  slot_opcode;
-  logic [RETIRE_DEPTH-1:0][63:0] slot_total;
-  logic [RETIRE_DEPTH-1:0][6:0]  slot_head;
-  logic [RETIRE_DEPTH-1:0][6:0]  slot_tail;
+  logic [RETIRE_SLOTS-1:0]       slot_valid;
+  logic [RETIRE_SLOTS-1:0]       slot_done;
+  logic [RETIRE_SLOTS-1:0][2:0]  slot_bank;
+  logic [RETIRE_SLOTS-1:0][7:0]  slot_row;
+  logic [RETIRE_SLOTS-1:0][2:0]  slot_opcode;
+  logic [RETIRE_SLOTS-1:0][63:0] slot_total;
+  logic [RETIRE_SLOTS-1:0][6:0]  slot_head;
+  logic [RETIRE_SLOTS-1:0][6:0]  slot_tail;
 
-  // Slot i is older than slot j when bit i * RETIRE_DEPTH + j is set
-  logic [RETIRE_DEPTH*RETIRE_DEPTH-1:0] older;
+  // Slot i is older than slot j when bit i * RETIRE_SLOTS + j is set
+  logic [RETIRE_SLOTS*RETIRE_SLOTS-1:0] older;
 
-  logic [RETIRE_DEPTH-1:0] free_first;
-  logic [RETIRE_DEPTH-1:0] push_here;
-  logic [RETIRE_DEPTH-1:0] issue_here;
+  logic [RETIRE_SLOTS-1:0] free_first;
+  logic [RETIRE_SLOTS-1:0] push_here;
+  logic [RETIRE_SLOTS-1:0] issue_here;
   logic [2:0]              push_bank;
   logic                    issue;
 
-  assign free_first = ~slot_valid & (slot_valid + RETIRE_DEPTH'(1));
-  assign push_here  = push ? free_first : '0;
-  assign push_bank  = bank_map[3*push_counter[2:0] +: 3];
+  // Spill queue
+  logic [SPILL_DEPTH-1:0]       spill_done;
+  logic [SPILL_DEPTH-1:0][2:0]  spill_bank;
+  logic [SPILL_DEPTH-1:0][7:0]  spill_row;
+  logic [SPILL_DEPTH-1:0][2:0]  spill_opcode;
+  logic [SPILL_DEPTH-1:0][63:0] spill_total;
+  logic [SPILL_DEPTH-1:0][6:0]  spill_head;
+  logic [SPILL_DEPTH-1:0][6:0]  spill_tail;
+  logic [SPILL_BITS-1:0]        spill_count;
+  logic [SPILL_BITS-1:0]        spill_read;
+  logic [SPILL_BITS-1:0]        spill_write;
+  logic                         slot_free;
+  logic                         refill;
+  logic                         spill;
+  logic                         fill;
+
+  assign push_bank = bank_map[3*push_counter[2:0] +: 3];
+  assign slot_free = !(&slot_valid);
+  assign refill    = spill_count != '0 && slot_free;
+  assign spill     = push && (spill_count != '0 || !slot_free);
+  assign fill      = refill || (push && !spill);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spill_count <= '0;
+      spill_read  <= '0;
+      spill_write <= '0;
+    end else begin
+      spill_count <= spill_count + SPILL_BITS'(spill) - SPILL_BITS'(refill);
+      if (refill) begin
+        spill_read <= spill_read == SPILL_BITS'(SPILL_DEPTH - 1) ? '0 : spill_read + 1'b1;
+      end
+      if (spill) begin
+        spill_write <= spill_write == SPILL_BITS'(SPILL_DEPTH - 1) ? '0 : spill_write + 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < SPILL_DEPTH; k++) begin : gen_spill
+    logic        spill_clk;
+    logic        done_q;
+    logic [2:0]  bank_q;
+    logic [7:0]  row_q;
+    logic [2:0]  opcode_q;
+    logic [63:0] total_q;
+    logic [6:0]  head_q;
+    logic [6:0]  tail_q;
+
+    clock_gate u_spill_gate (
+      .clk         (clk),
+      .enable      (spill && spill_write == SPILL_BITS'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (spill_clk)
+    );
+
+    always_ff @(posedge spill_clk) begin
+      done_q   <= push_done;
+      bank_q   <= push_bank;
+      row_q    <= push_counter[10:3];
+      opcode_q <= push_opcode;
+      total_q  <= push_slot;
+      head_q   <= push_head;
+      tail_q   <= push_tail;
+    end
+
+    assign spill_done[k]   = done_q;
+    assign spill_bank[k]   = bank_q;
+    assign spill_row[k]    = row_q;
+    assign spill_opcode[k] = opcode_q;
+    assign spill_total[k]  = total_q;
+    assign spill_head[k]   = head_q;
+    assign spill_tail[k]   = tail_q;
+  end
+
+  // Slot write data
+  logic        fill_done;
+  logic [2:0]  fill_bank;
+  logic [7:0]  fill_row;
+  logic [2:0]  fill_opcode;
+  logic [63:0] fill_total;
+  logic [6:0]  fill_head;
+  logic [6:0]  fill_tail;
+
+  always_comb begin
+    fill_done   = push_done;
+    fill_bank   = push_bank;
+    fill_row    = push_counter[10:3];
+    fill_opcode = push_opcode;
+    fill_total  = push_slot;
+    fill_head   = push_head;
+    fill_tail   = push_tail;
+    if (refill) begin
+      fill_done   = spill_done[spill_read];
+      fill_bank   = spill_bank[spill_read];
+      fill_row    = spill_row[spill_read];
+      fill_opcode = spill_opcode[spill_read];
+      fill_total  = spill_total[spill_read];
+      fill_head   = spill_head[spill_read];
+      fill_tail   = spill_tail[spill_read];
+    end
+  end
+
+  assign free_first = ~slot_valid & (slot_valid + RETIRE_SLOTS'(1));
+  assign push_here  = fill ? free_first : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -80,7 +189,7 @@ module counter_store
     end
   end
 
-  for (genvar i = 0; i < RETIRE_DEPTH; i++) begin : gen_slot
+  for (genvar i = 0; i < RETIRE_SLOTS; i++) begin : gen_slot
     logic        valid_q;
     logic        done_q;
     logic [2:0]  bank_q;
@@ -109,13 +218,13 @@ module counter_store
     );
 
     always_ff @(posedge slot_clk) begin
-      done_q   <= push_done;
-      bank_q   <= push_bank;
-      row_q    <= push_counter[10:3];
-      opcode_q <= push_opcode;
-      total_q  <= push_slot;
-      head_q   <= push_head;
-      tail_q   <= push_tail;
+      done_q   <= fill_done;
+      bank_q   <= fill_bank;
+      row_q    <= fill_row;
+      opcode_q <= fill_opcode;
+      total_q  <= fill_total;
+      head_q   <= fill_head;
+      tail_q   <= fill_tail;
     end
 
     assign slot_valid[i]  = valid_q;
@@ -127,9 +236,9 @@ module counter_store
     assign slot_head[i]   = head_q;
     assign slot_tail[i]   = tail_q;
 
-    // A pushed slot becomes the youngest
-    assign older[i*RETIRE_DEPTH + i] = 1'b0;
-    for (genvar j = i + 1; j < RETIRE_DEPTH; j++) begin : gen_pair
+    // A filled slot becomes the youngest
+    assign older[i*RETIRE_SLOTS + i] = 1'b0;
+    for (genvar j = i + 1; j < RETIRE_SLOTS; j++) begin : gen_pair
       logic i_older;
 
       always_ff @(posedge clk) begin
@@ -140,8 +249,8 @@ module counter_store
         end
       end
 
-      assign older[i*RETIRE_DEPTH + j] = i_older;
-      assign older[j*RETIRE_DEPTH + i] = !i_older;
+      assign older[i*RETIRE_SLOTS + j] = i_older;
+      assign older[j*RETIRE_SLOTS + i] = !i_older;
     end
   end
 
@@ -198,16 +307,16 @@ module counter_store
   // Scheduler
   // --------------------------------------------------------------------------
 
-  logic [RETIRE_DEPTH-1:0] match1;
-  logic [RETIRE_DEPTH-1:0] match2;
-  logic [RETIRE_DEPTH-1:0] match3;
-  logic [RETIRE_DEPTH-1:0] match4;
-  logic [RETIRE_DEPTH-1:0] needs_read;
-  logic [RETIRE_DEPTH-1:0] bank_busy;
-  logic [RETIRE_DEPTH-1:0] held_back;
-  logic [RETIRE_DEPTH-1:0] ready;
-  logic [RETIRE_DEPTH-1:0] oldest;
-  logic [RETIRE_DEPTH-1:0] pick;
+  logic [RETIRE_SLOTS-1:0] match1;
+  logic [RETIRE_SLOTS-1:0] match2;
+  logic [RETIRE_SLOTS-1:0] match3;
+  logic [RETIRE_SLOTS-1:0] match4;
+  logic [RETIRE_SLOTS-1:0] needs_read;
+  logic [RETIRE_SLOTS-1:0] bank_busy;
+  logic [RETIRE_SLOTS-1:0] held_back;
+  logic [RETIRE_SLOTS-1:0] ready;
+  logic [RETIRE_SLOTS-1:0] oldest;
+  logic [RETIRE_SLOTS-1:0] pick;
   logic                    emit_credit;
   logic                    hold_back;
   logic [2:0]              oldest_bank;
@@ -218,7 +327,7 @@ module counter_store
   // An update of the same counter issued one to four cycles ago holds the
   // newest value, so the entry forwards from it and reads nothing
   always_comb begin
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       match1[i]     = p1_valid && p1_done && p1_bank == slot_bank[i] && p1_row == slot_row[i];
       match2[i]     = p2_valid && p2_done && p2_bank == slot_bank[i] && p2_row == slot_row[i];
       match3[i]     = p3_valid && p3_done && p3_bank == slot_bank[i] && p3_row == slot_row[i];
@@ -229,11 +338,11 @@ module counter_store
   end
 
   always_comb begin
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       oldest[i] = slot_valid[i];
-      for (int j = 0; j < RETIRE_DEPTH; j++) begin
+      for (int j = 0; j < RETIRE_SLOTS; j++) begin
         if (j != i) begin
-          oldest[i] = oldest[i] && !(slot_valid[j] && older[j*RETIRE_DEPTH + i]);
+          oldest[i] = oldest[i] && !(slot_valid[j] && older[j*RETIRE_SLOTS + i]);
         end
       end
     end
@@ -242,7 +351,7 @@ module counter_store
   always_comb begin
     oldest_bank = '0;
     oldest_done = 1'b0;
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       oldest_bank = oldest_bank | ({3{oldest[i]}} & slot_bank[i]);
       oldest_done = oldest_done | (oldest[i] && slot_done[i]);
     end
@@ -253,18 +362,18 @@ module counter_store
   assign starving = pass_count == 3'(PASS_LIMIT);
 
   always_comb begin
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       held_back[i] = starving && oldest_done && !oldest[i] && slot_done[i] && slot_bank[i] == oldest_bank;
       ready[i]     = slot_valid[i] && !(needs_read[i] && bank_busy[i]) && !held_back[i];
     end
   end
 
   always_comb begin
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       pick[i] = ready[i];
-      for (int j = 0; j < RETIRE_DEPTH; j++) begin
+      for (int j = 0; j < RETIRE_SLOTS; j++) begin
         if (j != i) begin
-          pick[i] = pick[i] && !(ready[j] && older[j*RETIRE_DEPTH + i]);
+          pick[i] = pick[i] && !(ready[j] && older[j*RETIRE_SLOTS + i]);
         end
       end
     end
@@ -319,7 +428,7 @@ module counter_store
     pick_match3 = 1'b0;
     pick_match4 = 1'b0;
     pick_read   = 1'b0;
-    for (int i = 0; i < RETIRE_DEPTH; i++) begin
+    for (int i = 0; i < RETIRE_SLOTS; i++) begin
       pick_done   = pick_done | (pick[i] && slot_done[i]);
       pick_bank   = pick_bank | ({3{pick[i]}} & slot_bank[i]);
       pick_row    = pick_row | ({8{pick[i]}} & slot_row[i]);
@@ -675,8 +784,8 @@ module counter_store
     if (!rst) begin
       assert (!(push && retire_count == 4'(RETIRE_DEPTH)))
         else $error("retire queue overflow");
-      assert (!(push && slot_valid == '1))
-        else $error("retire push with no free slot");
+      assert (!(spill && spill_count == SPILL_BITS'(SPILL_DEPTH)))
+        else $error("retire spill queue overflow");
       assert (!(emit_push && emit_count == (COUNT_BITS)'(EMIT_DEPTH)))
         else $error("base without an emit slot");
       assert (!(issue && pick_read && |(pick & bank_busy)))

@@ -235,8 +235,10 @@ module inflight_table
   logic [ENTRIES-1:0] close_first;
   logic               close_credit;
   logic               aged_credit;
+  logic               aged_ready;
   logic               overdue_any;
   logic               close_overdue;
+  logic               close_any;
   logic               close_s2;
   logic               close_aged;
   logic [2:0]            close_set;
@@ -267,9 +269,14 @@ module inflight_table
   assign overdue_any   = |overdue;
   assign stall         = !close_credit || overdue_any;
   assign close_overdue = close_credit && overdue_any;
-  assign close_s2      = !stall && (need_close || pseudo);
-  assign close_aged    = !stall && !(need_close || pseudo) && |aged && aged_credit;
   assign close_first   = overdue_any ? overdue_first : aged_first;
+
+  // The lookup result is the only late input, so each close term takes it
+  // at its last gate. The aged credit implies the close credit.
+  assign aged_ready = aged_credit && !overdue_any && |aged;
+  assign close_any  = need_close || pseudo;
+  assign close_s2   = !stall && close_any;
+  assign close_aged = aged_ready && !close_any;
 
   always_comb begin
     close_set  = '0;
@@ -355,7 +362,7 @@ module inflight_table
   logic [2:0]            c_opcode;
   logic                  c_load;
 
-  assign c_load = close_overdue || close_s2 || close_aged;
+  assign c_load = close_overdue || aged_ready || (close_credit && close_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin
