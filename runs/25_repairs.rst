@@ -15,11 +15,16 @@ and eight threads for the flow:
 - ``signoff run signoff/katun_aoe.toml --only lock,design,bench -j 4`` on
   the RTL of 52b2fd2 (release 1.2 with ECO 1's request logic folded in)
   with the new bench cases, to show them failing.
-- ``make function JOBS=6`` at 24515fa (retire queue of 13) and
-  ``make function JOBS=4`` at 2927a31 (retire queue of 12).
+- ``make function`` at 24515fa (retire queue of 13), 2927a31 (12) and
+  3fc9224 (8 slots and 4 in order), each passing.
 - ``make model`` at c4f16fe with the new egress reset model.
 - ``make eco NUM_CORES=8`` at 24515fa (run 25a), which stopped at the
-  floorplan check after placement, and at 2927a31 (run 25b).
+  floorplan check after placement, at 2927a31 (run 25b), stopped during
+  the detailed route when the RTL changed again, and at 3fc9224 (run 25c).
+- ``make early NUM_CORES=4`` at 2927a31 beside run 25b. Its thread count
+  gave other stage keys, so it synthesized and placed again in the same
+  build folder after run 25b's tree stage had finished. Run 25b's global
+  route read its own tree database, and the early check passed.
 
 2 Defects
 =========
@@ -60,7 +65,9 @@ both resets together withdraw it, which also sets the state at power-up.
 
 The retire queue holds 12 entries instead of 8, an age close leaves the
 last place to S2, and a free close cycle takes the entry that expired
-longest ago (to the 32-cycle step). The Specification, section 3.7,
+longest ago (to the 32-cycle step). From run 25c on, the scheduler sees 8
+slots, as before, and the other 4 places form an in-order queue behind
+them, and the close terms take the lookup result at their last gate. The Specification, section 3.7,
 derives 21 places for the worst run of expiries. A queue of 13 gives them,
 but at 13 the floorplan put the cells at 52.0% of the free area, over the
 floorplan check's 50 +/- 2% on the outline fixed at RTL freeze, so the
@@ -88,10 +95,18 @@ adds from contexts 0, 9, ..., 8,991           0.9930           1.0000
 random opcode from contexts 0 to 7            0.9907           0.9999
 ============================================ ================ ===========
 
+At 3fc9224 coverage is 99.4% of lines and 99.0% of branches, and 29 of
+30 mutants are caught, 20 of 20 in control logic. The survivor is the
+egress FIFO's write ready with its core-reset term stuck at 1, as in
+release 1.2 (signoff/pending). The two uncovered lines of
+rtl/egress_fifo.sv keep a request that the host has not answered open
+through a single reset; no bench case reaches that race, and only the
+egress reset model checks it.
+
 The lost responses are those of beats accepted from the fourth core_clk
 edge after host_rst_n rose, all of them refused beats, because they reach
 the FIFO first. The rates are events a cycle, and responses a cycle are
-within 0.0007 of them. The "after" column is the bench at 2927a31.
+within 0.0007 of them. The "after" column is the bench at 3fc9224, equal to the one at 2927a31.
 
 5 Models
 ========
@@ -119,16 +134,53 @@ Run 25b, with the queue of 12, passed every placement check::
     cell_area_um2 8102.5 cells 49167 slvt_share_pct 7.0
     utilization 51.9% (8018 of 15441 um2 free), 12223 flops on chains, 18 tied spare flops off them
 
-=========================== ============= ============= =============
-Placement, func at SS        52b2fd2       Run 25a       Run 25b
-=========================== ============= ============= =============
-Retire queue                 8             13            12
-Cells                        47,349        48,499        49,167
-Utilization                  50.2%         52.0%         51.9%
-Setup, ideal clocks          +60.9 ps      +9.0 ps       +19.0 ps
-=========================== ============= ============= =============
+=========================== ========= ========= ========= =========
+Placement, func at SS        52b2fd2   Run 25a   Run 25b   Run 25c
+=========================== ========= ========= ========= =========
+Retire queue                 8         13        12        8 + 4
+Cells                        47,349    48,499    49,167    49,288
+Utilization                  50.2%     52.0%     51.9%     51.9%
+Setup, ideal clocks          +60.9 ps  +9.0 ps   +19.0 ps  +18.3 ps
+=========================== ========= ========= ========= =========
 
 The first column is the same flow through placement on the RTL of 52b2fd2,
-made in a separate work tree. In every one of the three the worst paths
-start at s2_entry and end in the combiner. In run 25b they have depth 16
-to 19, against 16 at 52b2fd2.
+made in a separate work tree. In the first three the worst paths start at
+s2_entry and end in the combiner. In run 25b they have depth 16 to 19,
+against 16 at 52b2fd2. With a scheduler of 13 slots, a placement beside
+run 25a's gave -39.7 ps: the larger queue was placed between the table's
+tags and the combiner, and the slot paths lost about 130 ps to the wire. In
+run 25c the worst path is m_axis_tready into the egress read pointer, and
+s2_entry into the combiner has +20.5 ps.
+
+Run 25b went on through the tree and the global route. Its figures lie far
+below release 1.2's (run 21, the same flow)::
+
+    KATUN timing tree          setup_wns_ps -259.7 setup_tns_ps -48826.5 hold_wns_ps -63.1 hold_tns_ps -10916.1
+    KATUN timing repaired      setup_wns_ps -32.3 setup_tns_ps -2277.6 hold_wns_ps 9.5 hold_tns_ps 0.0
+    KATUN timing grt           setup_wns_ps -167.9 setup_tns_ps -27153.5 hold_wns_ps -75.1 hold_tns_ps -350.1
+    KATUN timing grt repaired  setup_wns_ps -45.6 setup_tns_ps -3655.5 hold_wns_ps 6.7 hold_tns_ps 0.0
+
+=========================== ================ ================
+Setup at SS                 Run 21           Run 25b
+=========================== ================ ================
+Placement, ideal clocks     +20.3 ps         +19.0 ps
+After the tree's repair     +11.1 ps         -32.3 ps
+After the global route's    +1.7 ps          -45.6 ps
+repair
+=========================== ================ ================
+
+The placement is as good as release 1.2's, so the loss comes in the tree
+stage. Before its repair the worst path ran from s3_table into the
+combiner's clock gate u_last_gate, whose clock arrived at 201.4 ps against
+558.8 ps at the launching register (381.4 ps of skew), and the ungated
+registers spread from 149.5 to 594.1 ps at SS. The tree's branches, taken
+by section from the placement, hold other register counts than in release
+1.2 (centre_north 737 root sinks and 1,039 registers behind gates, against
+718 and 2,380). The cause was not analysed further in this run.
+
+Run 25c, with the scheduler of 8 slots, the 4 in-order places and the
+rewritten close terms, came through the tree stage like release 1.2::
+
+    KATUN timing tree          setup_wns_ps -163.5 setup_tns_ps -26902.5 hold_wns_ps -40.2 hold_tns_ps -3435.8
+    KATUN timing repaired      setup_wns_ps 8.3 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+

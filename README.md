@@ -24,11 +24,12 @@ host_rst_n rises (section 8.2): only the core's copy of host_rst_n empties
 the egress FIFO, and the host domain's reset only holds m_axis_tvalid low
 (Katun-AOE Specification, section 2.3). One counter updated from many
 contexts in turn keeps one event and one response a cycle: the retire
-queue holds 12 entries instead of 8, an age close leaves the last place to
-S2, and a free close cycle takes the entry that expired longest ago
-(sections 3.4 and 3.7). On this RTL (commit 2927a31) the bench passes 16 of
-16 items with the new host-reset cases and one-counter patterns, and the
-three Murphi models pass (`runs/25_repairs.rst`). The flow of release 1.2
+queue holds 12 entries instead of 8 (8 scheduled slots and 4 in order
+behind them), an age close leaves the last place to S2, and a free close
+cycle takes the entry that expired longest ago (sections 3.4, 3.5 and
+3.7). On this RTL (commit 3fc9224) the bench passes 16 of 16 items with
+the new host-reset cases and one-counter patterns, and the three Murphi
+models pass (`runs/25_repairs.rst`). The flow of release 1.2
 was started on it from synthesis (run 25), and its figures so far are in
 the run record. Its sign-off and release runs were not made.
 
@@ -186,9 +187,13 @@ buffers and setup against release 1.1. The following are open.
   specification derives for the worst run of expiries (section 3.7),
   because the fixed outline has no area for a 13th at the utilization
   target. The bench's one-counter patterns measure 0.9999 to 1.0000.
-- At placement with ideal clocks the changed RTL has less setup margin
-  than release 1.2's: run 25's placement (retire queue of 13) gave +9.0 ps
-  at SS against +60.9 ps, on the s2_entry paths into the combiner.
+- Timing of the changed RTL is not closed. Placement with ideal clocks is
+  as good as release 1.2's (+18.3 ps at SS in run 25c, +20.3 ps in run
+  21), but in run 25b the tree stage left -32.3 ps after its repair and
+  the global route -45.6 ps, against +11.1 and +1.7 ps in run 21. A clock
+  gate of the combiner is clocked 357 ps before a register that feeds it,
+  and the tree's branches, found by section from the placement, differ
+  from release 1.2's (`runs/25_repairs.rst`).
 - The new egress handshake relies on one rule of the Interface and
   Programming Model, section 8: whenever the core sees both resets at once,
   both clocks run for 16 cycles before either is released. A core reset
