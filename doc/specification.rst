@@ -179,9 +179,10 @@ Step Side   Waits for                              Action
                                                    written again
 ==== ====== ====================================== ======================================
 
-With both clocks at their nominal rates, the write side was live again 8
-core_clk cycles after host_rst_n rose and 9 after core_rst_n rose. With
-host_clk at 50 ns it took 129 cycles.
+In an RTL simulation outside the testbench (run 25), with both clocks at
+their nominal rates, the write side was live again 8 core_clk cycles after
+host_rst_n rose and 9 after core_rst_n rose. With host_clk at 50 ns it took
+129 cycles.
 
 The write side discards a response only while its copy of host_rst_n shows
 the host in reset. In every other state but LIVE, and in LIVE while the FIFO

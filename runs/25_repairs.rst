@@ -108,6 +108,11 @@ edge after host_rst_n rose, all of them refused beats, because they reach
 the FIFO first. The rates are events a cycle, and responses a cycle are
 within 0.0007 of them. The "after" column is the bench at 3fc9224, equal to the one at 2927a31.
 
+A simulation of cases a to c outside the bench, in a scratch harness on
+the same RTL, found the write side live again 8 core_clk cycles after
+host_rst_n rose and 9 after core_rst_n rose at the nominal clocks, and 129
+with host_clk at 50 ns (Specification, section 2.3).
+
 5 Models
 ========
 
