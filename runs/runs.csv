@@ -75,3 +75,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25b_repairs_place,2927a31,place,19.0,0.0,-12.5,,,8103,retire queue of 12; func at SS with ideal clocks; utilization 51.9%; 49167 cells; SLVT 7.0%
 25b_repairs_grt,2927a31,grt,-45.6,-3655.5,6.7,,,,retire queue of 12; tree repair left -32.3 ps (run 21: +11.1); global route repair -45.6 ps (run 21: +1.7); stopped in detailed route when the RTL changed
 25c_repairs_cts,3fc9224,cts,8.3,0.0,10.0,,,8098,8 scheduled slots and 4 in order; placement +18.3 ps with ideal clocks; utilization 51.9%; 49288 cells; SLVT 5.8% at placement
+25c_repairs_grt,3fc9224,grt,6.6,0.0,10.0,0,,,global route before its repair -42.6 ps (run 21: -55.8); detailed route started
