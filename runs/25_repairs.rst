@@ -188,4 +188,19 @@ rewritten close terms, came through the tree stage like release 1.2::
 
     KATUN timing tree          setup_wns_ps -163.5 setup_tns_ps -26902.5 hold_wns_ps -40.2 hold_tns_ps -3435.8
     KATUN timing repaired      setup_wns_ps 8.3 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+    KATUN timing grt           setup_wns_ps -42.6 setup_tns_ps -239.2 hold_wns_ps -3.3 hold_tns_ps -14.9
+    KATUN timing grt repaired  setup_wns_ps 6.6 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+
+=========================== ============ ============ ============
+Setup at SS                 Run 21       Run 25b      Run 25c
+=========================== ============ ============ ============
+Placement, ideal clocks     +20.3 ps     +19.0 ps     +18.3 ps
+After the tree's repair     +11.1 ps     -32.3 ps     +8.3 ps
+Global route, before and    -55.8 /      -167.9 /     -42.6 /
+after its repair            +1.7 ps      -45.6 ps     +6.6 ps
+=========================== ============ ============ ============
+
+Run 25c's early check (``signoff run --early`` on a copy of its placed
+database) passed, and its detailed route was started after the global
+route's 560 s. Its result and the ECO stage are not part of this record.
 

@@ -187,13 +187,13 @@ buffers and setup against release 1.1. The following are open.
   specification derives for the worst run of expiries (section 3.7),
   because the fixed outline has no area for a 13th at the utilization
   target. The bench's one-counter patterns measure 0.9999 to 1.0000.
-- Timing of the changed RTL is not closed. Placement with ideal clocks is
-  as good as release 1.2's (+18.3 ps at SS in run 25c, +20.3 ps in run
-  21), but in run 25b the tree stage left -32.3 ps after its repair and
-  the global route -45.6 ps, against +11.1 and +1.7 ps in run 21. A clock
-  gate of the combiner is clocked 357 ps before a register that feeds it,
-  and the tree's branches, found by section from the placement, differ
-  from release 1.2's (`runs/25_repairs.rst`).
+- Timing of the changed RTL is not closed. In run 25c the stages up to
+  the global route end as release 1.2's did: +18.3 ps at SS with ideal
+  clocks at placement, +8.3 ps after the tree's repair and +6.6 ps after
+  the global route's (run 21: +20.3, +11.1 and +1.7 ps), with hold at
+  +10.0 ps. The detailed route, the ECO stage and the sign-off remain.
+  A scheduler of 12 slots instead of 8 slots and 4 in-order places left
+  -45.6 ps after the global route (run 25b, `runs/25_repairs.rst`).
 - The new egress handshake relies on one rule of the Interface and
   Programming Model, section 8: whenever the core sees both resets at once,
   both clocks run for 16 cycles before either is released. A core reset
