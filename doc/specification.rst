@@ -668,7 +668,7 @@ and placement repair, and meets setup in func mode at SS with ideal clocks
 with 21.0 ps to spare (run 04).
 
 The repairs of the retire queue and the close order (sections 3.4 and 3.7)
-came after RTL freeze. With them the flow's synthesis gives 49,143 cells,
+came after RTL freeze. With them the flow's synthesis gives 49,417 cells,
 and the cells take 51.9% of the area free of macros and halos on the
 outline fixed at freeze, inside the floorplan check's 50 +/- 2% (run 25).
 
