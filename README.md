@@ -244,7 +244,9 @@ CPU priority beside a detailed route, it took 17 min 20 s and exited 0. On
 0022749, in a clean clone beside the locked folder with an empty HOME and
 environment, it took 9 min 6 s and exited 0, and on 342f340 the same way
 10 min 59 s, beside a `make signoff`, and on b9cba5d the same way
-9 min 22 s, beside the ECO stage of run 23.
+9 min 22 s, beside the ECO stage of run 23. At 828d993, in a clean clone with an
+empty HOME and environment and no locked folder beside it, at the CPU
+priority nice 10 beside a detailed route, it took 20 min 6 s and passed.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
