@@ -29,9 +29,12 @@ behind them), an age close leaves the last place to S2, and a free close
 cycle takes the entry that expired longest ago (sections 3.4, 3.5 and
 3.7). On this RTL (commit 3fc9224) the bench passes 16 of 16 items with
 the new host-reset cases and one-counter patterns, and the three Murphi
-models pass (`runs/25_repairs.rst`). The flow of release 1.2
-was started on it from synthesis (run 25), and its figures so far are in
-the run record. Its sign-off and release runs were not made.
+models pass (`runs/25_repairs.rst`). Release 1.2's flow, unchanged, was
+run on it from an empty build folder (run 25c): the cells take 51.9% of
+the free area, and setup at SS is +6.6 ps after the global route's repair,
+with hold at +10.0 ps. The detailed route, the ECO stage, `make signoff`
+and the `--release` run were not finished; `make signoff NUM_CORES=8` on a
+clean checkout builds and checks the release.
 
 The memory-test change was first made as ECO 1, a metal-only change on
 release 1.2's spares (release 1.3 candidate, run 24, not signed off: 174
