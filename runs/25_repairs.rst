@@ -200,6 +200,9 @@ Global route, before and    -55.8 /      -167.9 /     -42.6 /
 after its repair            +1.7 ps      -45.6 ps     +6.6 ps
 =========================== ============ ============ ============
 
+The placed layout of run 25c is ``runs/katun_aoe_placed_run25c.png``
+(the flow's picture of ``3_place.odb``, scaled down).
+
 Run 25c's early check (``signoff run --early`` on a copy of its placed
 database) passed, and its detailed route was started after the global
 route's 560 s. Its result and the ECO stage are not part of this record.

@@ -138,12 +138,34 @@ run 23 at 1.25 times the virus power, from `make ir-maps`, are
 `runs/katun_aoe_ir_VDD_run23.png` and `runs/katun_aoe_ir_VSS_run23.png`, on
 one colour scale from 0 to 3% of the supply.
 
+### Changed RTL, not laid out to the end
+
+The figures below are of the RTL at commit 3fc9224, from run 25c (`make
+eco NUM_CORES=8` from an empty build folder, stopped in the detailed route
+at 3fc9224) and from `make function` and `make model` on the same RTL
+(`runs/25_repairs.rst`). Every other target of the table above is open for
+this RTL.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput, lowest of the sustained bench runs | 0.999 events and responses per cycle | 0.9999 and 0.9999 (hot run, random opcodes from contexts 0 to 7) | `make function`, bench |
+| Responses owed after a short host reset (cases a, b, c) | every one delivered | 0 lost in 13 cases (before the repair: up to 15) | `make function`, bench |
+| Bench, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | 16 of 16; 99.4% and 99.0%; 29 of 30 and 20 of 20 | `make function` |
+| Protocol models | pass | three pass; egress reset 9,904,216 states (at c4f16fe, same models) | `make model` |
+| Utilization at the start of placement | 50% (outline fixed at RTL freeze) | 51.9%, 49,288 cells placed | run 25c, floorplan check |
+| Setup at SS, func, with ideal clocks / after the tree / after the global route | not negative | +18.3 / +8.3 / +6.6 ps | run 25c, KATUN lines |
+| Hold at FF after the global route's repair | 10 ps (own) | +10.0 ps | run 25c |
+| Route, ECO, sign-off, IR, DRC, LVS, views | as above | **not run** | |
+
+![Placed layout, run 25c](runs/katun_aoe_placed_run25c.png)
+
 ## Open items
 
 Every check of release 1.2's sign-off and release runs (run 23) passed.
-`signoff/pending` holds three rows of the project's own, with keys
-without a colon: the egress placement, the clock spread, and the hold
-buffers and setup against release 1.1. The following are open.
+`signoff/pending` holds five rows of the project's own, with keys
+without a colon: release 1.2's egress placement, clock spread, and hold
+buffers and setup against release 1.1, and for the changed RTL the retire
+queue's places and the unfinished layout. The following are open.
 
 - The egress FIFO, the response builder and the host_clk registers stand
   in the east end, x = 274 to 327 um, not under the egress pins (row
