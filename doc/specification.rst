@@ -1452,9 +1452,12 @@ host_reset    host reset in mid-traffic, once with the egress stalled, once with
               2, 3 or 4 host_clk edges at 1.0 and 1.176 ns with host_clk then
               stopped for 1,000 core cycles, sampled low at two edges with
               host_clk at 14, 20 and 50 ns, a 40 ps pulse that only host_clk
-              samples, and three of these with a configuration packet taken
-              just before the reset. Every beat taken from the fourth core_clk
-              edge after the release must be answered exactly once
+              samples, three of these with a configuration packet taken
+              just before the reset, and at 50 ns a second pulse between two
+              host_clk edges, which only the core's copy of host_rst_n sees,
+              while the write side waits for the host's answer to its open
+              request. Every beat taken from the fourth core_clk edge after
+              the release must be answered exactly once
 mbist         March C- on all ten macros under a changed configuration, with no
               beat offered from the rise of mbist_en until s_axis_tready is high
               again, mbist_done with mbist_fail low, counters zero and the

@@ -2265,6 +2265,34 @@ module katun_aoe_tb;
     settle_short_reset();
   endtask
 
+  // After a pulse as in slow_pulse, the write side asks the host to go live
+  // again. While that request waits for its answer, a second pulse that
+  // falls and rises between two host edges reaches only the core's copy of
+  // host_rst_n. The request stays open, and the beats taken after the
+  // second rise are owed as after any other.
+  task automatic second_pulse(real period);
+    longint host_before;
+    set_host_period(period);
+    idle();
+    clear_of_host();
+    lower_host_reset();
+    host_cycles(2);
+    #(host_period * 0.3);
+    clear_of_core();
+    release_host(SLOW_BEATS);
+    host_cycles(2);
+    #(host_period * 0.2);
+    clear_of_core();
+    host_before = host_cycle;
+    lower_host_reset();
+    #(host_period * 0.2);
+    clear_of_core();
+    if (host_cycle != host_before)
+      fail("the second host_rst_n pulse was sampled by a host edge");
+    release_host(SLOW_BEATS);
+    settle_short_reset();
+  endtask
+
   // host_rst_n low for 40 ps around one host edge that is clear of core_clk,
   // so that no core edge samples it. host_clk then stops.
   task automatic glitch_pulse(bit packet);
@@ -2301,7 +2329,7 @@ module katun_aoe_tb;
   string host_cases [$] = '{"mid_traffic", "stopped_1000ps_2_edges", "stopped_1000ps_3_edges",
                             "stopped_1000ps_4_edges", "stopped_1176ps_2_edges", "stopped_1176ps_3_edges",
                             "stopped_1176ps_4_edges", "slow_14ns", "slow_20ns", "slow_50ns", "glitch",
-                            "packet_stopped", "packet_slow", "packet_glitch"};
+                            "packet_stopped", "packet_slow", "packet_glitch", "second_pulse_50ns"};
 
   task automatic run_host_reset();
     logic [63:0] stimulus_start = stimulus_state;
@@ -2330,7 +2358,8 @@ module katun_aoe_tb;
         "glitch":                 glitch_pulse(1'b0);
         "packet_stopped":         stopped_pulse(1.0, 2, 1'b1);
         "packet_slow":            slow_pulse(20.0, 1'b1);
-        default:                  glitch_pulse(1'b1);
+        "packet_glitch":          glitch_pulse(1'b1);
+        default:                  second_pulse(50.0);
       endcase
       finish_case();
       played++;

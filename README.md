@@ -223,9 +223,10 @@ queue's places and the unfinished layout. The following are open.
   Programming Model, section 8: whenever the core sees both resets at once,
   both clocks run for 16 cycles before either is released. A core reset
   that overlaps a host reset with host_clk stopped can otherwise leave the
-  handshake waiting. The egress reset model assumes the rule, and the bench
-  does not reach the branch that keeps an unanswered request open through a
-  single reset (two uncovered lines of `rtl/egress_fifo.sv`).
+  handshake waiting. The egress reset model assumes the rule. The bench
+  reaches the branch that keeps an unanswered request open through a single
+  reset (case second_pulse_50ns of the host_reset run), but no case has the
+  host's answer in flight at that moment; only the model checks that race.
 - mbist_en must still stay high until mbist_done or a core reset (row
   DR-43).
 
