@@ -98,10 +98,14 @@ random opcode from contexts 0 to 7            0.9907           0.9999
 At 3fc9224 coverage is 99.4% of lines and 99.0% of branches, and 29 of
 30 mutants are caught, 20 of 20 in control logic. The survivor is the
 egress FIFO's write ready with its core-reset term stuck at 1, as in
-release 1.2 (signoff/pending). The two uncovered lines of
-rtl/egress_fifo.sv keep a request that the host has not answered open
-through a single reset; no bench case reaches that race, and only the
-egress reset model checks it.
+release 1.2 (signoff/pending). The two lines of rtl/egress_fifo.sv that
+keep a request that the host has not answered open through a single reset
+were not covered at 3fc9224. The host_reset run's case second_pulse_50ns
+(785ec3e) reaches them with a second pulse that only the core's copy of
+host_rst_n sees; ``make function JOBS=6`` at 785ec3e gave 16 of 16 bench
+items, 99.72% of lines (713 of 715) and 99.32% of branches (294 of 296),
+and the same 29 of 30 and 20 of 20 mutants. No case has the host's answer
+in flight at that moment; only the egress reset model checks that race.
 
 The lost responses are those of beats accepted from the fourth core_clk
 edge after host_rst_n rose, all of them refused beats, because they reach
