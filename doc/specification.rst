@@ -670,7 +670,7 @@ with 21.0 ps to spare (run 04).
 The repairs of the retire queue and the close order (sections 3.4 and 3.7)
 came after RTL freeze. With them the flow's synthesis gives 49,417 cells,
 and the cells take 51.9% of the area free of macros and halos on the
-outline fixed at freeze, inside the floorplan check's 50 +/- 2% (run 25).
+outline fixed at freeze, inside the floorplan check's 50 +/- 2% (run 25c).
 
 A Yosys mapping of the RTL at four ways, per unit and before scan, is given
 below for the relative size of the units.
@@ -923,16 +923,17 @@ the 73 um height.
 --------------------------
 
 core_clk enters at the middle of the north edge (x = 150 um) and clocks
-11,673 registers and 10 macros. 10,834 of the registers and every macro sit
-behind one of 275 clock gates, so the root itself drives 839 registers and
-the 275 gates. The flow's clock tree script builds the tree in three steps:
-branch buffers placed from the floorplan, the tree builder's tree from the
-pin to the branch buffers and one subtree below each, and a balance step
-that delays early gates and branches. The bank macros are found by master,
-the gates by cell type and the branches by section, and only the s2_entry
-registers of the last part of this section are taken by name. In
-release 1.2 the core_clk registers arrive within 74.4 ps at SS on the
-extracted routes (429.2 to 503.6 ps, run 23), above the 60 ps goal at SS.
+12,052 registers and 10 macros in run 25c. 11,206 of the registers and every
+macro sit behind one of 279 clock gates, so the root itself drives 846
+registers and the 279 gates. The flow's clock tree script builds the tree
+in three steps: branch buffers placed from the floorplan, the tree
+builder's tree from the pin to the branch buffers and one subtree below
+each, and a balance step that delays early gates and branches. The bank
+macros are found by master, the gates by cell type and the branches by
+section, and only the s2_entry registers of the last part of this section
+are taken by name. In release 1.2 the core_clk registers arrive within
+74.4 ps at SS on the extracted routes (429.2 to 503.6 ps, run 23), above
+the 60 ps goal at SS.
 
 Every clock gate is first placed at the centroid of the registers or the
 macro that it clocks, so that each gated subtree is short. The root's sinks
@@ -946,27 +947,30 @@ gets a BUFx12 on that line at the centroid of its registers, and the tree
 builder, with BUFx12 only and its own sink clustering, builds the tree from
 the pin to the branch buffers and one subtree below each. The script places
 no trunk repeaters; the tree builder chooses the path from the pin to the
-branch buffers. The branches of release 1.2 (run 23) are given below, with the registers
-behind gates counted.
+branch buffers. The branches of release 1.4 (run 25c) are given below. The
+register count of a branch includes every register and macro clock pin
+behind its gates.
 
 ============ =========== =========== ==================
 Branch       Root sinks  Registers   Centroid x, y (um)
 ============ =========== =========== ==================
-pair1_south  43          3,123       48.1, 18.6
-pair1_north  19          145         49.6, 58.9
-pair2_south  4           280         97.2, 26.3
-pair2_north  15          141         93.1, 59.3
-centre_south 62          1,052       175.4, 22.5
-centre_north 718         2,380       143.3, 45.2
-pair3_south  82          673         210.0, 17.6
-pair3_north  10          136         206.6, 59.4
-pair4_south  86          1,333       271.5, 19.7
-pair4_north  75          2,422       296.2, 35.8
+pair1_south  43          3,123       43.1, 20.5
+pair1_north  9           135         49.5, 58.5
+pair2_south  4           280         92.2, 26.7
+pair2_north  7           133         93.1, 59.5
+centre_south 81          667         166.5, 20.0
+centre_north 725         2,387       138.4, 44.6
+pair3_south  91          1,223       217.7, 20.5
+pair3_north  15          141         206.4, 59.6
+pair4_south  85          2,627       293.6, 26.3
+pair4_north  65          1,348       274.9, 40.1
 ============ =========== =========== ==================
 
-The north branches of the pairs have their centroids about 29 um above the
-branch line and pair 4's north branch lies in the east end, so their
-subtrees are the longest.
+The north branches of pairs 1 to 3 have their centroids 29 to 30 um above
+the branch line, and both branches of pair 4 have theirs in the east end.
+In run 25c the south branches of pair 2 and the centre section were the
+latest once the gates had been balanced, and the balance step described
+below delayed every other branch to them.
 
 A gate is still clocked ahead of its registers by the delay of its own
 subtree, and the tree builder balances it for that delay by an estimate.
@@ -978,10 +982,10 @@ delays every group to the latest group of its branch, then every branch to
 the latest branch, and trims the last delay of each branch to the size that
 brings it nearest. A delay is a BUFx4 ahead of the gate, of the first
 buffer of the registers without a gate, or of the branch buffer, and
-release 1.2 (run 23) has 184 of them. The stage-2 gate's delay is
-placed below the gate, at the first buffer of its subtree, so that the
-early clock of the s2_entry registers, taken from the gate's output, stays
-ahead of it (run 22). Balancing to the latest group adds latency
+run 25c has 216 of them. The stage-2 gate's delay is placed below the
+gate, at the first buffer of its subtree, so that the early clock of the
+s2_entry registers, taken from the gate's output, stays ahead of it
+(run 22). Balancing to the latest group adds latency
 but no group is left early, which is what gave hold failures into the
 macros. The gates stay at the top of their subtrees and are clocked 40 to
 200 ps before their registers, so the enable paths of the gates are the
@@ -994,7 +998,8 @@ cleared from the nets below the gates, because those subtrees are short and
 local, and with the rule on them the detailed router's first pass took four
 times as long on a cut of the design (run 09, with 526 nets cleared). The
 leaf nets, the nets below the gates and the balance step's delay nets have
-no rule. Signals route on M2 to M7 and clocks on M4 to M7.
+no rule. In run 25c the tree stage kept the rule on 127 nets and cleared it
+from 830. Signals route on M2 to M7 and clocks on M4 to M7.
 
 In release 1.2's ECO database (run 23), 127 clock nets with 1,391 um of
 wire keep the rule and 2,608 clock nets with 66,923 um of wire have none. Coupling onto the latter is not bounded by spacing, and no
@@ -1206,11 +1211,22 @@ the core chains balanced in length. In the shift mode both clocks run at
 100 MHz. The reset synchronizers are bypassed while test_mode is high, and
 every clock gate takes scan_en on its test enable, so shift reaches every
 flop. No chain ends on the first stage of a synchronizer. Because the SDFH
-output is inverting, each core chain of 777 flops inverts and the host
-chain of 156 flops does not. From release 1.3 on, one core chain holds
-the request flop of section 7.3 as well, so it has 778 flops and does not
-invert. The scan simulation writes each chain's length
-and polarity, traced from the netlist, to its work folder.
+output is inverting, a chain inverts when it holds an odd number of flops.
+
+The chains of run 25c are listed below. They hold 12,189 flops, and the 18
+spare flops are tied off and left off the chains.
+
+====================== ========= ========== ==========
+Chains                 Clock     Flops      Polarity
+                                 per chain
+====================== ========= ========== ==========
+0-2, 4-6, 8-10, 12, 13 core_clk  802        true
+3, 7, 11, 14           core_clk  803        inverting
+15                     host_clk  155        inverting
+====================== ========= ========== ==========
+
+The scan simulation writes each chain's length and polarity, traced from
+the netlist, to its work folder.
 
 7.2 Memory BIST
 ---------------
