@@ -208,6 +208,52 @@ The placed layout of run 25c is ``runs/katun_aoe_placed_run25c.png``
 (the flow's picture of ``3_place.odb``, scaled down).
 
 Run 25c's early check (``signoff run --early`` on a copy of its placed
-database) passed, and its detailed route was started after the global
-route's 560 s. Its result and the ECO stage are not part of this record.
+database) passed.
+
+7 Route and ECO stage
+=====================
+
+Run 25c's detailed route was killed in its first pass by the end of a
+session. ``make signoff NUM_CORES=8`` on the same build folder at
+1a8fd9f found synthesis to the global route up to date by content and
+routed again from the global route's database: 4,337 s, 0 violations after
+the ninth pass, 538,001 um of wire (release 1.2: 3,643 s and 524,357 um).
+The final stage took 225 s.
+
+The ECO stage's figures come from its KATUN lines (setup at SS and hold at
+FF, on extracted parasitics where named), beside run 23's.
+
+========================== =================== ==================
+Step                       Run 25c             Run 23
+========================== =================== ==================
+routed, extracted          -48.7 / +3.0 ps     -37.5 / +0.4 ps
+round 1 repaired (est.)    +13.1 / +10.0 ps    +16.2 / +10.0 ps
+round 1 route              5,344 s, 2 stops    3,455 s, 1 stop
+round 1 routed, extracted  -5.5 / +1.3 ps      -37.7 / +3.5 ps
+after the swaps            +7.3 ps (16 swaps)  +1.7 ps (20 swaps)
+round 2 sized              +7.3 / +8.8 ps      +14.3 / +14.1 ps
+round 2 route              3,175 s, 0 stops    5,089 s, 1 stop
+round 2 routed, extracted  -4.2 / +9.2 ps      +14.1 / +14.0 ps
+after the swaps            +6.6 ps (19 swaps)  no swap needed
+last session               +6.6 / +10.4 ps,    +14.1 / +14.0 ps,
+                           0 slew pins         0 slew pins
+========================== =================== ==================
+
+The stage renamed 16 instances and 242 nets before its first extraction.
+Round 1 split five clock leaves whose slew was over the limit (the
+counter store's p2 and p3 leaves and one host_clk leaf, worst 89.2 ps),
+placed 129 cells, and freed 165 changed signal nets, 10 clock nets and 281
+signal nets over new pins. Its route stopped twice on pins without access
+in the table and the spill queue, freed the nets at them and routed again.
+Round 2 added 2,479 hold buffers against a margin of 16 ps. Eleven
+endpoints kept less, because a buffer there would cost setup below the
+stage's guard, most of them u_store.p1_total bits with 13 to 14 ps of
+setup left, so hold at FF stood at +8.8 ps before the route against the
+project's own 10 ps. The route freed 2,473 changed signal nets and 2,593
+signal nets over new pins, and no clock net. The last session swapped
+threshold voltages in two hold steps (two head_q flops of the counter
+store, for u_store.p1_head[3]_reg/D, 9.2 to 12.9 ps; four endpoints at
+scan inputs of m_axis_tdata registers were left to the other steps) and
+one slew step, and left no endpoint below 10 ps of hold. The stage took 9,322 s (run 23:
+9,022 s).
 
