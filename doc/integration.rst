@@ -25,68 +25,60 @@ block's shapes, which meets the north, south and west edges at the pins.
 On the east side it ends at x = 327.942 um, where the rows, the tap cells
 and the power grid end at the core boundary. The strip from there to the
 east edge, 1.080 um wide, holds no cell, no signal route and no supply
-route in the ECO database of run 23, so chip routes may use it. The GDS
+route in the ECO database of run 25c, so chip routes may use it. The GDS
 view was not searched for shapes in that strip.
 
-Release 1.2 is run 23 at commit c1aa178, whose flow is that of commit
-18de396 (the later commits change documents only). Its ``make signoff``
-found every flow stage up to date by its content key and rebuilt none, its
-sign-off ended SIGNOFF PASS with 29 checks passed and 5 not applicable, and
-every own check passed. ``signoff run signoff/katun_aoe.toml --release`` on
-the same database ended SIGNOFF PASS with the same 29 checks passed, the
-lock check and the record check among them. A sign-off run with
-``--record`` on the same database wrote the release's figures to
-runs/signoff.csv and ended SIGNOFF PASS with 28 checks passed, its record
-check not applicable because it writes the figures instead of comparing
-them. Every figure in these notes comes from run 23
+Release 1.4 is run 25c at commit e6a00fd. Its ``make signoff
+NUM_CORES=8`` found the stages up to the global route, which run 25c's
+``make eco`` had built from an empty build folder, up to date by their
+content key, and built the detailed route, the final stage and the ECO
+stage. Its sign-off ended SIGNOFF PASS with 29 checks passed and 5 not
+applicable, and every own check passed. ``signoff run
+signoff/katun_aoe.toml --release`` on the same database ended SIGNOFF PASS
+with the same 29 checks passed, the lock check and the record check among
+them. A sign-off run with ``--record`` on the same database wrote the
+release's figures to runs/signoff.csv and ended SIGNOFF PASS with 28 checks
+passed, its record check not applicable because it writes the figures
+instead of comparing them. Every figure in these notes comes from run 25c
 and was read from the file or log named beside it, unless the text names
-another run. Where the notes compare, they compare with release 1.1.1,
-which is run 18 at commit 342f340 (the database of release 1.1, run 17,
-with the Liberty views of section 8.2).
+another run. Where the notes compare, they compare with release 1.2, which
+is run 23 at commit c1aa178.
 
-Release 1.2 changes the following against release 1.1.1.
-
-=================== =========================================================
-Change              Effect at the chip
-=================== =========================================================
-Output buffers      every output's port buffer is placed on its pin and each
-                    scan chain end gets a BUFx4 there, so the slew at the pin
-                    is at most 43.2 ps at SS with 5 fF, against 426.8 ps
-                    in release 1.1.1 (section 8)
-Output slew limit   the constraints set a maximum transition of 320 ps on
-                    every output (section 7)
-core_clk tree       built from the floorplan, with new insertion delay and
-                    port register offsets (section 2)
-Supply pins         joined at placement for the spares and for every cell
-                    (section 8.3)
-ECO stage           frees only the nets that it changed, repairs data slew
-                    with a 300 ps margin in its second round and renames 16
-                    instances and 210 nets whose names Verilog and SPEF
-                    cannot carry (section 11)
-=================== =========================================================
-
-The RTL has changed three times since release 1.2, and the next release
-lays it out anew on the same outline, pins and floorplan. The changes for
-the chip are given below. Until that layout is signed off, release 1.2 is
-the hand-off and the figures in these notes are its own. The first change
-was also made as a metal-only ECO on release 1.2's database (ECO 1, run 24,
-not signed off). Its scripts and patches stay in eco/eco1/ outside the
-build, and they run at commit e32575a.
+Release 1.4 lays out a changed RTL on release 1.2's outline, pins and
+floorplan. It changes the following against release 1.2.
 
 =================== =========================================================
 Change              Effect at the chip
 =================== =========================================================
-mbist_en            may rise under traffic; the block drains before the test,
-                    and mbist_done follows 10,242 cycles after the start
-                    (section 4.2)
-host_rst_n          a reset of any width, with host_clk slow or stopped, no
-                    longer loses the response of an event accepted from the
-                    fourth core_clk edge after host_rst_n rises
-Throughput          one counter updated from many contexts in turn keeps
-                    0.999 events and responses a cycle or more
-Scan                one core chain has one more flop (778) and no longer
-                    inverts (section 4.1)
+mbist_en            may rise under traffic. The block drains before the
+                    test, and mbist_done follows 10,242 cycles after the
+                    start (section 4.2)
+host_rst_n          only the core's copy empties the egress FIFO, so a reset
+                    of any width, with host_clk slow or stopped, no longer
+                    loses the response of an event accepted from the fourth
+                    core_clk edge after host_rst_n rises. Whenever the core
+                    sees both resets at once, both clocks must run for 16
+                    cycles of each before either is released (section 3)
+Throughput          the retire queue holds 12 entries instead of 8, so one
+                    counter updated from many contexts in turn keeps 0.999
+                    events and responses a cycle or more
+Scan                the core chains hold 802 or 803 flops instead of 777,
+                    and only the four chains of 803 invert. The host chain
+                    holds 155 flops instead of 156 and inverts (section 4.1)
+Size                49,407 cells from synthesis instead of 47,355, 51.9% of
+                    the free area at placement instead of 50.0%, and 56,700
+                    cells in the ECO database instead of 54,744
+core_clk tree       279 clock gates instead of 275 and 216 balance delays
+                    instead of 184, with new insertion delay and port
+                    register offsets (section 2)
+ECO stage           renames 16 instances and 242 nets instead of 210
+                    (section 11)
 =================== =========================================================
+
+The memory-test change was first made as a metal-only ECO on release 1.2's
+database (ECO 1, run 24, not signed off). Release 1.4 does not need it. Its
+scripts and patches stay in eco/eco1/ outside the build, and they run at
+commit e32575a.
 
 The flow places spare cells for metal-only fixes (section 8.3) and repairs
 hold on the extracted routes (section 11), and four copies of the block are
@@ -121,14 +113,14 @@ m_axis_tready high. host_clk runs at 1 GHz at most.
 -------------------
 
 core_clk enters at the middle of the north edge, and its tree is built from
-the floorplan (Katun-AOE Specification, section 5.4). Each of the 275 clock
+the floorplan (Katun-AOE Specification, section 5.4). Each of the 279 clock
 gates is placed beside the registers or the macro that it clocks, and the
-root drives the gates and the 839 registers that have no gate. Ten BUFx12
+root drives the gates and the 846 registers that have no gate. Ten BUFx12
 branch buffers stand on the south edge of the bank row (y = 29.8 um), one
 for the north and one for the south band of each of the five sections, and
 the tree builder's tree runs from the pin to them, with one subtree below
 each. A balance step on the global routes then delays the early gate groups
-and branches to the latest, with 184 BUFx4 delays in run 23. The three
+and branches to the latest, with 216 BUFx4 delays in run 25c. The three
 s2_entry registers are clocked early on purpose, through one BUFx4 from the
 output of the stage-2 gate, because their decode drives the enable of every
 tag gate. host_clk keeps the tree builder's own tree from its pin on the
@@ -139,7 +131,7 @@ views-clocks`` with OpenSTA on the ECO database and SPEF, with one corner
 loaded in each session, the func constraints and propagated clocks. The
 arrival at each register is taken midway between its early and late
 arrival under the 5% derate, as the sign-off takes it. The table gives the
-mean and the range over the registers of run 23, from
+mean and the range over the registers of run 25c, from
 build/views/katun_aoe_clocks.txt. The s2_entry registers have a row of
 their own and are left out of the core_clk flops.
 
@@ -153,33 +145,32 @@ core_clk, macros    |cm_n|     |cm_sm|    |cm_sr|      |cm_fm|    |cm_fr|
 host_clk, flops     |hf_n|     |hf_sm|    |hf_sr|      |hf_fm|    |hf_fr|
 =================== ========== ========== ============ ========== ============
 
-.. |cf_n| replace:: 11,670
-.. |cf_sm| replace:: 463.7
-.. |cf_sr| replace:: 429.2 to 503.6
-.. |cf_fm| replace:: 274.3
-.. |cf_fr| replace:: 249.4 to 300.0
+.. |cf_n| replace:: 12,049
+.. |cf_sm| replace:: 441.4
+.. |cf_sr| replace:: 415.2 to 485.9
+.. |cf_fm| replace:: 262.4
+.. |cf_fr| replace:: 244.6 to 292.6
 .. |ce_n| replace:: 3
-.. |ce_sm| replace:: 405.9
-.. |ce_sr| replace:: 405.9 to 405.9
-.. |ce_fm| replace:: 233.7
-.. |ce_fr| replace:: 233.7 to 233.8
+.. |ce_sm| replace:: 332.5
+.. |ce_sr| replace:: 332.0 to 332.8
+.. |ce_fm| replace:: 190.1
+.. |ce_fr| replace:: 189.6 to 190.4
 .. |cm_n| replace:: 10
-.. |cm_sm| replace:: 445.7
-.. |cm_sr| replace:: 432.8 to 461.2
-.. |cm_fm| replace:: 247.7
-.. |cm_fr| replace:: 239.4 to 258.7
-.. |hf_n| replace:: 156
-.. |hf_sm| replace:: 152.7
-.. |hf_sr| replace:: 149.6 to 156.7
-.. |hf_fm| replace:: 96.5
-.. |hf_fr| replace:: 93.5 to 100.2
+.. |cm_sm| replace:: 430.0
+.. |cm_sr| replace:: 405.7 to 448.1
+.. |cm_fm| replace:: 238.4
+.. |cm_fr| replace:: 221.4 to 246.4
+.. |hf_n| replace:: 155
+.. |hf_sm| replace:: 146.2
+.. |hf_sr| replace:: 135.5 to 161.7
+.. |hf_fm| replace:: 91.5
+.. |hf_fr| replace:: 84.3 to 101.8
 
-The other core_clk flops arrive within 74.4 ps of each other at SS and
-50.6 ps at FF, against 91.7 ps and 77.4 ps in release 1.1.1 and against
-the goal of 60 ps at SS (Katun-AOE Specification, section 5.4). Their mean
-at SS is 88.7 ps later than in release 1.1.1 (375.0 ps), because the
-balance step delays every group to the latest. The s2_entry registers
-arrive 57.8 ps ahead of that mean at SS.
+The other core_clk flops arrive within 70.7 ps of each other at SS and
+48.0 ps at FF, against 74.4 ps and 50.6 ps in release 1.2 and against the
+goal of 60 ps at SS (Katun-AOE Specification, section 5.4). Their mean at
+SS is 22.3 ps earlier than in release 1.2 (463.7 ps). The s2_entry
+registers arrive 108.9 ps ahead of that mean at SS.
 
 The chip's clock tree should take each clock pin as a sink with the mean
 delay above, so that the chip registers that exchange data with the block
@@ -190,7 +181,7 @@ are clocked together with the block's own.
 
 The registers that capture from an input or launch to an output are clocked
 close to the mean of their clock, so each port sees the timing that its
-budget assumes. Their offsets from the mean in run 23, measured in the same
+budget assumes. Their offsets from the mean in run 25c, measured in the same
 sessions, are given below. A positive offset is a later clock.
 
 =================================== ========== ============== ==============
@@ -205,38 +196,28 @@ m_axis, scan_in and scan_out 15     |ph_n|     |ph_s|         |ph_f|
 =================================== ========== ============== ==============
 
 .. |ps_n| replace:: 262
-.. |ps_s| replace:: -5.6 to +1.8
-.. |ps_f| replace:: -2.5 to +2.6
+.. |ps_s| replace:: -22.5 to -16.6
+.. |ps_f| replace:: -14.4 to -8.3
 .. |pc_n| replace:: 30
-.. |pc_s| replace:: -28.8 to +26.8
-.. |pc_f| replace:: -20.3 to +17.2
+.. |pc_s| replace:: -21.4 to +33.3
+.. |pc_f| replace:: -13.6 to +17.6
 .. |pm_n| replace:: 2
-.. |pm_s| replace:: -2.0 to -1.0
-.. |pm_f| replace:: -0.2 to +0.5
-.. |ph_n| replace:: 138
-.. |ph_s| replace:: -3.1 to +4.0
-.. |ph_f| replace:: -3.0 to +3.7
+.. |pm_s| replace:: -20.2 to -16.9
+.. |pm_f| replace:: -12.7 to -10.3
+.. |ph_n| replace:: 141
+.. |ph_s| replace:: -10.7 to +15.5
+.. |ph_f| replace:: -7.2 to +10.3
 
-A register that serves two rows is counted in each. In run 23's ECO netlist
-three core_clk registers are both stream registers and scan chain ends, so
-the three core_clk rows hold 291 distinct registers. They are listed below.
-
-=============================== ================ ==============================
-Register                        Stream port      Scan port
-=============================== ================ ==============================
-u_ingress.entry_data[0][13]_reg s_axis_tdata[13] scan_in[5], first flop of
-                                                 chain 5
-u_ingress.entry_data[1][35]_reg s_axis_tdata[35] scan_out[4], last flop of
-                                                 chain 4
-u_log.beats_ahead[0]_reg        s_axis_tvalid    scan_out[7], last flop of
-                                                 chain 7
-=============================== ================ ==============================
+A register that serves two rows is counted in each. Traced from the ports
+in run 25c's ECO database, no core_clk register is both a stream register
+and a scan chain end, so the three core_clk rows hold 294 distinct
+registers.
 
 The sign-off holds these registers within 5% of the period from the mean
-(58.8 ps on core_clk, 50 ps on host_clk). It counts each register once, 291
-on core_clk and 138 on host_clk. In run 23 the largest offset that it found
-was 28.8 ps (u_egress.g_word[15].word[97]_reg at SS), and its clocks check
-passed in every mode and corner. The chain ends carry the widest offsets,
+(58.8 ps on core_clk, 50 ps on host_clk). It counts each register once, 294
+on core_clk and 141 on host_clk. In run 25c the largest offset that it found
+was 33.4 ps (u_store.p2_tail[3]_reg at SS, the last flop of chain 10), and
+its clocks check passed in every mode and corner. The chain ends carry the widest offsets,
 because the chains are stitched by location and end wherever their last flop
 stands.
 
@@ -251,7 +232,12 @@ clocks run.
 
 At power-up both resets must be asserted together, with both clocks running
 for at least 16 cycles of each. They may then be released in either order,
-because either domain can also be reset alone while the other runs. What a
+because either domain can also be reset alone while the other runs.
+Whenever the core sees both resets at once, as at power-up, both clocks must
+run for at least 16 cycles of each before either reset is released. A core
+reset that overlaps a host reset while host_clk is stopped can otherwise
+leave the egress FIFO's reset handshake waiting (Katun-AOE Specification,
+section 2.3). What a
 reset of one domain does is given in Katun-AOE Interface and Programming
 Model, section 8. The ports follow a reset as listed below. Edges are rising
 edges of the domain's clock, counted from the first at which the reset input
@@ -276,7 +262,7 @@ test_mode high the synchronizers are bypassed and the pins reset the
 flops of their domain directly. s_axis_tready and m_axis_tvalid are then low
 from the 2nd edge.
 
-In run 23 the four-state simulation of the final netlist (``make
+In run 25c the four-state simulation of the final netlist (``make
 netlist-checks``, Icarus Verilog) found s_axis_tready, mbist_done,
 mbist_fail and m_axis_tvalid known at every edge from the 5th edge of a
 reset to 1,200 core_clk edges after its release, and s_axis_tready rose
@@ -294,26 +280,23 @@ test_mode bypasses the reset synchronizers (section 3), and scan_en selects
 the scan input of every flop and opens every clock gate through its test
 enable. Every mode of the sign-off holds both at a constant, so neither is
 timed. ``make static-settle`` times them alone, at SS on the final database
-and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run 23
-the last load of test_mode settles 172.7 ps after the pin, and that of
-scan_en 676.1 ps after it, well within one shift cycle.
+and SPEF, from a BUFx4_ASAP7_75t_L driver with the 5% late derate. In run
+25c the last load of test_mode settles 116.1 ps after the pin, and that of
+scan_en 639.9 ps after it, well within one shift cycle.
 
 The block holds sixteen chains of SDFH scan flops, almost all SDFHx1 (in
-the ECO netlist of run 23 the repairs sized eleven of them to SDFHx2). Chain
+the ECO netlist of run 25c the repairs sized nine of them to SDFHx2). Chain
 n runs from scan_in[n] to scan_out[n], and no chain crosses a clock domain.
-The chains of run 23 are listed below.
+The chains of run 25c are listed below.
 
-========= ========= ========== =================================
-Chains    Clock     Flops      scan_out against scan_in
-========= ========= ========== =================================
-0 to 14   core_clk  |ch_cn|    |ch_cp|
-15        host_clk  |ch_hn|    |ch_hp|
-========= ========= ========== =================================
-
-.. |ch_cn| replace:: 777 each
-.. |ch_cp| replace:: inverted
-.. |ch_hn| replace:: 156
-.. |ch_hp| replace:: true
+==================== ========= ========== ==========================
+Chains               Clock     Flops      scan_out against scan_in
+==================== ========= ========== ==========================
+0 to 2, 4 to 6,      core_clk  802 each   true
+8 to 10, 12 and 13
+3, 7, 11 and 14      core_clk  803 each   inverted
+15                   host_clk  155        inverted
+==================== ========= ========== ==========================
 
 The kit's SDFH flops have only an inverting output (QN), and each QN drives
 the next flop's scan input through buffers only, so every flop inverts the
@@ -324,8 +307,9 @@ simulation (``make netlist-checks``) traces each chain in the final netlist
 and writes its clock, length, buffer and inverter counts and polarity to
 build/netlist_checks/scan_shift/chains.txt, and ``make views-chains`` copies
 that file to build/views/katun_aoe_scan_chains.txt, from which the table
-above is taken. On run 23's ECO netlist the simulation shifted a pattern
-through all 11,811 flops on the chains and found no inverters between flops.
+above is taken. On run 25c's ECO netlist the simulation shifted a pattern
+through all 12,189 flops on the chains and found no inverters between
+flops.
 
 Shift runs at 100 MHz on both clocks, with the port budgets of the shift
 mode (section 7). No mode times capture with test_mode high at the
@@ -379,9 +363,9 @@ clears both flags. After it, only the level of mbist_en at the 4th core_clk
 edge at which core_rst_n is sampled high counts, and a new run starts then
 if it is high, three edges later, during the counter sweep.
 
-In run 23 the simulation of the final netlist in ``make netlist-checks`` saw
-mbist_done rise after 10,245 core_clk edges, with mbist_fail low on good
-macros and high with a stuck bit placed in bank 5 or in the prefix log
+In run 25c the simulation of the final netlist in ``make netlist-checks``
+saw mbist_done rise 10,248 core_clk edges after mbist_en, with mbist_fail low
+on good macros and high with a stuck bit placed in bank 5 or in the prefix log
 macro.
 
 5 Supply and bumps
@@ -396,7 +380,7 @@ even. A bump feeds the block only where its 20 um pad on M9 lies wholly
 inside the outline. The 329.022 x 72.900 um outline fixed at RTL freeze
 therefore holds one row of six bumps at y = 25 um. The seventh position of
 that row (x = 325 um) is left out, because its pad would overhang the east
-edge by 6 um. On run 23's final database ``make final-checks`` found three
+edge by 6 um. On run 25c's final database ``make final-checks`` found three
 VDD and three VSS bumps on the checkerboard, with only that position left
 out.
 
@@ -476,7 +460,7 @@ tables has 3.0 ns outside instead.
 -----------
 
 The ingress ports are on M5 along the north edge, over the centre section,
-at x = 118.812 to 181.212 um in run 23's LEF view. They are listed below.
+at x = 118.812 to 181.212 um in run 25c's LEF view. They are listed below.
 
 =============== ==== ======== ========== ================= ====================
 Port            Dir  Clock    Outside,   Driver or load    Behind the pin
@@ -600,22 +584,24 @@ mbist_fail      out  core_clk 450 / 0 ps 5 fF              register, inverter,
 
 Every output leaves from a register, and the data inputs pass little logic
 before their first register. ``make port-drivers`` traces every port of the
-final database to its registers. In run 23 every one of the 148 outputs is
-driven by the QN pin of an SDFHx1 flop. Each of the 132 functional outputs
-passes one inverter and one to three buffers on the way (one buffer at 2
-outputs, two at 70 and three at 60), and each scan output passes one to
-eight buffers and no inverter. The logic cells ahead of the first registers,
-buffers and inverters aside, are at most one on each s_axis_tdata bit, seven
-on s_axis_tvalid and five on m_axis_tready. No path runs from an input to an
-output without a register. The sign-off found no port that meets logic
+final database to its registers. In run 25c every one of the 148 outputs
+is driven by the QN pin of an SDFHx1 flop. Each of the 132 functional
+outputs passes one inverter and one to four buffers on the way (one buffer
+at 4 outputs, two at 72, three at 49 and four at 7), and each scan output
+passes one to seven buffers and no inverter. The logic cells ahead of the
+first registers, buffers and inverters aside, are at most one on each
+s_axis_tdata bit, five on s_axis_tvalid and six on m_axis_tready. No path
+runs from an input to an output without a register. The sign-off found no port that meets logic
 without a buffer between.
 
-The worst slack at each group of ports in the sign-off of run 23 is given
+The worst slack at each group of ports in the sign-off of run 25c is given
 below, in the func mode at SS for setup and at FF for hold, with the budgets
-above and the 5% derate. ``make port-slack`` takes it from the sign-off's
-timing tables (build/signoff/full/timing), which hold the worst path at
-each endpoint. The reset pins and mbist_en are shown against their 1.0 ns
-bound.
+above and the 5% derate. It is read from the sign-off's timing tables
+(build/signoff/full/timing) with the port groups of ``make port-slack``.
+The tables hold only the worst path at each endpoint, so a port that sets
+no endpoint's worst path has no figure. In run 25c this is the case for
+m_axis_tready at FF, and its hold figure is run 23's. The reset pins and
+mbist_en are shown against their 1.0 ns bound.
 
 =============================== ============ ============
 Ports                           Setup, SS    Hold, FF
@@ -634,30 +620,30 @@ core_rst_n, host_rst_n          |sl_rs_s|    none
 mbist_en, mbist mode            |sl_me_s|    none
 =============================== ============ ============
 
-.. |sl_sd_s| replace:: +378.8
-.. |sl_sd_h| replace:: +19.1
-.. |sl_sv_s| replace:: +237.4
-.. |sl_sv_h| replace:: +37.9
-.. |sl_sr_s| replace:: +512.8
-.. |sl_sr_h| replace:: +57.7
-.. |sl_md_s| replace:: +129.6
-.. |sl_md_h| replace:: +87.4
-.. |sl_mv_s| replace:: +266.0
-.. |sl_mv_h| replace:: +109.2
-.. |sl_mr_s| replace:: +160.1
-.. |sl_mr_h| replace:: +36.2
-.. |sl_si_s| replace:: +253.5
-.. |sl_si_h| replace:: +22.8
-.. |sl_so_s| replace:: +153.8
-.. |sl_so_h| replace:: +64.3
-.. |sl_mb_s| replace:: +334.0
-.. |sl_mb_h| replace:: +141.8
-.. |sl_rs_s| replace:: +711.2
-.. |sl_me_s| replace:: +881.2
+.. |sl_sd_s| replace:: +391.7
+.. |sl_sd_h| replace:: +31.5
+.. |sl_sv_s| replace:: +289.4
+.. |sl_sv_h| replace:: +28.5
+.. |sl_sr_s| replace:: +519.3
+.. |sl_sr_h| replace:: +53.3
+.. |sl_md_s| replace:: +21.0
+.. |sl_md_h| replace:: +77.1
+.. |sl_mv_s| replace:: +303.9
+.. |sl_mv_h| replace:: +88.0
+.. |sl_mr_s| replace:: +97.4
+.. |sl_mr_h| replace:: +36.2 (run 23)
+.. |sl_si_s| replace:: +302.3
+.. |sl_si_h| replace:: +15.7
+.. |sl_so_s| replace:: +184.2
+.. |sl_so_h| replace:: +73.7
+.. |sl_mb_s| replace:: +381.2
+.. |sl_mb_h| replace:: +117.2
+.. |sl_rs_s| replace:: +769.0
+.. |sl_me_s| replace:: +767.2
 
-The least setup margin at a port is +129.6 ps, at m_axis_tdata[39]
-(+204.0 ps in release 1.1.1). The least hold margin at a port is +19.1 ps,
-on the path from s_axis_tdata[0] to u_ingress.entry_data[1][0]_reg/D.
+The least setup margin at a port is +21.0 ps, at m_axis_tdata[18]
+(+129.6 ps in release 1.2). The least hold margin at a port is +15.7 ps,
+on the path from scan_in[2] to u_table.entry_head[260]_reg/SI.
 
 8 Hand-off views
 ================
@@ -666,8 +652,8 @@ The repository builds the views below with ``make views`` after ``make
 eco``, from the repaired database that the sign-off judges, into
 build/views/, and ``make signoff`` builds them from a clean checkout. The
 switching activity needs the sign-off's power-virus run and is written after
-it by ``make views-activity``. The views of release 1.2 were built by
-``make signoff`` in run 23 from its ECO database. Views that carry macro
+it by ``make views-activity``. The views of release 1.4 were built by
+``make signoff`` in run 25c from its ECO database. Views that carry macro
 timing or power rest on the macros' typical-only models and are estimates
 at the other corners.
 
@@ -721,19 +707,19 @@ derate. They are taken at external loads of 0, 2.88, 5.76, 11.52, 23.04,
 plus these loads, because a chip timer adds the pin capacitance to the load
 that it sees on its net. An output's pin capacitance is the wire capacitance
 of the block's net to the pin. The egress FIFO and the host output registers
-stand in the east end, at x = 274 to 326 um (lower-left corners in run 23's
-ECO database), not under the egress pins, so the wire from each host output
+stand in the east end, at x = 269 to 326 um (lower-left corners in run
+25c's ECO database), not under the egress pins, so the wire from each host output
 register to its port buffer is long. Each port buffer stands on its pin,
 so the net that it drives to the pin is short. At 5 fF the slew at the pin is
-at most 43.2 ps at SS (m_axis_tdata[64]) and 20.1 ps at FF
-(m_axis_tdata[44]), against the kit's 320 ps limit and 426.8 ps at
-scan_out[10] in release 1.1.1.
+at most 42.2 ps at SS (m_axis_tdata[98]) and 20.0 ps at FF
+(m_axis_tdata[109]), against the kit's 320 ps limit and 43.2 ps at SS in
+release 1.2.
 
 An input's pin capacitance is the total capacitance of its net in the block,
 wire included. Its setup and hold constraints include the wire from the pin
 to the first cell, timed with an ideal transition at the pin. They are
 single values and do not follow the transition that the chip's driver
-gives. The delay of that wire alone was not measured for release 1.2.
+gives. The delay of that wire alone was not measured for release 1.4.
 
 No typical-corner Liberty view is written, because the flow times the block
 at the slow and fast corners only.
@@ -751,7 +737,7 @@ read_saif rejects a name that holds the divider, escaped or not. The file is
 read with ``read_saif -scope katun_aoe``, and the script's ``--scope`` option
 writes another instance path for a copy at the chip level.
 
-The SAIF view of run 23 holds 301 ports and 202,853 pins of 54,744
+The SAIF view of run 25c holds 301 ports and 210,060 pins of 56,700
 instances over 7,972.7 ns. Its activity rests on the macros' typical-only
 models, so power computed from it is an estimate.
 
@@ -774,17 +760,16 @@ capacitance, as a chip timer loads them. A difference over 5 ps fails.
 
 Each compared figure counts as two items, its arc and its value. The
 read-back also fails an output whose slew at the pin is above 320 ps at SS
-or FF with 5 fF, in the block or in the Liberty view. Release 1.1.1's views
-would fail that check at 11 outputs at SS and 3 at FF (run 18). The
-read-back of run 23 has 8,057 items and passes every one, and the largest
-differences are given below.
+or FF with 5 fF, in the block or in the Liberty view. The read-back of run
+25c has 8,057 items and passes every one, and the largest differences are
+given below.
 
 ===================== =========================== ===========================
 Check                 SS                          FF
 ===================== =========================== ===========================
 Setup and hold        0.0 ps                      0.0 ps
-Clock-to-output       -0.1 ps, m_axis_tdata[106]  0.0 ps
-Output slew           -0.4 ps, mbist_done         -0.2 ps, m_axis_tdata[14]
+Clock-to-output       -0.1 ps, m_axis_tdata[120]  0.0 ps
+Output slew           -0.5 ps, m_axis_tdata[67]   -0.2 ps, m_axis_tdata[16]
 ===================== =========================== ===========================
 
 The output differences come from the linear interpolation of the tables
@@ -792,9 +777,9 @@ between their points at 2.88 and 5.76 fF.
 
 The block is signed off with a 5% timing derate, which the Liberty views do
 not carry. Against the derated block at SS, the Liberty's setup is up to
-38.3 ps and its hold up to 38.9 ps smaller (scan_in[6]), and its
-clock-to-output up to 43.1 ps earlier (scan_out[13]). At FF the same figures
-are 22.5, 22.7 and 25.9 ps. A chip timer cannot derate the checks inside the
+34.4 ps and its hold up to 35.0 ps smaller (scan_in[5]), and its
+clock-to-output up to 42.7 ps earlier (scan_out[10]). At FF the same figures
+are 20.0, 20.2 and 25.0 ps. A chip timer cannot derate the checks inside the
 model, so the chip must either keep these margins at the block's ports or
 time the block flat from its netlist and SPEF.
 
@@ -829,15 +814,15 @@ SDFHx1       every other D, SI and SE tied low, CLK on
                          core_clk
 ============ =========== ==================================
 
-In run 23 the block holds 508 spare cells in 35 clusters, 0.93% of its
-54,744 cells. They are 105 NAND2x1, 70 NOR2x1, 70 INVx1, 35 each of BUFx2,
+In run 25c the block holds 508 spare cells in 35 clusters, 0.90% of its
+56,700 cells. They are 105 NAND2x1, 70 NOR2x1, 70 INVx1, 35 each of BUFx2,
 AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1 and TIELOx1, and 18 SDFHx1. The
 gates, the tie cells and the tie nets carry dont_touch, so no repair
 resizes, buffers or removes them, and every gate output is left open.
 global_connect skips an instance with dont_touch, so the placement stage
 joins the supply pins of the spares to VDD and VSS where they are placed
-(1,016 pins in run 23), and those of every cell after detailed placement.
-The placement checks of run 23's ``make signoff`` found no open supply pin.
+(1,016 pins in run 25c), and those of every cell after detailed placement.
+The placement checks of run 25c's ``make signoff`` found no open supply pin.
 The pins lie on the rails, so no wire changes. The spare flops carry no
 dont_touch, because the clock tree builder must take them as sinks of
 core_clk. They are on no scan chain, and the scan checks of section 4.1
@@ -858,7 +843,7 @@ reports and GDS.
 =======
 
 The chip must supply the block's power under the power virus, the bench's
-workload run of section 8. The sign-off of run 23 computes it on the ECO
+workload run of section 8. The sign-off of run 25c computes it on the ECO
 netlist at TT (0.7 V) in the func mode, with core_clk at 850 MHz and
 host_clk at 1 GHz, and with 2.0 mW added to each bank macro and 1.5 mW to
 each log macro for IR analysis. Its parts are given below.
@@ -875,17 +860,17 @@ Total at the virus power             |pw_tot|
 Total at 1.25 times the virus power  |pw_125|
 ==================================== ============
 
-.. |pw_clk| replace:: 5.89
-.. |pw_seq| replace:: 6.86
-.. |pw_comb| replace:: 8.70
+.. |pw_clk| replace:: 6.24
+.. |pw_seq| replace:: 6.97
+.. |pw_comb| replace:: 8.79
 .. |pw_lib| replace:: 13.45
-.. |pw_tot| replace:: 53.90
-.. |pw_125| replace:: 67.37
+.. |pw_tot| replace:: 54.45
+.. |pw_125| replace:: 68.06
 
 The macros take 32.45 mW of the total. Their Liberty share rests on
-typical-only views, so it and the total are estimates. Leakage is 1.40 mW of
-the total. The clock tree and clock gates take 5.89 mW, against 5.05 mW in
-release 1.1.1. The DPU's four copies draw four times as much when all run
+typical-only views, so it and the total are estimates. Leakage is 1.39 mW of
+the total. The clock tree and clock gates take 6.24 mW, against 5.89 mW in
+release 1.2. The DPU's four copies draw four times as much when all run
 the virus at once.
 
 The block has one supply, so VDD delivers and VSS returns the same current.
@@ -894,7 +879,7 @@ current file of its rail (build/signoff/full/ir/VDD.current.csv and
 VSS.current.csv), over the grid segments that leave the source nodes under
 its pad. The sign-off feeds each source point over a 1.6 um square pin on
 M9, so every grid node inside that square is a source node. The currents
-of run 23 are given below. They rest on the power above and are estimates.
+of run 25c are given below. They rest on the power above and are estimates.
 
 ========== ====== ======== ============ ==============
 Bump       Rail   x (um)   Virus (mA)   1.25 x virus
@@ -910,24 +895,24 @@ bump_5_0   VSS    275.0    |bc_5|       |bc_5s|
 VSS total                  |bc_v|       |bc_vs|
 ========== ====== ======== ============ ==============
 
-.. |bc_0| replace:: 14.5
-.. |bc_0s| replace:: 18.1
-.. |bc_2| replace:: 30.3
-.. |bc_2s| replace:: 37.9
-.. |bc_4| replace:: 32.2
-.. |bc_4s| replace:: 40.3
-.. |bc_d| replace:: 77.0
-.. |bc_ds| replace:: 96.2
-.. |bc_1| replace:: 27.6
-.. |bc_1s| replace:: 34.5
-.. |bc_3| replace:: 31.0
-.. |bc_3s| replace:: 38.8
-.. |bc_5| replace:: 18.3
-.. |bc_5s| replace:: 22.9
-.. |bc_v| replace:: 77.0
-.. |bc_vs| replace:: 96.2
+.. |bc_0| replace:: 14.7
+.. |bc_0s| replace:: 18.4
+.. |bc_2| replace:: 30.2
+.. |bc_2s| replace:: 37.7
+.. |bc_4| replace:: 32.9
+.. |bc_4s| replace:: 41.1
+.. |bc_d| replace:: 77.8
+.. |bc_ds| replace:: 97.2
+.. |bc_1| replace:: 27.9
+.. |bc_1s| replace:: 34.8
+.. |bc_3| replace:: 30.5
+.. |bc_3s| replace:: 38.1
+.. |bc_5| replace:: 19.4
+.. |bc_5s| replace:: 24.3
+.. |bc_v| replace:: 77.8
+.. |bc_vs| replace:: 97.2
 
-Each rail's total of 77.0 mA equals the total power over 0.7 V, as it must.
+Each rail's total of 77.8 mA equals the total power over 0.7 V, as it must.
 
 10 IR drop share
 ================
@@ -937,7 +922,7 @@ times its power-virus power, that is 2.4% or 16.8 mV at the virus power and
 0.7 V. The drop is measured from ideal sources at the M9 strap points under
 each bump pad down to the cells, so the bumps, the package and any chip grid
 are left out. Their drops add to the block's own, and the 3% is shared out
-between the levels. The block's own drop in run 23 is given below, with
+between the levels. The block's own drop in run 25c is given below, with
 what it leaves of 3% (21.0 mV). The drop at the virus power is the
 sign-off's, and the drop at 1.25 times that power is scaled from it by
 ``make ir-maps``, since static drop is linear in the load current.
@@ -949,18 +934,19 @@ VDD    |ir_dv|          |ir_ds|          |ir_dl|
 VSS    |ir_sv|          |ir_ss|          |ir_sl|
 ====== ================ ================ ================================
 
-.. |ir_dv| replace:: 1.94% (13.6 mV)
-.. |ir_ds| replace:: 2.43% (17.0 mV)
-.. |ir_dl| replace:: 0.57% (4.0 mV)
-.. |ir_sv| replace:: 2.14% (15.0 mV)
-.. |ir_ss| replace:: 2.68% (18.8 mV)
-.. |ir_sl| replace:: 0.32% (2.2 mV)
+.. |ir_dv| replace:: 2.12% (14.9 mV)
+.. |ir_ds| replace:: 2.66% (18.6 mV)
+.. |ir_dl| replace:: 0.34% (2.4 mV)
+.. |ir_sv| replace:: 2.24% (15.7 mV)
+.. |ir_ss| replace:: 2.80% (19.6 mV)
+.. |ir_sl| replace:: 0.20% (1.4 mV)
 
-The rail with the least left over, VSS in run 23, sets the share that the
+The rail with the least left over, VSS in run 25c, sets the share that the
 block leaves to the package and the chip grid. The VDD drop peaks at
-(274.482, 51.570) um, on the clock buffer
-clkbuf_2_0__f_clkbranch_core_pair4_north_regs, and the VSS drop at (149.742,
-36.720) um, on the balance step's delay buffer delaybuf_79_core_clk. The
+(274.482, 51.030) um, on the clock buffer
+clkbuf_2_0__f_clkbranch_core_pair4_north_regs, and the VSS drop at
+(149.418, 36.720) um, on the clock buffer
+clkbuf_leaf_2_clkbranch_core_centre_north. The
 grid has the M8 straps given in the Katun-AOE Specification, section 6.4,
 2.0 um wide at a 6.0 um pitch. The maps are
 build/ir_maps/katun_aoe_ir_VDD.png and katun_aoe_ir_VSS.png. The chip team
@@ -981,24 +967,26 @@ threshold voltages until setup at SS reaches 10 ps, because the kept wires
 leave the worst path slower than a full route would, and raises any
 endpoint still below 12 ps of hold by threshold-voltage steps, which keep
 every wire. The stage also renames the instances and nets whose names
-Verilog and SPEF cannot carry (16 chain-end buffers and 210 nets in run
-23). The block is meant to keep at least 10 ps of hold at FF inside it, so
+Verilog and SPEF cannot carry (16 chain-end buffers and 242 nets in run
+25c). The block is meant to keep at least 10 ps of hold at FF inside it, so
 that the chip's own wiring and clock tree have room (Katun-AOE Design
 Review, DR-27).
 
-In run 23 the first round's route left setup at -37.7 ps at SS on the
-extracted routes, and 20 threshold-voltage swaps raised it to +1.7 ps. The
-second round added 2,528 hold buffers, and its extracted timing read +14.1 ps
-of setup and +14.0 ps of hold, so the last session made no swap and no
-step. The sign-off then reads the block's worst hold as +34.9 ps at SS,
-+24.1 ps at TT and +14.0 ps at FF in the func mode, the last on the path
-from u_store.result[58]_reg/QN to u_store.result_delayed[58]_reg/D, and
-+14.0 ps at FF in the shift and mbist modes. Its worst setup is +14.1 ps at
-SS, from the prefix log macro's read data
-(u_log.u_log_prefix.u_macro/rdata_out[1] to response_data[18]_reg/D), so it
-rests on the macro's typical-only model and is an estimate. At FF, none of
-the 24,780 hold endpoints of the func mode keeps less than 10 ps. The three
-with the least hold in run 23 are given below.
+In run 25c the first round's route left setup at -5.5 ps at SS on the
+extracted routes, and 16 threshold-voltage swaps raised it to +7.3 ps. The
+second round added 2,479 hold buffers, and its extracted timing read
+setup at -4.2 ps and hold at +9.2 ps. The last session then made 19 swaps,
+which raised setup to +6.6 ps, two threshold-voltage steps, which raised
+hold to +10.4 ps, and one step at a port buffer for data slew. The
+sign-off then reads the block's worst hold as +29.4 ps at SS, +17.1 ps at
+TT and +10.4 ps at FF in the func mode, the last on the path from
+m_axis_tdata[3]_reg/QN to m_axis_tdata[12]_reg/SI, and +10.4 ps at FF in
+the shift and mbist modes. Its worst setup is +11.5 ps at SS, from the
+prefix log macro's read data (u_log.u_log_prefix.u_macro/rdata_out[37] to
+response_data[49]_reg/D), so it rests on the macro's typical-only model and
+is an estimate. At FF, none of the 25,541 hold endpoints of the func mode
+keeps less than 10 ps. The three with the least hold in run 25c are given
+below.
 
 ================================================ ============
 Path, func mode at FF                            Hold (ps)
@@ -1008,15 +996,15 @@ Path, func mode at FF                            Hold (ps)
 |hp_3p|                                          |hp_3s|
 ================================================ ============
 
-.. |hp_1p| replace:: u_store.result[58]_reg/QN to u_store.result_delayed[58]_reg/D
-.. |hp_1s| replace:: +14.0
-.. |hp_2p| replace:: u_egress.g_word[6].word[42]_reg/QN to u_egress.g_word[6].word[115]_reg/SI
-.. |hp_2s| replace:: +15.0
-.. |hp_3p| replace:: s2_operand[60]_reg/QN to s2_operand[36]_reg/SI
-.. |hp_3s| replace:: +15.3
+.. |hp_1p| replace:: m_axis_tdata[3]_reg/QN to m_axis_tdata[12]_reg/SI
+.. |hp_1s| replace:: +10.4
+.. |hp_2p| replace:: m_axis_tdata[45]_reg/QN to m_axis_tdata[84]_reg/SI
+.. |hp_2s| replace:: +11.4
+.. |hp_3p| replace:: m_axis_tdata[93]_reg/QN to m_axis_tdata[87]_reg/SI
+.. |hp_3s| replace:: +11.8
 
-``make flat-timing`` (section 11.1) timed four copies of run 23's ECO
-netlist flat, each copy with the ECO stage's SPEF. The table gives run 23's
+``make flat-timing`` (section 11.1) timed four copies of run 25c's ECO
+netlist flat, each copy with the ECO stage's SPEF. The table gives run 25c's
 worst slack inside the four copies against the block's own sign-off, whose
 figures include paths to and from the ports.
 
@@ -1030,26 +1018,26 @@ shift, SS       |ft_sss|           |ft_ssh|
 shift, FF       |ft_sfs|           |ft_sfh|
 =============== ================== ==================
 
-.. |ft_fss| replace:: +14.1 / +14.1 (estimate)
-.. |ft_fsh| replace:: +34.9 / +34.9
-.. |ft_ffs| replace:: +377.3 / +294.3 (estimate)
-.. |ft_ffh| replace:: +14.0 / +14.0
-.. |ft_sss| replace:: +633.6 / +261.3
-.. |ft_ssh| replace:: +34.9 / +34.9
-.. |ft_sfs| replace:: +825.1 / +563.1
-.. |ft_sfh| replace:: +14.0 / +14.0
+.. |ft_fss| replace:: +11.5 / +11.5 (estimate)
+.. |ft_fsh| replace:: +29.4 / +29.4
+.. |ft_ffs| replace:: +433.4 / +255.1 (estimate)
+.. |ft_ffh| replace:: +10.4 / +10.4
+.. |ft_sss| replace:: +587.9 / +234.0
+.. |ft_ssh| replace:: +29.4 / +29.4
+.. |ft_sfs| replace:: +803.4 / +546.4
+.. |ft_sfh| replace:: +10.4 / +10.4
 
 Every figure must meet the bar of 0 ps, and the target passed in all four
 sessions, with the same figure in each of the four copies. The log of each
 session names the path inside the copy and the block's path. At func SS
 both setup figures come from the prefix log macro's read data
-(u_log.u_log_prefix.u_macro/rdata_out[1] to response_data[18]_reg/D), so
+(u_log.u_log_prefix.u_macro/rdata_out[37] to response_data[49]_reg/D), so
 they are estimates, and every hold figure equals the block's on the same
 path. Where a setup figure differs, the block's worst path is a port path
-(m_axis_tready to m_axis_tdata[112]_reg/D at func FF, core_rst_n to
-u_log.gen_link[55].u_link_gate.u_icg/ENA in the shift mode). The flat
-setup figure at func FF also runs from the log macro's read data
-(u_log.u_log_prefix.u_macro/rdata_out[12] to response_data[62]_reg/D), so
+(m_axis_tready to m_axis_tdata[6]_reg/D at func FF, core_rst_n to
+u_store.gen_bank[0].u_bank.write_reg/D in the shift mode). The flat setup
+figure at func FF also runs from the log macro's read data
+(u_log.u_log_prefix.u_macro/rdata_out[6] to response_data[49]_reg/D), so
 it is an estimate.
 
 The Liberty views carry no timing derate, while the sign-off times the block
@@ -1105,37 +1093,43 @@ measured example, an earlier form of the flat top fed all four copies from
 one top port per clock. Its one BUFx4_ASAP7_75t_L then drove four clock
 roots (41 fF instead of 10 fF), the slew at each copy's clock pin rose from
 42 ps to 134 ps, and setup at SS read 8.3 ps below the block's own on run
-16's database. With a port for each copy, run 23's flat setup at SS
+16's database. With a port for each copy, run 25c's flat setup at SS
 equals the block's (section 11).
 
 12 Open items and what was not checked
 ======================================
 
-Run 23's sign-off failed no check. signoff/pending at c1aa178 holds four rows of
-the project's own, outside the sign-off's keys, which are listed below with
-their state in run 23.
+Run 25c's sign-off failed no check. signoff/pending holds five rows of the
+project's own, outside the sign-off's keys, which are listed below with
+their state in run 25c.
 
 ========================== ==================================================
-Row                        State in run 23
+Row                        State in run 25c
 ========================== ==================================================
-output_slew_release_1_1_1  concerns release 1.1.1 only. Release 1.2 holds
-                           every output at or below 43.2 ps at the pin
-                           with 5 fF (section 8)
 egress_placement           still open. The egress stands in the east end,
                            not under its pins (section 8)
-clock_spread               still open. The core_clk flops spread 74.4 ps at
+clock_spread               still open. The core_clk flops spread 70.7 ps at
                            SS on the extracted routes, against the goal of
-                           60 ps (section 2.1)
-release_1_2_setup          gives run 21's -42.4 ps, and run 23 signs off
-                           with +14.1 ps of setup at SS (section 11)
+                           60 ps and 74.4 ps in release 1.2 (section 2.1)
+hold_buffers_and_setup     concerns release 1.2. Run 25c holds 3,831 hold
+                           buffers, 2,479 of them from the ECO stage's
+                           second round, counted by
+                           scripts/hold_buffer_kinds.tcl, and signs off with
+                           +11.5 ps of setup at SS (section 11)
+retire_queue_places        still open. The retire queue holds 12 places
+                           against the 13 that the Katun-AOE Specification
+                           derives in section 3.7
+release_1_4_layout         run 25c lays the changed RTL out to the end, and
+                           its sign-off passes (section 1)
 ========================== ==================================================
 
 The comments of signoff/pending give the reason for the one mutant of 30 that
-survives (the core-reset term of the egress FIFO's write ready). A port
-shows it only when mbist_en is raised while a beat is in flight, which
-Katun-AOE Interface and Programming Model, section 9, forbids. The route,
-DRC and LVS pass, with no rule item in DRC beyond a stock block's in the 53
-of the die's 264 windows that the deck ran on.
+survives (the core-reset term of the egress FIFO's write ready). It makes
+one extra log read in the first cycle of a core reset. Simulations of the
+RTL with and without it side by side, outside the bench, showed no
+difference at a port, but they are not a proof. The route, DRC and LVS
+pass, with no rule item in DRC beyond a stock block's in the 53 of the
+die's 264 windows that the deck ran on.
 
 Every own check of ``make signoff`` passed, and ``make own-faults`` caught
 all 29 damaged inputs, each of which its check must fail on.
@@ -1161,7 +1155,7 @@ Macro models           The macros have typical-only views, so every timing
                        with their timing derated by 10% at every corner.
 Power at other corners The sign-off computes power at TT only.
 SAIF replay            The SAIF view was not read back into a power
-                       analysis for run 23, so its agreement with the
+                       analysis for run 25c, so its agreement with the
                        sign-off's own activity was not measured.
 Glitch power           The activity comes from a simulation without cell
                        delays, so glitches are not counted.
@@ -1180,6 +1174,6 @@ Four copies together   Power and IR were analysed for one copy with ideal
                        leaves out the chip's own wiring and clock tree.
 ====================== ======================================================
 
-.. |xt_nets| replace:: 808
-.. |em_vdd| replace:: 3.73
-.. |em_vss| replace:: 4.19
+.. |xt_nets| replace:: 830
+.. |em_vdd| replace:: 3.92
+.. |em_vss| replace:: 4.12

@@ -866,9 +866,10 @@ plan puts the response builder and the egress FIFO under the egress pins
 
 Global placement follows the plan except at the two ends. The combiner
 stands in the west end and under pairs 1 and 2 (x = 19 to 121 um for 90% of
-its cells in runs 18 and 23). The east end holds the egress FIFO (x = 274
-to 327 um), most of the response builder and the 156 host_clk registers
-(x = 274 to 324 um, run 23), which toggle with every response, so it is
+its cells in runs 18 and 23, not measured in run 25c). The east end holds
+the egress FIFO (x = 269 to 326 um), most of the response builder and the
+155 host_clk registers (x = 275 to 321 um, run 25c), which toggle with
+every response, so it is
 not low-power logic only. Its supply is judged by the IR analysis of the layout
 as placed (section 6.3). The output buffers on the egress pins carry the
 egress outputs west to the pins.
@@ -931,8 +932,8 @@ builder's tree from the pin to the branch buffers and one subtree below
 each, and a balance step that delays early gates and branches. The bank
 macros are found by master, the gates by cell type and the branches by
 section, and only the s2_entry registers of the last part of this section
-are taken by name. In release 1.2 the core_clk registers arrive within
-74.4 ps at SS on the extracted routes (429.2 to 503.6 ps, run 23), above
+are taken by name. In release 1.4 the core_clk registers arrive within
+70.7 ps at SS on the extracted routes (415.2 to 485.9 ps, run 25c), above
 the 60 ps goal at SS.
 
 Every clock gate is first placed at the centroid of the registers or the
@@ -1001,30 +1002,30 @@ leaf nets, the nets below the gates and the balance step's delay nets have
 no rule. In run 25c the tree stage kept the rule on 127 nets and cleared it
 from 830. Signals route on M2 to M7 and clocks on M4 to M7.
 
-In release 1.2's ECO database (run 23), 127 clock nets with 1,391 um of
-wire keep the rule and 2,608 clock nets with 66,923 um of wire have none. Coupling onto the latter is not bounded by spacing, and no
+In release 1.4's ECO database (run 25c), 127 clock nets with 1,518 um of
+wire keep the rule and 2,714 clock nets with 68,984 um of wire have none. Coupling onto the latter is not bounded by spacing, and no
 crosstalk analysis was made.
 
 host_clk keeps the tree builder's own tree from its pin on the south edge
 (x = 192.5 um). Because the egress stands in the east end (section 5.2),
-the host_clk registers are at x = 274 to 324 um (run 23), not under the
+the host_clk registers are at x = 275 to 321 um (run 25c), not under the
 pin, and host_clk is not local to the egress in this release.
 
-The latency of each clock at release 1.2's sinks is given below, from its
-clock figures on the ECO database and its extraction at SS (run 23).
+The latency of each clock at release 1.4's sinks is given below, from its
+clock figures on the ECO database and its extraction at SS (run 25c).
 
 ============ ====================== ======= ============= =============
 Clock        Sinks                  Count   Mean (ps)     Range (ps)
 ============ ====================== ======= ============= =============
-core_clk     flops                  11,670  463.7         429.2 to 503.6
-core_clk     macros                 10      445.7         432.8 to 461.2
-host_clk     flops                  156     152.7         149.6 to 156.7
+core_clk     flops                  12,049  441.4         415.2 to 485.9
+core_clk     macros                 10      430.0         405.7 to 448.1
+host_clk     flops                  155     146.2         135.5 to 161.7
 ============ ====================== ======= ============= =============
 
 The same tree gave a spread of 56.7 ps on run 18's placement on global
-routes (run 20, try 3), and 77.3 ps on this placement on global routes
-(run 22), where the output buffers stand on their pins. The mean latency
-of the core_clk flops is 89 ps above release 1.1's tree (375.0 ps, 331.5
+routes (run 20, try 3), and 77.3 ps on release 1.2's placement on global
+routes (run 22), where the output buffers stand on their pins. The mean
+latency of the core_clk flops is 66 ps above release 1.1's tree (375.0 ps, 331.5
 to 423.2 ps, run 17), because every group is delayed to the latest. The
 chip's budgets for core_clk take these figures.
 
@@ -1041,8 +1042,8 @@ s2_entry       3     one BUFx4 from the    the set and way decode of s2_entry
                                            setup slack
 ============== ===== ===================== ======================================
 
-In release 1.2 s2_entry arrives at 405.9 ps at SS, 58 ps before the mean
-of the other registers (run 23). Hold on its outputs is
+In release 1.4 s2_entry arrives at 332.5 ps at SS, 109 ps before the mean
+of the other registers (run 25c). Hold on its outputs is
 repaired with the rest.
 
 After the tree, setup is repaired to a margin of 30 ps and hold to 10 ps,
@@ -1236,9 +1237,7 @@ log-side registers. The test applies 10 operations to every word (w0, then
 r0 w1, r1 w0, r0 w1, r1 w0 and r0). The banks are tested two at a time for
 the reason given in section 6.5, so each pair takes 10 x 256 = 2,560 cycles
 and the four pairs 10,240 cycles. The log macros take 10 x 128 = 1,280
-cycles and run alongside the first pair. In release 1.2 the mbist run
-measured 10,245 core_clk cycles from the rise of mbist_en to the rise of
-mbist_done. From release 1.3 on the run starts only when the core has
+cycles and run alongside the first pair. The run starts only when the core has
 drained (section 7.3), and mbist_done rises 10,242 cycles after the start,
 10,248 cycles after mbist_en rises on an idle block (Katun-AOE Interface
 and Programming Model, section 9).

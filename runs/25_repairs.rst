@@ -257,3 +257,87 @@ scan inputs of m_axis_tdata registers were left to the other steps) and
 one slew step, and left no endpoint below 10 ps of hold. The stage took 9,322 s (run 23:
 9,022 s).
 
+
+8 Sign-off
+==========
+
+``signoff run signoff/katun_aoe.toml --record -j 8`` on the ECO database
+of run 25c ended SIGNOFF PASS with 28 checks in 36 min 44 s, beside
+``make signoff``'s views, and wrote runs/signoff.csv (commit e6a00fd, the
+release commit of release 1.4). ``make signoff NUM_CORES=8``, started at 1a8fd9f, went on from the ECO
+stage to the views, its sign-off run (SIGNOFF PASS with 29 checks, the
+lock and record checks among them, on the bench of 785ec3e and the record
+of e6a00fd) and every own check, and exited without an error after 5 h
+16 min in all. ``signoff run signoff/katun_aoe.toml --release -j 6`` at
+e6a00fd, beside it, ended SIGNOFF PASS with 29 checks in 41 min 40 s.
+The flow's inputs are the same at e6a00fd as at 1a8fd9f.
+
+The main figures are given below, against release 1.2 (run 23).
+
+================================ ==================== ====================
+Figure                           Release 1.2 (run 23) Release 1.4 (run 25c)
+================================ ==================== ====================
+Synthesized cells (sign-off)     47,355               49,407
+Placed cells, ECO database       54,734               56,690
+Setup, SS (func)                 +14.1 ps             +11.5 ps
+Hold, FF (every mode)            +14.0 ps             +10.4 ps
+Hold buffers (scan/macro/other)  3,897 (2,559/114/    3,831 (2,533/48/
+                                 1,224)               1,250)
+core_clk flops, SS mean          463.7 ps             441.4 ps
+core_clk flops, SS range         429.2-503.6 ps       415.2-485.9 ps
+Spread, SS                       74.4 ps              70.7 ps
+s2_entry arrival, SS             405.9 ps             332.5 ps
+Clock slew, TT                   48.8 ps              45.5 ps
+Worst output slew, 5 fF, SS      43.2 ps              42.2 ps
+ECO stage                        9,022 s              9,322 s
+ECO routes                       3,455 s and 5,089 s  5,344 s and 3,175 s
+IR at virus power, VDD / VSS     1.94% / 2.14%        2.12% / 2.24%
+Power, virus workload            53.9 mW              54.4 mW
+Wire                             524,357 um           539,676 um
+================================ ==================== ====================
+
+Setup at SS falls by 2.6 ps and stays positive. Its worst path runs from
+the prefix log macro's read data into the response register, an estimate
+through the macro's typical-only model. Hold at FF is +10.4 ps on a scan
+path between two m_axis_tdata registers, above the project's own 10 ps.
+The s2_entry registers now arrive 108.9 ps before the mean of the other
+registers, against 58 ps in release 1.2, so the sign-off's clock skew
+figure rose to 153.8 ps; the sign-off sets no bar on it, and the cause
+was not analysed. The timing, power and IR figures rest on the SRAMs'
+abstract, typical-only models and are estimates.
+
+The record run's verdict and lines of the own checks, from the logs of
+this run, with spacing and locations shortened::
+
+    SIGNOFF PASS katun_aoe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pass  setup/func/SS: 0.011502 ns (at least 0), u_log.u_log_prefix.u_macro/rdata_out[37] to response_data[49]_reg/D
+    pass  hold/func/FF: 0.010355 ns (at least 0), m_axis_tdata[3]_reg/QN to m_axis_tdata[12]_reg/SI
+    pass  drop/VSS: 2.2421 % (at most 2.4), 15.7 mV at clkbuf_leaf_2_clkbranch_core_centre_north
+    output slew at slow, 5 fF: 0 of 148 outputs above 320 ps, worst m_axis_tdata[98] rise 42.17 ps in the block
+    KATUN clocks slow     core_clk flops        12049   441.4   415.2   485.9
+    KATUN spares 508 cells in 35 clusters, 0.90% of 56700 cells
+    VSS  worst  19.62 mV  2.80% at 1.25 x power (15.70 mV 2.24% as solved) on clkbuf_leaf_2_clkbranch_core_centre_north
+    utilization 59.2% of the 15441 um2 free of macros and halos (9141 um2 of cells and taps; 58.5% without taps)
+    SLVT 6.73% (3817 of 56690 instances without taps, fill and decap), limit 35%
+    PASS scan_shift: 16 chains, core 0-14 802-803 flops, host 15 155 flops, 12189 of 12189 flops on chains, 5 inverting, 1059 shift cycles matched
+    PASS func SS: setup +11.5 ps in u_slice0 (estimate, through a macro), hold +29.4 ps in u_slice0
+    PASS func FF: setup +433.4 ps in u_slice0 (estimate, through a macro), hold +10.4 ps in u_slice0
+    own-faults: every fault caught
+
+The view read-back passed 8,057 of 8,057 items, own-faults caught 29 of 29
+cases with 8 controls passing, and flat timing of four copies equals the
+block in func and shift at SS and FF for hold and for setup at SS. The IR
+maps are ``runs/katun_aoe_ir_VDD_run25c.png`` and
+``runs/katun_aoe_ir_VSS_run25c.png``, and the routed picture
+``runs/katun_aoe_routed_run25c.png``.
+
+9 Not Done
+==========
+
+``make integration-figures`` was not run as one target: its port-slack
+script stops on run 25c's timing tables (no hold path of func FF starts or
+ends at m_axis_tready), and the other four scripts were run one at a time.
+The cause of the hold buffers against release 1.1 and of the earlier
+s2_entry clock was not analysed. No crosstalk analysis was made. The
+egress and host_clk x ranges and the clock nets with and without the
+spacing rule come from queries of the ECO database outside the flow.

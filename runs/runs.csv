@@ -76,3 +76,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25b_repairs_grt,2927a31,grt,-45.6,-3655.5,6.7,,,,retire queue of 12; tree repair left -32.3 ps (run 21: +11.1); global route repair -45.6 ps (run 21: +1.7); stopped in detailed route when the RTL changed
 25c_repairs_cts,3fc9224,cts,8.3,0.0,10.0,,,8098,8 scheduled slots and 4 in order; placement +18.3 ps with ideal clocks; utilization 51.9%; 49288 cells; SLVT 5.8% at placement
 25c_repairs_grt,3fc9224,grt,6.6,0.0,10.0,0,,,global route before its repair -42.6 ps (run 21: -55.8); detailed route started
+25c_repairs_route,1a8fd9f,route,,,,0,0,,detailed route of the current RTL from run 25c's global route: 4337 s; 538001 um of wire
+25c_repairs_eco,1a8fd9f,eco,6.6,0.0,10.4,,0,,ECO stage 9322 s (routes 5344 s with 2 stops and 3175 s); round 1 routed -5.5 ps; round 2 routed -4.2 ps before swaps; 2479 hold buffers in round 2
+25c_release,e6a00fd,signoff,11.5,0.0,10.4,,0,,release 1.4: record run SIGNOFF PASS 28 checks; make signoff exit without error in 5 h 16 min with SIGNOFF PASS 29 checks and every own check; release run SIGNOFF PASS 29 checks; spread 70.7 ps at SS; IR 2.66%/2.80% at 1.25x; 3831 hold buffers
