@@ -1099,7 +1099,7 @@ equals the block's (section 11).
 12 Open items and what was not checked
 ======================================
 
-Run 25c's sign-off failed no check. signoff/pending holds five rows of the
+Run 25c's sign-off failed no check. signoff/pending holds four rows of the
 project's own, outside the sign-off's keys, which are listed below with
 their state in run 25c.
 
@@ -1111,16 +1111,15 @@ egress_placement           still open. The egress stands in the east end,
 clock_spread               still open. The core_clk flops spread 70.7 ps at
                            SS on the extracted routes, against the goal of
                            60 ps and 74.4 ps in release 1.2 (section 2.1)
-hold_buffers_and_setup     concerns release 1.2. Run 25c holds 3,831 hold
-                           buffers, 2,479 of them from the ECO stage's
-                           second round, counted by
+hold_buffers_and_setup     still open. Run 25c holds 3,831 hold buffers
+                           against release 1.1's 3,807, 2,479 of them from
+                           the ECO stage's second round, counted by
                            scripts/hold_buffer_kinds.tcl, and signs off with
-                           +11.5 ps of setup at SS (section 11)
+                           +11.5 ps of setup at SS against +14.3 ps
+                           (section 11)
 retire_queue_places        still open. The retire queue holds 12 places
                            against the 13 that the Katun-AOE Specification
                            derives in section 3.7
-release_1_4_layout         run 25c lays the changed RTL out to the end, and
-                           its sign-off passes (section 1)
 ========================== ==================================================
 
 The comments of signoff/pending give the reason for the one mutant of 30 that
