@@ -233,7 +233,9 @@ empty HOME and environment and no locked folder beside it, at the CPU
 priority nice 10 beside a detailed route, it took 20 min 6 s and passed.
 At cea4478 (the release's RTL, bench and flow), the same way at normal
 priority beside a detailed route, it took 19 min 22 s, and every step
-passed (its exit code was not kept).
+passed (its exit code was not kept). At c77f0b3, the release's
+documents, the same way with nothing beside it, it took 16 min 47 s and
+exited 0.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 and the flow stages `make synth`, `make floorplan`, `make place`,
