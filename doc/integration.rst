@@ -1099,7 +1099,7 @@ equals the block's (section 11).
 12 Open items and what was not checked
 ======================================
 
-Run 25c's sign-off failed no check. signoff/pending holds four rows of the
+Run 25c's sign-off failed no check. signoff/pending holds six rows of the
 project's own, outside the sign-off's keys, which are listed below with
 their state in run 25c.
 
@@ -1120,6 +1120,12 @@ hold_buffers_and_setup     still open. Run 25c holds 3,831 hold buffers
 retire_queue_places        still open. The retire queue holds 12 places
                            against the 13 that the Katun-AOE Specification
                            derives in section 3.7
+port_slack_script          open. The port-slack script stops on run 25c's
+                           timing tables at m_axis_tready, so section 7.7
+                           keeps run 23's hold figure at that port
+egress_answer_in_flight    open. No bench case has the host's answer in
+                           flight when a single reset meets an open request;
+                           only the egress reset model checks it (section 3)
 ========================== ==================================================
 
 The comments of signoff/pending give the reason for the one mutant of 30 that

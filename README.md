@@ -122,9 +122,10 @@ one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
-Every check of release 1.4's sign-off and release runs (run 25c) passed. `signoff/pending` holds four rows of the project's own, with
+Every check of release 1.4's sign-off and release runs (run 25c) passed. `signoff/pending` holds six rows of the project's own, with
 keys without a colon: the egress placement, the clock spread, the hold
-buffers and setup against release 1.1, and the retire queue's places. The
+buffers and setup against release 1.1, the retire queue's places, the
+port-slack script and the egress race that no bench case reaches. The
 following are open.
 
 - The egress FIFO, the response builder and the host_clk registers stand
