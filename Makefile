@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/katun_aoe.toml
 JOBS    ?= 8
 
-.PHONY: test bench mutants function coverage model-test model early ci-flow clean
+.PHONY: test bench mutants function coverage model-test model ways early ci-flow clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -30,6 +30,12 @@ model-test:
 # Murphi models, outside CI
 model:
 	bash model/murphi/run.sh
+
+# The hot and new_contexts runs at three to six table ways, outside CI
+WAYS_OUT := build/ways
+
+ways:
+	bash scripts/table_ways.sh $(WAYS_OUT)
 
 # ----------------------------------------------------------------------------
 # Physical flow

@@ -59,6 +59,7 @@
       "+test=smoke",
       "+test=random",
       "+test=hot",
+      "+test=new_contexts",
       "+test=contexts",
       "+test=alternate",
       "+test=workload",

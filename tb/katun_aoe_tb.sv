@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module katun_aoe_tb;
+module katun_aoe_tb #(
+  parameter int TABLE_WAYS = 5
+);
 
   // ==========================================================================
   // Constants
@@ -43,8 +45,8 @@ module katun_aoe_tb;
   localparam int READY_SLACK   = 64;
   localparam int STALL_INTAKE  = 1024;
 
-  // Sustained patterns of the hot run on one counter, each measured over
-  // 20,000 cycles after 2,000 cycles of the same traffic
+  // Sustained patterns of the hot and new_contexts runs, each measured
+  // over 20,000 cycles after 2,000 cycles of the same traffic
   localparam int PATTERN_COUNTER = 333;
   localparam int PATTERN_WARM_UP = 2000;
   localparam int PATTERN_WINDOW  = 20000;
@@ -136,7 +138,9 @@ module katun_aoe_tb;
   wire          mbist_done;
   wire          mbist_fail;
 
-  katun_aoe dut (
+  katun_aoe #(
+    .TABLE_WAYS (TABLE_WAYS)
+  ) dut (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .core_rst_n    (core_rst_n),
@@ -1536,13 +1540,15 @@ module katun_aoe_tb;
     if (slow != "") fail($sformatf("beats and responses a cycle below %0.3f: %s", MIN_RATE, slow));
   endfunction
 
-  // One counter from several contexts in turn, with adds or with any
-  // operation, and the rest of the stream dropped after the window
-  task automatic hot_pattern(string name, int contexts, int stride, bit any_opcode);
+  // Several contexts in turn on counter 333 or on every counter in turn,
+  // with adds or with any operation, and the rest of the stream dropped
+  // after the window
+  task automatic sustained_pattern(string name, int contexts, int stride, bit any_opcode, bit all_counters = 1'b0);
     real events_per_cycle;
     real responses_per_cycle;
     for (int i = 0; i < PATTERN_WARM_UP + PATTERN_WINDOW + 400; i++)
-      send_event(any_opcode ? below(6) : ADD, PATTERN_COUNTER, stride * (i % contexts), operand());
+      send_event(any_opcode ? below(6) : ADD, all_counters ? i % COUNTERS : PATTERN_COUNTER,
+                 (stride * (i % contexts)) % 65536, operand());
     measure_rates(PATTERN_WARM_UP, PATTERN_WINDOW, events_per_cycle, responses_per_cycle);
     record_pattern(name, events_per_cycle, responses_per_cycle);
     clear_stimulus();
@@ -1562,11 +1568,29 @@ module katun_aoe_tb;
 
     // Contexts that come back near the entry age, and one new context in
     // every event
-    hot_pattern("hot_contexts32", 32, 1, 1'b0);
-    hot_pattern("hot_stride9_contexts32", 32, 9, 1'b0);
-    hot_pattern("hot_stride9_contexts1000", 1000, 9, 1'b0);
-    hot_pattern("hot_random_opcodes", 8, 1, 1'b1);
+    sustained_pattern("hot_contexts32", 32, 1, 1'b0);
+    sustained_pattern("hot_stride9_contexts32", 32, 9, 1'b0);
+    sustained_pattern("hot_stride9_contexts1000", 1000, 9, 1'b0);
+    sustained_pattern("hot_random_opcodes", 8, 1, 1'b1);
     send_read_back(PATTERN_COUNTER, 1, 5);
+    drain();
+    report_patterns();
+    finish_run();
+  endtask
+
+  // A new context in nearly every event, which makes S2 close a victim of
+  // its own in most cycles. The strides load the table sets unevenly (257
+  // sends 271 of every 300 events to four sets), and the last two patterns
+  // take the banks in turn.
+  task automatic run_new_contexts();
+    power_up();
+    sustained_pattern("new_contexts_stride257", 300, 257, 1'b0);
+    sustained_pattern("new_contexts_stride513", 1000, 513, 1'b0);
+    sustained_pattern("new_contexts_stride129", 300, 129, 1'b0);
+    sustained_pattern("new_contexts_random_opcodes", 1000, 7, 1'b1);
+    sustained_pattern("new_contexts_banks_in_turn", 300, 1, 1'b0, 1'b1);
+    sustained_pattern("new_contexts_stride257_banks_in_turn", 300, 257, 1'b0, 1'b1);
+    send_read_back(0, COUNTERS, 5);
     drain();
     report_patterns();
     finish_run();
@@ -2918,6 +2942,7 @@ module katun_aoe_tb;
       "config", "refuse":         limit_ns = 25_000;
       "contexts":                 limit_ns = 80_000;
       "hot":                      limit_ns = 160_000;
+      "new_contexts":             limit_ns = 240_000;
       "mbist":                    limit_ns = 60_000 * mbist_cases.size();
       "core_reset":               limit_ns = 100_000;
       "host_reset":               limit_ns = 150_000;
@@ -2935,6 +2960,7 @@ module katun_aoe_tb;
       "smoke":        run_smoke();
       "random":       run_random();
       "hot":          run_hot();
+      "new_contexts": run_new_contexts();
       "contexts":     run_contexts();
       "alternate":    run_alternate();
       "workload":     run_workload();
