@@ -361,6 +361,8 @@ these cases:
 - it is chosen as the victim of an allocation,
 - an event of the same context and counter but another opcode arrives,
 - it has expired by age,
+- under allocation pressure, it is the first open entry in a cycle in which
+  S2 allocates into a free way and no entry has expired,
 - a configuration barrier starts.
 
 The decision is always taken in S2. A closed entry takes no further hits, so
@@ -393,9 +395,31 @@ in nearly every cycle. S2 then closes a victim in most cycles, and an
 expired entry in a set that few events reach must wait for one of the
 others, which entries of lower sets would otherwise always take.
 
+Every entry takes one close cycle, however it closes. When nearly every
+event allocates, S2's victims and the expired entries therefore need the
+close port in every cycle between them. A cycle in which S2 allocates into a
+free way while no entry has expired leaves the port idle, and that close is
+missing later, when an expired entry in a set that few events reach becomes
+overdue and S2 stalls for it. The table therefore counts allocation
+pressure, and while the pressure is high such a cycle closes an entry early.
+The count and its use are as follows:
+
+- It rises by one for each event that S2 passes with a tag the table does
+  not hold, and falls by eight for each hit, for each event that reopens the
+  way of its tag and for each cycle without a beat in S2, within 0 to 127.
+- At 64 or more, an allocation into a free way, with no entry expired or
+  overdue, closes the open entry in the lowest set and way in the same
+  cycle, within the credit of the age close (section 3.7).
+
+Contexts that come back within the 32-cycle age hit before 64 allocations
+have passed, so their entries stay open, and a stream in which more than one
+event in nine finds its tag in the table keeps the count low. A gap of 16
+cycles in the stream brings the count back to zero.
+
 The overdue rule bounds the life of an expired entry when every cycle brings
-a victim. At 128 cycles it is late enough that ordinary traffic almost never
-reaches it before a victim or a free close cycle takes the entry.
+a victim. With the pressure close, the six patterns of the new_contexts run
+(section 9.2), in each of which S2 closes a victim of its own in most cycles,
+run at one event a cycle at every table size of section 3.11.
 
 A barrier ignores the age, so the open entries close in order of set. On an
 otherwise idle block, entries in different sets whose counters lie in
@@ -502,8 +526,8 @@ s_axis_tready    free log records are at least the    the ready register follows
 S2               retire-queue entries plus the close  every close finds a retire slot, and
                  register are below 12, and no entry  an expired entry closes in bounded
                  is overdue                           time (section 3.4)
-Age close        retire-queue entries plus the close  an expired entry can wait in the
-                 register are below 11                table, while S2 stalls on every beat
+Age close and    retire-queue entries plus the close  an expired entry can wait in the
+pressure close   register are below 11                table, while S2 stalls on every beat
                                                       once the places are taken
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
                  1 to 3 are below 8                   arrives at E + 2
@@ -624,6 +648,10 @@ three cycles) are the models' own.
      - Expired entries close in order of age, and overdue entries close
        first and stall S2 (section 3.4).
      - testbench only
+   * - No pressure close.
+     - Under allocation pressure, an allocation into a free way closes the
+       first open entry when none has expired (section 3.4).
+     - testbench only
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
      - testbench only
@@ -639,8 +667,9 @@ three cycles) are the models' own.
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
-early release of an emit slot, the age order and the overdue rule, the
-retire floor and the pass limit are therefore not model-checked. They are
+early release of an emit slot, the age order, the pressure close and the
+overdue rule, the retire floor and the pass limit are therefore not
+model-checked. They are
 covered only by the testbench runs of section 9.2. What the models leave
 out besides (refused events, opcode enables, the bank map, log capacity,
 s_axis_tready, the egress FIFO, resets, more than one set and the 32-cycle
@@ -1421,6 +1450,13 @@ hot           one context adds to one counter every cycle, closing by age
               operands: adds from contexts 0 to 31 in turn, from contexts 0,
               9, ..., 279 in turn and from contexts 0, 9, ..., 8,991 in turn,
               and a random opcode from contexts 0 to 7 in turn
+new_contexts  the sustained rate when nearly every event allocates a table
+              entry. Six patterns with random operands, in which beat n of
+              a pattern adds to counter 333 from context (n mod 300) x 257,
+              (n mod 1,000) x 513 or (n mod 300) x 129, modulo 65,536, sends a
+              random opcode to counter 333 from context (n mod 1,000) x 7, or
+              adds to counter n mod 2,048, which takes the banks in turn, from
+              context n mod 300 or (n mod 300) x 257
 contexts      64 contexts add to one counter. Then a probe event to counter 8
               while counter 0 in the same bank is updated every cycle, eight
               merging counters of one bank at one beat a cycle, and three to six
@@ -1491,12 +1527,14 @@ mbist         March C- on all ten macros under a changed configuration, with no
               ends with an access in the first cycle after s_axis_tready rises
 ============= =====================================================================
 
-The sustained runs (hot, contexts, alternate and workload) print
-``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted over
-4,096 core cycles of steady traffic with the host always ready. The four
-patterns of the hot run are each counted over 20,000 cycles after 2,000
-cycles of the same traffic, and the run prints the lowest. The limits
-hold the lowest of each to 0.999. The workload run is the power virus, and
+The sustained runs (hot, new_contexts, contexts, alternate and workload)
+print ``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted
+over 4,096 core cycles of steady traffic with the host always ready. The
+four patterns of the hot run on counter 333 and the six patterns of the
+new_contexts run are each counted over 20,000 cycles after 2,000 cycles of
+the same traffic. Each of these two runs prints the figures of every
+pattern and, as its own figures, the lowest of them. The limits hold the
+lowest of each to 0.999. The workload run is the power virus, and
 its activity is the stimulus for the IR analysis.
 
 In the bench run recorded in runs/ (``signoff run --only lock,design,bench``),

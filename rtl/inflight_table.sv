@@ -229,6 +229,7 @@ module inflight_table
   logic [ENTRIES-1:0] aged_64;
   logic [ENTRIES-1:0] aged_96;
   logic [ENTRIES-1:0] aged_oldest;
+  logic [ENTRIES-1:0] spare;
   logic [ENTRIES-1:0] overdue;
   logic [ENTRIES-1:0] aged_first;
   logic [ENTRIES-1:0] overdue_first;
@@ -241,6 +242,8 @@ module inflight_table
   logic               close_any;
   logic               close_s2;
   logic               close_aged;
+  logic               spare_ready;
+  logic               close_spare;
   logic [2:0]            close_set;
   logic [TABLE_WAYS-1:0] close_ways;
 
@@ -258,9 +261,31 @@ module inflight_table
     end
   end
 
-  assign aged_oldest   = |aged_96 ? aged_96 : |aged_64 ? aged_64 : aged;
+  assign aged_oldest   = |aged_96 ? aged_96 : |aged_64 ? aged_64 : |aged ? aged : spare;
   assign aged_first    = aged_oldest & (~aged_oldest + ENTRIES'(1));
   assign overdue_first = overdue & (~overdue + ENTRIES'(1));
+
+  // Allocation pressure. New tags count up by one, and hits, reopened tags
+  // and cycles without a beat in S2 count down by eight, so the count passes
+  // half scale only in a stream without gaps in which few tags come back.
+  logic [6:0] pressure;
+  logic       pressure_down;
+  logic       crowded;
+
+  assign pressure_down = !s2_valid || (out_valid && table_event && (hit || reopen));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pressure <= '0;
+    end else if (pressure_down) begin
+      pressure <= (pressure >= 7'd8) ? pressure - 7'd8 : '0;
+    end else if (out_valid && table_event && pressure != '1) begin
+      pressure <= pressure + 7'd1;
+    end
+  end
+
+  assign crowded = pressure[6];
+  assign spare   = entry_valid & {ENTRIES{crowded}};
 
   logic c_valid;
 
@@ -277,6 +302,11 @@ module inflight_table
   assign close_any  = need_close || pseudo;
   assign close_s2   = !stall && close_any;
   assign close_aged = aged_ready && !close_any;
+
+  // Under allocation pressure every close cycle is needed, so an allocation
+  // into a free way, with nothing expired, closes the first open entry
+  assign spare_ready = aged_credit && !overdue_any && !(|aged) && crowded && |entry_valid;
+  assign close_spare = spare_ready && allocate && !need_close;
 
   always_comb begin
     close_set  = '0;
@@ -362,7 +392,7 @@ module inflight_table
   logic [2:0]            c_opcode;
   logic                  c_load;
 
-  assign c_load = close_overdue || aged_ready || (close_credit && close_any);
+  assign c_load = close_overdue || aged_ready || close_spare || (close_credit && close_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -455,7 +485,7 @@ module inflight_table
       logic [6:0]  tail_q;
 
       assign allocate_here = allocate_advance && set == 3'(s) && way_allocate[w];
-      assign close_here    = (close_overdue || close_aged) && close_first[s*TABLE_WAYS + w];
+      assign close_here    = (close_overdue || close_aged || close_spare) && close_first[s*TABLE_WAYS + w];
       assign write_here    = s3_table && s3_entry == {3'(s), WAY_BITS'(w)};
 
       // The stamp matches the free-running count every AGE_LIMIT cycles.
