@@ -31,7 +31,7 @@ model-test:
 model:
 	bash model/murphi/run.sh
 
-# The hot and new_contexts runs at three to six table ways, outside CI
+# The hot run at three to six table ways, outside CI
 WAYS_OUT := build/ways
 
 ways:

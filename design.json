@@ -59,7 +59,6 @@
       "+test=smoke",
       "+test=random",
       "+test=hot",
-      "+test=new_contexts",
       "+test=contexts",
       "+test=alternate",
       "+test=workload",

@@ -417,7 +417,7 @@ event in nine finds its tag in the table keeps the count low. A gap of 16
 cycles in the stream brings the count back to zero.
 
 The overdue rule bounds the life of an expired entry when every cycle brings
-a victim. With the pressure close, the six patterns of the new_contexts run
+a victim. With the pressure close, the six new-context patterns of the hot run
 (section 9.2), in each of which S2 closes a victim of its own in most cycles,
 run at one event a cycle at every table size of section 3.11.
 
@@ -1449,10 +1449,9 @@ hot           one context adds to one counter every cycle, closing by age
               acceptance. Then four patterns to counter 333 with random
               operands: adds from contexts 0 to 31 in turn, from contexts 0,
               9, ..., 279 in turn and from contexts 0, 9, ..., 8,991 in turn,
-              and a random opcode from contexts 0 to 7 in turn
-new_contexts  the sustained rate when nearly every event allocates a table
-              entry. Six patterns with random operands, in which beat n of
-              a pattern adds to counter 333 from context (n mod 300) x 257,
+              and a random opcode from contexts 0 to 7 in turn. Last come six
+              patterns in which nearly every event allocates a table entry:
+              beat n adds to counter 333 from context (n mod 300) x 257,
               (n mod 1,000) x 513 or (n mod 300) x 129, modulo 65,536, sends a
               random opcode to counter 333 from context (n mod 1,000) x 7, or
               adds to counter n mod 2,048, which takes the banks in turn, from
@@ -1527,14 +1526,13 @@ mbist         March C- on all ten macros under a changed configuration, with no
               ends with an access in the first cycle after s_axis_tready rises
 ============= =====================================================================
 
-The sustained runs (hot, new_contexts, contexts, alternate and workload)
-print ``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted
-over 4,096 core cycles of steady traffic with the host always ready. The
-four patterns of the hot run on counter 333 and the six patterns of the
-new_contexts run are each counted over 20,000 cycles after 2,000 cycles of
-the same traffic. Each of these two runs prints the figures of every
-pattern and, as its own figures, the lowest of them. The limits hold the
-lowest of each to 0.999. The workload run is the power virus, and
+The sustained runs (hot, contexts, alternate and workload) print
+``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted over
+4,096 core cycles of steady traffic with the host always ready. The ten
+patterns of the hot run are each counted over 20,000 cycles after 2,000
+cycles of the same traffic, and the run prints the figures of every pattern
+and, as its own, the lowest of them. The limits hold the lowest of each to
+0.999. The workload run is the power virus, and
 its activity is the stimulus for the IR analysis.
 
 In the bench run recorded in runs/ (``signoff run --only lock,design,bench``),

@@ -10,7 +10,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$(mkdir -p "${1:-$ROOT/build/ways}" && cd "${1:-$ROOT/build/ways}" && pwd)
 WAYS=${WAYS:-"3 4 5 6"}
-RUNS=${RUNS:-"hot new_contexts"}
+RUNS=${RUNS:-"hot"}
 JOBS=4
 BUILD_SECONDS=1800
 RUN_SECONDS=900
@@ -55,18 +55,27 @@ throttle() {
     while (( $(jobs -rp | wc -l) >= JOBS )); do wait -n; done
 }
 
+# The bench instantiates the top level with its defaults, so each build
+# compiles a copy of the top level whose TABLE_WAYS default is changed
 build() {
     local dir=$OUT/$1
+    local top=$dir/katun_aoe.sv
+    local files=()
     rm -rf "$dir"
     mkdir -p "$dir"
+    sed -E "s/(parameter int TABLE_WAYS = )[0-9]+/\\1$1/" "$ROOT/rtl/katun_aoe.sv" > "$top"
+    for file in "${DESIGN_FILES[@]}"; do
+        [[ $file == rtl/katun_aoe.sv ]] && files+=("$top") || files+=("$ROOT/$file")
+    done
     {
+        grep -q "parameter int TABLE_WAYS = $1\$" "$top" &&
         timeout "$BUILD_SECONDS" verilator --timing --timescale "$TIMESCALE" \
             -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
             -DFUNCTIONAL -DUNIT_DELAY= \
             --Mdir "$dir/obj" --cc --main --exe --prefix Vbench --top-module "$BENCH_TOP" -o bench \
             --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-            -GTABLE_WAYS="$1" -I"$ROOT/tb" -I"$ROOT/rtl" -I"$ROOT" \
-            "$MODELS" "${DESIGN_FILES[@]/#/$ROOT/}" "${BENCH_FILES[@]/#/$ROOT/}" &&
+            -I"$ROOT/tb" -I"$ROOT/rtl" -I"$ROOT" \
+            "$MODELS" "${files[@]}" "${BENCH_FILES[@]/#/$ROOT/}" &&
         timeout "$BUILD_SECONDS" make -s -C "$dir/obj" -f Vbench.mk -j 1 \
             OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
     } > "$dir/build.log" 2>&1

@@ -4,9 +4,7 @@
 
 `timescale 1ns/1ps
 
-module katun_aoe_tb #(
-  parameter int TABLE_WAYS = 5
-);
+module katun_aoe_tb;
 
   // ==========================================================================
   // Constants
@@ -45,8 +43,8 @@ module katun_aoe_tb #(
   localparam int READY_SLACK   = 64;
   localparam int STALL_INTAKE  = 1024;
 
-  // Sustained patterns of the hot and new_contexts runs, each measured
-  // over 20,000 cycles after 2,000 cycles of the same traffic
+  // Sustained patterns of the hot run, each measured over 20,000 cycles
+  // after 2,000 cycles of the same traffic
   localparam int PATTERN_COUNTER = 333;
   localparam int PATTERN_WARM_UP = 2000;
   localparam int PATTERN_WINDOW  = 20000;
@@ -138,9 +136,7 @@ module katun_aoe_tb #(
   wire          mbist_done;
   wire          mbist_fail;
 
-  katun_aoe #(
-    .TABLE_WAYS (TABLE_WAYS)
-  ) dut (
+  katun_aoe dut (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .core_rst_n    (core_rst_n),
@@ -1574,16 +1570,11 @@ module katun_aoe_tb #(
     sustained_pattern("hot_random_opcodes", 8, 1, 1'b1);
     send_read_back(PATTERN_COUNTER, 1, 5);
     drain();
-    report_patterns();
-    finish_run();
-  endtask
 
-  // A new context in nearly every event, which makes S2 close a victim of
-  // its own in most cycles. The strides load the table sets unevenly (257
-  // sends 271 of every 300 events to four sets), and the last two patterns
-  // take the banks in turn.
-  task automatic run_new_contexts();
-    power_up();
+    // A new context in nearly every event, which makes S2 close a victim of
+    // its own in most cycles. The strides load the table sets unevenly (257
+    // sends 271 of every 300 events to four sets), and the last two patterns
+    // take the banks in turn.
     sustained_pattern("new_contexts_stride257", 300, 257, 1'b0);
     sustained_pattern("new_contexts_stride513", 1000, 513, 1'b0);
     sustained_pattern("new_contexts_stride129", 300, 129, 1'b0);
@@ -2941,8 +2932,7 @@ module katun_aoe_tb #(
       "smoke":                    limit_ns = 20_000;
       "config", "refuse":         limit_ns = 25_000;
       "contexts":                 limit_ns = 80_000;
-      "hot":                      limit_ns = 160_000;
-      "new_contexts":             limit_ns = 240_000;
+      "hot":                      limit_ns = 340_000;
       "mbist":                    limit_ns = 60_000 * mbist_cases.size();
       "core_reset":               limit_ns = 100_000;
       "host_reset":               limit_ns = 150_000;
@@ -2960,7 +2950,6 @@ module katun_aoe_tb #(
       "smoke":        run_smoke();
       "random":       run_random();
       "hot":          run_hot();
-      "new_contexts": run_new_contexts();
       "contexts":     run_contexts();
       "alternate":    run_alternate();
       "workload":     run_workload();
