@@ -31,7 +31,7 @@ model-test:
 model:
 	bash model/murphi/run.sh
 
-# The hot run at three to six table ways, outside CI
+# The hot run at three to six table ways
 WAYS_OUT := build/ways
 
 ways:
@@ -56,10 +56,11 @@ early: place
 
 ci-flow: early
 
-# The function checks and the flow through placement run side by side.
+# The function checks, the hot run at three to six table ways and the flow
+# through placement run side by side.
 test:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory -j 2 function ci-flow JOBS=6 NUM_CORES=8
+	$(MAKE) --no-print-directory -j 3 function ways ci-flow JOBS=6 NUM_CORES=8
 
 # ----------------------------------------------------------------------------
 # Full sign-off

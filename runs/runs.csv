@@ -79,3 +79,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25c_repairs_route,1a8fd9f,route,,,,0,0,,detailed route of the current RTL from run 25c's global route: 4337 s; 538001 um of wire
 25c_repairs_eco,1a8fd9f,eco,6.6,0.0,10.4,,0,,ECO stage 9322 s (routes 5344 s with 2 stops and 3175 s); round 1 routed -5.5 ps; round 2 routed -4.2 ps before swaps; 2479 hold buffers in round 2
 25c_release,e6a00fd,signoff,11.5,0.0,10.4,,0,,release 1.4: record run SIGNOFF PASS 28 checks; make signoff exit without error in 5 h 16 min with SIGNOFF PASS 29 checks and every own check; release run SIGNOFF PASS 29 checks; spread 70.7 ps at SS; IR 2.66%/2.80% at 1.25x; 3831 hold buffers
+26_place,d05de23,place,12.9,0.0,-12.5,,,8012,pressure close of the table; func at SS with ideal clocks; utilization 51.9%; 49356 cells from synthesis (run 25c: 49417 and +18.3 ps)
+26_cts,d05de23,cts,-10.5,-219.9,9.9,,,,tree before its repair -191.7 ps at m_axis_tdata registers (largest setup skew 302.5 ps, s3_table to the combiner's clock gate); repair left -9.8 ps at m_axis_tdata[94]; 1219 hold buffers (run 25c: +8.3 ps)
+26_grt,d05de23,grt,11.6,0.0,8.5,0,,,global route before its repair -64.8 ps (run 25c: -42.6); repaired +11.6 ps and hold +8.5 ps (run 25c: +6.6 and +10.0); 651981 um; detailed route started

@@ -11,6 +11,7 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$(mkdir -p "${1:-$ROOT/build/ways}" && cd "${1:-$ROOT/build/ways}" && pwd)
 WAYS=${WAYS:-"3 4 5 6"}
 RUNS=${RUNS:-"hot"}
+SUSTAINED="hot contexts alternate workload"
 JOBS=4
 BUILD_SECONDS=1800
 RUN_SECONDS=900
@@ -123,7 +124,8 @@ for ways in $WAYS; do
     for test in $RUNS; do
         log=$dir/run.test=$test.log
         code=$(cat "$log.status")
-        if ! grep -q '^FIGURE events_per_cycle ' "$log" || ! grep -q '^FIGURE responses_per_cycle ' "$log"; then
+        if [[ " $SUSTAINED " == *" $test "* ]] &&
+           { ! grep -q '^FIGURE events_per_cycle ' "$log" || ! grep -q '^FIGURE responses_per_cycle ' "$log"; }; then
             echo "TABLE_WAYS $ways, $test: no FIGURE line, see $log"
             status=1
         fi

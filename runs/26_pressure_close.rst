@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------------
+.. 26_pressure_close.rst  Pressure close of the table, and its layout
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run 26: Pressure Close of the Table and Its Layout
+==================================================
+
+1 Commands
+==========
+
+On 2026-12-25, in /work/main with the build folder of run 25c and eight
+threads for the flow:
+
+- The bench runs on the RTL of release 1.4 (3fc9224) with the six new
+  patterns, built outside the sign-off with the sign-off's Verilator
+  command at 3 to 6 ways (``make ways`` at 3ab334b), to show them failing.
+- ``python3 model/close_port.py`` with and without ``--pressure`` and
+  ``--sweep``, the cycle model of the close port used to find the cause and
+  to choose the repair.
+- All twelve bench runs at 5 and 3 ways on the repaired RTL (52ec4d3),
+  built the same way outside the sign-off.
+- ``make function JOBS=6`` at d05de23, and ``make ways`` with all twelve
+  runs at 3, 4, 5 and 6 ways on the same RTL and bench.
+- ``make signoff NUM_CORES=8`` from synthesis at the flow inputs of
+  d05de23 (run 26). A first start at 52ec4d3 was stopped in global
+  placement, because that commit's design.json listed a thirteenth bench
+  run, which the sign-off's design check refuses, and design.json is an
+  input of synthesis.
+
+2 Cause
+=======
+
+Every entry takes exactly one cycle of the close port, whether it closes as
+a victim, on another opcode, by age, by the barrier or as overdue. When a
+new context arrives with nearly every event, the table allocates once a
+cycle and therefore needs the port in every cycle. S2 takes it for its own
+victims, and an expired entry can close only in a cycle in which S2 needs
+none, which is a cycle in which S2 allocates into a free way. If no entry
+has expired in such a cycle, the port stays idle and the close is lost for
+good. The table then holds one entry more than the port can clear, an
+expired entry in a set that few events reach becomes overdue, and S2 stalls
+for it. In the cycle model the count of stall cycles equals the count of
+idle port cycles in every pattern, as it must.
+
+The age order of release 1.4 chose which expired entry took a free cycle,
+but it added no free cycle. A later overdue age only moves the loss (the
+model gave 0.988 for the second pattern with the overdue age at 448
+cycles), and a second close port does not fit the outline fixed at RTL
+freeze.
+
+3 Repair
+========
+
+A close cycle is used in every cycle in which S2 allocates into a free way,
+while the stream is one of new tags. The table counts allocation pressure:
+new tags count up by one, hits, reopened tags and cycles without a beat in
+S2 count down by eight, and the count stays within 0 to 127. From 64 on,
+an allocation into a free way with no entry expired or overdue closes the
+first open entry (lowest set, then lowest way) in the same cycle, within
+the age close's credit (Specification, sections 3.4 and 3.7).
+
+The count keeps merging entries open. Contexts that come back within the
+32-cycle age hit before 64 allocations have passed, and a stream in which
+more than one event in nine finds its tag keeps the count low. The rules of
+the count were found in this order:
+
+- Without a count, every allocation into a free way closed an entry, and
+  one counter updated from 32 contexts in turn lost all its merges in the
+  model, because each early close made the next allocation a free one.
+- A count that ignored gaps stayed high after a drain. The config run's
+  eight events in eight sets, which a barrier must close in set order,
+  then closed one another early, and the contexts run's pass-limit rounds
+  closed entries out of the order that the bench derives from the opcode
+  changes.
+- Counting gaps down by one left the pass-limit rounds failing, since a
+  drain did not clear the count. Counting them down by eight passed them,
+  but a reopened tag still counted up, and in the bank-rotation case, where
+  every event reopens the way of its tag, the probe was closed early and
+  answered after 19 cycles instead of 50.
+- Counting reopened tags down by eight, as hits, passed every run.
+
+4 Results
+=========
+
+The six patterns of the hot run, events a cycle, each measured over 20,000
+cycles after 2,000 (responses per cycle within 0.0007 of these):
+
+============================ ====== ====== ====== ====== ====== ======
+Build                        Pat. 1 Pat. 2 Pat. 3 Pat. 4 Pat. 5 Pat. 6
+============================ ====== ====== ====== ====== ====== ======
+3fc9224, 3 ways              0.9616 0.9780 0.9616 0.9980 0.9971 0.9884
+3fc9224, 4 ways              0.9525 0.9722 0.9616 1.0000 0.9960 0.9861
+3fc9224, 5 ways              0.9590 0.9685 0.9616 1.0000 0.9968 0.9911
+3fc9224, 6 ways              0.9712 0.9649 0.9712 1.0000 0.9980 0.9941
+52ec4d3, 3 and 5 ways        1.0000 1.0000 1.0000 1.0000 1.0000 1.0000
+============================ ====== ====== ====== ====== ====== ======
+
+The cycle model gives the same figures for 3fc9224 to the fourth decimal,
+except 0.9526 for the first pattern at 4 ways. With the pressure close it
+gives 1.0000 for all six patterns at 3 to 6 ways, and over a sweep of 504
+streams (contexts n mod 40 to 3,000 with six strides, on one counter, on the
+counters in turn or on random counters, at 3 to 6 ways) its lowest figure is
+0.9999. Without the pressure close 126 of the 504 fall below 0.999, down to
+0.9428. The model leaves out the retire side beyond the credit, so it is a
+guide, not a measurement.
+
+On the repaired RTL every other bench run passes at 5 and 3 ways with its
+figures unchanged, the hot run's other patterns among them (lowest 0.9999,
+random opcodes from contexts 0 to 7) and the contexts run's probes (bank
+rotations answered after 18 and 146 cycles, most passes of an oldest entry
+4). Synthesis gives 49,356 cells and 13,171.1 um2 (13,167.4 um2 in run
+25c), and the cells take 51.9% of the free area on the fixed outline.
+
+With the pressure close counting gaps down by one, the memory-test run at
+3 ways once hung in the case that stalls the host before raising mbist_en:
+the bench waits for 64 beats to be taken, and the block, its retire queue
+and table full, took fewer. The final rule does not show it, and the bench
+passes at 3 to 6 ways, but the case leaves little margin at 3 ways.
+
+``make function JOBS=6`` at d05de23: lock, design 14 of 14, bench 16 of 16,
+coverage 99.72% of lines and 99.34% of branches, mutants 29 of 30 and 20 of
+20 in control, with the same survivor as release 1.4 (the egress FIFO's
+write ready with its core-reset term stuck at 1). ``make ways`` with all
+twelve runs passes every run at 3, 4, 5 and 6 ways, with the hot run's
+lowest figure 0.9999 and the six new patterns at 1.0000 at each size.
+
+5 Layout
+========
+
+Run 26 is ``make signoff NUM_CORES=8`` from synthesis on the build folder
+of run 25c, whose stages the new RTL invalidates. The flow's settings are
+those of release 1.4.
+
+=========================== ============ ============
+Stage                       Run 25c      Run 26
+=========================== ============ ============
+Cells from synthesis        49,417       49,356
+Utilization at placement    51.9%        51.9%
+Placement, setup at SS      +18.3 ps     +12.9 ps
+Tree, repaired setup        +8.3 ps      -10.5 ps
+Tree, repaired hold         +10.0 ps     +9.9 ps
+Global route, before repair -42.6 ps     -64.8 ps
+Global route, repaired      +6.6 ps      +11.6 ps
+Global route, hold          +10.0 ps     +8.5 ps
+Global route, overflow      0            0
+=========================== ============ ============
+
+The tree's worst paths before its repair ended at the m_axis_tdata
+registers (-191.7 ps), and its repair left -9.8 ps at m_axis_tdata[94].
+The largest setup skew was 302.5 ps, from s3_table to the combiner's
+clock gate, as in run 25b. The global route's repair recovered the
+setup, so the detailed route was started at 08:18.

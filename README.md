@@ -13,8 +13,25 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Routed layout of release 1.4, run 25c](runs/katun_aoe_routed_run25c.png)
 
-**Status: release 1.4 is signed off (SIGNOFF PASS, commit e6a00fd, run
-25c).** It is release 1.2's RTL with three changes, laid out anew by
+**Status: the RTL on main, from commit 52ec4d3, is not signed off. Its
+layout, run 26, was started and has not finished (see Open items).
+Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed off for
+its RTL, commit 3fc9224.**
+
+The RTL on main adds one change to release 1.4, the pressure close of the
+in-flight table (Katun-AOE Specification, section 3.4). Every table entry
+takes one cycle of the close port, so a stream in which nearly every event
+brings a new context needs the port in every cycle. Release 1.4 left the
+port idle when S2 allocated into a free way while no entry had expired,
+and the missing close later stalled S2 for an overdue entry, down to 0.959
+events a cycle. The table now counts allocation pressure, and under
+pressure such an allocation closes the first open entry early. The six
+new-context patterns of the hot run run at 1.0000 events a cycle at 3, 4,
+5 and 6 ways, where they fell to 0.9525 before, and the other bench figures
+are unchanged (`make function JOBS=6` and `make ways` at d05de23;
+`runs/26_pressure_close.rst`).
+
+Release 1.4 is release 1.2's RTL with three changes, laid out anew by
 release 1.2's flow on the outline fixed at RTL freeze. The host may raise mbist_en under traffic,
 and the block drains before the memory test takes the macros (Katun-AOE
 Interface and Programming Model, section 9). A host reset of any width,
@@ -79,7 +96,14 @@ with its reason in its commit, and release 1.4 is built from commit
 
 ## Targets and results
 
-The table is release 1.4's. Every figure is from run 25c
+The table below is release 1.4's, and it stays the block's signed-off
+record until run 26 is signed off. On the RTL of main the bench's throughput
+figure is 0.9999 (random opcodes from contexts 0 to 7), with the six
+new-context patterns at 1.0000. Synthesis gives 49,356 cells, and the cells
+take 51.9% of the free area at placement, with +12.9 ps of setup at SS and
+ideal clocks (run 26, against +18.3 ps in run 25c).
+
+Every figure is from run 25c
 (`runs/25_repairs.rst`): the sign-off run `signoff run
 signoff/katun_aoe.toml --record` on its ECO database, whose figures are
 commit e6a00fd, and the project's own checks in its `make signoff`.
@@ -122,11 +146,33 @@ one colour scale from 0 to 3% of the supply.
 
 ## Open items
 
-Every check of release 1.4's sign-off and release runs (run 25c) passed. `signoff/pending` holds six rows of the project's own, with
-keys without a colon: the egress placement, the clock spread, the hold
-buffers and setup against release 1.1, the retire queue's places, the
-port-slack script and the egress race that no bench case reaches. The
-following are open.
+Every check of release 1.4's sign-off and release runs (run 25c) passed.
+`signoff/pending` holds seven rows of the project's own, with keys without
+a colon: the layout of the RTL on main, the egress placement, the clock
+spread, the hold buffers and setup against release 1.1, the retire queue's
+places, the port-slack script and the egress race that no bench case
+reaches. The following are open.
+
+- The RTL on main (pressure close, from 52ec4d3) has no signed-off layout.
+  Run 26, `make signoff NUM_CORES=8` from synthesis at the flow inputs of
+  d05de23, placed at 51.9% with +12.9 ps of setup at SS, left -10.5 ps
+  after the tree's repair and +11.6 ps of setup and +8.5 ps of hold after
+  the global route's repair, with no overflow
+  (`runs/26_pressure_close.rst`). Its detailed route was running when
+  this was written.
+- The pressure close closes an entry that has not expired, the open entry
+  in the lowest set and way, whenever S2 allocates into a free way under
+  pressure with nothing expired. In a stream of new tags, entries in low
+  sets therefore live shorter, and a tag that comes back in a stream where
+  fewer than one event in nine finds its tag can lose merges. The
+  thresholds (64 of 127, eight down per hit, reopened tag or gap) were
+  chosen with the cycle model `model/close_port.py` and the bench, not
+  proven, and the rule is not in the Murphi models. The hot run's other
+  patterns and the contexts run's figures are unchanged.
+- In the memory-test run at 3 ways, the case that stalls the host before
+  raising mbist_en waits for 64 beats to be taken. An intermediate form of
+  the pressure count took fewer and hung there. The final form passes at
+  3 to 6 ways, but the case has little margin at 3 ways.
 
 - The egress FIFO, the response builder and the host_clk registers stand
   in the east end, not under the egress pins (row DR-34), so host_clk is
@@ -219,7 +265,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`), and, side by
-side, the flow through placement with its checks (constraints in every
+side, the hot run at 3, 4, 5 and 6 table ways (`make ways`, which builds
+the bench with a copy of the top level whose TABLE_WAYS default is
+changed; `RUNS="..." make ways` runs other runs too) and the flow through
+placement with its checks (constraints in every
 mode, placement, power grid, the supply pins of every instance, floorplan
 and scan targets) and
 `signoff run --early` on the placed database. A run on a clean clone with
@@ -239,6 +288,7 @@ documents, the same way with nothing beside it, it took 16 min 47 s and
 exited 0.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
+`python3 model/close_port.py` (the cycle model of the table's close port),
 and the flow stages `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route` and `make final` (to GDS), each redone
 only when the content of its inputs changed. `make eco` repairs the routed
