@@ -648,10 +648,11 @@ three cycles) are the models' own.
      - Expired entries close in order of age, and overdue entries close
        first and stall S2 (section 3.4).
      - testbench only
-   * - No pressure close.
+   * - An age close may take any open entry in any cycle.
      - Under allocation pressure, an allocation into a free way closes the
        first open entry when none has expired (section 3.4).
-     - testbench only
+     - The close is one of the model's age closes, so its effect on order
+       and data is checked; the pressure count is testbench only.
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
      - testbench only
@@ -667,7 +668,7 @@ three cycles) are the models' own.
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
-early release of an emit slot, the age order, the pressure close and the
+early release of an emit slot, the age order, the pressure count and the
 overdue rule, the retire floor and the pass limit are therefore not
 model-checked. They are
 covered only by the testbench runs of section 9.2. What the models leave

@@ -167,8 +167,10 @@ reaches. The following are open.
   fewer than one event in nine finds its tag can lose merges. The
   thresholds (64 of 127, eight down per hit, reopened tag or gap) were
   chosen with the cycle model `model/close_port.py` and the bench, not
-  proven, and the rule is not in the Murphi models. The hot run's other
-  patterns and the contexts run's figures are unchanged.
+  proven. The Murphi pipeline model's age close may take any open entry in
+  any cycle, so an early close is among the closes it checks at its size,
+  but the count is not in the models. The hot run's other patterns and
+  the contexts run's figures are unchanged.
 - In the memory-test run at 3 ways, the case that stalls the host before
   raising mbist_en waits for 64 beats to be taken. An intermediate form of
   the pressure count took fewer and hung there. The final form passes at
