@@ -652,7 +652,8 @@ three cycles) are the models' own.
      - Under allocation pressure, an allocation into a free way closes the
        first open entry when none has expired (section 3.4).
      - The close is one of the model's age closes, so its effect on order
-       and data is checked; the pressure count is testbench only.
+       and data is checked at the model's size; the pressure count is
+       testbench only.
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
      - testbench only

@@ -150,4 +150,8 @@ The tree's worst paths before its repair ended at the m_axis_tdata
 registers (-191.7 ps), and its repair left -9.8 ps at m_axis_tdata[94].
 The largest setup skew was 302.5 ps, from s3_table to the combiner's
 clock gate, as in run 25b. The global route's repair recovered the
-setup, so the detailed route was started at 08:18.
+setup, so the detailed route was started. It ended with no violation in
+3,464 s and 543,182 um of wire (run 25c: 4,337 s and 538,001 um). The ECO
+stage's first session found -50.2 ps of setup on the routed database and
+left +10.7 ps of setup and +10.0 ps of hold after its repair, before its
+first route.
