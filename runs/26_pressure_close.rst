@@ -152,6 +152,25 @@ The largest setup skew was 302.5 ps, from s3_table to the combiner's
 clock gate, as in run 25b. The global route's repair recovered the
 setup, so the detailed route was started. It ended with no violation in
 3,464 s and 543,182 um of wire (run 25c: 4,337 s and 538,001 um). The ECO
-stage's first session found -50.2 ps of setup on the routed database and
-left +10.7 ps of setup and +10.0 ps of hold after its repair, before its
-first route.
+stage then ran in 6,688 s (run 25c: 9,322 s). Its timing, from the flow's
+own reports at SS for setup and FF for hold, is given below.
+
+=============================== ============ ============
+Step of the ECO stage           Setup        Hold
+=============================== ============ ============
+Routed database                 -50.2 ps     +1.1 ps
+Round 1, repaired               +10.7 ps     +10.0 ps
+Round 1, routed and extracted   -79.7 ps     +8.4 ps
+Round 1, swapped                +5.4 ps      +7.0 ps
+Round 2, hold repaired          +5.4 ps      +16.0 ps
+Round 2, routed and extracted   +5.5 ps      +14.4 ps
+Round 2, swapped                +10.6 ps     +11.0 ps
+Finish                          +10.6 ps     +12.6 ps
+=============================== ============ ============
+
+Round 1's route took 3,618 s with one stop on a pin without access, and
+round 2's 2,540 s with none. Round 2 added 2,623 cells, most of them hold
+buffers. ``make signoff`` then wrote the views and started its sign-off
+run, and ``signoff run signoff/katun_aoe.toml --record -j 6 --out
+build/signoff/record`` was started beside it, because the full run's record
+check compares with run 25c's figures until run 26's are recorded.

@@ -14,7 +14,8 @@ strip between the match-action pipeline (north) and the host DMA engine
 ![Routed layout of release 1.4, run 25c](runs/katun_aoe_routed_run25c.png)
 
 **Status: the RTL on main, from commit 52ec4d3, is not signed off. Its
-layout, run 26, was started and has not finished (see Open items).
+layout, run 26, has reached the end of the ECO stage, and its sign-off is
+not finished (see Open items).
 Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed off for
 its RTL, commit 3fc9224.**
 
@@ -158,8 +159,10 @@ reaches. The following are open.
   d05de23, placed at 51.9% with +12.9 ps of setup at SS, left -10.5 ps
   after the tree's repair and +11.6 ps of setup and +8.5 ps of hold after
   the global route's repair, with no overflow
-  (`runs/26_pressure_close.rst`). Its detailed route was running when
-  this was written.
+  (`runs/26_pressure_close.rst`). The detailed route ended with no
+  violation in 3,464 s, and the ECO stage in 6,688 s with +10.6 ps of
+  setup at SS and +12.6 ps of hold at FF in the flow's own timing. The
+  sign-off runs on its ECO database were running when this was written.
 - The pressure close closes an entry that has not expired, the open entry
   in the lowest set and way, whenever S2 allocates into a free way under
   pressure with nothing expired. In a stream of new tags, entries in low
