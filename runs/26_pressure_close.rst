@@ -169,8 +169,55 @@ Finish                          +10.6 ps     +12.6 ps
 =============================== ============ ============
 
 Round 1's route took 3,618 s with one stop on a pin without access, and
-round 2's 2,540 s with none. Round 2 added 2,623 cells, most of them hold
+round 2's 2,540 s with none. The ECO database is drawn in
+runs/katun_aoe_routed_run26.png (``make routed-image``). Round 2 added 2,623 cells, most of them hold
 buffers. ``make signoff`` then wrote the views and started its sign-off
 run, and ``signoff run signoff/katun_aoe.toml --record -j 6 --out
 build/signoff/record`` was started beside it, because the full run's record
 check compares with run 25c's figures until run 26's are recorded.
+
+6 Sign-off
+==========
+
+The sign-off run of ``make signoff`` (``signoff run signoff/katun_aoe.toml
+-j 8 --out build/signoff/full``) on run 26's ECO database ended::
+
+    FAIL  electrical   10 of 19 items passed, 605 s
+            fail slew/func/SS: 1 pins over; worst u_host_reset.sync_stage1_reg/SI 0.3978 ns (at most 0.32)
+    FAIL  record       37 of 40 items passed, 0 s
+    SIGNOFF FAIL katun_aoe (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The electrical item fails at every mode and corner on the same pin (0.3978,
+0.3816 and 0.3736 ns at SS, TT and FF). Its net runs from the port buffer
+of scan_in[15], the start of the host chain, on the west edge (x = 1.2 um)
+to the first stage of the host reset synchronizer, which global placement
+put at x = 173.0 um, about 172 um away (a query of the ECO database outside
+the flow). The flow's last step reported this pin (slew_pins 1) and does not
+buffer it. It needs a buffer on that net as a scripted step of the ECO
+stage, which was not written in this session. The record item fails as
+expected: twelve figures of the new patterns are not yet in
+runs/signoff.csv, and two others moved, bench_mbist_stall_start_to_last_response_ns
+(16.35 against 12.822 ns) and excepted_endpoints (2,252 against 2,238).
+Every other check passed, among them slack, clocks, ir, power, drc, lvs,
+equiv, bench, gatesim and mutants. The figures are compared below.
+
+================================== ========================== ==========================
+Figure (sign-off)                  Run 25c                    Run 26
+================================== ========================== ==========================
+Setup, func (SS / TT / FF)         +11.5 / +178.6 / +255.1 ps +11.1 / +205.2 / +246.6 ps
+Setup, shift at SS                 +234.0 ps                  +235.4 ps
+Hold (SS / TT / FF)                +29.4 / +17.1 / +10.4 ps   +28.5 / +19.2 / +12.6 ps
+IR drop at virus power             2.12%                      2.13%
+Power                              54.4 mW                    54.6 mW
+Clock slew at TT                   45.5 ps                    53.1 ps
+Clock skew                         153.8 ps                   86.2 ps
+Wire                               539,676 um                 544,874 um
+Placed cells                       56,690                     56,872
+Synthesized cells (sign-off count) 49,407                     49,346
+================================== ========================== ==========================
+
+Not done in this session: the record run beside it had not ended, the own
+checks that ``make signoff`` runs after its sign-off run (flat timing,
+final checks, netlist checks, own faults) had not ended, and no release
+run was made. The timing, power and IR figures rest on the SRAMs'
+abstract, typical-only models and are estimates.

@@ -84,3 +84,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_grt,d05de23,grt,11.6,0.0,8.5,0,,,global route before its repair -64.8 ps (run 25c: -42.6); repaired +11.6 ps and hold +8.5 ps (run 25c: +6.6 and +10.0); 651981 um; detailed route started
 26_route,d05de23,route,,,,0,0,,detailed route 3464 s from run 26's global route; 0 violations; 543182 um of wire (run 25c: 4337 s and 538001 um)
 26_eco,d05de23,eco,10.6,0.0,12.6,,,,ECO stage 6688 s (routes 3618 s with 1 stop and 2540 s with none); round 1 routed -50.2 ps and repaired +10.7 ps; round 1 extracted -79.7 ps and swapped +5.4 ps; round 2 added 2623 cells; finish +10.6 ps setup and +12.6 ps hold (flow's own timing; run 25c: +6.6 and +10.4 in 9322 s)
+26_signoff,d05de23,signoff,11.1,0.0,12.6,,0,,make signoff's sign-off run on run 26's ECO database: SIGNOFF FAIL with 27 checks passed; electrical fails on one pin (u_host_reset.sync_stage1_reg/SI 0.398 ns at SS; net from scan_in[15]'s port buffer at x 1.2 um to x 173 um); record fails until run 26 is recorded; IR 2.13% at virus power; 54.6 mW; 544874 um

@@ -14,8 +14,8 @@ strip between the match-action pipeline (north) and the host DMA engine
 ![Routed layout of release 1.4, run 25c](runs/katun_aoe_routed_run25c.png)
 
 **Status: the RTL on main, from commit 52ec4d3, is not signed off. Its
-layout, run 26, has reached the end of the ECO stage, and its sign-off is
-not finished (see Open items).
+layout, run 26, has been routed and repaired, and its sign-off run fails
+on the slew of one scan input (see Open items).
 Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed off for
 its RTL, commit 3fc9224.**
 
@@ -162,7 +162,16 @@ reaches. The following are open.
   (`runs/26_pressure_close.rst`). The detailed route ended with no
   violation in 3,464 s, and the ECO stage in 6,688 s with +10.6 ps of
   setup at SS and +12.6 ps of hold at FF in the flow's own timing. The
-  sign-off runs on its ECO database were running when this was written.
+  sign-off run of its `make signoff` ended SIGNOFF FAIL with 27 checks
+  passed (setup +11.1 ps at SS, hold +12.6 ps at FF, IR drop 2.13% at
+  virus power, 54.6 mW): electrical fails on one pin, the host chain's
+  first scan input (u_host_reset.sync_stage1_reg/SI, 0.398 ns at SS
+  against 0.32 ns), whose net runs 172 um from scan_in[15]'s port buffer
+  on the west edge to the synchronizer in the centre, and the record check
+  fails until run 26's figures are recorded. The net needs a buffer as a
+  scripted step of the ECO stage. The own checks after the sign-off run,
+  the record run and the release run had not ended or were not made when
+  this was written.
 - The pressure close closes an entry that has not expired, the open entry
   in the lowest set and way, whenever S2 allocates into a free way under
   pressure with nothing expired. In a stream of new tags, entries in low
