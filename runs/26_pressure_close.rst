@@ -216,7 +216,10 @@ Placed cells                       56,690                     56,872
 Synthesized cells (sign-off count) 49,407                     49,346
 ================================== ========================== ==========================
 
-Not done in this session: the record run beside it had not ended, the own
+The record run beside it ended ``SIGNOFF FAIL katun_aoe (not signed off):
+27 passed; failed: electrical`` with the same pin. The runs/signoff.csv
+that it wrote was not committed, so the file keeps release 1.4's record
+until a layout of this RTL passes. Not done in this session: the own
 checks that ``make signoff`` runs after its sign-off run (flat timing,
 final checks, netlist checks, own faults) had not ended, and no release
 run was made. The timing, power and IR figures rest on the SRAMs'

@@ -169,9 +169,10 @@ reaches. The following are open.
   against 0.32 ns), whose net runs 172 um from scan_in[15]'s port buffer
   on the west edge to the synchronizer in the centre, and the record check
   fails until run 26's figures are recorded. The net needs a buffer as a
-  scripted step of the ECO stage. The own checks after the sign-off run,
-  the record run and the release run had not ended or were not made when
-  this was written.
+  scripted step of the ECO stage. The record run (`--record`) failed on
+  the same pin alone, and its figures were not committed, so
+  runs/signoff.csv keeps release 1.4's. The own checks after the sign-off
+  run had not ended, and no release run was made, when this was written.
 - The pressure close closes an entry that has not expired, the open entry
   in the lowest set and way, whenever S2 allocates into a free way under
   pressure with nothing expired. In a stream of new tags, entries in low
