@@ -100,9 +100,16 @@ with its reason in its commit, and release 1.4 is built from commit
 The table below is release 1.4's, and it stays the block's signed-off
 record until run 26 is signed off. On the RTL of main the bench's throughput
 figure is 0.9999 (random opcodes from contexts 0 to 7), with the six
-new-context patterns at 1.0000. Synthesis gives 49,356 cells, and the cells
-take 51.9% of the free area at placement, with +12.9 ps of setup at SS and
-ideal clocks (run 26, against +18.3 ps in run 25c).
+new-context patterns at 1.0000 (`make function JOBS=6` at d05de23).
+Synthesis gives 49,356 cells, and the cells take 51.9% of the free area at
+placement, with +12.9 ps of setup at SS and ideal clocks (run 26, against
++18.3 ps in run 25c). The sign-off run of run 26's ECO database (flow
+inputs of d05de23, results in commit 067842a) gives setup +11.1 / +205.2 /
++246.6 ps (func SS / TT / FF), shift +235.4 ps at SS, hold +28.5 / +19.2 /
++12.6 ps, IR drop 2.13% at virus power, 54.6 mW, clock slew 53.1 ps at TT,
+544,874 um of wire and 56,872 placed cells. It ends SIGNOFF FAIL on one
+pin's slew (0.398 ns against 0.32 ns, see Open items), so these figures
+are not signed off and do not replace the table.
 
 Every figure is from run 25c
 (`runs/25_repairs.rst`): the sign-off run `signoff run
