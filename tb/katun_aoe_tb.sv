@@ -48,6 +48,7 @@ module katun_aoe_tb;
   localparam int PATTERN_COUNTER = 333;
   localparam int PATTERN_WARM_UP = 2000;
   localparam int PATTERN_WINDOW  = 20000;
+  localparam int PATTERN_BEATS   = PATTERN_WARM_UP + PATTERN_WINDOW + 400;
 
   // Short host resets. Beats alternate refused events and adds to one
   // counter from the release of host_rst_n on. host_clk stops for 1,000
@@ -1540,11 +1541,49 @@ module katun_aoe_tb;
   // with adds or with any operation, and the rest of the stream dropped
   // after the window
   task automatic sustained_pattern(string name, int contexts, int stride, bit any_opcode, bit all_counters = 1'b0);
-    real events_per_cycle;
-    real responses_per_cycle;
-    for (int i = 0; i < PATTERN_WARM_UP + PATTERN_WINDOW + 400; i++)
+    for (int i = 0; i < PATTERN_BEATS; i++)
       send_event(any_opcode ? below(6) : ADD, all_counters ? i % COUNTERS : PATTERN_COUNTER,
                  (stride * (i % contexts)) % 65536, operand());
+    finish_pattern(name);
+  endtask
+
+  // Adds from 300 new contexts in turn, on counter 333 or on the banks in
+  // turn, mixed with beats that repeat the context and counter of one of
+  // the last reach new events. A beat repeats when it is among the last
+  // returning beats of every period, or when a one-in-chance draw picks it.
+  task automatic mixed_pattern(string name, int stride, bit banks_in_turn, int period, int returning, int chance,
+                               int reach);
+    int fresh = 0;
+    int pick;
+    for (int i = 0; i < PATTERN_BEATS; i++) begin
+      if (fresh > 0 && ((period > 0 && i % period >= period - returning) || (chance > 0 && below(chance) == 0)))
+        pick = fresh - 1 - below(reach < fresh ? reach : fresh);
+      else
+        pick = fresh++;
+      send_event(ADD, banks_in_turn ? pick % COUNTERS : PATTERN_COUNTER, (stride * (pick % 300)) % 65536, operand());
+    end
+    finish_pattern(name);
+  endtask
+
+  // New contexts on the banks in turn, with an add to counter 77 from
+  // context 0x4321 in the first beat of every period
+  task automatic hot_counter_pattern(string name, int stride, int period);
+    int fresh = 0;
+    for (int i = 0; i < PATTERN_BEATS; i++) begin
+      if (i % period == 0) begin
+        send_event(ADD, 77, 16'h4321, operand());
+      end else begin
+        send_event(ADD, fresh % COUNTERS, (stride * (fresh % 300)) % 65536, operand());
+        fresh++;
+      end
+    end
+    finish_pattern(name);
+  endtask
+
+  // Measure a queued pattern and drop the rest of its stream
+  task automatic finish_pattern(string name);
+    real events_per_cycle;
+    real responses_per_cycle;
     measure_rates(PATTERN_WARM_UP, PATTERN_WINDOW, events_per_cycle, responses_per_cycle);
     record_pattern(name, events_per_cycle, responses_per_cycle);
     clear_stimulus();
@@ -1581,6 +1620,19 @@ module katun_aoe_tb;
     sustained_pattern("new_contexts_random_opcodes", 1000, 7, 1'b1);
     sustained_pattern("new_contexts_banks_in_turn", 300, 1, 1'b0, 1'b1);
     sustained_pattern("new_contexts_stride257_banks_in_turn", 300, 257, 1'b0, 1'b1);
+    send_read_back(0, COUNTERS, 5);
+    drain();
+
+    // New contexts mixed with returning events and hot counter updates
+    mixed_pattern("mixed_stride257_every9th_returning", 257, 1'b0, 9, 1, 0, 1);
+    mixed_pattern("mixed_stride257_returning_one_in8", 257, 1'b0, 0, 0, 8, 8);
+    mixed_pattern("mixed_stride257_returning_bursts12", 257, 1'b0, 72, 12, 0, 8);
+    mixed_pattern("mixed_stride1_returning_bursts9", 1, 1'b0, 72, 9, 0, 8);
+    send_read_back(PATTERN_COUNTER, 1, 5);
+    drain();
+    mixed_pattern("mixed_stride1_banks_in_turn_returning_bursts12", 1, 1'b1, 72, 12, 0, 8);
+    mixed_pattern("mixed_stride257_banks_in_turn_returning_one_in5", 257, 1'b1, 0, 0, 5, 8);
+    hot_counter_pattern("mixed_stride257_banks_in_turn_hot_every4th", 257, 4);
     send_read_back(0, COUNTERS, 5);
     drain();
     report_patterns();
@@ -2932,7 +2984,7 @@ module katun_aoe_tb;
       "smoke":                    limit_ns = 20_000;
       "config", "refuse":         limit_ns = 25_000;
       "contexts":                 limit_ns = 80_000;
-      "hot":                      limit_ns = 340_000;
+      "hot":                      limit_ns = 580_000;
       "mbist":                    limit_ns = 60_000 * mbist_cases.size();
       "core_reset":               limit_ns = 100_000;
       "host_reset":               limit_ns = 150_000;
