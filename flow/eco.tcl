@@ -85,6 +85,9 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "KATUN eco port_buffer $port [$buffer getName]"
+    if {[$bterm getIoType] eq "INPUT"} {
+        repeat_far_loads [$inner getName] $port_buffers
+    }
     incr port_buffers
 }
 

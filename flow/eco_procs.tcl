@@ -699,6 +699,88 @@ proc split_clock_leaf {net_name index {prefix eco_clkbuf}} {
 }
 
 
+# Long nets with few loads
+# A net whose loads lie far from its driver gets a chain of repeaters on
+# the line to the middle of its loads, one every 80 um, and the loads move
+# to the last one. The split above needs four loads, while a port buffer
+# that feeds a distant scan input has one. In run 26 such a net ran 172 um
+# from scan_in[15]'s buffer to the host reset synchronizer and reached
+# 398 ps at SS against the 320 ps limit.
+set ::eco_repeat_span 80000
+set ::eco_repeat_master BUFx4_ASAP7_75t_R
+
+proc repeat_far_loads {net_name index {prefix eco_repeat}} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        puts "KATUN eco repeat $net_name not found"
+        return 0
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    if {$driver ne "NULL"} {
+        set box [[$driver getInst] getBBox]
+    } else {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] == 0} {
+            return 0
+        }
+        set box [[lindex $bterms 0] getBBox]
+    }
+    set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set end_x [expr {$sx / [llength $loads]}]
+    set end_y [expr {$sy / [llength $loads]}]
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set count [expr {int(ceil(double($length) / $::eco_repeat_span)) - 1}]
+    if {$count < 1} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster $::eco_repeat_master]
+    set core [$block getCoreArea]
+    set width [$master getWidth]
+    set feed $net
+    for {set step 1} {$step <= $count} {incr step} {
+        set name "${prefix}_${index}_$step"
+        set repeater [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block "${name}_net"]
+        $out setSigType [$net getSigType]
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $out
+        set x [expr {$start_x + ($end_x - $start_x) * $step / ($count + 1)}]
+        set y [expr {$start_y + ($end_y - $start_y) * $step / ($count + 1)}]
+        set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set feed $out
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    puts "KATUN eco repeat $net_name [expr {$length / 1000.0}] um, $count repeaters, [llength $loads] loads"
+    return $count
+}
+
+
 # The next larger drive of the same function and flavour, or "". A hold
 # buffer becomes the smallest buffer of its flavour.
 proc larger_master {master} {

@@ -73,9 +73,14 @@ if {[llength [slew_violators]] > 0 || [llength $clock_leaves] > 0 || $hold_ends 
     # A data net still over the limit after its driver reached the largest
     # cell is split like a clock leaf: a copy of its driver on the same
     # input net takes the far group of loads.
+    # A net with too few loads to split gets repeaters instead.
     set data_index 0
     foreach net_name [slew_nets] {
-        split_clock_leaf $net_name $data_index eco_slewbuf
+        if {[llength [[[ord::get_db_block] findNet $net_name] getITerms]] <= 4} {
+            repeat_far_loads $net_name $data_index eco_slewrep
+        } else {
+            split_clock_leaf $net_name $data_index eco_slewbuf
+        }
         incr data_index
     }
     set_max_transition 320 [current_design]
