@@ -24,6 +24,7 @@ module counter_store
   input  logic [23:0]                 bank_map,
 
   input  logic [$clog2(EMIT_DEPTH):0] emit_count,
+  output logic [4:0]                  backlog,
   output logic                        emit_push,
   output logic [63:0]                 emit_base,
   output logic [6:0]                  emit_head,
@@ -389,6 +390,9 @@ module counter_store
   assign hold_back   = push && retire_count < 4'(RETIRE_FLOOR);
   assign issue       = emit_credit && |ready && !hold_back;
   assign issue_here  = issue ? pick : '0;
+
+  // Closed entries that the response builder has not finished
+  assign backlog = 5'(retire_count) + 5'(p1_valid) + 5'(p2_valid) + 5'(p3_valid) + 5'(emit_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin

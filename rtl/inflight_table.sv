@@ -37,6 +37,7 @@ module inflight_table
   input  logic [6:0]            s3_record,
 
   input  logic [3:0]            retire_count,
+  input  logic [4:0]            backlog,
   output logic                  retire_push,
   output logic [10:0]           retire_counter,
   output logic [2:0]            retire_opcode,
@@ -58,6 +59,7 @@ module inflight_table
   logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0]       entry_expired;
   logic [ENTRIES-1:0]       entry_overdue;
+  logic [ENTRIES-1:0]       entry_mature;
   logic [ENTRIES-1:0][2:0]  entry_ticks;
   logic [ENTRIES-1:0][15:0] entry_context;
   logic [ENTRIES-1:0][10:0] entry_counter;
@@ -261,10 +263,6 @@ module inflight_table
     end
   end
 
-  assign aged_oldest   = |aged_96 ? aged_96 : |aged_64 ? aged_64 : |aged ? aged : spare;
-  assign aged_first    = aged_oldest & (~aged_oldest + ENTRIES'(1));
-  assign overdue_first = overdue & (~overdue + ENTRIES'(1));
-
   // Allocation pressure. New tags count up by one, and hits, reopened tags
   // and cycles without a beat in S2 count down by eight, so the count passes
   // half scale only in a stream without gaps in which few tags come back.
@@ -289,6 +287,51 @@ module inflight_table
 
   logic c_valid;
 
+  // Feed close
+  // The builder reads one record a cycle and a cycle it waits is never made
+  // up, while a record in an open entry waits for its entry to close. So in
+  // a stream without gaps, while fewer than FEED_LEVEL closed entries lie
+  // ahead of the builder, a free close cycle takes an entry at least
+  // MATURE_AGE cycles old outside S2's set. S2's own set is left out, since
+  // its event may hit the entry in the same cycle.
+  localparam int FEED_LEVEL = 12;
+  localparam int MATURE_AGE = 8;
+
+  logic [ENTRIES-1:0] feed;
+  logic [ENTRIES-1:0] s2_set_entries;
+  logic               hungry;
+  logic               close_feed;
+
+  // Stream count, up one for a beat in S2 and down eight for a cycle
+  // without
+  logic [4:0] stream;
+  logic       streaming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream <= '0;
+    end else if (!s2_valid) begin
+      stream <= (stream >= 5'd8) ? stream - 5'd8 : '0;
+    end else if (stream != '1) begin
+      stream <= stream + 5'd1;
+    end
+  end
+
+  assign streaming = stream[4];
+  assign hungry    = streaming && (backlog + 5'(c_valid)) < 5'(FEED_LEVEL);
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      s2_set_entries[e] = s2_valid && set == 3'(e / TABLE_WAYS);
+    end
+  end
+
+  assign feed = entry_valid & entry_mature & ~s2_set_entries & {ENTRIES{hungry}};
+
+  assign aged_oldest   = |aged_96 ? aged_96 : |aged_64 ? aged_64 : |aged ? aged : |feed ? feed : spare;
+  assign aged_first    = aged_oldest & (~aged_oldest + ENTRIES'(1));
+  assign overdue_first = overdue & (~overdue + ENTRIES'(1));
+
   assign close_credit  = ({1'b0, retire_count} + {4'd0, c_valid}) < 5'(RETIRE_DEPTH);
   assign aged_credit   = ({1'b0, retire_count} + {4'd0, c_valid}) < 5'(RETIRE_DEPTH - 1);
   assign overdue_any   = |overdue;
@@ -307,6 +350,7 @@ module inflight_table
   // into a free way, with nothing expired, closes the first open entry
   assign spare_ready = aged_credit && !overdue_any && !(|aged) && crowded && |entry_valid;
   assign close_spare = spare_ready && allocate && !need_close;
+  assign close_feed  = aged_credit && !overdue_any && !(|aged) && |feed && !close_any;
 
   always_comb begin
     close_set  = '0;
@@ -392,7 +436,7 @@ module inflight_table
   logic [2:0]            c_opcode;
   logic                  c_load;
 
-  assign c_load = close_overdue || aged_ready || close_spare || (close_credit && close_any);
+  assign c_load = close_overdue || aged_ready || close_spare || close_feed || (close_credit && close_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -473,6 +517,7 @@ module inflight_table
       logic        write_here;
       logic        tick;
       logic        valid_q;
+      logic        mature_q;
       logic [2:0]  ticks;
       logic        tag_clk;
       logic        slot_clk;
@@ -485,7 +530,7 @@ module inflight_table
       logic [6:0]  tail_q;
 
       assign allocate_here = allocate_advance && set == 3'(s) && way_allocate[w];
-      assign close_here    = (close_overdue || close_aged || close_spare) && close_first[s*TABLE_WAYS + w];
+      assign close_here    = (close_overdue || close_aged || close_spare || close_feed) && close_first[s*TABLE_WAYS + w];
       assign write_here    = s3_table && s3_entry == {3'(s), WAY_BITS'(w)};
 
       // The stamp matches the free-running count every AGE_LIMIT cycles.
@@ -506,6 +551,15 @@ module inflight_table
           ticks   <= '0;
         end else if (tick && !ticks[2]) begin
           ticks   <= ticks + 3'd1;
+        end
+      end
+
+      // Old enough for the feed close
+      always_ff @(posedge clk) begin
+        if (rst || allocate_here) begin
+          mature_q <= 1'b0;
+        end else if (valid_q && stamp == now - STAMP_BITS'(MATURE_AGE)) begin
+          mature_q <= 1'b1;
         end
       end
 
@@ -543,6 +597,7 @@ module inflight_table
       assign entry_valid[s*TABLE_WAYS + w]   = valid_q;
       assign entry_expired[s*TABLE_WAYS + w] = ticks != 3'd0;
       assign entry_overdue[s*TABLE_WAYS + w] = ticks[2];
+      assign entry_mature[s*TABLE_WAYS + w]  = mature_q;
       assign entry_ticks[s*TABLE_WAYS + w]   = ticks;
       assign entry_context[s*TABLE_WAYS + w] = context_q;
       assign entry_counter[s*TABLE_WAYS + w] = counter_q;

@@ -182,6 +182,7 @@ module katun_aoe #(
   logic [6:0]            s3_record;
 
   logic [3:0]            retire_count;
+  logic [4:0]            backlog;
   logic                  retire_push;
   logic [10:0]           retire_counter;
   logic [2:0]            retire_opcode;
@@ -219,6 +220,7 @@ module katun_aoe #(
     .s3_result      (s3_result),
     .s3_record      (s3_record),
     .retire_count   (retire_count),
+    .backlog        (backlog),
     .retire_push    (retire_push),
     .retire_counter (retire_counter),
     .retire_opcode  (retire_opcode),
@@ -334,6 +336,7 @@ module katun_aoe #(
     .retire_count          (retire_count),
     .bank_map              (bank_map),
     .emit_count            (emit_count),
+    .backlog               (backlog),
     .emit_push             (emit_push),
     .emit_base             (emit_base),
     .emit_head             (emit_head),
