@@ -288,14 +288,13 @@ module inflight_table
   logic c_valid;
 
   // Feed close
-  // The builder reads one record a cycle and a cycle it waits is never made
-  // up, while a record in an open entry waits for its entry to close. So in
-  // a stream without gaps, while fewer than FEED_LEVEL closed entries lie
-  // ahead of the builder, a free close cycle takes an entry at least
-  // MATURE_AGE cycles old outside S2's set. S2's own set is left out, since
-  // its event may hit the entry in the same cycle.
+  // The builder reads one record a cycle, and a cycle it waits is never
+  // made up, while a record in an open entry waits for its entry to close.
+  // So in a stream without gaps, while fewer than FEED_LEVEL closed entries
+  // lie ahead of the builder, a free close cycle takes an entry at least
+  // eight cycles old outside S2's set. S2's own set is left out, since its
+  // event may hit the entry in the same cycle.
   localparam int FEED_LEVEL = 12;
-  localparam int MATURE_AGE = 8;
 
   logic [ENTRIES-1:0] feed;
   logic [ENTRIES-1:0] s2_set_entries;
@@ -516,8 +515,8 @@ module inflight_table
       logic        close_here;
       logic        write_here;
       logic        tick;
+      logic        tick8;
       logic        valid_q;
-      logic        mature_q;
       logic [2:0]  ticks;
       logic        tag_clk;
       logic        slot_clk;
@@ -536,8 +535,11 @@ module inflight_table
       // The stamp matches the free-running count every AGE_LIMIT cycles.
       // The first match expires the entry. The fourth makes it overdue, late
       // enough that random traffic almost never gets there before a victim
-      // or an idle close port takes the entry.
-      assign tick = valid_q && stamp == now;
+      // or an idle close port takes the entry. The low three bits first
+      // match eight cycles after allocation, which makes a young entry
+      // mature (ticks 5) for the feed close.
+      assign tick  = valid_q && stamp == now;
+      assign tick8 = valid_q && ticks == 3'd0 && stamp[2:0] == now[2:0];
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -549,17 +551,12 @@ module inflight_table
         end else if (close_here) begin
           valid_q <= 1'b0;
           ticks   <= '0;
-        end else if (tick && !ticks[2]) begin
+        end else if (tick && (ticks == 3'd0 || ticks == 3'd5)) begin
+          ticks   <= 3'd1;
+        end else if (tick && ticks < 3'd4) begin
           ticks   <= ticks + 3'd1;
-        end
-      end
-
-      // Old enough for the feed close
-      always_ff @(posedge clk) begin
-        if (rst || allocate_here) begin
-          mature_q <= 1'b0;
-        end else if (valid_q && stamp == now - STAMP_BITS'(MATURE_AGE)) begin
-          mature_q <= 1'b1;
+        end else if (tick8) begin
+          ticks   <= 3'd5;
         end
       end
 
@@ -595,9 +592,9 @@ module inflight_table
       end
 
       assign entry_valid[s*TABLE_WAYS + w]   = valid_q;
-      assign entry_expired[s*TABLE_WAYS + w] = ticks != 3'd0;
-      assign entry_overdue[s*TABLE_WAYS + w] = ticks[2];
-      assign entry_mature[s*TABLE_WAYS + w]  = mature_q;
+      assign entry_expired[s*TABLE_WAYS + w] = ticks != 3'd0 && ticks != 3'd5;
+      assign entry_overdue[s*TABLE_WAYS + w] = ticks == 3'd4;
+      assign entry_mature[s*TABLE_WAYS + w]  = ticks == 3'd5;
       assign entry_ticks[s*TABLE_WAYS + w]   = ticks;
       assign entry_context[s*TABLE_WAYS + w] = context_q;
       assign entry_counter[s*TABLE_WAYS + w] = counter_q;

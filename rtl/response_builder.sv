@@ -102,8 +102,7 @@ module response_builder
 
   // log_record is the walk pointer and drives the read port directly. An
   // entry is popped when its tail is read, and the next entry's head is read
-  // on the following cycle, taken from the push when that entry arrives in
-  // the same cycle.
+  // on the following cycle when it is already queued.
   logic walking;
   logic last_record;
   logic stage_full;
@@ -121,7 +120,7 @@ module response_builder
     if (rst) begin
       walking <= 1'b0;
     end else if (log_read) begin
-      walking <= !last_record || emit_count > (POINTER_BITS+1)'(1) || push;
+      walking <= !last_record || emit_count > (POINTER_BITS+1)'(1);
     end else if (!walking) begin
       walking <= emit_count != '0;
     end
@@ -129,8 +128,7 @@ module response_builder
 
   always_ff @(posedge clk) begin
     if (log_read) begin
-      log_record <= !last_record ? log_next :
-                    emit_count == (POINTER_BITS+1)'(1) ? push_head : queue_head[second_pointer];
+      log_record <= last_record ? queue_head[second_pointer] : log_next;
     end else if (!walking) begin
       log_record <= queue_head[read_pointer];
     end
