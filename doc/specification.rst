@@ -363,6 +363,9 @@ these cases:
 - it has expired by age,
 - under allocation pressure, it is the first open entry in a cycle in which
   S2 allocates into a free way and no entry has expired,
+- while the response builder runs short, it is the first entry at least 8
+  cycles old outside S2's set in a cycle in which the close port is free
+  (the feed close, below),
 - a configuration barrier starts.
 
 The decision is always taken in S2. A closed entry takes no further hits, so
@@ -420,6 +423,34 @@ The overdue rule bounds the life of an expired entry when every cycle brings
 a victim. With the pressure close, the six new-context patterns of the hot run
 (section 9.2), in each of which S2 closes a victim of its own in most cycles,
 run at one event a cycle at every table size of section 3.11.
+
+The response builder reads one record a cycle, and a cycle in which it
+reads nothing is never made up, since a record reaches the log in every
+cycle of a sustained stream. A record in an open entry cannot be read until
+its entry closes. When contexts come back while their entries are open, S2
+needs fewer victims, so the closes come in bursts and the builder would run
+dry between them, while the closed entries of the next burst pile up behind
+it until S2 stalls on the retire credit. The feed close keeps the builder
+supplied. Its conditions are as follows:
+
+- The stream count rises by one for each cycle with a beat in S2 and falls
+  by eight for each cycle without, within 0 to 31.
+- The backlog is the number of closed entries in the close register, the
+  retire queue, bank stages 1 to 3 and the emit queue (section 3.7).
+- The builder runs short while the stream count is 16 or more and the
+  backlog is below 12.
+- In a cycle in which S2 needs no close of its own, no entry has expired or
+  is overdue and the age close has credit, the first open entry in set and
+  way order that is at least 8 cycles old and not in S2's set closes.
+
+S2's own set is left out because its event may hit the entry in the same
+cycle, so a tag that takes an event in every cycle also keeps its entry to
+the full age. Entries younger than 8 cycles stay open for the contexts that
+come back soon, and an idle block or a short burst keeps the closing order
+and latency of the other rules. With the feed close, the seven mixed
+patterns of the hot run, in which one beat in 4 to 9 repeats a recent
+context and counter or updates a hot counter, also run at one event a cycle
+at every table size of section 3.11.
 
 A barrier ignores the age, so the open entries close in order of set. On an
 otherwise idle block, entries in different sets whose counters lie in
@@ -526,9 +557,12 @@ s_axis_tready    free log records are at least the    the ready register follows
 S2               retire-queue entries plus the close  every close finds a retire slot, and
                  register are below 12, and no entry  an expired entry closes in bounded
                  is overdue                           time (section 3.4)
-Age close and    retire-queue entries plus the close  an expired entry can wait in the
-pressure close   register are below 11                table, while S2 stalls on every beat
+Age, pressure    retire-queue entries plus the close  an expired entry can wait in the
+and feed close   register are below 11                table, while S2 stalls on every beat
                                                       once the places are taken
+Feed close       the backlog (section 3.4) is below   covers the entries in transit to the
+                 12 and the stream count is at 16     builder, and leaves 8 places for S2's
+                 or more                              own closes
 Retire issue     emit-queue entries plus bank stages  every base finds an emit slot when it
                  1 to 3 are below 8                   arrives at E + 2
 Retire floor     while an entry enters the retire     recovers cycles lost to bank
@@ -546,28 +580,25 @@ queued. A queue of four rarely has all its entries in the one bank being
 written, so the lost cycles are recovered and the virus runs at one beat a
 cycle.
 
-The retire queue is sized for entries that close faster than the builder
-walks them. An entry of k records takes k builder cycles. Entries that close
-one a cycle hold records of events that arrived one a cycle, each within the
-32-cycle age of its entry, so a run of n such entries has n at most
-32 / (k - 1). The run leaves n (1 - 1/k) more closed entries waiting than
-it found. That is at most 16, reached when contexts return to a counter just
-within the age and every entry holds two records. The builder stays busy
-across the gap before the next run only if it also has the entries still in
-transit between the close register and the first record read, about five.
-Closed entries not yet walked therefore reach 21. They have 20 places, since
-S2 stops at 12 in the close register and the retire queue, and issue stops
-at 8 in bank stages 1 to 3 and the emit queue. A thirteenth retire entry
-would give the last place, but the outline, fixed at RTL freeze, has no
-area for it within the utilization target (section 3.11). The one missing
-place costs a stall only in the worst run, and the four one-counter
-patterns of the hot run measure at least 0.9999 events a cycle
-(section 9.2).
+The places behind S2 are sized for the response builder. Sustained
+throughput is lost only in a cycle in which the builder reads no record,
+since a record reaches the log in every cycle. An entry closed at edge C
+reaches the emit queue no earlier than C + 5, and while closes keep
+arriving the retire floor holds four entries back, so about eight closed
+entries are in transit ahead of the builder's first read of a new entry.
+The feed close keeps the backlog at 12 while the stream runs and the table
+holds entries old enough to close, which covers that transit with room for
+a few cycles in which no close is possible. The other 8 of the 20 places
+take S2's own victims and reopened entries. S2 stalls on the retire credit
+when entries of several records fill them faster than the builder walks
+them, and the builder is then busy with their records. Entries that close
+one a cycle hold records of events that arrived one a cycle, so such a run
+ends within the 32-cycle age. S2 stops at 12 in the close register and the retire queue, and issue
+stops at 8 in bank stages 1 to 3 and the emit queue.
 
 When the run is one of expiries, the age close leaves the last place free
 and the rest of the run waits in the table, where an expired entry costs
-nothing until it is overdue. S2 therefore stalls only while its own victims
-and reopened entries keep the places full.
+nothing until it is overdue.
 
 3.8 Configuration barrier
 -------------------------
@@ -592,6 +623,7 @@ Closing an entry that S2 hits or S3 writes  closed in S2, no later hit, retired 
                                             S3 write
 Expired entry while S2 closes every cycle   free close cycles in order of age, then overdue
                                             at 128 cycles, closes first, S2 stalls
+Feed close of an entry that S2 may hit      S2's set is never taken by the feed close
 Hit with another opcode                     close the entry and allocate a new way in the
                                             same cycle
 Second update of a counter in flight        newest in-flight result forwarded as base,
@@ -650,10 +682,11 @@ three cycles) are the models' own.
      - testbench only
    * - An age close may take any open entry in any cycle.
      - Under allocation pressure, an allocation into a free way closes the
-       first open entry when none has expired (section 3.4).
-     - The close is one of the model's age closes, so its effect on order
-       and data is checked at the model's size; the pressure count is
-       testbench only.
+       first open entry when none has expired, and the feed close takes an
+       entry outside S2's set in a free close cycle (section 3.4).
+     - Each such close is one of the model's age closes, so its effect on
+       order and data is checked at the model's size; the pressure count
+       and the conditions of the feed close are testbench only.
    * - No retire floor.
      - Retire floor of 4 (section 3.7).
      - testbench only
@@ -669,13 +702,13 @@ three cycles) are the models' own.
      - testbench only
 
 The close register, the wider S2 stall, the emit timing and credit, the
-early release of an emit slot, the age order, the pressure count and the
-overdue rule, the retire floor and the pass limit are therefore not
-model-checked. They are
-covered only by the testbench runs of section 9.2. What the models leave
-out besides (refused events, opcode enables, the bank map, log capacity,
-s_axis_tready, the egress FIFO, resets, more than one set and the 32-cycle
-age) is listed in Katun-AOE Protocol Models, section 6.
+early release of an emit slot, the age order, the pressure count, the
+conditions of the feed close and the overdue rule, the retire floor and the
+pass limit are therefore not model-checked. They are covered only by the
+testbench runs of section 9.2. What the models leave out besides (refused
+events, opcode enables, the bank map, log capacity, s_axis_tready, the
+egress FIFO, resets, more than one set and the 32-cycle age) is listed in
+Katun-AOE Protocol Models, section 6.
 
 3.11 Size and table ways
 ------------------------
@@ -1461,7 +1494,13 @@ hot           one context adds to one counter every cycle, closing by age
               (n mod 1,000) x 513 or (n mod 300) x 129, modulo 65,536, sends a
               random opcode to counter 333 from context (n mod 1,000) x 7, or
               adds to counter n mod 2,048, which takes the banks in turn, from
-              context n mod 300 or (n mod 300) x 257
+              context n mod 300 or (n mod 300) x 257. Then seven patterns
+              mix new contexts with returning ones. New event j adds from
+              context (j mod 300) x 257 or j mod 300, to counter 333 or to
+              counter j mod 2,048, and a returning beat repeats one of the last
+              eight new events: every 9th beat, one beat in 8 or in 5 at
+              random, or the last 9 or 12 beats of every 72. In the seventh
+              every 4th beat adds to counter 77 from context 0x4321 instead
 contexts      64 contexts add to one counter. Then a probe event to counter 8
               while counter 0 in the same bank is updated every cycle, eight
               merging counters of one bank at one beat a cycle, and three to six
@@ -1534,8 +1573,8 @@ mbist         March C- on all ten macros under a changed configuration, with no
 
 The sustained runs (hot, contexts, alternate and workload) print
 ``FIGURE events_per_cycle`` and ``FIGURE responses_per_cycle``, counted over
-4,096 core cycles of steady traffic with the host always ready. The ten
-patterns of the hot run are each counted over 20,000 cycles after 2,000
+4,096 core cycles of steady traffic with the host always ready. The
+seventeen patterns of the hot run are each counted over 20,000 cycles after 2,000
 cycles of the same traffic, and the run prints the figures of every pattern
 and, as its own, the lowest of them. The limits hold the lowest of each to
 0.999. The workload run is the power virus, and

@@ -5,7 +5,9 @@
 """Cycle model of S2's lookup, allocation and close port, for sustained
 throughput under the closing rules of the Katun-AOE Specification, section
 3.4. The retire queue drains one entry a cycle, so only the table's own
-stalls are counted. Run it with --pressure to model the pressure close."""
+stalls are counted. Run it with --pressure to model the pressure close. The
+model has no response builder, so it leaves out the feed close, which acts
+on the builder's backlog."""
 
 import argparse
 import random
