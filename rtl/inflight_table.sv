@@ -319,9 +319,21 @@ module inflight_table
   assign streaming = stream[4];
   assign hungry    = streaming && (backlog + 5'(c_valid)) < 5'(FEED_LEVEL);
 
+  // S2's set again, one flop per set. The set register drives the lookup,
+  // the table's critical path, so the feed close does not load it.
+  logic [TABLE_SETS-1:0] s2_sets;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_sets <= '0;
+    end else if (in_ready) begin
+      s2_sets <= in_valid ? TABLE_SETS'(1) << in_set : '0;
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      s2_set_entries[e] = s2_valid && set == 3'(e / TABLE_WAYS);
+      s2_set_entries[e] = s2_sets[e / TABLE_WAYS];
     end
   end
 
@@ -643,6 +655,8 @@ module inflight_table
         else $error("bypass on an allocation");
       assert (!(c_load && c_valid && retire_count >= 4'(RETIRE_DEPTH - 1)))
         else $error("close without retire credit");
+      assert (s2_sets == (s2_valid ? TABLE_SETS'(1) << set : '0))
+        else $error("set flops out of step with S2");
     end
   end
 
