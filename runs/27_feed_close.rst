@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------------
+.. 27_feed_close.rst  Feed close of the table, and its layout
+.. ----------------------------------------------------------------------------
+
+=============================================
+Run 27: Feed Close of the Table and Its Layout
+=============================================
+
+1 Commands
+==========
+
+On 2026-12-25, in /work/main, with the build folder of run 26 and eight
+threads for the flow:
+
+- The hot run with seven new mixed patterns (ea8fedb) on the RTL of
+  e846fcd, built outside the sign-off with the sign-off's Verilator command
+  at 5 ways and, through ``scripts/table_ways.sh``, at 3 ways, to show the
+  patterns failing.
+- A scratch copy of the bench with the same seven patterns and a run of
+  161 traffic cases, each at two seeds, built outside the repository at
+  3, 4, 5 and 6 ways for every candidate repair. The cases: every 2nd to
+  16th beat returning, 5% to 40% of the beats returning at random, bursts
+  of 4 to 36 returning beats in 72, a hot tag on every 2nd to 8th beat,
+  all with strides 257 and 1 on counter 333 or on the banks in turn, and
+  counter 333 from random contexts of pools of 8 to 600 with strides 257,
+  1 and 7.
+- Flow synthesis (``make synth NUM_CORES=4`` in scratch worktrees) of the
+  candidates, for their area.
+- ``make function JOBS=6`` at a07ac35, ``make ways`` with all twelve runs
+  at 3, 4, 5 and 6 ways at 56db710.
+- ``make signoff NUM_CORES=8 JOBS=6`` from synthesis at f098f7e (stopped by
+  the floorplan check), at a07ac35 (stopped after the global route) and at
+  56db710 (run 27).
+
+2 Cause
+=======
+
+A record reaches the log in every cycle of a sustained stream, and the
+response builder reads at most one a cycle, so a cycle in which the
+builder reads nothing is never made up. A record in an open entry cannot
+be read. When contexts come back while their entries are open, S2 hits
+instead of allocating and needs fewer victims, so the closes come in
+bursts. Between the bursts the builder runs dry, and in the next burst the
+closed entries fill the 20 places behind S2 until it stalls on the retire
+credit. The pressure close of run 26 does not act in these streams, since
+hits and reopened tags keep its count low.
+
+3 Repair
+========
+
+The feed close (Katun-AOE Specification, section 3.4) closes an entry early
+while the builder runs short. The counter store reports its backlog (retire
+queue, bank stages 1 to 3 and emit queue). While the stream count (one up
+for a beat in S2, eight down for a cycle without, 0 to 31) is 16 or more
+and the backlog plus the close register is below 12, a cycle in which S2
+needs no close, with nothing expired or overdue and the age credit free,
+closes the first open entry that is at least 8 cycles old and not in S2's
+set. The age is state 5 of each entry's tick register, entered when the
+low three stamp bits first match the free-running count. S2's set is held
+in eight flops of its own.
+
+The candidates were judged in this order:
+
+- Closing any open entry outside S2's set in every free cycle while the
+  backlog was below 12 ran every case at 0.9993 or more, but the config
+  run's barrier order and the contexts run's pass-limit and bank-rotation
+  cases failed: entries of short bursts closed before the barrier, and the
+  probe of a rotation closed early in one bank layout and late in the
+  other.
+- The stream count kept short bursts and idle blocks as before. The bank
+  rotation still differed, since each early close of a rotating counter
+  made its next event an allocation and so another free close cycle.
+- The 8-cycle age ended that chain and passed every run at 5 ways. A
+  16-cycle age also passed, but left bursts on the banks in turn at 0.9972
+  at 3 ways.
+- Closing only in cycles in which S2 hits left the third mixed pattern at
+  0.9751.
+- Expiring entries early (at 8, 16 or 24 cycles) instead of closing them
+  took a hot tag's entry before its 32-cycle age, against the hot run's
+  latency floor; leaving out S2's set or the entry that S3 writes dropped
+  the seventh mixed pattern to 0.9972 or 0.9988.
+- Without the pressure close the six new-context patterns of run 26 fell
+  to 0.977, so it stays.
+
+A second loss, the walk's lost cycle when the last record of the
+only queued entry is read in the cycle in which the next entry arrives, was
+repaired in f098f7e and taken out again in a07ac35. Flow synthesis of the
+variants gave these areas, against 13,171.1 um2 for e846fcd: the feed close
+with the new walk 13,212.4 um2 (52.2% at the start of placement, over the
+floorplan check's 52%), the same with the age in the tick register 13,215.3,
+with the walk coded another way 13,207.7, and without the new walk
+13,143.3. The walk's change moved about 950 cells in ABC's mapping. With the
+feed close the seven patterns measure the same with and without it (0.9997
+to 1.0000 with, 0.9998 to 1.0000 without, at 3 and 5 ways), so the lost
+cycle remains and is listed as open.
+
+4 Results
+=========
+
+The seven mixed patterns of the hot run, the lower of events and responses
+a cycle, each over 20,000 cycles after 2,000:
+
+======================== ====== ====== ====== ====== ====== ====== ======
+Build                    Pat. 1 Pat. 2 Pat. 3 Pat. 4 Pat. 5 Pat. 6 Pat. 7
+======================== ====== ====== ====== ====== ====== ====== ======
+e846fcd, 5 ways          0.9941 0.9883 0.9610 1.0000 0.9965 0.9961 0.9933
+e846fcd, 3 ways          0.9852 0.9808 0.9473 0.9868 0.9832 0.9908 0.9907
+======================== ====== ====== ====== ====== ====== ====== ======
+
+On the repaired RTL the scratch sweep gives at least 0.9995 at 5 ways and
+0.9996 at 3 ways over its 322 runs, and every run of the scratch bench
+passes at 3 and 5 ways, except the memory-test run at 3 ways. Its
+mbist_cancel case offers 64 virus beats with the host stalled and waits
+until all are taken. With the feed close a three-way table takes 61 before
+s_axis_tready falls (its retire queue and emit queue full and S2 stalled on
+a victim), so the case runs into the watchdog. No limit of the
+specification sets how many beats the block takes while the host stalls.
+The test stays in and fails at 3 ways.
+
+``make function JOBS=6`` at a07ac35: lock, design 14 of 14, bench 16 of
+16, coverage 99.73% of lines (734 of 736) and 99.36% of branches (312 of
+314), mutants 28 of 30 and 18 of 20 in control. Besides the egress FIFO's
+write ready (as in release 1.4), the survivors are in the new tick state:
+'valid_q && ticks == 3'd0' stuck at 0 in set 7, way 3, and the low stamp
+compare stuck at 0 in set 7, way 3 and stuck at 1 in set 2, way 2. The
+bench does not yet watch when an entry becomes 8 cycles old.

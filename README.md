@@ -13,24 +13,32 @@ strip between the match-action pipeline (north) and the host DMA engine
 
 ![Routed layout of release 1.4, run 25c](runs/katun_aoe_routed_run25c.png)
 
-**Status: the RTL on main, from commit 52ec4d3, is not signed off. Its
-layout, run 26, has been routed and repaired, and its sign-off run fails
-on the slew of one scan input (see Open items).
-Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed off for
-its RTL, commit 3fc9224.**
+**Status: the RTL on main, from commit 56db710, is not signed off. Its
+layout, run 27, was in the detailed route when this was written (see Open
+items). Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed
+off for its RTL, commit 3fc9224.**
 
-The RTL on main adds one change to release 1.4, the pressure close of the
-in-flight table (Katun-AOE Specification, section 3.4). Every table entry
-takes one cycle of the close port, so a stream in which nearly every event
-brings a new context needs the port in every cycle. Release 1.4 left the
-port idle when S2 allocated into a free way while no entry had expired,
-and the missing close later stalled S2 for an overdue entry, down to 0.959
-events a cycle. The table now counts allocation pressure, and under
-pressure such an allocation closes the first open entry early. The six
-new-context patterns of the hot run run at 1.0000 events a cycle at 3, 4,
-5 and 6 ways, where they fell to 0.9525 before, and the other bench figures
-are unchanged (`make function JOBS=6` and `make ways` at d05de23;
-`runs/26_pressure_close.rst`).
+The RTL on main adds two closing rules to release 1.4's in-flight table
+(Katun-AOE Specification, section 3.4). Every table entry takes one cycle
+of the close port, and the response builder reads one log record a cycle,
+so a close cycle or a builder cycle that goes unused is never made up.
+
+- The pressure close: while nearly every event brings a new context, an
+  allocation into a free way closes the first open entry early, so that an
+  expired entry in a set that few events reach does not become overdue
+  and stall S2 (release 1.4: down to 0.9525 events a cycle).
+- The feed close: in a stream without gaps, while fewer than 12 closed
+  entries wait for the builder, a free close cycle closes an entry at
+  least 8 cycles old outside S2's set. Without it, streams that mix new
+  contexts with returning ones kept their records in open entries, the
+  builder ran dry between bursts of closes, and S2 then stalled on the
+  retire credit (release 1.4 and run 26: down to 0.9473).
+
+The hot run's seventeen patterns measure 0.9999 to 1.0000 events and
+responses a cycle at 3, 4, 5 and 6 ways, with every other figure of the
+bench unchanged (`make ways` with all runs at 56db710;
+`runs/26_pressure_close.rst`, `runs/27_feed_close.rst`). At 3 ways the
+memory-test run fails in one case (see Open items).
 
 Release 1.4 is release 1.2's RTL with three changes, laid out anew by
 release 1.2's flow on the outline fixed at RTL freeze. The host may raise mbist_en under traffic,
@@ -98,18 +106,11 @@ with its reason in its commit, and release 1.4 is built from commit
 ## Targets and results
 
 The table below is release 1.4's, and it stays the block's signed-off
-record until run 26 is signed off. On the RTL of main the bench's throughput
-figure is 0.9999 (random opcodes from contexts 0 to 7), with the six
-new-context patterns at 1.0000 (`make function JOBS=6` at d05de23).
-Synthesis gives 49,356 cells, and the cells take 51.9% of the free area at
-placement, with +12.9 ps of setup at SS and ideal clocks (run 26, against
-+18.3 ps in run 25c). The sign-off run of run 26's ECO database (flow
-inputs of d05de23, results in commit 067842a) gives setup +11.1 / +205.2 /
-+246.6 ps (func SS / TT / FF), shift +235.4 ps at SS, hold +28.5 / +19.2 /
-+12.6 ps, IR drop 2.13% at virus power, 54.6 mW, clock slew 53.1 ps at TT,
-544,874 um of wire and 56,872 placed cells. It ends SIGNOFF FAIL on one
-pin's slew (0.398 ns against 0.32 ns, see Open items), so these figures
-are not signed off and do not replace the table.
+record until a layout of the RTL on main is signed off. On the RTL of main
+the bench's throughput figure is 0.9999 (the hot run's lowest pattern),
+and every run passes at 5 ways (`make function JOBS=6` at a07ac35, the
+same behaviour as 56db710). Flow synthesis gives 49,074 cells, and the
+cells take 51.8% of the free area at the start of placement (run 27).
 
 Every figure is from run 25c
 (`runs/25_repairs.rst`): the sign-off run `signoff run
@@ -155,31 +156,25 @@ one colour scale from 0 to 3% of the supply.
 ## Open items
 
 Every check of release 1.4's sign-off and release runs (run 25c) passed.
-`signoff/pending` holds seven rows of the project's own, with keys without
-a colon: the layout of the RTL on main, the egress placement, the clock
-spread, the hold buffers and setup against release 1.1, the retire queue's
-places, the port-slack script and the egress race that no bench case
-reaches. The following are open.
+`signoff/pending` holds eight rows of the project's own, with keys without
+a colon: the layout of the RTL on main, the record walk's lost cycle, the
+memory-test run at 3 ways, the egress placement, the clock spread, the hold
+buffers and setup against release 1.1, the port-slack script and the egress
+race that no bench case reaches. The following are open.
 
-- The RTL on main (pressure close, from 52ec4d3) has no signed-off layout.
-  Run 26, `make signoff NUM_CORES=8` from synthesis at the flow inputs of
-  d05de23, placed at 51.9% with +12.9 ps of setup at SS, left -10.5 ps
-  after the tree's repair and +11.6 ps of setup and +8.5 ps of hold after
-  the global route's repair, with no overflow
-  (`runs/26_pressure_close.rst`). The detailed route ended with no
-  violation in 3,464 s, and the ECO stage in 6,688 s with +10.6 ps of
-  setup at SS and +12.6 ps of hold at FF in the flow's own timing. The
-  sign-off run of its `make signoff` ended SIGNOFF FAIL with 27 checks
-  passed (setup +11.1 ps at SS, hold +12.6 ps at FF, IR drop 2.13% at
-  virus power, 54.6 mW): electrical fails on one pin, the host chain's
-  first scan input (u_host_reset.sync_stage1_reg/SI, 0.398 ns at SS
-  against 0.32 ns), whose net runs 172 um from scan_in[15]'s port buffer
-  on the west edge to the synchronizer in the centre, and the record check
-  fails until run 26's figures are recorded. The net needs a buffer as a
-  scripted step of the ECO stage. The record run (`--record`) failed on
-  the same pin alone, and its figures were not committed, so
-  runs/signoff.csv keeps release 1.4's. The own checks after the sign-off
-  run had not ended, and no release run was made, when this was written.
+- The RTL on main (pressure close and feed close, from 56db710) has no
+  signed-off layout. Run 27, `make signoff NUM_CORES=8 JOBS=6` from
+  synthesis at 56db710, placed at 51.8% of the free area with -28.7 ps of
+  setup at SS and ideal clocks (worst at the combiner's tail register,
+  from S2's set register), left -22.8 ps after the tree's repair and
+  +10.4 ps of setup and +10.0 ps of hold after the global route's repair,
+  with no overflow, and its detailed route was running when this was
+  written (`runs/27_feed_close.rst`). Two earlier starts were stopped: at
+  f098f7e by the floorplan check (52.2%), and at a07ac35 after the global
+  route (-71.4 ps after its repair). The flow's ECO stage now puts
+  repeaters on long nets with few loads (75e1244), for the scan-input slew
+  that failed run 26's sign-off (0.398 ns against 0.32 ns on a 172 um net
+  from scan_in[15]'s port buffer).
 - The pressure close closes an entry that has not expired, the open entry
   in the lowest set and way, whenever S2 allocates into a free way under
   pressure with nothing expired. In a stream of new tags, entries in low
@@ -187,14 +182,29 @@ reaches. The following are open.
   fewer than one event in nine finds its tag can lose merges. The
   thresholds (64 of 127, eight down per hit, reopened tag or gap) were
   chosen with the cycle model `model/close_port.py` and the bench, not
-  proven. The Murphi pipeline model's age close may take any open entry in
-  any cycle, so an early close is among the closes it checks at its size,
-  but the count is not in the models. The hot run's other patterns and
-  the contexts run's figures are unchanged.
-- In the memory-test run at 3 ways, the case that stalls the host before
-  raising mbist_en waits for 64 beats to be taken. An intermediate form of
-  the pressure count took fewer and hung there. The final form passes at
-  3 to 6 ways, but the case has little margin at 3 ways.
+  proven.
+- The feed close's levels (a backlog below 12, a stream count of 16 of 31,
+  an age of 8 cycles) were chosen from bench runs and a scratch sweep of
+  161 traffic cases at two seeds and 3 to 6 ways (lowest 0.9995), not
+  proven. It closes entries at least 8 cycles old that a context could
+  still have come back to, so merges of contexts that return after 8 to 32
+  cycles are lost while the builder runs short. The cycle model leaves it
+  out, and the Murphi pipeline model's age close, which may take any open
+  entry in any cycle, covers it only as one of its closes.
+- The response builder still loses one cycle when the last record of the
+  only queued entry is read in the cycle in which the next entry arrives.
+  A walk that goes straight on made flow synthesis 64 um2 larger and the
+  cells 52.2% of the free area, over the floorplan check's band, and with
+  the feed close the mixed patterns measure the same with and without it.
+- At 3 ways the memory-test run fails in its case mbist_cancel, which
+  offers 64 virus beats with the host stalled and waits until all are
+  taken. A three-way table with the feed close takes 61 before
+  s_axis_tready falls, so the case runs into the watchdog. Every other run
+  passes at 3 to 6 ways, and the memory-test run at 4 to 6. No limit of
+  the specification sets how many beats are taken while the host stalls.
+- The mutation check at a07ac35 leaves three survivors in the feed close's
+  8-cycle age (the low stamp compare of one entry stuck at 0 or 1, and its
+  ticks condition stuck at 0), besides the egress FIFO's write ready.
 
 - The egress FIFO, the response builder and the host_clk registers stand
   in the east end, not under the egress pins (row DR-34), so host_clk is
@@ -231,16 +241,12 @@ reaches. The following are open.
   there costs setup: one BUFx4 driving all four copies' clock pins (41 fF)
   read 8.3 ps less at SS on run 16's database (Integration Notes,
   section 11.1).
-- Mutants: the one survivor of 30 is the egress FIFO's write ready with
-  its core-reset term stuck at 1. It makes one extra log read in the first
+- Mutants: release 1.4's one survivor of 30, which the RTL on main keeps,
+  is the egress FIFO's write ready with its core-reset term stuck at 1. It makes one extra log read in the first
   cycle of a core reset, which the sign-off's proof counts at the log
   macro's read enable. Side-by-side simulations outside the bench showed no
   port difference (the reason stands in `signoff/pending`); this is not a
   proof.
-- The retire queue has 12 entries, one place short of the bound that the
-  specification derives for the worst run of expiries (section 3.7),
-  because the fixed outline has no area for a 13th at the utilization
-  target. The bench's one-counter patterns measure 0.9999 to 1.0000.
 - The new egress handshake relies on one rule of the Interface and
   Programming Model, section 8: whenever the core sees both resets at once,
   both clocks run for 16 cycles before either is released. A core reset
