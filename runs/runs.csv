@@ -85,3 +85,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_route,d05de23,route,,,,0,0,,detailed route 3464 s from run 26's global route; 0 violations; 543182 um of wire (run 25c: 4337 s and 538001 um)
 26_eco,d05de23,eco,10.6,0.0,12.6,,,,ECO stage 6688 s (routes 3618 s with 1 stop and 2540 s with none); round 1 routed -50.2 ps and repaired +10.7 ps; round 1 extracted -79.7 ps and swapped +5.4 ps; round 2 added 2623 cells; finish +10.6 ps setup and +12.6 ps hold (flow's own timing; run 25c: +6.6 and +10.4 in 9322 s)
 26_signoff,d05de23,signoff,11.1,0.0,12.6,,0,,make signoff's sign-off run on run 26's ECO database: SIGNOFF FAIL with 27 checks passed; electrical fails on one pin (u_host_reset.sync_stage1_reg/SI 0.398 ns at SS; net from scan_in[15]'s port buffer at x 1.2 um to x 173 um); record fails until run 26 is recorded; IR 2.13% at virus power; 54.6 mW; 544874 um
+27a_place,f098f7e,place,34.7,0.0,-12.5,,,8136,feed close with a straight-on record walk; 49556 cells from synthesis (13212.4 um2); stopped by the floorplan check at 52.2% of the free area (8057 of 15441 um2; band 50 +/- 2%)
+27b_place,a07ac35,place,2.1,0.0,-12.6,,,8094,without the straight-on walk; 48730 cells (13143.3 um2); utilization 51.7%; worst at u_table.c_ways[2] from the S2 set register
+27b_cts,a07ac35,cts,-41.6,-1691.3,8.8,,,,tree before its repair -272.4 ps; worst at the tag clock gates of the table
+27b_grt,a07ac35,grt,-71.4,-3192.1,-23.8,0,,,global route before its repair -150.4 ps; repaired -71.4 ps at the tag clock gate of set 4 way 0 (NAND2x1 of 125 ps on the set register's net); stopped before the detailed route
+27_place,56db710,place,-28.7,-198.9,-12.5,,,8065,feed close with S2's set in flops of its own; 49074 cells (13153.3 um2); utilization 51.8%; worst at u_combiner.tail[1] from s2_entry[4] with ideal clocks
+27_cts,56db710,cts,-22.8,-393.6,10.0,,,,tree before its repair -239.5 ps; worst at the table's tag clock gates (-81.3 ps before the repair)
+27_grt,56db710,grt,10.4,0.0,10.0,0,,,global route before its repair -64.0 ps; repaired +10.4 ps and hold +10.0 ps; 625136 um; detailed route started
