@@ -726,8 +726,10 @@ TABLE_WAYS  Entries   Cells        From 48,000
 =========== ========= ============ ==============
 
 TABLE_WAYS is therefore 5, which gives 40 entries, inside the accepted range
-of 24 to 48. Every value from 3 to 6 passes every testbench run (``make ways``
-with all runs, on the RTL of run 26). The placed design
+of 24 to 48. Every value from 3 to 6 passes every testbench run except the
+memory-test run at 3 ways (``make ways`` with all runs, on the RTL of run
+27). Its case mbist_cancel offers 64 beats with the host stalled and waits
+until all are taken, and a three-way table takes 61. The placed design
 at five ways has 46,751 cells and 7,745 um2 of cell area after the scan swap
 and placement repair, and meets setup in func mode at SS with ideal clocks
 with 21.0 ps to spare (run 04).
@@ -738,7 +740,10 @@ and the cells take 51.9% of the area free of macros and halos on the
 outline fixed at freeze, inside the floorplan check's 50 +/- 2% (run 25c). The pressure close
 (section 3.4) adds a 7-bit count and three close terms. The flow's synthesis
 then gives 49,356 cells and 13,171.1 um2 of cell area against 13,167.4 um2,
-and the cells still take 51.9% (run 26).
+and the cells still take 51.9% (run 26). The feed close (section 3.4) adds a
+5-bit stream count, eight set flops, the backlog sum and a sixth state of
+each entry's age register. The flow's synthesis then gives 49,074 cells and
+13,153.3 um2, and the cells take 51.8% (run 27).
 
 A Yosys mapping of the RTL at four ways, per unit and before scan, is given
 below for the relative size of the units.
