@@ -1585,21 +1585,21 @@ and, as its own, the lowest of them. The limits hold the lowest of each to
 0.999. The workload run is the power virus, and
 its activity is the stimulus for the IR analysis.
 
-In the bench run recorded in runs/ (``signoff run --only lock,design,bench``),
+In the bench run of ``make function JOBS=6`` at a07ac35 (run 27's record),
 all twelve runs pass. The figures of the sustained runs are given below.
 
 ============= ================== =====================
 Run           Events per cycle   Responses per cycle
 ============= ================== =====================
-hot           1.0000             1.0000
+hot           1.0000             0.9999
 contexts      1.0000             1.0000
 alternate     1.0000             1.0000
 workload      1.0000             1.0000
 ============= ================== =====================
 
 The other figures that the runs print are these. The starvation probe to
-counter 8 was answered after 47 cycles (44 to 47 over the bench runs made),
-and eight merging counters of one bank ran at 1.0000 beats a cycle.
+counter 8 was answered after 28 cycles, since the feed close takes its
+entry, and eight merging counters of one bank ran at 1.0000 beats a cycle.
 s_axis_tready rose 1,029 cycles after core_rst_n rose, or 1,026 with
 test_mode high, and the memory test took the length given in section 7.2.
 Traffic that
