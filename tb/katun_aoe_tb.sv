@@ -50,6 +50,22 @@ module katun_aoe_tb;
   localparam int PATTERN_WINDOW  = 20000;
   localparam int PATTERN_BEATS   = PATTERN_WARM_UP + PATTERN_WINDOW + 400;
 
+  // Feed close probes of the hot run. An entry that closes n cycles after
+  // it opens is answered after n + 15 cycles at the soonest, as the 47
+  // cycles of a lone event closed by age show. The feed close waits until
+  // an entry is 8 cycles old, so a probe answered before 23 cycles, less
+  // the crossing slack, was closed younger. A probe answered within the
+  // 32-cycle age was closed at least 15 cycles before it would expire.
+  localparam int FEED_AGE       = 8;
+  localparam int CLOSE_TO_OFFER = 15;
+  localparam int FEED_FLOOR     = FEED_AGE + CLOSE_TO_OFFER - CROSSING_SLACK;
+  localparam int FEED_CEILING   = AGE_CYCLES;
+  localparam int FEED_COUNTER   = 1600;
+  localparam int FEED_STREAM    = 1607;
+  localparam int FEED_LEAD      = 24;
+  localparam int FEED_TAIL      = 16;
+  localparam int FEED_WAYS      = 6;
+
   // Short host resets. Beats alternate refused events and adds to one
   // counter from the release of host_rst_n on. host_clk stops for 1,000
   // core cycles after a stopped pulse or a glitch.
@@ -1600,6 +1616,7 @@ module katun_aoe_tb;
     send_read_back(77, 1, 5);
     drain();
     age_phases();
+    feed_phases();
 
     // Contexts that come back near the entry age, and one new context in
     // every event
@@ -1670,6 +1687,48 @@ module katun_aoe_tb;
         drain();
         $display("age phase set %0d way %0d: first event answered after %0d cycles", set, way, latency_seen[first_tag]);
       end
+    end
+  endtask
+
+  // Feed close of every way of every set. A stream of one context and
+  // counter puts a beat in S2 in every cycle. It changes opcode every second
+  // beat, so its entries close at once and the builder is idle by the time
+  // a probe closes. Its last entry opens one beat ahead of the probe group
+  // and takes the rest of the stream, in the set opposite the probe's, so it
+  // is too young for the feed close while the group passes S2 and is in S2's
+  // set afterwards. Fillers take the ways below the probe. A probe beyond
+  // the last way evicts the oldest filler and is timed all the same. Fixed
+  // operands take nothing from the random stream of the later patterns.
+  task automatic feed_phases();
+    int stream_context;
+    int counter;
+    int unsigned timed;
+    longint fastest;
+    longint slowest;
+    for (int set = 0; set < 8; set++) begin
+      stream_context = context_in_set(FEED_STREAM, set ^ 4, '0, 800);
+      fastest = LATENCY_BOUND;
+      slowest = 0;
+      for (int way = 0; way < FEED_WAYS; way++) begin
+        for (int i = 0; i < FEED_LEAD; i++) send_event((i / 2) % 2 ? XOR : ADD, FEED_STREAM, stream_context, 64'(way + 1));
+        send_event(ADD, FEED_STREAM, stream_context, 64'(way + 1));
+
+        // Fillers, then the probe
+        for (int i = 0; i <= way; i++) begin
+          counter = FEED_COUNTER + i;
+          timed = next_tag;
+          send_event(ADD, counter, context_in_set(counter, set, '0, 900), 64'(way + 1));
+        end
+        latency_floor[timed] = FEED_FLOOR;
+        latency_ceiling[timed] = FEED_CEILING;
+        latency_seen[timed] = -1;
+
+        repeat (FEED_TAIL) send_event(ADD, FEED_STREAM, stream_context, 64'(way + 1));
+        drain();
+        if (latency_seen[timed] < fastest) fastest = latency_seen[timed];
+        if (latency_seen[timed] > slowest) slowest = latency_seen[timed];
+      end
+      $display("feed close set %0d: probes answered after %0d to %0d cycles", set, fastest, slowest);
     end
   endtask
 
