@@ -1490,7 +1490,9 @@ random        4,000 beats of random opcodes, contexts and counters, half of them
 hot           one context adds to one counter every cycle, closing by age
               against S2 hits and S3 writes, then one tag in every way of
               every set with its first response 32 to 64 cycles after
-              acceptance. Then four patterns to counter 333 with random
+              acceptance, and a probe in every way of every set behind a
+              stream in another set, which the feed close must answer 21 to
+              32 cycles after acceptance. Then four patterns to counter 333 with random
               operands: adds from contexts 0 to 31 in turn, from contexts 0,
               9, ..., 279 in turn and from contexts 0, 9, ..., 8,991 in turn,
               and a random opcode from contexts 0 to 7 in turn. Last come six

@@ -202,9 +202,6 @@ race that no bench case reaches. The following are open.
   s_axis_tready falls, so the case runs into the watchdog. Every other run
   passes at 3 to 6 ways, and the memory-test run at 4 to 6. No limit of
   the specification sets how many beats are taken while the host stalls.
-- The mutation check at a07ac35 leaves three survivors in the feed close's
-  8-cycle age (the low stamp compare of one entry stuck at 0 or 1, and its
-  ticks condition stuck at 0), besides the egress FIFO's write ready.
 
 - The egress FIFO, the response builder and the host_clk registers stand
   in the east end, not under the egress pins (row DR-34), so host_clk is
