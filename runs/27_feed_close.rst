@@ -123,4 +123,9 @@ The test stays in and fails at 3 ways.
 write ready (as in release 1.4), the survivors are in the new tick state:
 'valid_q && ticks == 3'd0' stuck at 0 in set 7, way 3, and the low stamp
 compare stuck at 0 in set 7, way 3 and stuck at 1 in set 2, way 2. The
-bench does not yet watch when an entry becomes 8 cycles old.
+bench then gained a probe in every way of every set that the feed close
+must answer 21 to 32 cycles after acceptance (9deaa25). It answers the
+three mutants after 49, 49 and 16 cycles, and ``signoff run --only
+lock,design,bench,mutants`` on that bench catches 29 of 30 and 20 of 20 in
+control, with release 1.4's survivor alone. On the real RTL the probes are
+answered after 23 to 27 cycles at 3 to 6 ways.
