@@ -92,3 +92,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_place,56db710,place,-28.7,-198.9,-12.5,,,8065,feed close with S2's set in flops of its own; 49074 cells (13153.3 um2); utilization 51.8%; worst at u_combiner.tail[1] from s2_entry[4] with ideal clocks
 27_cts,56db710,cts,-22.8,-393.6,10.0,,,,tree before its repair -239.5 ps; worst at the table's tag clock gates (-81.3 ps before the repair)
 27_grt,56db710,grt,10.4,0.0,10.0,0,,,global route before its repair -64.0 ps; repaired +10.4 ps and hold +10.0 ps; 625136 um; detailed route started
+27_route,56db710,route,,,,0,0,,detailed route 3497 s from run 27's global route; 0 violations; 519610 um of wire (run 26: 3464 s and 543182 um)
