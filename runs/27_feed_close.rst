@@ -129,3 +129,40 @@ three mutants after 49, 49 and 16 cycles, and ``signoff run --only
 lock,design,bench,mutants`` on that bench catches 29 of 30 and 20 of 20 in
 control, with release 1.4's survivor alone. On the real RTL the probes are
 answered after 23 to 27 cycles at 3 to 6 ways.
+
+5 Layout
+========
+
+Run 27 is ``make signoff NUM_CORES=8 JOBS=6`` from synthesis at 56db710, on
+the build folder of run 26, whose stages the new RTL invalidates. The
+flow's settings are those of run 26, with the ECO stage's repeaters on long
+nets with few loads (75e1244). The first start, at f098f7e, stopped at the
+floorplan check (52.2%). The second, at a07ac35, placed at 51.7% with
++2.1 ps, left -41.6 ps after the tree's repair and -71.4 ps after the
+global route's repair, at the table's tag clock gates from the S2 set
+register, and was stopped before the detailed route. The set register's
+load then lost the feed close's decode (56db710).
+
+=========================== ============ ============
+Stage                       Run 26       Run 27
+=========================== ============ ============
+Cells from synthesis        49,356       49,074
+Utilization at placement    51.9%        51.8%
+Placement, setup at SS      +12.9 ps     -28.7 ps
+Tree, repaired setup        -10.5 ps     -22.8 ps
+Tree, repaired hold         +9.9 ps      +10.0 ps
+Global route, before repair -64.8 ps     -64.0 ps
+Global route, repaired      +11.6 ps     +10.4 ps
+Global route, hold          +8.5 ps      +10.0 ps
+Global route, overflow      0            0
+Detailed route              3,464 s      3,497 s
+Wire                        543,182 um   519,610 um
+Routed database, setup      -50.2 ps     -41.9 ps
+ECO round 1, repaired       +10.7 ps     +10.6 ps
+=========================== ============ ============
+
+Placement's worst path with ideal clocks ran from s2_entry[4] to the
+combiner's tail register, and the tree, whose s2_entry registers are
+clocked early, recovered it. The detailed route ended with no violation.
+The ECO stage's first round created no port buffer this time, so the new
+repeaters had no net to take.
