@@ -166,3 +166,11 @@ combiner's tail register, and the tree, whose s2_entry registers are
 clocked early, recovered it. The detailed route ended with no violation.
 The ECO stage's first round created no port buffer this time, so the new
 repeaters had no net to take.
+
+The ECO stage's first route (``route_with_retry round1``) stopped three
+times on pins without access (u_table.entry_tail[81]/SE,
+u_log.gen_link[115].link[2]/SE, u_table.entry_tail[180]/SE and
+u_table.entry_counter[308]/D), each time freeing them and starting again,
+and was in its fourth attempt when this record was written. The rest of
+the ECO stage, the views, the sign-off run and the own checks had not run,
+so run 27 has no sign-off figures yet.
