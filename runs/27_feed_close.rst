@@ -161,6 +161,8 @@ Routed database, setup      -50.2 ps     -41.9 ps
 ECO round 1, repaired       +10.7 ps     +10.6 ps
 =========================== ============ ============
 
+The placed database is drawn in runs/katun_aoe_placed_run27.png (the
+flow's placed picture, ``make place``, scaled to 1,200 pixels wide).
 Placement's worst path with ideal clocks ran from s2_entry[4] to the
 combiner's tail register, and the tree, whose s2_entry registers are
 clocked early, recovered it. The detailed route ended with no violation.
