@@ -583,7 +583,7 @@ cycle.
 The places behind S2 are sized for the response builder. Sustained
 throughput is lost only in a cycle in which the builder reads no record,
 since a record reaches the log in every cycle. An entry closed at edge C
-reaches the emit queue no earlier than C + 5, and while closes keep
+reaches the emit queue no earlier than C + 4, and while closes keep
 arriving the retire floor holds four entries back, so about eight closed
 entries are in transit ahead of the builder's first read of a new entry.
 The feed close keeps the backlog at 12 while the stream runs and the table
@@ -593,8 +593,9 @@ take S2's own victims and reopened entries. S2 stalls on the retire credit
 when entries of several records fill them faster than the builder walks
 them, and the builder is then busy with their records. Entries that close
 one a cycle hold records of events that arrived one a cycle, so such a run
-ends within the 32-cycle age. S2 stops at 12 in the close register and the retire queue, and issue
-stops at 8 in bank stages 1 to 3 and the emit queue.
+ends within the 32-cycle age. S2 stops at 12 in the close register and the
+retire queue, and issue stops at 8 in bank stages 1 to 3 and the emit
+queue.
 
 When the run is one of expiries, the age close leaves the last place free
 and the rest of the run waits in the table, where an expired entry costs
