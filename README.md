@@ -35,8 +35,8 @@ so a close cycle or a builder cycle that goes unused is never made up.
   retire credit (release 1.4 and run 26: down to 0.9473).
 
 The hot run's seventeen patterns measure 0.9999 to 1.0000 events and
-responses a cycle at 3, 4, 5 and 6 ways, with every other figure of the
-bench unchanged (`make ways` with all runs at 56db710;
+responses a cycle at 3, 4, 5 and 6 ways, and every other bench run passes
+(`make ways` with all runs at 56db710;
 `runs/26_pressure_close.rst`, `runs/27_feed_close.rst`). At 3 ways the
 memory-test run fails in one case (see Open items).
 
