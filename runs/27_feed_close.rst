@@ -172,7 +172,39 @@ repeaters had no net to take.
 The ECO stage's first route (``route_with_retry round1``) stopped three
 times on pins without access (u_table.entry_tail[81]/SE,
 u_log.gen_link[115].link[2]/SE, u_table.entry_tail[180]/SE and
-u_table.entry_counter[308]/D), each time freeing them and starting again,
-and was in its fourth attempt when this record was written. The rest of
-the ECO stage, the views, the sign-off run and the own checks had not run,
-so run 27 has no sign-off figures yet.
+u_table.entry_counter[308]/D), freeing them each time, and ended after
+6,205 s. Its timing, from the flow's own reports at SS for setup and FF
+for hold, is given below.
+
+=============================== ============ ============
+Step of the ECO stage           Setup        Hold
+=============================== ============ ============
+Routed database                 -41.9 ps     -20.6 ps
+Round 1, repaired               +10.6 ps     +10.0 ps
+Round 1, routed and extracted   -43.3 ps     -15.1 ps
+Round 1, swapped                -4.5 ps      -15.1 ps
+Round 2, hold repaired          -4.5 ps      +16.0 ps
+Round 2, routed and extracted   -11.2 ps     +15.3 ps
+Round 2, swapped                -4.2 ps      +12.3 ps
+Finish                          -4.2 ps      +12.3 ps
+=============================== ============ ============
+
+Round 2 added 2,706 hold buffers and routed in 2,617 s without a stop. The
+ECO stage therefore ends with setup not closed: -4.2 ps from test_mode to
+m_axis_tdata[57] under the 1 ns maximum delay of that crossing, -3.6 and
+-3.2 ps on two more such paths, and -1.5 ps on the core path from
+s2_entry[3] to u_combiner.slot[5]. The swaps of round 1 and of the finish
+stopped short of their 5 and 10 ps targets. One clock leaf, the net of
+u_combiner.last_record[3]'s clock with one load, ended at 74.3 ps at SS
+against the stage's 59 ps bound, since a leaf of one load is not split.
+
+6 Open
+======
+
+``make signoff`` had started on the views when this record was written.
+Its sign-off run and the own checks had not run, and no ``--record`` or
+``--release`` run was made, so run 27 has no sign-off figures. With setup
+at -4.2 ps in the flow's own timing, the sign-off's slack check is expected
+to fail. The layout needs another repair of the setup paths above and of
+the one-load clock leaf, as a scripted step of the ECO stage, before it
+can be signed off.

@@ -93,3 +93,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_cts,56db710,cts,-22.8,-393.6,10.0,,,,tree before its repair -239.5 ps; worst at the table's tag clock gates (-81.3 ps before the repair)
 27_grt,56db710,grt,10.4,0.0,10.0,0,,,global route before its repair -64.0 ps; repaired +10.4 ps and hold +10.0 ps; 625136 um; detailed route started
 27_route,56db710,route,,,,0,0,,detailed route 3497 s from run 27's global route; 0 violations; 519610 um of wire (run 26: 3464 s and 543182 um)
+27_eco,56db710,eco,-4.2,-16.1,12.3,,,,ECO stage: routed -41.9 ps; round 1 repaired +10.6 / +10.0 ps, routed in 6205 s after 3 stops on pins without access; extracted -43.3 ps, swapped -4.5 ps; round 2 added 2706 hold buffers, routed in 2617 s; extracted -11.2 ps, swapped -4.2 ps; finish -4.2 ps setup (test_mode to m_axis_tdata[57] under the 1 ns max delay; core paths -1.5 ps at u_combiner.slot[5]) and +12.3 ps hold; one clock leaf at 74.3 ps (u_combiner.last_record[3], one load, not split); flow's own timing
