@@ -14,8 +14,8 @@ strip between the match-action pipeline (north) and the host DMA engine
 ![Routed layout of release 1.4, run 25c](runs/katun_aoe_routed_run25c.png)
 
 **Status: the RTL on main, from commit 56db710, is not signed off. Its
-layout, run 27, was in the flow's ECO stage when this was written (see
-Open items). Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed
+layout, run 27, ended the flow's ECO stage with setup not closed (-4.2 ps
+at SS), and it has not been signed off (see Open items). Release 1.4 (SIGNOFF PASS, commit e6a00fd, run 25c) stays signed
 off for its RTL, commit 3fc9224.**
 
 The RTL on main adds two closing rules to release 1.4's in-flight table
@@ -169,11 +169,15 @@ race that no bench case reaches. The following are open.
   from S2's set register), left -22.8 ps after the tree's repair and
   +10.4 ps of setup and +10.0 ps of hold after the global route's repair,
   with no overflow. The detailed route ended with no violation in 3,497 s
-  (519,610 um), and the ECO stage's first repair left +10.6 ps of setup
-  and +10.0 ps of hold before its route, which had stopped three times on
-  pins without access and was in its fourth attempt when this was written
-  (`runs/27_feed_close.rst`). Its views, sign-off and own checks have not
-  run. Two earlier starts were stopped: at
+  (519,610 um). The ECO stage ended with -4.2 ps of setup at SS and
+  +12.3 ps of hold at FF in the flow's own timing: three crossings from
+  test_mode to m_axis_tdata registers under their 1 ns maximum delay
+  (-4.2 to -3.2 ps), a core path from s2_entry[3] to the combiner's slot
+  (-1.5 ps), and one clock leaf of one load at 74.3 ps
+  (`runs/27_feed_close.rst`). Its first route stopped three times on pins
+  without access (6,205 s), its second took 2,617 s. The layout needs
+  another scripted repair of these paths before its sign-off; the views,
+  sign-off run and own checks have not run on it. Two earlier starts were stopped: at
   f098f7e by the floorplan check (52.2%), and at a07ac35 after the global
   route (-71.4 ps after its repair). The flow's ECO stage now puts
   repeaters on long nets with few loads (75e1244), for the scan-input slew
