@@ -198,6 +198,18 @@ stopped short of their 5 and 10 ps targets. One clock leaf, the net of
 u_combiner.last_record[3]'s clock with one load, ended at 74.3 ps at SS
 against the stage's 59 ps bound, since a leaf of one load is not split.
 
+The ECO database is drawn in runs/katun_aoe_routed_run27.png (``make
+routed-image``, scaled to 1,200 pixels wide). The finish's worst path, from
+7_eco_finish.log, ends::
+
+    Startpoint: test_mode (input port clocked by core_clk)
+    Endpoint: m_axis_tdata[57]_reg
+    Path Group: path delay
+      0.1  990.6 v m_axis_tdata[57]_reg/D (SDFHx1_ASAP7_75t_SL)
+    1000.0 1000.0   max_delay
+     -13.7  986.3   library setup time
+              -4.2   slack (VIOLATED)
+
 6 Open
 ======
 

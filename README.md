@@ -111,6 +111,12 @@ the bench's throughput figure is 0.9999 (the hot run's lowest pattern),
 and every run passes at 5 ways (`make function JOBS=6` at a07ac35, the
 same behaviour as 56db710). Flow synthesis gives 49,074 cells, and the
 cells take 51.8% of the free area at the start of placement (run 27).
+Run 27, the latest layout (56db710), has no sign-off figures: its ECO
+stage ended at -4.2 ps of setup at SS and +12.3 ps of hold at FF in the
+flow's own timing, with 519,610 um of routed wire before the ECO and no
+route violation, so every row below that comes from the layout is open
+for the RTL on main (`runs/27_feed_close.rst`, runs.csv rows 27_place to
+27_eco, `runs/katun_aoe_routed_run27.png`).
 
 Every figure is from run 25c
 (`runs/25_repairs.rst`): the sign-off run `signoff run
