@@ -330,7 +330,8 @@ ways`, the same way at nice 10 beside run 26's detailed route, it took
 beside run 26's sign-off runs, 18 min 53 s with exit 0. At c05510d, the
 feed close's RTL, the same way at nice 10 beside run 27's detailed route,
 it took 18 min 0 s and exited 0, and at 6b35945, with the feed-close
-probes in the bench, beside run 27's ECO stage, 16 min 20 s with exit 0.
+probes in the bench, beside run 27's ECO stage, 16 min 20 s with exit 0,
+and at 835af8e, beside run 27's views, 16 min 43 s with exit 0.
 
 Other targets: `make bench`, `make mutants`, `make coverage`, `make model`,
 `python3 model/close_port.py` (the cycle model of the table's close port),
